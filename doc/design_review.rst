@@ -1,0 +1,260 @@
+Osakaite-TCC design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each looking for one kind of fault: ordinary
+operation, limits and mode changes, and budgets. A second reading of the
+plan added six cases, and the specification's changes to the plan were
+reviewed once more in the same way. Each finding below has its failing
+case, severity, fix, and the bench run or flow run that covers it. A bench
+run is named by its plusargs (``test=NAME``); the runs are listed in
+``design.json``. The status column says whether that run exists and passes
+at the commit named in the README, or what stays open.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - serious
+     - Link 3 drops valid for one cycle at word 10. The gap opens a new
+       crossing, so link 3 runs one crossing off the other 15 for ever.
+     - Crossings are placed by their tag, (22T + k) mod depth, so no word
+       count can move a later crossing. Short, long and gapped crossings
+       are flagged.
+     - bench ``test=link_errors``
+     - see README
+   * - R2
+     - serious
+     - An enable flop powers up at 0 during reset, so its region never sees
+       a reset edge and ``prim_valid`` leaves reset unknown. The control
+       gate can close itself for good.
+     - Enables forced open under reset; the minimum reset covers them;
+       control and alignment gates follow the run state with their enable
+       flops on the ungated branch.
+     - four-state reset run; bench ``test=run_toggle``; clock report of the
+       gate enables
+     - four-state run and clock report open (first full pass)
+   * - R3
+     - serious
+     - The AXI master cannot know the divider's phase; an input launched on
+       the wrong core edge arrives at 1983 ps against a capture at 1830 ps.
+     - ``cfg_clk`` forwarded on ``cfg_clk_out`` and the AXI ports timed
+       against it; the divider is a non-scan flop cleared through D.
+     - ``func`` SDC (AXI budgets on ``cfg_clk_out``); bench
+       ``test=core_reset`` (AXI transfer across a core reset)
+     - sign-off timing open (first full pass)
+   * - R4
+     - serious
+     - A DAQ reset alone clears only the read pointer, so events are sent
+       twice; a core reset alone jumps the Gray write pointer; an unwritten
+       ring entry is sent as an event.
+     - FIFO reset as one unit by a four-phase handshake; L1A refused and
+       counted while either side is in reset or the FIFO lacks room;
+       entries older than the written count are sent empty.
+     - bench ``test=daq_reset``, ``test=core_reset``, ``test=l1a_rate``
+     - see README
+   * - R5
+     - serious
+     - The map macro has no write mask and AXI writes 32 bits, so a builder
+       field is half old and half new; a threshold change mid-crossing
+       builds one crossing on two scales.
+     - Staging register and whole-entry commit in the crossing gap; two
+       banks switched at a first read; settings taken at the first read and
+       carried with the crossing.
+     - bench ``test=settings``
+     - see README
+   * - R6
+     - moderate
+     - With the interleaved order four builders suffice, NB = 3 needs 23
+       steps, and the 42-bit strips make the crossbar the largest unit.
+     - NB from the first synthesis count; spike tags reduced before the
+       window, so a strip is 18 bits.
+     - first synthesis count per unit; ``FIGURE crossing_cycles``
+     - see Implementation runs
+   * - R7
+     - moderate
+     - A read-side prefetch FIFO would read the tag macros about 12 cycles
+       early, making the latency 43 cycles.
+     - The 8-word FIFO stands on the write side; every macro read is in
+       lock step.
+     - bench ``test=workload`` (lags of one to four crossings),
+       ``FIGURE latency_cycles``
+     - see README
+   * - R8
+     - moderate
+     - A three-event FIFO of 15 entries wraps its Gray pointer with two bits
+       changing.
+     - 16 entries.
+     - crossing check of the FIFO (sign-off ``crossings``); bench
+       ``test=l1a_rate``
+     - crossing check open (first full pass)
+   * - R9
+     - moderate
+     - Ring pairs side by side put one macro's pins against the other's
+       back, and R0 puts the clock pins at the far north.
+     - Each pair faces across a 20 um logic channel, flipped so that the
+       clock pin is at the south end.
+     - ``scripts/check_floorplan.tcl``; global-route congestion map
+     - congestion map open (first full pass)
+   * - R10
+     - moderate
+     - Columns flush with the west edge leave 29.6 um for 328 link pins on
+       M4, 20 slots short.
+     - Outer columns at least 15 um from the edge; link pins spread along
+       the whole edge.
+     - ``scripts/check_floorplan.tcl``; placement
+     - see Implementation runs
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1
+     - serious
+     - ``core_rst_n`` falls 30 ps after the divider output rises; an
+       asynchronous clear would end the ``cfg_clk`` high phase early and
+       corrupt the configuration domain, and could glitch on release.
+     - The divider is cleared through D by ``core_rst_n`` synchronized to
+       ``core_clk`` on assertion and release, so every high phase lasts one
+       full ``core_clk`` period.
+     - bench monitor of every ``cfg_clk_out`` phase in all runs, with
+       ``test=core_reset`` and ``test=all_resets`` resetting at random
+       phases
+     - see README
+   * - S2
+     - serious
+     - A link pauses three cycles in mid-crossing, or loses a whole
+       crossing, and then holds one crossing too many or too few for ever.
+     - Tag-addressed entries: skipped tags leave stale entries that read as
+       missing; late words of a closed crossing are dropped.
+     - bench ``test=link_errors``
+     - see README
+   * - S3
+     - serious
+     - After a reset in mid-traffic the links start on different crossings
+       and stay misaligned.
+     - Links start unframed and take their first crossing at a true
+       boundary; tag addressing pairs lanes by crossing, not by order.
+     - bench ``test=core_reset``, ``test=all_resets``
+     - see README
+   * - S4
+     - serious
+     - New settings load at the next crossing start while the last towers
+       of the previous crossing are still in the builders and classifier.
+     - Settings taken at the first read travel with the crossing; each
+       stage loads its own copy at the crossing's first marker.
+     - bench ``test=settings``
+     - see README
+   * - S5
+     - serious
+     - One lost word moves later strips into the wrong towers without an
+       error flag.
+     - A gap inside a crossing marks its later words as errors; a crossing
+       that closes with a count other than 22 is bad as a whole.
+     - bench ``test=link_errors``
+     - see README
+   * - S6
+     - moderate
+     - A core reset alone cuts a DAQ event off without ``daq_last``, and
+       the receiver merges two events.
+     - The DAQ side sends an abort word with ``daq_last`` before it
+       acknowledges the pointer clear.
+     - bench ``test=core_reset_daq``
+     - see README
+
+Review of the specification
+---------------------------
+
+The specification replaced the plan's write pointer by tag addressing and
+added the read schedule, the settings snapshot and the FIFO handshake. A
+review of those changes found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - N1
+     - serious
+     - Clearing ``RUN`` closed the alignment and control gates at once, so
+       crossings already taken stopped half read.
+     - The lanes and the sequencer keep running until every taken crossing
+       has been read.
+     - bench ``test=run_toggle``
+     - see README
+   * - N2
+     - serious
+     - One corrupted tag on the earliest energy link took over the read
+       schedule and dropped the true crossing.
+     - A crossing is taken only when two energy links start it.
+     - bench ``test=link_errors``
+     - see README
+   * - N3
+     - moderate
+     - A bad tag inside a crossing opened a new crossing, closing the true
+       one and spoiling a third through its slot.
+     - Inside a crossing a tag other than the current one or the next is an
+       error word; a crossing opens out of sequence only after a gap.
+     - bench ``test=link_errors``
+     - see README
+   * - N4
+     - moderate
+     - A core reset cleared the write pointer before the DAQ side saw the
+       request, so a stale word could leave before the abort word.
+     - A reset never clears a pointer directly; each side clears its own
+       only after the other has answered.
+     - bench ``test=core_reset_daq``
+     - see README
+   * - N5
+     - moderate
+     - Tag-lane error counters rose by 44 words at every clean start.
+     - Words of crossings older than the first one taken are dropped
+       uncounted.
+     - bench ``test=registers`` (``LANE_ERRORS`` after a clean start)
+     - see README
+   * - N6
+     - minor
+     - A first crossing with the tag of the last one taken before a
+       restart was never read.
+     - A valid bit on the last tag taken, cleared at reset and ``RUN``
+       start.
+     - not covered by a directed run (1 in 64 restarts)
+     - open
+   * - N7
+     - minor
+     - ``CLEAR`` with ``RUN`` = 0 missed counters behind closed gates.
+     - Every gate stays open while an AXI access is pending, including the
+       ``CLEAR`` pulse.
+     - bench ``test=registers``
+     - see README
+   * - N8
+     - minor
+     - The 147-cycle read latency limit holds only for crossings at least
+       26 cycles apart.
+     - The interface note states the spacing.
+     - document only
+     - closed

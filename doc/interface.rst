@@ -1,0 +1,647 @@
+Osakaite-TCC interface
+======================
+
+This note gives everything that can be seen at the ports and registers of
+``tcc_top``. A testbench written from it alone must be able to predict every
+output. Unit internals are in the specification.
+
+Conventions
+-----------
+
+* Edge *n* is the *n*-th rising edge of ``core_clk``. Every ``core_clk``
+  input is sampled at a rising edge, and every ``core_clk`` output changes
+  only after one. A word "arrives at edge *n*" when the block samples it
+  there; an output "leaves at edge *n*" when a receiver samples it there.
+* Bit fields are written ``[msb:lsb]``. Reserved register bits read 0 and
+  ignore writes.
+* "Counted" means that a saturating 16-bit counter of the status registers
+  is incremented.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - main clock, 943.4 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - configuration reset, active low
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     -
+     - ``core_clk`` divided by two; the AXI4-Lite master runs on it
+   * - ``energy_valid``
+     - in
+     - 8
+     - ``core_clk``
+     - one bit a link
+   * - ``energy_data``
+     - in
+     - 320
+     - ``core_clk``
+     - link *l* at ``[40l+39:40l]``
+   * - ``tag_valid``
+     - in
+     - 8
+     - ``core_clk``
+     - one bit a link
+   * - ``tag_data``
+     - in
+     - 448
+     - ``core_clk``
+     - link *l* at ``[56l+55:56l]``
+   * - ``prim_valid``
+     - out
+     - 4
+     - ``core_clk``
+     - one bit a lane
+   * - ``prim_data``
+     - out
+     - 48
+     - ``core_clk``
+     - lane *i* at ``[12i+11:12i]``
+   * - ``prim_tower``
+     - out
+     - 28
+     - ``core_clk``
+     - lane *i* at ``[7i+6:7i]``
+   * - ``prim_crossing``
+     - out
+     - 6
+     - ``core_clk``
+     - crossing tag of the primitives on the lanes
+   * - ``l1a``
+     - in
+     - 1
+     - ``core_clk``
+     - Level-1 accept, one cycle a trigger
+   * - ``daq_clk``
+     - in
+     - 1
+     -
+     - DAQ clock, 320 MHz, asynchronous to ``core_clk``
+   * - ``daq_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - DAQ reset, active low
+   * - ``daq_valid``, ``daq_last``
+     - out
+     - 1, 1
+     - ``daq_clk``
+     - word strobe, last word of an event
+   * - ``daq_data``
+     - out
+     - 64
+     - ``daq_clk``
+     - event word
+   * - ``s_axi_*``
+     - in/out
+     -
+     - ``cfg_clk_out``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``PROT``
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+     - scan shift clock and controls; 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in/out
+     - 16 each
+     - ``scan_clk``
+     - scan chains; ``scan_out`` is 0 in the RTL
+
+``scan_mode`` and ``scan_en`` must be low in functional use. The AXI4-Lite
+ports are ``s_axi_awaddr``, ``awvalid``, ``awready``, ``wdata``, ``wstrb``,
+``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``, ``araddr``,
+``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid`` and ``rready``,
+all with the ``s_axi_`` prefix.
+
+Link words
+----------
+
+Each of the eight energy links and eight tag links carries one word a cycle
+when its valid bit is high. Global strip *n* (0 to 339, tower *n*/5) travels
+on link *n* mod 8 of both kinds, in slot *n*/8. Word *k* (0 to 21) of a
+crossing holds slots 2\ *k* (strip A) and 2\ *k*\ +1 (strip B). Word 21 of
+links 4 to 7 and strip B of every word 21 carry no strip; their contents
+are ignored.
+
+.. list-table:: Energy word (40 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[11:0]``
+     - strip A energy
+   * - ``[12]``
+     - strip A fine-grain flag
+   * - ``[13]``
+     - strip A masked
+   * - ``[14]``
+     - strip A saturated
+   * - ``[16:15]``
+     - strip A front-end error
+   * - ``[33:17]``
+     - strip B, same layout
+   * - ``[39:34]``
+     - crossing tag (crossing number mod 64)
+
+.. list-table:: Tag word (56 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[24:0]``
+     - strip A, crystal *c* (0 to 4) at ``[5c+4:5c]``: timing code
+       ``[5c+3:5c]``, spike flag ``[5c+4]``
+   * - ``[49:25]``
+     - strip B, same layout
+   * - ``[55:50]``
+     - crossing tag
+
+Crossing framing
+~~~~~~~~~~~~~~~~
+
+Each link is framed on its own:
+
+* A crossing starts with the first word after three or more cycles without
+  a word, or with a word whose tag is the current crossing's tag plus one
+  (mod 64). That word is word 0.
+* Inside a crossing (fewer than three idle cycles before it), a word whose
+  tag is neither the current tag nor the current tag plus one is an error
+  word of the current crossing: it is stored in its place, marked as an
+  error, and the crossing goes on.
+* Words are numbered in order of arrival. Word *k* of crossing *T* is stored
+  at entry (22\ *T* + *k*) mod *D* of the link's buffer, where *D* is 128 for
+  an energy link and 64 for a tag link. The position of a crossing in the
+  buffer follows from its tag alone, so a lost or extra word can never move
+  a later crossing.
+* A 23rd word makes the crossing bad at once (counted once); it and every
+  later word of the crossing are dropped and counted.
+* A word that would start a crossing with the same tag as the crossing just
+  closed is a late word of that crossing: it is dropped and counted, and so
+  are the following words until the tag changes.
+* A gap of one or two cycles inside a crossing marks every later word of
+  that crossing as an error word.
+* A crossing that closes with a count other than 22 (short, or a word past
+  the 22nd) is a bad crossing: every word of it reads as an error, and it is
+  counted once.
+* After a core reset, and after ``RUN`` is set, a link is unframed. It drops
+  its words without counting them until it sees a tag change or a gap of
+  three cycles; the word that follows is word 0 of its first crossing. A
+  link therefore never starts in the middle of a crossing. The tag change or
+  gap must come after ``RUN`` is seen set; a word in the cycle in which
+  ``RUN`` is first seen set is dropped.
+
+Reading
+~~~~~~~
+
+The block reads the 16 buffers in lock step. For each crossing *T* that an
+energy link starts, the first read of *T* (word 0 of every link) takes place
+at edge *e*\ :sub:`0`\ (*T*) + ``READ_LATENCY``, where *e*\ :sub:`0`\ (*T*)
+is the edge at which the earliest energy link delivered word 0 of *T*. Word
+*k* is read at that edge + *k*. This is the first alignment read of the
+crossing, from which the latency figure counts.
+
+* A word that arrives at edge *p* can be read from edge *p* + 3. The read
+  latency must be set so that word 0 of every link arrives at least four
+  edges before its read (one edge of margin).
+* A strip has an alignment error when its word is missing (the entry holds
+  another crossing's tag), is an error word, or belongs to a bad crossing,
+  or when the link did not frame crossing *T* at all. An energy-link error
+  zeroes the strip's energy, fine-grain flag, masked and saturated bits and
+  sets its front-end error to 3. A tag-link error clears the strip's spike tag and sets its
+  front-end error to 3.
+* A crossing is taken when two energy links have started it: two starts
+  with the same tag in one edge, or a second start within eight edges of
+  the first. *e*\ :sub:`0`\ (*T*) is the edge of the first start. One
+  unconfirmed start is remembered at a time: the oldest, except that a
+  start whose tag is the last taken plus one replaces a remembered start
+  whose tag is not. A start that no other link confirms within eight edges
+  is forgotten, so a corrupted tag on one link never moves the schedule. A tag equal to the
+  last crossing taken is not taken again; after a core reset or a ``RUN``
+  start no tag counts as taken.
+* A crossing is taken only if its read would begin at least 22 edges after
+  the previous read began. Otherwise it is dropped and counted in
+  ``SEQ_DROPPED``. At most eight crossings wait to be read; a ninth is
+  dropped and counted.
+* Link crossings are at least 26 cycles apart (the trigger rules give 26 or
+  27). The read latency limits below assume that spacing.
+* A tag link holds at most 72 words that have arrived and not yet been
+  read. The tag links' lags may therefore spread over at most three
+  crossings (earliest to latest, at 26 or 27 cycles a crossing), with the
+  read latency set to the latest link's lag plus four. A word that finds no
+  room, or that arrives after its entry has been read, is dropped and
+  counted, and the strip then reads as missing. Words of crossings older
+  than the first crossing taken since the core reset or ``RUN`` start are
+  dropped without being counted, since they are never read.
+* An energy buffer holds 128 words, so the read latency must stay at or
+  below 147 cycles.
+* A short tag-link crossing that closes only after its read has begun is
+  marked bad from that moment; the words read before are not marked.
+* A link whose word 0 carries a corrupted tag opens a false crossing. It
+  loses the true crossing, and, when the false tag's slot holds a crossing
+  not yet read, that crossing too (see the specification, section
+  Framing).
+
+Primitive output
+----------------
+
+Each strip leaving alignment carries its energy, fine-grain flag, masked and
+saturated bits, front-end error and spike tag. A strip is spike-tagged when
+one of its crystals has its spike flag set and a timing code below
+``SPIKE_LO`` or above ``SPIKE_HI``.
+
+The steering map says which strips make up which tower at each read step
+(section Steering map). Each tower is built from its five strips:
+
+* A masked strip counts as absent: no energy, fine-grain, spike, saturation
+  or error.
+* *sum* is the 15-bit sum of the energies. *spike* is the sum of the
+  spike-tagged strips' energies.
+* The tower is spike-dominated when 8 x *spike* > ``SPIKE_FRACTION`` x
+  *sum*. Its energy is then zero and its spike veto bit is set.
+* The fine-grain bit is set when a strip with energy above ``FG_THRESHOLD``
+  has its fine-grain flag set.
+* The energy is *sum* shifted right by ``LSB_SHIFT`` and limited to 255.
+* The saturated bit is set when a strip is saturated or the shifted sum
+  exceeds 255, whether or not the tower is vetoed.
+* The strip error bit is set when a strip has a non-zero front-end error.
+
+.. list-table:: Primitive (12 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[7:0]``
+     - compressed energy
+   * - ``[8]``
+     - fine-grain
+   * - ``[9]``
+     - spike veto
+   * - ``[10]``
+     - saturated
+   * - ``[11]``
+     - strip error
+
+The towers that finish in a read step leave together, ten edges after that
+step's read, on lanes 0 upward in the map's builder order. A lane without a
+tower has ``prim_valid`` low and zero ``prim_data`` and ``prim_tower``.
+``prim_crossing`` carries the crossing tag while any lane is valid, and 0
+otherwise. With the interleaved map the primitives of one crossing leave over
+22 consecutive edges, and its last primitive leaves 31 edges after its first
+alignment read. With four builders no step can finish more than four towers;
+with five or six, towers past the fourth of a step wait in order and leave
+in the following cycles.
+
+Steering map
+------------
+
+The map has two banks of 32 entries of 256 bits; entry *k* of the active
+bank steers read step *k* (0 to 21). Entry *k* of bank *b* is map address
+32\ *b* + *k*, the ``ENTRY`` of ``MAP_CTRL``. Builder *b* (0 to ``NB``-1) takes
+``[33b+32:33b]`` of the entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits (from 33\ *b*)
+     - field
+   * - ``[0]``
+     - valid
+   * - ``[7:1]``
+     - tower number (0 to 67)
+   * - ``[12:8]``, ``[17:13]``, ``[22:18]``, ``[27:23]``, ``[32:28]``
+     - window positions of the five strips
+
+Window positions 0 to 15 name the strips of step *k*-1 and 16 to 31 those of
+step *k*. Within a step, index *j* = 0 to 7 is strip A of link *j* and *j* =
+8 to 15 strip B of link *j*-8. At step 0, positions 0 to 15 read as absent
+strips. Bits above the builders in use are stored but do nothing.
+
+The map is written and read through a 256-bit staging register
+(``MAP_DATA0`` to ``MAP_DATA7``, bits ``[32i+31:32i]`` in ``MAP_DATAi``). A
+write of ``MAP_CTRL`` with ``LOAD`` = 0 commits the staging register to map
+entry ``ENTRY``; with ``LOAD`` = 1 it copies the entry into the staging
+register. ``BUSY`` stays set until the operation is done. The map is
+single-ported, so an operation waits for a cycle in which no crossing is
+being read. A crossing's 22 reads therefore all see the map either before or
+after a commit, never both. Software loads the inactive bank and then
+changes ``CTRL.BANK``, which takes effect at the next first read.
+
+Settings
+--------
+
+``BANK``, ``SPIKE_LO``, ``SPIKE_HI``, ``SPIKE_FRACTION``, ``FG_THRESHOLD``,
+``LSB_SHIFT``, ``FLAG_MEDIUM`` and ``FLAG_HIGH`` are taken once for each
+crossing, at its first alignment read, and travel with it through every
+stage, so that a crossing is built and classified on one setting. A register
+write whose B response is offered (``bvalid`` rises) at least four edges
+before the first read of a crossing applies to it; one whose response is
+offered at or after that read applies from the next crossing. Between the
+two, either may hold, but the whole crossing uses one.
+``READ_LATENCY`` is taken when the crossing is taken (at its confirmation),
+``L1A_OFFSET`` when the L1A arrives. A write of ``CTRL`` (``RUN``,
+``BANK``) takes effect at the edge at which its B response is offered.
+
+Readout flags and DAQ events
+----------------------------
+
+Once the last tower of a crossing is built, each of the 68 towers gets a
+readout flag from the compressed energies of the crossing (a tower that the
+map did not build has energy 0 and no spike). Tower *t* sits at eta *t*/4,
+phi *t* mod 4 of the 17 x 4 grid; neighbours outside it count as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - condition (first that holds)
+   * - 3
+     - energy at or above ``FLAG_HIGH``
+   * - 2
+     - a neighbour of the 3 x 3 at or above ``FLAG_HIGH``
+   * - 1
+     - energy at or above ``FLAG_MEDIUM``
+   * - 0
+     - otherwise
+
+The flags, the towers' spike veto bits and the crossing's number go into the
+ring as two 128-bit words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word, bits
+     - content
+   * - 0, ``[2t+1:2t]``
+     - flag of tower *t*, 0 to 63
+   * - 1, ``[7:0]``
+     - flags of towers 64 to 67
+   * - 1, ``[75:8]``
+     - spike veto of tower *t* at bit 8 + *t*
+   * - 1, ``[81:76]``
+     - crossing tag
+   * - 1, ``[97:82]``
+     - crossing count (crossings read since the core reset, from 0)
+   * - 1, ``[127:98]``
+     - zero
+
+The ring holds the last 512 crossings. Crossing count *c* lies in entry *c*
+mod 512. A crossing's entry is written at the edge at which its last
+primitive leaves, so an L1A that arrives at the next edge or later sees it
+as offset 1.
+
+An L1A that arrives at edge *n* and is accepted reads the entry written
+``L1A_OFFSET`` crossings back: offset 1 is the last crossing written before
+edge *n*. If the offset is 0, or more than the number of crossings written
+since the core reset, the event is marked empty and its data words are zero.
+An L1A is accepted when the core side is out of reset, the FIFO handshake is
+idle (``STATUS.DAQ_READY``), and the 16-word FIFO has room for this event
+beside the events already accepted. Otherwise it is refused and counted in
+``L1A_REFUSED``; no event is sent. The trigger rules space L1As by at least
+79 cycles, at which no L1A is ever refused.
+
+An event is five 64-bit words on ``daq_clk``, in order, with ``daq_last`` on
+the fifth. Words of one event may be separated by idle cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - header
+     - ``[63:60]`` = 4'hA, ``[48]`` empty, ``[37:32]`` crossing tag,
+       ``[31:16]`` crossing count, ``[15:0]`` event number (L1As accepted
+       since the core reset, from 0); other bits zero; tag and count zero
+       when empty
+   * - 1 to 4
+     - ring word 0 ``[63:0]``, word 0 ``[127:64]``, word 1 ``[63:0]``, word
+       1 ``[127:64]``
+   * - abort
+     - ``[63:60]`` = 4'hF, other bits zero, with ``daq_last``; sent only
+       when a core reset cuts an event short (section Resets)
+
+Registers
+---------
+
+Byte addresses; every register is 32 bits. Writes honour ``WSTRB``. Reads
+and writes are handled one at a time; when both are requested in the same
+cycle, the write is taken first, so the read returns the new value. An
+address that is not in the table, and a write to a read-only register, get
+``SLVERR``; such a read returns 0 and such a write changes nothing. All
+other accesses get ``OKAY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x7CC0_0100
+     - block identifier and revision
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - ``[0]`` RUN, ``[1]`` BANK, ``[2]`` CLEAR (write 1 clears the counters
+       of 0x084 to 0x0FC; reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     -
+     - ``[0]`` MAP_BUSY, ``[1]`` DAQ_READY
+   * - 0x00C
+     - ``READ_LATENCY``
+     - RW
+     - 120
+     - ``[7:0]`` cycles
+   * - 0x010
+     - ``SPIKE_WINDOW``
+     - RW
+     - 0x0000_00F0
+     - ``[3:0]`` SPIKE_LO, ``[7:4]`` SPIKE_HI
+   * - 0x014
+     - ``SPIKE_FRACTION``
+     - RW
+     - 4
+     - ``[3:0]`` eighths; 8 and above never suppress
+   * - 0x018
+     - ``FG_THRESHOLD``
+     - RW
+     - 0
+     - ``[11:0]``
+   * - 0x01C
+     - ``LSB_SHIFT``
+     - RW
+     - 0
+     - ``[2:0]``
+   * - 0x020
+     - ``FLAG_THRESHOLD``
+     - RW
+     - 0x0000_8020
+     - ``[7:0]`` FLAG_MEDIUM, ``[15:8]`` FLAG_HIGH
+   * - 0x024
+     - ``L1A_OFFSET``
+     - RW
+     - 1
+     - ``[8:0]`` crossings back
+   * - 0x030
+     - ``MAP_CTRL``
+     - RW
+     - 0
+     - ``[5:0]`` ENTRY, ``[8]`` LOAD, ``[31]`` BUSY (read only); a write
+       starts an operation
+   * - 0x040 to 0x05C
+     - ``MAP_DATA0`` to ``MAP_DATA7``
+     - RW
+     - 0
+     - staging register
+   * - 0x080
+     - ``CROSSINGS``
+     - RO
+     - 0
+     - ``[15:0]`` crossings read since the core reset (wraps)
+   * - 0x084
+     - ``L1A_ACCEPTED``
+     - RO
+     - 0
+     - ``[15:0]``
+   * - 0x088
+     - ``L1A_REFUSED``
+     - RO
+     - 0
+     - ``[15:0]``
+   * - 0x08C
+     - ``SEQ_DROPPED``
+     - RO
+     - 0
+     - ``[15:0]``
+   * - 0x0C0 to 0x0FC
+     - ``LANE_ERRORS0`` to ``15``
+     - RO
+     - 0
+     - ``[15:0]`` dropped words and bad crossings; 0 to 7 energy links, 8
+       to 15 tag links
+
+While ``MAP_BUSY`` is set, writes to ``MAP_CTRL`` and ``MAP_DATA*`` get
+``SLVERR`` and change nothing. Counters saturate at 0xFFFF, except
+``CROSSINGS``, which wraps. The counters live in the core domain: a core
+reset clears them and a configuration reset does not.
+
+When ``RUN`` is cleared, no new crossing is taken. The links keep framing
+and writing until every crossing already taken has been read and built;
+after that they drop their words without counting them. Setting ``RUN``
+again unframes every link (section Crossing framing).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. The logic behind it leaves reset at the
+second or third rising edge of its clock after the reset input rises. Each
+reset must be held low for at least 16 cycles of its own clock while that
+clock runs. ``cfg_clk`` runs only while the core is out of reset, so a
+``cfg_rst_n`` that ends together with ``core_rst_n`` must stay low for 16
+``cfg_clk_out`` cycles after ``core_rst_n`` rises.
+
+No port accepts a transfer while the logic behind it is in reset:
+``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` stay low
+during a configuration reset, ``daq_valid`` stays low during a DAQ reset,
+and during a core reset the links are ignored, L1As are refused without
+being counted, and ``prim_valid`` is low from the first edge after
+``core_rst_n`` falls. An L1A that arrives at or after the first edge at
+which ``core_rst_n`` is sampled high is counted if it is refused. An access in the first cycle after
+a reset ends waits, as the handshakes allow, until the logic is out of
+reset: an AXI master keeps its valid high, a link word is dropped by the
+framing rule and an L1A is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n``
+     - Clears alignment, sequencing, builders, classifier, ring count, the
+       core side of the readout and every counter. The map and ring contents
+       stay, but entries from before the reset are never sent (the written
+       count restarts at 0). ``cfg_clk`` and ``cfg_clk_out`` stop low within
+       four ``core_clk`` cycles, after a full high phase of one
+       ``core_clk`` period; no shortened pulse is ever produced. They restart
+       within four cycles after the core leaves reset. The configuration
+       registers and any AXI transfer in progress stay as they are and
+       continue when the clock restarts; a pending map operation is carried
+       out after the reset. The FIFO handshake then runs (below).
+   * - ``cfg_rst_n``
+     - Returns every configuration register and the AXI slave to reset,
+       clears the staging register and drops a pending map operation. The
+       core keeps running; crossings taken after the reset use the reset
+       values (``RUN`` = 0, so no new crossing is taken).
+   * - ``daq_rst_n``
+     - Clears the DAQ side of the FIFO; the FIFO handshake then runs. Events
+       in the FIFO, the event being written and accepted events not yet
+       written are lost. They stay counted in ``L1A_ACCEPTED`` and their
+       event numbers are not reused.
+
+The FIFO between the core and DAQ sides is reset as one unit. A reset of
+either side clears both FIFO pointers through a four-phase handshake, and
+neither side restarts until both have seen it. A reset never clears a
+pointer directly: each side clears its own pointer only once the other side
+has answered, so neither side ever sees the other's pointer jump while it
+still reads it. While it runs,
+``STATUS.DAQ_READY`` is low and every L1A is refused and counted. If a core
+reset finds the DAQ side in the middle of an event (header sent, ``daq_last``
+not yet), the DAQ side first sends one abort word with ``daq_last`` and only
+then clears its pointer, so that every started event ends with ``daq_last``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - map commit or load, map read of a crossing
+     - the crossing's reads go first; the operation waits for the gap
+   * - ring write of a crossing, ring read for an L1A, same macro pair
+     - the write goes first; the read follows one cycle later and sees the
+       written entry
+   * - AXI read and write in the same cycle
+     - the write first
+   * - AXI write of a setting, first read of a crossing
+     - as in section Settings
+   * - ``BANK`` change, crossing in progress
+     - from the next first read
+   * - L1A, FIFO without room for a whole event
+     - refused and counted
+   * - tag-link word, full alignment lane
+     - dropped and counted; the strip reads as missing
+   * - crossing start, eight crossings waiting or a read in progress
+     - dropped and counted in ``SEQ_DROPPED``
+   * - ``CLEAR`` and a counter increment in the same cycle
+     - the clear wins

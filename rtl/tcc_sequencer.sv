@@ -1,0 +1,513 @@
+// Crossing sequencer that schedules the lock-step reads and drives the steering map.
+module tcc_sequencer (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         run,
+  input  logic         clear_counters,
+
+  // SETTINGS
+  input  logic [7:0]   read_latency,
+  input  logic         bank,
+  input  logic [3:0]   spike_lo,
+  input  logic [3:0]   spike_hi,
+  input  logic [3:0]   spike_fraction,
+  input  logic [11:0]  fg_threshold,
+  input  logic [2:0]   lsb_shift,
+  input  logic [7:0]   flag_medium,
+  input  logic [7:0]   flag_high,
+
+  // CROSSING STARTS
+  input  logic [7:0]   energy_start,
+  input  logic [47:0]  energy_start_tag,
+
+  // READ BROADCAST
+  output logic         read_valid,
+  output logic         read_first,
+  output logic [5:0]   read_tag,
+  output logic [6:0]   read_address,
+  output logic         pointer_valid,
+  output logic [5:0]   pointer_tag,
+  output logic [4:0]   pointer_step,
+  output logic         first_valid,               // first crossing taken since reset or RUN start
+  output logic [5:0]   first_tag,
+
+  // CROSSING SNAPSHOT
+  output logic [3:0]   snapshot_spike_lo,
+  output logic [3:0]   snapshot_spike_hi,
+  output logic [3:0]   snapshot_spike_fraction,
+  output logic [11:0]  snapshot_fg_threshold,
+  output logic [2:0]   snapshot_lsb_shift,
+  output logic [7:0]   snapshot_flag_medium,
+  output logic [7:0]   snapshot_flag_high,
+
+  // MAP
+  input  logic         map_request,
+  input  logic         map_load,
+  input  logic [5:0]   map_entry,
+  output logic         map_acknowledge,
+  output logic         map_enable,
+  output logic         map_write,
+  output logic         map_step_read,
+  output logic [5:0]   map_address,
+
+  // PIPELINE MARKERS
+  output logic         window_first,              // window takes step 0 at the next edge
+  output logic         select_valid,              // crossbar select takes a step at the next edge
+  output logic         build_first,               // builders take their settings at the next edge
+  output logic         stage_first,               // builder outputs of step 0
+  output logic         stage_last,                // builder outputs of step 21
+  output logic [5:0]   stage_tag,
+  output logic [15:0]  stage_count,
+
+  // STATUS
+  output logic [15:0]  crossings,
+  output logic [15:0]  seq_dropped,
+  output logic         busy,
+  output logic         pending,                   // a taken crossing not yet read
+  output logic         pipeline_window
+);
+
+  localparam int QUEUE_DEPTH   = 8;
+  localparam int MARKER_STAGES = 9;                // edges r-1 to r+7 after the broadcast
+  localparam int WINDOW_CYCLES = 37;               // gated edges r to r+36
+
+  // CYCLE COUNTER
+  logic [9:0] now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now <= 10'd0;
+    end else begin
+      now <= now + 10'd1;
+    end
+  end
+
+  // RUN TRACKING
+  logic run_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_q <= 1'b0;
+    end else begin
+      run_q <= run;
+    end
+  end
+
+  // START CONFIRMATION
+  // A crossing is taken once a second energy lane starts it, in the same edge or within eight edges
+  // of the first start, which is kept in one candidate register with its age.
+  logic       taken_valid;
+  logic [5:0] taken_tag;
+  logic [5:0] expected_tag;
+  logic       dropped_valid;
+  logic [5:0] dropped_tag;
+  logic       candidate_valid;
+  logic [5:0] candidate_tag;
+  logic [3:0] candidate_age;
+  logic       candidate_expected;
+
+  logic [5:0] lane_tag [8];
+  logic [7:0] lane_start;
+  logic [7:0] lane_pair;
+  logic [7:0] lane_single;
+  logic       confirm;
+  logic [5:0] confirm_tag;
+  logic       use_candidate;
+  logic       single;
+  logic       single_expected;
+  logic [5:0] single_tag;
+  logic       load_candidate;
+
+  assign expected_tag       = taken_tag + 6'd1;
+  assign candidate_expected = taken_valid & (candidate_tag == expected_tag);
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_tag[lane]   = energy_start_tag[6*lane +: 6];
+      lane_start[lane] = run & energy_start[lane]
+                       & ~(taken_valid & (lane_tag[lane] == taken_tag))
+                       & ~(dropped_valid & (lane_tag[lane] == dropped_tag));
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_pair[lane] = candidate_valid & (lane_tag[lane] == candidate_tag);
+    end
+    // Each pair of lanes is compared once and marks both.
+    for (int lane = 1; lane < 8; lane++) begin
+      for (int other = 0; other < lane; other++) begin
+        if (lane_start[lane] && lane_start[other] && lane_tag[lane] == lane_tag[other]) begin
+          lane_pair[lane]  = 1'b1;
+          lane_pair[other] = 1'b1;
+        end
+      end
+    end
+    lane_pair = lane_pair & lane_start;
+    lane_single = lane_start & ~lane_pair;
+  end
+
+  // Lowest lane first
+  always_comb begin
+    confirm_tag = 6'd0;
+    single_tag  = 6'd0;
+    for (int lane = 7; lane >= 0; lane--) begin
+      if (lane_pair[lane]) begin
+        confirm_tag = lane_tag[lane];
+      end
+      if (lane_single[lane]) begin
+        single_tag = lane_tag[lane];
+      end
+    end
+  end
+
+  assign confirm       = (lane_pair != 8'd0);
+  assign use_candidate = confirm & candidate_valid & (confirm_tag == candidate_tag);
+
+  // An unconfirmed start waits out its eight edges, unless a start of the expected next tag
+  // arrives, so one corrupted word 0 on the earliest lane cannot hide the true crossing.
+  always_comb begin
+    single_expected = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      single_expected = single_expected | (lane_single[lane] & taken_valid & (lane_tag[lane] == expected_tag));
+    end
+  end
+
+  assign single         = (lane_single != 8'd0);
+  assign load_candidate = single & (~candidate_valid | use_candidate | (single_expected & ~candidate_expected));
+
+  always_ff @(posedge clk) begin
+    if (reset || (run && !run_q)) begin
+      candidate_valid <= 1'b0;
+      candidate_age   <= 4'd0;
+    end else if (load_candidate) begin
+      candidate_valid <= 1'b1;
+      candidate_age   <= 4'd1;
+    end else if (use_candidate || candidate_age == 4'd8) begin
+      candidate_valid <= 1'b0;
+      candidate_age   <= 4'd0;
+    end else if (candidate_valid) begin
+      candidate_age <= candidate_age + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_candidate) begin
+      candidate_tag <= single_expected ? expected_tag : single_tag;
+    end
+  end
+
+  // SPACING AND QUEUE ADMISSION
+  logic [7:0] due_offset;
+  logic [7:0] start_offset;
+  logic [8:0] spacing;
+  logic [3:0] queue_count;
+  logic       take;
+  logic       drop;
+
+  // A start sampled at edge e0 + 2 is due in the cycle that ends at broadcast edge r - 2.
+  // A crossing confirmed through the candidate counts from the candidate's edge.
+  assign due_offset   = (read_latency > 8'd4) ? read_latency - 8'd4 : 8'd0;
+  assign start_offset = !use_candidate ? due_offset
+                      : (due_offset > {4'd0, candidate_age}) ? due_offset - {4'd0, candidate_age} : 8'd0;
+  assign take         = confirm & ({1'b0, start_offset} >= spacing) & (queue_count != 4'(QUEUE_DEPTH));
+  assign drop         = confirm & ~take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spacing <= 9'd0;
+    end else if (take) begin
+      spacing <= {1'b0, start_offset} + 9'd21;
+    end else if (spacing != 9'd0) begin
+      spacing <= spacing - 9'd1;
+    end
+  end
+
+  // A dropped crossing is counted once, however many lanes start it.
+  always_ff @(posedge clk) begin
+    if (reset || (run && !run_q)) begin
+      taken_valid   <= 1'b0;
+      dropped_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        taken_valid   <= 1'b1;
+        dropped_valid <= 1'b0;
+      end
+      if (drop) begin
+        dropped_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      taken_tag <= confirm_tag;
+    end
+    if (take && !taken_valid) begin
+      first_tag <= confirm_tag;
+    end
+    if (drop) begin
+      dropped_tag <= confirm_tag;
+    end
+  end
+
+  assign first_valid = taken_valid;
+
+  // CROSSING QUEUE
+  logic [5:0] queue_tag [QUEUE_DEPTH];
+  logic [9:0] queue_due [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_head;              // one-hot
+  logic [QUEUE_DEPTH-1:0] queue_tail;              // one-hot
+  logic [5:0] head_tag;
+  logic [9:0] head_due_edge;
+  logic [9:0] head_wait;
+  logic       head_due;
+  logic       start_read;
+
+  always_comb begin
+    head_tag      = 6'd0;
+    head_due_edge = 10'd0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_tag      = head_tag | ({6{queue_head[i]}} & queue_tag[i]);
+      head_due_edge = head_due_edge | ({10{queue_head[i]}} & queue_due[i]);
+    end
+  end
+
+  assign head_wait = head_due_edge - now;
+  assign head_due  = (queue_count != 4'd0) & ((head_wait == 10'd0) | head_wait[9]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_head  <= QUEUE_DEPTH'(1);
+      queue_tail  <= QUEUE_DEPTH'(1);
+      queue_count <= 4'd0;
+    end else begin
+      if (take) begin
+        queue_tail <= {queue_tail[QUEUE_DEPTH-2:0], queue_tail[QUEUE_DEPTH-1]};
+      end
+      if (start_read) begin
+        queue_head <= {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
+      end
+      if (take && !start_read) begin
+        queue_count <= queue_count + 4'd1;
+      end else if (start_read && !take) begin
+        queue_count <= queue_count - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (take && queue_tail[i]) begin
+        queue_tag[i] <= confirm_tag;
+        queue_due[i] <= now + {2'd0, start_offset};
+      end
+    end
+  end
+
+  // READ BROADCAST
+  logic [4:0] read_step;
+  logic [6:0] head_base;
+
+  assign start_read = head_due & (~read_valid | (read_step == 5'd21));
+  assign head_base  = {head_tag[2:0], 4'd0} + {head_tag[4:0], 2'd0} + {head_tag[5:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid    <= 1'b0;
+      read_first    <= 1'b0;
+      read_step     <= 5'd0;
+      read_tag      <= 6'd0;
+      read_address  <= 7'd0;
+      pointer_valid <= 1'b0;
+      pointer_tag   <= 6'd0;
+      pointer_step  <= 5'd0;
+    end else if (start_read) begin
+      read_valid    <= 1'b1;
+      read_first    <= 1'b1;
+      read_step     <= 5'd0;
+      read_tag      <= head_tag;
+      read_address  <= head_base;
+      pointer_valid <= 1'b1;
+      pointer_tag   <= head_tag;
+      pointer_step  <= 5'd0;
+    end else if (read_valid && read_step != 5'd21) begin
+      read_first    <= 1'b0;
+      read_step     <= read_step + 5'd1;
+      read_address  <= read_address + 7'd1;
+      pointer_step  <= read_step + 5'd1;
+    end else begin
+      // Between crossings the pointer names word 0 of the next crossing.
+      read_valid   <= 1'b0;
+      read_first   <= 1'b0;
+      pointer_step <= 5'd0;
+      if (queue_count != 4'd0) begin
+        pointer_valid <= 1'b1;
+        pointer_tag   <= head_tag;
+      end else if (read_valid) begin
+        pointer_tag <= read_tag + 6'd1;
+      end
+    end
+  end
+
+  // SETTINGS SNAPSHOT
+  // Taken at the broadcast edge r - 2, so a register written at edge r - 3 or earlier applies.
+  logic        snapshot_bank;
+  logic [5:0]  snapshot_tag;
+  logic [15:0] snapshot_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snapshot_bank <= 1'b0;
+    end else if (start_read) begin
+      snapshot_bank <= bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_read) begin
+      snapshot_spike_lo       <= spike_lo;
+      snapshot_spike_hi       <= spike_hi;
+      snapshot_spike_fraction <= spike_fraction;
+      snapshot_fg_threshold   <= fg_threshold;
+      snapshot_lsb_shift      <= lsb_shift;
+      snapshot_flag_medium    <= flag_medium;
+      snapshot_flag_high      <= flag_high;
+      snapshot_tag            <= head_tag;
+      snapshot_count          <= crossings;
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      crossings <= 16'd0;
+    end else if (start_read) begin
+      crossings <= crossings + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear_counters) begin
+      seq_dropped <= 16'd0;
+    end else if (drop && seq_dropped != 16'hFFFF) begin
+      seq_dropped <= seq_dropped + 16'd1;
+    end
+  end
+
+  // MARKER PIPELINE
+  logic [4:0]               marker_valid;
+  logic [MARKER_STAGES-1:0] marker_first;
+  logic [MARKER_STAGES-1:0] marker_last;
+  logic [4:0]               marker_step [2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      marker_valid <= '0;
+      marker_first <= '0;
+      marker_last  <= '0;
+    end else begin
+      marker_valid <= {marker_valid[3:0], read_valid};
+      marker_first <= {marker_first[MARKER_STAGES-2:0], read_valid & read_first};
+      marker_last  <= {marker_last[MARKER_STAGES-2:0], read_valid & (read_step == 5'd21)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    marker_step[0] <= read_step;
+    marker_step[1] <= marker_step[0];
+  end
+
+  // Stage i of step k is loaded at edge r + k + i - 1.
+  assign window_first = marker_first[3];
+  assign select_valid = marker_valid[4];
+  assign build_first  = marker_first[4];
+  assign stage_first  = marker_first[8];
+  assign stage_last   = marker_last[8];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_tag   <= 6'd0;
+      stage_count <= 16'd0;
+    end else if (marker_first[7]) begin
+      stage_tag   <= snapshot_tag;
+      stage_count <= snapshot_count;
+    end
+  end
+
+  // MAP READS AND OPERATIONS
+  logic map_bank;
+  logic operation_flight;
+  logic operation_done;
+  logic issue_operation;
+
+  // The bank is held from the first map read to the last, past the next snapshot.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      map_bank <= 1'b0;
+    end else if (marker_first[0]) begin
+      map_bank <= snapshot_bank;
+    end
+  end
+
+  assign issue_operation = map_request & ~map_acknowledge & ~operation_flight & ~marker_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      map_enable    <= 1'b0;
+      map_write     <= 1'b0;
+      map_step_read <= 1'b0;
+      map_address   <= 6'd0;
+    end else if (marker_valid[1]) begin
+      map_enable    <= 1'b1;
+      map_write     <= 1'b0;
+      map_step_read <= 1'b1;
+      map_address   <= {map_bank, marker_step[1]};
+    end else if (issue_operation) begin
+      map_enable    <= 1'b1;
+      map_write     <= ~map_load;
+      map_step_read <= 1'b0;
+      map_address   <= map_entry;
+    end else begin
+      map_enable    <= 1'b0;
+      map_write     <= 1'b0;
+      map_step_read <= 1'b0;
+    end
+  end
+
+  // Four-phase handshake: a core reset drops the acknowledge, so a pending request runs again.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operation_flight <= 1'b0;
+      operation_done   <= 1'b0;
+      map_acknowledge  <= 1'b0;
+    end else begin
+      operation_done <= map_enable & ~map_step_read;
+      if (issue_operation) begin
+        operation_flight <= 1'b1;
+      end else if (operation_done) begin
+        operation_flight <= 1'b0;
+      end
+      if (operation_done) begin
+        map_acknowledge <= 1'b1;
+      end else if (!map_request) begin
+        map_acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // GATE REQUESTS
+  logic [5:0] window_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_count <= 6'd0;
+    end else if (start_read) begin
+      window_count <= 6'(WINDOW_CYCLES);
+    end else if (window_count != 6'd0) begin
+      window_count <= window_count - 6'd1;
+    end
+  end
+
+  assign pipeline_window = (window_count != 6'd0);
+  assign pending         = (queue_count != 4'd0) | read_valid;
+  assign busy            = pending | pipeline_window | operation_flight | map_acknowledge;
+
+endmodule

@@ -1,0 +1,2587 @@
+`timescale 1ns/1ps
+
+module tcc_tb;
+  import tcc_tb_pkg::*;
+
+  // DUT PORTS
+  logic core_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic cfg_clk_out;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic [7:0] energy_valid;
+  logic [319:0] energy_data;
+  logic [7:0] tag_valid;
+  logic [447:0] tag_data;
+  logic [3:0] prim_valid;
+  logic [47:0] prim_data;
+  logic [27:0] prim_tower;
+  logic [5:0] prim_crossing;
+  logic daq_clk;
+  logic daq_rst_n;
+  logic daq_valid;
+  logic daq_last;
+  logic [63:0] daq_data;
+  logic l1a;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+
+  tcc_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_clk_out(cfg_clk_out),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .energy_valid(energy_valid),
+    .energy_data(energy_data),
+    .tag_valid(tag_valid),
+    .tag_data(tag_data),
+    .prim_valid(prim_valid),
+    .prim_data(prim_data),
+    .prim_tower(prim_tower),
+    .prim_crossing(prim_crossing),
+    .daq_clk(daq_clk),
+    .daq_rst_n(daq_rst_n),
+    .daq_valid(daq_valid),
+    .daq_last(daq_last),
+    .daq_data(daq_data),
+    .l1a(l1a),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready)
+  );
+
+  // RUN CONTROL
+  string test_name;
+  int seed;
+  real period_ns;
+  int error_count;
+  int debug_level;
+  int edge_number;       // last rising edge of core_clk
+  int daq_edge_number;
+  realtime core_rise_time;
+  localparam real SAMPLE_LEAD = 0.05;
+  localparam real DAQ_HALF = 1.5625;
+
+  function automatic void report(input string message);
+    error_count++;
+    if (error_count <= 60)
+      $display("ERROR: edge %0d: %s", edge_number + 1, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("NOTE: edge %0d: %s", edge_number + 1, message);
+  endfunction
+
+  // STIMULUS STATE
+  typedef struct packed {
+    int at;
+    logic [55:0] word;
+  } link_word_t;
+
+  localparam int F_DROP = 1;       // word k missing, the others in place
+  localparam int F_IDLE = 2;       // one idle cycle before word k
+  localparam int F_WRONG_TAG = 3;  // every word carries tag + param
+  localparam int F_PAUSE = 4;      // three idle cycles before word k
+  localparam int F_LOST = 5;       // no word of the crossing
+  localparam int F_EXTRA = 6;      // a 23rd word
+
+  typedef struct packed {
+    int crossing;
+    int lane;
+    int kind;
+    int k;
+    int param;
+  } fault_t;
+
+  link_word_t link_queue [16][$];
+  fault_t faults [$];
+  logic [31:0] rng_data;
+  logic [31:0] rng_l1a;
+  logic [31:0] rng_params;
+  logic [31:0] rng_junk;
+  int energy_skew [8];
+  int tag_delay [8];
+  int traffic_remaining;
+  int traffic_number;      // next crossing number (tag is its low six bits)
+  int traffic_base;        // edge of the next crossing's earliest energy word 0
+  int traffic_pattern;
+  int traffic_first_base;
+  int l1a_edges [$];
+  int last_scheduled_l1a;
+  int base_of_crossing [int];
+  const int spacing_pattern [5] = '{26, 26, 27, 26, 27};
+
+  // MODEL STATE: LANES (0 to 7 energy, 8 to 15 tag)
+  logic lane_active [16];
+  logic lane_framed [16];
+  logic lane_open [16];
+  logic [5:0] lane_tag [16];
+  logic lane_tag_valid [16];
+  int lane_count [16];
+  logic lane_gap_mark [16];
+  int lane_idle [16];
+  logic lane_late [16];
+  logic lane_seen_valid [16];
+  logic [5:0] lane_seen_tag [16];
+  int lane_guard [16];
+  int lane_last_word_edge [16];
+  int lane_closed_edge [16];
+  logic [5:0] slot_tag [16][8];
+  int slot_state [16][8];   // 0 empty, 1 good, 2 bad, 3 not determined
+  logic buffer_written [16][128];
+  logic [5:0] buffer_tag [16][128];
+  logic buffer_error [16][128];
+  logic [55:0] buffer_word [16][128];
+  int buffer_edge [16][128];
+  logic raw_valid [16];
+  logic [5:0] raw_tag [16];
+  int raw_idle [16];
+  int raw_change_edge [16];
+  logic lane_exact [16];
+
+  typedef struct packed {
+    int address;
+    logic [5:0] tag;
+    logic error;
+    logic [55:0] word;
+  } pending_t;
+  pending_t tag_fifo [16][$];
+
+  // MODEL STATE: CORE
+  logic last_read_valid;
+  logic [5:0] last_read_tag;
+  logic outputs_trusted;
+  logic core_reset_model;
+  int core_active_from;
+  int core_epoch;
+  logic run_model;
+  logic run_pending;
+  logic run_pending_value;
+  int run_pending_edge;
+  int run_window_start;
+  int last_energy_start_edge;
+  int seq_tag [$];
+  int seq_due [$];
+  logic seq_last_valid;
+  logic [5:0] seq_last_tag;
+  logic seq_due_valid;
+  int seq_last_due;
+  int read_crossing;       // crossing being read, -1 when none
+  int read_start;
+  int crossing_total;      // crossings read since the start of the run
+  int crossing_count;      // crossings read since the core reset
+  strip_t [15:0] window_previous;
+  int epoch_read_edge [$];
+  int crossing_by_count [int];   // key epoch * 65536 + count
+
+  typedef struct packed {
+    logic [5:0] tag;
+    int count;
+    int read_edge;
+    int epoch;
+    int ncand;
+    logic [3:0] alive;
+    settings_t [3:0] cand;
+    logic [3:0][67:0][7:0] plane_energy;
+    logic [3:0][67:0] plane_veto;
+    logic [3:0] plane_unknown;
+    logic [3:0][255:0] ring;
+    int first_seen;
+    int last_seen;
+    int last_expected;
+    logic [31:0] prim_hash;
+    logic done;
+  } crossing_t;
+  crossing_t crossings [int];
+
+  typedef struct packed {
+    int crossing;
+    int step;
+    lanes_t [3:0] cand;
+  } expect_t;
+  expect_t expected [int];
+
+  // MODEL STATE: SETTINGS, REGISTERS, MAP
+  typedef struct packed {
+    int lo;
+    int hi;
+    settings_t value;
+  } setting_change_t;
+  setting_change_t setting_changes [$];
+  settings_t settings_initial;
+  logic [31:0] shadow [int];
+  logic [255:0] map_model [64];
+  logic map_known [64];
+  logic [255:0] staging_model;
+  logic staging_known;
+  int map_state;           // 0 idle, 1 busy, 2 not determined
+  int map_busy_until;
+  int map_pending_entry;
+  int map_pending_bank_until;
+
+  // MODEL STATE: COUNTERS AND EVENTS
+  int counter_value [COUNTERS];
+  int counter_slack [COUNTERS];  // extra counts the interface note leaves open
+  int history_edge [COUNTERS][$];
+  int history_value [COUNTERS][$];
+  logic daq_ready_known;
+  int last_accept_edge;
+
+  typedef struct packed {
+    int number;
+    int at;
+    int epoch;
+    int offset;
+    int written_low;
+    int written_high;
+  } event_t;
+  event_t events_expected [$];
+  int events_seen;
+  int events_aborted;
+  int events_lost;
+
+  // DAQ CHECKER STATE
+  int daq_word_index;      // -1 between events
+  event_t daq_event;
+  logic daq_event_empty;
+  int daq_event_crossing;
+  logic [3:0] daq_event_alive;
+  logic daq_reset_seen;
+  int daq_reset_edge;
+  logic daq_in_event;
+  int daq_headers;
+
+  // WORKLOAD FIGURES
+  int worst_latency;
+  int worst_occupancy;
+  logic print_crossings;
+
+  // AXI MASTER STATE
+  logic q_awready;
+  logic q_wready;
+  logic q_bvalid;
+  logic [1:0] q_bresp;
+  logic q_arready;
+  logic q_rvalid;
+  logic [31:0] q_rdata;
+  logic [1:0] q_rresp;
+  logic cfg_level_before;
+  logic cfg_rise;
+  int cfg_rise_count;
+  int cfg_rises_in_reset;
+  int cfg_reset_edge;
+  logic cfg_reset_seen;
+  logic axi_bready_hold;
+  int axi_ready_delay;
+  int axi_last_w_edge;
+  int axi_last_b_edge;
+  int axi_last_ar_edge;
+  int axi_last_r_edge;
+  logic axi_aborted;
+  logic cfg_monitor_on;
+  realtime cfg_change_time;
+  logic cfg_change_seen;
+  logic cfg_stopped_check;
+
+  event drive_event;
+  logic background_done;
+  event daq_drive_event;
+
+  // CLOCKS
+  initial begin
+    core_clk = 0;
+    edge_number = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9434;
+    #(period_ns / 2);
+    forever begin
+      #(period_ns / 2 - SAMPLE_LEAD);
+      core_sample();
+      #(SAMPLE_LEAD);
+      core_rise_time = $realtime;
+      core_clk = 1;
+      edge_number++;
+      #(period_ns / 2);
+      core_clk = 0;
+      cfg_rise = !cfg_level_before && cfg_clk_out === 1'b1;
+      if (cfg_rise)
+        cfg_rise_count++;
+      if (cfg_rst_n !== 1'b1 && cfg_rise)
+        cfg_rises_in_reset++;
+      else if (cfg_rst_n === 1'b1)
+        cfg_rises_in_reset = 0;
+      drive_links();
+      ->drive_event;
+    end
+  end
+
+  initial begin
+    daq_clk = 0;
+    daq_edge_number = 0;
+    #(0.7771);
+    forever begin
+      #(DAQ_HALF - SAMPLE_LEAD);
+      daq_sample();
+      #(SAMPLE_LEAD);
+      daq_clk = 1;
+      daq_edge_number++;
+      #(DAQ_HALF);
+      daq_clk = 0;
+      ->daq_drive_event;
+    end
+  end
+
+  // CFG_CLK_OUT MONITOR
+  always @(cfg_clk_out) begin
+    realtime now;
+    realtime length;
+    now = $realtime;
+    if (cfg_monitor_on) begin
+      if ($isunknown(cfg_clk_out))
+        report("cfg_clk_out unknown");
+      if (now != core_rise_time)
+        report($sformatf("cfg_clk_out changed at %0t, not at a core_clk rising edge", now));
+      if (cfg_stopped_check)
+        report("cfg_clk_out changed while it must stay stopped in core reset");
+      if (cfg_change_seen) begin
+        length = now - cfg_change_time;
+        if (cfg_clk_out == 1'b0 && (length < period_ns * 0.99 || length > period_ns * 1.01))
+          report($sformatf("cfg_clk_out high phase of %0.3f ns", length));
+        if (cfg_clk_out == 1'b1 && length < period_ns * 0.99)
+          report($sformatf("cfg_clk_out low phase of %0.3f ns", length));
+      end
+    end
+    cfg_change_time = now;
+    cfg_change_seen = 1;
+  end
+
+  // LINK DRIVER
+  function automatic void drive_links();
+    int upcoming;
+    logic [55:0] word;
+    logic [31:0] junk_high;
+    logic [31:0] junk_low;
+    upcoming = edge_number + 1;
+    if (traffic_remaining > 0 && traffic_base <= upcoming + 1)
+      schedule_crossing();
+    for (int lane = 0; lane < 16; lane++) begin
+      junk_high = rng_next(rng_junk);
+      junk_low = rng_next(rng_junk);
+      word = {junk_high[23:0], junk_low};
+      while (link_queue[lane].size() > 0 && link_queue[lane][0].at < upcoming) begin
+        report($sformatf("bench: lane %0d word for edge %0d was not sent", lane, link_queue[lane][0].at));
+        void'(link_queue[lane].pop_front());
+      end
+      if (link_queue[lane].size() > 0 && link_queue[lane][0].at == upcoming) begin
+        word = link_queue[lane].pop_front().word;
+        if (lane < 8)
+          energy_valid[lane] = 1'b1;
+        else
+          tag_valid[lane - 8] = 1'b1;
+      end else begin
+        if (lane < 8)
+          energy_valid[lane] = 1'b0;
+        else
+          tag_valid[lane - 8] = 1'b0;
+      end
+      if (lane < 8)
+        energy_data[40*lane +: 40] = word[39:0];
+      else
+        tag_data[56*(lane - 8) +: 56] = word;
+    end
+    l1a = 1'b0;
+    while (l1a_edges.size() > 0 && l1a_edges[0] < upcoming)
+      void'(l1a_edges.pop_front());
+    if (l1a_edges.size() > 0 && l1a_edges[0] == upcoming) begin
+      l1a = 1'b1;
+      void'(l1a_edges.pop_front());
+    end
+  endfunction
+
+  function automatic void schedule_crossing();
+    logic [5:0] tag;
+    logic [55:0] words [16][22];
+    int number;
+    int base;
+    int at;
+    logic [5:0] word_tag;
+    number = traffic_number;
+    base = traffic_base;
+    tag = 6'(number);
+    base_of_crossing[number] = base;
+    for (int lane = 0; lane < 8; lane++)
+      for (int k = 0; k < 22; k++) begin
+        words[lane][k][16:0] = random_energy_strip(rng_data);
+        words[lane][k][33:17] = random_energy_strip(rng_data);
+      end
+    for (int lane = 8; lane < 16; lane++)
+      for (int k = 0; k < 22; k++) begin
+        words[lane][k][24:0] = random_tag_strip(rng_data);
+        words[lane][k][49:25] = random_tag_strip(rng_data);
+      end
+    for (int lane = 0; lane < 16; lane++) begin
+      fault_t fault;
+      fault = '0;
+      foreach (faults[i])
+        if (faults[i].crossing == number && faults[i].lane == lane)
+          fault = faults[i];
+      word_tag = tag;
+      if (fault.kind == F_WRONG_TAG)
+        word_tag = tag + 6'(fault.param);
+      at = base + (lane < 8 ? energy_skew[lane] : tag_delay[lane - 8]);
+      if (fault.kind == F_LOST)
+        continue;
+      for (int k = 0; k < 22; k++) begin
+        link_word_t item;
+        if ((fault.kind == F_IDLE && k == fault.k) || (fault.kind == F_PAUSE && k == fault.k))
+          at += (fault.kind == F_IDLE) ? 1 : 3;
+        item.at = at;
+        if (lane < 8)
+          item.word = {16'd0, word_tag, words[lane][k][33:0]};
+        else
+          item.word = {word_tag, words[lane][k][49:0]};
+        if (!(fault.kind == F_DROP && k == fault.k))
+          link_queue[lane].push_back(item);
+        at++;
+      end
+      if (fault.kind == F_EXTRA) begin
+        link_word_t item;
+        logic [31:0] extra_low;
+        logic [31:0] extra_high;
+        extra_low = rng_next(rng_junk);
+        extra_high = rng_next(rng_junk);
+        item.at = at;
+        if (lane < 8)
+          item.word = {16'd0, word_tag, extra_high[1:0], extra_low};
+        else
+          item.word = {word_tag, extra_high[17:0], extra_low};
+        link_queue[lane].push_back(item);
+      end
+    end
+    traffic_number++;
+    traffic_remaining--;
+    traffic_base += spacing_pattern[traffic_pattern];
+    traffic_pattern = (traffic_pattern + 1) % 5;
+  endfunction
+
+  function automatic void flush_links();
+    for (int lane = 0; lane < 16; lane++)
+      link_queue[lane].delete();
+    traffic_remaining = 0;
+  endfunction
+
+  // COUNTERS
+  function automatic void counter_set(input int index, input int value, input int at);
+    counter_value[index] = value;
+    history_edge[index].push_back(at);
+    history_value[index].push_back(value);
+  endfunction
+
+  function automatic void counter_increment(input int index, input int at);
+    if (index == C_CROSSINGS)
+      counter_set(index, (counter_value[index] + 1) & 16'hFFFF, at);
+    else if (counter_value[index] < 16'hFFFF)
+      counter_set(index, counter_value[index] + 1, at);
+  endfunction
+
+  function automatic int counter_at(input int index, input int at);
+    int value;
+    value = 0;
+    foreach (history_edge[index][i])
+      if (history_edge[index][i] <= at)
+        value = history_value[index][i];
+    return value;
+  endfunction
+
+  function automatic logic counter_possible(input int index, input int value, input int from, input int to);
+    for (int slack = 0; slack <= counter_slack[index]; slack++) begin
+      if (counter_at(index, from) + slack == value)
+        return 1;
+      foreach (history_edge[index][i])
+        if (history_edge[index][i] > from && history_edge[index][i] <= to && history_value[index][i] + slack == value)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  // SETTINGS
+  function automatic settings_t settings_from_shadow();
+    settings_t value;
+    value.bank = shadow[A_CTRL][1];
+    value.spike_lo = shadow[A_SPIKE_WINDOW][3:0];
+    value.spike_hi = shadow[A_SPIKE_WINDOW][7:4];
+    value.fraction = shadow[A_SPIKE_FRACTION][3:0];
+    value.fg_threshold = shadow[A_FG_THRESHOLD][11:0];
+    value.lsb_shift = shadow[A_LSB_SHIFT][2:0];
+    value.flag_medium = shadow[A_FLAG_THRESHOLD][7:0];
+    value.flag_high = shadow[A_FLAG_THRESHOLD][15:8];
+    return value;
+  endfunction
+
+  function automatic void settings_changed(input int lo, input int hi);
+    setting_change_t change;
+    change.lo = lo;
+    change.hi = hi;
+    change.value = settings_from_shadow();
+    setting_changes.push_back(change);
+  endfunction
+
+  function automatic int settings_candidates(input int read_edge, output settings_t [3:0] cand);
+    settings_t base;
+    int count;
+    base = settings_initial;
+    foreach (setting_changes[i])
+      if (setting_changes[i].hi <= read_edge)
+        base = setting_changes[i].value;
+    cand[0] = base;
+    count = 1;
+    foreach (setting_changes[i])
+      if (setting_changes[i].lo <= read_edge && read_edge < setting_changes[i].hi && setting_changes[i].value != cand[count - 1]) begin
+        if (count == 4) begin
+          report("bench: more than three setting changes near one first read");
+          break;
+        end
+        cand[count] = setting_changes[i].value;
+        count++;
+      end
+    return count;
+  endfunction
+
+  function automatic void reset_shadow();
+    shadow[A_CTRL] = 0;
+    shadow[A_READ_LATENCY] = 120;
+    shadow[A_SPIKE_WINDOW] = 32'hF0;
+    shadow[A_SPIKE_FRACTION] = 4;
+    shadow[A_FG_THRESHOLD] = 0;
+    shadow[A_LSB_SHIFT] = 0;
+    shadow[A_FLAG_THRESHOLD] = 32'h8020;
+    shadow[A_L1A_OFFSET] = 1;
+    shadow[A_MAP_CTRL] = 0;
+    for (int i = 0; i < 8; i++)
+      shadow[A_MAP_DATA + 12'(4*i)] = 0;
+    staging_model = '0;
+    staging_known = 1;
+    map_state = 0;
+  endfunction
+
+  // MODEL: CORE RESET AND RUN
+  function automatic void model_core_reset(input int at);
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_active[lane] = 0;
+      lane_framed[lane] = 0;
+      lane_open[lane] = 0;
+      lane_tag_valid[lane] = 0;
+      lane_late[lane] = 0;
+      lane_seen_valid[lane] = 0;
+      lane_idle[lane] = 0;
+      for (int s = 0; s < 8; s++)
+        slot_state[lane][s] = 0;
+    end
+    seq_tag.delete();
+    seq_due.delete();
+    seq_last_valid = 0;
+    seq_due_valid = 0;
+    last_read_valid = 0;
+    for (int lane = 0; lane < 16; lane++)
+      tag_fifo[lane].delete();
+    if (read_crossing >= 0)
+      crossings[read_crossing].done = 1;
+    read_crossing = -1;
+    crossing_count = 0;
+    foreach (expected[e])
+      if (e > at)
+        expected.delete(e);
+    epoch_read_edge.delete();
+    core_epoch++;
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_set(i, 0, at);
+      counter_slack[i] = 0;
+    end
+    daq_ready_known = 0;
+  endfunction
+
+  // Lanes start unframed. A lane that is idle must stay idle for three
+  // edges, and a lane in mid-crossing must not start one in the window,
+  // because the edge at which the block wakes up is not exact.
+  function automatic void lanes_activate(input int at, input int window_start);
+    if (links_busy())
+      for (int lane = 8; lane < 16; lane++)
+        lane_exact[lane] = 0;
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_active[lane] = 1;
+      lane_framed[lane] = 0;
+      lane_open[lane] = 0;
+      lane_tag_valid[lane] = 0;
+      lane_late[lane] = 0;
+      lane_idle[lane] = 0;
+      lane_seen_valid[lane] = 0;
+      lane_guard[lane] = at + 3;
+      if (raw_valid[lane]) begin
+        if (raw_change_edge[lane] >= window_start)
+          report($sformatf("bench: lane %0d starts a crossing inside the wake-up window", lane));
+        lane_seen_valid[lane] = 1;
+        lane_seen_tag[lane] = raw_tag[lane];
+        lane_guard[lane] = at;
+      end
+    end
+  endfunction
+
+  function automatic void lanes_stop(input int window_start);
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lane_active[lane] && lane_tag_valid[lane] && (lane_open[lane] || lane_closed_edge[lane] >= window_start)) begin
+        slot_state[lane][lane_tag[lane][2:0]] = 3;
+        lane_exact[lane] = 0;
+      end
+      lane_active[lane] = 0;
+      lane_open[lane] = 0;
+    end
+  endfunction
+
+  function automatic void model_run_change(input logic value, input int window_start, input int settle);
+    note($sformatf("RUN %0d written, window %0d to %0d", value, window_start, settle));
+    if (run_pending)
+      report("bench: two RUN changes overlap");
+    run_pending = 1;
+    run_pending_value = value;
+    run_window_start = window_start;
+    run_pending_edge = settle;
+  endfunction
+
+  // MODEL: FRAMING
+  function automatic void close_crossing(input int lane, input int at);
+    lane_open[lane] = 0;
+    lane_closed_edge[lane] = at;
+    if (lane_count[lane] != 22) begin
+      if (slot_tag[lane][lane_tag[lane][2:0]] == lane_tag[lane] && slot_state[lane][lane_tag[lane][2:0]] == 1)
+        slot_state[lane][lane_tag[lane][2:0]] = 2;
+      counter_increment(C_LANE + lane, at);
+    end
+  endfunction
+
+  function automatic void buffer_write(input int lane, input int at, input pending_t item);
+    int entry;
+    entry = item.address % (lane < 8 ? 128 : 64);
+    buffer_written[lane][entry] = 1;
+    buffer_tag[lane][entry] = item.tag;
+    buffer_error[lane][entry] = item.error;
+    buffer_word[lane][entry] = item.word;
+    buffer_edge[lane][entry] = at;
+  endfunction
+
+  // Read pointer seen by the tag lanes: the word being read, or word 0 of
+  // the next crossing between crossings
+  function automatic int read_pointer(input int at);
+    if (read_crossing >= 0)
+      return (22 * int'(crossings[read_crossing].tag) + at - read_start) % 1408;
+    if (seq_tag.size() > 0)
+      return 22 * seq_tag[0];
+    if (last_read_valid)
+      return (22 * int'(last_read_tag) + 22) % 1408;
+    return -1;
+  endfunction
+
+  // Tag lanes write a word when its entry is free, else it waits in the
+  // eight-word FIFO; a word whose entry was already read is dropped as late.
+  function automatic void tag_lane_drain(input int lane, input int at);
+    int pointer;
+    pointer = read_pointer(at);
+    while (tag_fifo[lane].size() > 0) begin
+      pending_t item;
+      item = tag_fifo[lane][0];
+      if (pointer < 0 || (item.address - pointer + 1408) % 1408 < 64) begin
+        buffer_write(lane, at, item);
+        void'(tag_fifo[lane].pop_front());
+      end else if ((pointer - item.address + 1408) % 1408 >= 1 && (pointer - item.address + 1408) % 1408 <= 703) begin
+        counter_increment(C_LANE + lane, at);
+        void'(tag_fifo[lane].pop_front());
+      end else
+        break;
+    end
+  endfunction
+
+  function automatic void store_word(input int lane, input int at, input logic [55:0] word, input logic error);
+    pending_t item;
+    int pointer;
+    item.address = 22 * int'(lane_tag[lane]) + lane_count[lane];
+    item.tag = lane_tag[lane];
+    item.error = error;
+    item.word = word;
+    lane_count[lane]++;
+    if (lane < 8) begin
+      buffer_write(lane, at, item);
+      return;
+    end
+    pointer = read_pointer(at);
+    if (tag_fifo[lane].size() == 0 && (pointer < 0 || (item.address - pointer + 1408) % 1408 < 64))
+      buffer_write(lane, at, item);
+    else if (pointer >= 0 && (pointer - item.address + 1408) % 1408 >= 1 && (pointer - item.address + 1408) % 1408 <= 703)
+      counter_increment(C_LANE + lane, at);
+    else if (tag_fifo[lane].size() >= 8)
+      counter_increment(C_LANE + lane, at);
+    else
+      tag_fifo[lane].push_back(item);
+  endfunction
+
+  function automatic void open_crossing(input int lane, input int at, input logic [5:0] tag, input logic [55:0] word);
+    lane_open[lane] = 1;
+    lane_tag[lane] = tag;
+    lane_tag_valid[lane] = 1;
+    lane_count[lane] = 0;
+    lane_gap_mark[lane] = 0;
+    lane_late[lane] = 0;
+    slot_tag[lane][tag[2:0]] = tag;
+    slot_state[lane][tag[2:0]] = 1;
+    store_word(lane, at, word, 0);
+    if (lane < 8)
+      sequencer_start(lane, at, tag);
+  endfunction
+
+  function automatic void frame_lane(input int lane, input int at, input logic valid, input logic [55:0] word);
+    logic [5:0] tag;
+    logic start;
+    tag = lane < 8 ? word[39:34] : word[55:50];
+
+    // raw history, whatever the lane state
+    if (valid) begin
+      if (raw_idle[lane] >= 3 || raw_tag[lane] != tag)
+        raw_change_edge[lane] = at;
+      raw_tag[lane] = tag;
+      raw_idle[lane] = 0;
+    end else if (raw_idle[lane] < 1000)
+      raw_idle[lane]++;
+    raw_valid[lane] = valid;
+
+    if (!lane_active[lane])
+      return;
+    if (!valid) begin
+      if (lane_idle[lane] < 1000)
+        lane_idle[lane]++;
+      if (lane_framed[lane] && lane_open[lane] && lane_idle[lane] == 3)
+        close_crossing(lane, at);
+      return;
+    end
+    lane_last_word_edge[lane] = at;
+
+    if (!lane_framed[lane]) begin
+      if (at < lane_guard[lane] && !lane_seen_valid[lane])
+        report($sformatf("bench: lane %0d word too close to the wake-up edge", lane));
+      if (lane_seen_valid[lane] && tag != lane_seen_tag[lane] || lane_idle[lane] >= 3) begin
+        lane_framed[lane] = 1;
+        open_crossing(lane, at, tag, word);
+      end else begin
+        lane_seen_valid[lane] = 1;
+        lane_seen_tag[lane] = tag;
+      end
+      lane_idle[lane] = 0;
+      return;
+    end
+
+    start = !lane_tag_valid[lane] || tag != lane_tag[lane] || lane_idle[lane] >= 3;
+    if (start) begin
+      if (lane_open[lane])
+        close_crossing(lane, at);
+      if (lane_tag_valid[lane] && tag == lane_tag[lane]) begin
+        lane_late[lane] = 1;
+        counter_increment(C_LANE + lane, at);
+      end else
+        open_crossing(lane, at, tag, word);
+    end else if (lane_late[lane] || !lane_open[lane]) begin
+      counter_increment(C_LANE + lane, at);
+    end else begin
+      if (lane_idle[lane] >= 1)
+        lane_gap_mark[lane] = 1;
+      if (lane_count[lane] >= 22) begin
+        lane_count[lane]++;
+        counter_increment(C_LANE + lane, at);
+      end else
+        store_word(lane, at, word, lane_gap_mark[lane]);
+    end
+    lane_idle[lane] = 0;
+  endfunction
+
+  // MODEL: SEQUENCER
+  function automatic void sequencer_start(input int lane, input int at, input logic [5:0] tag);
+    int due;
+    last_energy_start_edge = at;
+    if (debug_level > 0)
+      $display("DEBUG start lane %0d tag %0d at %0d", lane, tag, at);
+    if (seq_last_valid && tag == seq_last_tag)
+      return;
+    due = at + int'(shadow[A_READ_LATENCY][7:0]);
+    if (seq_due_valid && due - seq_last_due < 22 || seq_tag.size() >= 8) begin
+      counter_increment(C_DROPPED, at);
+      return;
+    end
+    seq_tag.push_back(tag);
+    seq_due.push_back(due);
+    seq_last_valid = 1;
+    seq_last_tag = tag;
+    seq_due_valid = 1;
+    seq_last_due = due;
+  endfunction
+
+  // MODEL: READ STEPS
+  function automatic strip_t read_strip(input int lane, input logic [5:0] tag, input int step, input int half, input int at);
+    strip_t strip;
+    int depth;
+    int entry;
+    logic [55:0] word;
+    logic error;
+    depth = lane < 8 ? 128 : 64;
+    entry = (22 * int'(tag) + step) % depth;
+    strip = '0;
+    if (buffer_written[lane][entry] && buffer_edge[lane][entry] > at - 3 && buffer_tag[lane][entry] == tag)
+      report($sformatf("bench: lane %0d word %0d arrives too late for its read", lane, step));
+    if (slot_state[lane][tag[2:0]] == 3 && slot_tag[lane][tag[2:0]] == tag) begin
+      strip.unknown = 1;
+      return strip;
+    end
+    error = !(slot_state[lane][tag[2:0]] == 1 && slot_tag[lane][tag[2:0]] == tag);
+    error = error || !buffer_written[lane][entry] || buffer_tag[lane][entry] != tag || buffer_error[lane][entry];
+    if (error && debug_level > 0)
+      $display("DEBUG read lane %0d tag %0d step %0d half %0d slot %0d/%0d written %0d entry tag %0d error %0d", lane, tag,
+               step, half, slot_state[lane][tag[2:0]], slot_tag[lane][tag[2:0]], buffer_written[lane][entry],
+               buffer_tag[lane][entry], buffer_error[lane][entry]);
+    word = buffer_word[lane][entry];
+    if (lane < 8) begin
+      if (error)
+        strip.energy_error = 1;
+      else
+        strip.energy_fields = half == 0 ? word[16:0] : word[33:17];
+    end else begin
+      if (error)
+        strip.tag_error = 1;
+      else
+        strip.crystals = half == 0 ? word[24:0] : word[49:25];
+    end
+    return strip;
+  endfunction
+
+  function automatic void read_step(input int at);
+    crossing_t x;
+    int step;
+    strip_t [15:0] current;
+    strip_t [31:0] window;
+    strip_t [4:0] five;
+    strip_t energy_part;
+    strip_t tag_part;
+    expect_t item;
+    logic any_valid;
+    logic [255:0] entry;
+    int lane_index;
+    x = crossings[read_crossing];
+    step = at - read_start;
+
+    for (int j = 0; j < 16; j++) begin
+      energy_part = read_strip(j % 8, x.tag, step, j / 8, at);
+      tag_part = read_strip(8 + j % 8, x.tag, step, j / 8, at);
+      current[j] = energy_part;
+      current[j].crystals = tag_part.crystals;
+      current[j].tag_error = tag_part.tag_error;
+      current[j].unknown = energy_part.unknown | tag_part.unknown;
+    end
+    if (step == 0)
+      for (int j = 0; j < 16; j++) begin
+        window_previous[j] = '0;
+        window_previous[j].absent = 1;
+      end
+    window = {current, window_previous};
+
+    item = '0;
+    item.crossing = read_crossing;
+    item.step = step;
+    any_valid = 0;
+    for (int c = 0; c < x.ncand; c++) begin
+      lanes_t lanes;
+      lanes = '0;
+      lane_index = 0;
+      if (!map_known[32 * x.cand[c].bank + step])
+        report($sformatf("bench: map entry %0d read before it was loaded", 32 * x.cand[c].bank + step));
+      entry = map_model[32 * x.cand[c].bank + step];
+      for (int b = 0; b < 6; b++) begin
+        logic [32:0] field;
+        logic [11:0] prim;
+        logic [11:0] care;
+        int tower;
+        field = entry[33*b +: 33];
+        if (!field[0])
+          continue;
+        if (b >= 4) begin
+          report("bench: map uses a builder above 3");
+          continue;
+        end
+        for (int s = 0; s < 5; s++)
+          five[s] = window[field[8 + 5*s +: 5]];
+        build_tower(five, x.cand[c], prim, care);
+        tower = int'(field[7:1]);
+        lanes.valid[lane_index] = 1;
+        lanes.tower[lane_index] = 7'(tower);
+        lanes.prim[lane_index] = prim;
+        lanes.care[lane_index] = care;
+        lane_index++;
+        if (tower < TOWERS) begin
+          x.plane_energy[c][tower] = prim[7:0];
+          x.plane_veto[c][tower] = prim[9];
+          if (care[9:0] != 10'h3FF)
+            x.plane_unknown[c] = 1;
+        end
+      end
+      if (lane_index > 0)
+        any_valid = 1;
+      item.cand[c] = lanes;
+      if (c == 0)
+        for (int i = 0; i < 4; i++)
+          if (lanes.valid[i]) begin
+            x.prim_hash = mix(x.prim_hash, step);
+            x.prim_hash = mix(x.prim_hash, i);
+            x.prim_hash = mix(x.prim_hash, 32'(lanes.tower[i]));
+            x.prim_hash = mix(x.prim_hash, 32'(lanes.prim[i] & lanes.care[i]));
+            x.prim_hash = mix(x.prim_hash, 32'(lanes.care[i]));
+          end
+    end
+    if (any_valid) begin
+      expected[at + PRIM_DELAY] = item;
+      x.last_expected = at + PRIM_DELAY;
+    end
+    window_previous = current;
+
+    if (step == 21) begin
+      last_read_valid = 1;
+      last_read_tag = x.tag;
+      for (int c = 0; c < x.ncand; c++)
+        x.ring[c] = ring_words(x.plane_energy[c], x.plane_veto[c], x.cand[c], x.tag, 16'(x.count));
+      epoch_read_edge.push_back(read_start);
+      crossing_by_count[x.epoch * 65536 + x.count] = read_crossing;
+      read_crossing = -1;
+    end
+    crossings[item.crossing] = x;
+  endfunction
+
+  function automatic void start_read(input int at);
+    crossing_t x;
+    x = '0;
+    x.tag = 6'(seq_tag.pop_front());
+    void'(seq_due.pop_front());
+    x.count = crossing_count;
+    x.read_edge = at;
+    x.epoch = core_epoch;
+    x.ncand = settings_candidates(at, x.cand);
+    x.alive = 4'((1 << x.ncand) - 1);
+    x.first_seen = -1;
+    x.last_seen = -1;
+    x.prim_hash = 32'h811C9DC5;
+    crossing_count++;
+    counter_increment(C_CROSSINGS, at);
+    if (map_pending_entry >= 0)
+      for (int c = 0; c < x.ncand; c++)
+        if (x.cand[c].bank == 1'(map_pending_entry / 32))
+          report("bench: a crossing reads a bank with a map operation in flight");
+    read_crossing = crossing_total;
+    read_start = at;
+    crossings[crossing_total] = x;
+    crossing_total++;
+  endfunction
+
+  // MODEL: L1A
+  function automatic void model_l1a(input int at);
+    event_t item;
+    int written_low;
+    int written_high;
+    if (!core_reset_model && at < core_active_from)
+      counter_slack[C_REFUSED]++;
+    if (core_reset_model || at < core_active_from)
+      return;
+    if (!daq_ready_known) begin
+      counter_increment(C_REFUSED, at);
+      return;
+    end
+    if (last_accept_edge >= 0 && at - last_accept_edge < 79)
+      report("bench: L1A spacing below 79 cycles");
+    last_accept_edge = at;
+    written_low = 0;
+    written_high = 0;
+    foreach (epoch_read_edge[i]) begin
+      if (epoch_read_edge[i] + 21 + RING_WRITE_MARGIN < at)
+        written_low++;
+      if (epoch_read_edge[i] + 21 < at)
+        written_high++;
+    end
+    item.number = counter_value[C_ACCEPTED];
+    item.at = at;
+    item.epoch = core_epoch;
+    item.offset = int'(shadow[A_L1A_OFFSET][8:0]);
+    item.written_low = written_low;
+    item.written_high = written_high;
+    events_expected.push_back(item);
+    counter_increment(C_ACCEPTED, at);
+  endfunction
+
+  // CORE SAMPLE: OUTPUTS LEAVING AND INPUTS ARRIVING AT THE NEXT EDGE
+  function automatic void core_sample();
+    int at;
+    at = edge_number + 1;
+    cfg_level_before = cfg_clk_out === 1'b1;
+    q_awready = s_axi_awready;
+    q_wready = s_axi_wready;
+    q_bvalid = s_axi_bvalid;
+    q_bresp = s_axi_bresp;
+    q_arready = s_axi_arready;
+    q_rvalid = s_axi_rvalid;
+    q_rdata = s_axi_rdata;
+    q_rresp = s_axi_rresp;
+    if (outputs_trusted)
+      check_primitives(at);
+    if (cfg_rst_n !== 1'b1 && cfg_rises_in_reset >= 1 &&
+        {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'd0)
+      report("AXI ready or valid high during a configuration reset");
+    if (cfg_monitor_on && cfg_rst_n === 1'b1 &&
+        $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, s_axi_bresp, s_axi_rresp, s_axi_rdata}))
+      report("unknown value on an AXI output");
+    model_step(at);
+  endfunction
+
+  function automatic void check_primitives(input int at);
+    expect_t item;
+    crossing_t x;
+    logic [3:0] matched;
+    if ($isunknown({prim_valid, prim_data, prim_tower, prim_crossing, scan_out}))
+      report("unknown value on a primitive output");
+    if (scan_out !== 16'd0)
+      report("scan_out is not zero");
+    for (int i = 0; i < 4; i++)
+      if (!prim_valid[i] && (prim_data[12*i +: 12] != 0 || prim_tower[7*i +: 7] != 0))
+        report($sformatf("lane %0d invalid with data %03h tower %0d", i, prim_data[12*i +: 12], prim_tower[7*i +: 7]));
+    if (prim_valid == 0 && prim_crossing != 0)
+      report($sformatf("prim_crossing %0d with no lane valid", prim_crossing));
+    if (core_rst_n !== 1'b1 && prim_valid == 0) begin
+      if (expected.exists(at))
+        expected.delete(at);
+      return;
+    end
+    if (!expected.exists(at)) begin
+      if (prim_valid != 0)
+        report($sformatf("unexpected primitives: valid %b crossing %0d towers %0d %0d %0d %0d data %03h %03h %03h %03h",
+                         prim_valid, prim_crossing, prim_tower[6:0], prim_tower[13:7], prim_tower[20:14],
+                         prim_tower[27:21], prim_data[11:0], prim_data[23:12], prim_data[35:24], prim_data[47:36]));
+      return;
+    end
+    item = expected[at];
+    expected.delete(at);
+    x = crossings[item.crossing];
+    matched = '0;
+    for (int c = 0; c < x.ncand; c++) begin
+      logic ok;
+      lanes_t lanes;
+      lanes = item.cand[c];
+      ok = prim_valid == lanes.valid;
+      if (lanes.valid != 0 && prim_crossing != x.tag)
+        ok = 0;
+      for (int i = 0; i < 4; i++)
+        if (lanes.valid[i])
+          if (prim_tower[7*i +: 7] != lanes.tower[i] || ((prim_data[12*i +: 12] ^ lanes.prim[i]) & lanes.care[i]) != 0)
+            ok = 0;
+      matched[c] = ok;
+    end
+    if ((matched & x.alive) == 0) begin
+      lanes_t lanes;
+      lanes = item.cand[$clog2(x.alive & -x.alive)];
+      report($sformatf("crossing %0d (tag %0d) step %0d: expected valid %b crossing %0d", x.count, x.tag, item.step, lanes.valid, x.tag));
+      for (int i = 0; i < 4; i++)
+        $display("    lane %0d: expected tower %0d prim %03h care %03h, seen valid %b tower %0d prim %03h crossing %0d",
+                 i, lanes.tower[i], lanes.prim[i], lanes.care[i], prim_valid[i], prim_tower[7*i +: 7],
+                 prim_data[12*i +: 12], prim_crossing);
+    end else
+      x.alive = x.alive & matched;
+    if (prim_valid != 0) begin
+      if (x.first_seen < 0)
+        x.first_seen = at;
+      x.last_seen = at;
+    end
+    if (at == x.last_expected)
+      crossing_finished(item.crossing, x);
+    crossings[item.crossing] = x;
+  endfunction
+
+  function automatic void crossing_finished(input int index, inout crossing_t x);
+    logic [31:0] ring_hash;
+    x.done = 1;
+    if (x.first_seen >= 0) begin
+      if (x.last_seen - x.read_edge > worst_latency)
+        worst_latency = x.last_seen - x.read_edge;
+      if (x.last_seen - x.first_seen + 1 > worst_occupancy)
+        worst_occupancy = x.last_seen - x.first_seen + 1;
+    end
+    if (print_crossings) begin
+      ring_hash = 32'h811C9DC5;
+      for (int i = 0; i < 8; i++)
+        ring_hash = mix(ring_hash, x.ring[0][32*i +: 32]);
+      $display("XING count=%0d tag=%0d read=%0d prims=%08h ring=%08h unknown=%0d", x.count, x.tag, x.read_edge,
+               x.prim_hash, ring_hash, x.plane_unknown[0]);
+    end
+  endfunction
+
+  function automatic void model_step(input int at);
+    // core reset
+    if (core_rst_n !== 1'b1) begin
+      if (!core_reset_model) begin
+        model_core_reset(at);
+        outputs_trusted = 1;
+      end
+      core_reset_model = 1;
+      core_active_from = at + 1000000;
+    end else if (core_reset_model) begin
+      core_reset_model = 0;
+      core_active_from = at + 3;
+    end
+
+    // RUN change settles
+    if (run_pending && at == run_pending_edge) begin
+      run_pending = 0;
+      if (last_energy_start_edge >= run_window_start)
+        report("bench: a crossing starts inside a RUN change window");
+      if (run_model && !run_pending_value)
+        lanes_stop(run_window_start);
+      run_model = run_pending_value;
+      if (run_model && !core_reset_model && at >= core_active_from)
+        lanes_activate(at, run_window_start);
+    end
+    if (!core_reset_model && at == core_active_from && run_model)
+      lanes_activate(at, at - 3);
+
+    // links
+    for (int lane = 8; lane < 16; lane++)
+      tag_lane_drain(lane, at);
+    for (int lane = 0; lane < 8; lane++)
+      frame_lane(lane, at, energy_valid[lane], {16'd0, energy_data[40*lane +: 40]});
+    for (int lane = 0; lane < 8; lane++)
+      frame_lane(8 + lane, at, tag_valid[lane], tag_data[56*lane +: 56]);
+
+    // reads
+    if (!core_reset_model && at >= core_active_from) begin
+      if (read_crossing < 0 && seq_due.size() > 0 && seq_due[0] == at)
+        start_read(at);
+      else if (seq_due.size() > 0 && seq_due[0] <= at)
+        report("bench: a crossing is due while another is read");
+      if (read_crossing >= 0)
+        read_step(at);
+    end
+
+    if (l1a === 1'b1)
+      model_l1a(at);
+  endfunction
+
+  // DAQ SIDE
+  function automatic logic event_empty_allowed(input event_t item);
+    for (int w = item.written_low; w <= item.written_high; w++)
+      if (item.offset == 0 || item.offset > w)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int event_crossing(input event_t item, input int count);
+    int w;
+    w = count + item.offset;
+    if (item.offset == 0 || w < item.written_low || w > item.written_high)
+      return -1;
+    if (!crossing_by_count.exists(item.epoch * 65536 + count))
+      return -1;
+    return crossing_by_count[item.epoch * 65536 + count];
+  endfunction
+
+  function automatic void daq_sample();
+    logic [63:0] word;
+    if (daq_rst_n !== 1'b1) begin
+      if (!daq_reset_seen) begin
+        daq_reset_seen = 1;
+        daq_reset_edge = daq_edge_number + 1;
+        if (daq_word_index >= 0)
+          events_lost++;
+        daq_word_index = -1;
+        daq_in_event = 0;
+        events_lost += events_expected.size();
+        events_expected.delete();
+        daq_ready_known = 0;
+      end else if (daq_edge_number + 1 > daq_reset_edge && daq_valid !== 1'b0)
+        report("daq_valid high during a DAQ reset");
+      return;
+    end
+    daq_reset_seen = 0;
+    if (!outputs_trusted)
+      return;
+    if ($isunknown(daq_valid))
+      report("daq_valid unknown");
+    if (daq_valid !== 1'b1)
+      return;
+    if ($isunknown({daq_last, daq_data}))
+      report("daq_last or daq_data unknown while valid");
+    word = daq_data;
+
+    // abort word after a core reset
+    if (daq_word_index >= 1 && word == {4'hF, 60'd0}) begin
+      if (!daq_last)
+        report("abort word without daq_last");
+      if (daq_event.epoch == core_epoch)
+        report("abort word without a core reset");
+      events_aborted++;
+      daq_word_index = -1;
+      daq_in_event = 0;
+      return;
+    end
+
+    if (daq_word_index < 0) begin
+      daq_header(word);
+      return;
+    end
+
+    if (!daq_event_empty && daq_event_crossing >= 0) begin
+      crossing_t x;
+      logic [3:0] matched;
+      x = crossings[daq_event_crossing];
+      matched = '0;
+      for (int c = 0; c < x.ncand; c++)
+        if (x.ring[c][64*(daq_word_index - 1) +: 64] == word)
+          matched[c] = 1;
+      if (!x.plane_unknown[0] && (matched & daq_event_alive & x.alive) == 0)
+        report($sformatf("event %0d word %0d: expected %016h seen %016h", daq_event.number, daq_word_index,
+                         x.ring[0][64*(daq_word_index - 1) +: 64], word));
+      else
+        daq_event_alive = daq_event_alive & matched;
+    end else if (daq_event_empty && word != 0)
+      report($sformatf("empty event %0d word %0d is %016h", daq_event.number, daq_word_index, word));
+    if (daq_last != (daq_word_index == 4))
+      report($sformatf("event %0d word %0d daq_last %b", daq_event.number, daq_word_index, daq_last));
+    if (daq_word_index == 4 || daq_last) begin
+      daq_word_index = -1;
+      daq_in_event = 0;
+      events_seen++;
+    end else
+      daq_word_index++;
+  endfunction
+
+  function automatic void daq_header(input logic [63:0] word);
+    event_t item;
+    int count;
+    int index;
+    if (word[63:60] != 4'hA || word[59:49] != 0 || word[47:38] != 0) begin
+      report($sformatf("DAQ header expected, seen %016h", word));
+      return;
+    end
+    if (events_expected.size() == 0) begin
+      report($sformatf("DAQ event %016h with no accepted L1A", word));
+      return;
+    end
+    item = events_expected.pop_front();
+    daq_event = item;
+    daq_word_index = 1;
+    daq_in_event = 1;
+    daq_headers++;
+    if (daq_last)
+      report("daq_last on a header");
+    if (word[15:0] != 16'(item.number))
+      report($sformatf("event number %0d, expected %0d", word[15:0], item.number));
+    daq_event_empty = word[48];
+    daq_event_crossing = -1;
+    daq_event_alive = 4'hF;
+    count = int'(word[31:16]);
+    if (word[48]) begin
+      if (!event_empty_allowed(item))
+        report($sformatf("event %0d marked empty, written %0d to %0d, offset %0d", item.number, item.written_low,
+                         item.written_high, item.offset));
+      if (word[37:32] != 0 || word[31:16] != 0)
+        report("empty event with a tag or count");
+    end else begin
+      index = event_crossing(item, count);
+      if (index == -1)
+        report($sformatf("event %0d reads count %0d, written %0d to %0d, offset %0d", item.number, count,
+                         item.written_low, item.written_high, item.offset));
+      else if (index >= 0) begin
+        daq_event_crossing = index;
+        if (word[37:32] != crossings[index].tag)
+          report($sformatf("event %0d tag %0d, crossing %0d has tag %0d", item.number, word[37:32], count, crossings[index].tag));
+      end
+    end
+    if (print_crossings)
+      $display("EVENT number=%0d l1a=%0d empty=%0d count=%0d", item.number, item.at, word[48], count);
+  endfunction
+
+  // AXI MASTER
+  task automatic cfg_wait();
+    do
+      @(drive_event);
+    while (!cfg_rise);
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles)
+      @(drive_event);
+  endtask
+
+  task automatic wait_until_edge(input int at);
+    while (edge_number + 1 < at)
+      @(drive_event);
+  endtask
+
+  function automatic logic address_mapped(input logic [11:0] address);
+    if (address[1:0] != 0)
+      return 0;
+    if (address <= A_L1A_OFFSET || address == A_MAP_CTRL)
+      return 1;
+    if (address >= A_MAP_DATA && address <= A_MAP_DATA + 12'h1C)
+      return 1;
+    if (address >= A_CROSSINGS && address <= A_SEQ_DROPPED)
+      return 1;
+    if (address >= A_LANE_ERRORS && address <= A_LANE_ERRORS + 12'h3C)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic logic address_writable(input logic [11:0] address);
+    return address_mapped(address) && address != A_ID && address != A_STATUS && address < A_CROSSINGS;
+  endfunction
+
+  function automatic logic [31:0] register_mask(input logic [11:0] address);
+    case (address)
+      A_CTRL: return 32'h3;
+      A_READ_LATENCY: return 32'hFF;
+      A_SPIKE_WINDOW: return 32'hFF;
+      A_SPIKE_FRACTION: return 32'hF;
+      A_FG_THRESHOLD: return 32'hFFF;
+      A_LSB_SHIFT: return 32'h7;
+      A_FLAG_THRESHOLD: return 32'hFFFF;
+      A_L1A_OFFSET: return 32'h1FF;
+      A_MAP_CTRL: return 32'h13F;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic void model_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                      input logic [1:0] response, input int w_edge, input int b_edge);
+    logic [1:0] expected_response;
+    logic [31:0] merged;
+    logic [31:0] old;
+    logic busy_reject;
+    busy_reject = (address == A_MAP_CTRL || address >= A_MAP_DATA && address <= A_MAP_DATA + 12'h1C) && address_writable(address);
+    expected_response = address_writable(address) ? RESP_OKAY : RESP_SLVERR;
+    if (busy_reject && map_state == 1 && w_edge <= map_busy_until)
+      expected_response = RESP_SLVERR;
+    else if (busy_reject && map_state != 0) begin
+      note($sformatf("write of %03h while MAP_BUSY is not determined: response %0d", address, response));
+      expected_response = response;
+    end
+    if (response !== expected_response) begin
+      report($sformatf("write %03h: response %0d, expected %0d", address, response, expected_response));
+      return;
+    end
+    if (response != RESP_OKAY)
+      return;
+    old = shadow[address];
+    merged = old;
+    for (int i = 0; i < 4; i++)
+      if (strobe[i])
+        merged[8*i +: 8] = data[8*i +: 8];
+    if (address == A_CTRL && strobe[0] && data[2])
+      for (int i = C_ACCEPTED; i < COUNTERS; i++) begin
+        counter_set(i, 0, b_edge);
+        counter_slack[i] = 0;
+        if (i >= C_LANE)
+          lane_exact[i - C_LANE] = 1;
+      end
+    shadow[address] = merged & register_mask(address);
+    if (address == A_CTRL && shadow[A_CTRL][0] != old[0])
+      model_run_change(shadow[A_CTRL][0], w_edge, b_edge + 4);
+    if (address >= A_CTRL && address <= A_FLAG_THRESHOLD && address != A_STATUS && address != A_READ_LATENCY)
+      settings_changed(b_edge + 1, b_edge + 4);
+    if (address >= A_MAP_DATA && address <= A_MAP_DATA + 12'h1C)
+      staging_model[32 * int'((address - A_MAP_DATA) >> 2) +: 32] = shadow[address];
+    if (address == A_MAP_CTRL) begin
+      int entry;
+      entry = int'(shadow[A_MAP_CTRL][5:0]);
+      if (shadow[A_MAP_CTRL][8]) begin
+        staging_model = map_model[entry];
+        staging_known = map_known[entry];
+        for (int i = 0; i < 8; i++)
+          shadow[A_MAP_DATA + 12'(4*i)] = staging_model[32*i +: 32];
+      end else begin
+        map_model[entry] = staging_model;
+        map_known[entry] = staging_known;
+        map_pending_entry = entry;
+      end
+      map_state = 2;
+      if (read_crossing >= 0 && b_edge < read_start + 18) begin
+        map_state = 1;
+        map_busy_until = read_start + 18;
+      end
+    end
+  endfunction
+
+  // Returns 1 when the read data is determined and was checked
+  function automatic void model_read(input logic [11:0] address, input logic [31:0] data, input logic [1:0] response,
+                                     input int ar_edge, input int r_edge);
+    logic [31:0] expected_data;
+    logic check;
+    int counter;
+    expected_data = 0;
+    check = 1;
+    counter = -1;
+    if (!address_mapped(address)) begin
+      if (response !== RESP_SLVERR || data !== 0)
+        report($sformatf("read %03h: response %0d data %08h, expected SLVERR and 0", address, response, data));
+      return;
+    end
+    if (response !== RESP_OKAY) begin
+      report($sformatf("read %03h: response %0d", address, response));
+      return;
+    end
+    case (address)
+      A_ID: expected_data = ID_VALUE;
+      A_STATUS: begin
+        check = 0;
+        if (data[31:2] != 0)
+          report($sformatf("STATUS reserved bits %08h", data));
+        if (map_state == 0 && data[0])
+          report("STATUS.MAP_BUSY set with no map operation");
+        if (map_state == 1 && r_edge <= map_busy_until && !data[0])
+          report("STATUS.MAP_BUSY clear during a map operation that must wait");
+      end
+      A_MAP_CTRL: begin
+        check = 0;
+        if ((data & 32'h7FFF_FFFF) != shadow[A_MAP_CTRL])
+          report($sformatf("MAP_CTRL %08h, expected %08h", data, shadow[A_MAP_CTRL]));
+        if (map_state == 0 && data[31])
+          report("MAP_CTRL.BUSY set with no map operation");
+        if (map_state == 1 && r_edge <= map_busy_until && !data[31])
+          report("MAP_CTRL.BUSY clear during a map operation that must wait");
+        if (!data[31] && map_state != 0) begin
+          map_state = 0;
+          map_pending_entry = -1;
+        end
+      end
+      A_CROSSINGS: counter = C_CROSSINGS;
+      A_L1A_ACCEPTED: counter = C_ACCEPTED;
+      A_L1A_REFUSED: counter = C_REFUSED;
+      A_SEQ_DROPPED: counter = C_DROPPED;
+      default: begin
+        if (address >= A_LANE_ERRORS)
+          counter = C_LANE + int'((address - A_LANE_ERRORS) >> 2);
+        else if (address >= A_MAP_DATA && address <= A_MAP_DATA + 12'h1C) begin
+          expected_data = shadow[address];
+          if (!staging_known || map_state != 0)
+            check = 0;
+        end else
+          expected_data = shadow[address];
+      end
+    endcase
+    if (counter >= 0) begin
+      check = 0;
+      if (data[31:16] != 0)
+        report($sformatf("counter %03h upper bits %08h", address, data));
+      if (counter >= C_LANE && !lane_exact[counter - C_LANE])
+        note($sformatf("LANE_ERRORS%0d = %0d not checked after a restart in traffic", counter - C_LANE, data[15:0]));
+      else if (!counter_possible(counter, int'(data[15:0]), ar_edge - 6, r_edge))
+        report($sformatf("counter %03h = %0d, expected %0d", address, data[15:0], counter_at(counter, r_edge)));
+    end
+    if (check && data !== expected_data)
+      report($sformatf("read %03h = %08h, expected %08h", address, data, expected_data));
+  endfunction
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic aw_done;
+    logic w_done;
+    int delay;
+    cfg_wait();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1;
+    s_axi_bready = 0;
+    aw_done = 0;
+    w_done = 0;
+    axi_aborted = 0;
+    delay = axi_ready_delay;
+    while (!(aw_done && w_done)) begin
+      cfg_wait();
+      if (cfg_rst_n !== 1'b1) begin
+        axi_aborted = 1;
+        break;
+      end
+      if (s_axi_awvalid && q_awready) begin
+        aw_done = 1;
+        s_axi_awvalid = 0;
+      end
+      if (s_axi_wvalid && q_wready) begin
+        w_done = 1;
+        s_axi_wvalid = 0;
+        axi_last_w_edge = edge_number;
+      end
+    end
+    while (!axi_aborted) begin
+      if (!axi_bready_hold && delay == 0)
+        s_axi_bready = 1;
+      if (delay > 0)
+        delay--;
+      cfg_wait();
+      if (cfg_rst_n !== 1'b1) begin
+        axi_aborted = 1;
+        break;
+      end
+      if (s_axi_bready && q_bvalid)
+        break;
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    if (axi_aborted)
+      return;
+    axi_last_b_edge = edge_number;
+    model_write(address, data, strobe, q_bresp, axi_last_w_edge, axi_last_b_edge);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, input logic aligned = 1);
+    int delay;
+    if (aligned)
+      cfg_wait();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1;
+    s_axi_rready = 0;
+    axi_aborted = 0;
+    delay = axi_ready_delay;
+    do begin
+      cfg_wait();
+      if (cfg_rst_n !== 1'b1) begin
+        axi_aborted = 1;
+        break;
+      end
+    end while (!q_arready);
+    s_axi_arvalid = 0;
+    axi_last_ar_edge = edge_number;
+    while (!axi_aborted) begin
+      if (delay == 0)
+        s_axi_rready = 1;
+      else
+        delay--;
+      cfg_wait();
+      if (cfg_rst_n !== 1'b1) begin
+        axi_aborted = 1;
+        break;
+      end
+      if (s_axi_rready && q_rvalid)
+        break;
+    end
+    s_axi_rready = 0;
+    data = q_rdata;
+    if (axi_aborted)
+      return;
+    axi_last_r_edge = edge_number;
+    model_read(address, q_rdata, q_rresp, axi_last_ar_edge, axi_last_r_edge);
+  endtask
+
+  // Write and read presented at the same edge
+  task automatic axi_write_and_read(input logic [11:0] write_address, input logic [31:0] data,
+                                    input logic [11:0] read_address, output logic [31:0] read_data);
+    logic aw_done;
+    logic w_done;
+    logic ar_done;
+    logic b_done;
+    logic r_done;
+    int guard;
+    cfg_wait();
+    s_axi_awaddr = write_address;
+    s_axi_awvalid = 1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1;
+    s_axi_bready = 1;
+    s_axi_araddr = read_address;
+    s_axi_arvalid = 1;
+    s_axi_rready = 1;
+    {aw_done, w_done, ar_done, b_done, r_done} = '0;
+    guard = 0;
+    while (!(b_done && r_done) && guard < 100) begin
+      cfg_wait();
+      guard++;
+      if (s_axi_bready && q_bvalid && aw_done && w_done) begin
+        b_done = 1;
+        s_axi_bready = 0;
+        axi_last_b_edge = edge_number;
+        model_write(write_address, data, 4'hF, q_bresp, axi_last_w_edge, axi_last_b_edge);
+      end
+      if (s_axi_rready && q_rvalid && ar_done) begin
+        r_done = 1;
+        s_axi_rready = 0;
+        read_data = q_rdata;
+        if (q_rresp != RESP_OKAY)
+          report("simultaneous read: response not OKAY");
+      end
+      if (s_axi_awvalid && q_awready) begin
+        aw_done = 1;
+        s_axi_awvalid = 0;
+      end
+      if (s_axi_wvalid && q_wready) begin
+        w_done = 1;
+        s_axi_wvalid = 0;
+        axi_last_w_edge = edge_number;
+      end
+      if (s_axi_arvalid && q_arready) begin
+        ar_done = 1;
+        s_axi_arvalid = 0;
+      end
+    end
+    if (guard >= 100)
+      report("simultaneous read and write did not complete");
+  endtask
+
+  task automatic read_expect(input logic [11:0] address);
+    logic [31:0] data;
+    axi_read(address, data);
+  endtask
+
+  task automatic write_check(input logic [11:0] address, input logic [31:0] data);
+    axi_write(address, data);
+    read_expect(address);
+  endtask
+
+  task automatic poll_daq_ready();
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      axi_read(A_STATUS, data);
+      tries++;
+    end while (!data[1] && tries < 200);
+    if (!data[1])
+      report("STATUS.DAQ_READY stays low");
+    daq_ready_known = 1;
+    if (daq_word_index >= 0 && daq_event.epoch != core_epoch)
+      report("an event cut by the core reset was not closed with daq_last");
+    while (events_expected.size() > 0 && events_expected[0].epoch != core_epoch) begin
+      void'(events_expected.pop_front());
+      events_lost++;
+    end
+  endtask
+
+  task automatic poll_map_idle();
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      axi_read(A_MAP_CTRL, data);
+      tries++;
+    end while (data[31] && tries < 200);
+    if (data[31])
+      report("MAP_CTRL.BUSY stays set");
+  endtask
+
+  task automatic map_write_entry(input int entry, input logic [255:0] value);
+    for (int i = 0; i < 8; i++)
+      axi_write(A_MAP_DATA + 12'(4*i), value[32*i +: 32]);
+    axi_write(A_MAP_CTRL, 32'(entry));
+    poll_map_idle();
+  endtask
+
+  logic [255:0] map_file [32];
+
+  task automatic load_map(input int bank, input logic alternate);
+    for (int step = 0; step < STEPS; step++)
+      map_write_entry(32 * bank + step, alternate ? alternate_entry(step) : map_file[step]);
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(input int cycles);
+    core_rst_n = 0;
+    core_wait(cycles);
+    core_rst_n = 1;
+  endtask
+
+  task automatic cfg_reset_until(input int cfg_cycles);
+    int start;
+    cfg_rst_n = 0;
+    cfg_reset_edge = edge_number + 1;
+    start = cfg_rise_count;
+    while (cfg_rise_count - start < cfg_cycles)
+      @(drive_event);
+    cfg_rst_n = 1;
+  endtask
+
+  task automatic daq_reset_pulse(input int cycles);
+    @(daq_drive_event);
+    daq_rst_n = 0;
+    repeat (cycles)
+      @(daq_drive_event);
+    daq_rst_n = 1;
+  endtask
+
+  // cfg registers return to reset values
+  function automatic void model_cfg_reset(input int at);
+    logic run_before;
+    run_before = shadow[A_CTRL][0];
+    reset_shadow();
+    map_pending_entry = -1;
+    settings_changed(at, at + 6);
+    if (run_before)
+      model_run_change(0, at, at + 6);
+  endfunction
+
+  always @(negedge cfg_rst_n) begin
+    if (outputs_trusted)
+      model_cfg_reset(edge_number + 1);
+  end
+
+  // Power-on reset: every reset low, cfg held 16 cfg_clk_out cycles after the core
+  task automatic power_on();
+    fork
+      begin
+        core_wait(24);
+        core_rst_n = 1;
+        core_wait(4);
+        cfg_reset_until(18);
+      end
+      begin
+        repeat (20)
+          @(daq_drive_event);
+        daq_rst_n = 1;
+      end
+    join
+    cfg_monitor_on = 1;
+    core_wait(4);
+    poll_daq_ready();
+  endtask
+
+  // TRAFFIC
+  task automatic configure(input settings_t value, input int latency, input int offset);
+    axi_write(A_READ_LATENCY, 32'(latency));
+    axi_write(A_SPIKE_WINDOW, {24'd0, value.spike_hi, value.spike_lo});
+    axi_write(A_SPIKE_FRACTION, 32'(value.fraction));
+    axi_write(A_FG_THRESHOLD, 32'(value.fg_threshold));
+    axi_write(A_LSB_SHIFT, 32'(value.lsb_shift));
+    axi_write(A_FLAG_THRESHOLD, {16'd0, value.flag_high, value.flag_medium});
+    axi_write(A_L1A_OFFSET, 32'(offset));
+  endtask
+
+  task automatic start_traffic(input int count, input int lead);
+    traffic_base = edge_number + 1 + lead;
+    traffic_first_base = traffic_base;
+    traffic_pattern = 0;
+    traffic_remaining = count;
+  endtask
+
+  task automatic wait_traffic_done();
+    int guard;
+    guard = 0;
+    while ((traffic_remaining > 0 || links_busy()) && guard < 200000) begin
+      @(drive_event);
+      guard++;
+    end
+  endtask
+
+  function automatic logic links_busy();
+    for (int lane = 0; lane < 16; lane++)
+      if (link_queue[lane].size() > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic drain();
+    wait_traffic_done();
+    while (read_crossing >= 0 || seq_due.size() > 0)
+      @(drive_event);
+    core_wait(60);
+    while (l1a_edges.size() > 0)
+      @(drive_event);
+    core_wait(120);
+  endtask
+
+  task automatic check_counters();
+    read_expect(A_CROSSINGS);
+    read_expect(A_L1A_ACCEPTED);
+    read_expect(A_L1A_REFUSED);
+    read_expect(A_SEQ_DROPPED);
+    for (int lane = 0; lane < 16; lane++)
+      read_expect(A_LANE_ERRORS + 12'(4*lane));
+  endtask
+
+  // Next crossing base edge at least 'ahead' edges from now
+  function automatic int next_base(input int ahead);
+    int base;
+    int pattern;
+    int remaining;
+    base = traffic_base;
+    pattern = traffic_pattern;
+    remaining = traffic_remaining;
+    while (base < edge_number + 1 + ahead) begin
+      base += spacing_pattern[pattern];
+      pattern = (pattern + 1) % 5;
+      remaining--;
+    end
+    if (remaining <= 0)
+      return -1;
+    return base;
+  endfunction
+
+  function automatic int next_due(input int ahead);
+    foreach (seq_due[i])
+      if (seq_due[i] >= edge_number + 1 + ahead)
+        return seq_due[i];
+    return -1;
+  endfunction
+
+  task automatic wait_mid_crossing(input int offset);
+    int base;
+    base = next_base(4);
+    if (base < 0)
+      report("bench: no crossing ahead");
+    else
+      wait_until_edge(base + offset);
+  endtask
+
+  function automatic void default_links();
+    energy_skew = '{0, 1, 2, 0, 1, 0, 2, 1};
+    for (int lane = 0; lane < 8; lane++)
+      tag_delay[lane] = 26 * (1 + lane % 4) + 1;
+  endfunction
+
+  function automatic int latency_for_links();
+    int latency;
+    latency = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (tag_delay[lane] > latency)
+        latency = tag_delay[lane];
+      if (energy_skew[lane] > latency)
+        latency = energy_skew[lane];
+    end
+    return latency + 4;
+  endfunction
+
+  function automatic settings_t default_settings();
+    settings_t value;
+    value.bank = 0;
+    value.spike_lo = 3;
+    value.spike_hi = 12;
+    value.fraction = 4;
+    value.fg_threshold = 40;
+    value.lsb_shift = 1;
+    value.flag_medium = 20;
+    value.flag_high = 90;
+    return value;
+  endfunction
+
+  // L1As keep the trigger rules' spacing of 79 cycles
+  function automatic void schedule_l1a(input int at);
+    if (at < last_scheduled_l1a + 79)
+      at = last_scheduled_l1a + 79;
+    l1a_edges.push_back(at);
+    last_scheduled_l1a = at;
+  endfunction
+
+  function automatic void periodic_l1a(input int first, input int last, input int spacing);
+    for (int at = first; at < last; at += spacing)
+      schedule_l1a(at);
+  endfunction
+
+  task automatic bring_up(input settings_t value, input int latency, input int offset, input logic both_banks);
+    configure(value, latency, offset);
+    load_map(0, 0);
+    if (both_banks)
+      load_map(1, 1);
+    axi_write(A_CTRL, {30'd0, value.bank, 1'b1});
+    core_wait(30);
+  endtask
+
+  task automatic finish_checks();
+    drain();
+    check_counters();
+    if (daq_word_index >= 0)
+      report("an event is still open on the DAQ side");
+    if (events_expected.size() > 0)
+      report($sformatf("%0d accepted events never sent", events_expected.size()));
+    foreach (expected[e])
+      if (e > edge_number) begin
+        report("primitives still expected at the end");
+        break;
+      end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    settings_t value;
+    int count;
+    int first;
+    int latency;
+    int offset;
+    int at;
+    string line;
+    for (int lane = 0; lane < 8; lane++)
+      energy_skew[lane] = int'(rng_next(rng_params) % 3);
+    begin
+      int low;
+      low = energy_skew[0];
+      foreach (energy_skew[i])
+        if (energy_skew[i] < low)
+          low = energy_skew[i];
+      foreach (energy_skew[i])
+        energy_skew[i] -= low;
+    end
+    begin
+      int lags [8];
+      int a;
+      int b;
+      for (int lane = 0; lane < 8; lane++)
+        lags[lane] = 1 + int'(rng_next(rng_params) % 4);
+      a = int'(rng_next(rng_params) % 8);
+      b = int'(rng_next(rng_params) % 8);
+      if (b == a)
+        b = (a + 1) % 8;
+      lags[a] = 1;
+      lags[b] = 4;
+      for (int lane = 0; lane < 8; lane++)
+        tag_delay[lane] = 26 * lags[lane] + 1;
+    end
+    value.bank = 0;
+    value.spike_lo = 4'(rng_next(rng_params) % 6);
+    value.spike_hi = 4'(9 + rng_next(rng_params) % 7);
+    value.fraction = 4'(rng_next(rng_params) % 9);
+    value.fg_threshold = 12'(rng_next(rng_params) % 256);
+    value.lsb_shift = 3'(rng_next(rng_params) % 4);
+    value.flag_medium = 8'(8 + rng_next(rng_params) % 40);
+    value.flag_high = 8'(40 + rng_next(rng_params) % 100);
+    offset = 1 + int'(rng_next(rng_params) % 6);
+    first = int'(rng_next(rng_params) % 64);
+    count = 70;
+    latency = latency_for_links();
+
+    bring_up(value, latency, offset, 0);
+    traffic_number = first;
+    start_traffic(count, 20);
+    at = traffic_first_base + 300 + int'(rng_next(rng_l1a) % 64);
+    while (at < traffic_first_base + count * 26 + 100) begin
+      l1a_edges.push_back(at);
+      at += 79 + int'(rng_next(rng_l1a) % 64);
+    end
+
+    line = $sformatf("STIM seed=%0d crossings=%0d first=%0d base=%0d latency=%0d offset=%0d settings=%0d,%0d,%0d,%0d,%0d,%0d,%0d skew=",
+                     seed, count, first, traffic_first_base, latency, offset, value.spike_lo, value.spike_hi,
+                     value.fraction, value.fg_threshold, value.lsb_shift, value.flag_medium, value.flag_high);
+    for (int lane = 0; lane < 8; lane++)
+      line = {line, $sformatf("%0d%s", energy_skew[lane], lane < 7 ? "," : "")};
+    line = {line, " delay="};
+    for (int lane = 0; lane < 8; lane++)
+      line = {line, $sformatf("%0d%s", tag_delay[lane], lane < 7 ? "," : "")};
+    line = {line, " l1a="};
+    foreach (l1a_edges[i])
+      line = {line, $sformatf("%0d%s", l1a_edges[i], i < l1a_edges.size() - 1 ? "," : "")};
+    $display("%s", line);
+    print_crossings = 1;
+    finish_checks();
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    $display("FIGURE crossing_cycles %0d", worst_occupancy);
+    if (crossing_count != count)
+      report($sformatf("%0d crossings read, %0d sent", crossing_count, count));
+  endtask
+
+  task automatic test_link_errors();
+    settings_t value;
+    default_links();
+    value = default_settings();
+    bring_up(value, latency_for_links(), 2, 0);
+    traffic_number = 10;
+    faults.push_back('{13, 2, F_DROP, 10, 0});
+    faults.push_back('{15, 5, F_IDLE, 7, 0});
+    faults.push_back('{17, 11, F_WRONG_TAG, 0, 58});
+    faults.push_back('{19, 6, F_WRONG_TAG, 0, 58});
+    faults.push_back('{21, 1, F_PAUSE, 12, 0});
+    faults.push_back('{23, 14, F_LOST, 0, 0});
+    faults.push_back('{25, 7, F_EXTRA, 0, 0});
+    faults.push_back('{27, 8, F_DROP, 4, 0});
+    faults.push_back('{29, 13, F_EXTRA, 0, 0});
+    faults.push_back('{31, 10, F_IDLE, 3, 0});
+    start_traffic(30, 20);
+    periodic_l1a(traffic_first_base + 400, traffic_first_base + 30 * 26, 97);
+    finish_checks();
+  endtask
+
+  task automatic test_core_reset();
+    settings_t value;
+    int release_edge;
+    int rises;
+    int base;
+    logic [31:0] data;
+    default_links();
+    value = default_settings();
+    bring_up(value, latency_for_links(), 1, 0);
+    traffic_number = 40;
+    start_traffic(40, 20);
+    periodic_l1a(traffic_first_base + 200, traffic_first_base + 300, 80);
+    wait_until_edge(traffic_first_base + 12 * 26);
+
+    // reset from a mid-crossing edge, released 16 cycles later in mid-crossing
+    base = next_base(10);
+    wait_until_edge(base - 10);
+    core_rst_n = 0;
+    background_done = 0;
+    fork
+      begin
+        core_wait(1);
+        axi_bready_hold = 1;
+        axi_write(A_L1A_OFFSET, 32'd3);
+        background_done = 1;
+      end
+    join_none
+    core_wait(5);
+    if (cfg_clk_out !== 1'b0)
+      report("cfg_clk_out not stopped low 5 cycles into the core reset");
+    cfg_stopped_check = 1;
+    core_wait(10);
+    cfg_stopped_check = 0;
+    rises = cfg_rise_count;
+    core_rst_n = 1;
+    release_edge = edge_number + 1;
+    l1a = 1'b1;
+    core_wait(7);
+    if (cfg_rise_count == rises)
+      report("cfg_clk_out did not restart within four cycles of the core leaving reset");
+    axi_bready_hold = 0;
+    while (!background_done)
+      @(drive_event);
+    read_expect(A_L1A_OFFSET);
+    check_counters();
+    poll_daq_ready();
+    periodic_l1a(edge_number + 20, traffic_first_base + 40 * 26, 83);
+    finish_checks();
+  endtask
+
+  task automatic test_cfg_reset();
+    settings_t value;
+    logic [31:0] data;
+    default_links();
+    value = default_settings();
+    value.lsb_shift = 2;
+    value.fraction = 6;
+    bring_up(value, latency_for_links(), 1, 0);
+    traffic_number = 0;
+    start_traffic(70, 20);
+    periodic_l1a(traffic_first_base + 170, traffic_first_base + 10 * 26, 85);
+    wait_until_edge(traffic_first_base + 10 * 26);
+    wait_mid_crossing(6);
+    background_done = 0;
+    fork
+      begin
+        axi_write(A_FG_THRESHOLD, 32'd77);
+        background_done = 1;
+      end
+    join_none
+    core_wait(3);
+    cfg_reset_until(16);
+    while (!background_done)
+      @(drive_event);
+
+    // access in the first cycle after the reset ends
+    axi_read(A_READ_LATENCY, data, 0);
+    for (int address = 0; address < 12'h060; address += 4)
+      read_expect(12'(address));
+    core_wait(300);
+    check_counters();
+
+    // restart
+    wait_mid_crossing(8);
+    configure(value, latency_for_links(), 1);
+    wait_mid_crossing(8);
+    axi_write(A_CTRL, 32'd1);
+    periodic_l1a(edge_number + 250, edge_number + 900, 90);
+    finish_checks();
+  endtask
+
+  task automatic test_daq_reset();
+    settings_t value;
+    int guard;
+    default_links();
+    value = default_settings();
+    bring_up(value, latency_for_links(), 1, 0);
+    traffic_number = 20;
+    start_traffic(40, 20);
+    periodic_l1a(traffic_first_base + 300, traffic_first_base + 600, 85);
+    wait_until_edge(traffic_first_base + 660);
+    schedule_l1a(edge_number + 3);
+    guard = 0;
+    while (!daq_in_event && guard < 1000) begin
+      @(daq_drive_event);
+      guard++;
+    end
+    if (!daq_in_event)
+      report("no event started on the DAQ side");
+    daq_reset_pulse(16);
+    @(drive_event);
+    l1a = 1'b1;
+    core_wait(2);
+    poll_daq_ready();
+    periodic_l1a(edge_number + 20, traffic_first_base + 40 * 26, 81);
+    finish_checks();
+  endtask
+
+  task automatic test_core_reset_daq();
+    settings_t value;
+    int guard;
+    default_links();
+    value = default_settings();
+    bring_up(value, latency_for_links(), 1, 0);
+    traffic_number = 30;
+    start_traffic(16, 20);
+    periodic_l1a(traffic_first_base + 300, traffic_first_base + 400, 80);
+    wait_until_edge(traffic_first_base + 470);
+    schedule_l1a(edge_number + 3);
+    guard = 0;
+    while (!daq_in_event && guard < 1000) begin
+      @(drive_event);
+      guard++;
+    end
+    if (!daq_in_event)
+      report("no event started on the DAQ side");
+    flush_links();
+    core_reset_pulse(16);
+    core_wait(20);
+    poll_daq_ready();
+
+    // events into the freshly reset ring are empty
+    periodic_l1a(edge_number + 10, edge_number + 200, 80);
+    core_wait(220);
+    traffic_number = 5;
+    start_traffic(16, 20);
+    periodic_l1a(traffic_first_base + 200, traffic_first_base + 16 * 26 + 100, 79);
+    finish_checks();
+    if (events_aborted == 0)
+      note("the core reset found the event complete, so no abort word was sent");
+  endtask
+
+  task automatic test_all_resets();
+    settings_t value;
+    for (int round = 0; round < 3; round++) begin
+      int at;
+      rng_params = rng_seed(seed + round, 3);
+      for (int lane = 0; lane < 8; lane++) begin
+        energy_skew[lane] = int'(rng_next(rng_params) % 3);
+        tag_delay[lane] = 26 * (1 + int'(rng_next(rng_params) % 4)) + 1;
+      end
+      energy_skew[int'(rng_next(rng_params) % 8)] = 0;
+      value = default_settings();
+      value.lsb_shift = 3'(rng_next(rng_params) % 3);
+      bring_up(value, latency_for_links(), 1 + round, 0);
+      traffic_number = int'(rng_next(rng_params) % 64);
+      start_traffic(14, 20);
+      periodic_l1a(traffic_first_base + 250, traffic_first_base + 14 * 26, 100);
+      at = traffic_first_base + 100 + int'(rng_next(rng_params) % 200);
+      wait_until_edge(at);
+
+      // all three resets at once, each at its minimum length
+      flush_links();
+      l1a_edges.delete();
+      daq_rst_n = 0;
+      cfg_rst_n = 0;
+      core_rst_n = 0;
+      fork
+        begin
+          core_wait(16);
+          core_rst_n = 1;
+          cfg_reset_until(16);
+        end
+        begin
+          repeat (17)
+            @(daq_drive_event);
+          daq_rst_n = 1;
+        end
+      join
+      core_wait(4);
+      poll_daq_ready();
+      traffic_number = int'(rng_next(rng_params) % 64);
+      value.lsb_shift = 3'(rng_next(rng_params) % 3);
+      bring_up(value, latency_for_links(), 2, 0);
+      start_traffic(12, 20);
+      periodic_l1a(traffic_first_base + 250, traffic_first_base + 12 * 26 + 60, 90);
+      finish_checks();
+    end
+  endtask
+
+  task automatic test_l1a_rate();
+    settings_t value;
+    default_links();
+    value = default_settings();
+    bring_up(value, latency_for_links(), 3, 0);
+
+    // an empty ring: offsets past the written count, then offset 0
+    periodic_l1a(edge_number + 10, edge_number + 10 + 3 * 79, 79);
+    core_wait(3 * 79 + 30);
+    axi_write(A_L1A_OFFSET, 32'd0);
+    schedule_l1a(edge_number + 10);
+    core_wait(100);
+    axi_write(A_L1A_OFFSET, 32'd4);
+
+    traffic_number = 50;
+    start_traffic(36, 20);
+    periodic_l1a(traffic_first_base + 100, traffic_first_base + 36 * 26 + 80, 79);
+    finish_checks();
+  endtask
+
+  // Write a setting so that its response lands near a first read
+  task automatic write_near_read(input logic [11:0] address, input logic [31:0] data, input int lead);
+    int due;
+    due = next_due(40);
+    if (due < 0)
+      due = next_due(4);
+    if (due < 0) begin
+      axi_write(address, data);
+      return;
+    end
+    wait_until_edge(due - lead);
+    axi_write(address, data);
+    note($sformatf("write %03h: response at edge %0d, first read at %0d", address, axi_last_b_edge, due));
+  endtask
+
+  task automatic test_settings();
+    settings_t value;
+    default_links();
+    value = default_settings();
+    bring_up(value, latency_for_links(), 2, 1);
+    traffic_number = 60;
+    start_traffic(48, 20);
+    periodic_l1a(traffic_first_base + 300, traffic_first_base + 48 * 26, 87);
+    wait_until_edge(traffic_first_base + 150);
+
+    write_near_read(A_LSB_SHIFT, 32'd3, 7);
+    write_near_read(A_LSB_SHIFT, 32'd0, 6);
+    write_near_read(A_SPIKE_WINDOW, 32'h0000_A2, 5);
+    write_near_read(A_SPIKE_FRACTION, 32'd1, 8);
+    write_near_read(A_FG_THRESHOLD, 32'd10, 4);
+    write_near_read(A_FLAG_THRESHOLD, 32'h0000_300C, 6);
+    write_near_read(A_LSB_SHIFT, 32'd2, 5);
+
+    // commit into the inactive bank, then switch banks near a first read
+    map_write_entry(32 + 5, interleaved_entry(5));
+    map_write_entry(32 + 21, interleaved_entry(21));
+    write_near_read(A_CTRL, 32'd3, 6);
+    write_near_read(A_SPIKE_FRACTION, 32'd8, 7);
+    core_wait(150);
+    map_write_entry(3, alternate_entry(3));
+    write_near_read(A_CTRL, 32'd1, 5);
+    write_near_read(A_FLAG_THRESHOLD, 32'h0000_1005, 7);
+    finish_checks();
+  endtask
+
+  task automatic test_run_toggle();
+    settings_t value;
+    default_links();
+    value = default_settings();
+    bring_up(value, latency_for_links(), 1, 0);
+    traffic_number = 33;
+    start_traffic(60, 20);
+    periodic_l1a(traffic_first_base + 300, traffic_first_base + 60 * 26, 95);
+    wait_until_edge(traffic_first_base + 10 * 26);
+
+    // stop with traffic running, then restart
+    wait_mid_crossing(6);
+    axi_write(A_CTRL, 32'd0);
+    core_wait(200);
+    wait_mid_crossing(6);
+    axi_write(A_CTRL, 32'd1);
+    core_wait(400);
+
+    // stop, let the links fall idle, then restart both
+    wait_mid_crossing(6);
+    axi_write(A_CTRL, 32'd0);
+    wait_traffic_done();
+    core_wait(300);
+    axi_write(A_CTRL, 32'd1);
+    core_wait(40);
+    start_traffic(12, 20);
+    periodic_l1a(traffic_first_base + 200, traffic_first_base + 12 * 26 + 40, 90);
+    finish_checks();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [11:0] writable [$];
+    logic [11:0] protected_addresses [$];
+    logic [255:0] entry;
+    settings_t value;
+
+    // reset values, before anything is written
+    for (int address = 0; address < 12'h100; address += 4)
+      read_expect(12'(address));
+    read_expect(12'h800);
+    read_expect(12'hFFC);
+
+    // read and write with byte strobes
+    writable = '{A_CTRL, A_READ_LATENCY, A_SPIKE_WINDOW, A_SPIKE_FRACTION, A_FG_THRESHOLD, A_LSB_SHIFT,
+                 A_FLAG_THRESHOLD, A_L1A_OFFSET, A_MAP_DATA, A_MAP_DATA + 12'h4, A_MAP_DATA + 12'h8,
+                 A_MAP_DATA + 12'hC, A_MAP_DATA + 12'h10, A_MAP_DATA + 12'h14, A_MAP_DATA + 12'h18,
+                 A_MAP_DATA + 12'h1C};
+    foreach (writable[i]) begin
+      logic [31:0] ones;
+      ones = writable[i] == A_CTRL ? 32'hFFFF_FFFA : 32'hFFFF_FFFF;
+      axi_write(writable[i], ones);
+      read_expect(writable[i]);
+      for (int strobe = 1; strobe < 16; strobe += 3) begin
+        pattern = rng_next(rng_params);
+        if (writable[i] == A_CTRL)
+          pattern = pattern & 32'hFFFF_FFFA;
+        axi_write(writable[i], pattern, 4'(strobe));
+        read_expect(writable[i]);
+      end
+      axi_ready_delay = i % 3;
+    end
+    axi_ready_delay = 0;
+
+    // read-only and unmapped writes
+    protected_addresses = '{A_ID, A_STATUS, A_CROSSINGS, A_L1A_ACCEPTED, A_L1A_REFUSED, A_SEQ_DROPPED, A_LANE_ERRORS,
+                            A_LANE_ERRORS + 12'h3C, 12'h028, 12'h034, 12'h060, 12'h090, 12'h100, 12'hFFC};
+    foreach (protected_addresses[i]) begin
+      axi_write(protected_addresses[i], 32'h5A5A_A5A5);
+      read_expect(protected_addresses[i]);
+    end
+
+    // simultaneous write and read
+    axi_write_and_read(A_FG_THRESHOLD, 32'h0000_0ABC, A_FG_THRESHOLD, data);
+    if (data != 32'h0000_0ABC)
+      report($sformatf("simultaneous read returned %08h, expected the new value 00000abc", data));
+    axi_write_and_read(A_LSB_SHIFT, 32'd5, A_FG_THRESHOLD, data);
+    if (data != 32'h0000_0ABC)
+      report($sformatf("read beside a write returned %08h", data));
+
+    // map commit and load back
+    entry = {rng_next(rng_params), rng_next(rng_params), rng_next(rng_params), rng_next(rng_params),
+             rng_next(rng_params), rng_next(rng_params), rng_next(rng_params), rng_next(rng_params)};
+    map_write_entry(45, entry);
+    for (int i = 0; i < 8; i++)
+      axi_write(A_MAP_DATA + 12'(4*i), 32'd0);
+    axi_write(A_MAP_CTRL, 32'h0000_0100 | 32'd45);
+    poll_map_idle();
+    for (int i = 0; i < 8; i++)
+      read_expect(A_MAP_DATA + 12'(4*i));
+    read_expect(A_MAP_CTRL);
+
+    // traffic with known link errors
+    default_links();
+    value = default_settings();
+    bring_up(value, latency_for_links(), 1, 0);
+    traffic_number = 7;
+    faults.push_back('{10, 2, F_EXTRA, 0, 0});
+    faults.push_back('{12, 12, F_DROP, 9, 0});
+    start_traffic(24, 20);
+    periodic_l1a(traffic_first_base + 300, traffic_first_base + 24 * 26, 120);
+    wait_until_edge(traffic_first_base + 400);
+
+    // a map operation while a crossing is read must wait, and BUSY rejects writes
+    begin
+      int due;
+      due = next_due(30);
+      wait_until_edge(due - 4);
+      axi_write(A_MAP_CTRL, 32'd50);
+      axi_write(A_MAP_DATA, 32'h1234_5678);
+      axi_write(A_MAP_CTRL, 32'd51);
+      read_expect(A_MAP_CTRL);
+      read_expect(A_STATUS);
+      poll_map_idle();
+      read_expect(A_MAP_CTRL);
+    end
+
+    drain();
+    check_counters();
+
+    // CLEAR keeps RUN and CROSSINGS
+    axi_write(A_CTRL, 32'h5);
+    check_counters();
+    read_expect(A_CTRL);
+    finish_checks();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(200us);
+    report("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("debug=%d", debug_level))
+      debug_level = 0;
+    rng_data = rng_seed(seed, 1);
+    rng_l1a = rng_seed(seed, 2);
+    rng_params = rng_seed(seed, 3);
+    rng_junk = rng_seed(seed, 4);
+
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    daq_rst_n = 0;
+    scan_clk = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    energy_valid = '0;
+    energy_data = '0;
+    tag_valid = '0;
+    tag_data = '0;
+    l1a = 0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    error_count = 0;
+    outputs_trusted = 0;
+    core_reset_model = 0;
+    core_active_from = 1000000;
+    core_epoch = 0;
+    run_model = 0;
+    run_pending = 0;
+    last_energy_start_edge = -1000;
+    read_crossing = -1;
+    last_read_valid = 0;
+    crossing_total = 0;
+    crossing_count = 0;
+    traffic_remaining = 0;
+    traffic_number = 0;
+    map_pending_entry = -1;
+    daq_ready_known = 0;
+    last_accept_edge = -1000;
+    last_scheduled_l1a = -1000;
+    daq_word_index = -1;
+    daq_reset_seen = 0;
+    daq_in_event = 0;
+    worst_latency = 0;
+    worst_occupancy = 0;
+    print_crossings = 0;
+    cfg_rise_count = 0;
+    cfg_rises_in_reset = 0;
+    cfg_level_before = 0;
+    cfg_rise = 0;
+    axi_bready_hold = 0;
+    axi_ready_delay = 0;
+    cfg_monitor_on = 0;
+    cfg_change_seen = 0;
+    cfg_stopped_check = 0;
+    events_seen = 0;
+    events_aborted = 0;
+    events_lost = 0;
+    daq_headers = 0;
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_active[lane] = 0;
+      lane_framed[lane] = 0;
+      lane_open[lane] = 0;
+      lane_tag_valid[lane] = 0;
+      lane_exact[lane] = 1;
+      lane_closed_edge[lane] = -1000;
+      lane_last_word_edge[lane] = -1000;
+      raw_valid[lane] = 0;
+      raw_tag[lane] = 0;
+      raw_idle[lane] = 1000;
+      raw_change_edge[lane] = -1000;
+      lane_guard[lane] = 0;
+      for (int s = 0; s < 8; s++) begin
+        slot_state[lane][s] = 0;
+        slot_tag[lane][s] = 0;
+      end
+      for (int e = 0; e < 128; e++) begin
+        buffer_written[lane][e] = 0;
+        buffer_tag[lane][e] = 0;
+        buffer_error[lane][e] = 0;
+        buffer_word[lane][e] = 0;
+        buffer_edge[lane][e] = -1000;
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      map_model[i] = '0;
+      map_known[i] = 0;
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_set(i, 0, 0);
+      counter_slack[i] = 0;
+    end
+    reset_shadow();
+    shadow[A_ID] = ID_VALUE;
+    settings_initial = settings_from_shadow();
+
+    // the map file must match the interleaved order
+    for (int i = 0; i < 32; i++)
+      map_file[i] = 'x;
+    $readmemh("tests/cases/map_interleaved.hex", map_file);
+    for (int step = 0; step < STEPS; step++)
+      if (map_file[step] !== interleaved_entry(step))
+        report($sformatf("tests/cases/map_interleaved.hex entry %0d differs from the interleaved order", step));
+
+    $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "link_errors": test_link_errors();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "daq_reset": test_daq_reset();
+      "core_reset_daq": test_core_reset_daq();
+      "all_resets": test_all_resets();
+      "l1a_rate": test_l1a_rate();
+      "settings": test_settings();
+      "run_toggle": test_run_toggle();
+      "registers": test_registers();
+      default: report($sformatf("unknown test %s", test_name));
+    endcase
+    $display("crossings read %0d, events %0d seen, %0d aborted, %0d lost", crossing_total, events_seen,
+             events_aborted, events_lost);
+    finish_run();
+  end
+
+endmodule
