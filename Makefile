@@ -21,3 +21,7 @@ include flow/flow.mk
 
 clean:
 	rm -rf build/*
+
+# Runs an OpenROAD script of one's own inside the flow's environment
+sta-script:
+	$(ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT))

@@ -1,0 +1,68 @@
+export DESIGN_NAME     = tcc_top
+export DESIGN_NICKNAME = tcc
+export PLATFORM        = asap7
+
+TCC_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TCC_ROOT     := $(patsubst %/,%,$(dir $(TCC_FLOW_DIR)))
+export TCC_FLOW_DIR
+
+# DESIGN
+# The macro models under rtl/macros are for simulation only. The macros
+# enter synthesis and layout as black boxes from their LEF and Liberty.
+TCC_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(TCC_ROOT)/design.json"))["files"] if not f.startswith("rtl/macros/")))' 2>/dev/null)
+export VERILOG_FILES ?= $(addprefix $(TCC_ROOT)/,$(TCC_RTL_FILES))
+export SDC_FILE       = $(TCC_FLOW_DIR)/constraints/tcc_func.sdc
+
+TCC_MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256 fakeram_256x128
+TCC_MACRO_LIBS = $(foreach macro,$(TCC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(TCC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(TCC_MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIER_SEPARATOR   = /
+export CORNER                 = WC
+export ASAP7_USE_VT           = RVT LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 943.4
+export ADDER_MAP_FILE        :=
+export SYNTH_ARGS             = -noabc
+export SYNTH_SCRIPT           = $(TCC_FLOW_DIR)/scripts/synth.tcl
+
+# TIMING CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TCC_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TCC_MACRO_LIBS)
+
+# FLOORPLAN
+export TCC_UTILIZATION  = 52
+export TCC_ASPECT_RATIO = 1.4
+export TCC_KEEPOUT_SIZE = 30 25
+export TCC_CORE_MARGIN  = 2.16
+export TCC_MACRO_EDGE_GAP   = 15
+export TCC_MACRO_COLUMN_GAP = 15
+export TCC_MACRO_STACK_GAP  = 1.08
+export TCC_RING_PAIR_GAP    = 20
+export TCC_MAP_KEEPOUT_GAP  = 0
+export TCC_MIN_CORRIDOR     = 5
+export TCC_PIN_EDGE_MARGIN  = 2
+export TCC_PIN_LAYERS       = M4 M5
+export PRE_FLOORPLAN_TCL  = $(TCC_FLOW_DIR)/scripts/floorplan_size.tcl
+export FOOTPRINT_TCL      = $(TCC_FLOW_DIR)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TCC_FLOW_DIR)/scripts/scan_replace.tcl
+export TAPCELL_TCL        = $(TCC_FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL            = $(TCC_FLOW_DIR)/scripts/pdn.tcl
+
+# Scan swap leaves the synchronizers and the divider as they are
+export TCC_SCAN_EXCLUDE = */u_stage0 */u_stage1 *cfg_divider_q*
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.65
+export POST_GLOBAL_PLACE_TCL  = $(TCC_FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(TCC_FLOW_DIR)/scripts/place_connect.tcl

@@ -1,0 +1,91 @@
+# PHYSICAL FLOW
+# Each stage runs when the content of its inputs changes. The stamp name
+# carries a hash of those inputs, so file dates play no part.
+
+FLOW_ROOT    := $(patsubst %/flow/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tcc/base
+FLOW_STAMPS  := $(FLOW_WORK)/stamps
+FLOW_CORES   := 8
+
+# The macro models under rtl/macros are left out of synthesis
+FLOW_RTL ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(FLOW_ROOT)/design.json"))["files"] if not f.startswith("rtl/macros/")))' 2>/dev/null))
+
+# The platform overwrites DONT_USE_CELLS, so the flow sets it on the command
+# line. DFFHQx4 has no scan twin, so synthesis must not use it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+  VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Settings of the named sections of config.mk, headed by comments in capitals
+flow_settings = $(shell awk -v names='$(1)' 'BEGIN { split(names, list, " "); for (i in list) wanted[list[i]] = 1; keep = 1 } \
+  /^# [A-Z ]+$$/ { keep = ($$2 in wanted) } keep' $(FLOW_ROOT)/flow/config.mk | sha256sum)
+flow_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
+
+FLOW_SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_ROOT)/flow/scripts/synth.tcl $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc)
+FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,floorplan_size.tcl floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl)
+FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl)
+
+FLOW_SYNTH_HASH     := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(ORFS) $(call flow_settings,DESIGN SYNTHESIS TIMING))
+FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH) $(call flow_settings,FLOORPLAN ROUTING))
+FLOW_PLACE_HASH     := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH) $(call flow_settings,PLACEMENT))
+
+FLOW_SYNTH_STAMP     := $(FLOW_STAMPS)/synth.$(FLOW_SYNTH_HASH)
+FLOW_FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOW_FLOORPLAN_HASH)
+FLOW_PLACE_STAMP     := $(FLOW_STAMPS)/place.$(FLOW_PLACE_HASH)
+
+.PHONY: synth floorplan place flow-check flow-rtl
+
+flow-rtl:
+	@test -n "$(strip $(FLOW_RTL))" || { echo "flow: no RTL files (design.json has no file list)"; exit 1; }
+	@for file in $(FLOW_RTL); do test -f $$file || { echo "flow: missing $$file"; exit 1; }; done
+
+# SYNTHESIS
+synth: $(FLOW_SYNTH_STAMP)
+
+$(FLOW_SYNTH_STAMP): | flow-rtl
+	rm -f $(FLOW_STAMPS)/synth.* $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.*
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+# FLOORPLAN
+floorplan: $(FLOW_FLOORPLAN_STAMP)
+
+$(FLOW_FLOORPLAN_STAMP): | $(FLOW_SYNTH_STAMP)
+	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.*
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+# PLACEMENT
+place: $(FLOW_PLACE_STAMP)
+
+$(FLOW_PLACE_STAMP): | $(FLOW_FLOORPLAN_STAMP)
+	rm -f $(FLOW_STAMPS)/place.*
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	touch $@
+
+# CHECKS
+FLOW_CHECK_DIR := $(FLOW_WORK)/check
+
+# All three checks run, and the target fails if any of them fails
+flow-check: $(FLOW_PLACE_STAMP)
+	rm -rf $(FLOW_CHECK_DIR) && mkdir -p $(FLOW_CHECK_DIR)
+	@cd $(FLOW_ROOT); failed=""; \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/flow_check.tcl TCC_CHECK_DIR=$(FLOW_CHECK_DIR) \
+	  TCC_CHECK_DB=$(FLOW_RESULTS)/3_place.odb TCC_CHECK_SDC=$(FLOW_ROOT)/flow/constraints/tcc_func.sdc \
+	  > $(FLOW_CHECK_DIR)/flow_check.log 2>&1 || failed="$$failed flow_check"; \
+	grep "^flow-check" $(FLOW_CHECK_DIR)/flow_check.log; \
+	grep -q "^flow-check: passed" $(FLOW_CHECK_DIR)/flow_check.log || failed="$$failed flow_check"; \
+	signoff run signoff/tcc.toml --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_CHECK_DIR)/signoff -j $(FLOW_CORES) \
+	  || failed="$$failed signoff_early"; \
+	openroad -no_init -exit -threads $(FLOW_CORES) scripts/check_floorplan.tcl \
+	  > $(FLOW_CHECK_DIR)/check_floorplan.log 2>&1 || failed="$$failed check_floorplan"; \
+	grep -E "^(PASS|FAIL)|^check_floorplan|^Error" $(FLOW_CHECK_DIR)/check_floorplan.log; \
+	grep -q "^check_floorplan: all items met" $(FLOW_CHECK_DIR)/check_floorplan.log || failed="$$failed check_floorplan"; \
+	if [ -n "$$failed" ]; then echo "flow-check failed:$$(echo $$failed | tr " " "\n" | sort -u | tr "\n" " ")"; exit 1; fi

@@ -1,0 +1,96 @@
+# SCAN CHAINS
+# Scan flops are grouped by the clock root that they hang on, the chains
+# are shared among the roots by flop count, and each root's flops are cut
+# into vertical stripes, one chain a stripe. A chain runs north along the
+# west half of its stripe and back south along the east half, so that it
+# starts and ends near the scan pins on the south edge.
+set block [ord::get_db_block]
+
+proc clock_root {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return [$net getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return [$inst getName]
+    }
+  }
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  dict lappend flops [clock_root [$inst findITerm CLK]] [list $x $y $inst]
+}
+
+set chain_count [llength [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+set total 0
+dict for {root members} $flops { incr total [llength $members] }
+
+# One chain for each root, then the rest by largest remainder
+set shares {}
+set given 0
+dict for {root members} $flops {
+  set exact [expr {double($chain_count - [dict size $flops]) * [llength $members] / $total}]
+  dict set shares $root [expr {1 + int($exact)}]
+  dict set remainders $root [expr {$exact - int($exact)}]
+  incr given [expr {1 + int($exact)}]
+}
+foreach root [lmap pair [lsort -real -decreasing -index 1 [lmap {key value} $remainders {list $key $value}]] {lindex $pair 0}] {
+  if {$given >= $chain_count} break
+  dict incr shares $root
+  incr given
+}
+
+set chains {}
+dict for {root members} $flops {
+  set share [dict get $shares $root]
+  set members [lsort -integer -index 0 $members]
+  set size [expr {int(ceil(double([llength $members]) / $share))}]
+  for {set stripe 0} {$stripe < $share} {incr stripe} {
+    set part [lrange $members [expr {$stripe * $size}] [expr {($stripe + 1) * $size - 1}]]
+    set half [expr {[llength $part] / 2}]
+    set north [lsort -integer -index 1 [lrange $part 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 1 [lrange $part $half end]]
+    lappend chains [lmap member [concat $north $south] {lindex $member 2}]
+  }
+}
+
+set index 0
+foreach chain $chains {
+  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous $scan_in
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # The scan output leaves its tie cell for the last flop of the chain
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$tie_net getITerms]] == 0} { odb::dbNet_destroy $tie_net }
+  }
+  puts "Scan chain $index: [llength $chain] flops on [clock_root [[lindex $chain 0] findITerm CLK]]"
+  incr index
+}
