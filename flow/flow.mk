@@ -4,10 +4,11 @@
 
 FLOW_ROOT    := $(patsubst %/flow/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_WORK    := $(FLOW_ROOT)/build/flow
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tcc/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
-FLOW_CORES   := 8
+FLOW_CORES   ?= 8
+FLOW_VIEWS   ?= $(FLOW_ROOT)/build/views
 
 # The macro models under rtl/macros are left out of synthesis
 FLOW_RTL ?= $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(FLOW_ROOT)/design.json"))["files"] if not f.startswith("rtl/macros/")))' 2>/dev/null))
@@ -20,6 +21,10 @@ ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -C $(
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# The build folder and the thread count are left out of the hashes, so that
+# a copied build folder keeps its stages.
+FLOW_ORFS_SETTINGS = $(filter-out WORK_HOME=% NUM_CORES=%,$(ORFS))
+
 # Settings of the named sections of config.mk, headed by comments in capitals
 flow_settings = $(shell awk -v names='$(1)' 'BEGIN { split(names, list, " "); for (i in list) wanted[list[i]] = 1; keep = 1 } \
   /^# [A-Z ]+$$/ { keep = ($$2 in wanted) } keep' $(FLOW_ROOT)/flow/config.mk | sha256sum)
@@ -27,17 +32,33 @@ flow_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
 
 FLOW_SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_ROOT)/flow/scripts/synth.tcl $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc)
 FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,floorplan_size.tcl floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl)
-FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl)
+FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl clock_cluster.tcl)
+FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl cts_repair.tcl)
+FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl stage_report.tcl)
+FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl)
+FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl
 
-FLOW_SYNTH_HASH     := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(ORFS) $(call flow_settings,DESIGN SYNTHESIS TIMING))
+FLOW_SYNTH_HASH     := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_ORFS_SETTINGS) $(call flow_settings,DESIGN SYNTHESIS TIMING))
 FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH) $(call flow_settings,FLOORPLAN ROUTING))
 FLOW_PLACE_HASH     := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH) $(call flow_settings,PLACEMENT))
+FLOW_CTS_HASH       := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_HASH) $(call flow_settings,CLOCK))
+FLOW_ROUTE_HASH     := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH) $(call flow_settings,GLOBAL))
+FLOW_FINAL_HASH     := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_HASH) $(call flow_settings,FINISH))
+FLOW_VIEWS_HASH     := $(call flow_hash,$(FLOW_VIEWS_INPUTS),$(FLOW_FINAL_HASH) $(FLOW_VIEWS))
 
 FLOW_SYNTH_STAMP     := $(FLOW_STAMPS)/synth.$(FLOW_SYNTH_HASH)
 FLOW_FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOW_FLOORPLAN_HASH)
 FLOW_PLACE_STAMP     := $(FLOW_STAMPS)/place.$(FLOW_PLACE_HASH)
+FLOW_CTS_STAMP       := $(FLOW_STAMPS)/cts.$(FLOW_CTS_HASH)
+FLOW_ROUTE_STAMP     := $(FLOW_STAMPS)/route.$(FLOW_ROUTE_HASH)
+FLOW_FINAL_STAMP     := $(FLOW_STAMPS)/final.$(FLOW_FINAL_HASH)
+FLOW_VIEWS_STAMP     := $(FLOW_STAMPS)/views.$(FLOW_VIEWS_HASH)
 
-.PHONY: synth floorplan place flow-check flow-rtl
+# Each stage removes the stamps of the stages after it
+FLOW_STAGES = synth floorplan place cts route final views
+flow_later = $(foreach stage,$(wordlist $(1),$(words $(FLOW_STAGES)),$(FLOW_STAGES)),$(FLOW_STAMPS)/$(stage).*)
+
+.PHONY: synth floorplan place cts route final views layout flow-check flow-rtl
 
 flow-rtl:
 	@test -n "$(strip $(FLOW_RTL))" || { echo "flow: no RTL files (design.json has no file list)"; exit 1; }
@@ -47,7 +68,7 @@ flow-rtl:
 synth: $(FLOW_SYNTH_STAMP)
 
 $(FLOW_SYNTH_STAMP): | flow-rtl
-	rm -f $(FLOW_STAMPS)/synth.* $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.*
+	rm -f $(call flow_later,1)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	mkdir -p $(FLOW_STAMPS) && touch $@
@@ -56,7 +77,7 @@ $(FLOW_SYNTH_STAMP): | flow-rtl
 floorplan: $(FLOW_FLOORPLAN_STAMP)
 
 $(FLOW_FLOORPLAN_STAMP): | $(FLOW_SYNTH_STAMP)
-	rm -f $(FLOW_STAMPS)/floorplan.* $(FLOW_STAMPS)/place.*
+	rm -f $(call flow_later,2)
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@
@@ -65,10 +86,59 @@ $(FLOW_FLOORPLAN_STAMP): | $(FLOW_SYNTH_STAMP)
 place: $(FLOW_PLACE_STAMP)
 
 $(FLOW_PLACE_STAMP): | $(FLOW_FLOORPLAN_STAMP)
-	rm -f $(FLOW_STAMPS)/place.*
+	rm -f $(call flow_later,3)
 	$(ORFS) clean_place
 	$(ORFS) do-place
 	touch $@
+
+# CLOCK TREE
+cts: $(FLOW_CTS_STAMP)
+
+$(FLOW_CTS_STAMP): | $(FLOW_PLACE_STAMP)
+	rm -f $(call flow_later,4)
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# ROUTING
+# Global route, antenna repair, detailed route and filler cells
+route: $(FLOW_ROUTE_STAMP)
+
+$(FLOW_ROUTE_STAMP): | $(FLOW_CTS_STAMP)
+	rm -f $(call flow_later,5)
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+# FINISH
+# Metal fill, the final report and the GDS
+final: $(FLOW_FINAL_STAMP)
+
+$(FLOW_FINAL_STAMP): | $(FLOW_ROUTE_STAMP)
+	rm -f $(call flow_later,6)
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF are written in a session of their own,
+# because with several corners loaded a view mixes their clock arrivals.
+views: $(FLOW_VIEWS_STAMP)
+
+$(FLOW_VIEWS_STAMP): | $(FLOW_FINAL_STAMP)
+	rm -f $(call flow_later,7)
+	rm -rf $(FLOW_VIEWS) && mkdir -p $(FLOW_VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    TCC_VIEWS_DIR=$(FLOW_VIEWS) TCC_VIEWS_CORNER=$$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/tcc_top.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/tcc_top.v
+	cp $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc $(FLOW_VIEWS)/
+	touch $@
+
+layout: views
 
 # CHECKS
 FLOW_CHECK_DIR := $(FLOW_WORK)/check

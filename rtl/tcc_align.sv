@@ -56,6 +56,7 @@ module tcc_align #(
   logic run_q;
   logic run_start;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       run_q <= 1'b0;
@@ -269,12 +270,16 @@ module tcc_align #(
   end
 
   // READ BROADCAST
+  // Every lane keeps its own copy of the broadcast beside its macro. The keep
+  // attribute stops synthesis from merging the sixteen equal copies into one
+  // register that would then drive both die edges.
   logic                     read_valid_q;
   logic                     read_first_q;
   logic [5:0]               read_tag_q;
   logic [ADDRESS_WIDTH-1:0] read_address_q;
   logic [5:0]               check_tag;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid_q <= 1'b0;
@@ -285,6 +290,7 @@ module tcc_align #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     read_tag_q     <= read_tag;
     read_address_q <= read_address[ADDRESS_WIDTH-1:0];
@@ -333,9 +339,6 @@ module tcc_align #(
       localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH) + 1;
       localparam int SLOT_WIDTH  = WIDTH + 6;     // word, error bit, step
 
-      logic                     pointer_valid_q;
-      logic [5:0]               pointer_tag_q;
-      logic [4:0]               pointer_step_q;
       logic                     first_valid_q;
       logic [5:0]               first_tag_q;
 
@@ -345,6 +348,7 @@ module tcc_align #(
       logic [COUNT_WIDTH-1:0]   fifo_count;
 
       logic [SLOT_WIDTH-1:0]    head_slot;
+      logic [SLOT_WIDTH-1:0]    following_slot;   // slot after the head
       logic [WIDTH-1:0]         head_word;
       logic                     head_error;
       logic [4:0]               head_step;
@@ -363,21 +367,18 @@ module tcc_align #(
       logic                     push;
       logic                     full_drop;
 
-      // Pointer of the read at the write edge, so a freed entry is reused at once.
+      (* keep *)
       always_ff @(posedge clk) begin
         if (reset) begin
-          pointer_valid_q <= 1'b0;
-          first_valid_q   <= 1'b0;
+          first_valid_q <= 1'b0;
         end else begin
-          pointer_valid_q <= pointer_valid;
-          first_valid_q   <= first_valid;
+          first_valid_q <= first_valid;
         end
       end
 
+      (* keep *)
       always_ff @(posedge clk) begin
-        pointer_tag_q  <= pointer_tag;
-        pointer_step_q <= pointer_step;
-        first_tag_q    <= first_tag;
+        first_tag_q <= first_tag;
       end
 
       // Word W against pointer R, mod 1408, from tag and step differences
@@ -414,9 +415,11 @@ module tcc_align #(
 
       // HEAD SELECT
       always_comb begin
-        head_slot = '0;
+        head_slot      = '0;
+        following_slot = '0;
         for (int i = 0; i < FIFO_DEPTH; i++) begin
-          head_slot = head_slot | ({SLOT_WIDTH{fifo_read[i]}} & fifo_slot[i]);
+          head_slot      = head_slot | ({SLOT_WIDTH{fifo_read[i]}} & fifo_slot[i]);
+          following_slot = following_slot | ({SLOT_WIDTH{fifo_read[(i + FIFO_DEPTH - 1) % FIFO_DEPTH]}} & fifo_slot[i]);
         end
       end
 
@@ -430,13 +433,71 @@ module tcc_align #(
       assign head_address = ADDRESS_WIDTH'({head_tag[1:0], 4'd0} + {head_tag[3:0], 2'd0} + {head_tag[4:0], 1'b0}
                                            + {1'b0, head_step});
 
+      // ADMISSION LOOKAHEAD
+      // The pointer port holds the R of the next cycle, so the head and the framed word are judged
+      // one edge early and only registered flags reach the write port and the FIFO enables.
+      logic [5:0] following_tag;
+      logic [4:0] following_step;
+      logic       free_open;
+      logic       free_store;
+      logic       free_current;
+      logic       free_following;
+      logic       free_pushed;
+      logic       late_open;
+      logic       late_store;
+      logic       late_current;
+      logic       late_following;
+      logic       late_pushed;
+      logic       next_current;
+      logic       next_following;
+      logic       new_free_q;
+      logic       new_late_q;
+      logic       head_free_q;
+      logic       head_late_q;
+
+      assign following_tag  = following_slot[WIDTH-1 -: 6];
+      assign following_step = following_slot[WIDTH+1 +: 5];
+
+      assign free_open      = entry_free(word_tag, 5'd0, pointer_tag, pointer_step);
+      assign free_store     = entry_free(crossing_tag, word_count, pointer_tag, pointer_step);
+      assign free_current   = entry_free(head_tag, head_step, pointer_tag, pointer_step);
+      assign free_following = entry_free(following_tag, following_step, pointer_tag, pointer_step);
+      assign free_pushed    = entry_free(new_tag, write_step, pointer_tag, pointer_step);
+      assign late_open      = entry_late(word_tag, 5'd0, pointer_tag, pointer_step);
+      assign late_store     = entry_late(crossing_tag, word_count, pointer_tag, pointer_step);
+      assign late_current   = entry_late(head_tag, head_step, pointer_tag, pointer_step);
+      assign late_following = entry_late(following_tag, following_step, pointer_tag, pointer_step);
+      assign late_pushed    = entry_late(new_tag, write_step, pointer_tag, pointer_step);
+
+      // Next head: the one after a pop, the same one, or else the word pushed now
+      assign next_current   = ~pop & head_present;
+      assign next_following = pop & (fifo_count > COUNT_WIDTH'(1));
+
+      always_ff @(posedge clk) begin
+        if (open_new) begin
+          new_free_q <= ~pointer_valid | free_open;
+          new_late_q <= pointer_valid & ~free_open & late_open;
+        end else begin
+          new_free_q <= ~pointer_valid | free_store;
+          new_late_q <= pointer_valid & ~free_store & late_store;
+        end
+        if (next_current) begin
+          head_free_q <= ~pointer_valid | free_current;
+          head_late_q <= pointer_valid & ~free_current & late_current;
+        end else if (next_following) begin
+          head_free_q <= ~pointer_valid | free_following;
+          head_late_q <= pointer_valid & ~free_following & late_following;
+        end else begin
+          head_free_q <= ~pointer_valid | free_pushed;
+          head_late_q <= pointer_valid & ~free_pushed & late_pushed;
+        end
+      end
+
       assign head_present = (fifo_count != '0);
-      assign head_free    = head_present & (~pointer_valid_q | entry_free(head_tag, head_step, pointer_tag_q, pointer_step_q));
-      assign head_late    = head_present & ~head_free & pointer_valid_q
-                          & entry_late(head_tag, head_step, pointer_tag_q, pointer_step_q);
-      assign new_free     = write_valid & (~pointer_valid_q | entry_free(new_tag, write_step, pointer_tag_q, pointer_step_q));
-      assign new_late     = write_valid & ~new_free & pointer_valid_q
-                          & entry_late(new_tag, write_step, pointer_tag_q, pointer_step_q);
+      assign head_free    = head_present & head_free_q;
+      assign head_late    = head_present & head_late_q;
+      assign new_free     = write_valid & new_free_q;
+      assign new_late     = write_valid & new_late_q;
 
       // Older words in the FIFO keep the write port, so the order holds.
       assign write_head = head_free;
@@ -484,11 +545,22 @@ module tcc_align #(
   endgenerate
 
   // ERROR COUNTER
+  // Admission errors are registered once more before the sum, so they count one edge after the
+  // framing errors. A read takes several cycles, so software cannot see the difference.
+  logic [2:0]  admission_q;
   logic [2:0]  error_increment;
   logic [16:0] error_sum;
 
-  assign error_increment = 3'(framing_drop) + 3'(framing_bad) + 3'(admission_errors[0])
-                         + 3'(admission_errors[1]) + 3'(admission_errors[2]);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admission_q <= 3'd0;
+    end else begin
+      admission_q <= admission_errors;
+    end
+  end
+
+  assign error_increment = 3'(framing_drop) + 3'(framing_bad) + 3'(admission_q[0])
+                         + 3'(admission_q[1]) + 3'(admission_q[2]);
   assign error_sum       = {1'b0, error_count} + 17'(error_increment);
 
   always_ff @(posedge clk) begin

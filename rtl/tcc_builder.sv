@@ -46,6 +46,24 @@ module tcc_builder (
   end
 
   // STAGE 1 SUMS AND FLAGS
+  // Masked strips arrive with zero energy and spike, so only the flags check the mask bit.
+  // Each sum is reduced carry-save to two words, leaving one carry-propagate add in the stage.
+  function automatic logic [29:0] compress(input logic [14:0] a, input logic [14:0] b, input logic [14:0] c);
+    logic [14:0] sum_bits;
+    logic [13:0] carry_bits;
+    sum_bits   = a ^ b ^ c;
+    carry_bits = (a[13:0] & b[13:0]) | (a[13:0] & c[13:0]) | (b[13:0] & c[13:0]);
+    compress   = {carry_bits, 1'b0, sum_bits};
+  endfunction
+
+  logic [14:0] strip_energy [5];
+  logic [14:0] spike_energy [5];
+  logic [29:0] sum_a;
+  logic [29:0] sum_b;
+  logic [29:0] sum_c;
+  logic [29:0] spike_a;
+  logic [29:0] spike_b;
+  logic [29:0] spike_c;
   logic [14:0] sum;
   logic [14:0] spike_sum;
   logic        fine_grain;
@@ -53,31 +71,28 @@ module tcc_builder (
   logic        strip_error;
 
   always_comb begin
-    sum         = 15'd0;
-    spike_sum   = 15'd0;
     fine_grain  = 1'b0;
     saturated   = 1'b0;
     strip_error = 1'b0;
     for (int s = 0; s < 5; s++) begin
       logic [17:0] strip;
-      strip = in_strips[18*s +: 18];
-      if (!strip[13]) begin
-        sum = sum + 15'(strip[11:0]);
-        if (strip[17]) begin
-          spike_sum = spike_sum + 15'(strip[11:0]);
-        end
-        if (strip[12] && strip[11:0] > threshold_q) begin
-          fine_grain = 1'b1;
-        end
-        if (strip[14]) begin
-          saturated = 1'b1;
-        end
-        if (strip[16:15] != 2'd0) begin
-          strip_error = 1'b1;
-        end
-      end
+      strip           = in_strips[18*s +: 18];
+      strip_energy[s] = 15'(strip[11:0]);
+      spike_energy[s] = strip[17] ? 15'(strip[11:0]) : 15'd0;
+      fine_grain      = fine_grain | (strip[12] & (strip[11:0] > threshold_q));
+      saturated       = saturated | (~strip[13] & strip[14]);
+      strip_error     = strip_error | (~strip[13] & (strip[16:15] != 2'd0));
     end
   end
+
+  assign sum_a     = compress(strip_energy[0], strip_energy[1], strip_energy[2]);
+  assign sum_b     = compress(sum_a[14:0], sum_a[29:15], strip_energy[3]);
+  assign sum_c     = compress(sum_b[14:0], sum_b[29:15], strip_energy[4]);
+  assign sum       = sum_c[14:0] + sum_c[29:15];
+  assign spike_a   = compress(spike_energy[0], spike_energy[1], spike_energy[2]);
+  assign spike_b   = compress(spike_a[14:0], spike_a[29:15], spike_energy[3]);
+  assign spike_c   = compress(spike_b[14:0], spike_b[29:15], spike_energy[4]);
+  assign spike_sum = spike_c[14:0] + spike_c[29:15];
 
   logic        valid_1;
   logic [6:0]  tower_1;

@@ -145,7 +145,7 @@ module tcc_regs (
 
   // WRITE DECODE
 
-  logic [31:0] strobe_mask;
+  logic [15:0] strobe_mask;                       // no writable field above bit 15
   logic        map_busy;
   logic        write_error;
   logic        write_ctrl;
@@ -159,11 +159,11 @@ module tcc_regs (
   logic        write_map_ctrl;
   logic        write_map_data;
   logic        map_data_address;
-  logic [31:0] write_value;
+  logic [15:0] write_value;
   logic [31:0] read_value;
   logic        read_error;
 
-  for (genvar i = 0; i < 4; i++) begin : g_strobe
+  for (genvar i = 0; i < 2; i++) begin : g_strobe
     assign strobe_mask[8*i +: 8] = {8{write_strobe_q[i]}};
   end
 
@@ -215,8 +215,26 @@ module tcc_regs (
   assign flag_threshold_view = {16'd0, flag_high, flag_medium};
   assign map_ctrl_view = {map_busy, 22'd0, map_load, 2'd0, map_entry};
 
-  // A write keeps the bytes that its strobe leaves out, taken from the register's read view.
-  assign write_value = (read_value & ~strobe_mask) | (write_data_q & strobe_mask);
+  // A write keeps the bytes that its strobe leaves out, taken from the written register's own
+  // view. The read multiplexer stays out of the write path, since it carries the core counters.
+  logic [15:0] write_view;
+
+  always_comb begin
+    case (address_q)
+      ADDR_CTRL: write_view = ctrl_view[15:0];
+      ADDR_READ_LATENCY: write_view = {8'd0, read_latency};
+      ADDR_SPIKE_WINDOW: write_view = spike_window_view[15:0];
+      ADDR_SPIKE_FRACTION: write_view = {12'd0, spike_fraction};
+      ADDR_FG_THRESHOLD: write_view = {4'd0, fg_threshold};
+      ADDR_LSB_SHIFT: write_view = {13'd0, lsb_shift};
+      ADDR_FLAG_THRESHOLD: write_view = flag_threshold_view[15:0];
+      ADDR_L1A_OFFSET: write_view = {7'd0, l1a_offset};
+      ADDR_MAP_CTRL: write_view = map_ctrl_view[15:0];
+      default: write_view = 16'd0;
+    endcase
+  end
+
+  assign write_value = (write_view & ~strobe_mask) | (write_data_q[15:0] & strobe_mask);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -267,6 +285,7 @@ module tcc_regs (
   end
 
   // MAP STAGING AND OPERATION
+  // Staging words are written by byte enables, with no read-modify-write.
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -274,7 +293,13 @@ module tcc_regs (
     end else if (map_request && map_acknowledge && map_load) begin
       map_stage <= map_load_data;
     end else if (write_commit && write_map_data) begin
-      map_stage[32*address_q[4:2] +: 32] <= write_value;
+      for (int i = 0; i < 8; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (address_q[4:2] == 3'(i) && write_strobe_q[j]) begin
+            map_stage[32*i + 8*j +: 8] <= write_data_q[8*j +: 8];
+          end
+        end
+      end
     end
   end
 

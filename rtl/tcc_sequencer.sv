@@ -82,16 +82,37 @@ module tcc_sequencer (
     end
   end
 
-  // RUN TRACKING
-  logic run_q;
+  // START REGISTER
+  // The starts are registered with RUN and the latency of the same cycle, so the confirmation
+  // runs at edge e0 + 3 and its due offset is one edge shorter.
+  logic [7:0] start_q;
+  logic [5:0] lane_tag [8];
+  logic       run_seen;
+  logic       run_seen_q;
+  logic       run_start;
+  logic [7:0] due_offset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_q <= 1'b0;
+      start_q    <= 8'd0;
+      run_seen   <= 1'b0;
+      run_seen_q <= 1'b0;
+      due_offset <= 8'd0;
     end else begin
-      run_q <= run;
+      start_q    <= energy_start & {8{run}};
+      run_seen   <= run;
+      run_seen_q <= run_seen;
+      due_offset <= (read_latency > 8'd5) ? read_latency - 8'd5 : 8'd0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_tag[lane] <= energy_start_tag[6*lane +: 6];
+    end
+  end
+
+  assign run_start = run_seen & ~run_seen_q;
 
   // START CONFIRMATION
   // A crossing is taken once a second energy lane starts it, in the same edge or within eight edges
@@ -106,10 +127,13 @@ module tcc_sequencer (
   logic [3:0] candidate_age;
   logic       candidate_expected;
 
-  logic [5:0] lane_tag [8];
   logic [7:0] lane_start;
+  logic [7:0] lane_match;                          // lane repeats the candidate
   logic [7:0] lane_pair;
   logic [7:0] lane_single;
+  logic [7:0] lane_expected;
+  logic [7:0] confirm_lane;                        // lowest paired lane, one-hot
+  logic [7:0] single_lane;                         // lowest single lane, one-hot
   logic       confirm;
   logic [5:0] confirm_tag;
   logic       use_candidate;
@@ -123,13 +147,12 @@ module tcc_sequencer (
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      lane_tag[lane]   = energy_start_tag[6*lane +: 6];
-      lane_start[lane] = run & energy_start[lane]
-                       & ~(taken_valid & (lane_tag[lane] == taken_tag))
-                       & ~(dropped_valid & (lane_tag[lane] == dropped_tag));
-    end
-    for (int lane = 0; lane < 8; lane++) begin
-      lane_pair[lane] = candidate_valid & (lane_tag[lane] == candidate_tag);
+      lane_start[lane]    = start_q[lane]
+                          & ~(taken_valid & (lane_tag[lane] == taken_tag))
+                          & ~(dropped_valid & (lane_tag[lane] == dropped_tag));
+      lane_match[lane]    = candidate_valid & (lane_tag[lane] == candidate_tag);
+      lane_expected[lane] = taken_valid & (lane_tag[lane] == expected_tag);
+      lane_pair[lane]     = lane_match[lane];
     end
     // Each pair of lanes is compared once and marks both.
     for (int lane = 1; lane < 8; lane++) begin
@@ -140,41 +163,34 @@ module tcc_sequencer (
         end
       end
     end
-    lane_pair = lane_pair & lane_start;
+    lane_pair   = lane_pair & lane_start;
     lane_single = lane_start & ~lane_pair;
   end
 
   // Lowest lane first
+  assign confirm_lane = lane_pair & ~(lane_pair - 8'd1);
+  assign single_lane  = lane_single & ~(lane_single - 8'd1);
+
   always_comb begin
     confirm_tag = 6'd0;
     single_tag  = 6'd0;
-    for (int lane = 7; lane >= 0; lane--) begin
-      if (lane_pair[lane]) begin
-        confirm_tag = lane_tag[lane];
-      end
-      if (lane_single[lane]) begin
-        single_tag = lane_tag[lane];
-      end
+    for (int lane = 0; lane < 8; lane++) begin
+      confirm_tag = confirm_tag | ({6{confirm_lane[lane]}} & lane_tag[lane]);
+      single_tag  = single_tag | ({6{single_lane[lane]}} & lane_tag[lane]);
     end
   end
 
-  assign confirm       = (lane_pair != 8'd0);
-  assign use_candidate = confirm & candidate_valid & (confirm_tag == candidate_tag);
+  assign confirm         = (lane_pair != 8'd0);
+  assign use_candidate   = ((confirm_lane & lane_match) != 8'd0);
+  assign single          = (lane_single != 8'd0);
+  assign single_expected = ((lane_single & lane_expected) != 8'd0);
 
   // An unconfirmed start waits out its eight edges, unless a start of the expected next tag
   // arrives, so one corrupted word 0 on the earliest lane cannot hide the true crossing.
-  always_comb begin
-    single_expected = 1'b0;
-    for (int lane = 0; lane < 8; lane++) begin
-      single_expected = single_expected | (lane_single[lane] & taken_valid & (lane_tag[lane] == expected_tag));
-    end
-  end
-
-  assign single         = (lane_single != 8'd0);
   assign load_candidate = single & (~candidate_valid | use_candidate | (single_expected & ~candidate_expected));
 
   always_ff @(posedge clk) begin
-    if (reset || (run && !run_q)) begin
+    if (reset || run_start) begin
       candidate_valid <= 1'b0;
       candidate_age   <= 4'd0;
     end else if (load_candidate) begin
@@ -195,26 +211,46 @@ module tcc_sequencer (
   end
 
   // SPACING AND QUEUE ADMISSION
-  logic [7:0] due_offset;
-  logic [7:0] start_offset;
+  // Both offsets and their spacing checks come from registers, so only the choice between them
+  // waits for the confirmation.
+  logic [7:0] candidate_offset;
   logic [8:0] spacing;
+  logic [8:0] spacing_direct;
+  logic [8:0] spacing_candidate;
+  logic       fits_direct;
+  logic       fits_candidate;
+  logic [9:0] due_direct;
+  logic [9:0] due_candidate;
   logic [3:0] queue_count;
+  logic [3:0] queue_held;                          // queue as the original confirmation edge saw it
+  logic       take_q;
+  logic [5:0] take_tag_q;
+  logic [9:0] take_due_q;
+  logic       start_read_q;
   logic       take;
   logic       drop;
+  logic       start_read;
 
-  // A start sampled at edge e0 + 2 is due in the cycle that ends at broadcast edge r - 2.
-  // A crossing confirmed through the candidate counts from the candidate's edge.
-  assign due_offset   = (read_latency > 8'd4) ? read_latency - 8'd4 : 8'd0;
-  assign start_offset = !use_candidate ? due_offset
-                      : (due_offset > {4'd0, candidate_age}) ? due_offset - {4'd0, candidate_age} : 8'd0;
-  assign take         = confirm & ({1'b0, start_offset} >= spacing) & (queue_count != 4'(QUEUE_DEPTH));
-  assign drop         = confirm & ~take;
+  // A start sampled at edge e0 + 2 is confirmed at e0 + 3 and due in the cycle that ends at
+  // broadcast edge r - 2. A crossing confirmed through the candidate counts from the candidate's edge.
+  assign candidate_offset  = (due_offset > {4'd0, candidate_age}) ? due_offset - {4'd0, candidate_age} : 8'd0;
+  assign fits_direct       = ({1'b0, due_offset} >= spacing);
+  assign fits_candidate    = ({1'b0, candidate_offset} >= spacing);
+  assign spacing_direct    = {1'b0, due_offset} + 9'd21;
+  assign spacing_candidate = {1'b0, candidate_offset} + 9'd21;
+  assign due_direct        = now + {2'd0, due_offset};
+  assign due_candidate     = now + {2'd0, candidate_offset};
+
+  // A pop at the last edge is added back, since the original confirmation ran before it.
+  assign queue_held = queue_count + 4'(take_q) + 4'(start_read_q);
+  assign take       = confirm & (use_candidate ? fits_candidate : fits_direct) & (queue_held != 4'(QUEUE_DEPTH));
+  assign drop       = confirm & ~take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       spacing <= 9'd0;
     end else if (take) begin
-      spacing <= {1'b0, start_offset} + 9'd21;
+      spacing <= use_candidate ? spacing_candidate : spacing_direct;
     end else if (spacing != 9'd0) begin
       spacing <= spacing - 9'd1;
     end
@@ -222,7 +258,7 @@ module tcc_sequencer (
 
   // A dropped crossing is counted once, however many lanes start it.
   always_ff @(posedge clk) begin
-    if (reset || (run && !run_q)) begin
+    if (reset || run_start) begin
       taken_valid   <= 1'b0;
       dropped_valid <= 1'b0;
     end else begin
@@ -250,6 +286,22 @@ module tcc_sequencer (
 
   assign first_valid = taken_valid;
 
+  // Push register between the confirmation and the queue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_q       <= 1'b0;
+      start_read_q <= 1'b0;
+    end else begin
+      take_q       <= take;
+      start_read_q <= start_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_tag_q <= confirm_tag;
+    take_due_q <= use_candidate ? due_candidate : due_direct;
+  end
+
   // CROSSING QUEUE
   logic [5:0] queue_tag [QUEUE_DEPTH];
   logic [9:0] queue_due [QUEUE_DEPTH];
@@ -259,7 +311,6 @@ module tcc_sequencer (
   logic [9:0] head_due_edge;
   logic [9:0] head_wait;
   logic       head_due;
-  logic       start_read;
 
   always_comb begin
     head_tag      = 6'd0;
@@ -279,15 +330,15 @@ module tcc_sequencer (
       queue_tail  <= QUEUE_DEPTH'(1);
       queue_count <= 4'd0;
     end else begin
-      if (take) begin
+      if (take_q) begin
         queue_tail <= {queue_tail[QUEUE_DEPTH-2:0], queue_tail[QUEUE_DEPTH-1]};
       end
       if (start_read) begin
         queue_head <= {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
       end
-      if (take && !start_read) begin
+      if (take_q && !start_read) begin
         queue_count <= queue_count + 4'd1;
-      end else if (start_read && !take) begin
+      end else if (start_read && !take_q) begin
         queue_count <= queue_count - 4'd1;
       end
     end
@@ -295,9 +346,9 @@ module tcc_sequencer (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (take && queue_tail[i]) begin
-        queue_tag[i] <= confirm_tag;
-        queue_due[i] <= now + {2'd0, start_offset};
+      if (take_q && queue_tail[i]) begin
+        queue_tag[i] <= take_tag_q;
+        queue_due[i] <= take_due_q;
       end
     end
   end
@@ -507,7 +558,9 @@ module tcc_sequencer (
   end
 
   assign pipeline_window = (window_count != 6'd0);
-  assign pending         = (queue_count != 4'd0) | read_valid;
+  // A start or a take still in the confirmation pipeline counts as pending, so that a RUN clear
+  // never stops the lanes under a crossing that is about to be taken.
+  assign pending         = (queue_count != 4'd0) | read_valid | take_q | (start_q != 8'd0);
   assign busy            = pending | pipeline_window | operation_flight | map_acknowledge;
 
 endmodule

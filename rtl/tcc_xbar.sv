@@ -28,6 +28,7 @@ module tcc_xbar #(
   end
 
   // STRIP MERGE
+  // A masked strip loses its energy and spike here, ahead of the builder sums.
   logic [17:0] step_strip [16];
 
   always_comb begin
@@ -39,7 +40,8 @@ module tcc_xbar #(
         energy = energy_transport[34*lane + 17*half +: 17];
         spike  = tag_transport[4*lane + 2*half];
         error  = tag_transport[4*lane + 2*half + 1];
-        step_strip[8*half + lane] = {spike, energy[16:15] | {2{error}}, energy[14:0]};
+        step_strip[8*half + lane] = {spike & ~energy[13], energy[16:15] | {2{error}}, energy[14:12],
+                                     energy[11:0] & {12{~energy[13]}}};
       end
     end
   end

@@ -85,11 +85,12 @@ module tcc_reset_x_tb;
     #0.1 core_rst_n = 1'b1;
     repeat (16) @(posedge daq_clk);
     #0.1 daq_rst_n = 1'b1;
-    repeat (16) @(posedge cfg_clk_out);
+    // cfg_clk_out is counted in core cycles, since an unknown divider never toggles
+    repeat (40) @(posedge core_clk);
     #0.1 cfg_rst_n = 1'b1;
 
     // Handshakes and synchronizers settle within a few cycles of each clock
-    repeat (8) @(posedge cfg_clk_out);
+    repeat (16) @(posedge core_clk);
     checking = 1'b1;
     repeat (400) @(posedge core_clk);
     checking = 1'b0;
@@ -109,7 +110,7 @@ module tcc_reset_x_tb;
       if (|core_outputs_x || axi_outputs_x || daq_outputs_x || scan_outputs_x) begin
         errors++;
         if (errors <= 5)
-          $display("unknown output at %0t ns: core %b axi %b daq %b scan %b", $realtime, core_outputs_x,
+          $display("unknown output at %0.3f ns: core %b axi %b daq %b scan %b", $realtime, core_outputs_x,
                    axi_outputs_x, daq_outputs_x, scan_outputs_x);
       end
     end
