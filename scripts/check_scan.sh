@@ -1,0 +1,23 @@
+#!/bin/bash
+# Scan shift check of a placed or routed database: traces the 16 chains and
+# shifts a random stream through all of them in a gate-level Icarus run.
+# Usage: scripts/check_scan.sh DB
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$root/build/scan
+mkdir -p "$out"
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+[ -f "${1:-}" ] || { echo "SCAN FAIL: no database"; exit 1; }
+
+TCC_DB=$1 TCC_CHAINS=$out/chains.txt TCC_NETLIST=$out/netlist_raw.v \
+  openroad -no_init -exit "$root/scripts/scan/trace_chains.tcl" > "$out/trace.log" 2>&1 \
+  || { grep -E "FAIL|Error" "$out/trace.log"; echo "SCAN FAIL: chain trace"; exit 1; }
+grep -E "^chain|^scan flops" "$out/trace.log"
+
+# The kit ships models of the RVT cells only; the other flavours have the same function.
+sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' "$out/netlist_raw.v" > "$out/netlist.v"
+iverilog -g2012 -o "$out/shift.vvp" -s scan_shift_tb "$root/scripts/scan/scan_shift_tb.sv" "$out/netlist.v" \
+  "$root"/rtl/macros/*.v "$cells"/asap7sc7p5t_{SEQ_RVT_TT_220101,AO_RVT_TT_201020,OA_RVT_TT_201020,INVBUF_RVT_TT_201020,SIMPLE_RVT_TT_201020}.v \
+  > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "SCAN FAIL: build"; exit 1; }
+timeout 3600 vvp -n "$out/shift.vvp" +chains="$out/chains.txt" | tee "$out/shift.log" | tail -10
+grep -q "^SCAN PASS" "$out/shift.log"
