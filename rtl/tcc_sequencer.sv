@@ -106,9 +106,16 @@ module tcc_sequencer (
     end
   end
 
+  // Equal tags of two lanes are found here, a cycle ahead of the confirmation.
+  logic [7:0] same_tag [8];                        // same_tag[lane][other], other below lane
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       lane_tag[lane] <= energy_start_tag[6*lane +: 6];
+      same_tag[lane] <= 8'd0;
+      for (int other = 0; other < lane; other++) begin
+        same_tag[lane][other] <= (energy_start_tag[6*lane +: 6] == energy_start_tag[6*other +: 6]);
+      end
     end
   end
 
@@ -157,7 +164,7 @@ module tcc_sequencer (
     // Each pair of lanes is compared once and marks both.
     for (int lane = 1; lane < 8; lane++) begin
       for (int other = 0; other < lane; other++) begin
-        if (lane_start[lane] && lane_start[other] && lane_tag[lane] == lane_tag[other]) begin
+        if (lane_start[lane] && lane_start[other] && same_tag[lane][other]) begin
           lane_pair[lane]  = 1'b1;
           lane_pair[other] = 1'b1;
         end

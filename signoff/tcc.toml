@@ -56,9 +56,14 @@ output_ns = [0.0, 1.04]
 # In functional mode the scan ports are still timed on core_clk, so that the
 # flow repairs hold on the shift paths.
 [[timing.port]]
-name = ["scan_in*", "scan_en"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]

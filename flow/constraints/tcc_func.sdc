@@ -82,7 +82,10 @@ set_output_delay {*}[at_mean_arrival daq_clk] -min 0.0 $daq_outputs
 # SCAN PORTS
 # With the scan enable free in the flow, the scan inputs and outputs are
 # timed on core_clk, so that the paths through the chains stay constrained.
-set_input_delay {*}[at_mean_arrival core_clk] -max 300.0 [get_ports {scan_en scan_in[*]}]
+# scan_en only changes in shift mode, between shift and capture, so its
+# budget is a tenth of the period against the other scan ports' 300 ps.
+set_input_delay {*}[at_mean_arrival core_clk] -max 100.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -max 300.0 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max 300.0 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_out[*]}]
