@@ -195,11 +195,13 @@ Each link is framed on its own:
   an energy link and 64 for a tag link. The position of a crossing in the
   buffer follows from its tag alone, so a lost or extra word can never move
   a later crossing.
-* A 23rd word makes the crossing bad at once (counted once); it and every
-  later word of the crossing are dropped and counted.
+* A 23rd word makes the crossing bad at once; it and every later word of
+  the crossing are dropped and counted, so a 23-word crossing adds two to
+  the lane's count (one bad crossing, one dropped word).
 * A word that would start a crossing with the same tag as the crossing just
   closed is a late word of that crossing: it is dropped and counted, and so
-  are the following words until the tag changes.
+  are the following words until the tag changes. After a closed crossing,
+  any other tag starts the next crossing.
 * A gap of one or two cycles inside a crossing marks every later word of
   that crossing as an error word.
 * A crossing that closes with a count other than 22 (short, or a word past
@@ -233,17 +235,19 @@ crossing, from which the latency figure counts.
   front-end error to 3.
 * A crossing is taken when two energy links have started it: two starts
   with the same tag in one edge, or a second start within eight edges of
-  the first. *e*\ :sub:`0`\ (*T*) is the edge of the first start. One
-  unconfirmed start is remembered at a time: the oldest, except that a
-  start whose tag is the last taken plus one replaces a remembered start
-  whose tag is not. A start that no other link confirms within eight edges
+  the first (the eighth edge included). *e*\ :sub:`0`\ (*T*) is the edge
+  of the first start. One unconfirmed start is remembered at a time: the
+  oldest, except that a start whose tag is the last taken plus one replaces
+  a remembered start whose tag is not. Of several unconfirmed starts at one
+  edge, the lowest-numbered link's is the one remembered. A start that no other link confirms within eight edges
   is forgotten, so a corrupted tag on one link never moves the schedule. A tag equal to the
   last crossing taken is not taken again; after a core reset or a ``RUN``
   start no tag counts as taken.
 * A crossing is taken only if its read would begin at least 22 edges after
   the previous read began. Otherwise it is dropped and counted in
   ``SEQ_DROPPED``. At most eight crossings wait to be read; a ninth is
-  dropped and counted.
+  dropped and counted. A dropped crossing is counted once, however many
+  links start it.
 * Link crossings are at least 26 cycles apart (the trigger rules give 26 or
   27). The read latency limits below assume that spacing.
 * A tag link holds at most 72 words that have arrived and not yet been
@@ -251,9 +255,11 @@ crossing, from which the latency figure counts.
   crossings (earliest to latest, at 26 or 27 cycles a crossing), with the
   read latency set to the latest link's lag plus four. A word that finds no
   room, or that arrives after its entry has been read, is dropped and
-  counted, and the strip then reads as missing. Words of crossings older
-  than the first crossing taken since the core reset or ``RUN`` start are
-  dropped without being counted, since they are never read.
+  counted, and the strip then reads as missing. A late word is counted
+  only when its tag lies 0 to 31 crossings after the first crossing taken
+  since the core reset or ``RUN`` start (mod 64); older words are dropped
+  without being counted, since they are never read, and before any
+  crossing is taken a tag link's words are written and never counted.
 * An energy buffer holds 128 words, so the read latency must stay at or
   below 147 cycles.
 * A short tag-link crossing that closes only after its read has begun is
@@ -361,7 +367,9 @@ offered at or after that read applies from the next crossing. Between the
 two, either may hold, but the whole crossing uses one.
 ``READ_LATENCY`` is taken when the crossing is taken (at its confirmation),
 ``L1A_OFFSET`` when the L1A arrives. A write of ``CTRL`` (``RUN``,
-``BANK``) takes effect at the edge at which its B response is offered.
+``BANK``) takes effect at the edge at which its B response is offered
+(after which ``bvalid`` is high); the links see ``RUN`` set at that edge or
+the next.
 
 Readout flags and DAQ events
 ----------------------------
@@ -407,9 +415,10 @@ ring as two 128-bit words:
      - zero
 
 The ring holds the last 512 crossings. Crossing count *c* lies in entry *c*
-mod 512. A crossing's entry is written at the edge at which its last
-primitive leaves, so an L1A that arrives at the next edge or later sees it
-as offset 1.
+mod 512. A crossing's entry is written 31 edges after its first alignment
+read (the edge at which, with the interleaved map, its last primitive
+leaves), so an L1A that arrives at the next edge or later sees it as offset
+1.
 
 An L1A that arrives at edge *n* and is accepted reads the entry written
 ``L1A_OFFSET`` crossings back: offset 1 is the last crossing written before
@@ -573,9 +582,11 @@ No port accepts a transfer while the logic behind it is in reset:
 ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` stay low
 during a configuration reset, ``daq_valid`` stays low during a DAQ reset,
 and during a core reset the links are ignored, L1As are refused without
-being counted, and ``prim_valid`` is low from the first edge after
-``core_rst_n`` falls. An L1A that arrives at or after the first edge at
-which ``core_rst_n`` is sampled high is counted if it is refused. An access in the first cycle after
+being counted, and ``prim_valid`` is low at every edge from the second
+after ``core_rst_n`` falls. An L1A that arrives at or after the second edge
+at which ``core_rst_n`` is sampled high is counted if it is refused; one at
+the first such edge may or may not be counted, since the release passes
+through the synchronizer. An access in the first cycle after
 a reset ends waits, as the handshakes allow, until the logic is out of
 reset: an AXI master keeps its valid high, a link word is dropped by the
 framing rule and an L1A is refused.

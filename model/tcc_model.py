@@ -12,7 +12,7 @@ import sys
 STEPS = 22
 TOWERS = 68
 PRIM_DELAY = 10
-RING_WRITE_MARGIN = 40
+RING_WRITE_DELAY = 31
 SPACING = (26, 26, 27, 26, 27)
 MASK32 = 0xFFFFFFFF
 MAP_FILE = os.path.join("tests", "cases", "map_interleaved.hex")
@@ -127,14 +127,15 @@ def build_tower(strips, cfg):
     """Returns (primitive, care mask) of one tower."""
     total = 0
     spike_sum = 0
-    fine_grain = saturated = error = undetermined = unknown = False
+    fine_grain = saturated = error = unknown = False
     for strip in strips:
         if strip.unknown:
             unknown = True
         if strip.absent or strip.unknown:
             continue
+        # an energy error leaves a zero strip with front-end error 3
         if strip.energy_error:
-            undetermined = True
+            error = True
             continue
         fields = strip.energy_fields
         if (fields >> 13) & 1:
@@ -149,23 +150,14 @@ def build_tower(strips, cfg):
             saturated = True
         if strip.tag_error or (fields >> 15) & 3:
             error = True
-    veto = 8 * spike_sum > cfg.fraction * total
-    shifted = total >> cfg.lsb_shift
-    limit = shifted > 255
-    prim = 0 if veto else (255 if limit else shifted)
-    prim |= int(fine_grain) << 8 | int(veto) << 9
-    care = 0xFFF
-    if saturated or (limit and not veto):
-        prim |= 1 << 10
-    elif undetermined or (limit and veto):
-        care &= ~(1 << 10)
-    if error:
-        prim |= 1 << 11
-    elif undetermined:
-        care &= ~(1 << 11)
     if unknown:
         return 0, 0
-    return prim, care
+    veto = 8 * spike_sum > cfg.fraction * total
+    shifted = total >> cfg.lsb_shift
+    prim = 0 if veto else min(shifted, 255)
+    prim |= int(fine_grain) << 8 | int(veto) << 9
+    prim |= int(saturated or shifted > 255) << 10 | int(error) << 11
+    return prim, 0xFFF
 
 
 def ring_words(energy, veto, cfg, tag, count):
@@ -206,8 +198,9 @@ class Lane:
         self.tag = None
         self.count = 0
         self.gap_mark = False
+        self.bad = False
+        self.old = index >= 8     # tag lane still on crossings before the first taken
         self.idle = 1000
-        self.late = False
         self.seen_tag = None
         self.errors = 0
         self.slot = {}          # tag low bits -> (tag, state): 1 good, 2 bad
@@ -215,12 +208,14 @@ class Lane:
         self.fifo = []          # tag lanes: (address, tag, error, word)
         self.pointer = None     # read pointer of the current edge
 
+    def mark_bad(self):
+        if self.slot.get(self.tag & 7) == (self.tag, 1):
+            self.slot[self.tag & 7] = (self.tag, 2)
+
     def close(self):
         self.open = False
-        if self.count != 22:
-            slot = self.slot.get(self.tag & 7)
-            if slot == (self.tag, 1):
-                self.slot[self.tag & 7] = (self.tag, 2)
+        if self.count != 22 and not self.bad:
+            self.mark_bad()
             self.errors += 1
 
     def free(self, address):
@@ -248,6 +243,8 @@ class Lane:
         self.count += 1
         if self.index < 8:
             self.write(address, self.tag, error, word, edge)
+        elif self.old:
+            pass
         elif not self.fifo and self.free(address):
             self.write(address, self.tag, error, word, edge)
         elif self.is_late(address) or len(self.fifo) >= 8:
@@ -255,17 +252,19 @@ class Lane:
         else:
             self.fifo.append((address, self.tag, error, word))
 
-    def open_crossing(self, tag, word, edge):
+    def open_crossing(self, tag, word, edge, first_tag):
         self.open = True
         self.tag = tag
         self.count = 0
         self.gap_mark = False
-        self.late = False
+        self.bad = False
+        if self.old and first_tag is not None and not 1 <= (first_tag - tag) % 64 <= 31:
+            self.old = False
         self.slot[tag & 7] = (tag, 1)
         self.store(word, False, edge)
         return tag if self.index < 8 else None
 
-    def step(self, edge, word):
+    def step(self, edge, word, first_tag):
         """One edge of the link; returns the tag of an energy crossing start."""
         if word is None:
             self.idle = min(self.idle + 1, 1000)
@@ -277,27 +276,29 @@ class Lane:
         if not self.framed:
             if (self.seen_tag is not None and tag != self.seen_tag) or self.idle >= 3:
                 self.framed = True
-                started = self.open_crossing(tag, word, edge)
+                started = self.open_crossing(tag, word, edge, first_tag)
             else:
                 self.seen_tag = tag
-        elif self.tag is None or tag != self.tag or self.idle >= 3:
-            if self.open:
-                self.close()
-            if self.tag is not None and tag == self.tag:
-                self.late = True
+        elif self.idle >= 3 or not self.open:
+            if tag == self.tag:
                 self.errors += 1
             else:
-                started = self.open_crossing(tag, word, edge)
-        elif self.late or not self.open:
-            self.errors += 1
+                started = self.open_crossing(tag, word, edge, first_tag)
+        elif tag == (self.tag + 1) & 0x3F:
+            self.close()
+            started = self.open_crossing(tag, word, edge, first_tag)
         else:
             if self.idle >= 1:
                 self.gap_mark = True
             if self.count >= 22:
                 self.count += 1
+                if not self.bad:
+                    self.bad = True
+                    self.mark_bad()
+                    self.errors += 1
                 self.errors += 1
             else:
-                self.store(word, self.gap_mark, edge)
+                self.store(word, self.gap_mark or tag != self.tag, edge)
         self.idle = 0
         return started
 
@@ -319,6 +320,51 @@ class Lane:
             else:
                 strip.crystals = (stored[2] >> (25 * half)) & 0x1FFFFFF
         return strip
+
+
+class Sequencer:
+    """Takes a crossing once two energy lanes have started it."""
+
+    def __init__(self, latency):
+        self.latency = latency
+        self.queue = []
+        self.last_tag = None
+        self.first_tag = None
+        self.last_due = None
+        self.candidate = None   # (tag, edge)
+        self.dropped = 0
+
+    def take(self, tag, first_edge):
+        due = first_edge + self.latency
+        if self.last_due is not None and due - self.last_due < 22 or len(self.queue) >= 8:
+            self.dropped += 1
+            return
+        self.queue.append((tag, due))
+        self.last_tag = tag
+        self.last_due = due
+        if self.first_tag is None:
+            self.first_tag = tag
+
+    def edge(self, edge, starts):
+        if self.candidate and edge - self.candidate[1] > 8:
+            self.candidate = None
+        lone = []
+        for tag in sorted(set(starts), key=starts.index):
+            if tag == self.last_tag:
+                continue
+            if self.candidate and self.candidate[0] == tag:
+                self.take(tag, self.candidate[1])
+                self.candidate = None
+            elif starts.count(tag) >= 2:
+                self.take(tag, edge)
+            else:
+                lone.append(tag)
+        follows = None if self.last_tag is None else (self.last_tag + 1) & 0x3F
+        for tag in lone:
+            if tag == self.last_tag:
+                continue
+            if self.candidate is None or tag == follows and self.candidate[0] != follows:
+                self.candidate = (tag, edge)
 
 
 class Workload:
@@ -380,14 +426,12 @@ class Workload:
         return words
 
     def run(self):
-        """Returns the crossings read, in order, and the written-count window of each L1A."""
+        """Returns the crossings read, in order, and the written count seen by each L1A."""
         words = self.link_words()
         lanes = [Lane(i) for i in range(16)]
         last_edge = max(max(w) for w in words if w) + self.latency + 40
-        queue = []
-        last_tag = None
-        last_due = None
-        dropped = 0
+        sequencer = Sequencer(self.latency)
+        queue = sequencer.queue
         crossings = []
         reading = None
         previous = None
@@ -409,19 +453,14 @@ class Workload:
                 lane.pointer = pointer
                 if lane.index >= 8:
                     lane.drain(edge)
-            for lane in lanes:
-                started = lane.step(edge, words[lane.index].get(edge))
-                if started is None:
-                    continue
-                if last_tag is not None and started == last_tag:
-                    continue
-                due = edge + self.latency
-                if last_due is not None and due - last_due < 22 or len(queue) >= 8:
-                    dropped += 1
-                    continue
-                queue.append((started, due))
-                last_tag = started
-                last_due = due
+            starts = []
+            for lane in lanes[:8]:
+                started = lane.step(edge, words[lane.index].get(edge), sequencer.first_tag)
+                if started is not None:
+                    starts.append(started)
+            sequencer.edge(edge, starts)
+            for lane in lanes[8:]:
+                lane.step(edge, words[lane.index].get(edge), sequencer.first_tag)
             if reading is None and queue and queue[0][1] == edge:
                 tag, due = queue.pop(0)
                 reading = {"tag": tag, "read": edge, "count": len(crossings), "hash": 0x811C9DC5,
@@ -462,11 +501,10 @@ class Workload:
                     last_read_tag = reading["tag"]
                     reading = None
             if edge in l1a_edges:
-                low = sum(1 for x in crossings if x["read"] + 21 + RING_WRITE_MARGIN < edge)
-                high = sum(1 for x in crossings if x["read"] + 21 < edge)
-                l1a_windows.append((edge, low, high))
+                written = sum(1 for x in crossings if x["read"] + RING_WRITE_DELAY < edge)
+                l1a_windows.append((edge, written))
         errors = [lane.errors for lane in lanes]
-        return crossings, l1a_windows, dropped, errors
+        return crossings, l1a_windows, sequencer.dropped, errors
 
 
 def ring_hash(words):
@@ -537,15 +575,14 @@ def check(path):
     events = [parse_fields(line) for line in lines if line.startswith("EVENT ")]
     if len(events) != len(l1a_windows):
         failures.append("log has %d events, model %d L1As" % (len(events), len(l1a_windows)))
-    for printed, (edge, low, high) in zip(events, l1a_windows):
+    for printed, (edge, written) in zip(events, l1a_windows):
         if int(printed["l1a"]) != edge:
             failures.append("event %s: L1A edge %s, model %d" % (printed["number"], printed["l1a"], edge))
-        written = [w for w in range(low, high + 1)]
-        if printed["empty"] == "1":
-            if not any(workload.offset > w for w in written):
-                failures.append("event %s empty, model written %d to %d" % (printed["number"], low, high))
-        elif int(printed["count"]) + workload.offset not in written:
-            failures.append("event %s count %s, model written %d to %d" % (printed["number"], printed["count"], low, high))
+        empty = workload.offset > written
+        if printed["empty"] != str(int(empty)):
+            failures.append("event %s empty %s, model %d written" % (printed["number"], printed["empty"], written))
+        elif not empty and int(printed["count"]) + workload.offset != written:
+            failures.append("event %s count %s, model %d written" % (printed["number"], printed["count"], written))
 
     if [line for line in lines if line.startswith("BENCH")][-1:] != ["BENCH PASS"]:
         failures.append("the log does not end with BENCH PASS")

@@ -22,19 +22,31 @@ module tcc_prim_out #(
   generate
     if (NB <= 4) begin : g_direct
       // COMPACTION
+      // Builder b goes to lane "number of valid builders below b". Each lane is an
+      // AND-OR over the builders, with no index that moves inside a loop.
+      logic [2:0] lane_of [NB];
+
       always_comb begin
-        int position;
+        for (int b = 0; b < NB; b++) begin
+          lane_of[b] = 3'd0;
+          for (int below = 0; below < b; below++) begin
+            lane_of[b] = lane_of[b] + {2'd0, in_valid[below]};
+          end
+        end
+      end
+
+      always_comb begin
         pack_valid_next = 4'd0;
         pack_data_next  = 48'd0;
         pack_tower_next = 28'd0;
         pack_tag_next   = in_tag;
-        position        = 0;
-        for (int b = 0; b < NB; b++) begin
-          if (in_valid[b]) begin
-            pack_valid_next[position]         = 1'b1;
-            pack_data_next[12*position +: 12] = in_primitive[12*b +: 12];
-            pack_tower_next[7*position +: 7]  = in_tower[7*b +: 7];
-            position                          = position + 1;
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int b = 0; b < NB; b++) begin
+            if (in_valid[b] && lane_of[b] == 3'(lane)) begin
+              pack_valid_next[lane]         = 1'b1;
+              pack_data_next[12*lane +: 12] = pack_data_next[12*lane +: 12] | in_primitive[12*b +: 12];
+              pack_tower_next[7*lane +: 7]  = pack_tower_next[7*lane +: 7] | in_tower[7*b +: 7];
+            end
           end
         end
       end

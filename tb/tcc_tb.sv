@@ -122,6 +122,8 @@ module tcc_tb;
   localparam int F_PAUSE = 4;      // three idle cycles before word k
   localparam int F_LOST = 5;       // no word of the crossing
   localparam int F_EXTRA = 6;      // a 23rd word
+  localparam int F_TAG0 = 7;       // word 0 alone carries tag + param
+  localparam int F_MID_TAG = 8;    // word k alone carries tag + param
 
   typedef struct packed {
     int crossing;
@@ -158,14 +160,13 @@ module tcc_tb;
   int lane_count [16];
   logic lane_gap_mark [16];
   int lane_idle [16];
-  logic lane_late [16];
+  logic lane_bad [16];      // 23rd word seen, already counted
+  logic lane_old [16];      // tag lane still on crossings older than the first one taken
   logic lane_seen_valid [16];
   logic [5:0] lane_seen_tag [16];
   int lane_guard [16];
-  int lane_last_word_edge [16];
-  int lane_closed_edge [16];
   logic [5:0] slot_tag [16][8];
-  int slot_state [16][8];   // 0 empty, 1 good, 2 bad, 3 not determined
+  int slot_state [16][8];   // 0 empty, 1 good, 2 bad
   logic buffer_written [16][128];
   logic [5:0] buffer_tag [16][128];
   logic buffer_error [16][128];
@@ -175,7 +176,6 @@ module tcc_tb;
   logic [5:0] raw_tag [16];
   int raw_idle [16];
   int raw_change_edge [16];
-  logic lane_exact [16];
 
   typedef struct packed {
     int address;
@@ -190,6 +190,7 @@ module tcc_tb;
   logic [5:0] last_read_tag;
   logic outputs_trusted;
   logic core_reset_model;
+  int core_release_edge = -1;
   int core_active_from;
   int core_epoch;
   logic run_model;
@@ -202,6 +203,16 @@ module tcc_tb;
   int seq_due [$];
   logic seq_last_valid;
   logic [5:0] seq_last_tag;
+  logic seq_first_valid;   // first crossing taken since the core reset or RUN start
+  logic [5:0] seq_first_tag;
+  logic candidate_valid;   // start that no second lane has confirmed yet
+  logic [5:0] candidate_tag;
+  int candidate_edge;
+  logic dropped_valid;
+  logic [5:0] dropped_tag;
+  logic [5:0] starts [$];  // energy lane starts of the current edge
+  int lanes_stopping_until; // RUN cleared: lane counts up to here are not determined
+  logic lanes_stopping;
   logic seq_due_valid;
   int seq_last_due;
   int read_crossing;       // crossing being read, -1 when none
@@ -264,14 +275,15 @@ module tcc_tb;
   int history_value [COUNTERS][$];
   logic daq_ready_known;
   int last_accept_edge;
+  int event_number;        // L1As accepted since the core reset
+  logic l1a_spacing_free;  // directed L1As closer than the trigger rules
 
   typedef struct packed {
     int number;
     int at;
     int epoch;
     int offset;
-    int written_low;
-    int written_high;
+    int written;           // crossings whose ring entry was written before the L1A
   } event_t;
   event_t events_expected [$];
   int events_seen;
@@ -313,6 +325,9 @@ module tcc_tb;
   int axi_ready_delay;
   int axi_last_w_edge;
   int axi_last_b_edge;
+  int axi_last_b_offer;    // edge at which bvalid rose
+  logic bvalid_before;
+  int bvalid_rise_edge;
   int axi_last_ar_edge;
   int axi_last_r_edge;
   logic axi_aborted;
@@ -463,9 +478,6 @@ module tcc_tb;
       foreach (faults[i])
         if (faults[i].crossing == number && faults[i].lane == lane)
           fault = faults[i];
-      word_tag = tag;
-      if (fault.kind == F_WRONG_TAG)
-        word_tag = tag + 6'(fault.param);
       at = base + (lane < 8 ? energy_skew[lane] : tag_delay[lane - 8]);
       if (fault.kind == F_LOST)
         continue;
@@ -474,6 +486,9 @@ module tcc_tb;
         if ((fault.kind == F_IDLE && k == fault.k) || (fault.kind == F_PAUSE && k == fault.k))
           at += (fault.kind == F_IDLE) ? 1 : 3;
         item.at = at;
+        word_tag = tag;
+        if (fault.kind == F_WRONG_TAG || (fault.kind == F_TAG0 && k == 0) || (fault.kind == F_MID_TAG && k == fault.k))
+          word_tag = tag + 6'(fault.param);
         if (lane < 8)
           item.word = {16'd0, word_tag, words[lane][k][33:0]};
         else
@@ -603,29 +618,37 @@ module tcc_tb;
   endfunction
 
   // MODEL: CORE RESET AND RUN
+  function automatic void sequencer_clear();
+    seq_last_valid = 0;
+    seq_first_valid = 0;
+    candidate_valid = 0;
+    dropped_valid = 0;
+    starts.delete();
+  endfunction
+
   function automatic void model_core_reset(input int at);
     for (int lane = 0; lane < 16; lane++) begin
       lane_active[lane] = 0;
       lane_framed[lane] = 0;
       lane_open[lane] = 0;
       lane_tag_valid[lane] = 0;
-      lane_late[lane] = 0;
       lane_seen_valid[lane] = 0;
       lane_idle[lane] = 0;
       for (int s = 0; s < 8; s++)
         slot_state[lane][s] = 0;
+      tag_fifo[lane].delete();
     end
     seq_tag.delete();
     seq_due.delete();
-    seq_last_valid = 0;
+    sequencer_clear();
     seq_due_valid = 0;
     last_read_valid = 0;
-    for (int lane = 0; lane < 16; lane++)
-      tag_fifo[lane].delete();
+    lanes_stopping = 0;
     if (read_crossing >= 0)
       crossings[read_crossing].done = 1;
     read_crossing = -1;
     crossing_count = 0;
+    event_number = 0;
     foreach (expected[e])
       if (e > at)
         expected.delete(e);
@@ -638,22 +661,27 @@ module tcc_tb;
     daq_ready_known = 0;
   endfunction
 
-  // Lanes start unframed. A lane that is idle must stay idle for three
-  // edges, and a lane in mid-crossing must not start one in the window,
-  // because the edge at which the block wakes up is not exact.
+  // Lanes start unframed, with empty slot tables. A lane that is idle must
+  // stay idle for three edges, and a lane in mid-crossing must not start one
+  // in the window, because the edge at which the block wakes up is not exact.
   function automatic void lanes_activate(input int at, input int window_start);
-    if (links_busy())
-      for (int lane = 8; lane < 16; lane++)
-        lane_exact[lane] = 0;
+    if (read_crossing >= 0 || seq_tag.size() > 0)
+      report("bench: RUN set again before the crossings taken were read");
+    sequencer_clear();
+    lanes_stopping = 0;
     for (int lane = 0; lane < 16; lane++) begin
       lane_active[lane] = 1;
       lane_framed[lane] = 0;
       lane_open[lane] = 0;
       lane_tag_valid[lane] = 0;
-      lane_late[lane] = 0;
+      lane_bad[lane] = 0;
+      lane_old[lane] = 1;
       lane_idle[lane] = 0;
       lane_seen_valid[lane] = 0;
       lane_guard[lane] = at + 3;
+      tag_fifo[lane].delete();
+      for (int s = 0; s < 8; s++)
+        slot_state[lane][s] = 0;
       if (raw_valid[lane]) begin
         if (raw_change_edge[lane] >= window_start)
           report($sformatf("bench: lane %0d starts a crossing inside the wake-up window", lane));
@@ -664,15 +692,18 @@ module tcc_tb;
     end
   endfunction
 
-  function automatic void lanes_stop(input int window_start);
+  // The edge at which the lanes stop after RUN is cleared is known only to
+  // within the build of the last crossing, so their counts in those edges
+  // and the close of a crossing cut there are open.
+  function automatic void lanes_stop();
     for (int lane = 0; lane < 16; lane++) begin
-      if (lane_active[lane] && lane_tag_valid[lane] && (lane_open[lane] || lane_closed_edge[lane] >= window_start)) begin
-        slot_state[lane][lane_tag[lane][2:0]] = 3;
-        lane_exact[lane] = 0;
-      end
+      if (lane_active[lane] && lane_open[lane])
+        counter_slack[C_LANE + lane]++;
       lane_active[lane] = 0;
       lane_open[lane] = 0;
+      tag_fifo[lane].delete();
     end
+    lanes_stopping = 0;
   endfunction
 
   function automatic void model_run_change(input logic value, input int window_start, input int settle);
@@ -686,13 +717,23 @@ module tcc_tb;
   endfunction
 
   // MODEL: FRAMING
+  function automatic void count_lane_error(input int lane, input int at);
+    if (lanes_stopping)
+      counter_slack[C_LANE + lane]++;
+    else
+      counter_increment(C_LANE + lane, at);
+  endfunction
+
+  function automatic void mark_bad(input int lane);
+    if (slot_tag[lane][lane_tag[lane][2:0]] == lane_tag[lane] && slot_state[lane][lane_tag[lane][2:0]] == 1)
+      slot_state[lane][lane_tag[lane][2:0]] = 2;
+  endfunction
+
   function automatic void close_crossing(input int lane, input int at);
     lane_open[lane] = 0;
-    lane_closed_edge[lane] = at;
-    if (lane_count[lane] != 22) begin
-      if (slot_tag[lane][lane_tag[lane][2:0]] == lane_tag[lane] && slot_state[lane][lane_tag[lane][2:0]] == 1)
-        slot_state[lane][lane_tag[lane][2:0]] = 2;
-      counter_increment(C_LANE + lane, at);
+    if (lane_count[lane] != 22 && !lane_bad[lane]) begin
+      mark_bad(lane);
+      count_lane_error(lane, at);
     end
   endfunction
 
@@ -730,7 +771,7 @@ module tcc_tb;
         buffer_write(lane, at, item);
         void'(tag_fifo[lane].pop_front());
       end else if ((pointer - item.address + 1408) % 1408 >= 1 && (pointer - item.address + 1408) % 1408 <= 703) begin
-        counter_increment(C_LANE + lane, at);
+        count_lane_error(lane, at);
         void'(tag_fifo[lane].pop_front());
       end else
         break;
@@ -749,34 +790,44 @@ module tcc_tb;
       buffer_write(lane, at, item);
       return;
     end
+
+    // crossings before the first one taken are never read
+    if (lane_old[lane])
+      return;
     pointer = read_pointer(at);
     if (tag_fifo[lane].size() == 0 && (pointer < 0 || (item.address - pointer + 1408) % 1408 < 64))
       buffer_write(lane, at, item);
     else if (pointer >= 0 && (pointer - item.address + 1408) % 1408 >= 1 && (pointer - item.address + 1408) % 1408 <= 703)
-      counter_increment(C_LANE + lane, at);
+      count_lane_error(lane, at);
     else if (tag_fifo[lane].size() >= 8)
-      counter_increment(C_LANE + lane, at);
+      count_lane_error(lane, at);
     else
       tag_fifo[lane].push_back(item);
   endfunction
 
   function automatic void open_crossing(input int lane, input int at, input logic [5:0] tag, input logic [55:0] word);
+    logic [5:0] behind;
     lane_open[lane] = 1;
     lane_tag[lane] = tag;
     lane_tag_valid[lane] = 1;
     lane_count[lane] = 0;
     lane_gap_mark[lane] = 0;
-    lane_late[lane] = 0;
+    lane_bad[lane] = 0;
+    behind = seq_first_tag - tag;
+    lane_old[lane] = lane >= 8 && lane_old[lane] && (!seq_first_valid || (behind != 0 && behind < 32));
     slot_tag[lane][tag[2:0]] = tag;
     slot_state[lane][tag[2:0]] = 1;
     store_word(lane, at, word, 0);
-    if (lane < 8)
-      sequencer_start(lane, at, tag);
+    if (lane < 8) begin
+      last_energy_start_edge = at;
+      starts.push_back(tag);
+      if (debug_level > 0)
+        $display("DEBUG start lane %0d tag %0d at %0d", lane, tag, at);
+    end
   endfunction
 
   function automatic void frame_lane(input int lane, input int at, input logic valid, input logic [55:0] word);
     logic [5:0] tag;
-    logic start;
     tag = lane < 8 ? word[39:34] : word[55:50];
 
     // raw history, whatever the lane state
@@ -798,7 +849,6 @@ module tcc_tb;
         close_crossing(lane, at);
       return;
     end
-    lane_last_word_edge[lane] = at;
 
     if (!lane_framed[lane]) begin
       if (at < lane_guard[lane] && !lane_seen_valid[lane])
@@ -814,40 +864,52 @@ module tcc_tb;
       return;
     end
 
-    start = !lane_tag_valid[lane] || tag != lane_tag[lane] || lane_idle[lane] >= 3;
-    if (start) begin
-      if (lane_open[lane])
-        close_crossing(lane, at);
-      if (lane_tag_valid[lane] && tag == lane_tag[lane]) begin
-        lane_late[lane] = 1;
-        counter_increment(C_LANE + lane, at);
-      end else
+    // after a gap of three, or after late words
+    if (lane_idle[lane] >= 3 || !lane_open[lane]) begin
+      if (tag == lane_tag[lane])
+        count_lane_error(lane, at);
+      else
         open_crossing(lane, at, tag, word);
-    end else if (lane_late[lane] || !lane_open[lane]) begin
-      counter_increment(C_LANE + lane, at);
+
+    // the next tag starts a crossing
+    end else if (tag == lane_tag[lane] + 6'd1) begin
+      close_crossing(lane, at);
+      open_crossing(lane, at, tag, word);
+
+    // inside the crossing, where any other tag makes an error word
     end else begin
       if (lane_idle[lane] >= 1)
         lane_gap_mark[lane] = 1;
       if (lane_count[lane] >= 22) begin
         lane_count[lane]++;
-        counter_increment(C_LANE + lane, at);
+        if (!lane_bad[lane]) begin
+          lane_bad[lane] = 1;
+          mark_bad(lane);
+          count_lane_error(lane, at);
+        end
+        count_lane_error(lane, at);
       end else
-        store_word(lane, at, word, lane_gap_mark[lane]);
+        store_word(lane, at, word, lane_gap_mark[lane] || tag != lane_tag[lane]);
     end
     lane_idle[lane] = 0;
   endfunction
 
   // MODEL: SEQUENCER
-  function automatic void sequencer_start(input int lane, input int at, input logic [5:0] tag);
+  function automatic void take_crossing(input logic [5:0] tag, input int first_edge, input int at);
     int due;
-    last_energy_start_edge = at;
     if (debug_level > 0)
-      $display("DEBUG start lane %0d tag %0d at %0d", lane, tag, at);
-    if (seq_last_valid && tag == seq_last_tag)
+      $display("DEBUG take tag %0d first %0d at %0d run %0d", tag, first_edge, at, run_model);
+    if (!run_model)
       return;
-    due = at + int'(shadow[A_READ_LATENCY][7:0]);
+    due = first_edge + int'(shadow[A_READ_LATENCY][7:0]);
     if (seq_due_valid && due - seq_last_due < 22 || seq_tag.size() >= 8) begin
-      counter_increment(C_DROPPED, at);
+      // a dropped crossing may be confirmed again by later lanes
+      if (dropped_valid && dropped_tag == tag)
+        counter_slack[C_DROPPED]++;
+      else
+        counter_increment(C_DROPPED, at);
+      dropped_valid = 1;
+      dropped_tag = tag;
       return;
     end
     seq_tag.push_back(tag);
@@ -856,6 +918,48 @@ module tcc_tb;
     seq_last_tag = tag;
     seq_due_valid = 1;
     seq_last_due = due;
+    if (!seq_first_valid) begin
+      seq_first_valid = 1;
+      seq_first_tag = tag;
+    end
+  endfunction
+
+  // Two starts of one tag take a crossing, in one edge or within eight
+  function automatic void sequencer_edge(input int at);
+    logic [5:0] lone [$];
+    if (candidate_valid && at - candidate_edge > 8)
+      candidate_valid = 0;
+    while (starts.size() > 0) begin
+      logic [5:0] tag;
+      int same;
+      tag = starts.pop_front();
+      same = 1;
+      for (int i = starts.size() - 1; i >= 0; i--)
+        if (starts[i] == tag) begin
+          starts.delete(i);
+          same++;
+        end
+      if (seq_last_valid && tag == seq_last_tag)
+        continue;
+      if (candidate_valid && candidate_tag == tag) begin
+        candidate_valid = 0;
+        take_crossing(tag, candidate_edge, at);
+      end else if (same >= 2)
+        take_crossing(tag, at, at);
+      else
+        lone.push_back(tag);
+    end
+
+    // one start is remembered: the oldest, or one that follows the last taken
+    foreach (lone[i]) begin
+      if (seq_last_valid && lone[i] == seq_last_tag)
+        continue;
+      if (!candidate_valid || seq_last_valid && lone[i] == seq_last_tag + 6'd1 && candidate_tag != seq_last_tag + 6'd1) begin
+        candidate_valid = 1;
+        candidate_tag = lone[i];
+        candidate_edge = at;
+      end
+    end
   endfunction
 
   // MODEL: READ STEPS
@@ -870,10 +974,6 @@ module tcc_tb;
     strip = '0;
     if (buffer_written[lane][entry] && buffer_edge[lane][entry] > at - 3 && buffer_tag[lane][entry] == tag)
       report($sformatf("bench: lane %0d word %0d arrives too late for its read", lane, step));
-    if (slot_state[lane][tag[2:0]] == 3 && slot_tag[lane][tag[2:0]] == tag) begin
-      strip.unknown = 1;
-      return strip;
-    end
     error = !(slot_state[lane][tag[2:0]] == 1 && slot_tag[lane][tag[2:0]] == tag);
     error = error || !buffer_written[lane][entry] || buffer_tag[lane][entry] != tag || buffer_error[lane][entry];
     if (error && debug_level > 0)
@@ -1021,36 +1121,35 @@ module tcc_tb;
   endfunction
 
   // MODEL: L1A
+  // A ring entry is written at the edge of the crossing's last primitive and
+  // is seen by an L1A from the next edge on.
   function automatic void model_l1a(input int at);
     event_t item;
-    int written_low;
-    int written_high;
-    if (!core_reset_model && at < core_active_from)
-      counter_slack[C_REFUSED]++;
-    if (core_reset_model || at < core_active_from)
+    if (core_reset_model)
       return;
+    // At the first edge with core_rst_n high the release is still in the
+    // synchronizer, so such an L1A may or may not be counted.
+    if (at == core_release_edge) begin
+      counter_slack[C_REFUSED]++;
+      return;
+    end
     if (!daq_ready_known) begin
       counter_increment(C_REFUSED, at);
       return;
     end
-    if (last_accept_edge >= 0 && at - last_accept_edge < 79)
+    if (last_accept_edge >= 0 && at - last_accept_edge < 79 && !l1a_spacing_free)
       report("bench: L1A spacing below 79 cycles");
     last_accept_edge = at;
-    written_low = 0;
-    written_high = 0;
-    foreach (epoch_read_edge[i]) begin
-      if (epoch_read_edge[i] + 21 + RING_WRITE_MARGIN < at)
-        written_low++;
-      if (epoch_read_edge[i] + 21 < at)
-        written_high++;
-    end
-    item.number = counter_value[C_ACCEPTED];
+    item.written = 0;
+    foreach (epoch_read_edge[i])
+      if (epoch_read_edge[i] + RING_WRITE_DELAY < at)
+        item.written++;
+    item.number = event_number;
     item.at = at;
     item.epoch = core_epoch;
     item.offset = int'(shadow[A_L1A_OFFSET][8:0]);
-    item.written_low = written_low;
-    item.written_high = written_high;
     events_expected.push_back(item);
+    event_number++;
     counter_increment(C_ACCEPTED, at);
   endfunction
 
@@ -1067,6 +1166,9 @@ module tcc_tb;
     q_rvalid = s_axi_rvalid;
     q_rdata = s_axi_rdata;
     q_rresp = s_axi_rresp;
+    if (s_axi_bvalid === 1'b1 && !bvalid_before)
+      bvalid_rise_edge = at - 1;
+    bvalid_before = s_axi_bvalid === 1'b1;
     if (outputs_trusted)
       check_primitives(at);
     if (cfg_rst_n !== 1'b1 && cfg_rises_in_reset >= 1 &&
@@ -1170,6 +1272,7 @@ module tcc_tb;
     end else if (core_reset_model) begin
       core_reset_model = 0;
       core_active_from = at + 3;
+      core_release_edge = at;
     end
 
     // RUN change settles
@@ -1177,8 +1280,6 @@ module tcc_tb;
       run_pending = 0;
       if (last_energy_start_edge >= run_window_start)
         report("bench: a crossing starts inside a RUN change window");
-      if (run_model && !run_pending_value)
-        lanes_stop(run_window_start);
       run_model = run_pending_value;
       if (run_model && !core_reset_model && at >= core_active_from)
         lanes_activate(at, run_window_start);
@@ -1186,11 +1287,20 @@ module tcc_tb;
     if (!core_reset_model && at == core_active_from && run_model)
       lanes_activate(at, at - 3);
 
+    // RUN cleared: the lanes stop once every crossing taken is read and built
+    if (!run_model && !run_pending && lane_active[0] && !lanes_stopping && read_crossing < 0 && seq_tag.size() == 0) begin
+      lanes_stopping = 1;
+      lanes_stopping_until = at + 18;
+    end
+    if (lanes_stopping && at > lanes_stopping_until)
+      lanes_stop();
+
     // links
     for (int lane = 8; lane < 16; lane++)
       tag_lane_drain(lane, at);
     for (int lane = 0; lane < 8; lane++)
       frame_lane(lane, at, energy_valid[lane], {16'd0, energy_data[40*lane +: 40]});
+    sequencer_edge(at);
     for (int lane = 0; lane < 8; lane++)
       frame_lane(8 + lane, at, tag_valid[lane], tag_data[56*lane +: 56]);
 
@@ -1209,17 +1319,12 @@ module tcc_tb;
   endfunction
 
   // DAQ SIDE
-  function automatic logic event_empty_allowed(input event_t item);
-    for (int w = item.written_low; w <= item.written_high; w++)
-      if (item.offset == 0 || item.offset > w)
-        return 1;
-    return 0;
+  function automatic logic event_empty(input event_t item);
+    return item.offset == 0 || item.offset > item.written;
   endfunction
 
   function automatic int event_crossing(input event_t item, input int count);
-    int w;
-    w = count + item.offset;
-    if (item.offset == 0 || w < item.written_low || w > item.written_high)
+    if (event_empty(item) || count + item.offset != item.written)
       return -1;
     if (!crossing_by_count.exists(item.epoch * 65536 + count))
       return -1;
@@ -1322,16 +1427,16 @@ module tcc_tb;
     daq_event_alive = 4'hF;
     count = int'(word[31:16]);
     if (word[48]) begin
-      if (!event_empty_allowed(item))
-        report($sformatf("event %0d marked empty, written %0d to %0d, offset %0d", item.number, item.written_low,
-                         item.written_high, item.offset));
+      if (!event_empty(item))
+        report($sformatf("event %0d (L1A at %0d) marked empty, %0d written, offset %0d", item.number, item.at,
+                         item.written, item.offset));
       if (word[37:32] != 0 || word[31:16] != 0)
         report("empty event with a tag or count");
     end else begin
       index = event_crossing(item, count);
       if (index == -1)
-        report($sformatf("event %0d reads count %0d, written %0d to %0d, offset %0d", item.number, count,
-                         item.written_low, item.written_high, item.offset));
+        report($sformatf("event %0d (L1A at %0d) reads count %0d, %0d written, offset %0d", item.number, item.at,
+                         count, item.written, item.offset));
       else if (index >= 0) begin
         daq_event_crossing = index;
         if (word[37:32] != crossings[index].tag)
@@ -1419,16 +1524,18 @@ module tcc_tb;
         merged[8*i +: 8] = data[8*i +: 8];
     if (address == A_CTRL && strobe[0] && data[2])
       for (int i = C_ACCEPTED; i < COUNTERS; i++) begin
-        counter_set(i, 0, b_edge);
+        counter_set(i, 0, axi_last_b_offer);
         counter_slack[i] = 0;
-        if (i >= C_LANE)
-          lane_exact[i - C_LANE] = 1;
       end
     shadow[address] = merged & register_mask(address);
+
+    // CTRL acts at the edge at which bvalid rises; settings reach a first
+    // read four edges after it and may reach one in between
     if (address == A_CTRL && shadow[A_CTRL][0] != old[0])
-      model_run_change(shadow[A_CTRL][0], w_edge, b_edge + 4);
+      model_run_change(shadow[A_CTRL][0], axi_last_b_offer - 1,
+                       axi_last_b_offer + 3 > edge_number + 1 ? axi_last_b_offer + 3 : edge_number + 1);
     if (address >= A_CTRL && address <= A_FLAG_THRESHOLD && address != A_STATUS && address != A_READ_LATENCY)
-      settings_changed(b_edge + 1, b_edge + 4);
+      settings_changed(axi_last_b_offer + 1, axi_last_b_offer + 4);
     if (address >= A_MAP_DATA && address <= A_MAP_DATA + 12'h1C)
       staging_model[32 * int'((address - A_MAP_DATA) >> 2) +: 32] = shadow[address];
     if (address == A_MAP_CTRL) begin
@@ -1513,9 +1620,7 @@ module tcc_tb;
       check = 0;
       if (data[31:16] != 0)
         report($sformatf("counter %03h upper bits %08h", address, data));
-      if (counter >= C_LANE && !lane_exact[counter - C_LANE])
-        note($sformatf("LANE_ERRORS%0d = %0d not checked after a restart in traffic", counter - C_LANE, data[15:0]));
-      else if (!counter_possible(counter, int'(data[15:0]), ar_edge - 6, r_edge))
+      if (!counter_possible(counter, int'(data[15:0]), ar_edge - 6, r_edge))
         report($sformatf("counter %03h = %0d, expected %0d", address, data[15:0], counter_at(counter, r_edge)));
     end
     if (check && data !== expected_data)
@@ -1572,6 +1677,7 @@ module tcc_tb;
     if (axi_aborted)
       return;
     axi_last_b_edge = edge_number;
+    axi_last_b_offer = bvalid_rise_edge;
     model_write(address, data, strobe, q_bresp, axi_last_w_edge, axi_last_b_edge);
   endtask
 
@@ -1642,6 +1748,7 @@ module tcc_tb;
         b_done = 1;
         s_axi_bready = 0;
         axi_last_b_edge = edge_number;
+        axi_last_b_offer = bvalid_rise_edge;
         model_write(write_address, data, 4'hF, q_bresp, axi_last_w_edge, axi_last_b_edge);
       end
       if (s_axi_rready && q_rvalid && ar_done) begin
@@ -1838,6 +1945,15 @@ module tcc_tb;
       read_expect(A_LANE_ERRORS + 12'(4*lane));
   endtask
 
+  task automatic check_lanes_clean();
+    logic [31:0] data;
+    for (int lane = 0; lane < 16; lane++) begin
+      axi_read(A_LANE_ERRORS + 12'(4*lane), data);
+      if (data != 0)
+        report($sformatf("LANE_ERRORS%0d = %0d after a clean start", lane, data));
+    end
+  endtask
+
   // Next crossing base edge at least 'ahead' edges from now
   function automatic int next_base(input int ahead);
     int base;
@@ -1876,6 +1992,15 @@ module tcc_tb;
     energy_skew = '{0, 1, 2, 0, 1, 0, 2, 1};
     for (int lane = 0; lane < 8; lane++)
       tag_delay[lane] = 26 * (1 + lane % 4) + 1;
+  endfunction
+
+  // Tag lags of two to four crossings, so that a start meets older crossings on every tag link
+  function automatic void lagged_links();
+    int lags [8];
+    lags = '{2, 3, 4, 2, 4, 3, 2, 4};
+    energy_skew = '{1, 0, 2, 1, 0, 2, 1, 0};
+    for (int lane = 0; lane < 8; lane++)
+      tag_delay[lane] = 26 * lags[lane] + 1;
   endfunction
 
   function automatic int latency_for_links();
@@ -2019,9 +2144,17 @@ module tcc_tb;
   task automatic test_link_errors();
     settings_t value;
     default_links();
+
+    // link 0 alone is earliest and link 1 alone next, so a corrupted word 0
+    // on link 0 leaves a lone start that a start of the right tag replaces
+    energy_skew = '{0, 1, 2, 2, 2, 2, 2, 2};
     value = default_settings();
     bring_up(value, latency_for_links(), 2, 0);
     traffic_number = 10;
+    faults.push_back('{14, 0, F_TAG0, 0, 2});
+    faults.push_back('{16, 4, F_MID_TAG, 9, 9});
+    faults.push_back('{18, 9, F_MID_TAG, 14, 40});
+    faults.push_back('{20, 1, F_TAG0, 0, 5});
     faults.push_back('{13, 2, F_DROP, 10, 0});
     faults.push_back('{15, 5, F_IDLE, 7, 0});
     faults.push_back('{17, 11, F_WRONG_TAG, 0, 58});
@@ -2043,7 +2176,7 @@ module tcc_tb;
     int rises;
     int base;
     logic [31:0] data;
-    default_links();
+    lagged_links();
     value = default_settings();
     bring_up(value, latency_for_links(), 1, 0);
     traffic_number = 40;
@@ -2085,6 +2218,7 @@ module tcc_tb;
     poll_daq_ready();
     periodic_l1a(edge_number + 20, traffic_first_base + 40 * 26, 83);
     finish_checks();
+    check_lanes_clean();
   endtask
 
   task automatic test_cfg_reset();
@@ -2253,7 +2387,26 @@ module tcc_tb;
 
     traffic_number = 50;
     start_traffic(36, 20);
-    periodic_l1a(traffic_first_base + 100, traffic_first_base + 36 * 26 + 80, 79);
+    periodic_l1a(traffic_first_base + 100, traffic_first_base + 20 * 26, 79);
+    wait_until_edge(traffic_first_base + 22 * 26);
+
+    // L1As at the edge of a crossing's last primitive and at the next edge
+    axi_write(A_L1A_OFFSET, 32'd1);
+    begin
+      int due;
+      due = next_due(40);
+      if (due < 0)
+        report("bench: no crossing queued for the ring-write L1As");
+      else begin
+        l1a_edges.push_back(due + RING_WRITE_DELAY);
+        l1a_edges.push_back(due + RING_WRITE_DELAY + 1);
+        last_scheduled_l1a = due + RING_WRITE_DELAY + 1;
+        l1a_spacing_free = 1;
+        wait_until_edge(due + RING_WRITE_DELAY + 3);
+        l1a_spacing_free = 0;
+      end
+    end
+    periodic_l1a(edge_number + 79, traffic_first_base + 36 * 26 + 80, 79);
     finish_checks();
   endtask
 
@@ -2304,7 +2457,11 @@ module tcc_tb;
 
   task automatic test_run_toggle();
     settings_t value;
-    default_links();
+    int queued;
+    int read_before;
+    int restart_edge;
+    logic [5:0] last_tag;
+    lagged_links();
     value = default_settings();
     bring_up(value, latency_for_links(), 1, 0);
     traffic_number = 33;
@@ -2312,24 +2469,46 @@ module tcc_tb;
     periodic_l1a(traffic_first_base + 300, traffic_first_base + 60 * 26, 95);
     wait_until_edge(traffic_first_base + 10 * 26);
 
-    // stop with traffic running, then restart
+    // stop with crossings queued: each of them is still read and built
     wait_mid_crossing(6);
     axi_write(A_CTRL, 32'd0);
+    queued = seq_tag.size() + (read_crossing >= 0 ? 1 : 0);
+    read_before = crossing_total - (read_crossing >= 0 ? 1 : 0);
+    if (queued < 2)
+      report($sformatf("bench: only %0d crossings queued when RUN was cleared", queued));
     core_wait(200);
+    if (crossing_total - read_before != queued)
+      report($sformatf("bench: %0d crossings queued at the stop, %0d read", queued, crossing_total - read_before));
+
+    // clean restart in traffic: older crossings on the tag links are not counted
+    axi_write(A_CTRL, 32'h4);
     wait_mid_crossing(6);
     axi_write(A_CTRL, 32'd1);
     core_wait(400);
+    check_lanes_clean();
 
-    // stop, let the links fall idle, then restart both
+    // stop, let the links fall idle, then restart on the tag taken last
     wait_mid_crossing(6);
     axi_write(A_CTRL, 32'd0);
     wait_traffic_done();
     core_wait(300);
+    last_tag = seq_last_tag;
     axi_write(A_CTRL, 32'd1);
+    restart_edge = edge_number;
     core_wait(40);
+    traffic_number = int'(last_tag);
     start_traffic(12, 20);
     periodic_l1a(traffic_first_base + 200, traffic_first_base + 12 * 26 + 40, 90);
     finish_checks();
+    begin
+      logic found;
+      found = 0;
+      foreach (crossings[i])
+        if (crossings[i].read_edge > restart_edge && crossings[i].tag == last_tag)
+          found = 1;
+      if (!found)
+        report($sformatf("bench: the restart did not read tag %0d again", last_tag));
+    end
   endtask
 
   task automatic test_registers();
@@ -2498,6 +2677,16 @@ module tcc_tb;
     map_pending_entry = -1;
     daq_ready_known = 0;
     last_accept_edge = -1000;
+    event_number = 0;
+    l1a_spacing_free = 0;
+    bvalid_before = 0;
+    bvalid_rise_edge = 0;
+    lanes_stopping = 0;
+    lanes_stopping_until = 0;
+    seq_last_valid = 0;
+    seq_first_valid = 0;
+    candidate_valid = 0;
+    dropped_valid = 0;
     last_scheduled_l1a = -1000;
     daq_word_index = -1;
     daq_reset_seen = 0;
@@ -2523,9 +2712,6 @@ module tcc_tb;
       lane_framed[lane] = 0;
       lane_open[lane] = 0;
       lane_tag_valid[lane] = 0;
-      lane_exact[lane] = 1;
-      lane_closed_edge[lane] = -1000;
-      lane_last_word_edge[lane] = -1000;
       raw_valid[lane] = 0;
       raw_tag[lane] = 0;
       raw_idle[lane] = 1000;

@@ -4,7 +4,7 @@ package tcc_tb_pkg;
   localparam int STEPS = 22;
   localparam int TOWERS = 68;
   localparam int PRIM_DELAY = 10;       // read step to primitive out
-  localparam int RING_WRITE_MARGIN = 40; // edges after the last read by which the ring entry must be written
+  localparam int RING_WRITE_DELAY = 31;  // first read to ring write, the edge of the last primitive
   localparam logic [31:0] ID_VALUE = 32'h7CC0_0100;
 
   // REGISTER ADDRESSES
@@ -52,7 +52,7 @@ package tcc_tb_pkg;
   typedef struct packed {
     logic unknown;       // content not determined by the interface note
     logic absent;        // outside the window or a missing strip position
-    logic energy_error;  // energy zeroed, masked and saturated not determined
+    logic energy_error;  // energy, fine-grain, masked and saturated cleared, front-end error 3
     logic tag_error;     // spike tag cleared, front-end error 3
     logic [16:0] energy_fields;
     logic [24:0] crystals;
@@ -192,24 +192,23 @@ package tcc_tb_pkg;
     logic fine_grain;
     logic saturated;
     logic error;
-    logic undetermined;
     logic unknown;
     logic veto;
-    logic limit;
     sum = 0;
     spike_sum = 0;
     fine_grain = 0;
     saturated = 0;
     error = 0;
-    undetermined = 0;
     unknown = 0;
     for (int i = 0; i < 5; i++) begin
       if (strips[i].unknown)
         unknown = 1;
       if (strips[i].absent || strips[i].unknown)
         continue;
+
+      // an energy error leaves a zero strip with front-end error 3
       if (strips[i].energy_error) begin
-        undetermined = 1;
+        error = 1;
         continue;
       end
       if (strips[i].energy_fields[13])
@@ -226,20 +225,13 @@ package tcc_tb_pkg;
     end
     veto = (8 * spike_sum) > (int'(cfg.fraction) * sum);
     shifted = sum >> cfg.lsb_shift;
-    limit = shifted > 255;
     prim = '0;
     care = 12'hFFF;
-    prim[7:0] = veto ? 8'd0 : (limit ? 8'd255 : 8'(shifted));
+    prim[7:0] = veto ? 8'd0 : (shifted > 255 ? 8'd255 : 8'(shifted));
     prim[8] = fine_grain;
     prim[9] = veto;
-    if (saturated || (limit && !veto))
-      prim[10] = 1;
-    else if (undetermined || (limit && veto))
-      care[10] = 0;
-    if (error)
-      prim[11] = 1;
-    else if (undetermined)
-      care[11] = 0;
+    prim[10] = saturated || shifted > 255;
+    prim[11] = error;
     if (unknown) begin
       prim = '0;
       care = '0;
