@@ -368,8 +368,8 @@ two, either may hold, but the whole crossing uses one.
 ``READ_LATENCY`` is taken when the crossing is taken (at its confirmation),
 ``L1A_OFFSET`` when the L1A arrives. A write of ``CTRL`` (``RUN``,
 ``BANK``) takes effect at the edge at which its B response is offered
-(after which ``bvalid`` is high); the links see ``RUN`` set at that edge or
-the next.
+(after which ``bvalid`` is high); the links see ``RUN`` set or cleared one
+or two edges later.
 
 Readout flags and DAQ events
 ----------------------------

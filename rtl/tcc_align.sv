@@ -53,19 +53,28 @@ module tcc_align #(
   end
 
   // RUN TRACKING
+  // RUN and the active state come from the registers and the sequencer in the
+  // south; each lane takes its own copy first, a cycle later, so that the long
+  // wire ends in a flop beside the macro.
+  logic run_seen;
   logic run_q;
   logic run_start;
+  logic active_seen;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_q <= 1'b0;
+      run_seen    <= 1'b0;
+      run_q       <= 1'b0;
+      active_seen <= 1'b0;
     end else begin
-      run_q <= run;
+      run_seen    <= run;
+      run_q       <= run_seen;
+      active_seen <= active;
     end
   end
 
-  assign run_start = run & ~run_q;
+  assign run_start = run_seen & ~run_q;
 
   // FRAMING STATE
   logic       framed;
@@ -94,7 +103,7 @@ module tcc_align #(
 
   assign word_tag   = input_data[WIDTH-1 -: 6];
   assign next_tag   = crossing_tag + 6'd1;
-  assign word       = input_valid & active & ~run_start;
+  assign word       = input_valid & active_seen & ~run_start;
   assign tag_change = tag_seen & (word_tag != last_tag);
   assign inner_gap  = (idle_count != 2'd0);
 
@@ -131,7 +140,7 @@ module tcc_align #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset || run_start || !active) begin
+    if (reset || run_start || !active_seen) begin
       framed        <= 1'b0;
       crossing_open <= 1'b0;
       word_count    <= 5'd0;

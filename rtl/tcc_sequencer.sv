@@ -106,8 +106,12 @@ module tcc_sequencer (
     end
   end
 
-  // Equal tags of two lanes are found here, a cycle ahead of the confirmation.
+  // Equal tags of two lanes are found here, a cycle ahead of the confirmation,
+  // and so is each lane's tag against the last taken and dropped crossings, as
+  // they stand after this edge.
   logic [7:0] same_tag [8];                        // same_tag[lane][other], other below lane
+  logic [7:0] same_taken;
+  logic [7:0] same_dropped;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -155,8 +159,8 @@ module tcc_sequencer (
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       lane_start[lane]    = start_q[lane]
-                          & ~(taken_valid & (lane_tag[lane] == taken_tag))
-                          & ~(dropped_valid & (lane_tag[lane] == dropped_tag));
+                          & ~(taken_valid & same_taken[lane])
+                          & ~(dropped_valid & same_dropped[lane]);
       lane_match[lane]    = candidate_valid & (lane_tag[lane] == candidate_tag);
       lane_expected[lane] = taken_valid & (lane_tag[lane] == expected_tag);
       lane_pair[lane]     = lane_match[lane];
@@ -288,6 +292,13 @@ module tcc_sequencer (
     end
     if (drop) begin
       dropped_tag <= confirm_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      same_taken[lane]   <= (energy_start_tag[6*lane +: 6] == (take ? confirm_tag : taken_tag));
+      same_dropped[lane] <= (energy_start_tag[6*lane +: 6] == (drop ? confirm_tag : dropped_tag));
     end
   end
 
