@@ -295,11 +295,23 @@ module tcc_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both compares run beside the confirmation; only the late take and drop
+  // choose between them.
+  logic [7:0] same_confirm;
+  logic [7:0] same_taken_now;
+  logic [7:0] same_dropped_now;
+
+  always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      same_taken[lane]   <= (energy_start_tag[6*lane +: 6] == (take ? confirm_tag : taken_tag));
-      same_dropped[lane] <= (energy_start_tag[6*lane +: 6] == (drop ? confirm_tag : dropped_tag));
+      same_confirm[lane]     = (energy_start_tag[6*lane +: 6] == confirm_tag);
+      same_taken_now[lane]   = (energy_start_tag[6*lane +: 6] == taken_tag);
+      same_dropped_now[lane] = (energy_start_tag[6*lane +: 6] == dropped_tag);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    same_taken   <= take ? same_confirm : same_taken_now;
+    same_dropped <= drop ? same_confirm : same_dropped_now;
   end
 
   assign first_valid = taken_valid;
