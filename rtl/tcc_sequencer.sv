@@ -249,8 +249,30 @@ module tcc_sequencer (
   assign fits_candidate    = ({1'b0, candidate_offset} >= spacing);
   assign spacing_direct    = {1'b0, due_offset} + 9'd21;
   assign spacing_candidate = {1'b0, candidate_offset} + 9'd21;
-  assign due_direct        = now + {2'd0, due_offset};
-  assign due_candidate     = now + {2'd0, candidate_offset};
+
+  // Both due edges are added up a cycle ahead from the next values of the
+  // counter, the offset and the candidate's age, so that the take only selects
+  // between two registers. A candidate is either loaded now (age 1 next) or
+  // ages by one; in every other case it is not valid and its due is unused.
+  logic [9:0] now_next;
+  logic [7:0] offset_next;
+  logic [7:0] loaded_offset;
+  logic [7:0] stepped_offset;
+  logic [9:0] due_direct_q;
+  logic [9:0] due_candidate_q;
+
+  assign now_next       = reset ? 10'd0 : now + 10'd1;
+  assign offset_next    = (!reset && read_latency > 8'd5) ? read_latency - 8'd5 : 8'd0;
+  assign loaded_offset  = (offset_next > 8'd1) ? offset_next - 8'd1 : 8'd0;
+  assign stepped_offset = (offset_next > {4'd0, candidate_age + 4'd1}) ? offset_next - {4'd0, candidate_age + 4'd1} : 8'd0;
+
+  always_ff @(posedge clk) begin
+    due_direct_q    <= now_next + {2'd0, offset_next};
+    due_candidate_q <= now_next + {2'd0, load_candidate ? loaded_offset : stepped_offset};
+  end
+
+  assign due_direct    = due_direct_q;
+  assign due_candidate = due_candidate_q;
 
   // A pop at the last edge is added back, since the original confirmation ran before it.
   assign queue_held = queue_count + 4'(take_q) + 4'(start_read_q);
