@@ -80,7 +80,8 @@
       "+test=l1a_rate",
       "+test=settings",
       "+test=run_toggle",
-      "+test=registers"
+      "+test=registers",
+      "+test=margins"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,8 +8,9 @@ plan added six cases, and the specification's changes to the plan were
 reviewed once more in the same way. Each finding below has its failing
 case, severity, fix, and the bench run or flow run that covers it. A bench
 run is named by its plusargs (``test=NAME``); the runs are listed in
-``design.json``. The status column says whether that run exists and passes
-at the commit named in the README, or what stays open.
+``design.json``. "Passes" in the status column means that the run exists
+and passes in the sign-off's bench check at the commit named in the README;
+anything else is open and says what is missing.
 
 First review of the plan
 ------------------------
@@ -32,7 +33,7 @@ First review of the plan
        count can move a later crossing. Short, long and gapped crossings
        are flagged.
      - bench ``test=link_errors``
-     - see README
+     - passes
    * - R2
      - serious
      - An enable flop powers up at 0 during reset, so its region never sees
@@ -43,7 +44,9 @@ First review of the plan
        flops on the ungated branch.
      - four-state reset run; bench ``test=run_toggle``; clock report of the
        gate enables
-     - four-state run and clock report open (first full pass)
+     - ``test=run_toggle`` and the four-state reset run
+       (``scripts/check_reset_x.sh``) pass; clock report open (no routed
+       sign-off run yet)
    * - R3
      - serious
      - The AXI master cannot know the divider's phase; an input launched on
@@ -52,7 +55,8 @@ First review of the plan
        against it; the divider is a non-scan flop cleared through D.
      - ``func`` SDC (AXI budgets on ``cfg_clk_out``); bench
        ``test=core_reset`` (AXI transfer across a core reset)
-     - sign-off timing open (first full pass)
+     - ``test=core_reset`` passes; sign-off timing of the AXI ports open
+       (no routed sign-off run yet)
    * - R4
      - serious
      - A DAQ reset alone clears only the read pointer, so events are sent
@@ -62,7 +66,7 @@ First review of the plan
        counted while either side is in reset or the FIFO lacks room;
        entries older than the written count are sent empty.
      - bench ``test=daq_reset``, ``test=core_reset``, ``test=l1a_rate``
-     - see README
+     - passes
    * - R5
      - serious
      - The map macro has no write mask and AXI writes 32 bits, so a builder
@@ -72,7 +76,7 @@ First review of the plan
        banks switched at a first read; settings taken at the first read and
        carried with the crossing.
      - bench ``test=settings``
-     - see README
+     - passes
    * - R6
      - moderate
      - With the interleaved order four builders suffice, NB = 3 needs 23
@@ -80,7 +84,7 @@ First review of the plan
      - NB from the first synthesis count; spike tags reduced before the
        window, so a strip is 18 bits.
      - first synthesis count per unit; ``FIGURE crossing_cycles``
-     - see Implementation runs
+     - recorded in runs R01 and R02
    * - R7
      - moderate
      - A read-side prefetch FIFO would read the tag macros about 12 cycles
@@ -89,7 +93,7 @@ First review of the plan
        lock step.
      - bench ``test=workload`` (lags of one to four crossings),
        ``FIGURE latency_cycles``
-     - see README
+     - passes
    * - R8
      - moderate
      - A three-event FIFO of 15 entries wraps its Gray pointer with two bits
@@ -97,7 +101,7 @@ First review of the plan
      - 16 entries.
      - crossing check of the FIFO (sign-off ``crossings``); bench
        ``test=l1a_rate``
-     - crossing check open (first full pass)
+     - ``test=l1a_rate`` passes; crossing check open (no routed sign-off run yet)
    * - R9
      - moderate
      - Ring pairs side by side put one macro's pins against the other's
@@ -105,7 +109,7 @@ First review of the plan
      - Each pair faces across a 20 um logic channel, flipped so that the
        clock pin is at the south end.
      - ``scripts/check_floorplan.tcl``; global-route congestion map
-     - congestion map open (first full pass)
+     - floorplan check passes; congestion map open (no routed sign-off run yet)
    * - R10
      - moderate
      - Columns flush with the west edge leave 29.6 um for 328 link pins on
@@ -113,7 +117,7 @@ First review of the plan
      - Outer columns at least 15 um from the edge; link pins spread along
        the whole edge.
      - ``scripts/check_floorplan.tcl``; placement
-     - see Implementation runs
+     - floorplan check and placement pass
 
 Second reading of the plan
 --------------------------
@@ -139,7 +143,7 @@ Second reading of the plan
      - bench monitor of every ``cfg_clk_out`` phase in all runs, with
        ``test=core_reset`` and ``test=all_resets`` resetting at random
        phases
-     - see README
+     - passes
    * - S2
      - serious
      - A link pauses three cycles in mid-crossing, or loses a whole
@@ -147,7 +151,7 @@ Second reading of the plan
      - Tag-addressed entries: skipped tags leave stale entries that read as
        missing; late words of a closed crossing are dropped.
      - bench ``test=link_errors``
-     - see README
+     - passes
    * - S3
      - serious
      - After a reset in mid-traffic the links start on different crossings
@@ -155,7 +159,7 @@ Second reading of the plan
      - Links start unframed and take their first crossing at a true
        boundary; tag addressing pairs lanes by crossing, not by order.
      - bench ``test=core_reset``, ``test=all_resets``
-     - see README
+     - passes
    * - S4
      - serious
      - New settings load at the next crossing start while the last towers
@@ -163,7 +167,7 @@ Second reading of the plan
      - Settings taken at the first read travel with the crossing; each
        stage loads its own copy at the crossing's first marker.
      - bench ``test=settings``
-     - see README
+     - passes
    * - S5
      - serious
      - One lost word moves later strips into the wrong towers without an
@@ -171,7 +175,7 @@ Second reading of the plan
      - A gap inside a crossing marks its later words as errors; a crossing
        that closes with a count other than 22 is bad as a whole.
      - bench ``test=link_errors``
-     - see README
+     - passes
    * - S6
      - moderate
      - A core reset alone cuts a DAQ event off without ``daq_last``, and
@@ -179,7 +183,7 @@ Second reading of the plan
      - The DAQ side sends an abort word with ``daq_last`` before it
        acknowledges the pointer clear.
      - bench ``test=core_reset_daq``
-     - see README
+     - passes
 
 Review of the specification
 ---------------------------
@@ -205,14 +209,14 @@ review of those changes found the following.
      - The lanes and the sequencer keep running until every taken crossing
        has been read.
      - bench ``test=run_toggle``
-     - see README
+     - passes
    * - N2
      - serious
      - One corrupted tag on the earliest energy link took over the read
        schedule and dropped the true crossing.
      - A crossing is taken only when two energy links start it.
      - bench ``test=link_errors``
-     - see README
+     - passes
    * - N3
      - moderate
      - A bad tag inside a crossing opened a new crossing, closing the true
@@ -220,7 +224,7 @@ review of those changes found the following.
      - Inside a crossing a tag other than the current one or the next is an
        error word; a crossing opens out of sequence only after a gap.
      - bench ``test=link_errors``
-     - see README
+     - passes
    * - N4
      - moderate
      - A core reset cleared the write pointer before the DAQ side saw the
@@ -228,29 +232,29 @@ review of those changes found the following.
      - A reset never clears a pointer directly; each side clears its own
        only after the other has answered.
      - bench ``test=core_reset_daq``
-     - see README
+     - passes
    * - N5
      - moderate
      - Tag-lane error counters rose by 44 words at every clean start.
      - Words of crossings older than the first one taken are dropped
        uncounted.
      - bench ``test=registers`` (``LANE_ERRORS`` after a clean start)
-     - see README
+     - passes
    * - N6
      - minor
      - A first crossing with the tag of the last one taken before a
        restart was never read.
      - A valid bit on the last tag taken, cleared at reset and ``RUN``
        start.
-     - not covered by a directed run (1 in 64 restarts)
-     - open
+     - bench ``test=run_toggle`` (a restart on the last tag taken)
+     - passes
    * - N7
      - minor
      - ``CLEAR`` with ``RUN`` = 0 missed counters behind closed gates.
      - Every gate stays open while an AXI access is pending, including the
        ``CLEAR`` pulse.
      - bench ``test=registers``
-     - see README
+     - passes
    * - N8
      - minor
      - The 147-cycle read latency limit holds only for crossings at least

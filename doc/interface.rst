@@ -224,7 +224,8 @@ is the edge at which the earliest energy link delivered word 0 of *T*. Word
 *k* is read at that edge + *k*. This is the first alignment read of the
 crossing, from which the latency figure counts.
 
-* A word that arrives at edge *p* can be read from edge *p* + 3. The read
+* A word that arrives at edge *p* can be read from edge *p* + 3; a read at
+  edge *p* + 2 or earlier returns the entry's old content. The read
   latency must be set so that word 0 of every link arrives at least four
   edges before its read (one edge of margin).
 * A strip has an alignment error when its word is missing (the entry holds
@@ -583,11 +584,12 @@ No port accepts a transfer while the logic behind it is in reset:
 during a configuration reset, ``daq_valid`` stays low during a DAQ reset,
 and during a core reset the links are ignored, L1As are refused without
 being counted, and ``prim_valid`` is low at every edge from the second
-after ``core_rst_n`` falls. An L1A that arrives at or after the second edge
-at which ``core_rst_n`` is sampled high is counted if it is refused; one at
-the first such edge may or may not be counted, since the release passes
-through the synchronizer. An access in the first cycle after
-a reset ends waits, as the handshakes allow, until the logic is out of
+after ``core_rst_n`` falls. A refused L1A is counted from the third edge
+at which ``core_rst_n`` is sampled high; at the first and second such edges
+it may or may not be counted, since the release passes through the
+two-stage synchronizer.
+
+An access in the first cycle after a reset ends waits, as the handshakes allow, until the logic is out of
 reset: an AXI master keeps its valid high, a link word is dropped by the
 framing rule and an L1A is refused.
 

@@ -259,20 +259,27 @@ module tcc_sequencer (
   logic [7:0] loaded_offset;
   logic [7:0] stepped_offset;
   logic [9:0] due_direct_q;
-  logic [9:0] due_candidate_q;
+  logic [9:0] due_loaded_q;
+  logic [9:0] due_stepped_q;
+  logic       loaded_q;
 
   assign now_next       = reset ? 10'd0 : now + 10'd1;
   assign offset_next    = (!reset && read_latency > 8'd5) ? read_latency - 8'd5 : 8'd0;
   assign loaded_offset  = (offset_next > 8'd1) ? offset_next - 8'd1 : 8'd0;
   assign stepped_offset = (offset_next > {4'd0, candidate_age + 4'd1}) ? offset_next - {4'd0, candidate_age + 4'd1} : 8'd0;
 
+  // The two candidate sums stay apart in registers: a shared adder behind the
+  // late load select would put the whole sum back on the take path.
+  (* keep *)
   always_ff @(posedge clk) begin
-    due_direct_q    <= now_next + {2'd0, offset_next};
-    due_candidate_q <= now_next + {2'd0, load_candidate ? loaded_offset : stepped_offset};
+    due_direct_q  <= now_next + {2'd0, offset_next};
+    due_loaded_q  <= now_next + {2'd0, loaded_offset};
+    due_stepped_q <= now_next + {2'd0, stepped_offset};
+    loaded_q      <= load_candidate;
   end
 
   assign due_direct    = due_direct_q;
-  assign due_candidate = due_candidate_q;
+  assign due_candidate = loaded_q ? due_loaded_q : due_stepped_q;
 
   // A pop at the last edge is added back, since the original confirmation ran before it.
   assign queue_held = queue_count + 4'(take_q) + 4'(start_read_q);
@@ -336,7 +343,20 @@ module tcc_sequencer (
     same_dropped <= drop ? same_confirm : same_dropped_now;
   end
 
-  assign first_valid = taken_valid;
+  // The tag lanes get their own copy of the first take, so that the long nets
+  // to the east column do not pull the confirmation logic apart.
+  logic first_valid_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset || run_start) begin
+      first_valid_q <= 1'b0;
+    end else if (take) begin
+      first_valid_q <= 1'b1;
+    end
+  end
+
+  assign first_valid = first_valid_q;
 
   // Push register between the confirmation and the queue
   always_ff @(posedge clk) begin

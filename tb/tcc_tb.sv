@@ -172,6 +172,10 @@ module tcc_tb;
   logic buffer_error [16][128];
   logic [55:0] buffer_word [16][128];
   int buffer_edge [16][128];
+  logic before_written [8][128];  // energy entry before its last write, read up to two edges after it
+  logic [5:0] before_tag [8][128];
+  logic before_error [8][128];
+  logic [55:0] before_word [8][128];
   logic raw_valid [16];
   logic [5:0] raw_tag [16];
   int raw_idle [16];
@@ -718,6 +722,8 @@ module tcc_tb;
 
   // MODEL: FRAMING
   function automatic void count_lane_error(input int lane, input int at);
+    if (debug_level > 1)
+      $display("DEBUG lane %0d error at %0d%s", lane, at, lanes_stopping ? " (open)" : "");
     if (lanes_stopping)
       counter_slack[C_LANE + lane]++;
     else
@@ -740,6 +746,12 @@ module tcc_tb;
   function automatic void buffer_write(input int lane, input int at, input pending_t item);
     int entry;
     entry = item.address % (lane < 8 ? 128 : 64);
+    if (lane < 8) begin
+      before_written[lane][entry] = buffer_written[lane][entry];
+      before_tag[lane][entry] = buffer_tag[lane][entry];
+      before_error[lane][entry] = buffer_error[lane][entry];
+      before_word[lane][entry] = buffer_word[lane][entry];
+    end
     buffer_written[lane][entry] = 1;
     buffer_tag[lane][entry] = item.tag;
     buffer_error[lane][entry] = item.error;
@@ -759,6 +771,13 @@ module tcc_tb;
     return -1;
   endfunction
 
+  // Late words count only for crossings 0 to 31 after the first one taken
+  function automatic logic late_counted(input logic [5:0] tag);
+    logic [5:0] ahead;
+    ahead = tag - seq_first_tag;
+    return seq_first_valid && ahead < 32;
+  endfunction
+
   // Tag lanes write a word when its entry is free, else it waits in the
   // eight-word FIFO; a word whose entry was already read is dropped as late.
   function automatic void tag_lane_drain(input int lane, input int at);
@@ -771,7 +790,8 @@ module tcc_tb;
         buffer_write(lane, at, item);
         void'(tag_fifo[lane].pop_front());
       end else if ((pointer - item.address + 1408) % 1408 >= 1 && (pointer - item.address + 1408) % 1408 <= 703) begin
-        count_lane_error(lane, at);
+        if (late_counted(item.tag))
+          count_lane_error(lane, at);
         void'(tag_fifo[lane].pop_front());
       end else
         break;
@@ -797,9 +817,10 @@ module tcc_tb;
     pointer = read_pointer(at);
     if (tag_fifo[lane].size() == 0 && (pointer < 0 || (item.address - pointer + 1408) % 1408 < 64))
       buffer_write(lane, at, item);
-    else if (pointer >= 0 && (pointer - item.address + 1408) % 1408 >= 1 && (pointer - item.address + 1408) % 1408 <= 703)
-      count_lane_error(lane, at);
-    else if (tag_fifo[lane].size() >= 8)
+    else if (pointer >= 0 && (pointer - item.address + 1408) % 1408 >= 1 && (pointer - item.address + 1408) % 1408 <= 703) begin
+      if (late_counted(item.tag))
+        count_lane_error(lane, at);
+    end else if (tag_fifo[lane].size() >= 8)
       count_lane_error(lane, at);
     else
       tag_fifo[lane].push_back(item);
@@ -903,15 +924,12 @@ module tcc_tb;
       return;
     due = first_edge + int'(shadow[A_READ_LATENCY][7:0]);
     if (seq_due_valid && due - seq_last_due < 22 || seq_tag.size() >= 8) begin
-      // a dropped crossing may be confirmed again by later lanes
-      if (dropped_valid && dropped_tag == tag)
-        counter_slack[C_DROPPED]++;
-      else
-        counter_increment(C_DROPPED, at);
+      counter_increment(C_DROPPED, at);
       dropped_valid = 1;
       dropped_tag = tag;
       return;
     end
+    dropped_valid = 0;
     seq_tag.push_back(tag);
     seq_due.push_back(due);
     seq_last_valid = 1;
@@ -939,7 +957,7 @@ module tcc_tb;
           starts.delete(i);
           same++;
         end
-      if (seq_last_valid && tag == seq_last_tag)
+      if (seq_last_valid && tag == seq_last_tag || dropped_valid && tag == dropped_tag)
         continue;
       if (candidate_valid && candidate_tag == tag) begin
         candidate_valid = 0;
@@ -968,19 +986,35 @@ module tcc_tb;
     int depth;
     int entry;
     logic [55:0] word;
+    logic written;
+    logic [5:0] entry_tag;
+    logic entry_error;
     logic error;
     depth = lane < 8 ? 128 : 64;
     entry = (22 * int'(tag) + step) % depth;
     strip = '0;
-    if (buffer_written[lane][entry] && buffer_edge[lane][entry] > at - 3 && buffer_tag[lane][entry] == tag)
-      report($sformatf("bench: lane %0d word %0d arrives too late for its read", lane, step));
+    written = buffer_written[lane][entry];
+    entry_tag = buffer_tag[lane][entry];
+    entry_error = buffer_error[lane][entry];
+    word = buffer_word[lane][entry];
+
+    // An energy word is written at its arrival edge + 2, and a read at that
+    // edge or before returns the old entry. A tag lane's write edge depends on
+    // its FIFO, so the bench keeps tag words clear of their reads.
+    if (written && buffer_edge[lane][entry] > at - 3) begin
+      if (lane < 8) begin
+        written = before_written[lane][entry];
+        entry_tag = before_tag[lane][entry];
+        entry_error = before_error[lane][entry];
+        word = before_word[lane][entry];
+      end else if (entry_tag == tag)
+        report($sformatf("bench: lane %0d word %0d arrives too late for its read", lane, step));
+    end
     error = !(slot_state[lane][tag[2:0]] == 1 && slot_tag[lane][tag[2:0]] == tag);
-    error = error || !buffer_written[lane][entry] || buffer_tag[lane][entry] != tag || buffer_error[lane][entry];
+    error = error || !written || entry_tag != tag || entry_error;
     if (error && debug_level > 0)
       $display("DEBUG read lane %0d tag %0d step %0d half %0d slot %0d/%0d written %0d entry tag %0d error %0d", lane, tag,
-               step, half, slot_state[lane][tag[2:0]], slot_tag[lane][tag[2:0]], buffer_written[lane][entry],
-               buffer_tag[lane][entry], buffer_error[lane][entry]);
-    word = buffer_word[lane][entry];
+               step, half, slot_state[lane][tag[2:0]], slot_tag[lane][tag[2:0]], written, entry_tag, entry_error);
     if (lane < 8) begin
       if (error)
         strip.energy_error = 1;
@@ -2609,6 +2643,107 @@ module tcc_tb;
     finish_checks();
   endtask
 
+  // Write a register after one crossing is taken and before the next one starts
+  task automatic write_between_crossings(input logic [11:0] address, input logic [31:0] data);
+    int base;
+    base = next_base(2);
+    if (base < 0) begin
+      report("bench: no crossing ahead");
+      return;
+    end
+    wait_until_edge(base + 4);
+    axi_write(address, data);
+    if (axi_last_b_edge + 2 >= base + 26)
+      report($sformatf("bench: write of %03h ends at edge %0d, too close to the crossing after %0d", address,
+                       axi_last_b_edge, base));
+  endtask
+
+  // L1A around a core reset release, at an edge relative to the first one that samples core_rst_n high
+  task automatic reset_release_l1a(input int offset);
+    logic [31:0] data;
+    int release_edge;
+    core_rst_n = 0;
+    core_wait(14);
+    release_edge = edge_number + 3;
+    l1a_edges.push_back(release_edge + offset);
+    core_wait(2);
+    core_rst_n = 1;
+    core_wait(6);
+    poll_daq_ready();
+    axi_read(A_L1A_REFUSED, data);
+    note($sformatf("L1A at edge %0d, first edge with core_rst_n high %0d: L1A_REFUSED = %0d", release_edge + offset, release_edge, data));
+  endtask
+
+  task automatic test_margins();
+    settings_t value;
+    int count;
+    int due;
+    int leads [6];
+
+    // link 2 alone is earliest, so it sets every first read; energy link 6
+    // lags 55 cycles and tag link 6 starts on time
+    energy_skew = '{1, 1, 0, 1, 1, 1, 55, 1};
+    tag_delay = '{27, 27, 27, 27, 27, 27, 53, 27};
+    value = default_settings();
+    bring_up(value, 58, 2, 0);
+    traffic_number = 20;
+    count = 34;
+    start_traffic(count, 20);
+    wait_until_edge(traffic_first_base + 6 * 26);
+
+    // READ_LATENCY 57: energy link 6 is read two edges after its words
+    // arrive and must see the old entries; tag link 6 now arrives after its reads
+    write_between_crossings(A_READ_LATENCY, 32'd57);
+    tag_delay[6] = 61;
+    leads = '{4, 3, 3, 2, 2, 1};
+
+    // L1As one to four edges before the ring write of every third crossing,
+    // with offset 2, which reads the other entry of the same macro pair. The
+    // pair alternates from one L1A to the next, so both pairs see leads of
+    // two and three edges.
+    due = next_due(4);
+    foreach (leads[i]) begin
+      int lead;
+      int previous;
+      lead = leads[i];
+      if (due < 0) begin
+        report("bench: no crossing queued for the ring-write L1As");
+        break;
+      end
+      l1a_edges.push_back(due + RING_WRITE_DELAY - lead);
+      last_scheduled_l1a = due + RING_WRITE_DELAY - lead;
+      wait_until_edge(due + RING_WRITE_DELAY - lead + 1);
+      previous = due;
+      due = -1;
+      foreach (seq_due[i])
+        if (due < 0 && seq_due[i] >= previous + 78)
+          due = seq_due[i];
+    end
+
+    // READ_LATENCY 50: the next crossing would start its read 18 or 19 edges
+    // after the previous one, so it is dropped and the ones after it are taken.
+    // Tag link 6 then arrives after the whole read of its crossing.
+    write_between_crossings(A_READ_LATENCY, 32'd50);
+    tag_delay[6] = 72;
+    wait_until_edge(edge_number + 3 * 26);
+    if (counter_value[C_DROPPED] != 1)
+      report($sformatf("bench: %0d crossings dropped, one expected", counter_value[C_DROPPED]));
+
+    // stop with two crossings queued; the late tag words of the first one
+    // arrive while the second is read and are still counted
+    wait_mid_crossing(6);
+    axi_write(A_CTRL, 32'd0);
+    if (seq_tag.size() + (read_crossing >= 0 ? 1 : 0) < 2)
+      report("bench: fewer than two crossings queued when RUN was cleared");
+    finish_checks();
+
+    // core resets, each with one L1A near its release
+    reset_release_l1a(-1);
+    reset_release_l1a(0);
+    reset_release_l1a(2);
+    check_counters();
+  endtask
+
   // WATCHDOG
   initial begin
     #(200us);
@@ -2727,6 +2862,8 @@ module tcc_tb;
         buffer_error[lane][e] = 0;
         buffer_word[lane][e] = 0;
         buffer_edge[lane][e] = -1000;
+        if (lane < 8)
+          before_written[lane][e] = 0;
       end
     end
     for (int i = 0; i < 64; i++) begin
@@ -2763,6 +2900,7 @@ module tcc_tb;
       "settings": test_settings();
       "run_toggle": test_run_toggle();
       "registers": test_registers();
+      "margins": test_margins();
       default: report($sformatf("unknown test %s", test_name));
     endcase
     $display("crossings read %0d, events %0d seen, %0d aborted, %0d lost", crossing_total, events_seen,
