@@ -66,3 +66,40 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.65
 export POST_GLOBAL_PLACE_TCL  = $(TCC_FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(TCC_FLOW_DIR)/scripts/place_connect.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(TCC_FLOW_DIR)/scripts/clock_cluster.tcl
+export TCC_CLOCK_CLUSTER_WIDTH = 8
+export TCC_CLOCK_CLUSTER_VT    = SL
+export TCC_CLOCK_ROOT_BUFFER   = BUFx16f_ASAP7_75t_SL
+
+# CLOCK TREE
+# Taps and trunk repeaters are of a cell that the tree builder does not use,
+# because it takes a net driven by one of its own buffers as already built.
+export PRE_CTS_TCL            = $(TCC_FLOW_DIR)/scripts/clock_trunk.tcl
+export POST_CTS_TCL           = $(TCC_FLOW_DIR)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TCC_SDC_FILE           = $(TCC_FLOW_DIR)/constraints/tcc_func.sdc
+export TCC_CLOCK_LAYER        = M5
+export TCC_CLOCK_TAP_BUFFER   = BUFx16f_ASAP7_75t_SL
+export TCC_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TCC_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
+export TCC_CLOCK_BALANCE_STEP = 10
+export TCC_TRUNK_SPACING      = 80
+export CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 50
+export HOLD_SLACK_MARGIN      = 10
+export TNS_END_PERCENT        = 30
+export TCC_SETUP_REPAIR_REACH = 100
+export SKIP_REPORT_METRICS    = 1
+
+# GLOBAL ROUTE
+# Timing is repaired once, after the tree. Repair at global route is left
+# out because, with the logic still short of the period, it ran for long.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL   = $(TCC_FLOW_DIR)/scripts/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TCC_FLOW_DIR)/scripts/stage_report.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL   = $(TCC_FLOW_DIR)/scripts/final_layers.tcl
+export POST_FINAL_REPORT_TCL  = $(TCC_FLOW_DIR)/scripts/stage_report.tcl

@@ -140,6 +140,22 @@ $(FLOW_VIEWS_STAMP): | $(FLOW_FINAL_STAMP)
 
 layout: views
 
+# CLOCK REPORT
+# On the final database with its parasitics by default. Limits can be
+# tightened through the environment (TCC_LIMIT_GATE_SPREAD and the like).
+FLOW_CLOCK_DB   ?= $(FLOW_RESULTS)/6_final.odb
+FLOW_CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+.PHONY: clock-report clock-report-check
+
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  TCC_REPORT_DB=$(FLOW_CLOCK_DB) TCC_REPORT_SPEF=$(FLOW_CLOCK_SPEF)
+
+# The report must fail when the gate spread limit is set to zero
+clock-report-check:
+	! TCC_LIMIT_GATE_SPREAD=0 $(MAKE) --no-print-directory clock-report
+
 # CHECKS
 FLOW_CHECK_DIR := $(FLOW_WORK)/check
 

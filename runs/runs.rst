@@ -48,7 +48,48 @@ names the commit of its inputs.
      - -5.8
      - not run
      - not run
-     - die 241.7 x 173.9
+     - die 241.7 x 173.9, core 40,251
+   * - R04
+     - 935e42e
+     - placement
+     - 67,550
+     - -55.5
+     - -2.2
+     - not read
+     - not run
+     - not run
+     - core 40,636
+   * - R05
+     - f9a81b0
+     - placement
+     - 67,395
+     - -49.0
+     - -0.8
+     - not read
+     - not run
+     - not run
+     - die 242.8 x 174.7
+   * - R06
+     - 2544592
+     - placement
+     - 66,948
+     - -91.0
+     - -15.9
+     - -6.7
+     - not run
+     - not run
+     - die 242.8 x 174.7
+   * - R07
+     - fb0be6b
+     - placement
+     - 67,219
+     - -85.1
+     - -2.7
+     - -9.2
+     - not run
+     - not run
+     - die 242.8 x 174.7
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
-``r03_clock_gating.rst``.
+``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
+``r05_r07_placement_spread.rst``.
