@@ -112,6 +112,9 @@ module tcc_sequencer (
   logic [7:0] same_tag [8];                        // same_tag[lane][other], other below lane
   logic [7:0] same_taken;
   logic [7:0] same_dropped;
+  logic [7:0] same_confirm_q;
+  logic       drop_q;
+  logic       take_q;                              // take of the last edge
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -159,8 +162,8 @@ module tcc_sequencer (
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       lane_start[lane]    = start_q[lane]
-                          & ~(taken_valid & same_taken[lane])
-                          & ~(dropped_valid & same_dropped[lane]);
+                          & ~(taken_valid & (take_q ? same_confirm_q[lane] : same_taken[lane]))
+                          & ~(dropped_valid & (drop_q ? same_confirm_q[lane] : same_dropped[lane]));
       lane_match[lane]    = candidate_valid & (lane_tag[lane] == candidate_tag);
       lane_expected[lane] = taken_valid & (lane_tag[lane] == expected_tag);
       lane_pair[lane]     = lane_match[lane];
@@ -234,7 +237,6 @@ module tcc_sequencer (
   logic [9:0] due_candidate;
   logic [3:0] queue_count;
   logic [3:0] queue_held;                          // queue as the original confirmation edge saw it
-  logic       take_q;
   logic [5:0] take_tag_q;
   logic [9:0] take_due_q;
   logic       start_read_q;
@@ -324,8 +326,8 @@ module tcc_sequencer (
     end
   end
 
-  // Both compares run beside the confirmation; only the late take and drop
-  // choose between them.
+  // All three compares are registered, and the registered take and drop
+  // choose between them in the next cycle, off the end of the take path.
   logic [7:0] same_confirm;
   logic [7:0] same_taken_now;
   logic [7:0] same_dropped_now;
@@ -339,8 +341,17 @@ module tcc_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    same_taken   <= take ? same_confirm : same_taken_now;
-    same_dropped <= drop ? same_confirm : same_dropped_now;
+    same_confirm_q <= same_confirm;
+    same_taken     <= same_taken_now;
+    same_dropped   <= same_dropped_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_q <= 1'b0;
+    end else begin
+      drop_q <= drop;
+    end
   end
 
   // The tag lanes get their own copy of the first take, so that the long nets
