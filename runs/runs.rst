@@ -89,7 +89,59 @@ names the commit of its inputs.
      - not run
      - not run
      - die 242.8 x 174.7
+   * - R08
+     - 44e2799
+     - placement
+     - 67,200
+     - -59.8
+     - -1.1
+     - -6.7
+     - not run
+     - not run
+     - die 242.8 x 174.7
+   * - R09
+     - 6f7f838
+     - placement
+     - 67,558
+     - -217.4
+     - -10.9
+     - -9.2
+     - not run
+     - not run
+     - die 242.8 x 174.7
+   * - R11
+     - c539978
+     - placement
+     - 67,055
+     - -74.7
+     - -2.4
+     - -9.2
+     - not run
+     - not run
+     - die 243.2 x 175.0
+   * - R12
+     - 2180877
+     - placement
+     - 67,402
+     - -68.7
+     - -2.2
+     - -6.7
+     - not run
+     - not run
+     - die 243.2 x 175.0
+   * - R10
+     - uncommitted RTL before 2544592, flow of 27bab3a
+     - GDS
+     - 77,903 (with tree and repair buffers)
+     - -544.9
+     - -412
+     - -246.1
+     - 0
+     - 0
+     - cells 23,042
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
-``r05_r07_placement_spread.rst``.
+``r05_r07_placement_spread.rst`` (R05 to R09, R11, R12),
+``r10_first_route.rst``. R10 ran beside R06 to R09 in a build folder of its
+own and is listed after them.
