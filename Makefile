@@ -9,7 +9,7 @@ all: test
 
 # FUNCTION
 test:
-	signoff run signoff/tcc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run signoff/tcc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 model-map:
 	python3 model/tcc_model.py map
@@ -18,6 +18,16 @@ model-map:
 ci: test flow-check
 
 include flow/flow.mk
+
+# SIGN-OFF
+# The level from a clean checkout to GDS and hand-off views, then the
+# sign-off command and the own checks. Both parts run whatever the other
+# gives, and the target fails if either failed.
+signoff: views
+	status=0; \
+	signoff run signoff/tcc.toml -D work=$(notdir $(FLOW_WORK)) -j $(THREADS) --out build/signoff/tcc || status=1; \
+	THREADS=$(THREADS) scripts/own_checks.sh $(FLOW_WORK) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

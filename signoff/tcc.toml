@@ -2,10 +2,14 @@ include = "signoff/tcc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder under build/, so that a run in another folder can be judged with -D work=NAME
+[vars]
+work = "flow"
+
 [files]
-synth = "build/flow/results/asap7/tcc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tcc/base/6_final.odb"
-gds = "build/flow/results/asap7/tcc/base/6_final.gds"
+synth = "build/$work/results/asap7/tcc/base/1_2_yosys.v"
+odb = "build/$work/results/asap7/tcc/base/6_final.odb"
+gds = "build/$work/results/asap7/tcc/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -75,3 +79,35 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# CLOCK-DOMAIN CROSSINGS
+# The last flop of the DAQ domain's chain drives a scan output, which is read
+# only in shift mode, where every chain runs on scan_clk.
+[[crossing]]
+scheme = "other"
+from = ["u_readout.*"]
+to = ["scan_out"]
+reason = "scan chain output of the daq_clk chain; shifted only on scan_clk in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_readout.write_gray_q", "u_readout.read_gray_q", "u_readout.read_pointer_q[4]",
+        "u_readout.core_request_q", "u_readout.core_answer_q", "u_readout.daq_request_q", "u_readout.daq_answer_q"]
+reason = "readout FIFO Gray pointers and the pointer-clear handshake, two-stage synchronizers each way (synthesis shares the read pointer's top bit with its Gray code)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readout.fifo_q"]
+reason = "FIFO words are read on daq_clk only below the synchronized write pointer, written a cycle before it moves"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "cfg_rst_n", "daq_rst_n"]
+reason = "resets are asserted asynchronously and released through two-stage synchronizers; core_rst_n also clears the divider through its own synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so bit 0 of each response is always 0"

@@ -18,7 +18,10 @@ read_spef $views/tcc_top_$corner.spef
 
 # TIMING VIEW
 # The model counts latency from the clock port, not from an outside source.
+# The ports' driving cell would be counted into every arc of the model, so
+# the inputs are driven ideally here and the integrating level adds its own.
 set_clock_latency -source 0 [all_clocks]
+set_drive 0 [all_inputs]
 write_timing_model -library_name tcc_top_$corner $views/tcc_top_$corner.lib
 
 # ABSTRACT

@@ -1,0 +1,60 @@
+#!/bin/bash
+# Own checks of a routed level: scripts/own_checks.sh [FLOW_WORK]
+# A check that fails while its name stands in signoff/pending is open, not failed.
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+work=$(cd "${1:-build/flow}" && pwd)
+results=$work/results/asap7/tcc/base
+out=$work/own
+rm -rf "$out" && mkdir -p "$out"
+threads=${THREADS:-8}
+summary=()
+failed=0
+
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    summary+=("PASS  $name")
+  elif grep -Eq "^$name([[:space:]]|$)" signoff/pending 2>/dev/null; then
+    summary+=("OPEN  $name (listed in signoff/pending)")
+  else
+    summary+=("FAIL  $name")
+    failed=1
+  fi
+}
+
+# FINAL DATABASE
+for file in 6_final.odb 6_final.v 6_final.spef 1_synth.odb; do
+  [ -f "$results/$file" ] || { echo "own checks: $results/$file is missing"; exit 1; }
+done
+
+# FLOORPLAN AND SCAN TARGETS
+TCC_CHECK_DB=$results/6_final.odb TCC_CHECK_SYNTH_DB=$results/1_synth.odb \
+  openroad -no_init -exit -threads "$threads" scripts/check_floorplan.tcl > "$out/floorplan.log" 2>&1
+grep -q "^check_floorplan: all items met" "$out/floorplan.log"
+record floorplan $?
+
+# CELL MIX
+TCC_DB=$results/6_final.odb openroad -no_init -exit scripts/check_cells.tcl > "$out/cells.log" 2>&1
+grep -q "^PASS slvt_share" "$out/cells.log"
+record slvt_share $?
+
+# CLOCK REPORT
+make --no-print-directory clock-report FLOW_WORK="$work" FLOW_CORES="$threads" > "$out/clock_report.log" 2>&1
+grep -q "^clock-report: .* all limits met" "$out/clock_report.log"
+record clock_report $?
+
+# FOUR-STATE RESET, RTL AND ROUTED NETLIST
+scripts/check_reset_x.sh > "$out/reset_x_rtl.log" 2>&1
+record reset_x_rtl $?
+scripts/check_reset_x.sh "$results/6_final.v" > "$out/reset_x_netlist.log" 2>&1
+record reset_x_netlist $?
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+scripts/check_scan.sh "$results/6_final.odb" > "$out/scan_shift.log" 2>&1
+record scan_shift $?
+
+# SUMMARY
+printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"
+exit $failed
