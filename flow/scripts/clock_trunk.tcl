@@ -39,7 +39,8 @@ proc clock_buffer {cell net loads location name} {
   set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] \
     -load_pins [lmap iterm $loads {sta_pin $iterm}] -location $location -buffer_name $name -net_name $name]]
   $inst rename $name
-  [[$inst findITerm Y] getNet] rename $name
+  # A netlist can't give a cell and a wire one name
+  [[$inst findITerm Y] getNet] rename ${name}_net
   return $inst
 }
 

@@ -229,7 +229,7 @@ proc balance_domain {name roots} {
       insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) -net [sta::find_net [[$entry getNet] getName]] \
         -load_pins [list [sta::find_pin "[$entry_inst getName]/$entry_pin"]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clock_delay -net_name clock_delay
+        -buffer_name clock_delay -net_name clock_delay_net
       incr inserted
     }
   }
