@@ -71,6 +71,17 @@ export TCC_CLOCK_CLUSTER_WIDTH = 8
 export TCC_CLOCK_CLUSTER_VT    = SL
 export TCC_CLOCK_ROOT_BUFFER   = BUFx16f_ASAP7_75t_SL
 
+# The sequencer's fence is made before global placement, in the hook of the
+# placement without IOs (skipped here, since the pins are placed), and
+# removed again before the placement repair. The utilization is the one the
+# placer sees. Because the region also carries the keep-out's area, its
+# cells fill about 30% of it.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TCC_FLOW_DIR)/scripts/place_region.tcl
+export PRE_RESIZE_TCL               = $(TCC_FLOW_DIR)/scripts/place_region.tcl
+export TCC_SEQUENCER_UTILIZATION    = 0.6
+export TCC_SEQUENCER_ASPECT         = 1.3
+export TCC_SEQUENCER_MAP_GAP        = 2
+
 # CLOCK TREE
 # Taps and trunk repeaters are of a cell that the tree builder does not use,
 # because it takes a net driven by one of its own buffers as already built.

@@ -32,7 +32,7 @@ flow_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
 
 FLOW_SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_ROOT)/flow/scripts/synth.tcl $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc)
 FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,floorplan_size.tcl floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl)
-FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl clock_cluster.tcl)
+FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl clock_cluster.tcl place_region.tcl)
 FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl cts_repair.tcl)
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl stage_report.tcl)
 FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl)
