@@ -67,10 +67,33 @@ dict for {root members} $flops {
   }
 }
 
+# PORT BUFFERS
+# The scan ports come without logic, so each chain end gets a buffer of its
+# own beside its pin. Without one, repair left some ports driving or loading
+# a flop directly.
+set ::tcc_scan_core [$block getCoreArea]
+set ::tcc_port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+proc port_buffer {bterm name} {
+  set core $::tcc_scan_core
+  set port_master $::tcc_port_master
+  set block [ord::get_db_block]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$port_master getWidth]))}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$port_master getHeight]))}]
+  set inst [odb::dbInst_create $block $port_master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 set index 0
 foreach chain $chains {
-  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set previous $scan_in
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set buffer [port_buffer $port scan_in_buffer_$index]
+  [$buffer findITerm A] connect [$port getNet]
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm Y] connect $previous
   foreach inst $chain {
     set si [$inst findITerm SI]
     $si disconnect
@@ -81,8 +104,12 @@ foreach chain $chains {
   # The scan output leaves its tie cell for the last flop of the chain
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$scan_out getNet]
+  set buffer [port_buffer $scan_out scan_out_buffer_$index]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block scan_out_buffered_$index]
+  [$buffer findITerm Y] connect $port_net
   $scan_out disconnect
-  $scan_out connect $previous
+  $scan_out connect $port_net
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     foreach iterm [$tie_net getITerms] {
       if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
@@ -94,3 +121,4 @@ foreach chain $chains {
   puts "Scan chain $index: [llength $chain] flops on [clock_root [[lindex $chain 0] findITerm CLK]]"
   incr index
 }
+global_connect
