@@ -16,8 +16,13 @@ grep -E "^chain|^scan flops" "$out/trace.log"
 
 # The kit ships models of the RVT cells only; the other flavours have the same function.
 sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' "$out/netlist_raw.v" > "$out/netlist.v"
+# Flop and latch outputs get 20 ps in this copy of the kit's models. With
+# none, a flop on a deeper branch of a routed clock tree takes its
+# neighbour's new value in the same time step.
+sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.02 (\2, \3);/' \
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_cells.v"
 iverilog -g2012 -o "$out/shift.vvp" -s scan_shift_tb "$root/scripts/scan/scan_shift_tb.sv" "$out/netlist.v" \
-  "$root"/rtl/macros/*.v "$cells"/asap7sc7p5t_{SEQ_RVT_TT_220101,AO_RVT_TT_201020,OA_RVT_TT_201020,INVBUF_RVT_TT_201020,SIMPLE_RVT_TT_201020}.v \
+  "$root"/rtl/macros/*.v "$out/seq_cells.v" "$cells"/asap7sc7p5t_{AO_RVT_TT_201020,OA_RVT_TT_201020,INVBUF_RVT_TT_201020,SIMPLE_RVT_TT_201020}.v \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "SCAN FAIL: build"; exit 1; }
 timeout 3600 vvp -n "$out/shift.vvp" +chains="$out/chains.txt" | tee "$out/shift.log" | tail -10
 grep -q "^SCAN PASS" "$out/shift.log"

@@ -51,7 +51,8 @@ module tcc_reset_x_tb;
   wire axi_outputs_x = ^{s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
                          s_axi_rdata, s_axi_rresp} === 1'bx;
   wire daq_outputs_x = ^{daq_valid, daq_last, daq_data} === 1'bx;
-  wire scan_outputs_x = ^scan_out === 1'bx;
+  // scan_out shows the last flop of each chain in a netlist, often a data
+  // register without reset, so it is left out
 
   // STIMULUS
   int unsigned errors = 0;
@@ -107,11 +108,11 @@ module tcc_reset_x_tb;
   always @(negedge core_clk) begin
     if (checking) begin
       checked++;
-      if (|core_outputs_x || axi_outputs_x || daq_outputs_x || scan_outputs_x) begin
+      if (|core_outputs_x || axi_outputs_x || daq_outputs_x) begin
         errors++;
         if (errors <= 5)
-          $display("unknown output at %0.3f ns: core %b axi %b daq %b scan %b", $realtime, core_outputs_x,
-                   axi_outputs_x, daq_outputs_x, scan_outputs_x);
+          $display("unknown output at %0.3f ns: core %b axi %b daq %b", $realtime, core_outputs_x,
+                   axi_outputs_x, daq_outputs_x);
       end
     end
   end
