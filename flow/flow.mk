@@ -35,7 +35,7 @@ FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,floorplan_size.t
 FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl clock_cluster.tcl place_region.tcl)
 FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl cts_repair.tcl)
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl stage_report.tcl)
-FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl)
+FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl) $(FLOW_ROOT)/flow/power/feeds.toml $(FLOW_ROOT)/signoff/tcc.limits.toml
 FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl
 
 FLOW_SYNTH_HASH     := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_ORFS_SETTINGS) $(call flow_settings,DESIGN SYNTHESIS TIMING))
@@ -120,6 +120,13 @@ $(FLOW_FINAL_STAMP): | $(FLOW_ROUTE_STAMP)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
+
+# FEED POINTS
+# The bump landing points are regenerated from the floorplan whenever the
+# outline or the M9 straps change; the final report fails on a stale list.
+.PHONY: feeds
+feeds: $(FLOW_FLOORPLAN_STAMP)
+	cd $(FLOW_ROOT) && openroad -python -exit flow/power/feeds.py $(FLOW_RESULTS)/2_floorplan.odb flow/power/feeds.toml
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF are written in a session of their own,

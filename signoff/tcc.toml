@@ -1,4 +1,4 @@
-include = "signoff/tcc.limits.toml"
+include = ["signoff/tcc.limits.toml", "flow/power/feeds.toml"]
 design = "design.json"
 patience = 4
 
