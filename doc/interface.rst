@@ -127,7 +127,7 @@ Ports
      - in/out
      - 16 each
      - ``scan_clk``
-     - scan chains; ``scan_out`` is 0 in the RTL
+     - scan chains; ``scan_out`` is 0 in the RTL and shows the last flop of each chain in the netlist, so its value in functional use is not specified
 
 ``scan_mode`` and ``scan_en`` must be low in functional use. The AXI4-Lite
 ports are ``s_axi_awaddr``, ``awvalid``, ``awready``, ``wdata``, ``wstrb``,
@@ -584,7 +584,9 @@ No port accepts a transfer while the logic behind it is in reset:
 during a configuration reset, ``daq_valid`` stays low during a DAQ reset,
 and during a core reset the links are ignored, L1As are refused without
 being counted, and ``prim_valid`` is low at every edge from the second
-after ``core_rst_n`` falls. A refused L1A is counted from the third edge
+after ``core_rst_n`` falls. After power-up, when the state is unknown,
+this holds from the third edge, because a regional clock gate's enable
+register may hold back the first. A refused L1A is counted from the third edge
 at which ``core_rst_n`` is sampled high; at the first and second such edges
 it may or may not be counted, since the release passes through the
 two-stage synchronizer.

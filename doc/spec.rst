@@ -434,6 +434,15 @@ keep-out (30 x 25 um) is centred on the south edge.
 * Pins: energy links west, tag links east, primitives and DAQ north, AXI,
   L1A, clocks, resets and scan south, ``core_clk`` beside the keep-out.
 
+The outline is computed by the floorplan from the synthesized netlist. At
+RTL freeze the standard cells take 9,492 um2 and the macros 11,294 um2.
+Divided by 0.52 and with the 750 um2 keep-out added, this asks for a core
+of 40,722 um2. At 1.4:1 the height is 170.55 um, rounded to 632 rows of
+0.27 um (170.64 um), and the width is 238.896 um on the 0.054 um site grid.
+The cells and macros then fill 51.94% of the core less the keep-out. A
+2.16 um margin on every side gives a die of 243.216 x 174.960 um, or
+42,553 um2.
+
 Power
 -----
 
@@ -441,6 +450,30 @@ Followpin rails on M1 and M2, a mesh on M5 and M6, and straps above for the
 block pins. Signals stay on M1 to M7. The static IR-drop target is 2% a
 rail, with 1.2 mW for each 64-bit-wide macro and 3 mW for each wider one
 (34.2 mW of macros), fed at stated feed points.
+
+We feed the block from a 40 um micro-bump array with 20 um pads, 6 by 4
+over the block and centred on it, VDD and VSS alternating in both
+directions (12 bumps a rail, about 9.6 mA each). Each pad lands on the
+three or four M9 straps of its net under it. The landing points are
+generated from the floorplan (``make feeds``) into ``flow/power/feeds.toml``,
+which the flow's final report and the sign-off both read as their sources.
+
+The M1 and M2 rails and the M6 mesh (0.288 um every 5.4 um) are the
+platform's. M5 (0.12 um) runs every 2.7 um, because the rails are about
+28 ohm/um and a 0.1 mA flop cluster midway between via stacks 5.4 um apart
+drops 3.7 mV, against 1.9 mV at 2.7 um. M7 straps of 0.288 um follow the
+M6 pitch, since the four-cut arrays between M6 and M7 are the narrowest
+part of the path. M8 and M9 carry no signals and take 1.6 um straps every
+5.4 um per net. The grid blocks 17% of the M5 tracks, 16% of M6 and 17% of
+M7.
+
+With 34.2 mW of macros and an estimated 46 mW of cells (``report_power``
+at TT with an input activity of 0.2, on the R13 clock-tree database), the
+flow's static drop estimate is 9.8 mV (1.4%) on VDD and 8.5 mV (1.2%) on
+VSS, against 14 mV. About 2.4 mV of it is the spread from the bumps, and
+most of the rest is in the rails. At 1.5 times the cell power it is
+11.9 mV. The worst point is the row ends just west of the first ring
+macro, where the rows stop short of an M5 via stack.
 
 Design for test
 ---------------
@@ -457,3 +490,13 @@ Sizing
 
 ``NB`` (4 to 6) is set from the first synthesis count per unit; the
 Implementation runs record says which count led to which choice.
+
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit 2180877, with ``NB`` = 4. Later
+changes were to the flow, the constraints, the testbench and the checks.
+From the freeze on, an RTL change needs a reason from a report, a review
+or a failing test, and is entered in the design review table. The die
+area of 42,553 um2 (243.216 x 174.960 um) is the goal that the outline is
+held to from here.
