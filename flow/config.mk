@@ -93,8 +93,17 @@ export TCC_CLOCK_LAYER        = M5
 export TCC_CLOCK_TAP_BUFFER   = BUFx16f_ASAP7_75t_SL
 export TCC_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TCC_CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
-export TCC_CLOCK_BALANCE_STEP = 10
 export TCC_TRUNK_SPACING      = 80
+# The balancing step is the delay of one delay buffer at the slow corner
+# before the first is measured.
+export TCC_CLOCK_BALANCE_STEP = 18
+# Registers behind one small clock gate, and gates below one gate buffer
+export TCC_CLOCK_GATE_GROUP   = 12
+export TCC_CLOCK_GATE_FANOUT  = 12
+export TCC_CLOCK_GATE_BUFFER  = BUFx12f_ASAP7_75t_SL
+export TCC_CLOCK_GATE_CELL    = ICGx4_ASAP7_75t_SL
+export TCC_HOLD_DELAY_CELLS   = */HB*xp67_ASAP7_75t_*
+export TCC_CLOCK_DIVIDER_INVERTER = INVx6_ASAP7_75t_SL
 export CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_SL
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE       = 20

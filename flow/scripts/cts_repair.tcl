@@ -18,8 +18,8 @@ proc output_net {inst} {
   return "NULL"
 }
 
-# Register clock pins below a net, through buffers and, if asked, through
-# the small clock gates.
+# Clock pins below a net, through buffers and, if asked, through the small
+# clock gates
 proc tree_sinks {net {through_gates 1}} {
   set sinks {}
   set pending [list $net]
@@ -40,77 +40,72 @@ proc tree_sinks {net {through_gates 1}} {
   return $sinks
 }
 
-# SRAM CLOCK PINS
-# Each macro clock pin set aside before the tree joins the leaf net nearest
-# to it among the nets that clock registers below its former net.
+# LEAF BRANCHES
+# A macro clock pin or the forwarded clock's port buffer hung on a leaf net
+# made that net's registers some 40 ps late, through its load and a long
+# wire. Each gets a leaf buffer of its own instead, a copy of the leaf
+# buffer nearest to it, fed from that buffer's input net and placed at the
+# pin, so that it sees the clock with the registers.
+proc leaf_branch {source pin_x pin_y name} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_distance ""
+  foreach sink [tree_sinks $source 0] {
+    set master [[$sink getInst] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+    set driver [driver_of_net [$sink getNet]]
+    if {$driver eq "" || ![is_buffer $driver]} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 940 "No leaf clock buffer below [$source getName] for $name"
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set index 0
 foreach entry $::tcc_sram_clocks {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance ""
-  foreach sink [tree_sinks [$block findNet $net_name] 0] {
-    # The nets that feed the small clock gates run ahead of the registers
-    if {[string match ICG* [[[$sink getInst] getMaster] getName]]} continue
-    set net [$sink getNet]
-    set driver [driver_of_net $net]
-    if {$driver eq "" || ![is_buffer $driver]} continue
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 940 "No leaf clock net for $inst_name/$pin_name"
-  }
-  $iterm connect $best
+  $iterm connect [leaf_branch [$block findNet $net_name] $pin_x $pin_y clock_macro_$index]
+  incr index
 }
-puts "Clock repair: [llength $::tcc_sram_clocks] macro clock pins joined to leaf nets"
+puts "Clock repair: [llength $::tcc_sram_clocks] macro clock pins on leaf buffers of their own"
 
 # FORWARDED CLOCK
-# The AXI ports count from cfg_clk_out, so the port leaves the tree at the
-# leaf net nearest to it and sees the clock when the registers do. Hung on
-# the tree's root it saw the clock some 290 ps early, which broke hold on
-# every AXI input.
+# The AXI ports count from cfg_clk_out, so the port's buffer sees the clock
+# when the registers do. Hung on the tree's root it saw the clock some
+# 290 ps early, which broke hold on every AXI input.
 set port [$block findBTerm cfg_clk_out]
-set port_net [$port getNet]
-set port_driver [driver_of_net $port_net]
-if {$port_driver ne "" && [is_buffer $port_driver]} {
-  set moved [$port_driver findITerm A]
-  lassign [$port_driver getLocation] port_x port_y
-} else {
-  set moved $port
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set port_x [$box xMin]
-  set port_y [$box yMin]
+set port_driver [driver_of_net [$port getNet]]
+if {$port_driver eq "" || ![is_buffer $port_driver]} {
+  utl::error FLW 941 "cfg_clk_out has no port buffer"
 }
 set cfg_root ""
 foreach inst [$block getInsts] {
   if {[string map {\\ {}} [$inst getName]] eq "u_clocking/u_cfg_mux/u_mux"} { set cfg_root [output_net $inst] }
 }
-set best ""
-set best_distance ""
-foreach sink [tree_sinks $cfg_root 0] {
-  if {[string match ICG* [[[$sink getInst] getMaster] getName]]} continue
-  set driver [driver_of_net [$sink getNet]]
-  if {$driver eq "" || ![is_buffer $driver]} continue
-  lassign [$driver getLocation] x y
-  set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-  if {$best_distance eq "" || $distance < $best_distance} {
-    set best [$sink getNet]
-    set best_distance $distance
-  }
-}
-if {$best eq ""} {
-  utl::error FLW 941 "No leaf net of the configuration tree for cfg_clk_out"
-}
+set moved [$port_driver findITerm A]
+lassign [$port_driver getLocation] port_x port_y
 $moved disconnect
-$moved connect $best
-puts "Clock repair: cfg_clk_out taken from [$best getName]"
+$moved connect [leaf_branch $cfg_root $port_x $port_y clock_forwarded]
+global_connect
+puts "Clock repair: cfg_clk_out on a leaf buffer of its own"
 
 set ::clock_tree_built 1
 read_sdc $::env(TCC_SDC_FILE)
@@ -118,139 +113,192 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE
-# The tree builder balances each tree on its own, and it puts the small
-# clock gates of a tree on a separate tree from its registers. Each group of
-# leaves (the registers of one tree, or those behind one clock gate) gets
-# delay buffers ahead of its entry pin until the middle of its arrival range
-# lies within one buffer delay of the latest group of its domain at the slow
-# corner.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
+# Every group of registers is brought to one target arrival at the slow
+# corner, the latest group of its domain. A group holds the registers of a
+# register tap, those behind the gates of a gate tap, or those behind one
+# small gate. Delay buffers go ahead of the group's entry pin, never below a
+# gate, so a gate keeps its clock ahead of its registers by only its own
+# delay.
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Leaves below a net through buffers, and the clock gates met on the way
-proc group_leaves {net} {
+proc pin_arrival {iterm} {
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  if {$arrival eq "" || [string match -nocase *inf* $arrival]} { return "" }
+  return $arrival
+}
+
+# Register clock pins below a net through buffers, and through clock gates
+# if asked. Macros are left out.
+proc leaves_below {net {through_gates 0}} {
   set leaves {}
-  set gates {}
   set pending [list $net]
   while {$pending ne ""} {
     set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
+      set master [$inst getMaster]
+      if {[is_buffer $inst] || ($through_gates && [string match ICG* [$master getName]]
+                                && [[$iterm getMTerm] getName] eq "CLK")} {
         set next [output_net $inst]
         if {$next ne "NULL"} { lappend pending $next }
-      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend gates $inst }
-      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]
+                && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         lappend leaves $iterm
       }
     }
   }
-  return [list $leaves $gates]
-}
-
-# {entry_iterm leaves} for every group below a root net
-proc root_groups {net} {
-  set block [ord::get_db_block]
-  set groups {}
-  set regs_net [$block findNet [$net getName]_regs]
-  set driver [driver_of $net]
-  if {$regs_net ne "NULL"} {
-    lassign [group_leaves $regs_net] leaves
-    lappend groups [list [[driver_of $regs_net] findITerm A] $leaves]
-  } elseif {$driver ne "" && [is_buffer $driver]} {
-    lassign [group_leaves $net] leaves
-    lappend groups [list [$driver findITerm A] $leaves]
-  }
-  lassign [group_leaves $net] ignored gates
-  while {$gates ne ""} {
-    set gates [lassign $gates gate]
-    lassign [group_leaves [output_net $gate]] leaves inner
-    lappend groups [list [$gate findITerm CLK] [concat $leaves [lmap inner_gate $inner {group_leaves_all $inner_gate}]]]
-  }
-  return $groups
-}
-
-proc group_leaves_all {gate} {
-  lassign [group_leaves [output_net $gate]] leaves inner
-  foreach inner_gate $inner { set leaves [concat $leaves [group_leaves_all $inner_gate]] }
   return $leaves
 }
 
-proc group_range {leaves} {
+proc mean_arrival {leaves} {
   set times {}
   foreach iterm $leaves {
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && ![string match -nocase *inf* $arrival]} { lappend times $arrival }
+    set arrival [pin_arrival $iterm]
+    if {$arrival ne ""} { lappend times $arrival }
   }
   if {$times eq ""} { return "" }
-  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-proc balance_domain {name roots} {
+# Delay buffers between a net and some of its loads, one at a time, until
+# the mean arrival of the leaves comes within half a buffer's delay of the
+# target
+proc delay_group {net pins leaves target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set groups {}
-  foreach root $roots {
-    set net [$block findNet $root]
-    if {$net eq "NULL"} continue
-    set groups [concat $groups [root_groups $net]]
-  }
-  set middles {}
-  set early ""
-  set late ""
-  foreach group $groups {
-    lassign [group_range [lindex $group 1]] low high
-    if {$low eq ""} { lappend middles ""; continue }
-    lappend middles [expr {($low + $high) / 2}]
-    set early [expr {$early eq "" ? $low : min($early, $low)}]
-    set late [expr {$late eq "" ? $high : max($late, $high)}]
-  }
-  if {$late eq ""} return
-  puts [format "Clock balance: %-8s %3d groups, arrival %7.1f to %7.1f before" $name [llength $groups] $early $late]
-  set target [tcl::mathfunc::max {*}[lsearch -all -inline -not $middles ""]]
   set inserted 0
-  foreach group $groups middle $middles {
-    if {$middle eq ""} continue
-    lassign $group entry leaves
-    set entry_inst [$entry getInst]
-    set entry_pin [[$entry getMTerm] getName]
-    for {set step 0} {$step < 30} {incr step} {
-      lassign [group_range $leaves] low high
-      if {$target - ($low + $high) / 2 < $::env(TCC_CLOCK_BALANCE_STEP)} break
-      lassign [$entry_inst getLocation] x y
-      insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) -net [sta::find_net [[$entry getNet] getName]] \
-        -load_pins [list [sta::find_pin "[$entry_inst getName]/$entry_pin"]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clock_delay -net_name clock_delay_net
-      incr inserted
-    }
+  set step $::env(TCC_CLOCK_BALANCE_STEP)
+  set mean [mean_arrival $leaves]
+  while {$inserted < 40} {
+    if {$mean eq "" || $target - $mean < $step / 2.0} break
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) \
+      -net [sta::find_net [$net getName]] -load_pins [lmap iterm $pins {sta_pin $iterm}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_delay -net_name clock_delay_net]]
+    set net [output_net $buffer]
+    incr inserted
+    set previous $mean
+    set mean [mean_arrival $leaves]
+    set step [expr {$mean - $previous}]
   }
-  set early ""
-  set late ""
-  foreach group $groups {
-    lassign [group_range [lindex $group 1]] low high
-    if {$low eq ""} continue
-    set early [expr {$early eq "" ? $low : min($early, $low)}]
-    set late [expr {$late eq "" ? $high : max($late, $high)}]
-  }
-  puts [format "Clock balance: %-8s %3d delay buffers, arrival %7.1f to %7.1f after" $name $inserted $early $late]
+  return $inserted
 }
 
-balance_domain core_clk $::tcc_tap_nets
-foreach {name mux} {cfg_clk u_cfg_mux daq_clk u_daq_mux} {
-  foreach inst [$block getInsts] {
-    if {[string map {\\ {}} [$inst getName]] eq "u_clocking/$mux/u_mux"} {
-      balance_domain $name [list [[output_net $inst] getName]]
+proc find_inst {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} { return $inst }
+  }
+  utl::error FLW 942 "Clock balance: no instance $name"
+}
+
+# {domain, name, entry net, entry pins, leaves} of every tap
+proc tap_group {domain tap through_gates} {
+  set entry [$tap findITerm A]
+  return [list $domain [$tap getName] [$entry getNet] [list $entry] [leaves_below [output_net $tap] $through_gates]]
+}
+
+# Tap names carry the region, and the configuration and DAQ roots are
+# regions of their own
+proc tap_domain {name} {
+  set region [lindex [split [regsub {^clock_(gate_)?tap_} $name {}] _] 0]
+  return [expr {$region eq "cfg" ? "cfg_clk" : $region eq "daq" ? "daq_clk" : "core_clk"}]
+}
+
+set groups {}
+foreach name $::tcc_tap_nets {
+  lappend groups [tap_group [tap_domain $name] [driver_of_net [$block findNet $name]] 0]
+}
+foreach name $::tcc_gate_tap_nets {
+  lappend groups [tap_group [tap_domain $name] [driver_of_net [$block findNet $name]] 1]
+}
+# A root without taps is one group below its multiplexer
+foreach {domain mux} {cfg_clk u_clocking/u_cfg_mux/u_mux daq_clk u_clocking/u_daq_mux/u_mux} {
+  set net [output_net [find_inst $mux]]
+  set pins [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && ![string match clock_*tap_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+  }]
+  if {$pins eq ""} continue
+  lappend groups [list $domain $mux $net $pins [concat {*}[lmap iterm $pins {leaves_below [output_net [$iterm getInst]]}]]]
+}
+
+# TARGETS
+# Each domain's target is its latest register tap. A gate tap whose
+# registers come later stays as it is, because the tree below it is shallow
+# and its excess small. The configuration domain is timed against the core
+# in both directions, so it takes the core target if that is later.
+set targets {}
+foreach group $groups {
+  lassign $group domain name net pins leaves
+  if {[string match clock_gate_tap_* $name]} continue
+  set mean [mean_arrival $leaves]
+  if {$mean eq ""} continue
+  if {![dict exists $targets $domain] || $mean > [dict get $targets $domain]} { dict set targets $domain $mean }
+}
+if {[dict get $targets cfg_clk] < [dict get $targets core_clk]} { dict set targets cfg_clk [dict get $targets core_clk] }
+
+set inserted 0
+foreach group $groups {
+  lassign $group domain name net pins leaves
+  set before [mean_arrival $leaves]
+  if {$before eq ""} continue
+  set count [delay_group $net $pins $leaves [dict get $targets $domain]]
+  incr inserted $count
+  puts [format "Clock balance: %-8s %-30s %5d registers %6.1f to %6.1f, %2d delay buffers" $domain $name [llength $leaves] $before [mean_arrival $leaves] $count]
+}
+puts "Clock balance: $inserted delay buffers ahead of the taps"
+
+# GATES
+# The gates below a gate tap come out of the tree some tens of picoseconds
+# apart. The early ones get delay buffers ahead of their clock pins, and the
+# late ones move up one level first.
+set inserted 0
+set gates 0
+set moved 0
+foreach name $::tcc_gate_tap_nets {
+  set domain [tap_domain $name]
+  set pending [list [$block findNet $name]]
+  while {$pending ne ""} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        if {[output_net $inst] ne "NULL"} { lappend pending [output_net $inst] }
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates
+        set leaves [leaves_below [output_net $inst]]
+        set target [dict get $targets $domain]
+        set driver [driver_of_net $net]
+        if {[mean_arrival $leaves] - $target > $::env(TCC_CLOCK_BALANCE_STEP) / 2.0 && [is_buffer $driver]} {
+          $iterm disconnect
+          $iterm connect [[$driver findITerm A] getNet]
+          incr moved
+        }
+        incr inserted [delay_group [$iterm getNet] [list $iterm] $leaves $target]
+      }
     }
   }
+}
+puts "Clock balance: $inserted delay buffers ahead of $gates small gates, $moved gates moved up"
+
+dict for {domain target} $targets {
+  set early ""
+  set late ""
+  foreach group $groups {
+    lassign $group group_domain name net pins leaves
+    if {$group_domain ne $domain} continue
+    foreach iterm $leaves {
+      set arrival [pin_arrival $iterm]
+      if {$arrival eq ""} continue
+      set early [expr {$early eq "" ? $arrival : min($early, $arrival)}]
+      set late [expr {$late eq "" ? $arrival : max($late, $arrival)}]
+    }
+  }
+  puts [format "Clock balance: %-8s target %6.1f, registers %6.1f to %6.1f" $domain $target $early $late]
 }
 
 # TIMING REPAIR
@@ -270,12 +318,23 @@ if {$setup_slack > -$::env(TCC_SETUP_REPAIR_REACH)} {
 set axi_ports [get_ports {s_axi_*}]
 set_false_path -hold -from $axi_ports
 set_false_path -hold -to $axi_ports
+# Hold repair may take the kit's delay cells, which the platform's filter
+# of fractional-drive cells bars. The macro inputs need some 50 ps at every
+# corner, and with buffers alone the repair ran into its buffer limit.
+set delay_cells [get_lib_cells $::env(TCC_HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
 # Hold repair stops with an error at its buffer limit (RSZ-0060). The
 # buffers that it placed stay, and the flow goes on.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
   puts "Clock repair: hold repair stopped: $message"
 }
+set_dont_use $delay_cells
 unset_path_exceptions -hold -from $axi_ports
 unset_path_exceptions -hold -to $axi_ports
 detailed_placement
 check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "Clock repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
