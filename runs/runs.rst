@@ -139,9 +139,29 @@ names the commit of its inputs.
      - 0
      - 0
      - cells 23,042
+   * - R13
+     - 2180877 (flow of 80fe49f)
+     - GDS, sign-off
+     - 83,306 (with tree and repair buffers)
+     - -199.2 (sign-off), -354.8 (flow)
+     - -540 (flow)
+     - -133.4 (sign-off)
+     - 0
+     - 0
+     - die 243.2 x 175.0
+   * - R14
+     - 1726d9f
+     - placement
+     - 68,146
+     - +36.0
+     - 0
+     - -6.8
+     - not run
+     - not run
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
 ``r05_r07_placement_spread.rst`` (R05 to R09, R11, R12),
-``r10_first_route.rst``. R10 ran beside R06 to R09 in a build folder of its
-own and is listed after them.
+``r10_first_route.rst``, ``r13_r14_first_signoff.rst``. R10 ran beside
+R06 to R09 in a build folder of its own and is listed after them.
