@@ -37,7 +37,8 @@ for net, points in sources.items():
 } $tcc_feeds]
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
-set tcc_feed_lines [dict create]
+# The flow sources this file inside a procedure, so the list is global
+set ::tcc_feed_lines [dict create]
 foreach {net layer x y} $tcc_points {
   set px [expr {round($x * $unit)}]
   set py [expr {round($y * $unit)}]
@@ -55,9 +56,9 @@ foreach {net layer x y} $tcc_points {
   if {!$landed} {
     error "final_layers: feed point $layer ($x, $y) of $net in $tcc_feeds is on no $net wire"
   }
-  dict lappend tcc_feed_lines $net "$x,$y"
+  dict lappend ::tcc_feed_lines $net "$x,$y"
 }
-puts "final_layers: [llength [dict get $tcc_feed_lines VDD]] VDD and [llength [dict get $tcc_feed_lines VSS]] VSS feed points"
+puts "final_layers: [llength [dict get $::tcc_feed_lines VDD]] VDD and [llength [dict get $::tcc_feed_lines VSS]] VSS feed points"
 
 # The final report runs analyze_power_grid without sources, which feeds the
 # whole top layer. The command is wrapped here to add the feed points.
