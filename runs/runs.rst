@@ -159,9 +159,20 @@ names the commit of its inputs.
      - not run
      - not run
      - die 243.2 x 175.0
+   * - R15
+     - 1c1331e (clean checkout)
+     - GDS, sign-off
+     - 68,750 placed, 75,003 routed
+     - -166.2 (sign-off), -30.7 (placed)
+     - -2.7 (sign-off)
+     - -34.2 (func), -133.6 (shift, SS)
+     - 0
+     - 0
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
 ``r05_r07_placement_spread.rst`` (R05 to R09, R11, R12),
-``r10_first_route.rst``, ``r13_r14_first_signoff.rst``. R10 ran beside
+``r10_first_route.rst``, ``r13_r14_first_signoff.rst``,
+``r15_clean_signoff.rst``. R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.
