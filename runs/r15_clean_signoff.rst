@@ -66,7 +66,8 @@ Sign-off (both modes, SS, TT and FF, extracted)::
 
 Own checks: floorplan and scan targets pass (16 chains, 14,142 scan
 flops), SLVT 9.7% of 75,003 cells, the four-state reset run passes on RTL
-and on the routed netlist. The clock report misses core_clk insertion
+and on the routed netlist, and the scan shift run passes through all 16
+chains (18,082 bits). The clock report misses core_clk insertion
 (423.2 ps at SS, mean 331.9 ps) and skew (129.6 ps at SS); gate outputs
 lie within 11.2 ps, 99.6% of core_clk flops are behind a regional gate and
 every enable is met in both modes (worst hold 41.5 ps).
@@ -89,6 +90,11 @@ What the figures say:
 * The sequencer fence raised placed wirelength by 16% (481,000 um in R12 to
   560,000 um in R14, 577,000 um here), because it stands between the
   energy lanes and the centre.
+
+``make signoff`` exited with a failure, as it must while misses stand; at
+that point ``signoff/pending`` did not exist yet. The rows added since
+(commit of this record) list each miss with its R15 figure; a timing-only
+rerun with them gave OPEN on electrical, slack, clocks and record.
 
 Not run: a sign-off run with ``--record``; the views were written but not
 read back by an integrating level.
