@@ -262,3 +262,19 @@ review of those changes found the following.
      - The interface note states the spacing.
      - document only
      - closed
+   * - N9
+     - minor
+     - From an unknown power-up state a regional gate's enable register can
+       hold back the first edge of the core reset, so the primitive outputs
+       were still unknown at the second edge in gate-level runs.
+     - The interface note gives the third edge after power-up; the
+       testbench judges the outputs from there. No RTL change.
+     - sign-off ``gatesim`` on the synthesized and routed netlists (R15)
+     - passes
+   * - N10
+     - minor
+     - The netlist drives ``scan_out`` from the last flop of each chain, so
+       the RTL's tie to 0 is not a property of the block.
+     - The interface note leaves ``scan_out`` unspecified in functional use.
+     - sign-off ``power`` workload on the routed netlist (R15)
+     - passes
