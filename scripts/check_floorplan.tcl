@@ -102,6 +102,33 @@ if {$keepout eq ""} {
   report [expr {abs($centre_offset) < 0.1 && abs($keepout_y0 - $core_y0) < $tolerance && $inside eq ""}] keep-out \
     [format "%.1f x %.1f um at x %.3f to %.3f, %.3f um off centre, on the south edge, %d instances inside" \
       $keepout_width $keepout_height $keepout_x0 $keepout_x1 $centre_offset [llength $inside]]
+
+  # Every signal layer is blocked over the keep-out, and no signal wire runs there
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    lassign [box_of [$obstruction getBBox]] x0 y0 x1 y1
+    if {$x0 <= $keepout_x0 + $tolerance && $x1 >= $keepout_x1 - $tolerance && $y1 >= $keepout_y1 - $tolerance} {
+      lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+    }
+  }
+  set missing [lmap layer {M1 M2 M3 M4 M5 M6 M7} {expr {$layer in $blocked ? [continue] : $layer}}]
+  set crossing 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        lassign [box_of [$path_shape cget -shape]] x0 y0 x1 y1
+        if {$x0 < $keepout_x1 && $x1 > $keepout_x0 && $y0 < $keepout_y1} { incr crossing }
+      }
+    }
+  }
+  report [expr {$missing eq "" && $crossing == 0}] keep-out_routing \
+    [format "routing blocked over the keep-out on %s%s, %d signal wire segments inside" \
+      [join $blocked " "] [expr {$missing eq "" ? "" : ", missing on [join $missing { }]"}] $crossing]
 }
 
 # UTILIZATION AND ASPECT

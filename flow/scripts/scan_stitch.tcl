@@ -67,6 +67,41 @@ dict for {root members} $flops {
   }
 }
 
+# CHAIN ENDS
+# The regional gates' enable flops stand fixed beside the clock root and are
+# clocked there, ahead of every leaf. A chain that starts or ends on one
+# makes it a port register far from the others' clock arrival, so each
+# goes inside its chain, after the flop nearest to it.
+proc inner_flop {chain inst} {
+  lassign [$inst getLocation] x y
+  set best 0
+  set best_distance ""
+  for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+    lassign [[lindex $chain $position] getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+  }
+  return [linsert $chain [expr {$best + 1}] $inst]
+}
+
+set moved 0
+set chains [lmap chain $chains {
+  set fixed [lmap inst $chain {expr {[$inst getPlacementStatus] eq "FIRM" ? $inst : [continue]}}]
+  set chain [lmap inst $chain {expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst}}]
+  if {[llength $chain] < 2 && $fixed ne ""} {
+    utl::error FLW 950 "Scan chain of [llength $fixed] fixed flops has no leaf-clocked flops for its ends"
+  }
+  foreach inst $fixed {
+    set chain [inner_flop $chain $inst]
+    incr moved
+  }
+  set chain
+}]
+puts "Scan chains: $moved fixed enable flops inside their chains"
+
 # PORT BUFFERS
 # The scan ports come without logic, so each chain end gets a buffer of its
 # own beside its pin. Without one, repair left some ports driving or loading
