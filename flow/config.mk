@@ -104,6 +104,7 @@ export TCC_CLOCK_GATE_BUFFER  = BUFx12f_ASAP7_75t_SL
 export TCC_CLOCK_GATE_CELL    = ICGx4_ASAP7_75t_SL
 export TCC_HOLD_DELAY_CELLS   = */HB*xp67_ASAP7_75t_*
 export TCC_CLOCK_DIVIDER_INVERTER = INVx6_ASAP7_75t_SL
+export TCC_CLOCK_LEAF_BUFFER  = BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_SL
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE       = 20
@@ -114,11 +115,15 @@ export TCC_SETUP_REPAIR_REACH = 100
 export SKIP_REPORT_METRICS    = 1
 
 # GLOBAL ROUTE
-# Timing is repaired once, after the tree. Repair at global route is left
-# out because, with the logic still short of the period, it ran for long.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design and timing are repaired again on the global route's parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(TCC_FLOW_DIR)/scripts/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TCC_FLOW_DIR)/scripts/stage_report.tcl
+
+# ECO
+# Last repair on the routed database, timed on its extracted parasitics
+export TCC_ECO_SETUP_MARGIN = 10
+export TCC_ECO_HOLD_MARGIN  = 5
 
 # FINISH
 export PRE_FINAL_REPORT_TCL   = $(TCC_FLOW_DIR)/scripts/final_layers.tcl

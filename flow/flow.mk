@@ -21,44 +21,47 @@ ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -C $(
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-# The build folder and the thread count are left out of the hashes, so that
-# a copied build folder keeps its stages.
-FLOW_ORFS_SETTINGS = $(filter-out WORK_HOME=% NUM_CORES=%,$(ORFS))
+# The build folder, the thread count and the checkout's own path are left
+# out of the hashes, so that a copied build folder keeps its stages.
+FLOW_ORFS_SETTINGS = $(subst $(FLOW_ROOT),.,$(filter-out WORK_HOME=% NUM_CORES=%,$(ORFS)))
 
 # Settings of the named sections of config.mk, headed by comments in capitals
 flow_settings = $(shell awk -v names='$(1)' 'BEGIN { split(names, list, " "); for (i in list) wanted[list[i]] = 1; keep = 1 } \
   /^# [A-Z ]+$$/ { keep = ($$2 in wanted) } keep' $(FLOW_ROOT)/flow/config.mk | sha256sum)
 flow_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
 
-FLOW_SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_ROOT)/flow/scripts/synth.tcl $(wildcard $(FLOW_ROOT)/flow/constraints/*.sdc)
+FLOW_SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_ROOT)/flow/scripts/synth.tcl $(FLOW_ROOT)/flow/constraints/tcc_func.sdc
 FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,floorplan_size.tcl floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl clock_cluster.tcl place_region.tcl)
-FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl cts_repair.tcl)
+FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl cts_repair.tcl shift_hold.tcl mode_report.tcl) $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl stage_report.tcl)
+FLOW_ECO_INPUTS       := $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/constraints/tcc_func.sdc
 FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl) $(FLOW_ROOT)/flow/power/feeds.toml $(FLOW_ROOT)/signoff/tcc.limits.toml
-FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl
+FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
 
 FLOW_SYNTH_HASH     := $(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_ORFS_SETTINGS) $(call flow_settings,DESIGN SYNTHESIS TIMING))
 FLOW_FLOORPLAN_HASH := $(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_SYNTH_HASH) $(call flow_settings,FLOORPLAN ROUTING))
 FLOW_PLACE_HASH     := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HASH) $(call flow_settings,PLACEMENT))
 FLOW_CTS_HASH       := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_HASH) $(call flow_settings,CLOCK))
 FLOW_ROUTE_HASH     := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH) $(call flow_settings,GLOBAL))
-FLOW_FINAL_HASH     := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ROUTE_HASH) $(call flow_settings,FINISH))
-FLOW_VIEWS_HASH     := $(call flow_hash,$(FLOW_VIEWS_INPUTS),$(FLOW_FINAL_HASH) $(FLOW_VIEWS))
+FLOW_ECO_HASH       := $(call flow_hash,$(FLOW_ECO_INPUTS),$(FLOW_ROUTE_HASH) $(call flow_settings,ECO))
+FLOW_FINAL_HASH     := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ECO_HASH) $(call flow_settings,FINISH))
+FLOW_VIEWS_HASH     := $(call flow_hash,$(FLOW_VIEWS_INPUTS),$(FLOW_FINAL_HASH) $(subst $(FLOW_ROOT),.,$(FLOW_VIEWS)))
 
 FLOW_SYNTH_STAMP     := $(FLOW_STAMPS)/synth.$(FLOW_SYNTH_HASH)
 FLOW_FLOORPLAN_STAMP := $(FLOW_STAMPS)/floorplan.$(FLOW_FLOORPLAN_HASH)
 FLOW_PLACE_STAMP     := $(FLOW_STAMPS)/place.$(FLOW_PLACE_HASH)
 FLOW_CTS_STAMP       := $(FLOW_STAMPS)/cts.$(FLOW_CTS_HASH)
 FLOW_ROUTE_STAMP     := $(FLOW_STAMPS)/route.$(FLOW_ROUTE_HASH)
+FLOW_ECO_STAMP       := $(FLOW_STAMPS)/eco.$(FLOW_ECO_HASH)
 FLOW_FINAL_STAMP     := $(FLOW_STAMPS)/final.$(FLOW_FINAL_HASH)
 FLOW_VIEWS_STAMP     := $(FLOW_STAMPS)/views.$(FLOW_VIEWS_HASH)
 
 # Each stage removes the stamps of the stages after it
-FLOW_STAGES = synth floorplan place cts route final views
+FLOW_STAGES = synth floorplan place cts route eco final views
 flow_later = $(foreach stage,$(wordlist $(1),$(words $(FLOW_STAGES)),$(FLOW_STAGES)),$(FLOW_STAMPS)/$(stage).*)
 
-.PHONY: synth floorplan place cts route final views layout flow-check flow-rtl
+.PHONY: synth floorplan place cts route eco final views layout flow-check flow-rtl
 
 flow-rtl:
 	@test -n "$(strip $(FLOW_RTL))" || { echo "flow: no RTL files (design.json has no file list)"; exit 1; }
@@ -98,6 +101,10 @@ $(FLOW_CTS_STAMP): | $(FLOW_PLACE_STAMP)
 	rm -f $(call flow_later,4)
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	  TCC_SHIFT_SDC_FILE=$(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/mode_report.tcl RUN_LOG_NAME_STEM=4_3_func_report \
+	  TCC_REPORT_STAGE=4_cts TCC_REPORT_SDC=$(FLOW_ROOT)/flow/constraints/tcc_func.sdc
 	touch $@
 
 # ROUTING
@@ -110,12 +117,23 @@ $(FLOW_ROUTE_STAMP): | $(FLOW_CTS_STAMP)
 	$(ORFS) do-route
 	touch $@
 
+# ECO
+# The last setup and hold misses are repaired on the routed database with
+# its extracted parasitics, and the changed nets are routed again. The
+# step reads the router's database and replaces the stage's result.
+eco: $(FLOW_ECO_STAMP)
+
+$(FLOW_ECO_STAMP): | $(FLOW_ROUTE_STAMP)
+	rm -f $(call flow_later,6)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
 # FINISH
 # Metal fill, the final report and the GDS
 final: $(FLOW_FINAL_STAMP)
 
-$(FLOW_FINAL_STAMP): | $(FLOW_ROUTE_STAMP)
-	rm -f $(call flow_later,6)
+$(FLOW_FINAL_STAMP): | $(FLOW_ECO_STAMP)
+	rm -f $(call flow_later,7)
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -129,20 +147,32 @@ feeds: $(FLOW_FLOORPLAN_STAMP)
 	cd $(FLOW_ROOT) && openroad -python -exit flow/power/feeds.py $(FLOW_RESULTS)/2_floorplan.odb flow/power/feeds.toml
 
 # HAND-OFF VIEWS
-# Each corner's Liberty and SPEF are written in a session of their own,
-# because with several corners loaded a view mixes their clock arrivals.
+# Each corner's timing model is written in a session of its own, because
+# with several corners loaded the fast model takes the slow clock arrivals.
+# The kit has one set of extraction rules, so every corner's SPEF is the
+# final stage's extraction. The clock report goes into the same folder and
+# is an input of the views.
+FLOW_VIEWS_RUN     = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl TCC_VIEWS_DIR=$(FLOW_VIEWS)
+
 views: $(FLOW_VIEWS_STAMP)
 
+# A clock report that misses a limit still belongs in the folder. The step
+# fails only when the report could not be made.
 $(FLOW_VIEWS_STAMP): | $(FLOW_FINAL_STAMP)
-	rm -f $(call flow_later,7)
+	rm -f $(call flow_later,8)
 	rm -rf $(FLOW_VIEWS) && mkdir -p $(FLOW_VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    TCC_VIEWS_DIR=$(FLOW_VIEWS) TCC_VIEWS_CORNER=$$corner || exit 1; \
+	for corner in slow typ fast; do \
+	  $(FLOW_VIEWS_RUN) CORNERS=$$corner TCC_VIEWS_TASK=model RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(FLOW_VIEWS_RUN) TCC_VIEWS_TASK=$$mode RUN_LOG_NAME_STEM=views_$$mode || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/tcc_top.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/tcc_top.v
-	cp $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc $(FLOW_VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/tcc_top_ss.spef
+	ln $(FLOW_VIEWS)/tcc_top_ss.spef $(FLOW_VIEWS)/tcc_top_tt.spef
+	ln $(FLOW_VIEWS)/tcc_top_ss.spef $(FLOW_VIEWS)/tcc_top_ff.spef
+	$(MAKE) --no-print-directory clock-report FLOW_CLOCK_OUT=$(FLOW_VIEWS)/tcc_top_clock_report.txt \
+	  || grep -q "^clock-report: .* over their limits$$" $(FLOW_VIEWS)/tcc_top_clock_report.txt
 	touch $@
 
 layout: views
@@ -152,16 +182,25 @@ layout: views
 # tightened through the environment (TCC_LIMIT_GATE_SPREAD and the like).
 FLOW_CLOCK_DB   ?= $(FLOW_RESULTS)/6_final.odb
 FLOW_CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+FLOW_CLOCK_OUT  ?=
 
 .PHONY: clock-report clock-report-check
 
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
-	  TCC_REPORT_DB=$(FLOW_CLOCK_DB) TCC_REPORT_SPEF=$(FLOW_CLOCK_SPEF)
+	  TCC_REPORT_DB=$(FLOW_CLOCK_DB) TCC_REPORT_SPEF=$(FLOW_CLOCK_SPEF) TCC_REPORT_OUT=$(FLOW_CLOCK_OUT)
 
-# The report must fail when the gate spread limit is set to zero
+# The report must fail on a gate spread limit of zero, naming that line, and
+# on a database that cannot be read. Neither may print the pass line.
+FLOW_CLOCK_CHECK_LOG = $(FLOW_WORK)/logs/clock_report_check.log
+
 clock-report-check:
-	! TCC_LIMIT_GATE_SPREAD=0 $(MAKE) --no-print-directory clock-report
+	! TCC_LIMIT_GATE_SPREAD=0 $(MAKE) --no-print-directory clock-report FLOW_CLOCK_OUT= > $(FLOW_CLOCK_CHECK_LOG) 2>&1
+	grep -E "^clock-report (func|shift) (SS|FF) gate_output_spread .* FAIL$$" $(FLOW_CLOCK_CHECK_LOG)
+	! grep "^clock-report: .*all limits met" $(FLOW_CLOCK_CHECK_LOG)
+	! $(MAKE) --no-print-directory clock-report FLOW_CLOCK_DB=$(FLOW_WORK)/missing.odb FLOW_CLOCK_OUT= > $(FLOW_CLOCK_CHECK_LOG) 2>&1
+	grep "^clock-report: incomplete" $(FLOW_CLOCK_CHECK_LOG)
+	! grep "^clock-report: .*all limits met" $(FLOW_CLOCK_CHECK_LOG)
 
 # CHECKS
 FLOW_CHECK_DIR := $(FLOW_WORK)/check

@@ -21,7 +21,15 @@ sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' "$out/netlist_raw.v" > "$out/netlist.v"
 # neighbour's new value in the same time step.
 sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.02 (\2, \3);/' \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_cells.v"
-iverilog -g2012 -o "$out/shift.vvp" -s scan_shift_tb "$root/scripts/scan/scan_shift_tb.sv" "$out/netlist.v" \
+# Every synchronizer first stage is held unknown for the whole shift, since
+# the shift constraints drop their hold checks on the ground that nothing
+# they take reaches a chain.
+grep -oE '\\[^ ]*/u_stage0 ' "$out/netlist.v" | sort -u \
+  | sed -E "s/^(.*)$/  force dut.\1.QN = 1'bx;/" > "$out/sync_force.svh"
+stages=$(grep -c force "$out/sync_force.svh" || true)
+[ "$stages" -gt 0 ] || { echo "SCAN FAIL: no synchronizer first stage found"; exit 1; }
+echo "synchronizer first stages held unknown: $stages"
+iverilog -g2012 -I"$out" -o "$out/shift.vvp" -s scan_shift_tb "$root/scripts/scan/scan_shift_tb.sv" "$out/netlist.v" \
   "$root"/rtl/macros/*.v "$out/seq_cells.v" "$cells"/asap7sc7p5t_{AO_RVT_TT_201020,OA_RVT_TT_201020,INVBUF_RVT_TT_201020,SIMPLE_RVT_TT_201020}.v \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "SCAN FAIL: build"; exit 1; }
 timeout 3600 vvp -n "$out/shift.vvp" +chains="$out/chains.txt" | tee "$out/shift.log" | tail -10

@@ -17,40 +17,66 @@ set limits [dict create \
 set regions {align build ring ctrl}
 
 # SESSIONS
+# A limit missed ends the report with exit 1, a session that failed or a
+# figure that could not be measured with exit 2. Only a whole report that
+# meets every limit prints the pass line.
 if {![info exists ::env(TCC_REPORT_SESSION)]} {
   set failures 0
-  set figures 0
+  set missing 0
+  set broken 0
+  set report {}
   foreach mode {func shift} {
     foreach corner {slow fast} {
       set ::env(TCC_REPORT_SESSION) "$mode $corner"
       set ::env(CORNERS) $corner
       set status [catch {exec -ignorestderr $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) [info script] 2>@1} output]
       set lines [lsearch -all -inline -regexp [split $output "\n"] {^clock-report }]
+      set label [dict get {slow SS fast FF} $corner]
       foreach line $lines {
         puts $line
+        lappend report $line
         if {[regexp { FAIL$} $line]} { incr failures }
-        incr figures
+        if {[regexp { MISSING$} $line]} { incr missing }
       }
-      if {$status || ![llength $lines] || [lindex $lines end] ne "clock-report $mode $corner done"} {
-        puts "clock-report $mode $corner session failed"
+      if {$status || ![llength $lines] || [lindex $lines end] ne "clock-report $mode $label done"} {
+        puts "clock-report $mode $label session failed"
         puts [join [lrange [split $output "\n"] end-15 end] "\n"]
-        incr failures
+        lappend report "clock-report $mode $label session failed"
+        incr broken
       }
     }
   }
-  if {$failures} {
-    puts "clock-report: $failures item(s) failed"
-    exit 1
+  if {$broken || $missing} {
+    set verdict "clock-report: incomplete, $broken session(s) failed, $missing figure(s) missing"
+    set code 2
+  } elseif {$failures} {
+    set verdict "clock-report: $failures item(s) over their limits"
+    set code 1
+  } else {
+    set verdict "clock-report: [llength $report] lines, all limits met"
+    set code 0
   }
-  puts "clock-report: $figures lines, all limits met"
-  exit 0
+  puts $verdict
+  if {[info exists ::env(TCC_REPORT_OUT)] && $::env(TCC_REPORT_OUT) ne ""} {
+    set file [open $::env(TCC_REPORT_OUT) w]
+    puts $file "Clock report of tcc_top"
+    puts $file "database $::env(TCC_REPORT_DB)"
+    puts $file "parasitics [expr {[info exists ::env(TCC_REPORT_SPEF)] && $::env(TCC_REPORT_SPEF) ne "" ? $::env(TCC_REPORT_SPEF) : "estimated from placement"}]"
+    puts $file "limits [join [lmap {key value} $limits {list $key $value}] {, }]"
+    puts $file "times in ps, arrivals from the clock port, one corner per session\n"
+    puts $file [join $report "\n"]
+    puts $file $verdict
+    close $file
+  }
+  exit $code
 }
 
 # SESSION
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TCC_REPORT_DB)
-lassign $::env(TCC_REPORT_SESSION) ::report_mode ::report_corner
+lassign $::env(TCC_REPORT_SESSION) ::report_mode corner
+set ::report_corner [dict get {slow SS fast FF} $corner]
 set mode $::report_mode
 set block [ord::get_db_block]
 
@@ -78,7 +104,7 @@ proc report_line {item value unit limit verdict} {
 
 proc judge {item value unit relation limit} {
   if {$value eq ""} {
-    report_line $item "none" $unit "$relation $limit" FAIL
+    report_line $item "none" $unit "$relation $limit" MISSING
     return
   }
   set ok [expr "$value $relation $limit"]
@@ -107,13 +133,13 @@ foreach region $regions {
   set output_pin [gate_pin $region GCLK]
   set enable_pin [gate_pin $region ENA]
   if {$clock_pin eq "" || $output_pin eq "" || $enable_pin eq ""} {
-    report_line gate_$region none "" "" FAIL
+    report_line gate_$region none "" "" MISSING
     continue
   }
   set clock_arrival [arrival $clock_pin]
   set output_arrival [arrival $output_pin]
-  report_line gate_${region}_clk [expr {$clock_arrival eq "" ? "none" : [format %.1f $clock_arrival]}] ps - [expr {$clock_arrival eq "" ? "FAIL" : "INFO"}]
-  report_line gate_${region}_out [expr {$output_arrival eq "" ? "none" : [format %.1f $output_arrival]}] ps - [expr {$output_arrival eq "" ? "FAIL" : "INFO"}]
+  report_line gate_${region}_clk [expr {$clock_arrival eq "" ? "none" : [format %.1f $clock_arrival]}] ps - [expr {$clock_arrival eq "" ? "MISSING" : "INFO"}]
+  report_line gate_${region}_out [expr {$output_arrival eq "" ? "none" : [format %.1f $output_arrival]}] ps - [expr {$output_arrival eq "" ? "MISSING" : "INFO"}]
   if {$output_arrival ne ""} { lappend outputs $output_arrival }
   judge gate_${region}_enable_setup [time_ps [get_property $enable_pin slack_max]] ps >= 0
   judge gate_${region}_enable_hold [time_ps [get_property $enable_pin slack_min]] ps >= 0
@@ -121,7 +147,7 @@ foreach region $regions {
 if {[llength $outputs] == [llength $regions]} {
   judge gate_output_spread [expr {[tcl::mathfunc::max {*}$outputs] - [tcl::mathfunc::min {*}$outputs]}] ps <= [dict get $limits gate_spread]
 } else {
-  report_line gate_output_spread none ps "<= [dict get $limits gate_spread]" FAIL
+  report_line gate_output_spread none ps "<= [dict get $limits gate_spread]" MISSING
 }
 
 # DOMAINS
@@ -190,7 +216,7 @@ foreach {domain mux_name limit_key} {
     lappend times $time
   }
   if {![llength $leaves] || $missing} {
-    report_line ${domain}_leaves "[llength $leaves]" pins "$missing without arrival" FAIL
+    report_line ${domain}_leaves "[llength $leaves]" pins "$missing without arrival" MISSING
     continue
   }
   set early [tcl::mathfunc::min {*}$times]

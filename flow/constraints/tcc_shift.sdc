@@ -59,3 +59,14 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 $data_outputs
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n daq_rst_n}] [expr {$scan_period / 2}]
 # No hold relation exists for an asynchronous reset.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n daq_rst_n}]
+
+# SYNCHRONIZERS
+# In this mode the core, configuration and DAQ roots all carry scan_clk
+# but keep their functional insertion delays, so the crossing paths into
+# the synchronizers' first stages see up to 200 ps of skew. No chain runs
+# through a first stage, and during shift every scan flop takes its scan
+# input, so what a first stage takes reaches no chain. The scan shift
+# check holds every first stage's output unknown for the whole shift and
+# still compares every chain bit. Their hold checks are dropped here, and
+# the shift period bounds their setup.
+set_false_path -hold -to [get_pins -hierarchical */u_stage0/D]

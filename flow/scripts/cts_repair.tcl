@@ -75,6 +75,19 @@ proc leaf_branch {source pin_x pin_y name} {
   return $net
 }
 
+# LEAF SIZE
+# Leaf buffers of the size the tree builder picks for 20 sinks gave 110 ps
+# of clock-pin slew at the typical corner once routed (R15), against 60.
+# Every leaf takes the stronger size before the tree is balanced.
+set leaf_master [[ord::get_db] findMaster $::env(TCC_CLOCK_LEAF_BUFFER)]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] eq [$leaf_master getName]} continue
+  $inst swapMaster $leaf_master
+  incr resized
+}
+puts "Clock repair: $resized leaf buffers to [$leaf_master getName]"
+
 set index 0
 foreach entry $::tcc_sram_clocks {
   lassign $entry inst_name pin_name net_name
@@ -273,7 +286,10 @@ foreach name $::tcc_gate_tap_nets {
         set leaves [leaves_below [output_net $inst]]
         set target [dict get $targets $domain]
         set driver [driver_of_net $net]
-        if {[mean_arrival $leaves] - $target > $::env(TCC_CLOCK_BALANCE_STEP) / 2.0 && [is_buffer $driver]} {
+        # A gate moves up only where the net above keeps its fanout, since
+        # in R15 one branch took 88 moved gates and came 30 ps late itself.
+        if {[mean_arrival $leaves] - $target > $::env(TCC_CLOCK_BALANCE_STEP) / 2.0 && [is_buffer $driver]
+            && [llength [[[$driver findITerm A] getNet] getITerms]] <= $::env(TCC_CLOCK_GATE_FANOUT)} {
           $iterm disconnect
           $iterm connect [[$driver findITerm A] getNet]
           incr moved
@@ -300,6 +316,12 @@ dict for {domain target} $targets {
   }
   puts [format "Clock balance: %-8s target %6.1f, registers %6.1f to %6.1f" $domain $target $early $late]
 }
+
+# DESIGN REPAIR
+# The cloned clock gates share their enable and scan_en nets, which
+# reached 1,420 pins and 876 ps of slew in R15. They are buffered here,
+# after cloning, with every other slew and capacitance miss.
+repair_design_helper
 
 # TIMING REPAIR
 # Setup repair is skipped while the logic misses by more than it can mend.

@@ -1,30 +1,102 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
 
-set corner $::env(TCC_VIEWS_CORNER)
 set views $::env(TCC_VIEWS_DIR)
+set task $::env(TCC_VIEWS_TASK)
+set results $::env(RESULTS_DIR)
+
+# LIBERTY
+# The flow's corners are slow and fast. The typical session takes the kit's
+# TT list with the macros' views, which are typical only.
+if {$::env(CORNERS) eq "typ"} {
+  set ::env(TYP_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $results/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(TCC_SDC_FILE)
+
+# MODE CONSTRAINTS
+# Written out flat, so that they can be read without the sign-off command's
+# helpers. The reference registers of the port budgets are chosen from both
+# corners, as sign-off does.
+if {$task in {func shift}} {
+  set ::env(SIGNOFF_MODE) $task
+  read_sdc $::env(TCC_FLOW_DIR)/constraints/tcc_$task.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $results/6_final.spef
+  write_sdc -no_timestamp -digits 4 $views/tcc_top_$task.sdc
+  exit
+}
+
+# TIMING MODEL
+# write_timing_model counts the ports' driving cell into every arc, so the
+# model is written from a copy of the func SDC without set_driving_cell.
+# The integrating level drives the pins with its own cells.
+set corner $::env(CORNERS)
+set name [dict get {slow ss typ tt fast ff} $corner]
+set source [open $::env(TCC_FLOW_DIR)/constraints/tcc_func.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
+close $source
+if {[string match *set_driving_cell* [join $lines]]} {
+  error "views: set_driving_cell left in the model constraints"
+}
+set model_sdc $::env(OBJECTS_DIR)/tcc_func_model.sdc
+set target [open $model_sdc w]
+puts $target [join $lines "\n"]
+close $target
+
+set ::env(SIGNOFF_MODE) func
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
+read_spef $results/6_final.spef
 
-# PARASITICS
-# The kit has one set of extraction rules, so both corners share them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/tcc_top_$corner.spef
-file delete tcc_top.totCap
-read_spef $views/tcc_top_$corner.spef
-
-# TIMING VIEW
 # The model counts latency from the clock port, not from an outside source.
-# The ports' driving cell would be counted into every arc of the model, so
-# the inputs are driven ideally here and the integrating level adds its own.
+# write_timing_model leaves the derates out, so the model's setup and hold
+# arcs come out about 5% of the clock and data paths optimistic.
 set_clock_latency -source 0 [all_clocks]
-set_drive 0 [all_inputs]
-write_timing_model -library_name tcc_top_$corner $views/tcc_top_$corner.lib
+write_timing_model -library_name tcc_top_$name -cell_name tcc_top $views/tcc_top_$name.lib
+
+if {$corner ne "slow"} {
+  exit
+}
+
+# NETLISTS
+write_verilog -remove_cells [find_physical_only_masters] $views/tcc_top.v
+write_verilog -include_pwr_gnd $views/tcc_top_physical.v
 
 # ABSTRACT
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/tcc_top.lef
+# write_abstract_lef takes each pin's use from its port, where the clocks
+# stand as signals. The cut layers get no obstruction, so one is added on
+# every via layer between two obstructed metals.
+set block [ord::get_db_block]
+foreach port {core_clk daq_clk scan_clk cfg_clk_out} {
+  [$block findBTerm $port] setSigType CLOCK
 }
+write_abstract_lef -bloat_occupied_layers $views/tcc_top.lef
+
+set source [open $views/tcc_top.lef]
+set text [read $source]
+close $source
+regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions
+set blocked [regexp -all -inline -line {^\s+LAYER (\S+) ;} $obstructions]
+set blocked [lmap {match layer} $blocked {set layer}]
+set die [$block getDieArea]
+set outline [format "%g %g %g %g" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  expr {$value / double([$block getDbUnitsPerMicron])}
+}]]
+set cuts ""
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "CUT"} continue
+  set below [$layer getLowerLayer]
+  set above [$layer getUpperLayer]
+  if {$below eq "NULL" || $above eq "NULL"} continue
+  if {[$below getName] in $blocked && [$above getName] in $blocked} {
+    append cuts "\n    LAYER [$layer getName] ;\n     RECT  $outline ;"
+  }
+}
+if {$cuts eq ""} {
+  error "views: no cut layer found between the obstructed metals"
+}
+set text [regsub {(\n  OBS\n.*?)(\n  END\n)} $text "\\1$cuts\\2"]
+set target [open $views/tcc_top.lef w]
+puts -nonewline $target $text
+close $target

@@ -27,6 +27,11 @@ module scan_shift_tb;
     .s_axi_rdata(), .s_axi_rresp(), .s_axi_rvalid(), .s_axi_rready(1'b1)
   );
 
+  // SYNCHRONIZERS
+  initial begin
+`include "sync_force.svh"
+  end
+
   // SHIFT
   // Each chain gets its own random stream. After its length in cycles the
   // stream leaves scan_out, inverted when the chain holds an odd number of
