@@ -14,3 +14,12 @@ set_global_routing_layer_adjustment M7 0.10
 
 # Clock nets keep to M4 and above, where the wires are wider
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# AXI HOLD
+# With both corners in one session, cfg_clk_out's latency mixes them and
+# the AXI ports show hold misses that a session of one corner does not
+# have. They are kept out of the repair at global route, as in the tree's
+# step, and the exceptions go again before the constraints are written.
+set ::tcc_axi_ports [get_ports {s_axi_*}]
+set_false_path -hold -from $::tcc_axi_ports
+set_false_path -hold -to $::tcc_axi_ports
