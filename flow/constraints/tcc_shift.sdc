@@ -61,12 +61,11 @@ set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n daq_r
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n daq_rst_n}]
 
 # SYNCHRONIZERS
-# In this mode the core, configuration and DAQ roots all carry scan_clk
-# but keep their functional insertion delays, so the crossing paths into
-# the synchronizers' first stages see up to 200 ps of skew. No chain runs
-# through a first stage, and during shift every scan flop takes its scan
-# input, so what a first stage takes reaches no chain. The scan shift
-# check holds every first stage's output unknown for the whole shift and
-# still compares every chain bit. Their hold checks are dropped here, and
-# the shift period bounds their setup.
+# In this mode the core, configuration and DAQ roots all carry scan_clk, so
+# the crossing paths into the synchronizers' first stages are timed as
+# paths of one clock. No chain runs through a first stage, and during shift
+# every scan flop takes its scan input, so what a first stage takes reaches
+# no chain. The scan shift check holds every first stage's output unknown
+# for the whole shift and still compares every chain bit. Their hold
+# checks are dropped here, and the shift period bounds their setup.
 set_false_path -hold -to [get_pins -hierarchical */u_stage0/D]

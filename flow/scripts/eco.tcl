@@ -34,9 +34,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# REPAIR
+# GLOBAL ROUTE
+# The global router keeps no state in the database, so it routes the
+# whole design once here, with the route stage's layer settings, to follow
+# the nets that the repair changes.
 remove_fillers
-global_route -start_incremental
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route -congestion_iterations 30
+
+# REPAIR
 repair_design_helper
 repair_timing -setup -setup_margin $::env(TCC_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 
@@ -55,37 +63,50 @@ if {[catch {repair_timing -hold -hold_margin $::env(TCC_ECO_HOLD_MARGIN) -max_bu
 set_dont_use $delay_cells
 unset_path_exceptions -hold -from $axi_ports
 unset_path_exceptions -hold -to $axi_ports
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 
 # CHANGED NETS
-# The wires of every net on a new, resized or moved instance are taken up,
-# and the router lays them again.
-set changed {}
+# The router does not take a routed database as its start: with only the
+# changed nets' wires taken up, it laid new wires over the old ones (1.2
+# million violations at 30% of the first pass, on R15). Every signal wire
+# is taken up, and the router lays the whole design again on the guides.
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
       [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   incr touched
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set changed [$net getName] $net
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set taken 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken
   }
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: $touched instances new, resized or moved, [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "ECO: $touched instances new, resized or moved, $taken nets to route again"
 
 # ROUTE
+# The route stage's own settings
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 970 "ECO: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
