@@ -119,13 +119,19 @@ $(FLOW_ROUTE_STAMP): | $(FLOW_CTS_STAMP)
 
 # ECO
 # The last setup and hold misses are repaired on the routed database with
-# its extracted parasitics, and the changed nets are routed again. The
-# step reads the router's database and replaces the stage's result.
+# its extracted parasitics, and the design is routed again. The step reads
+# the router's database and replaces the stage's result. Should it fail,
+# the router's database goes on, as the best routed one, and the own
+# checks report the failed ECO.
+FLOW_ECO_FAILED := $(FLOW_WORK)/eco_failed
+
 eco: $(FLOW_ECO_STAMP)
 
 $(FLOW_ECO_STAMP): | $(FLOW_ROUTE_STAMP)
-	rm -f $(call flow_later,6)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(call flow_later,6) $(FLOW_ECO_FAILED)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  || { cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; touch $(FLOW_ECO_FAILED); \
+	       echo "eco: failed, the router's database goes on"; }
 	touch $@
 
 # FINISH

@@ -29,6 +29,11 @@ for file in 6_final.odb 6_final.v 6_final.spef 1_synth.odb; do
   [ -f "$results/$file" ] || { echo "own checks: $results/$file is missing"; exit 1; }
 done
 
+# ECO ON THE ROUTED DATABASE
+# The flow goes on from the router's database when the ECO fails
+[ ! -e "$work/eco_failed" ] && grep -q "^ECO: after the ECO" "$work/logs/asap7/tcc/base/5_4_eco.log" 2>/dev/null
+record eco $?
+
 # FLOORPLAN AND SCAN TARGETS
 TCC_CHECK_DB=$results/6_final.odb TCC_CHECK_SYNTH_DB=$results/1_synth.odb \
   openroad -no_init -exit -threads "$threads" scripts/check_floorplan.tcl > "$out/floorplan.log" 2>&1

@@ -97,6 +97,36 @@ if {$cuts eq ""} {
   error "views: no cut layer found between the obstructed metals"
 }
 set text [regsub {(\n  OBS\n.*?)(\n  END\n)} $text "\\1$cuts\\2"]
+
+# PLL KEEP-OUT
+# The block keeps M1 to M7 out of the keep-out, down to the die edge, and
+# only the M8 and M9 straps cross it. Every layer up to M7 leaves it open,
+# so that the level above can place the PLL there.
+set keepout ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M1"} { set keepout $box }
+}
+if {$keepout eq ""} {
+  error "views: no keep-out obstruction on M1"
+}
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+lassign [lmap value [list [$keepout xMin] [$keepout yMax] [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  expr {$value / $scale}
+}] keepout_x0 keepout_y1 die_x0 die_y0 die_x1 die_y1
+set keepout_x1 [expr {[$keepout xMax] / $scale}]
+set notched [format "RECT  %g %g %g %g ;\n     RECT  %g %g %g %g ;\n     RECT  %g %g %g %g ;" \
+  $die_x0 $die_y0 $keepout_x0 $die_y1 $keepout_x1 $die_y0 $die_x1 $die_y1 $keepout_x0 $keepout_y1 $keepout_x1 $die_y1]
+set opened 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  set name [$layer getName]
+  if {$name in {M8 V8 M9 Pad}} continue
+  set pattern "(\n    LAYER [string map {. \\.} $name] ;\n     )RECT  $outline ;"
+  incr opened [regsub -all $pattern $text "\\1$notched" text]
+}
+if {$opened == 0} {
+  error "views: no obstruction opened over the keep-out"
+}
 set target [open $views/tcc_top.lef w]
 puts -nonewline $target $text
 close $target
