@@ -103,7 +103,7 @@ if {$keepout eq ""} {
     [format "%.1f x %.1f um at x %.3f to %.3f, %.3f um off centre, on the south edge, %d instances inside" \
       $keepout_width $keepout_height $keepout_x0 $keepout_x1 $centre_offset [llength $inside]]
 
-  # Every signal layer is blocked over the keep-out, and no signal wire runs there
+  # M1 to M4 are blocked over the keep-out, and no signal wire runs there on them
   set blocked {}
   foreach obstruction [$block getObstructions] {
     lassign [box_of [$obstruction getBBox]] x0 y0 x1 y1
@@ -111,7 +111,7 @@ if {$keepout eq ""} {
       lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
     }
   }
-  set missing [lmap layer {M1 M2 M3 M4 M5 M6 M7} {expr {$layer in $blocked ? [continue] : $layer}}]
+  set missing [lmap layer {M1 M2 M3 M4} {expr {$layer in $blocked ? [continue] : $layer}}]
   set crossing 0
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -121,7 +121,14 @@ if {$keepout eq ""} {
     $iterator begin [$net getWire]
     while {[$iterator getNextPath $path]} {
       while {[$iterator getNextShape $path_shape]} {
-        lassign [box_of [$path_shape cget -shape]] x0 y0 x1 y1
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set layer [[[$shape getTechVia] getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2 M3 M4}} continue
+        lassign [box_of $shape] x0 y0 x1 y1
         if {$x0 < $keepout_x1 && $x1 > $keepout_x0 && $y0 < $keepout_y1} { incr crossing }
       }
     }

@@ -26,10 +26,12 @@ set keepout_y1 [expr {$core_y0 + $keepout_height}]
 odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $keepout_y0] [dbu $keepout_x1] [dbu $keepout_y1]
 puts [format "Keep-out: %.3f %.3f %.3f %.3f" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 
-# Signal wires keep off the keep-out down to the die edge, so that the PLL
-# can take it. In R15, with a placement blockage only, 339 nets crossed it.
+# Signal wires keep off the keep-out on M1 to M4, down to the die edge, so
+# that the PLL can take those layers. In R15, with a placement blockage
+# only, 339 nets crossed it. With M5 to M7 blocked too, global routing
+# overflowed between the map macro, the keep-out and the clock root.
 set tech [[ord::get_db] getTech]
-foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer_name {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \
     [dbu $keepout_x0] [[$block getDieArea] yMin] [dbu $keepout_x1] [dbu $keepout_y1]
 }

@@ -99,9 +99,9 @@ if {$cuts eq ""} {
 set text [regsub {(\n  OBS\n.*?)(\n  END\n)} $text "\\1$cuts\\2"]
 
 # PLL KEEP-OUT
-# The block keeps M1 to M7 out of the keep-out, down to the die edge, and
-# only the M8 and M9 straps cross it. Every layer up to M7 leaves it open,
-# so that the level above can place the PLL there.
+# The block keeps M1 to M4 out of the keep-out, down to the die edge, and
+# routes and straps cross it from M5 up. The layers up to M4 and the cuts
+# up to V4 leave it open, so that the level above can place the PLL there.
 set keepout ""
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -120,7 +120,7 @@ set notched [format "RECT  %g %g %g %g ;\n     RECT  %g %g %g %g ;\n     RECT  %
 set opened 0
 foreach layer [[ord::get_db_tech] getLayers] {
   set name [$layer getName]
-  if {$name in {M8 V8 M9 Pad}} continue
+  if {$name in {M5 V5 M6 V6 M7 V7 M8 V8 M9 Pad}} continue
   set pattern "(\n    LAYER [string map {. \\.} $name] ;\n     )RECT  $outline ;"
   incr opened [regsub -all $pattern $text "\\1$notched" text]
 }
