@@ -44,9 +44,12 @@ First review of the plan
        flops on the ungated branch.
      - four-state reset run; bench ``test=run_toggle``; clock report of the
        gate enables
-     - ``test=run_toggle`` and the four-state reset run
-       (``scripts/check_reset_x.sh``) pass; clock report open (no routed
-       sign-off run yet)
+     - passes in R15 (``runs/r15_clean_signoff.rst``):
+       ``test=run_toggle``, the four-state reset run on the RTL and the
+       routed netlist, and the clock report's gate enables (every enable
+       met in both modes, worst hold 41.5 ps, gate outputs within
+       11.2 ps). The same report misses ``core_clk`` insertion and skew,
+       which stand open in ``signoff/pending``.
    * - R3
      - serious
      - The AXI master cannot know the divider's phase; an input launched on
@@ -55,8 +58,11 @@ First review of the plan
        against it; the divider is a non-scan flop cleared through D.
      - ``func`` SDC (AXI budgets on ``cfg_clk_out``); bench
        ``test=core_reset`` (AXI transfer across a core reset)
-     - ``test=core_reset`` passes; sign-off timing of the AXI ports open
-       (no routed sign-off run yet)
+     - passes in R15 (``runs/r15_clean_signoff.rst``):
+       ``test=core_reset``, and sign-off meets setup and hold at every
+       AXI port in ``func`` at SS, TT and FF, with the inputs timed on
+       ``cfg_clk_out`` (worst input setup 311.5 ps at SS, worst input
+       hold 13.3 ps at FF). The slack check fails on other paths.
    * - R4
      - serious
      - A DAQ reset alone clears only the read pointer, so events are sent
@@ -101,7 +107,9 @@ First review of the plan
      - 16 entries.
      - crossing check of the FIFO (sign-off ``crossings``); bench
        ``test=l1a_rate``
-     - ``test=l1a_rate`` passes; crossing check open (no routed sign-off run yet)
+     - passes in R15 (``runs/r15_clean_signoff.rst``): ``test=l1a_rate``
+       and the sign-off ``crossings`` check (1,078 crossings, none
+       unlisted)
    * - R9
      - moderate
      - Ring pairs side by side put one macro's pins against the other's
@@ -109,7 +117,10 @@ First review of the plan
      - Each pair faces across a 20 um logic channel, flipped so that the
        clock pin is at the south end.
      - ``scripts/check_floorplan.tcl``; global-route congestion map
-     - floorplan check passes; congestion map open (no routed sign-off run yet)
+     - passes in R15 (``runs/r15_clean_signoff.rst``): the floorplan
+       check, and global route with 0 overflow on every layer. The first
+       attempt's 116 overflows lay beside the clock root, east of the
+       sequencer, not at the ring.
    * - R10
      - moderate
      - Columns flush with the west edge leave 29.6 um for 328 link pins on

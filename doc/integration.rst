@@ -1,0 +1,544 @@
+Osakaite-TCC integration
+========================
+
+``tcc_top`` is hardened as one flat block of 243.216 x 174.960 um that
+contains 21 SRAM macros. Eight energy links enter on the west edge and
+eight tag links on the east edge, primitives and DAQ events leave on the
+north edge, and the clocks, resets, AXI4-Lite, Level-1 accept and scan
+ports sit on the south edge. Signals stay on M1 to M7, and the supply pins
+are the M9 straps.
+
+This note gives what the level that places the block needs. Layout, timing
+and power figures come from run R15 (``make signoff`` on a clean checkout,
+run record ``runs/r15_clean_signoff.rst``), in which the block is not
+signed off. The release run will replace every R15 figure here. Behaviour
+at the ports is defined in the Osakaite-TCC interface note.
+
+Outline and keep-out
+--------------------
+
+Coordinates are in um from the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left
+     - upper right
+     - size
+   * - die
+     - (0, 0)
+     - (243.216, 174.960)
+     - 42,553 um2
+   * - core (632 rows of 0.27 um, 0.054 um sites)
+     - (2.160, 2.160)
+     - (241.056, 172.800)
+     - 238.896 x 170.640 um
+   * - PLL keep-out
+     - (106.596, 2.160)
+     - (136.596, 27.160)
+     - 30 x 25 um
+
+The keep-out is centred on the south edge to within the site grid (its
+centre lies at x = 121.596 against the die's 121.608) and starts at the
+core edge, 2.16 um above the die edge.
+
+No cell of the block stands in the keep-out, and M1 to M4 are blocked
+over it, from the die edge to its north side, so that the PLL can take
+those layers. The
+block's routes and its grid cross it from M5 up, and two pads of the bump
+array (section Power), at x = 101.61 and 141.61 on the southern row, lie
+partly over it on M9. The LEF abstract leaves the keep-out open on every
+layer up to M4 and on the cuts up to V4, and obstructs it from M5 up. The
+PLL must therefore keep to M4 and below, and its own supply and shielding
+are the level above's. In R15 the keep-out was a placement blockage only,
+and 339 of the block's nets crossed it on M2 to M7.
+
+The top routes around the block, not over it, because the abstract
+obstructs M1 to M9 over the whole outline except the keep-out's opening.
+
+Pins
+----
+
+Every signal pin sits on the die edge: 0.096 x 0.024 um on M4 on the west
+and east edges, 0.024 x 0.096 um on M5 on the north and south edges. The
+table gives each group's span along its edge, x for the north and south
+edges and y for the west and east edges, read from the R15 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - layer
+     - ports
+     - span (um)
+     - pitch (um)
+   * - west
+     - M4
+     - ``energy_valid[7:0]``, ``energy_data[319:0]``
+     - 4.428 to 170.556
+     - 0.48 to 0.53
+   * - east
+     - M4
+     - ``tag_valid[7:0]``, ``tag_data[447:0]``
+     - 4.332 to 170.604
+     - 0.34 to 0.38
+   * - north
+     - M5
+     - ``prim_valid[3:0]``
+     - 4.716 to 7.980
+     - 1.06 to 1.10
+   * - north
+     - M5
+     - ``prim_data[47:0]``
+     - 9.084 to 60.348
+     -
+   * - north
+     - M5
+     - ``prim_tower[27:0]``
+     - 61.452 to 124.332
+     -
+   * - north
+     - M5
+     - ``prim_crossing[5:0]``
+     - 125.436 to 147.612
+     -
+   * - north
+     - M5
+     - ``daq_clk``, ``daq_rst_n``, ``daq_valid``, ``daq_last``
+     - 148.716 to 151.980
+     -
+   * - north
+     - M5
+     - ``daq_data[63:0]``
+     - 153.036 to 238.524
+     -
+   * - south
+     - M5
+     - ``core_clk``
+     - 137.580
+     - 0.67 to 0.72
+   * - south
+     - M5
+     - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - 138.924 to 140.316
+     -
+   * - south
+     - M5
+     - ``core_rst_n``, ``cfg_rst_n``, ``cfg_clk_out``, ``l1a``
+     - 141.036 to 143.100
+     -
+   * - south
+     - M5
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 143.772 to 165.276
+     -
+   * - south
+     - M5
+     - ``s_axi_*`` (AR, AW, B, R and W channels, west to east)
+     - 165.948 to 238.716
+     -
+   * - top
+     - M9
+     - ``VDD``, ``VSS``
+     - straps over the whole core (section Power)
+     -
+
+``core_clk`` stands 0.98 um east of the keep-out. The south edge carries
+no pins west of the keep-out.
+
+Each link has a band of its own on its edge, link 0 at the north end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - energy pins, west (y, um)
+     - tag pins, east (y, um)
+   * - 0
+     - 150.204 to 170.556
+     - 150.156 to 170.604
+   * - 1
+     - 129.372 to 149.724
+     - 129.324 to 149.772
+   * - 2
+     - 108.588 to 128.892
+     - 108.492 to 128.940
+   * - 3
+     - 87.756 to 108.060
+     - 87.660 to 108.108
+   * - 4
+     - 66.924 to 87.228
+     - 66.828 to 87.276
+   * - 5
+     - 46.092 to 66.396
+     - 45.996 to 66.444
+   * - 6
+     - 25.260 to 45.564
+     - 25.164 to 45.660
+   * - 7
+     - 4.428 to 24.732
+     - 4.332 to 24.828
+
+Port timing
+-----------
+
+The budgets are the specification's and stand in
+``flow/constraints/tcc_func.sdc`` and ``tcc_shift.sdc``. A maximum input
+delay is the time from the clock edge to the data at the block pin that
+the block accepts, and a maximum output delay is the time that the block
+leaves outside for the path to the next register. The minimum delays are
+0, so data must not change before the clock edge at the reference point.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - max delay (ps)
+   * - ``energy_valid``, ``energy_data``, ``tag_valid``, ``tag_data``
+     - in
+     - ``core_clk``
+     - 380
+   * - ``l1a``
+     - in
+     - ``core_clk``
+     - 470
+   * - ``prim_valid``, ``prim_data``, ``prim_tower``, ``prim_crossing``
+     - out
+     - ``core_clk``
+     - 425
+   * - ``daq_valid``, ``daq_last``, ``daq_data``
+     - out
+     - ``daq_clk``
+     - 1,560
+   * - ``s_axi_*`` inputs
+     - in
+     - ``cfg_clk_out``
+     - 1,040
+   * - ``s_axi_*`` outputs
+     - out
+     - ``cfg_clk_out``
+     - 1,040
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - in
+     - none
+     - 943.4 from the pin to the synchronizers, no hold check
+   * - ``daq_rst_n``
+     - in
+     - none
+     - 3,125 from the pin to the synchronizer, no hold check
+
+Setup uncertainty is 3% of each period (28.4 ps on ``core_clk``, 56.7 ps on
+``cfg_clk_out``, 93.8 ps on ``daq_clk``) and hold uncertainty 8 ps, with
+5% derates on cells and wires. Inputs are driven by a ``BUFx2_ASAP7_75t_R``
+and outputs load 10 fF.
+
+The ``core_clk`` and ``daq_clk`` budgets count from the clock at the
+block's register nearest the mean arrival of its tree (``at_mean_arrival``
+in the SDC), not from the clock pin. The top's registers that talk to the
+block must therefore see the clock at the block's mean arrival (section
+Clock latencies), or the difference comes out of the budget. The AXI
+budgets count from the ``cfg_clk_out`` edge at the block pin, since no
+register of the block runs on the forwarded clock.
+
+In shift mode every data port, the scan chains included, is driven and
+sampled on ``scan_clk`` with 3 ns each way, and the resets are bounded to
+5 ns. In functional use ``scan_in`` and ``scan_out`` are timed on
+``core_clk`` (300 ps, ``scan_en`` 100 ps), so that the flow keeps the chains
+constrained. They carry no function.
+
+At the ports R15 meets setup everywhere, with at least 177.8 ps of slack on
+the links, 206.5 ps on ``l1a``, 274.2 ps on the primitives, 311.5 ps on the
+AXI inputs and 412.9 ps on the AXI outputs at SS. Hold is missed on part of
+the link inputs (145 of 784 at FF, by up to 22.5 ps, and 120 at TT) and on
+``scan_in[1]``, and in shift mode on 63 of the 207 outputs by up to
+27.0 ps at FF, worst on the DAQ outputs. These misses are open in
+``signoff/pending`` and will change with the release run.
+
+Forwarded configuration clock
+-----------------------------
+
+``cfg_clk`` is ``core_clk`` divided by two inside the block. It leaves on
+``cfg_clk_out`` from a buffer of the configuration tree, so its phase
+relative to ``core_clk`` needs no agreement with the outside. Every high
+phase lasts one ``core_clk`` period.
+
+The AXI4-Lite master must:
+
+* run its AXI registers on ``cfg_clk_out`` as it arrives, launching on a
+  rising edge and sampling on the next, and never on a divider of its own
+* fit its clock delay from the block pin, its clock-to-output time and the
+  wire into the 1.04 ns of the block's inputs
+* fit the wire and its own setup time for the block's outputs into the
+  1.04 ns before the next edge at the pin
+* keep its clock no later than 48.9 ps plus the wire delay of the data,
+  less its hold time, after the edge at the pin, since the block's outputs
+  change at least 48.9 ps after that edge (R15, FF)
+* let a transfer in progress wait while the clock is stopped, without a
+  time-out and without driving it from another clock
+
+A core reset stops ``cfg_clk_out`` low within four ``core_clk`` cycles,
+after a full high phase, and it restarts within four cycles after the core
+leaves reset. A transfer in progress then continues.
+
+In shift mode ``cfg_clk_out`` carries ``scan_clk``.
+
+Clock latencies
+---------------
+
+The table gives R15's routed figures with extracted parasitics in
+``func``: the mean arrival over each tree's registers, from sign-off (the
+reference of the port budgets), and the earliest and latest leaf from the
+clock report. The ``cfg_clk_out`` row is the delay from the ``core_clk``
+pin to the ``cfg_clk_out`` pin, early and late with the 5% derates,
+measured on the R15 database and parasitics with the ``func`` SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, from its pin
+     - mean SS (ps)
+     - mean TT (ps)
+     - mean FF (ps)
+     - leaves SS (ps)
+     - leaves FF (ps)
+   * - ``core_clk``
+     - 305.1
+     - 237.5
+     - 201.9
+     - 293.6 to 423.2
+     - 190.3 to 310.0
+   * - ``cfg_clk`` (from ``core_clk``)
+     - 314.0
+     - 238.3
+     - 197.4
+     - 321.9 to 354.3
+     - 191.6 to 228.4
+   * - ``daq_clk``
+     - 122.6
+     - 88.1
+     - 69.9
+     - 128.6 to 139.1
+     - 70.3 to 81.6
+   * - ``cfg_clk_out`` pin (from ``core_clk``), early to late
+     - 315.4 to 370.1
+     - 235.3 to 275.6
+     - 191.9 to 224.3
+     -
+     -
+   * - ``scan_clk``, shift mode
+     - 361.1
+     - 269.0
+     - 221.6
+     -
+     -
+
+The top balances its ``core_clk`` registers for the links, primitives and
+L1A against the ``core_clk`` mean, and its DAQ receiver against the
+``daq_clk`` mean. At SS, 887 of the block's 892 ``core_clk`` port
+registers lie within 47.2 ps of the mean. The worst of the other five are
+the regional gate enable registers beside the clock root, 257 ps early,
+which are port registers only through the scan chains that start on
+them. The ``core_clk`` tree itself misses its insertion (423.2 ps against
+350) and skew (129.6 ps against 80) targets in R15.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. Its clock must run while it is held, and
+``cfg_clk_out`` runs only while the core is out of reset. At power-up we
+therefore release them in this order:
+
+#. Hold all three low with ``core_clk`` and ``daq_clk`` running.
+#. Release ``core_rst_n`` after at least 16 ``core_clk`` cycles.
+   ``cfg_clk_out`` starts within four cycles after the core leaves
+   reset.
+#. Release ``cfg_rst_n`` at least 16 ``cfg_clk_out`` cycles later.
+#. Release ``daq_rst_n`` after at least 16 ``daq_clk`` cycles, at any
+   point relative to the others. L1As are accepted once the FIFO handshake
+   has run (``STATUS.DAQ_READY``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Clears alignment, sequencing, builders, classifier, ring count, the
+       core side of the readout and every counter, and stops
+       ``cfg_clk_out``. The configuration registers, the map and the ring
+       contents stay.
+   * - ``cfg_rst_n``
+     - 16 ``cfg_clk_out`` cycles
+     - Returns the registers and the AXI slave to reset (``RUN`` = 0). The
+       core keeps running.
+   * - ``daq_rst_n``
+     - 16 ``daq_clk`` cycles
+     - Clears the DAQ side of the readout FIFO. Events not yet sent are
+       lost.
+
+After power-up, when the state is unknown, ``prim_valid`` is low from the
+third ``core_clk`` edge after ``core_rst_n`` falls. The exact cycle of
+each effect, the FIFO handshake after a core or DAQ reset and what a port
+does in the first cycle after a reset are given in the Osakaite-TCC
+interface note, section Resets.
+
+Scan
+----
+
+The block is full scan with 16 chains, ``scan_in[i]`` to ``scan_out[i]``.
+A chain stays on one clock tree and is stitched by location. The lengths
+are those of the R15 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock tree
+     - flops each
+   * - 0 to 12
+     - ``core_clk``
+     - 975
+   * - 13
+     - ``core_clk``
+     - 969
+   * - 14
+     - ``daq_clk``
+     - 79
+   * - 15
+     - ``cfg_clk``
+     - 419
+
+The chains hold 14,142 flops. Reset synchronizers, the other synchronizers
+and the clock divider stay off them. For shift, ``scan_mode`` and
+``scan_en`` are held high: every clock root takes ``scan_clk``, every
+clock gate is opened through its test enable and every flop takes its scan
+input. Shift runs at 100 MHz, so a full load of the longest chain takes
+975 cycles, 9.75 us. Only shift is constrained and signed off. Capture
+with ``scan_en`` low has no mode of its own.
+
+In functional use ``scan_mode`` and ``scan_en`` must be tied low.
+``scan_out`` then shows the last flop of each chain and carries no defined
+value.
+
+In R15 the shift simulation of the routed netlist passes through all 16
+chains, while shift-mode hold misses by up to 133.6 ps at SS on paths into
+synchronizer first stages (open in ``signoff/pending``).
+
+Power
+-----
+
+The grid has followpin rails on M1 and M2, a mesh on M5 (0.12 um every
+2.7 um) and M6 (0.288 um every 5.4 um), M7 straps of 0.288 um every 5.4 um,
+and straps of 1.6 um every 5.4 um per net on M8 and M9, which carry no
+signals. The block pins are the M9 straps: 44 of ``VDD`` and 45 of
+``VSS``, alternating every 2.7 um and running the height of the core.
+
+The block is fed from a 6 by 4 array of micro-bumps at 40 um with 20 um
+pads, centred on the die, 12 bumps a rail. Each pad lands on the three or
+four M9 straps of its net below it. The landing points are generated from
+the floorplan (``make feeds``) into ``flow/power/feeds.toml``, which the
+flow and sign-off read.
+
+.. list-table:: Bump centres (um)
+   :header-rows: 1
+
+   * - y
+     - x = 21.61
+     - 61.61
+     - 101.61
+     - 141.61
+     - 181.61
+     - 221.61
+   * - 147.48
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 107.48
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 67.48
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 27.48
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The specification allows 2% static drop a rail (14 mV at 0.7 V). From the
+feed points down, the block takes 11.0 mV (1.57%) on ``VDD`` and 9.1 mV
+(1.30%) on ``VSS`` in R15, at 144.6 mW on the workload at TT. The drops of
+the levels add, so the package and any top grid between the supply and
+these bumps have what is left of the 2%: 0.43% (3.0 mV) on ``VDD`` and
+0.70% (4.9 mV) on ``VSS``.
+
+Estimates
+---------
+
+Every macro has a typical view only, so the figures that rest on the
+macros are estimates:
+
+* timing to and from the macros, which carry a 10% derate at every corner
+  in place of corner views, and those arcs in the block's Liberty models
+* the power, since sign-off takes 119.3 mW of the 144.6 mW from the macros'
+  typical views (the specification assigns them 34.2 mW), and with it the
+  static drop above
+
+The port paths start and end at flops, so the port budgets and the clock
+latencies do not rest on the macro views.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database into
+``build/views``, running the flow first where its stages are out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tcc_top.gds``
+     - layout, in which the macro cells are empty because the kit's SRAMs
+       have no layout
+   * - ``tcc_top.lef``
+     - abstract: pins with their layers, clock pins marked as clocks, and
+       an obstruction over the outline on every metal and cut layer used
+   * - ``tcc_top_ss.lib``, ``tcc_top_tt.lib``, ``tcc_top_ff.lib``
+     - timing models from the ``func`` constraints with the routed tree
+       and clock source latency 0, without the SDC's driving cell, so the
+       top adds its own drivers
+   * - ``tcc_top.v``
+     - routed netlist without physical-only cells
+   * - ``tcc_top_physical.v``
+     - routed netlist with physical-only cells and supply connections
+   * - ``tcc_top_ss.spef``, ``tcc_top_tt.spef``, ``tcc_top_ff.spef``
+     - parasitics, one extraction under three names, because the kit has
+       one set of extraction rules
+   * - ``tcc_top_func.sdc``, ``tcc_top_shift.sdc``
+     - constraints of both modes, written flat so that they read without
+       the sign-off command's helpers
+   * - ``tcc_top_clock_report.txt``
+     - clock report: insertion and skew of each tree, and each regional
+       gate's arrival and enable slack, in both modes at SS and FF
+
+R15 wrote an earlier set, with models and parasitics at SS and FF only.
