@@ -76,12 +76,11 @@
       "+test=cfg_reset",
       "+test=daq_reset",
       "+test=core_reset_daq",
-      "+test=all_resets +seed=3",
-      "+test=l1a_rate",
+      "+test=all_resets +seed=3 +verilator+rand+reset+2",
+      "+test=l1a_rate +next=margins",
       "+test=settings",
       "+test=run_toggle",
-      "+test=registers",
-      "+test=margins"
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,8 @@ Osakaite-TCC is the spike-tagging and readout-flag core of the calorimeter
 trigger concentrator. One chip covers one barrel supermodule: 68 trigger
 towers in a grid of 17 (eta) by 4 (phi), each of five strips of five
 crystals. We harden it as one flat level, ``tcc`` (top module ``tcc_top``), in
-ASAP7 at 1.06 GHz, with about 50,000 placed cells and 21 SRAM macros.
+ASAP7 at 1.06 GHz, with 21 SRAM macros and, in run R15, 68,750 placed
+standard cells (section Sizing).
 
 Everything seen at the ports and registers is defined in the Osakaite-TCC
 interface note. This document says how the block is built.
@@ -485,11 +486,343 @@ divider stay off the chains. Clock gates have a test enable tied to
 ``scan_en``; in shift mode every root takes ``scan_clk``. The scan ports
 stand in the RTL with ``scan_out`` tied low.
 
+Test plan
+---------
+
+The testbench (``tb/tcc_tb.sv``) drives every port from the interface note
+and predicts every output with its own model of the block. Primitives are
+checked at the edge at which they leave, DAQ words as they leave on
+``daq_clk``, and registers and counters through AXI reads. Where the note
+leaves an outcome open (a setting written near a first read, a refused L1A
+counted or not at the reset release) the model keeps each allowed outcome.
+The workload run prints its stimulus and each crossing's result, and
+``model/tcc_model.py check LOG`` replays it against the reference model.
+
+Every run is named by its plusargs. The runs that pass are in the bench
+list of ``design.json``, which the sign-off runs. The two runs that fail on
+the frozen RTL are listed misses in ``tb/miss_runs.txt``, which
+``scripts/bench.sh misses`` builds and runs like the others. It fails while
+any of them fails, and the own checks report it as ``bench_misses``, open in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``test=workload,seed=1``
+     - 70 crossings at random tag lags of one to four crossings, random
+       settings and L1As; ``FIGURE latency_cycles`` and ``crossing_cycles``
+   * - ``test=link_errors``
+     - dropped, extra and mistagged words, gaps and pauses, a lost crossing,
+       a corrupted word 0 on the earliest link; the next crossing is clean
+   * - ``test=core_reset``
+     - core reset in mid-crossing with lagged tag links and an AXI write
+       held open, an L1A at the release; then a core reset from each of 14
+       edges after the first valid of an AXI write, an AXI read and a map
+       commit
+   * - ``test=cfg_reset``
+     - configuration reset in mid-traffic with a write in flight, reads in
+       the first cycle after it; then a configuration reset from each of 14
+       edges after the first valid of an AXI write, an AXI read and a map
+       commit, each followed by a read in the first cycle after the reset
+   * - ``test=daq_reset``
+     - DAQ reset in mid-event with an L1A at the release; then a DAQ reset
+       from each of 14 ``daq_clk`` cycles after an L1A, and from each of 16
+       ``daq_clk`` cycles into the handshake of a core reset
+   * - ``test=core_reset_daq``
+     - core reset in mid-event (abort word), empty events from a fresh ring;
+       then a core reset from each of 40 edges after an L1A, each followed
+       by an event that must arrive whole
+   * - ``test=all_resets,seed=3,verilator+rand+reset+2``
+     - from a random power-up state: three rounds of all resets together,
+       then each reset alone, every one at its minimum length at a random
+       edge of random traffic
+   * - ``test=l1a_rate,next=margins``
+     - L1As at the fastest rate, empty ring, L1As next to a ring write;
+       then all resets together at their minimum length, the read-latency
+       margin, a dropped crossing, tag words late for their read and L1As
+       around the core reset release
+   * - ``test=settings``
+     - setting, map and bank writes near first reads
+   * - ``test=run_toggle``
+     - ``RUN`` cleared with crossings queued, restarts in traffic and on the
+       last tag taken
+   * - ``test=registers``
+     - reset values, strobes, errors, simultaneous read and write, map load
+       back, ``MAP_BUSY``, ``CLEAR``
+
+The listed misses are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+     - first error
+   * - ``test=late_first_word``
+     - word 0 lost on the two tag links that arrive four edges before their
+       read, and on an early one; expects the whole short crossing to read
+       as an error
+     - edge 2160, crossing 3 (tag 13) step 2 (39 errors)
+   * - ``test=core_reset_daq,sweep=daq_handshake``
+     - all of ``test=core_reset_daq``, then a core reset from each of 76
+       edges into the handshake of a DAQ reset, each followed by an event
+       that must arrive whole
+     - edge 18900, ``L1A_REFUSED`` reads 0 where 1 is expected (1 error)
+
+The resets are covered as follows. The minimum length is 16 cycles of the
+reset's own clock, and every reset that the table names is held for exactly
+that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``core_rst_n``
+     - ``cfg_rst_n``
+     - ``daq_rst_n``
+   * - alone in mid-traffic
+     - ``core_reset``
+     - ``cfg_reset``
+     - ``daq_reset``
+   * - access in the first cycle after it ends
+     - ``core_reset`` (L1A, AXI transfer held), ``l1a_rate,next=margins``
+       (L1A at edges -1, 0 and +2 of the release)
+     - ``cfg_reset`` (AXI read)
+     - ``daq_reset`` (L1A)
+   * - minimum length, alone
+     - ``core_reset``, ``all_resets``
+     - ``cfg_reset``, ``all_resets``
+     - ``daq_reset``, ``all_resets``
+   * - minimum length, together
+     - ``all_resets``, ``l1a_rate,next=margins``, ``daq_reset`` (core and
+       DAQ overlapping)
+     - ``all_resets``, ``l1a_rate,next=margins``
+     - ``all_resets``, ``daq_reset``
+   * - random start state
+     - ``all_resets``
+     - ``all_resets``
+     - ``all_resets``
+   * - each cycle of an AXI transfer or map commit
+     - ``core_reset``
+     - ``cfg_reset``
+     - not applicable
+   * - each cycle of the FIFO pointer-clear handshake
+     - ``core_reset_daq,sweep=daq_handshake`` (handshake of a DAQ reset,
+       listed miss)
+     - not applicable
+     - ``daq_reset`` (handshake of a core reset)
+   * - each cycle of a DAQ event
+     - ``core_reset_daq``
+     - not applicable
+     - ``daq_reset``
+
+A map commit cut by a configuration reset may be carried out or dropped,
+and the testbench accepts either, but never a mix of old and new fields.
+
+Known misses and gaps:
+
+* ``test=late_first_word`` fails on a known weakness of the RTL. A tag link
+  that arrives just before its read and loses word 0 stores every later
+  word one entry early, and the crossing is marked bad only when it closes,
+  so the steps read before that carry the neighbouring word's spike flags
+  without an error mark (interface note, section Reading). Besides the
+  missing error bit, such a strip can veto its tower on another strip's
+  flags.
+* ``test=core_reset_daq,sweep=daq_handshake`` fails at the last step of
+  its sweep, a core reset 75 edges into the handshake of a DAQ reset. The
+  reset is released at edge 18643, and the model counts the L1A at edge
+  18644 as refused, but ``L1A_REFUSED`` reads 0. The interface note leaves
+  only the release edge itself open, and the cause has not been found. The
+  rest of ``test=core_reset_daq`` passes and stays in the bench list.
+* The interface note does not say at which read the mark of a crossing
+  that closes during its read begins. The RTL marks the read one edge
+  after the edge of the third idle cycle, and the testbench's model marks
+  it from that edge itself, so the two differ by one step there.
+* ``NB`` of 5 and 6 cannot run in the sign-off bench, because the bench may
+  not override a parameter and the RTL takes ``NB`` from no define.
+  ``NB=5 scripts/bench.sh`` (or 6) builds a copy of ``tcc_top`` with that
+  count and runs the workload, settings and link-error runs on a map that
+  finishes up to ``NB`` towers in a step, so that the packer queue holds
+  one tower at ``NB`` = 5 and two at 6. The results are in the table below.
+* ``scripts/bench.sh`` simulates the kit cells from ``tb/tcc_cells.sv``,
+  zero-delay models of their Liberty functions, as the sign-off does. With
+  the kit's Verilog models the bring-up after power-on ends seven edges
+  earlier, so ``daq_clk`` meets every later reset at another phase, and
+  the handshake sweep then passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``scripts/bench.sh``)
+     - ``NB`` = 5
+     - ``NB`` = 6
+   * - ``test=workload,seed=5,map=bursty``
+     - pass, ``latency_cycles`` 31, ``crossing_cycles`` 22
+     - pass, ``latency_cycles`` 31, ``crossing_cycles`` 21
+   * - ``test=settings,map=bursty``
+     - pass
+     - pass
+   * - ``test=link_errors,map=bursty``
+     - pass
+     - pass
+
 Sizing
 ------
 
-``NB`` (4 to 6) is set from the first synthesis count per unit; the
-Implementation runs record says which count led to which choice.
+Builder count
+~~~~~~~~~~~~~
+
+``NB`` may be 4 to 6, and the RTL is frozen with ``NB`` = 4, the smallest
+count that keeps a crossing to 22 cycles on the primitive output. With the
+interleaved link order, read step *k* brings global strips 16\ *k* to
+16\ *k* + 15, so tower *t* is complete at step (5\ *t* + 4) / 16, rounded
+down. Steps 4, 9, 14 and 19 complete four towers, step 21 completes tower
+67 alone, and the other 17 steps complete three each:
+
+   4 x 4 + 17 x 3 + 1 = 68 towers in 22 steps.
+
+Four builders build every tower in the step of its last read. The towers of
+step *k* leave at *r* + *k* + 10 (section Pipeline and latency), so the
+crossing occupies the output from *r* + 10 to *r* + 31, 22 cycles.
+
+Three builders build at most 3 x 22 = 66 towers in 22 steps, so 68 towers
+need 68 / 3 = 22.7, that is 23 steps. The fourth tower of step 4 waits for
+step 5, which then has four again, and the backlog grows to two towers
+after step 9. Tower 51, whose first strip arrives at step 15, is then built
+at step 17, so the window would have to hold three steps (48 strips) and
+the crossing would occupy the output for 23 cycles. Five or six builders
+build nothing more for this order. They serve only link orders whose towers
+complete in bursts, at the cost of more crossbar selects.
+
+Cell count
+~~~~~~~~~~
+
+The plan estimated about 50,000 placed cells. The measured counts of run
+R15 (``make signoff`` on a clean checkout, the frozen RTL) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - standard cells
+     - what the stage adds
+   * - synthesis
+     - 66,537 (14,179 flops), and the 21 macros
+     - the flow's flat synthesis
+   * - floorplan and placement
+     - 68,750
+     - port buffers (1,047), repair buffers for slew and long wires, and a
+       tie cell for every tied input (1,459), less the 6,541 buffers of
+       synthesis that the placer removes
+   * - routing
+     - 75,003
+     - clock buffers, 642 clones of the small clock gates and 1,327 hold
+       buffers
+
+The count per unit comes from a hierarchical synthesis of the frozen RTL
+(commit 2180877) with the flow's script and settings, every module kept as
+its own level
+(ORFS ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``). Its
+total is 71,640 cells with the 21 macros, 5,082 more than the flat
+synthesis, since no optimization crosses a unit boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - cells each
+     - flops each
+     - cells in all
+     - share
+   * - ``tcc_align``, tag lane
+     - 8
+     - 2,824
+     - 803
+     - 22,592
+     - 31.5%
+   * - ``tcc_xbar``
+     - 1
+     - 15,186
+     - 1,272
+     - 15,186
+     - 21.2%
+   * - ``tcc_align``, energy lane
+     - 8
+     - 1,007
+     - 261
+     - 8,056
+     - 11.2%
+   * - ``tcc_classifier``
+     - 1
+     - 5,982
+     - 879
+     - 5,982
+     - 8.4%
+   * - ``tcc_builder``
+     - 4
+     - 1,464
+     - 109
+     - 5,856
+     - 8.2%
+   * - ``tcc_readout``
+     - 1
+     - 3,590
+     - 1,340
+     - 3,590
+     - 5.0%
+   * - ``tcc_regs``
+     - 1
+     - 3,381
+     - 419
+     - 3,381
+     - 4.7%
+   * - ``tcc_sequencer``
+     - 1
+     - 3,142
+     - 568
+     - 3,142
+     - 4.4%
+   * - ``tcc_map``
+     - 1
+     - 1,887
+     - 514
+     - 1,887
+     - 2.6%
+   * - ``tcc_ring``
+     - 1
+     - 1,244
+     - 278
+     - 1,244
+     - 1.7%
+   * - ``tcc_prim_out``
+     - 1
+     - 598
+     - 172
+     - 598
+     - 0.8%
+   * - clocking, synchronizers, wrappers and macros
+     -
+     -
+     -
+     - 126
+     - 0.2%
+
+Two units explain most of the excess over the estimate. A tag lane holds
+its eight-word overflow FIFO in flops, so it has 803 flops against an
+energy lane's 261 and is 2.8 times its size. The crossbar holds the
+transport registers, the 32-strip window and the five selected strips of
+each builder, and makes its 20 selects of 18 bits from 32 positions out of
+AND-OR logic, because ASAP7 has no 2:1 multiplexer cell. These two take 37,778 cells, 53% of the count.
+Flops are 21% of the flat count, and every logic flop becomes a scan flop.
+
+Nothing was padded or cut to reach a size. The RTL holds exactly the units
+above with ``NB`` = 4, no logic was added to approach the estimate and
+none was removed to meet it. The die is sized from the synthesized area
+(section Floorplan), so the larger count shows in the outline and not in
+the utilization.
 
 RTL freeze
 ----------

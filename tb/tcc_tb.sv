@@ -135,6 +135,8 @@ module tcc_tb;
 
   link_word_t link_queue [16][$];
   fault_t faults [$];
+  logic strict_framing;     // a short crossing reads as an error from its first word on
+  logic planned_short [16][64];
   logic [31:0] rng_data;
   logic [31:0] rng_l1a;
   logic [31:0] rng_params;
@@ -253,6 +255,16 @@ module tcc_tb;
     lanes_t [3:0] cand;
   } expect_t;
   expect_t expected [int];
+
+  typedef struct packed {
+    logic [6:0] tower;
+    logic [11:0] prim;
+    logic [11:0] care;
+  } packed_tower_t;
+  packed_tower_t pack_queue [4][$];
+  packed_tower_t step_towers [$];
+  int builders;            // NB of the block under test
+  logic bursty_map;
 
   // MODEL STATE: SETTINGS, REGISTERS, MAP
   typedef struct packed {
@@ -483,6 +495,7 @@ module tcc_tb;
         if (faults[i].crossing == number && faults[i].lane == lane)
           fault = faults[i];
       at = base + (lane < 8 ? energy_skew[lane] : tag_delay[lane - 8]);
+      planned_short[lane][tag] = fault.kind == F_DROP;
       if (fault.kind == F_LOST)
         continue;
       for (int k = 0; k < 22; k++) begin
@@ -1012,6 +1025,8 @@ module tcc_tb;
     end
     error = !(slot_state[lane][tag[2:0]] == 1 && slot_tag[lane][tag[2:0]] == tag);
     error = error || !written || entry_tag != tag || entry_error;
+    if (strict_framing && planned_short[lane][tag])
+      error = 1;
     if (error && debug_level > 0)
       $display("DEBUG read lane %0d tag %0d step %0d half %0d slot %0d/%0d written %0d entry tag %0d error %0d", lane, tag,
                step, half, slot_state[lane][tag[2:0]], slot_tag[lane][tag[2:0]], written, entry_tag, entry_error);
@@ -1070,34 +1085,45 @@ module tcc_tb;
       if (!map_known[32 * x.cand[c].bank + step])
         report($sformatf("bench: map entry %0d read before it was loaded", 32 * x.cand[c].bank + step));
       entry = map_model[32 * x.cand[c].bank + step];
-      for (int b = 0; b < 6; b++) begin
+      if (step == 0)
+        pack_queue[c].delete();
+      step_towers.delete();
+      for (int b = 0; b < builders; b++) begin
         logic [32:0] field;
-        logic [11:0] prim;
-        logic [11:0] care;
+        packed_tower_t built;
         int tower;
         field = entry[33*b +: 33];
         if (!field[0])
           continue;
-        if (b >= 4) begin
-          report("bench: map uses a builder above 3");
-          continue;
-        end
         for (int s = 0; s < 5; s++)
           five[s] = window[field[8 + 5*s +: 5]];
-        build_tower(five, x.cand[c], prim, care);
+        build_tower(five, x.cand[c], built.prim, built.care);
         tower = int'(field[7:1]);
-        lanes.valid[lane_index] = 1;
-        lanes.tower[lane_index] = 7'(tower);
-        lanes.prim[lane_index] = prim;
-        lanes.care[lane_index] = care;
-        lane_index++;
+        built.tower = 7'(tower);
+        step_towers.push_back(built);
         if (tower < TOWERS) begin
-          x.plane_energy[c][tower] = prim[7:0];
-          x.plane_veto[c][tower] = prim[9];
-          if (care[9:0] != 10'h3FF)
+          x.plane_energy[c][tower] = built.prim[7:0];
+          x.plane_veto[c][tower] = built.prim[9];
+          if (built.care[9:0] != 10'h3FF)
             x.plane_unknown[c] = 1;
         end
       end
+
+      // towers past the fourth wait in order for the next cycles
+      foreach (step_towers[i])
+        pack_queue[c].push_back(step_towers[i]);
+      while (pack_queue[c].size() > 0 && lane_index < 4) begin
+        packed_tower_t built;
+        built = pack_queue[c].pop_front();
+        lanes.valid[lane_index] = 1;
+        lanes.tower[lane_index] = built.tower;
+        lanes.prim[lane_index] = built.prim;
+        lanes.care[lane_index] = built.care;
+        lane_index++;
+      end
+      if (pack_queue[c].size() > 2 * (builders - 4))
+        report($sformatf("bench: map step %0d leaves %0d towers for a queue of %0d", step, pack_queue[c].size(),
+                         2 * (builders - 4)));
       if (lane_index > 0)
         any_valid = 1;
       item.cand[c] = lanes;
@@ -1116,6 +1142,32 @@ module tcc_tb;
       x.last_expected = at + PRIM_DELAY;
     end
     window_previous = current;
+
+    if (step == 21)
+      for (int extra = 1; extra <= 2; extra++) begin
+        expect_t tail;
+        logic tail_valid;
+        tail = '0;
+        tail.crossing = read_crossing;
+        tail.step = 21 + extra;
+        tail_valid = 0;
+        for (int c = 0; c < x.ncand; c++)
+          for (int i = 0; i < 4 && pack_queue[c].size() > 0; i++) begin
+            packed_tower_t built;
+            built = pack_queue[c].pop_front();
+            tail.cand[c].valid[i] = 1;
+            tail.cand[c].tower[i] = built.tower;
+            tail.cand[c].prim[i] = built.prim;
+            tail.cand[c].care[i] = built.care;
+            tail_valid = 1;
+          end
+        if (tail_valid) begin
+          if (expected.exists(at + PRIM_DELAY + extra))
+            report("bench: packer queue runs into the next crossing");
+          expected[at + PRIM_DELAY + extra] = tail;
+          x.last_expected = at + PRIM_DELAY + extra;
+        end
+      end
 
     if (step == 21) begin
       last_read_valid = 1;
@@ -1863,7 +1915,7 @@ module tcc_tb;
 
   task automatic load_map(input int bank, input logic alternate);
     for (int step = 0; step < STEPS; step++)
-      map_write_entry(32 * bank + step, alternate ? alternate_entry(step) : map_file[step]);
+      map_write_entry(32 * bank + step, alternate ? alternate_entry(step) : bursty_map ? bursty_entry(step, builders) : map_file[step]);
   endtask
 
   // RESETS
@@ -2236,7 +2288,7 @@ module tcc_tb;
     if (cfg_clk_out !== 1'b0)
       report("cfg_clk_out not stopped low 5 cycles into the core reset");
     cfg_stopped_check = 1;
-    core_wait(10);
+    core_wait(11);
     cfg_stopped_check = 0;
     rises = cfg_rise_count;
     core_rst_n = 1;
@@ -2254,6 +2306,11 @@ module tcc_tb;
     periodic_l1a(edge_number + 20, traffic_first_base + 40 * 26, 83);
     finish_checks();
     check_lanes_clean();
+
+    // core reset in each cycle of an AXI write, an AXI read and a map commit
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 14; offset++)
+        reset_in_transfer(1, kind, offset);
   endtask
 
   task automatic test_cfg_reset();
@@ -2295,6 +2352,11 @@ module tcc_tb;
     axi_write(A_CTRL, 32'd1);
     periodic_l1a(edge_number + 250, edge_number + 900, 90);
     finish_checks();
+
+    // configuration reset in each cycle of an AXI write, an AXI read and a map commit
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 14; offset++)
+        reset_in_transfer(0, kind, offset);
   endtask
 
   task automatic test_daq_reset();
@@ -2321,6 +2383,18 @@ module tcc_tb;
     core_wait(2);
     poll_daq_ready();
     periodic_l1a(edge_number + 20, traffic_first_base + 40 * 26, 81);
+    finish_checks();
+
+    // DAQ reset in each daq_clk cycle of the handshake of a core reset
+    for (int offset = 0; offset < 16; offset++)
+      reset_in_readout(1, offset);
+
+    // DAQ reset in each daq_clk cycle of an event, with crossings in the ring
+    traffic_number = 0;
+    start_traffic(40, 20);
+    wait_until_edge(traffic_first_base + 250);
+    for (int offset = 0; offset < 14; offset++)
+      reset_in_readout(0, offset);
     finish_checks();
   endtask
 
@@ -2356,11 +2430,24 @@ module tcc_tb;
     finish_checks();
     if (events_aborted == 0)
       note("the core reset found the event complete, so no abort word was sent");
+
+    // core reset in each cycle of an event
+    for (int offset = 0; offset < 40; offset++)
+      reset_in_readout(2, offset);
+
+    // Core reset in each cycle of the handshake of a DAQ reset. Its last
+    // offset fails and is a listed miss, so the sweep runs only with
+    // +sweep=daq_handshake and the rest of the test stays in the bench list.
+    if ($test$plusargs("sweep=daq_handshake"))
+      for (int offset = 0; offset < 76; offset++)
+        reset_in_readout(3, offset);
+    finish_checks();
+    note($sformatf("%0d events aborted", events_aborted));
   endtask
 
   task automatic test_all_resets();
     settings_t value;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 6; round++) begin
       int at;
       rng_params = rng_seed(seed + round, 3);
       for (int lane = 0; lane < 8; lane++) begin
@@ -2370,38 +2457,47 @@ module tcc_tb;
       energy_skew[int'(rng_next(rng_params) % 8)] = 0;
       value = default_settings();
       value.lsb_shift = 3'(rng_next(rng_params) % 3);
-      bring_up(value, latency_for_links(), 1 + round, 0);
+      bring_up(value, latency_for_links(), 1 + round % 3, 0);
       traffic_number = int'(rng_next(rng_params) % 64);
       start_traffic(14, 20);
       periodic_l1a(traffic_first_base + 250, traffic_first_base + 14 * 26, 100);
       at = traffic_first_base + 100 + int'(rng_next(rng_params) % 200);
       wait_until_edge(at);
 
-      // all three resets at once, each at its minimum length
-      flush_links();
-      l1a_edges.delete();
-      daq_rst_n = 0;
-      cfg_rst_n = 0;
-      core_rst_n = 0;
-      fork
-        begin
-          core_wait(16);
-          core_rst_n = 1;
+      // rounds 0 to 2: all three resets at once; 3 to 5: the core, configuration and DAQ reset alone
+      case (round)
+        3: begin
+          flush_links();
+          l1a_edges.delete();
+          core_reset_pulse(16);
+          l1a = 1'b1;
+          core_wait(4);
+          poll_daq_ready();
+        end
+        4: begin
+          logic [31:0] data;
+          wait_mid_crossing(4 + int'(rng_next(rng_params) % 12));
           cfg_reset_until(16);
+          axi_read(A_L1A_OFFSET, data, 0);
         end
-        begin
-          repeat (17)
-            @(daq_drive_event);
-          daq_rst_n = 1;
+        5: begin
+          daq_reset_pulse(16);
+          @(drive_event);
+          l1a = 1'b1;
+          core_wait(2);
+          poll_daq_ready();
         end
-      join
-      core_wait(4);
-      poll_daq_ready();
-      traffic_number = int'(rng_next(rng_params) % 64);
-      value.lsb_shift = 3'(rng_next(rng_params) % 3);
-      bring_up(value, latency_for_links(), 2, 0);
-      start_traffic(12, 20);
-      periodic_l1a(traffic_first_base + 250, traffic_first_base + 12 * 26 + 60, 90);
+        default: reset_all_minimum();
+      endcase
+
+      // traffic goes on after a configuration or DAQ reset alone, and restarts after the others
+      if (round < 4) begin
+        traffic_number = int'(rng_next(rng_params) % 64);
+        value.lsb_shift = 3'(rng_next(rng_params) % 3);
+        bring_up(value, latency_for_links(), 2, 0);
+        start_traffic(12, 20);
+        periodic_l1a(traffic_first_base + 250, traffic_first_base + 12 * 26 + 60, 90);
+      end
       finish_checks();
     end
   endtask
@@ -2745,6 +2841,219 @@ module tcc_tb;
     check_counters();
   endtask
 
+
+  // The lost word shifts every later word of the link down by one entry, and
+  // the crossing is marked bad only when it closes. The run expects every
+  // strip of a short crossing to read as an error, as the framing rules say.
+  task automatic test_late_first_word();
+    settings_t value;
+    default_links();
+    value = default_settings();
+    bring_up(value, latency_for_links(), 2, 0);
+    strict_framing = 1;
+    traffic_number = 10;
+
+    // tag links 3 and 7 arrive four edges before their reads, tag link 0 three crossings earlier
+    faults.push_back('{13, 11, F_DROP, 0, 0});
+    faults.push_back('{15, 8, F_DROP, 0, 0});
+    faults.push_back('{17, 15, F_DROP, 0, 0});
+    start_traffic(22, 20);
+    periodic_l1a(traffic_first_base + 300, traffic_first_base + 22 * 26, 97);
+    finish_checks();
+  endtask
+
+  // RESETS IN EACH CYCLE OF A TRANSFER
+  // Every reset below is held for its minimum length of 16 cycles of its own clock.
+  task automatic reset_all_minimum();
+    flush_links();
+    l1a_edges.delete();
+    daq_rst_n = 0;
+    cfg_rst_n = 0;
+    core_rst_n = 0;
+    fork
+      begin
+        core_wait(16);
+        core_rst_n = 1;
+        cfg_reset_until(16);
+      end
+      begin
+        repeat (17)
+          @(daq_drive_event);
+        daq_rst_n = 1;
+      end
+    join
+    core_wait(4);
+    poll_daq_ready();
+  endtask
+
+  localparam int SWEEP_ENTRY = 60;   // bank 1 entry 28, which no crossing reads
+
+  // The background transfer takes its arguments from module variables. A
+  // forked process that reads automatic variables makes Verilator keep tcc_tb
+  // apart from the root, and the bench's C++ then takes many minutes to build.
+  int transfer_kind;
+  logic [31:0] transfer_value;
+  logic [31:0] transfer_data;
+
+  // kind 0 writes FG_THRESHOLD, 1 reads SPIKE_WINDOW, 2 commits the staging register to the map
+  task automatic start_transfer(input int kind, input logic [31:0] value);
+    transfer_kind = kind;
+    transfer_value = value;
+    background_done = 0;
+    fork
+      begin
+        if (transfer_kind == 1)
+          axi_read(A_SPIKE_WINDOW, transfer_data);
+        else
+          axi_write(transfer_kind == 0 ? A_FG_THRESHOLD : A_MAP_CTRL, transfer_kind == 0 ? transfer_value : SWEEP_ENTRY);
+        background_done = 1;
+      end
+    join_none
+    while (s_axi_awvalid !== 1'b1 && s_axi_arvalid !== 1'b1)
+      @(drive_event);
+  endtask
+
+  task automatic wait_background();
+    int guard;
+    guard = 0;
+    while (!background_done && guard < 2000) begin
+      @(drive_event);
+      guard++;
+    end
+    if (!background_done)
+      report("AXI transfer did not complete after the reset");
+  endtask
+
+  task automatic stage_map(input logic [255:0] value);
+    for (int i = 0; i < 8; i++)
+      axi_write(A_MAP_DATA + 12'(4*i), value[32*i +: 32]);
+  endtask
+
+  // Loads the sweep entry into the staging register and returns it unchecked
+  task automatic read_back_map(output logic [255:0] value);
+    logic [31:0] data;
+    map_known[SWEEP_ENTRY] = 0;
+    axi_write(A_MAP_CTRL, 32'h100 | SWEEP_ENTRY);
+    poll_map_idle();
+    for (int i = 0; i < 8; i++) begin
+      axi_read(A_MAP_DATA + 12'(4*i), data);
+      value[32*i +: 32] = data;
+    end
+  endtask
+
+  // Core or configuration reset from 'offset' edges after the first valid of
+  // a transfer. Across a core reset the transfer completes once the clock
+  // restarts, and a pending map commit is carried out. A configuration reset
+  // makes the master drop the transfer, its first access after the reset
+  // ends is held until the slave leaves reset, and a map commit is either
+  // carried out whole or dropped.
+  task automatic reset_in_transfer(input logic core_side, input int kind, input int offset);
+    logic [255:0] entry;
+    logic [255:0] old_entry;
+    logic [255:0] seen;
+    logic [31:0] data;
+    old_entry = map_model[SWEEP_ENTRY];
+    if (kind == 2) begin
+      entry = {8{rng_next(rng_params)}};
+      entry[31:0] = 32'(offset);
+      stage_map(entry);
+    end
+    start_transfer(kind, 32'(200 + offset));
+    core_wait(offset);
+    if (core_side) begin
+      core_rst_n = 0;
+      core_wait(5);
+      if (cfg_clk_out !== 1'b0)
+        report("cfg_clk_out not stopped low 5 cycles into the core reset");
+      cfg_stopped_check = 1;
+      core_wait(11);
+      cfg_stopped_check = 0;
+      core_rst_n = 1;
+      l1a = 1'b1;
+      wait_background();
+    end else
+      cfg_reset_until(16);
+    axi_read(kind == 1 ? A_SPIKE_WINDOW : A_FG_THRESHOLD, data, core_side);
+    wait_background();
+    if (kind == 2) begin
+      poll_map_idle();
+      read_back_map(seen);
+      if (seen != entry && (core_side || seen != old_entry))
+        report($sformatf("map entry %0d after a %s reset %0d edges into its commit: %064h, expected %064h",
+                         SWEEP_ENTRY, core_side ? "core" : "configuration", offset, seen, entry));
+      else if (!core_side)
+        note($sformatf("configuration reset %0d edges into a map commit: %s", offset, seen == entry ? "written" : "dropped"));
+      map_model[SWEEP_ENTRY] = seen;
+      map_known[SWEEP_ENTRY] = 1;
+    end
+    if (core_side)
+      poll_daq_ready();
+  endtask
+
+  // Waits for the event of one L1A to leave on the DAQ side
+  task automatic one_event();
+    int guard;
+    int seen_before;
+    seen_before = events_seen;
+    schedule_l1a(edge_number + 4);
+    guard = 0;
+    while (events_seen == seen_before && guard < 600) begin
+      @(drive_event);
+      guard++;
+    end
+    if (events_seen == seen_before)
+      report("no event after the reset");
+  endtask
+
+  // Resets across the readout, each followed by an L1A in the first core
+  // cycle after it ends and by an event that must arrive whole:
+  // mode 0, DAQ reset from 'offset' daq_clk cycles after an L1A edge;
+  // mode 1, DAQ reset from 'offset' daq_clk cycles into the handshake of a core reset;
+  // mode 2, core reset from 'offset' edges after an L1A edge;
+  // mode 3, core reset from 'offset' edges into the handshake of a DAQ reset.
+  task automatic reset_in_readout(input int mode, input int offset);
+    if (mode == 0 || mode == 2) begin
+      schedule_l1a(edge_number + 4);
+      wait_until_edge(last_scheduled_l1a + (mode == 2 ? offset : 0));
+    end
+    case (mode)
+      0: begin
+        repeat (offset)
+          @(daq_drive_event);
+        daq_reset_pulse(16);
+        @(drive_event);
+      end
+      1: begin
+        fork
+          core_reset_pulse(16);
+          begin
+            repeat (offset)
+              @(daq_drive_event);
+            daq_reset_pulse(16);
+          end
+        join
+        @(drive_event);
+      end
+      2: core_reset_pulse(16);
+      default: begin
+        fork
+          daq_reset_pulse(16);
+          begin
+            @(negedge daq_rst_n);
+            core_wait(offset);
+            core_reset_pulse(16);
+            l1a = 1'b1;
+          end
+        join
+        @(drive_event);
+      end
+    endcase
+    l1a = 1'b1;
+    core_wait(4);
+    poll_daq_ready();
+    one_event();
+  endtask
+
   // WATCHDOG
   initial begin
     #(200us);
@@ -2770,6 +3079,10 @@ module tcc_tb;
       seed = 1;
     if (!$value$plusargs("debug=%d", debug_level))
       debug_level = 0;
+    if (!$value$plusargs("builders=%d", builders))
+      builders = 4;
+    bursty_map = $test$plusargs("map=bursty");
+    strict_framing = 0;
     rng_data = rng_seed(seed, 1);
     rng_l1a = rng_seed(seed, 2);
     rng_params = rng_seed(seed, 3);
@@ -2857,6 +3170,8 @@ module tcc_tb;
         slot_state[lane][s] = 0;
         slot_tag[lane][s] = 0;
       end
+      for (int t = 0; t < 64; t++)
+        planned_short[lane][t] = 0;
       for (int e = 0; e < 128; e++) begin
         buffer_written[lane][e] = 0;
         buffer_tag[lane][e] = 0;
@@ -2887,8 +3202,9 @@ module tcc_tb;
       if (map_file[step] !== interleaved_entry(step))
         report($sformatf("tests/cases/map_interleaved.hex entry %0d differs from the interleaved order", step));
 
-    $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d period %0.4f ns builders %0d", test_name, seed, period_ns, builders);
     power_on();
+
     case (test_name)
       "workload": test_workload();
       "link_errors": test_link_errors();
@@ -2901,9 +3217,20 @@ module tcc_tb;
       "settings": test_settings();
       "run_toggle": test_run_toggle();
       "registers": test_registers();
-      "margins": test_margins();
+      "late_first_word": test_late_first_word();
+      "margins": ;
       default: report($sformatf("unknown test %s", test_name));
     endcase
+
+    // margins alone, or after another test and every reset at its minimum length
+    if (test_name == "margins" || $test$plusargs("next=margins")) begin
+      if (test_name != "margins") begin
+        note("all resets, then test margins");
+        reset_all_minimum();
+      end
+      test_margins();
+    end
+
     $display("crossings read %0d, events %0d seen, %0d aborted, %0d lost", crossing_total, events_seen,
              events_aborted, events_lost);
     finish_run();

@@ -174,6 +174,42 @@ package tcc_tb_pkg;
     return entry;
   endfunction
 
+  // Bursty map for five or six builders: a tower whose strips all lie in an
+  // even step is built one step later, so odd steps finish up to six towers
+  // and the packer queue holds the excess.
+  function automatic int bursty_step(input int tower, input int builders);
+    int count [STEPS];
+    int step;
+    int last;
+    for (int s = 0; s < STEPS; s++)
+      count[s] = 0;
+    for (int t = 0; t < TOWERS; t++)
+      count[(5 * t + 4) / 16]++;
+    for (int t = 0; t <= tower; t++) begin
+      last = (5 * t + 4) / 16;
+      step = last;
+      if ((5 * t) / 16 == last && last % 2 == 0 && last + 1 < STEPS && count[last + 1] < builders) begin
+        step = last + 1;
+        count[last]--;
+        count[last + 1]++;
+      end
+    end
+    return step;
+  endfunction
+
+  function automatic logic [255:0] bursty_entry(input int step, input int builders);
+    logic [255:0] entry;
+    int builder;
+    entry = '0;
+    builder = 0;
+    for (int t = 0; t < TOWERS; t++)
+      if (bursty_step(t, builders) == step) begin
+        entry[33*builder +: 33] = builder_field(t, step);
+        builder++;
+      end
+    return entry;
+  endfunction
+
   // BUILDER
   function automatic logic strip_spike(input logic [24:0] crystals, input settings_t cfg);
     logic spike;
