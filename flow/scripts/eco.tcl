@@ -45,6 +45,10 @@ pin_access
 global_route -congestion_iterations 30
 
 # REPAIR
+# The global router follows every net that the repair and the legalizer
+# change from here on. Started after the repair, it gave the repair's new
+# nets no guides, and the router left them open (R16).
+global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin $::env(TCC_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 
@@ -63,7 +67,6 @@ if {[catch {repair_timing -hold -hold_margin $::env(TCC_ECO_HOLD_MARGIN) -max_bu
 set_dont_use $delay_cells
 unset_path_exceptions -hold -from $axi_ports
 unset_path_exceptions -hold -to $axi_ports
-global_route -start_incremental
 detailed_placement
 check_placement -verbose
 
@@ -80,6 +83,20 @@ foreach inst [$block getInsts] {
   incr touched
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Every net of two pins or more needs its guides before the wires go
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    if {$unguided < 10} { puts "ECO: no guides for [$net getName]" }
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 971 "ECO: $unguided nets have no global route"
+}
 set taken 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -104,7 +121,8 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+  write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
   utl::error FLW 970 "ECO: the design has unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
