@@ -9,10 +9,12 @@ ports sit on the south edge. Signals stay on M1 to M7, and the supply pins
 are the M9 straps.
 
 This note gives what the level that places the block needs. Layout, timing
-and power figures come from run R15 (``make signoff`` on a clean checkout,
-run record ``runs/r15_clean_signoff.rst``), in which the block is not
-signed off. The release run will replace every R15 figure here. Behaviour
-at the ports is defined in the Osakaite-TCC interface note.
+and power figures come from run R17, the run of release 1.0 (``make
+signoff`` on a clean checkout of commit 86c972a, run record
+``runs/r17_release.rst``). Release 1.0 is not signed off, and its sign-off
+verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
+run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
+ports is defined in the Osakaite-TCC interface note.
 
 Outline and keep-out
 --------------------
@@ -63,7 +65,8 @@ Pins
 Every signal pin sits on the die edge: 0.096 x 0.024 um on M4 on the west
 and east edges, 0.024 x 0.096 um on M5 on the north and south edges. The
 table gives each group's span along its edge, x for the north and south
-edges and y for the west and east edges, read from the R15 database.
+edges and y for the west and east edges, read from the R17 database (every
+pin is where it was in R15).
 
 .. list-table::
    :header-rows: 1
@@ -249,13 +252,46 @@ sampled on ``scan_clk`` with 3 ns each way, and the resets are bounded to
 ``core_clk`` (300 ps, ``scan_en`` 100 ps), so that the flow keeps the chains
 constrained. They carry no function.
 
-At the ports R15 meets setup everywhere, with at least 177.8 ps of slack on
-the links, 206.5 ps on ``l1a``, 274.2 ps on the primitives, 311.5 ps on the
-AXI inputs and 412.9 ps on the AXI outputs at SS. Hold is missed on part of
-the link inputs (145 of 784 at FF, by up to 22.5 ps, and 120 at TT) and on
-``scan_in[1]``, and in shift mode on 63 of the 207 outputs by up to
-27.0 ps at FF, worst on the DAQ outputs. These misses are open in
-``signoff/pending`` and will change with the release run.
+In R17 every port meets setup and hold in both modes at SS, TT and FF.
+The table gives the least slack of each interface in ``func``, for setup
+at SS and for hold at FF, from sign-off's worst path at each endpoint.
+
+.. list-table:: Port slack in R17, ``func``
+   :header-rows: 1
+
+   * - ports
+     - setup SS (ps)
+     - hold FF (ps)
+   * - ``energy_*``, ``tag_*``
+     - 162.0
+     - 8.5
+   * - ``l1a``
+     - 189.0
+     - 43.6
+   * - ``s_axi_*`` inputs
+     - 319.7
+     - 46.7
+   * - ``scan_in``
+     - 98.3
+     - 17.5
+   * - ``prim_*``
+     - 273.8
+     - 38.0
+   * - ``daq_valid``, ``daq_last``, ``daq_data``
+     - 1,230.9
+     - 50.9
+   * - ``s_axi_*`` outputs
+     - 394.4
+     - 34.6
+   * - ``scan_out``
+     - 219.1
+     - 67.1
+
+In shift mode the least port hold slack is 1.9 ps on the AXI inputs at SS
+and 4.2 ps on the link inputs at FF, and the outputs keep at least 25.4 ps
+(DAQ outputs, FF). R15's port hold misses (145 of the 784 link inputs at FF
+by up to 22.5 ps, ``scan_in[1]``, and 63 of the 207 outputs in shift mode
+by up to 27.0 ps) are gone in R17.
 
 Forwarded configuration clock
 -----------------------------
@@ -273,9 +309,9 @@ The AXI4-Lite master must:
   wire into the 1.04 ns of the block's inputs
 * fit the wire and its own setup time for the block's outputs into the
   1.04 ns before the next edge at the pin
-* keep its clock no later than 48.9 ps plus the wire delay of the data,
+* keep its clock no later than 34.6 ps plus the wire delay of the data,
   less its hold time, after the edge at the pin, since the block's outputs
-  change at least 48.9 ps after that edge (R15, FF)
+  change at least 34.6 ps after that edge (R17, FF)
 * let a transfer in progress wait while the clock is stopped, without a
   time-out and without driving it from another clock
 
@@ -288,12 +324,13 @@ In shift mode ``cfg_clk_out`` carries ``scan_clk``.
 Clock latencies
 ---------------
 
-The table gives R15's routed figures with extracted parasitics in
-``func``: the mean arrival over each tree's registers, from sign-off (the
-reference of the port budgets), and the earliest and latest leaf from the
-clock report. The ``cfg_clk_out`` row is the delay from the ``core_clk``
-pin to the ``cfg_clk_out`` pin, early and late with the 5% derates,
-measured on the R15 database and parasitics with the ``func`` SDC.
+The table gives R17's routed figures with extracted parasitics in
+``func``: the mean arrival over each tree's port registers, from sign-off
+(the reference of the port budgets), and the earliest and latest leaf from
+the clock report. The ``cfg_clk_out`` row is the delay from the
+``core_clk`` pin to the ``cfg_clk_out`` pin, early and late with the 5%
+derates, measured on the R17 database and parasitics with the ``func``
+SDC.
 
 .. list-table::
    :header-rows: 1
@@ -305,44 +342,44 @@ measured on the R15 database and parasitics with the ``func`` SDC.
      - leaves SS (ps)
      - leaves FF (ps)
    * - ``core_clk``
-     - 305.1
-     - 237.5
-     - 201.9
-     - 293.6 to 423.2
-     - 190.3 to 310.0
+     - 320.6
+     - 250.1
+     - 212.9
+     - 311.8 to 428.4
+     - 200.7 to 302.0
    * - ``cfg_clk`` (from ``core_clk``)
-     - 314.0
-     - 238.3
-     - 197.4
-     - 321.9 to 354.3
-     - 191.6 to 228.4
+     - 324.3
+     - 247.4
+     - 206.7
+     - 329.0 to 373.6
+     - 194.4 to 247.6
    * - ``daq_clk``
-     - 122.6
-     - 88.1
-     - 69.9
-     - 128.6 to 139.1
-     - 70.3 to 81.6
+     - 135.3
+     - 97.0
+     - 76.4
+     - 141.1 to 153.6
+     - 76.1 to 89.5
    * - ``cfg_clk_out`` pin (from ``core_clk``), early to late
-     - 315.4 to 370.1
-     - 235.3 to 275.6
-     - 191.9 to 224.3
+     - 328.3 to 386.0
+     - 246.4 to 289.2
+     - 202.5 to 237.2
      -
      -
    * - ``scan_clk``, shift mode
-     - 361.1
-     - 269.0
-     - 221.6
+     - 351.2
+     - 270.7
+     - 227.9
      -
      -
 
 The top balances its ``core_clk`` registers for the links, primitives and
 L1A against the ``core_clk`` mean, and its DAQ receiver against the
-``daq_clk`` mean. At SS, 887 of the block's 892 ``core_clk`` port
-registers lie within 47.2 ps of the mean. The worst of the other five are
-the regional gate enable registers beside the clock root, 257 ps early,
-which are port registers only through the scan chains that start on
-them. The ``core_clk`` tree itself misses its insertion (423.2 ps against
-350) and skew (129.6 ps against 80) targets in R15.
+``daq_clk`` mean. At SS every one of the block's 893 ``core_clk`` port
+registers lies within 47.2 ps of the mean, the farthest 41.5 ps late
+(37.6 ps at FF). The ``cfg_clk`` and ``daq_clk`` port registers lie within
+21.8 ps and 6.0 ps of their means at SS. The ``core_clk`` tree itself
+misses its insertion (428.4 ps against 350) and skew (116.6 ps against 80)
+targets in R17.
 
 Resets
 ------
@@ -393,7 +430,7 @@ Scan
 
 The block is full scan with 16 chains, ``scan_in[i]`` to ``scan_out[i]``.
 A chain stays on one clock tree and is stitched by location. The lengths
-are those of the R15 database.
+are those of the R17 database, the same as in R15.
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +463,11 @@ In functional use ``scan_mode`` and ``scan_en`` must be tied low.
 ``scan_out`` then shows the last flop of each chain and carries no defined
 value.
 
-In R15 the shift simulation of the routed netlist passes through all 16
-chains, while shift-mode hold misses by up to 133.6 ps at SS on paths into
-synchronizer first stages (open in ``signoff/pending``).
+In R17 shift-mode hold misses by up to 9.3 ps at FF on 27 scan paths,
+the same paths that miss in ``func``, and is met at SS and TT (open in
+``signoff/pending``). R15 missed by up to 133.6 ps at SS on paths into
+synchronizer first stages. The shift simulation of the routed netlist
+passes through all 16 chains in R17, with 18,082 bits compared.
 
 Power
 -----
@@ -485,10 +524,10 @@ flow and sign-off read.
      - VSS
 
 The specification allows 2% static drop a rail (14 mV at 0.7 V). From the
-feed points down, the block takes 11.0 mV (1.57%) on ``VDD`` and 9.1 mV
-(1.30%) on ``VSS`` in R15, at 144.6 mW on the workload at TT. The drops of
+feed points down, the block takes 11.1 mV (1.58%) on ``VDD`` and 9.1 mV
+(1.30%) on ``VSS`` in R17, at 146.7 mW on the workload at TT. The drops of
 the levels add, so the package and any top grid between the supply and
-these bumps have what is left of the 2%: 0.43% (3.0 mV) on ``VDD`` and
+these bumps have what is left of the 2%: 0.42% (2.9 mV) on ``VDD`` and
 0.70% (4.9 mV) on ``VSS``.
 
 Estimates
@@ -499,7 +538,7 @@ macros are estimates:
 
 * timing to and from the macros, which carry a 10% derate at every corner
   in place of corner views, and those arcs in the block's Liberty models
-* the power, since sign-off takes 119.3 mW of the 144.6 mW from the macros'
+* the power, since sign-off takes 119.3 mW of the 146.7 mW from the macros'
   typical views (the specification assigns them 34.2 mW), and with it the
   static drop above
 
@@ -522,7 +561,8 @@ Hand-off views
        have no layout
    * - ``tcc_top.lef``
      - abstract: pins with their layers, clock pins marked as clocks, and
-       an obstruction over the outline on every metal and cut layer used
+       an obstruction over the outline on every metal and cut layer used,
+       except the keep-out's opening on M1 to M4 and V1 to V4
    * - ``tcc_top_ss.lib``, ``tcc_top_tt.lib``, ``tcc_top_ff.lib``
      - timing models from the ``func`` constraints with the routed tree
        and clock source latency 0, without the SDC's driving cell, so the
@@ -541,4 +581,21 @@ Hand-off views
      - clock report: insertion and skew of each tree, and each regional
        gate's arrival and enable slack, in both modes at SS and FF
 
-R15 wrote an earlier set, with models and parasitics at SS and FF only.
+R17 wrote the set above. R15 wrote an earlier set, with models and
+parasitics at SS and FF only. The read-back of the models against the
+routed block was made on R15's views and has not been repeated on R17.
+Like R15's, the R17 models carry no arcs on the AXI ports (only two arcs
+of ``cfg_clk_out`` to itself), so the AXI interface must be timed at the
+top on the routed netlist with its SPEF.
+
+Sign-off refers the ``core_clk`` and ``daq_clk`` budgets at each corner
+to the register nearest that corner's mean arrival, while the flat SDCs of
+R17 name one register for every corner (``u_classifier/at_high_q[39]``
+and ``u_readout/daq_data[10]`` in ``func``). Timed with
+``tcc_top_func.sdc`` on the routed block, the ``core_clk`` port slacks
+differ from the table in section Port timing by 11.1 ps at SS (links
+173.1 ps of setup in place of 162.0 ps). With ``tcc_top_shift.sdc`` the
+AXI inputs miss hold by 4.5 ps at FF, where sign-off finds 9.2 ps of
+slack. Until the written SDCs match sign-off, the
+top should take the port budgets from section Port timing and the
+references from section Clock latencies.

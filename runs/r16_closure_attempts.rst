@@ -5,7 +5,8 @@ R16 is the set of runs in the working build folder and in scratch copies
 that decided the flow of the release run R17. Each class of R15's
 sign-off misses was traced to its cause on the R15 database first, and
 each fix was judged at the stage where it acts. The release run R17
-(``runs/r17_release.rst``) carries every fix kept here.
+(``runs/r17_release.rst``) carries every fix kept here except the fourth
+version of the ECO, which was finished after it had started.
 
 Clock tree after routing
 ------------------------
@@ -185,7 +186,10 @@ extracted parasitics, and routes again.
      - the router laid new wires over the old ones: 1.2 million violations at 30% of its first pass; stopped
    * - 3
      - as 2, with every signal wire taken up and the design routed again on the guides
-     - see the release run
+     - 0 violations after 38 minutes, but the repair's new nets had no guides and stayed open (``design_is_routed`` false); the same in R17, whose ECO fell back
+   * - 4
+     - as 3, with the incremental global route started before the repair, and a check that every net has guides
+     - 0 violations and every net routed (61 minutes at 4 threads); setup -166.2 to -99.9 ps, TNS -8.84 to -0.56 ns, in the flow's two-corner timing
 
 On R15, the extracted timing at the start of the ECO equalled sign-off's
 setup (-166.2 ps). The ECO's setup repair reached -42 ps, and its hold

@@ -169,10 +169,41 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0
+   * - R16a
+     - 6cfa488 (working folder)
+     - clock tree
+     - -
+     - -5.7 (after the shift step)
+     - -0.09
+     - shift: -78.6 before, +10.0 after
+     - not run
+     - not run
+     - die 243.2 x 175.0
+   * - R16
+     - b1143bc (working folder)
+     - global route, failed
+     - 
+     - -28.7 (tree)
+     - -0.23
+     - 
+     - 60
+     - not run
+     - die 243.2 x 175.0
+   * - R17
+     - 86c972a (clean checkout, release 1.0)
+     - GDS, sign-off
+     - 77,513 routed
+     - -55.9 (sign-off)
+     - -0.83 (sign-off)
+     - -9.3 (func and shift, FF)
+     - 0
+     - 0
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
 ``r05_r07_placement_spread.rst`` (R05 to R09, R11, R12),
 ``r10_first_route.rst``, ``r13_r14_first_signoff.rst``,
-``r15_clean_signoff.rst``. R10 ran beside
+``r15_clean_signoff.rst``, ``r16_closure_attempts.rst`` (R16, R16a to
+R16c and the ECO versions), ``r17_release.rst``. R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

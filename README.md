@@ -7,36 +7,55 @@ links in SRAM, builds the 68 trigger towers of each bunch crossing through a
 steering map and four tower builders, sends four primitives a cycle, and
 keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
-**The design is not signed off.** `make signoff` has run end to end; its
-misses stand in `signoff/pending` with their figures (see Status).
+**Release 1.0 is not signed off.** It is run R17, one `make signoff` from a
+clean checkout of commit 86c972a, and its verdict is SIGNOFF FAIL: setup,
+hold, clock-pin slew, signal slew and the `core_clk` tree's insertion and
+skew still miss (section Status). The release record is
+`runs/r17_release.rst`.
 
-![Routed layout, flops coloured by unit](runs/r15_route.png)
+![Routed layout of R17](runs/r17_route_small.png)
 
-Routed layout of run R15 (`make signoff` on a clean checkout of commit
-1c1331e): flops coloured by unit (blue energy lanes, orange tag lanes, green
-crossbar, red builders, brown classifier, pink ring, grey readout, olive
-sequencer, cyan map), other cells light grey, macros framed, PLL keep-out in
-red.
+Routed layout of R17 (release 1.0, commit 86c972a): flops coloured by unit
+(blue energy lanes, orange tag lanes, green crossbar, red builders, brown
+classifier, pink ring, grey readout, olive sequencer, cyan map), other cells
+light grey, macros framed, PLL keep-out in red. A larger picture is
+`runs/r17_route.png`.
 
 ## Targets and results
 
+Every figure is from R17, release 1.0, commit 86c972a, unless the row says
+otherwise.
+
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | WNS -166.2 ps routed and extracted, 109 endpoints (placed: -30.7 ps) | sign-off, run R15 |
-| hold, every mode and corner | 0 | -34.2 ps in `func` (FF), -133.6 ps in `shift` (SS) | sign-off, run R15 |
-| first alignment read to last primitive out | at most 36 cycles | 31 cycles (`FIGURE latency_cycles`) | bench `test=workload`, run R15 |
-| cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload`, run R15 |
-| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 423.2 ps max (mean 331.9 ps), missed; cfg_clk 354.3 ps (SS) | `scripts/clock_report.tcl`, run R15 |
-| skew per domain | 80 ps | core_clk 129.6 ps, missed; cfg_clk 32.4 ps; daq_clk 10.5 ps (SS) | `scripts/clock_report.tcl`, run R15 |
-| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 11.2 ps; 99.6% of core_clk flops; every enable met in both modes (worst 41.5 ps of hold) | `scripts/clock_report.tcl`, run R15 |
-| static IR drop | 2% a rail | VDD 1.57%, VSS 1.30% at 144.6 mW (TT workload) | sign-off, run R15 |
-| placed cells | about 50,000 | 68,750 placed, 75,003 routed with tree and repair buffers | run R15 |
+| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | WNS -55.9 ps, 54 of 30,852 endpoints, TNS -0.83 ns; met at TT (+154.7 ps) and FF | sign-off |
+| hold, every mode and corner | 0 | -9.3 ps at FF in `func` and in `shift` (27 scan paths); met at SS and TT; output hold met | sign-off |
+| first alignment read to last primitive out | at most 36 cycles | 31 cycles (`FIGURE latency_cycles`) | bench `test=workload` |
+| cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload` |
+| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 428.4 ps max at SS (mean 348.6 ps), missed; cfg_clk 373.6 ps | `make clock-report` |
+| skew per domain | 80 ps | core_clk 116.6 ps (SS) and 101.3 ps (FF), missed; cfg_clk 44.6 ps; daq_clk 12.5 ps | `make clock-report` |
+| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 12.4 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (worst hold 101.7 ps at SS) | `make clock-report` |
+| port registers' clock arrival | within 47.2 ps of the mean | 41.5 ps | sign-off |
+| clock-pin slew at TT | 60 ps | 117.1 ps on 15 of 14,179 pins, missed | sign-off |
+| slew and capacitance | Liberty's | slew 633 ps at SS on 547 pins (limit 320), missed; capacitance met | sign-off |
+| static IR drop | 2% a rail | 1.58% at 146.7 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
 | SRAM macros | 21 | 21 | floorplan |
-| starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | run R15, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 28% | 9.7% of 75,003 cells | run R15, `scripts/check_cells.tcl` |
-| coverage, lines and branches | 90% | 99.7%, 99.1% | sign-off, run R15 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off, run R15 |
-| signals on M1 to M7 | | routing check passes, no wire above M7 | sign-off, run R15 |
+| starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | `scripts/check_floorplan.tcl` |
+| die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 | sign-off `goals` |
+| SLVT share | at most 28% | 9.5% of cells | `scripts/check_cells.tcl` |
+| coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off |
+| DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
+
+Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
+standard cells, and R17 places 77,513 with the clock tree, hold and repair
+buffers, besides the 21 macros. A hierarchical count of the frozen RTL puts
+53% of the logic in two places: the eight tag lanes, whose eight-word
+overflow FIFOs are built from flops, and the crossbar, whose selects ASAP7
+builds from AND-OR cells because it has no 2:1 multiplexer. Nothing was
+padded or cut: the RTL holds exactly the specified units with `NB` = 4, the
+smallest builder count that keeps a crossing to 22 cycles, since three
+builders need 23 steps for 68 towers (specification, section Sizing).
 
 The die size follows from the 52% starting utilization
 (`flow/scripts/floorplan_size.tcl`). At RTL freeze the synthesized
@@ -51,77 +70,73 @@ outline's goal (`die_area_um2`) from the freeze on.
 ## Status
 
 RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
-commits changed the flow, constraints, testbench and checks only. From here
-an RTL change needs a reason from a report, a review or a failing test.
+commits changed the flow, constraints, testbench and checks only.
+
+Release 1.0 is R17 at commit 86c972a. Its sign-off passes 24 checks, among
+them gate-level simulation of both netlists, equivalence, the routed netlist
+against the RTL, crossings, placement, routing, DRC, LVS, power, IR drop,
+coverage and mutants. It fails slack, clocks and electrical, and leaves the
+record open. Part of those three fails is R15's rows for port skew,
+capacitance and output hold in `shift`, which stood in the release's
+`signoff/pending` although the items now pass; those rows are gone. The own
+checks pass the floorplan and scan targets (with the keep-out's routing),
+SLVT share, the four-state reset run on RTL and netlist and the scan shift
+through all 16 chains; they fail the clock report and the ECO, and run the
+listed bench misses.
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface note (`doc/interface.rst`) and
-  design review table (`doc/design_review.rst`); reference model
+- Specification (`doc/spec.rst`, with sizing and test plan), interface note
+  (`doc/interface.rst`), design review table (`doc/design_review.rst`),
+  integration notes (`doc/integration.rst`); reference model
   (`model/tcc_model.py`); the full RTL with `NB` = 4, frozen.
-- Self-checking testbench of twelve runs, with coverage (99.7% of lines,
-  99.1% of branches) and the mutant check in the test command, which CI
-  runs.
-- Placed timing within 5% of the period at SS with scan flops and clock
-  gates in: -30.7 ps on one endpoint in R15 (+6.8 ps for the same inputs
-  placed in the working build folder, also at 8 threads), after a
-  placement fence for the sequencer (`runs/r13_r14_first_signoff.rst`).
-- `make signoff` ran end to end from a clean checkout (R15): synthesis,
-  floorplan with the PLL keep-out and macro columns, scan swap and 16
-  chains, placement, the clock trunk with the four regional gates beside
-  the root and separate `cfg_clk` and `daq_clk` trees, routing with no
-  violation, fill, GDS, hand-off views, the sign-off command and the own
-  checks.
-- Sign-off passes 24 checks, among them gate-level simulation of the
-  synthesized and routed netlists from random starts, equivalence of the
-  two netlists, the routed netlist against the RTL, crossings, routing,
-  the kit's DRC, LVS, power (144.6 mW on the workload at TT) and the
-  static IR drop (1.57% on VDD, 1.30% on VSS, fed at the 40 um bump
-  array of `flow/power/feeds.toml`).
-- Own checks, each seen to fail on a bad input: floorplan and scan targets
-  (`scripts/check_floorplan.tcl`, bad input `tests/cases/moved_macro.tcl`),
-  scan shift through all 16 chains (`scripts/check_scan.sh`, bad input
-  `tests/cases/broken_chain.tcl`), four-state reset run on RTL and the
-  routed netlist (`scripts/check_reset_x.sh`, fails with
-  `XCHECK_PLUSARGS=+noreset`), SLVT share and utilization
-  (`scripts/check_cells.tcl`), and the clock report
-  (`scripts/clock_report.tcl`, fails on a tightened limit, `make
-  clock-report-check`). `scripts/own_checks.sh` runs them all and fails
-  when a failing one is not listed as open.
-- The SDC sets no slew limit on clock paths, so no own clock-slew check is
-  needed; sign-off judges clock-pin slew itself. The level is flat, so
-  flat timing across a hierarchy does not apply.
+- Self-checking testbench: each reset alone in mid-traffic and asserted at
+  every edge of the AXI, map-commit, DAQ and FIFO-handshake transfers, with
+  an access in the first cycle after it, all three at their minimum length
+  together from a random start; coverage and mutants in the test command.
+  `NB` of 5 and 6 simulated by `scripts/bench.sh` on copies of `tcc_top`
+  (all runs pass; 22 and 21 cycles a crossing).
+- Port skew: scan chains now start and end on leaf-clocked flops (R15
+  256.7 ps, R17 41.5 ps).
+- Shift mode: the configuration and DAQ roots are aligned on `scan_clk`
+  before a shift hold repair of its own (shift hold -133.6 ps in R15,
+  -9.3 ps in R17, the same paths as in `func`); output hold in `shift` met.
+- Capacitance met; repair after the tree and at global route; hold in `func`
+  from -34.2 to -9.3 ps; setup from -166.2 to -55.9 ps.
+- PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
+  in the abstract (`runs/r16_closure_attempts.rst`).
+- Hand-off views from `make views`: GDS, LEF, Liberty at SS, TT and FF (one
+  corner a session, no driving cell), netlists with and without physical
+  cells, SPEF, flat SDCs of both modes and the clock report
+  (`runs/views_readback.rst`, `runs/r17_clock_report.txt`).
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its R17 figure):
 
-- Setup: -166.2 ps at SS, 109 endpoints, from the crossbar window
-  registers (an SDFHx1 driving 42 fF at 0.67 ns of slew). The flow runs no
-  repair after the tree's own and none at global route; a repair there and
-  a scripted ECO on the routed database are the next steps.
-- Hold: -34.2 ps in `func` (scan paths) and -133.6 ps in `shift`, where
-  the flow repairs nothing; DAQ outputs miss output hold in `shift` by up to
-  27 ps.
-- Clock tree after routing: `core_clk` insertion 423.2 ps (limit 350) and
-  skew 129.6 ps (limit 80) at SS, though the tree met 345 ps and 41 ps on
-  estimated wires; clock-pin slew reaches 110.6 ps at TT (limit 60) on 16
-  pins; the regional gate enable registers, first on their scan chains, sit
-  257 ps from the port registers' mean arrival.
-- Electrical: the cloned clock gates share their enable and `scan_en`
-  nets without buffering (876 ps of slew); one driver is over its
-  capacitance limit.
+- Setup -55.9 ps and hold -9.3 ps (27 scan paths at FF): the ECO that
+  repairs on the routed database fell back in R17, because its global
+  route gave the repair's new nets no guides. Corrected at commit bb4e2a1;
+  on R15's database that version took setup from -166.2 to -99.9 ps
+  with 0 routing violations. A release run with it has not been made.
+- `core_clk` insertion 428.4 ps and skew 116.6 ps at SS: the alignment
+  taps reach 330 to 345 ps by themselves and set the balancing target, and
+  routed detours move whole tap groups. Two tree variants were tried and
+  rejected (`runs/r16_closure_attempts.rst`); a shallower tree or more taps
+  under the alignment region has not been tried.
+- Clock-pin slew 117.1 ps at TT on 15 pins, with leaves already on BUFx12f.
+- Slew 633 ps on 547 pins of placement buffer trees with long routed wires.
 - `runs/signoff.csv` is written by a whole run with `--record` once timing
   has closed.
-- The sequencer fence raised placed wirelength by 16% (481,000 to 560,000
-  um), since it stands between the energy lanes and the centre, and global
-  routing needed smaller layer reserves (`flow/scripts/route_layers.tcl`).
-- Size: about 69,000 placed cells against the plan's 50,000. The tag lanes'
-  eight-word FIFOs and the crossbar account for most of the excess; both
-  follow from the architecture, and nothing was cut to reach a size.
-- A tag lane whose crossing is still arriving when its read begins marks a
-  lost first word only from the moment the crossing closes (interface note,
-  section Reading).
-- The packer's queue for `NB` of 5 or 6 has not been synthesized and
-  simulated through the flow (only `NB` = 4 is built).
+- Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
+  `scripts/bench.sh misses` and the own checks): the tag lane marks a late
+  lost first word only from its close (`test=late_first_word`), and one L1A
+  right after a core reset in a DAQ reset's handshake is not counted as
+  refused (`test=core_reset_daq +sweep=daq_handshake`, cause not found).
+- The sequencer fence raised placed wirelength by 16%. The Liberty models
+  leave out the 5% derates and carry no AXI arcs
+  (`runs/views_readback.rst`), and the flat SDCs of the hand-off views
+  name one reference register for all corners, so their port budgets read
+  up to 11 ps off sign-off's (`doc/integration.rst`, section Hand-off
+  views).
 
 ## Using the repository
 
@@ -133,15 +148,16 @@ OpenROAD, Verilator, Icarus Verilog and KLayout.
 | command | what it does |
 | --- | --- |
 | `make test` | the test command: `signoff run signoff/tcc.toml --only lock,design,bench,coverage,mutants` |
-| `make signoff` | the whole level from a clean checkout to GDS and hand-off views, then `signoff run signoff/tcc.toml` and the own checks (`scripts/own_checks.sh`) |
-| `make views` | GDS, netlist, LEF, Liberty and SPEF of each corner, and the SDC of both modes, into `build/views` |
+| `make signoff` | the whole level from a clean checkout to GDS and hand-off views (synthesis, floorplan, placement, clock tree with the shift step, route, ECO, finish), then `signoff run signoff/tcc.toml` and the own checks (`scripts/own_checks.sh`) |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, the SDC of both modes and the clock report, into `build/views` |
 | `make place` | synthesis, floorplan and placement with ORFS into `build/flow` |
 | `make flow-check` | the flow through placement, its own checks, `signoff run --early` and the floorplan check |
 | `make ci` | `make test` and `make flow-check`, as `.ci/run` calls them |
-| `make clock-report` | insertion, skew, gate arrival and enable slack in both modes on the final database |
+| `make clock-report` | insertion, skew, gate arrival and enable slack in both modes at SS and FF on the final database |
+| `make eco` | the flow through the ECO on the routed database |
 | `make feeds` | regenerates the bump feed points `flow/power/feeds.toml` from the floorplan |
 | `make model-map` | regenerates `tests/cases/map_interleaved.hex` from the reference model |
-| `scripts/bench.sh` | builds the testbench with Verilator and runs every run, one line each |
+| `scripts/bench.sh` | builds the testbench with Verilator and runs every run, one line each; `scripts/bench.sh misses` runs the listed misses of `tb/miss_runs.txt`, and `NB=5` or `NB=6` builds a copy of `tcc_top` with that builder count |
 
 `build/` may be a link to a scratch folder. Each flow stage is redone when
 the content of its inputs changes. `signoff run ... -D work=NAME` judges the
@@ -151,7 +167,7 @@ flow's results in `build/NAME` instead of `build/flow`.
 
 | folder | content |
 | --- | --- |
-| `doc/` | specification, interface note, design review |
+| `doc/` | specification, interface note, design review, integration notes |
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds our own macro models |
 | `tb/` | self-checking testbench |
 | `model/` | reference model |
