@@ -146,8 +146,14 @@ Causes and what follows
   route was started after the repair and gave the repair's new nets no
   guides, so the router left them open. Commit bb4e2a1 starts it before
   the repair; on a copy of R15 that version routed with 0 violations and
-  took setup from -166.2 to -99.9 ps. On a copy of R17's routed database
-  was run after R17 ended; its result is in the run table (R17e).
+  took setup from -166.2 to -99.9 ps. Run after R17 ended on a copy of
+  R17's routed database (R17e), it repaired setup to +10.4 ps and hold to
+  +5.1 ps on the extracted parasitics, with 97 buffers for slew, 60 for
+  setup and 91 for hold; but routing the whole design again moved the
+  wires, and the result read -79.3 ps of setup (TNS -0.20 ns, against
+  -55.9 ps and -0.83 ns before) in the flow's two-corner timing, with 0
+  routing violations. An ECO that keeps the unchanged wires is the next
+  step; sign-off was not run on R17e.
 - The core_clk insertion and skew causes are in
   ``runs/r16_closure_attempts.rst``; nothing in R17 changed the tree's
   structure.

@@ -199,6 +199,16 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0
+   * - R17e
+     - bb4e2a1 (ECO on a copy of R17)
+     - ECO, routed
+     - -
+     - -79.3 (flow, extracted)
+     - -0.20 (flow)
+     - not judged
+     - 0
+     - 0
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,

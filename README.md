@@ -34,7 +34,7 @@ otherwise.
 | cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload` |
 | insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 428.4 ps max at SS (mean 348.6 ps), missed; cfg_clk 373.6 ps | `make clock-report` |
 | skew per domain | 80 ps | core_clk 116.6 ps (SS) and 101.3 ps (FF), missed; cfg_clk 44.6 ps; daq_clk 12.5 ps | `make clock-report` |
-| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 12.4 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (worst hold 101.7 ps at SS) | `make clock-report` |
+| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 12.4 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 43.5 ps, at FF) | `make clock-report` |
 | port registers' clock arrival | within 47.2 ps of the mean | 41.5 ps | sign-off |
 | clock-pin slew at TT | 60 ps | 117.1 ps on 15 of 14,179 pins, missed | sign-off |
 | slew and capacitance | Liberty's | slew 633 ps at SS on 547 pins (limit 320), missed; capacitance met | sign-off |
@@ -81,8 +81,8 @@ capacitance and output hold in `shift`, which stood in the release's
 `signoff/pending` although the items now pass; those rows are gone. The own
 checks pass the floorplan and scan targets (with the keep-out's routing),
 SLVT share, the four-state reset run on RTL and netlist and the scan shift
-through all 16 chains; they fail the clock report and the ECO, and run the
-listed bench misses.
+through all 16 chains; the clock report is open and the ECO failed. The
+listed bench misses joined the own checks after 86c972a.
 
 Closed:
 
@@ -116,7 +116,10 @@ Open (each stands in `signoff/pending` with its R17 figure):
   repairs on the routed database fell back in R17, because its global
   route gave the repair's new nets no guides. Corrected at commit bb4e2a1;
   on R15's database that version took setup from -166.2 to -99.9 ps
-  with 0 routing violations. A release run with it has not been made.
+  with 0 routing violations. On a copy of R17 (R17e) it repaired setup to
+  +10.4 ps before routing, but routing the whole design again left -79.3
+  ps (TNS -0.20 ns against -0.83 ns) in the flow's timing, so the ECO must
+  keep the unchanged wires. A release run with it has not been made.
 - `core_clk` insertion 428.4 ps and skew 116.6 ps at SS: the alignment
   taps reach 330 to 345 ps by themselves and set the balancing target, and
   routed detours move whole tap groups. Two tree variants were tried and
