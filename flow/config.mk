@@ -104,26 +104,40 @@ export TCC_CLOCK_GATE_BUFFER  = BUFx12f_ASAP7_75t_SL
 export TCC_CLOCK_GATE_CELL    = ICGx4_ASAP7_75t_SL
 export TCC_HOLD_DELAY_CELLS   = */HB*xp67_ASAP7_75t_*
 export TCC_CLOCK_DIVIDER_INVERTER = INVx6_ASAP7_75t_SL
+# Leaf nets whose sinks spread over more than this half-perimeter (um) are
+# split in two after the tree is built
+export TCC_CLOCK_SPLIT_SPAN   = 60
 export TCC_CLOCK_LEAF_BUFFER  = BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_SL
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 50
-export HOLD_SLACK_MARGIN      = 10
+# R17 missed hold by 9.3 ps at FF after routing with a margin of 10 ps
+# at the tree and at global route; hold is not repaired after routing.
+export HOLD_SLACK_MARGIN      = 25
 export TNS_END_PERCENT        = 30
 export TCC_SETUP_REPAIR_REACH = 100
 export SKIP_REPORT_METRICS    = 1
 
 # GLOBAL ROUTE
-# Design and timing are repaired again on the global route's parasitics.
+# Design and timing are repaired again on the global route's parasitics,
+# and the design once more with the global router following the repair.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(TCC_FLOW_DIR)/scripts/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(TCC_FLOW_DIR)/scripts/stage_report.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TCC_FLOW_DIR)/scripts/route_repair.tcl
 
 # ECO
-# Last repair on the routed database, timed on its extracted parasitics
+# Last setup repair on the routed database, timed on its extracted
+# parasitics, by threshold-voltage swaps only
 export TCC_ECO_SETUP_MARGIN = 10
-export TCC_ECO_HOLD_MARGIN  = 5
+export TCC_ECO_ROUNDS       = 4
+export TCC_ECO_PATHS        = 2000
+export TCC_ECO_FAST_VT      = SL
+# A cell keeps its flavour if any of its pins has less hold slack (ps)
+export TCC_ECO_HOLD_GUARD   = 15
+# Drivers of nets with an input slew over this (ps, slow corner) are
+# swapped too; the limit is the Liberty's 320 ps
+export TCC_ECO_SLEW         = 300
 
 # FINISH
 export PRE_FINAL_REPORT_TCL   = $(TCC_FLOW_DIR)/scripts/final_layers.tcl

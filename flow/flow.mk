@@ -34,7 +34,7 @@ FLOW_SYNTH_INPUTS     := $(FLOW_RTL) $(FLOW_ROOT)/flow/scripts/synth.tcl $(FLOW_
 FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,floorplan_size.tcl floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl clock_cluster.tcl place_region.tcl)
 FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl cts_repair.tcl shift_hold.tcl mode_report.tcl) $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
-FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl stage_report.tcl)
+FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl route_repair.tcl stage_report.tcl)
 FLOW_ECO_INPUTS       := $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/constraints/tcc_func.sdc
 FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl) $(FLOW_ROOT)/flow/power/feeds.toml $(FLOW_ROOT)/signoff/tcc.limits.toml
 FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
@@ -118,11 +118,11 @@ $(FLOW_ROUTE_STAMP): | $(FLOW_CTS_STAMP)
 	touch $@
 
 # ECO
-# The last setup and hold misses are repaired on the routed database with
-# its extracted parasitics, and the design is routed again. The step reads
-# the router's database and replaces the stage's result. Should it fail,
-# the router's database goes on, as the best routed one, and the own
-# checks report the failed ECO.
+# The last setup misses are repaired on the routed database with its
+# extracted parasitics, by threshold-voltage swaps that change no wire. The
+# step reads the router's database and replaces the stage's result. Should
+# it fail, the router's database goes on, and the own checks report the
+# failed ECO.
 FLOW_ECO_FAILED := $(FLOW_WORK)/eco_failed
 
 eco: $(FLOW_ECO_STAMP)

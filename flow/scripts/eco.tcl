@@ -1,7 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -9,15 +8,32 @@ set ::clock_tree_built 1
 read_sdc $::env(TCC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# THRESHOLD-VOLTAGE ECO
+# The last setup misses of the routed database are repaired by swapping
+# cells on the failing paths to a faster threshold voltage. The kit's
+# three flavours of a cell have the same outline and the same pin shapes,
+# and differ only in their implant layers, so no cell moves and no wire
+# changes: the routing, its checks and its extraction stay as they are.
+#
+# The routed ECOs tried before this one changed wires, and each failed on
+# this design (see the run records): with every wire laid again the slack
+# moved by tens of picoseconds from the repaired figure (R17e), and with
+# only the changed nets laid again the router ended its first pass with
+# over a million violations (R18). Hold and slew are repaired ahead of
+# routing, with margins set for the routed figures.
+
 # EXTRACTED PARASITICS
 # Each corner reads the extraction by itself, since with one read the fast
 # corner's hold came out a few picoseconds off sign-off's.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  }
 }
+read_parasitics
 
 proc slack_line {label} {
   puts [format "ECO: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label \
@@ -26,115 +42,141 @@ proc slack_line {label} {
 }
 slack_line "routed"
 
-# PLACEMENT STATE
-# Every instance's cell and place are kept, so that the nets of the new,
-# resized and moved ones can be found after the repair.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# GLOBAL ROUTE
-# The global router keeps no state in the database, so it routes the
-# whole design once here, with the route stage's layer settings, to follow
-# the nets that the repair changes.
-remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-pin_access
-global_route -congestion_iterations 30
-
 # REPAIR
-# The global router follows every net that the repair and the legalizer
-# change from here on. Started after the repair, it gave the repair's new
-# nets no guides, and the router left them open (R16).
-global_route -start_incremental
-repair_design_helper
-repair_timing -setup -setup_margin $::env(TCC_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-
-# With both corners in one session, cfg_clk_out's latency mixes them and
-# the AXI ports show hold misses that a session of one corner does not
-# have (R15: 62 ps on s_axi_rdata here, none at sign-off). They are kept
-# out of hold repair, as in the tree's step.
+# Each round takes the paths that miss the margin, worst first, and swaps
+# every cell on them that has a faster flavour to the fastest, as long as
+# each of the cell's pins keeps the hold guard at the fast corner; the
+# extraction is then read again and the design timed anew. The resizer's
+# own swap move was not used: inside repair_timing it crashed in the
+# global router's callbacks (R18), since the routed database has guides
+# and no global route is run here.
+#
+# The AXI ports are left out of the hold guard as in the other steps:
+# with both corners in one session, cfg_clk_out's latency mixes them and
+# shows hold misses that a session of one corner does not have.
 set axi_ports [get_ports {s_axi_*}]
 set_false_path -hold -from $axi_ports
 set_false_path -hold -to $axi_ports
-set delay_cells [get_lib_cells $::env(TCC_HOLD_DELAY_CELLS)]
-unset_dont_use $delay_cells
-if {[catch {repair_timing -hold -hold_margin $::env(TCC_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose} message]} {
-  puts "ECO: hold repair stopped: $message"
+set ::fast_suffix _ASAP7_75t_$::env(TCC_ECO_FAST_VT)
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $name -> base flavour] || "_ASAP7_75t_$flavour" eq $::fast_suffix} { return "" }
+  set master [[ord::get_db] findMaster $base$::fast_suffix]
+  if {$master eq "NULL" || [get_lib_cells -quiet */$base$::fast_suffix] eq ""} { return "" }
+  return $master
 }
-set_dont_use $delay_cells
+proc hold_guarded {sta_inst} {
+  foreach pin [get_pins -of_objects $sta_inst] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $::env(TCC_ECO_HOLD_GUARD)} { return 0 }
+  }
+  return 1
+}
+for {set round 1} {$round <= $::env(TCC_ECO_ROUNDS)} {incr round} {
+  set swaps {}
+  set held 0
+  set ends [sta::find_timing_paths -path_delay max -group_path_count $::env(TCC_ECO_PATHS) \
+    -endpoint_path_count 1 -slack_max $::env(TCC_ECO_SETUP_MARGIN)]
+  if {$ends eq ""} break
+  # The paths' instances are read before anything else is asked of the
+  # timer, since a later query frees the path ends
+  set candidates {}
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set sta_inst [$pin instance]
+      dict set candidates [get_full_name $sta_inst] $sta_inst
+    }
+  }
+  set path_count [llength $ends]
+  unset ends
+  dict for {full_name sta_inst} $candidates {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set master [faster_master $inst]
+    if {$master eq ""} continue
+    if {![hold_guarded $sta_inst]} { incr held; continue }
+    dict set swaps [$inst getName] $master
+  }
+  if {![dict size $swaps]} break
+  dict for {name master} $swaps {
+    [$block findInst $name] swapMaster $master
+  }
+  read_parasitics
+  slack_line [format "round %d, %d paths under the margin, %d cells swapped, %d kept for hold" \
+    $round $path_count [dict size $swaps] $held]
+}
+# SLEW
+# A driver whose net still brings an input pin near the slew limit at the
+# slow corner takes the fastest flavour too, under the same hold guard.
+proc slow_inputs {threshold} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $threshold} { lappend found $pin }
+  }
+  return $found
+}
+set pins [slow_inputs $::env(TCC_ECO_SLEW)]
+set swaps {}
+set held 0
+foreach pin $pins {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set sta_inst [$driver instance]
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {[dict exists $swaps [$inst getName]]} continue
+    set master [faster_master $inst]
+    if {$master eq ""} continue
+    if {![hold_guarded $sta_inst]} { incr held; continue }
+    dict set swaps [$inst getName] $master
+  }
+}
+dict for {name master} $swaps {
+  [$block findInst $name] swapMaster $master
+}
+read_parasitics
+puts [format "ECO: %d input pins over %s ps of slew, %d drivers swapped, %d kept for hold, %d pins over it after" \
+  [llength $pins] $::env(TCC_ECO_SLEW) [dict size $swaps] $held [llength [slow_inputs $::env(TCC_ECO_SLEW)]]]
+
 unset_path_exceptions -hold -from $axi_ports
 unset_path_exceptions -hold -to $axi_ports
-detailed_placement
-check_placement -verbose
 
-# CHANGED NETS
-# The router does not take a routed database as its start: with only the
-# changed nets' wires taken up, it laid new wires over the old ones (1.2
-# million violations at 30% of the first pass, on R15). Every signal wire
-# is taken up, and the router lays the whole design again on the guides.
-set touched 0
+# CHECKS
+# A cell may change its threshold voltage and nothing else
+set swapped 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-  incr touched
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Every net of two pins or more needs its guides before the wires go
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[llength [$net getGuides]] == 0} {
-    if {$unguided < 10} { puts "ECO: no guides for [$net getName]" }
-    incr unguided
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    puts "ECO: new instance $name ($master)"
+    incr changed
+    continue
+  }
+  set old [dict get $before $name]
+  if {$old eq $master} continue
+  incr swapped
+  if {[regsub {_ASAP7_75t_[A-Z]+$} $old {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+    puts "ECO: $name changed from $old to $master"
+    incr changed
   }
 }
-if {$unguided > 0} {
-  utl::error FLW 971 "ECO: $unguided nets have no global route"
+if {[dict size $before] != [llength [$block getInsts]]} {
+  puts "ECO: [expr {[dict size $before] - [llength [$block getInsts]]}] instances fewer"
+  incr changed
 }
-set taken 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr taken
-  }
+if {$changed} {
+  utl::error FLW 970 "ECO: $changed instances changed more than their threshold voltage"
 }
-puts "ECO: $touched instances new, resized or moved, $taken nets to route again"
-
-# ROUTE
-# The route stage's own settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed -verbose]} {
-  write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
-  utl::error FLW 970 "ECO: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement -verbose
-
-# RESULT
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-}
+puts "ECO: $swapped cells to a faster threshold voltage"
 slack_line "after the ECO"
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,15 @@
+# SECOND DESIGN REPAIR
+# The flow's repair at global route buffers the nets over their slew or
+# capacitance limit before it starts following them incrementally, so the
+# global router never routes its new nets again, and on R17 a placement
+# buffer still drove 127 um of wire with 614 ps of slew on the global
+# route's parasitics (633 ps at sign-off). A second repair follows here,
+# with the global router tracking its changes, and the parasitics are
+# estimated again.
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+estimate_parasitics -global_routing
+source $::env(TCC_FLOW_DIR)/scripts/stage_report.tcl
