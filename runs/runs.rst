@@ -209,11 +209,22 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0
+   * - R18
+     - 86c972a and scratch scripts, ending in 9af9b98 (copies of R17)
+     - tree step and ECO on copies
+     - -
+     - +12.1 (ECO by threshold voltage, flow, extracted)
+     - 0.0 (flow)
+     - -9.3 (flow, not repaired)
+     - -
+     - -
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
 ``r05_r07_placement_spread.rst`` (R05 to R09, R11, R12),
 ``r10_first_route.rst``, ``r13_r14_first_signoff.rst``,
 ``r15_clean_signoff.rst``, ``r16_closure_attempts.rst`` (R16, R16a to
-R16c and the ECO versions), ``r17_release.rst``. R10 ran beside
+R16c and the ECO versions), ``r17_release.rst``,
+``r18_closure_attempts.rst`` (R18, R18a to R18c and the ECO versions). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

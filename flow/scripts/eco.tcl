@@ -18,8 +18,8 @@ set_propagated_clock [all_clocks]
 # The routed ECOs tried before this one changed wires, and each failed on
 # this design (see the run records): with every wire laid again the slack
 # moved by tens of picoseconds from the repaired figure (R17e), and with
-# only the changed nets laid again the router ended its first pass with
-# over a million violations (R18). Hold and slew are repaired ahead of
+# only the changed nets laid again the router passed a million violations
+# at 30% of its first pass (R18). Hold and slew are repaired ahead of
 # routing, with margins set for the routed figures.
 
 # EXTRACTED PARASITICS
