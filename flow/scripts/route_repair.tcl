@@ -5,10 +5,13 @@
 # buffer still drove 127 um of wire with 614 ps of slew on the global
 # route's parasitics (633 ps at sign-off). A second repair follows here,
 # with the global router tracking its changes, and the parasitics are
-# estimated again.
+# estimated again. Its buffers cost setup (the stage ended at -38.4 ps
+# in a trial on R17's placement, from +0.1 ps after the flow's repair), so
+# setup is repaired once more behind it.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design_helper
+repair_timing_helper -setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
