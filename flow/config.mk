@@ -133,8 +133,9 @@ export TCC_ECO_SETUP_MARGIN = 10
 export TCC_ECO_ROUNDS       = 4
 export TCC_ECO_PATHS        = 2000
 export TCC_ECO_FAST_VT      = SL
-# A cell keeps its flavour if any of its pins has less hold slack (ps)
-export TCC_ECO_HOLD_GUARD   = 15
+# A cell keeps its flavour if any of its pins has less hold slack (ps);
+# with 15 ps, R19 missed hold by 0.8 ps on two scan paths after the swaps
+export TCC_ECO_HOLD_GUARD   = 25
 # Drivers of nets with an input slew over this (ps, slow corner) are
 # swapped too; the limit is the Liberty's 320 ps
 export TCC_ECO_SLEW         = 300

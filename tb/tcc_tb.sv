@@ -2952,6 +2952,14 @@ module tcc_tb;
     logic [255:0] old_entry;
     logic [255:0] seen;
     logic [31:0] data;
+    // A dropped commit leaves the entry's old content, which must be known:
+    // no crossing reads the sweep entry, so before its first write it holds
+    // whatever the macro powered up with (random in the gate-level runs).
+    if (kind == 2 && !map_known[SWEEP_ENTRY]) begin
+      read_back_map(old_entry);
+      map_model[SWEEP_ENTRY] = old_entry;
+      map_known[SWEEP_ENTRY] = 1;
+    end
     old_entry = map_model[SWEEP_ENTRY];
     if (kind == 2) begin
       entry = {8{rng_next(rng_params)}};

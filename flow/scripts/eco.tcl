@@ -23,11 +23,12 @@ set_propagated_clock [all_clocks]
 # routing, with margins set for the routed figures.
 
 # EXTRACTED PARASITICS
-# Each corner reads the extraction by itself, since with one read the fast
-# corner's hold came out a few picoseconds off sign-off's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# The extraction is written by a session of its own (eco_extract.tcl):
+# extract_parasitics drops the router's patch shapes from the wires, and
+# R19's ECO, which extracted in this session and then wrote the database,
+# lost them all and failed routing, DRC and LVS at sign-off. Each corner
+# reads the extraction by itself, since with one read the fast corner's
+# hold came out a few picoseconds off sign-off's.
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
