@@ -161,6 +161,10 @@ foreach net [$block getNets] {
   # placement)
   if {!$leaf || !$registers || $driver eq "" || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
   if {![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+  # A tap's own net is no leaf: the gates on a copy of a gate tap escape the
+  # gate balancing below, which left cfg_clk's gated registers 95 ps early
+  # and its skew at 121.3 ps in R19
+  if {[regexp {^clock_(gate_tap|tap|trunk|root)} [[$driver getInst] getName]]} continue
   set points [lmap iterm $sinks { concat [list $iterm] [inst_centre [$iterm getInst]] }]
   set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
   set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
