@@ -62,7 +62,9 @@ First review of the plan
        ``test=core_reset``, and sign-off meets setup and hold at every
        AXI port in ``func`` at SS, TT and FF, with the inputs timed on
        ``cfg_clk_out`` (worst input setup 311.5 ps at SS, worst input
-       hold 13.3 ps at FF). The slack check fails on other paths.
+       hold 13.3 ps at FF). The slack check failed on other paths
+       there; in R19b (``runs/r19_release.rst``) it passes in both modes
+       at every corner.
    * - R4
      - serious
      - A DAQ reset alone clears only the read pointer, so events are sent

@@ -16,6 +16,16 @@ verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
 run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
 ports is defined in the Osakaite-TCC interface note.
 
+The latest run, R19b (``runs/r19_release.rst``), has the same floorplan,
+pins and grid, and is not signed off either (SIGNOFF OPEN). Where it
+differs from R17 for a level that places the block: setup and hold are met
+at every corner in both modes; the leaf clock nets are split, so clock-pin
+slew is 58.0 ps at TT; the ``core_clk`` port registers spread 53.8 ps
+from their mean at SS, over the 47.2 ps limit, though every port meets
+setup and hold at sign-off; 86,823 cells are placed (6,736 more hold buffers); power
+at TT is 147.6 mW and IR drop 1.58%. The hand-off views in ``build/views``
+are R19b's. The tables below stay R17's.
+
 Outline and keep-out
 --------------------
 

@@ -219,6 +219,26 @@ names the commit of its inputs.
      - -
      - -
      - die 243.2 x 175.0
+   * - R19
+     - 7ead403 (clean checkout)
+     - GDS, sign-off
+     - 86,823 routed
+     - +11.5 (sign-off)
+     - 0 (sign-off)
+     - -0.8 (FF, 2 scan paths)
+     - 0
+     - thousands (patches lost in the ECO)
+     - die 243.2 x 175.0
+   * - R19b
+     - b918719 (ECO onward, on R19's routing)
+     - GDS, sign-off, own checks
+     - 86,823 routed
+     - +11.5 (sign-off)
+     - 0 (sign-off)
+     - +7.4 (FF)
+     - 0
+     - 0
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -226,5 +246,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r10_first_route.rst``, ``r13_r14_first_signoff.rst``,
 ``r15_clean_signoff.rst``, ``r16_closure_attempts.rst`` (R16, R16a to
 R16c and the ECO versions), ``r17_release.rst``,
-``r18_closure_attempts.rst`` (R18, R18a to R18c and the ECO versions). R10 ran beside
+``r18_closure_attempts.rst`` (R18, R18a to R18c and the ECO versions),
+``r19_release.rst`` (R19 and R19b). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

@@ -7,49 +7,53 @@ links in SRAM, builds the 68 trigger towers of each bunch crossing through a
 steering map and four tower builders, sends four primitives a cycle, and
 keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
-**Release 1.0 is not signed off.** It is run R17, one `make signoff` from a
-clean checkout of commit 86c972a, and its verdict is SIGNOFF FAIL: setup,
-hold, clock-pin slew, signal slew and the `core_clk` tree's insertion and
-skew still miss (section Status). The release record is
-`runs/r17_release.rst`.
+**Nothing is signed off yet.** Release 1.0 is run R17, one `make signoff`
+from a clean checkout of commit 86c972a, with the verdict SIGNOFF FAIL
+(`runs/r17_release.rst`). The latest run is R19b: the layout of R19, a
+clean `make signoff` of commit 7ead403, carried through the ECO, final
+stage, views, sign-off and own checks again at commit b918719
+(`runs/r19_release.rst`). Its verdict is **SIGNOFF OPEN**: setup, hold,
+routing, DRC, LVS, gate-level simulation and clock-pin slew pass; port skew
+and signal slew stand open in `signoff/pending`, as do the record and,
+among the own checks, the clock tree's insertion and skew (section Status).
 
-![Routed layout of R17](runs/r17_route_small.png)
+![Routed layout of R19](runs/r19_route_small.png)
 
-Routed layout of R17 (release 1.0, commit 86c972a): flops coloured by unit
-(blue energy lanes, orange tag lanes, green crossbar, red builders, brown
-classifier, pink ring, grey readout, olive sequencer, cyan map), other cells
-light grey, macros framed, PLL keep-out in red. A larger picture is
-`runs/r17_route.png`.
+Routed layout of R19 (commit 7ead403; R19b changed no placement or wire):
+flops coloured by unit (blue energy lanes, orange tag lanes, green
+crossbar, red builders, brown classifier, pink ring, grey readout, olive
+sequencer, cyan map), other cells light grey, macros framed, PLL keep-out
+in red. A larger picture is `runs/r19_route.png`.
 
 ## Targets and results
 
-Every figure is from R17, release 1.0, commit 86c972a, unless the row says
-otherwise.
+Every figure is from R19b unless the row says otherwise.
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | WNS -55.9 ps, 54 of 30,852 endpoints, TNS -0.83 ns; met at TT (+154.7 ps) and FF | sign-off |
-| hold, every mode and corner | 0 | -9.3 ps at FF in `func` and in `shift` (27 scan paths); met at SS and TT; output hold met | sign-off |
+| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +11.5 ps (+196.8 ps at TT, +293.5 ps at FF) | sign-off |
+| hold, every mode and corner | 0 | met, least +7.4 ps (FF, `func` and `shift`); output hold met | sign-off |
 | first alignment read to last primitive out | at most 36 cycles | 31 cycles (`FIGURE latency_cycles`) | bench `test=workload` |
 | cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload` |
-| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 428.4 ps max at SS (mean 348.6 ps), missed; cfg_clk 373.6 ps | `make clock-report` |
-| skew per domain | 80 ps | core_clk 116.6 ps (SS) and 101.3 ps (FF), missed; cfg_clk 44.6 ps; daq_clk 12.5 ps | `make clock-report` |
-| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 12.4 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 43.5 ps, at FF) | `make clock-report` |
-| port registers' clock arrival | within 47.2 ps of the mean | 41.5 ps | sign-off |
-| clock-pin slew at TT | 60 ps | 117.1 ps on 15 of 14,179 pins, missed | sign-off |
-| slew and capacitance | Liberty's | slew 633 ps at SS on 547 pins (limit 320), missed; capacitance met | sign-off |
-| static IR drop | 2% a rail | 1.58% at 146.7 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
+| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 446.1 ps max at SS (mean 351.1 ps), missed; cfg_clk 380.8 ps | `make clock-report` |
+| skew per domain | 80 ps | core_clk 139.4 ps (SS) and 130.9 ps (FF), missed; cfg_clk 121.3 ps, missed (R17: 44.6 ps); daq_clk 12.1 ps | `make clock-report` |
+| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 12.5 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 32.0 ps, at FF) | `make clock-report` |
+| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | 53.8 ps at SS, 57 of 893 registers, missed (R17: 41.5 ps); `cfg_clk` 94.41 ps against 94.34 at SS | sign-off |
+| clock-pin slew at TT | 60 ps | met, 58.0 ps (R17: 117.1 ps) | sign-off |
+| slew and capacitance | Liberty's | slew 452 ps at SS on 276 pins (limit 320), missed (R17: 633 ps, 547 pins); capacitance met | sign-off |
+| static IR drop | 2% a rail | 1.58% at 147.6 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
 | SRAM macros | 21 | 21 | floorplan |
 | starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | `scripts/check_floorplan.tcl` |
 | die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 | sign-off `goals` |
 | SLVT share | at most 28% | 9.5% of cells | `scripts/check_cells.tcl` |
 | coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
-standard cells, and R17 places 77,513 with the clock tree, hold and repair
-buffers, besides the 21 macros. A hierarchical count of the frozen RTL puts
+standard cells, and R19 places 86,823 with the clock tree, hold and repair
+buffers (R17: 77,513; R19's hold margin of 25 ps added 6,736 hold
+buffers at the tree step), besides the 21 macros. A hierarchical count of the frozen RTL puts
 53% of the logic in two places: the eight tag lanes, whose eight-word
 overflow FIFOs are built from flops, and the crossbar, whose selects ASAP7
 builds from AND-OR cells because it has no 2:1 multiplexer. Nothing was
@@ -72,17 +76,17 @@ outline's goal (`die_area_um2`) from the freeze on.
 RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
 commits changed the flow, constraints, testbench and checks only.
 
-Release 1.0 is R17 at commit 86c972a. Its sign-off passes 24 checks, among
-them gate-level simulation of both netlists, equivalence, the routed netlist
-against the RTL, crossings, placement, routing, DRC, LVS, power, IR drop,
-coverage and mutants. It fails slack, clocks and electrical, and leaves the
-record open. Part of those three fails is R15's rows for port skew,
-capacitance and output hold in `shift`, which stood in the release's
-`signoff/pending` although the items now pass; those rows are gone. The own
-checks pass the floorplan and scan targets (with the keep-out's routing),
-SLVT share, the four-state reset run on RTL and netlist and the scan shift
-through all 16 chains; the clock report is open and the ECO failed. The
-listed bench misses joined the own checks after 86c972a.
+Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL; `runs/r17_release.rst`).
+The latest run is R19b (`runs/r19_release.rst`): R19 ran `make signoff` on a
+clean checkout of commit 7ead403 and failed routing, DRC, LVS and gatesim,
+because its ECO wrote the database after extracting it in the same session
+(the extraction drops the router's patches) and because the bench's new
+configuration-reset sweep compared a dropped map commit with an entry it
+had never written. Commit b918719 corrects both, and `make signoff` in the
+same checkout then redid the ECO and every later stage; synthesis to
+detailed routing are R19's, whose inputs b918719 does not change. R19b's
+sign-off passes 25 checks and leaves port skew, signal slew and the record
+open; its own checks: the ECO, floorplan and scan targets, SLVT share, the four-state reset on RTL and netlist and the scan shift through all 16 chains pass; the clock report and the two listed bench misses stand open.
 
 Closed:
 
@@ -95,40 +99,51 @@ Closed:
   an access in the first cycle after it, all three at their minimum length
   together from a random start; coverage and mutants in the test command.
   `NB` of 5 and 6 simulated by `scripts/bench.sh` on copies of `tcc_top`
-  (all runs pass; 22 and 21 cycles a crossing).
-- Port skew: scan chains now start and end on leaf-clocked flops (R15
-  256.7 ps, R17 41.5 ps).
-- Shift mode: the configuration and DAQ roots are aligned on `scan_clk`
-  before a shift hold repair of its own (shift hold -133.6 ps in R15,
-  -9.3 ps in R17, the same paths as in `func`); output hold in `shift` met.
-- Capacitance met; repair after the tree and at global route; hold in `func`
-  from -34.2 to -9.3 ps; setup from -166.2 to -55.9 ps.
+  (all runs pass; 22 and 21 cycles a crossing). Gate-level runs of both
+  netlists pass every run from random and all-ones starts (R19b).
+- Setup: met at every corner in R19b (+11.5 ps at SS; R17 -55.9 ps). The
+  misses came from clock skew on the crossbar paths (101.5 ps on R17's worst
+  path); the ECO now swaps the cells on the paths under 10 ps to SLVT under
+  a hold guard, which moves no cell and no wire (`runs/r18_closure_attempts.rst`).
+- Hold: met in both modes at every corner (+7.4 ps at FF; R17 -9.3 ps),
+  with a margin of 25 ps at the tree and at global route.
+- Clock-pin slew: 58.0 ps at TT (R17 117.1 ps); every leaf net whose sinks
+  spread over more than 60 um is split in two at the tree step.
+- Shift mode: configuration and DAQ roots aligned on `scan_clk` before a
+  shift hold repair of its own; output hold in `shift` met.
+- Capacitance met; routing, DRC and LVS clean after the ECO (R19b).
 - PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
   in the abstract (`runs/r16_closure_attempts.rst`).
 - Hand-off views from `make views`: GDS, LEF, Liberty at SS, TT and FF (one
   corner a session, no driving cell), netlists with and without physical
   cells, SPEF, flat SDCs of both modes and the clock report
-  (`runs/views_readback.rst`, `runs/r17_clock_report.txt`).
+  (`runs/views_readback.rst`, `runs/r19_clock_report.txt`).
 
-Open (each stands in `signoff/pending` with its R17 figure):
+Open (each stands in `signoff/pending` with its R19b figure):
 
-- Setup -55.9 ps and hold -9.3 ps (27 scan paths at FF): the ECO that
-  repairs on the routed database fell back in R17, because its global
-  route gave the repair's new nets no guides. Corrected at commit bb4e2a1;
-  on R15's database that version took setup from -166.2 to -99.9 ps
-  with 0 routing violations. On a copy of R17 (R17e) it repaired setup to
-  +10.4 ps before routing, but routing the whole design again left -79.3
-  ps (TNS -0.20 ns against -0.83 ns) in the flow's timing, so the ECO must
-  keep the unchanged wires. A release run with it has not been made.
-- `core_clk` insertion 428.4 ps and skew 116.6 ps at SS: the alignment
-  taps reach 330 to 345 ps by themselves and set the balancing target, and
-  routed detours move whole tap groups. Two tree variants were tried and
-  rejected (`runs/r16_closure_attempts.rst`); a shallower tree or more taps
-  under the alignment region has not been tried.
-- Clock-pin slew 117.1 ps at TT on 15 pins, with leaves already on BUFx12f.
-- Slew 633 ps on 547 pins of placement buffer trees with long routed wires.
-- `runs/signoff.csv` is written by a whole run with `--record` once timing
-  has closed.
+- Signal slew 452 ps at SS on 276 pins (limit 320; R17 633 ps on 547):
+  placement buffer trees of 3 to 115 loads whose routed wires read 30 to
+  50% slower than the global route's estimate. A second design repair at
+  global route, with the global router following it, left 9 nets over the
+  estimate; routing left 47. A slew margin for the repair at global route,
+  sized from that ratio, has not been run.
+- Port skew 53.8 ps at SS on 57 of 893 `core_clk` port registers (limit
+  47.2; R17 41.5 ps) and `cfg_clk` 94.41 ps against 94.34: the `cfg_clk`
+  part comes from its gate tap being split as a leaf in R19 (fixed in
+  commit c62a8dc and judged at the tree step only); the `core_clk` part is
+  not traced.
+- `core_clk` insertion 446.1 ps and skew 139.4 ps at SS (R17 428.4 and
+  116.6), `cfg_clk` skew 121.3 ps (the gate tap split above). The
+  alignment taps reach 330 to 345 ps by themselves and set the balancing
+  target, and routed detours move whole tap groups. Four tree variants
+  were tried and none met the limits (R16a, kept; R16b, R16c and R18a,
+  eight alignment taps, rejected); this target stands with its best
+  figure, R17's 428.4 and 116.6 ps.
+- The ECO's routed versions that lay only the changed nets again failed
+  in the router (`runs/r18_closure_attempts.rst`); slew and hold misses
+  after routing can not be repaired there.
+- `runs/signoff.csv` is written by a whole run with `--record` once
+  everything else passes.
 - Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
   `scripts/bench.sh misses` and the own checks): the tag lane marks a late
   lost first word only from its close (`test=late_first_word`), and one L1A
