@@ -125,6 +125,9 @@ export SKIP_REPORT_METRICS    = 1
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(TCC_FLOW_DIR)/scripts/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TCC_FLOW_DIR)/scripts/route_repair.tcl
+# The second repair at global route aims this many percent under the slew
+# limit (routed slew ran up to 1.5 times the estimate on R19b)
+export TCC_ROUTE_SLEW_MARGIN  = 35
 
 # ECO
 # Last setup repair on the routed database, timed on its extracted

@@ -8,9 +8,21 @@
 # estimated again. Its buffers cost setup (the stage ended at -38.4 ps
 # in a trial on R17's placement, from +0.1 ps after the flow's repair), so
 # setup is repaired once more behind it.
+#
+# SLEW MARGIN
+# On R19b's placement buffer trees the routed and extracted wires came out
+# slower than this stage's estimate: on the net of place16601/A the wire
+# capacitance read 54.2 fF against 43.2 fF, and the load pins' slew 452 ps
+# at SS against 312 ps, with the driver's own slew unchanged; across 24
+# sampled pins over the limit the ratio was 1.1 to 1.5. This repair
+# therefore works to the Liberty limit less TCC_ROUTE_SLEW_MARGIN percent,
+# so that a net at the estimate's target still lands under the limit once
+# routed. The flow's first repair at this stage keeps no margin.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+set ::env(SLEW_MARGIN) $::env(TCC_ROUTE_SLEW_MARGIN)
 repair_design_helper
+unset ::env(SLEW_MARGIN)
 repair_timing_helper -setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
