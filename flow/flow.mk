@@ -156,6 +156,8 @@ feeds: $(FLOW_FLOORPLAN_STAMP)
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, because
 # with several corners loaded the fast model takes the slow clock arrivals.
+# So is each mode's flat SDC, since the port budgets count from the
+# register nearest the mean clock arrival of the corner loaded.
 # The kit has one set of extraction rules, so every corner's SPEF is the
 # final stage's extraction. The clock report goes into the same folder and
 # is an input of the views.
@@ -172,7 +174,9 @@ $(FLOW_VIEWS_STAMP): | $(FLOW_FINAL_STAMP)
 	  $(FLOW_VIEWS_RUN) CORNERS=$$corner TCC_VIEWS_TASK=model RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	for mode in func shift; do \
-	  $(FLOW_VIEWS_RUN) TCC_VIEWS_TASK=$$mode RUN_LOG_NAME_STEM=views_$$mode || exit 1; \
+	  for corner in slow typ fast; do \
+	    $(FLOW_VIEWS_RUN) CORNERS=$$corner TCC_VIEWS_TASK=$$mode RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	  done; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/tcc_top.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/tcc_top_ss.spef

@@ -16,14 +16,20 @@ set ::clock_tree_built 1
 
 # MODE CONSTRAINTS
 # Written out flat, so that they can be read without the sign-off command's
-# helpers. The reference registers of the port budgets are chosen from both
-# corners, as sign-off does.
+# helpers, one file for each mode and corner. The port budgets count from
+# the register nearest the mean clock arrival, which differs by corner, so
+# each file is written in a session with its corner alone loaded, as
+# sign-off times each corner.
 if {$task in {func shift}} {
+  if {[llength $::env(CORNERS)] != 1} {
+    error "views: the $task constraints need one corner loaded, not '$::env(CORNERS)'"
+  }
+  set name [dict get {slow ss typ tt fast ff} $::env(CORNERS)]
   set ::env(SIGNOFF_MODE) $task
   read_sdc $::env(TCC_FLOW_DIR)/constraints/tcc_$task.sdc
   set_propagated_clock [all_clocks]
   read_spef $results/6_final.spef
-  write_sdc -no_timestamp -digits 4 $views/tcc_top_$task.sdc
+  write_sdc -no_timestamp -digits 4 $views/tcc_top_${task}_$name.sdc
   exit
 }
 
