@@ -584,9 +584,11 @@ Hand-off views
    * - ``tcc_top_ss.spef``, ``tcc_top_tt.spef``, ``tcc_top_ff.spef``
      - parasitics, one extraction under three names, because the kit has
        one set of extraction rules
-   * - ``tcc_top_func.sdc``, ``tcc_top_shift.sdc``
-     - constraints of both modes, written flat so that they read without
-       the sign-off command's helpers
+   * - ``tcc_top_func_ss.sdc``, ``tcc_top_func_tt.sdc``,
+       ``tcc_top_func_ff.sdc`` and the same three of ``shift``
+     - constraints of each mode and corner, written flat so that they read
+       without the sign-off command's helpers, each in a session with its
+       corner alone loaded
    * - ``tcc_top_clock_report.txt``
      - clock report: insertion and skew of each tree, and each regional
        gate's arrival and enable slack, in both modes at SS and FF
@@ -599,13 +601,21 @@ of ``cfg_clk_out`` to itself), so the AXI interface must be timed at the
 top on the routed netlist with its SPEF.
 
 Sign-off refers the ``core_clk`` and ``daq_clk`` budgets at each corner
-to the register nearest that corner's mean arrival, while the flat SDCs of
-R17 name one register for every corner (``u_classifier/at_high_q[39]``
-and ``u_readout/daq_data[10]`` in ``func``). Timed with
-``tcc_top_func.sdc`` on the routed block, the ``core_clk`` port slacks
-differ from the table in section Port timing by 11.1 ps at SS (links
-173.1 ps of setup in place of 162.0 ps). With ``tcc_top_shift.sdc`` the
-AXI inputs miss hold by 4.5 ps at FF, where sign-off finds 9.2 ps of
-slack. Until the written SDCs match sign-off, the
-top should take the port budgets from section Port timing and the
-references from section Clock latencies.
+to the register nearest that corner's mean arrival. Up to R19 the views
+held one flat SDC a mode, written with both corners loaded, so every
+corner named the same register (``u_classifier/at_high_q[39]`` and
+``u_readout/daq_data[10]`` in ``func`` on R17). Timed with that file on
+the routed block, R17's ``core_clk`` port slacks differed from the table in
+section Port timing by 11.1 ps at SS (links 173.1 ps of setup in place of
+162.0 ps), and with the ``shift`` file the AXI inputs missed hold by 4.5 ps
+at FF, where sign-off finds 9.2 ps of slack.
+
+The views now write one file for each mode and corner. On R19's database
+the SS and FF files of ``func`` name different registers
+(``u_classifier/at_high_q[0]`` and ``u_map/entry[128]``). They still take
+the mean from the flow's extraction, while sign-off takes its own: at SS
+sign-off chose ``g_tag[3].u_align/g_fifo.fifo_slot[1][21]``, and timed on
+sign-off's parasitics its arrival lies 6.8 ps before that of the register
+in the SS file. A top should therefore take the port budgets from section
+Port timing and the references from section Clock latencies, and use the
+written files where a few picoseconds do not matter.
