@@ -515,7 +515,11 @@ any of them fails, and the own checks report it as ``bench_misses``, open in
        settings and L1As; ``FIGURE latency_cycles`` and ``crossing_cycles``
    * - ``test=link_errors``
      - dropped, extra and mistagged words, gaps and pauses, a lost crossing,
-       a corrupted word 0 on the earliest link; the next crossing is clean
+       a corrupted word 0 on the earliest link; the next crossing is clean;
+       then four rounds in which each tag link in turn arrives 76 edges
+       before its read, so that words 20 and 21 wait in the FIFO between two
+       reads, and a crossing under a tag from before the first one taken is
+       dropped without being counted
    * - ``test=core_reset``
      - core reset in mid-crossing with lagged tag links and an AXI write
        held open, an L1A at the release; then a core reset from each of 14

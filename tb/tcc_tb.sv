@@ -2255,6 +2255,39 @@ module tcc_tb;
     start_traffic(30, 20);
     periodic_l1a(traffic_first_base + 400, traffic_first_base + 30 * 26, 97);
     finish_checks();
+
+    for (int round = 0; round < 4; round++)
+      tag_spread_round(round);
+  endtask
+
+  // TAG LANES AHEAD OF THE READ
+  // Two tag links arrive 76 edges before their reads. Their words wait in the
+  // FIFO only in the gap between two reads, where words 20 and 21 of a
+  // crossing find their entries still unread. Another link sends crossing 5
+  // of the round under a tag from before the first crossing taken, in a slot
+  // that holds no crossing in flight, and its words are late and never
+  // counted. RUN is set again in each round, so the first crossing taken is
+  // the round's own.
+  task automatic tag_spread_round(input int round);
+    int first;
+    axi_write(A_CTRL, 32'd0);
+    core_wait(40);
+    tag_delay[round] = 27;
+    tag_delay[(round + 4) % 8] = 27;
+    tag_delay[(round + 1) % 8] = 40;
+    tag_delay[(round + 2) % 8] = 53;
+    tag_delay[(round + 3) % 8] = 66;
+    tag_delay[(round + 5) % 8] = 79;
+    tag_delay[(round + 6) % 8] = 88;
+    tag_delay[(round + 7) % 8] = 99;
+    axi_write(A_READ_LATENCY, 32'(latency_for_links()));
+    axi_write(A_CTRL, 32'd1);
+    core_wait(30);
+    first = 40 + 8 * round;
+    traffic_number = first;
+    faults.push_back('{first + 5, 8 + (round + 2) % 8, F_WRONG_TAG, 0, 57});
+    start_traffic(8, 20);
+    finish_checks();
   endtask
 
   task automatic test_core_reset();
