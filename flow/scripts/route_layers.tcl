@@ -17,32 +17,6 @@ set_global_routing_layer_adjustment M7 0.05
 # Clock nets keep to M4 and above, where the wires are wider
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# TRUNK WIRES
-# The tree step balances the taps on wires estimated at M5's resistance,
-# 19.3 ohm/um. On R19b the routed trunk legs to the west alignment tap, which
-# turn a corner and change layers, extracted at 33.5 to 34.6 ohm/um, so
-# that its 1,249 registers came some 50 ps later than the estimate and
-# the energy lanes' port registers 54 ps after the mean of all port
-# registers (limit 47.2 ps); straight legs extracted at about 21 ohm/um.
-# The nets that the root and trunk buffers drive take twice the width and
-# spacing on M4 to M7, which halves their resistance on every leg and
-# brings the long ones back to the estimate.
-set block [ord::get_db_block]
-if {[$block findNonDefaultRule tcc_trunk] eq "NULL"} {
-  create_ndr -name tcc_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-}
-set trunk_nets 0
-foreach net [$block getNets] {
-  set driver [$net getFirstDriverInst]
-  if {$driver eq "NULL" || ![regexp {^(clock_trunk_|clock_root_buffer$)} [$driver getName]]} continue
-  assign_ndr -ndr tcc_trunk -net [$net getName]
-  incr trunk_nets
-}
-if {$trunk_nets == 0} {
-  utl::error FLW 940 "Route layers: no trunk nets for the trunk rule"
-}
-puts "Route layers: $trunk_nets trunk nets at twice the width and spacing on M4 to M7"
-
 # AXI HOLD
 # With both corners in one session, cfg_clk_out's latency mixes them and
 # the AXI ports show hold misses that a session of one corner does not
