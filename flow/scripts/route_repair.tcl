@@ -20,10 +20,40 @@
 # routed. The flow's first repair at this stage keeps no margin.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The tree step balances its tap groups on placement estimates, which
+# missed how the trunk legs are routed. On R19 the west alignment tap's
+# energy-lane port registers came at 344 to 347 ps at the tree step, like
+# the rest, but at 405 to 410 ps on the global route's parasitics against
+# 369 ps for all port registers, and 41 to 54 ps after their mean at
+# sign-off (limit 47.2 ps). The groups are balanced again here, by the
+# tree step's rule, and hold is repaired after. The placer is set up first,
+# since a buffer inserted before it crashes in legalization (SIGFPE).
+detailed_placement
+source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
+set taps {}
+set gate_taps {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clock_tap_[a-z]+_[0-9]+$} [$inst getName]]} { lappend taps $inst }
+  if {[regexp {^clock_gate_tap_[a-z]+_[0-9]+$} [$inst getName]]} { lappend gate_taps $inst }
+}
+set groups [clock_groups $taps $gate_taps]
+set targets [clock_targets $groups]
+puts "Route balance: [balance_groups $groups $targets] delay buffers ahead of the taps"
+
 set ::env(SLEW_MARGIN) $::env(TCC_ROUTE_SLEW_MARGIN)
 repair_design_helper
 unset ::env(SLEW_MARGIN)
 repair_timing_helper -setup
+
+# The kit's delay cells are freed as in the tree step's hold repair
+set delay_cells [get_lib_cells $::env(TCC_HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+  puts "Route balance: hold repair stopped: $message"
+}
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
