@@ -16,15 +16,17 @@ verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
 run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
 ports is defined in the Osakaite-TCC interface note.
 
-The latest run, R19b (``runs/r19_release.rst``), has the same floorplan,
-pins and grid, and is not signed off either (SIGNOFF OPEN). Where it
-differs from R17 for a level that places the block: setup and hold are met
-at every corner in both modes; the leaf clock nets are split, so clock-pin
-slew is 58.0 ps at TT; the ``core_clk`` port registers spread 53.8 ps
-from their mean at SS, over the 47.2 ps limit, though every port meets
-setup and hold at sign-off; 86,823 cells are placed (6,736 more hold buffers); power
-at TT is 147.6 mW and IR drop 1.58%. The hand-off views in ``build/views``
-are R19b's. The tables below stay R17's.
+The latest run, R22 (``runs/r20_r22_release.rst``), has the same
+floorplan, pins and grid, and is not signed off either (SIGNOFF FAIL).
+Where it differs from R17 for a level that places the block: setup is met
+at every corner; hold misses by 8.2 ps at FF on one internal scan path,
+and every port meets setup and hold; the ``core_clk`` port registers lie
+within 28.3 ps of their mean at SS (limit 47.2 ps), since the tap groups
+are balanced once more on the global route's parasitics, which moved the
+mean ``core_clk`` arrival at the port registers to 348.8 ps at SS; three
+clock pins miss the slew limit at TT; 87,991 cells are placed; power at TT
+is 147.7 mW and IR drop 1.58%. The hand-off views in ``build/views`` are
+R22's. The tables below stay R17's.
 
 Outline and keep-out
 --------------------

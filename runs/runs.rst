@@ -239,6 +239,36 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0
+   * - R20
+     - 9067b67 (clean checkout)
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 80 after 15 iterations (rect-only on M5, trunk rule)
+     - die 243.2 x 175.0
+   * - R21
+     - 487ffd6 (clean checkout)
+     - global route, stopped; its placement went to R22
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - die 243.2 x 175.0
+   * - R22
+     - 02c1b7f (from the tree step on; R21's placement)
+     - GDS, sign-off, own checks
+     - 87,991 routed
+     - +10.9 (sign-off)
+     - 0 (sign-off)
+     - -8.2 (FF, one scan path)
+     - 0
+     - 0
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -247,5 +277,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r15_clean_signoff.rst``, ``r16_closure_attempts.rst`` (R16, R16a to
 R16c and the ECO versions), ``r17_release.rst``,
 ``r18_closure_attempts.rst`` (R18, R18a to R18c and the ECO versions),
-``r19_release.rst`` (R19 and R19b). R10 ran beside
+``r19_release.rst`` (R19 and R19b), ``r20_r22_release.rst`` (R20 to R22). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

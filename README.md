@@ -9,51 +9,53 @@ keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
 **Nothing is signed off yet.** Release 1.0 is run R17, one `make signoff`
 from a clean checkout of commit 86c972a, with the verdict SIGNOFF FAIL
-(`runs/r17_release.rst`). The latest run is R19b: the layout of R19, a
-clean `make signoff` of commit 7ead403, carried through the ECO, final
-stage, views, sign-off and own checks again at commit b918719
-(`runs/r19_release.rst`). Its verdict is **SIGNOFF OPEN**: setup, hold,
-routing, DRC, LVS, gate-level simulation and clock-pin slew pass; port skew
-and signal slew stand open in `signoff/pending`, as do the record and,
-among the own checks, the clock tree's insertion and skew (section Status).
+(`runs/r17_release.rst`). The latest run is R22, `make signoff` on a clone
+of commit 02c1b7f that kept the synthesis, floorplan and placement of R21
+(a clean `make route` of commit 487ffd6, whose inputs 02c1b7f does not
+change) (`runs/r20_r22_release.rst`). Its verdict is **SIGNOFF FAIL**:
+setup, port skew, routing, DRC, LVS and gate-level simulation pass; one
+hold path at FF and three clock pins' slew fail, and signal slew on 15 pins
+and the record stand open in `signoff/pending`, as do, among the own
+checks, the clock tree's insertion and skew (section Status).
 
-![Routed layout of R19](runs/r19_route_small.png)
+![Routed layout of R22](runs/r22_route_small.png)
 
-Routed layout of R19 (commit 7ead403; R19b changed no placement or wire):
-flops coloured by unit (blue energy lanes, orange tag lanes, green
-crossbar, red builders, brown classifier, pink ring, grey readout, olive
-sequencer, cyan map), other cells light grey, macros framed, PLL keep-out
-in red. A larger picture is `runs/r19_route.png`.
+Routed layout of R22 (commit 02c1b7f): flops coloured by unit (blue energy
+lanes, orange tag lanes, green crossbar, red builders, brown classifier,
+pink ring, grey readout, olive sequencer, cyan map), other cells light
+grey, macros framed, PLL keep-out in red. A larger picture is
+`runs/r22_route.png`.
 
 ## Targets and results
 
-Every figure is from R19b unless the row says otherwise.
+Every figure is from R22 (commit 02c1b7f) unless the row says otherwise.
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +11.5 ps (+196.8 ps at TT, +293.5 ps at FF) | sign-off |
-| hold, every mode and corner | 0 | met, least +7.4 ps (FF, `func` and `shift`); output hold met | sign-off |
+| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +10.9 ps (+158.4 ps at TT, +220.1 ps at FF) | sign-off |
+| hold, every mode and corner | 0 | missed by 8.2 ps at FF on one scan path in `func` and `shift` (R19b: met, +7.4 ps); +24.0 ps at SS, +17.6 ps at TT; output hold met | sign-off |
 | first alignment read to last primitive out | at most 36 cycles | 31 cycles (`FIGURE latency_cycles`) | bench `test=workload` |
 | cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload` |
-| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 446.1 ps max at SS (mean 351.1 ps), missed; cfg_clk 380.8 ps | `make clock-report` |
-| skew per domain | 80 ps | core_clk 139.4 ps (SS) and 130.9 ps (FF), missed; cfg_clk 121.3 ps, missed (R17: 44.6 ps); daq_clk 12.1 ps | `make clock-report` |
-| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 12.5 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 32.0 ps, at FF) | `make clock-report` |
-| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | 53.8 ps at SS, 57 of 893 registers, missed (R17: 41.5 ps); `cfg_clk` 94.41 ps against 94.34 at SS | sign-off |
-| clock-pin slew at TT | 60 ps | met, 58.0 ps (R17: 117.1 ps) | sign-off |
-| slew and capacitance | Liberty's | slew 452 ps at SS on 276 pins (limit 320), missed (R17: 633 ps, 547 pins); capacitance met | sign-off |
-| static IR drop | 2% a rail | 1.58% at 147.6 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
+| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 458.7 ps max at SS (mean 378.6 ps), missed (best R17 428.4 ps); cfg_clk 389.6 ps | `make clock-report` |
+| skew per domain | 80 ps | core_clk 113.7 ps (SS) and 118.1 ps (FF), missed (R19b 139.4 ps); cfg_clk 36.4 ps; daq_clk 14.0 ps | `make clock-report` |
+| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 11.7 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 41.0 ps, at FF) | `make clock-report` |
+| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | met, 28.3 ps at SS, 25.1 ps at TT, 30.5 ps at FF (R19b: 53.8 ps); `cfg_clk` 12.8 ps at SS | sign-off |
+| clock-pin slew at TT | 60 ps | 117.6 ps on 3 pins, missed (R19b: 58.0 ps) | sign-off |
+| slew and capacitance | Liberty's | slew 429 ps at SS on 15 pins (limit 320), missed (R19b: 452 ps, 276 pins); capacitance met | sign-off |
+| static IR drop | 2% a rail | 1.58% at 147.7 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
 | SRAM macros | 21 | 21 | floorplan |
 | starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | `scripts/check_floorplan.tcl` |
 | die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 | sign-off `goals` |
-| SLVT share | at most 28% | 9.5% of cells | `scripts/check_cells.tcl` |
+| SLVT share | at most 28% | 9.0% of cells | `scripts/check_cells.tcl` |
 | coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
-standard cells, and R19 places 86,823 with the clock tree, hold and repair
-buffers (R17: 77,513; R19's hold margin of 25 ps added 6,736 hold
-buffers at the tree step), besides the 21 macros. A hierarchical count of the frozen RTL puts
+standard cells, and R22 places 87,991 with the clock tree, hold and repair
+buffers (R17: 77,513; the hold margin of 25 ps adds 7,425 hold buffers at
+the tree step, and the slew margin at global route 1,201 buffers), besides
+the 21 macros. A hierarchical count of the frozen RTL puts
 53% of the logic in two places: the eight tag lanes, whose eight-word
 overflow FIFOs are built from flops, and the crossbar, whose selects ASAP7
 builds from AND-OR cells because it has no 2:1 multiplexer. Nothing was
@@ -77,16 +79,21 @@ RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
 commits changed the flow, constraints, testbench and checks only.
 
 Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL; `runs/r17_release.rst`).
-The latest run is R19b (`runs/r19_release.rst`): R19 ran `make signoff` on a
-clean checkout of commit 7ead403 and failed routing, DRC, LVS and gatesim,
-because its ECO wrote the database after extracting it in the same session
-(the extraction drops the router's patches) and because the bench's new
-configuration-reset sweep compared a dropped map commit with an entry it
-had never written. Commit b918719 corrects both, and `make signoff` in the
-same checkout then redid the ECO and every later stage; synthesis to
-detailed routing are R19's, whose inputs b918719 does not change. R19b's
-sign-off passes 25 checks and leaves port skew, signal slew and the record
-open; its own checks: the ECO, floorplan and scan targets, SLVT share, the four-state reset on RTL and netlist and the scan shift through all 16 chains pass; the clock report and the two listed bench misses stand open.
+The latest run is R22 (`runs/r20_r22_release.rst`), `make signoff` at 14
+threads on a clone of commit 02c1b7f that kept R21's synthesis, floorplan
+and placement (a clean `make route` of commit 487ffd6 at 8 threads, whose
+inputs 02c1b7f does not change). Against R19b (`runs/r19_release.rst`) it
+adds a 35% slew margin to the second design repair at global route and
+balances the clock tree's tap groups once more on the global route's
+parasitics. R22's sign-off passes 24 checks; hold fails by 8.2 ps at FF on
+one scan path and clock-pin slew by 57.6 ps on three pins, and signal slew
+and the record stay open. Its own checks: ECO, floorplan and scan targets,
+SLVT share, the four-state reset on RTL and netlist and the scan shift
+through all 16 chains pass; the clock report and the two listed bench
+misses stand open. With `signoff/pending` brought to R22 afterwards, a
+run of the slack, clocks, electrical and record checks alone on R22's
+database reads all four OPEN. R20 (a wider trunk rule, stopped in detailed
+routing) and R21 (stopped in global routing) are in the same record.
 
 Closed:
 
@@ -100,45 +107,54 @@ Closed:
   together from a random start; coverage and mutants in the test command.
   `NB` of 5 and 6 simulated by `scripts/bench.sh` on copies of `tcc_top`
   (all runs pass; 22 and 21 cycles a crossing). Gate-level runs of both
-  netlists pass every run from random and all-ones starts (R19b).
-- Setup: met at every corner in R19b (+11.5 ps at SS; R17 -55.9 ps). The
+  netlists pass every run from random and all-ones starts (R22).
+- Setup: met at every corner in R22 (+10.9 ps at SS; R17 -55.9 ps). The
   misses came from clock skew on the crossbar paths (101.5 ps on R17's worst
   path); the ECO now swaps the cells on the paths under 10 ps to SLVT under
   a hold guard, which moves no cell and no wire (`runs/r18_closure_attempts.rst`).
-- Hold: met in both modes at every corner (+7.4 ps at FF; R17 -9.3 ps),
-  with a margin of 25 ps at the tree and at global route.
-- Clock-pin slew: 58.0 ps at TT (R17 117.1 ps); every leaf net whose sinks
-  spread over more than 60 um is split in two at the tree step.
+- Port skew: met at every corner (28.3 ps at SS against 47.2 ps; R19b
+  53.8 ps). The energy lanes' port registers behind the west alignment
+  tap came some 40 ps after the mean of all port registers on the global
+  route's parasitics, which the tree step's placement estimates do not
+  show; the tap groups are balanced once more after global routing
+  (`runs/r20_r22_release.rst`). `cfg_clk` port skew 12.8 ps (R19b 94.4 ps,
+  from its gate tap split as a leaf; fixed in c62a8dc).
 - Shift mode: configuration and DAQ roots aligned on `scan_clk` before a
   shift hold repair of its own; output hold in `shift` met.
-- Capacitance met; routing, DRC and LVS clean after the ECO (R19b).
+- Capacitance met; routing, DRC and LVS clean after the ECO (R22).
 - PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
   in the abstract (`runs/r16_closure_attempts.rst`).
 - Hand-off views from `make views`: GDS, LEF, Liberty at SS, TT and FF (one
   corner a session, no driving cell), netlists with and without physical
-  cells, SPEF, flat SDCs of both modes and the clock report
-  (`runs/views_readback.rst`, `runs/r19_clock_report.txt`).
+  cells, SPEF, a flat SDC for each mode and corner, each written with its
+  corner alone loaded, and the clock report (`runs/views_readback.rst`,
+  `runs/r22_clock_report.txt`).
 
-Open (each stands in `signoff/pending` with its R19b figure):
+Open (each stands in `signoff/pending` with its R22 figure):
 
-- Signal slew 452 ps at SS on 276 pins (limit 320; R17 633 ps on 547):
-  placement buffer trees of 3 to 115 loads whose routed wires read 30 to
-  50% slower than the global route's estimate. A second design repair at
-  global route, with the global router following it, left 9 nets over the
-  estimate; routing left 47. A slew margin for the repair at global route,
-  sized from that ratio, has not been run.
-- Port skew 53.8 ps at SS on 57 of 893 `core_clk` port registers (limit
-  47.2; R17 41.5 ps) and `cfg_clk` 94.41 ps against 94.34: the `cfg_clk`
-  part comes from its gate tap being split as a leaf in R19 (fixed in
-  commit c62a8dc and judged at the tree step only); the `core_clk` part is
-  not traced.
-- `core_clk` insertion 446.1 ps and skew 139.4 ps at SS (R17 428.4 and
-  116.6), `cfg_clk` skew 121.3 ps (the gate tap split above). The
-  alignment taps reach 330 to 345 ps by themselves and set the balancing
-  target, and routed detours move whole tap groups. Four tree variants
-  were tried and none met the limits (R16a, kept; R16b, R16c and R18a,
-  eight alignment taps, rejected); this target stands with its best
-  figure, R17's 428.4 and 116.6 ps.
+- Hold: -8.2 ps at FF in `func` and `shift` on one scan link,
+  `u_sequencer/queue_tail[4]` to `g_energy[4].u_align/framing_drop`
+  (R19b +7.4 ps). Its capture leaf buffer drives five pins with 89.6 ps of
+  cell delay at FF through its routed net, and the ECO can swap threshold
+  voltages only, while the path's hold buffers are already of the slowest
+  flavour.
+- Clock-pin slew: 117.6 ps at TT on three pins (limit 60; R19b 58.0 ps),
+  the registers west of the west macro column on a leaf net whose sinks
+  stand on both sides of the column, 44 um of half-perimeter, under the
+  60 um at which the tree step splits a leaf.
+- Signal slew: 429 ps at SS on 15 pins (limit 320; R19b 452 ps on 276,
+  R17 633 ps on 547). The second design repair at global route now aims
+  35% under the limit, since routed wires on the placement buffer trees
+  read up to 1.5 times the estimated slew; 13 pins are left on those trees
+  and two on the DAQ clock multiplexer's select inputs.
+- `core_clk` insertion 458.7 ps and skew 113.7 ps at SS (R17 428.4 and
+  116.6, R19b 446.1 and 139.4). The alignment taps set the balancing
+  target, and the routed trunk legs to the west alignment tap come later
+  still. Four tree variants were tried at the tree step (R16a, kept; R16b,
+  R16c and R18a, eight alignment taps, rejected), a trunk rule of twice the
+  width broke the kit's width tables (R20), and the balance at global
+  route took skew to 113.7 ps; this target stands with its best figures,
+  R17's insertion of 428.4 ps and R22's skew.
 - The ECO's routed versions that lay only the changed nets again failed
   in the router (`runs/r18_closure_attempts.rst`); slew and hold misses
   after routing can not be repaired there.
@@ -149,12 +165,29 @@ Open (each stands in `signoff/pending` with its R19b figure):
   lost first word only from its close (`test=late_first_word`), and one L1A
   right after a core reset in a DAQ reset's handshake is not counted as
   refused (`test=core_reset_daq +sweep=daq_handshake`, cause not found).
+- Mutants: four of the 30 drawn in `all` survive (12, 13, 16 and 20 of
+  `make test`). Mutants 13 and 16 only open the builders' clock gate more
+  often than needed and 12 moves the core reset's release by one edge,
+  inside the interface note's stated uncertainty, so no check at the ports
+  can see them; a bench check bound inside `tcc_clocking` caught all three
+  on hand-mutated copies but is refused by sign-off's `design` check
+  (the bench may not reach inside the design). Mutant 20 shows only when a
+  late word meets a full tag FIFO, which takes a tag link more than three
+  crossings ahead of its read; there the bench's model and the RTL differ
+  on the edge at which a read frees an entry, which the interface note
+  does not define. Mutant 107 of `control`, which survived R19b, is now
+  caught by the tag-FIFO rounds of `test=link_errors`.
+- The bench's model treats words of a tag link that arrive before the
+  sequencer takes its first crossing (a lag of zero crossings, outside the
+  stated one to four) as never written, while the interface note says they
+  are written and the RTL reads them. No run drives that case.
 - The sequencer fence raised placed wirelength by 16%. The Liberty models
   leave out the 5% derates and carry no AXI arcs
-  (`runs/views_readback.rst`), and the flat SDCs of the hand-off views
-  name one reference register for all corners, so their port budgets read
-  up to 11 ps off sign-off's (`doc/integration.rst`, section Hand-off
-  views).
+  (`runs/views_readback.rst`). The flat SDCs of the hand-off views now
+  resolve the port budgets' reference register for each corner, but from
+  the flow's timing: on R19's database the SS file read link setup 6.7 ps
+  below a session with sign-off's parasitics and helpers
+  (`doc/integration.rst`, section Hand-off views).
 
 ## Using the repository
 
@@ -167,7 +200,7 @@ OpenROAD, Verilator, Icarus Verilog and KLayout.
 | --- | --- |
 | `make test` | the test command: `signoff run signoff/tcc.toml --only lock,design,bench,coverage,mutants` |
 | `make signoff` | the whole level from a clean checkout to GDS and hand-off views (synthesis, floorplan, placement, clock tree with the shift step, route, ECO, finish), then `signoff run signoff/tcc.toml` and the own checks (`scripts/own_checks.sh`) |
-| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, the SDC of both modes and the clock report, into `build/views` |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, a flat SDC for each mode and corner and the clock report, into `build/views` |
 | `make place` | synthesis, floorplan and placement with ORFS into `build/flow` |
 | `make flow-check` | the flow through placement, its own checks, `signoff run --early` and the floorplan check |
 | `make ci` | `make test` and `make flow-check`, as `.ci/run` calls them |
