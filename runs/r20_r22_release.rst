@@ -182,8 +182,10 @@ add a buffer.
 The clock-pin slew misses are the three registers of
 ``clknet_leaf_8_clock_tap_build_0_net`` west of the west macro column.
 The net's ten sinks stand on both sides of the column, 44 um of
-half-perimeter, under the 60 um at which a leaf is split, and the routed
-wire was not traced. R19b routed the same net within the limit.
+half-perimeter, under the 60 um at which a leaf is split. Its extraction
+reads 23.0 fF and 4.8 kohm, against 11.7 fF and 2.6 kohm for the net of
+the same name in R19b, which met the limit, so the router took a path
+about twice as long; the path itself was not traced.
 
 Of the 15 slew pins, 13 are on placement buffer trees and two are the
 select inputs of the DAQ clock multiplexer (335 ps).
