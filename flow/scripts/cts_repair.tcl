@@ -90,6 +90,39 @@ puts "Clock repair: cfg_clk_out on a leaf buffer of its own"
 # net, takes the half of the sinks on one side of the longer axis and
 # stands at their centre, before the tree is balanced. Of R17's leaf nets,
 # 20 are over the span and every net with a pin over 55 ps is among them.
+#
+# MACRO SPLIT
+# A leaf net whose sinks stand on both sides of a macro is split at the
+# macro as well, however small its span: the sinks on the far side of the
+# macro from the driver take the copy. The clock keeps to M4 and above, and
+# over a macro's M1 to M4 obstruction the router laid such a net about
+# twice as long as in the run before: in R22 a leaf of 10 registers of
+# 44 um half-perimeter, three of them west of an energy SRAM and seven
+# east of it, read 23.0 fF and 4.8 kohm and 117.6 ps of clock-pin slew at
+# TT (limit 60), against 11.7 fF, 2.6 kohm and 58.0 ps in R19b. A macro
+# lies between two sinks when both stand within its extent on one axis
+# and on either side of it on the other.
+set ::tcc_macro_boxes [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+}]
+proc macro_cut {points} {
+  foreach box $::tcc_macro_boxes {
+    foreach {axis low high across_low across_high} [list 1 [$box xMin] [$box xMax] [$box yMin] [$box yMax] \
+                                                        2 [$box yMin] [$box yMax] [$box xMin] [$box xMax]] {
+      set before 0
+      set after 0
+      foreach point $points {
+        set along [lindex $point $axis]
+        set across [lindex $point [expr {3 - $axis}]]
+        if {$across < $across_low || $across > $across_high} continue
+        if {$along <= $low} { incr before }
+        if {$along >= $high} { incr after }
+      }
+      if {$before && $after} { return [list $axis [expr {($low + $high) / 2}]] }
+    }
+  }
+  return ""
+}
 proc clock_pin {iterm} {
   expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}
 }
@@ -131,24 +164,40 @@ foreach net [$block getNets] {
   set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {$width + $height <= $span_limit} continue
+  set cut [macro_cut $points]
+  if {$width + $height <= $span_limit && $cut eq ""} continue
   lappend split_nets [list $net $driver $points [expr {$width >= $height ? 1 : 2}] \
-    [expr {double($width + $height) / [$block getDbUnitsPerMicron]}]]
+    [expr {double($width + $height) / [$block getDbUnitsPerMicron]}] $cut]
 }
 set split_index 0
 foreach entry $split_nets {
-  lassign $entry net driver points axis span
+  lassign $entry net driver points axis span cut
   set source [$driver getInst]
   set master [$source getMaster]
-  set ordered [lsort -integer -index $axis $points]
-  set half [expr {[llength $ordered] / 2}]
-  set near [lrange $ordered 0 [expr {$half - 1}]]
-  set far [lrange $ordered $half end]
-  # The half whose centre lies farther from the driver moves
-  set driver_at [lindex [inst_centre $source] [expr {$axis - 1}]]
-  set near_mean [expr {[tcl::mathop::+ {*}[lmap point $near { lindex $point $axis }]] / double([llength $near])}]
-  set far_mean [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point $axis }]] / double([llength $far])}]
-  if {abs($near_mean - $driver_at) > abs($far_mean - $driver_at)} { set far $near }
+  if {$cut ne ""} {
+    # The sinks beyond the macro from the driver move
+    lassign $cut axis middle
+    set driver_side [expr {[lindex [inst_centre $source] [expr {$axis - 1}]] < $middle}]
+    set far [lmap point $points {
+      expr {([lindex $point $axis] < $middle) != $driver_side ? $point : [continue]}
+    }]
+    if {![llength $far] || [llength $far] == [llength $points]} {
+      # A driver over the macro itself: the smaller side moves
+      set low [lmap point $points { expr {[lindex $point $axis] < $middle ? $point : [continue]} }]
+      set high [lmap point $points { expr {[lindex $point $axis] >= $middle ? $point : [continue]} }]
+      set far [expr {[llength $low] <= [llength $high] ? $low : $high}]
+    }
+  } else {
+    set ordered [lsort -integer -index $axis $points]
+    set half [expr {[llength $ordered] / 2}]
+    set near [lrange $ordered 0 [expr {$half - 1}]]
+    set far [lrange $ordered $half end]
+    # The half whose centre lies farther from the driver moves
+    set driver_at [lindex [inst_centre $source] [expr {$axis - 1}]]
+    set near_mean [expr {[tcl::mathop::+ {*}[lmap point $near { lindex $point $axis }]] / double([llength $near])}]
+    set far_mean [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point $axis }]] / double([llength $far])}]
+    if {abs($near_mean - $driver_at) > abs($far_mean - $driver_at)} { set far $near }
+  }
   incr split_index
   set name clock_split_$split_index
   set copy [odb::dbInst_create $block $master $name]
@@ -171,7 +220,8 @@ foreach entry $split_nets {
   set count [llength $far]
   $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
   $copy setPlacementStatus PLACED
-  puts [format "Clock repair: %-44s %2d sinks over %6.1f um, %2d to %s" [$net getName] [llength $points] $span $count $name]
+  puts [format "Clock repair: %-44s %2d sinks over %6.1f um, %2d to %s%s" [$net getName] [llength $points] $span $count $name \
+    [expr {$cut ne "" ? " (across a macro)" : ""}]]
 }
 global_connect
 puts "Clock repair: $split_index leaf nets split"

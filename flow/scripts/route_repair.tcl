@@ -19,7 +19,17 @@
 # so that a net at the estimate's target still lands under the limit once
 # routed. The flow's first repair at this stage keeps no margin.
 set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
+source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
+source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
+
+# SLEW AIMS
+# The slew of clock sinks, of the tree's inner pins and of signal loads is
+# reported on this stage's parasitics at its start and end, and signal nets
+# over their aim are split after the second repair (see slew_split.tcl).
+set sink_aim $::env(TCC_ROUTE_CLOCK_SLEW)
+set tree_aim $::env(TCC_ROUTE_TREE_SLEW)
+set signal_aim [expr {$::env(TCC_ROUTE_SIGNAL_LIMIT) * (100 - $::env(TCC_ROUTE_SLEW_MARGIN)) / 100.0}]
+split_report "at the start of the second repair" $sink_aim $tree_aim $signal_aim
 
 # CLOCK BALANCE
 # The tree step balances its tap groups on placement estimates, which
@@ -30,8 +40,8 @@ global_route -start_incremental
 # sign-off (limit 47.2 ps). The groups are balanced again here, by the
 # tree step's rule, and hold is repaired after. The placer is set up first,
 # since a buffer inserted before it crashes in legalization (SIGFPE).
+global_route -start_incremental
 detailed_placement
-source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
 set taps {}
 set gate_taps {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -45,6 +55,17 @@ puts "Route balance: [balance_groups $groups $targets] delay buffers ahead of th
 set ::env(SLEW_MARGIN) $::env(TCC_ROUTE_SLEW_MARGIN)
 repair_design_helper
 unset ::env(SLEW_MARGIN)
+
+# SIGNAL SLEW
+# The nets that repair_design leaves over the aim are split by the same
+# rule, ahead of the setup repair.
+estimate_parasitics -global_routing
+split_report "after the second repair" $sink_aim $tree_aim $signal_aim
+for {set round 1} {$round <= $::env(TCC_ROUTE_SPLIT_ROUNDS)} {incr round} {
+  if {![split_round $sink_aim $tree_aim $signal_aim]} break
+  estimate_parasitics -global_routing
+}
+split_report "after the signal split" $sink_aim $tree_aim $signal_aim
 repair_timing_helper -setup
 
 # The kit's delay cells are freed as in the tree step's hold repair
@@ -57,4 +78,5 @@ set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
 estimate_parasitics -global_routing
+split_report "at the end of the stage" $sink_aim $tree_aim $signal_aim
 source $::env(TCC_FLOW_DIR)/scripts/stage_report.tcl
