@@ -107,6 +107,9 @@ export TCC_CLOCK_DIVIDER_INVERTER = INVx6_ASAP7_75t_SL
 # Leaf nets whose sinks spread over more than this half-perimeter (um) are
 # split in two after the tree is built
 export TCC_CLOCK_SPLIT_SPAN   = 60
+# Leaf nets whose sinks stand on both sides of a macro are split there too;
+# the search runs again on the split nets, at most this many times
+export TCC_CLOCK_SPLIT_PASSES = 3
 export TCC_CLOCK_LEAF_BUFFER  = BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER        = BUFx12f_ASAP7_75t_SL
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL

@@ -131,97 +131,103 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set span_limit [expr {round($::env(TCC_CLOCK_SPLIT_SPAN) * [$block getDbUnitsPerMicron])}]
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set driver ""
-  set sinks {}
-  set leaf 1
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-    if {[clock_pin $iterm]} {
-      incr registers
-    } elseif {![regexp {^(clock_macro_[0-9]+|clock_forwarded|clkload[0-9]+)$} [[$iterm getInst] getName]]} {
-      set leaf 0
-      break
-    }
-    lappend sinks $iterm
-  }
-  # A leaf net drives clock pins, and may drive the branch buffers of a
-  # macro or of the forwarded clock and the tree builder's dummy loads; a net that drives taps or trunk
-  # repeaters, such as the root, is not a leaf (a split root added a level
-  # to the whole tree, and 21 ps to its target, in a trial on R17's
-  # placement)
-  if {!$leaf || !$registers || $driver eq "" || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
-  if {![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
-  # A tap's own net is no leaf: the gates on a copy of a gate tap escape the
-  # gate balancing below, which left cfg_clk's gated registers 95 ps early
-  # and its skew at 121.3 ps in R19
-  if {[regexp {^clock_(gate_tap|tap|trunk|root)} [[$driver getInst] getName]]} continue
-  set points [lmap iterm $sinks { concat [list $iterm] [inst_centre [$iterm getInst]] }]
-  set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
-  set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  set cut [macro_cut $points]
-  if {$width + $height <= $span_limit && $cut eq ""} continue
-  lappend split_nets [list $net $driver $points [expr {$width >= $height ? 1 : 2}] \
-    [expr {double($width + $height) / [$block getDbUnitsPerMicron]}] $cut]
-}
+# A net split at a macro may still spread over the span, and a half may
+# still reach across a macro, so the search runs again over the new nets
+# until none is left, at most TCC_CLOCK_SPLIT_PASSES times.
 set split_index 0
-foreach entry $split_nets {
-  lassign $entry net driver points axis span cut
-  set source [$driver getInst]
-  set master [$source getMaster]
-  if {$cut ne ""} {
-    # The sinks beyond the macro from the driver move
-    lassign $cut axis middle
-    set driver_side [expr {[lindex [inst_centre $source] [expr {$axis - 1}]] < $middle}]
-    set far [lmap point $points {
-      expr {([lindex $point $axis] < $middle) != $driver_side ? $point : [continue]}
-    }]
-    if {![llength $far] || [llength $far] == [llength $points]} {
-      # A driver over the macro itself: the smaller side moves
-      set low [lmap point $points { expr {[lindex $point $axis] < $middle ? $point : [continue]} }]
-      set high [lmap point $points { expr {[lindex $point $axis] >= $middle ? $point : [continue]} }]
-      set far [expr {[llength $low] <= [llength $high] ? $low : $high}]
+for {set pass 1} {$pass <= $::env(TCC_CLOCK_SPLIT_PASSES)} {incr pass} {
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set driver ""
+    set sinks {}
+    set leaf 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {[clock_pin $iterm]} {
+        incr registers
+      } elseif {![regexp {^(clock_macro_[0-9]+|clock_forwarded|clkload[0-9]+)$} [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks $iterm
     }
-  } else {
-    set ordered [lsort -integer -index $axis $points]
-    set half [expr {[llength $ordered] / 2}]
-    set near [lrange $ordered 0 [expr {$half - 1}]]
-    set far [lrange $ordered $half end]
-    # The half whose centre lies farther from the driver moves
-    set driver_at [lindex [inst_centre $source] [expr {$axis - 1}]]
-    set near_mean [expr {[tcl::mathop::+ {*}[lmap point $near { lindex $point $axis }]] / double([llength $near])}]
-    set far_mean [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point $axis }]] / double([llength $far])}]
-    if {abs($near_mean - $driver_at) > abs($far_mean - $driver_at)} { set far $near }
+    # A leaf net drives clock pins, and may drive the branch buffers of a
+    # macro or of the forwarded clock and the tree builder's dummy loads; a net that drives taps or trunk
+    # repeaters, such as the root, is not a leaf (a split root added a level
+    # to the whole tree, and 21 ps to its target, in a trial on R17's
+    # placement)
+    if {!$leaf || !$registers || $driver eq "" || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
+    if {![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    # A tap's own net is no leaf: the gates on a copy of a gate tap escape the
+    # gate balancing below, which left cfg_clk's gated registers 95 ps early
+    # and its skew at 121.3 ps in R19
+    if {[regexp {^clock_(gate_tap|tap|trunk|root)} [[$driver getInst] getName]]} continue
+    set points [lmap iterm $sinks { concat [list $iterm] [inst_centre [$iterm getInst]] }]
+    set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set cut [macro_cut $points]
+    if {$width + $height <= $span_limit && $cut eq ""} continue
+    lappend split_nets [list $net $driver $points [expr {$width >= $height ? 1 : 2}] \
+      [expr {double($width + $height) / [$block getDbUnitsPerMicron]}] $cut]
   }
-  incr split_index
-  set name clock_split_$split_index
-  set copy [odb::dbInst_create $block $master $name]
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  if {![llength $split_nets]} break
+  foreach entry $split_nets {
+    lassign $entry net driver points axis span cut
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {$cut ne ""} {
+      # The sinks beyond the macro from the driver move
+      lassign $cut axis middle
+      set driver_side [expr {[lindex [inst_centre $source] [expr {$axis - 1}]] < $middle}]
+      set far [lmap point $points {
+        expr {([lindex $point $axis] < $middle) != $driver_side ? $point : [continue]}
+      }]
+      if {![llength $far] || [llength $far] == [llength $points]} {
+        # A driver over the macro itself: the smaller side moves
+        set low [lmap point $points { expr {[lindex $point $axis] < $middle ? $point : [continue]} }]
+        set high [lmap point $points { expr {[lindex $point $axis] >= $middle ? $point : [continue]} }]
+        set far [expr {[llength $low] <= [llength $high] ? $low : $high}]
+      }
+    } else {
+      set ordered [lsort -integer -index $axis $points]
+      set half [expr {[llength $ordered] / 2}]
+      set near [lrange $ordered 0 [expr {$half - 1}]]
+      set far [lrange $ordered $half end]
+      # The half whose centre lies farther from the driver moves
+      set driver_at [lindex [inst_centre $source] [expr {$axis - 1}]]
+      set near_mean [expr {[tcl::mathop::+ {*}[lmap point $near { lindex $point $axis }]] / double([llength $near])}]
+      set far_mean [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point $axis }]] / double([llength $far])}]
+      if {abs($near_mean - $driver_at) > abs($far_mean - $driver_at)} { set far $near }
+    }
+    incr split_index
+    set name clock_split_$split_index
+    set copy [odb::dbInst_create $block $master $name]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach point $far {
+      lassign $point iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $far]
+    $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "Clock repair: %-44s %2d sinks over %6.1f um, %2d to %s%s" [$net getName] [llength $points] $span $count $name \
+      [expr {$cut ne "" ? " (across a macro)" : ""}]]
   }
-  set copy_net [odb::dbNet_create $block ${name}_net]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach point $far {
-    lassign $point iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $far]
-  $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
-  $copy setPlacementStatus PLACED
-  puts [format "Clock repair: %-44s %2d sinks over %6.1f um, %2d to %s%s" [$net getName] [llength $points] $span $count $name \
-    [expr {$cut ne "" ? " (across a macro)" : ""}]]
 }
 global_connect
 puts "Clock repair: $split_index leaf nets split"
