@@ -145,8 +145,10 @@ export TCC_ROUTE_SPLIT_ROUNDS = 3
 export TCC_ROUTE_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 
 # ECO
-# Last setup repair on the routed database, timed on its extracted
-# parasitics, by threshold-voltage swaps only
+# Last repair on the routed database, timed on its extracted parasitics:
+# threshold-voltage swaps for setup and slew, then (first pass) new cells
+# for the hold, slew and clock-pin slew misses left, and a new detailed
+# route; the second pass swaps threshold voltages on the new extraction
 export TCC_ECO_SETUP_MARGIN = 10
 export TCC_ECO_ROUNDS       = 4
 export TCC_ECO_PATHS        = 2000
@@ -157,6 +159,12 @@ export TCC_ECO_HOLD_GUARD   = 25
 # Drivers of nets with an input slew over this (ps, slow corner) are
 # swapped too; the limit is the Liberty's 320 ps
 export TCC_ECO_SLEW         = 300
+# Patch aims: hold slack at the fast corner (ps), the delay cells tried
+# from the smallest, and clock sinks' slew at the slow corner (ps; sign-off
+# reads 60 ps at TT, and SS reads 1.07 to 1.17 times TT)
+export TCC_ECO_HOLD_AIM     = 5
+export TCC_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export TCC_ECO_CLOCK_SLEW   = 60
 
 # FINISH
 export PRE_FINAL_REPORT_TCL   = $(TCC_FLOW_DIR)/scripts/final_layers.tcl

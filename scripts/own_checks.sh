@@ -31,7 +31,7 @@ done
 
 # ECO ON THE ROUTED DATABASE
 # The flow goes on from the router's database when the ECO fails
-[ ! -e "$work/eco_failed" ] && grep -q "^ECO: after the ECO" "$work/logs/asap7/tcc/base/5_4_eco.log" 2>/dev/null
+[ ! -e "$work/eco_failed" ] && grep -q "^ECO: pass 2, after the ECO" "$work/logs/asap7/tcc/base/5_5_eco.log" 2>/dev/null
 record eco $?
 
 # FLOORPLAN AND SCAN TARGETS
