@@ -309,8 +309,14 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $clock_
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    {*}$route_args -verbose 1
+  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log] $route_args -verbose 1]
+  detailed_route {*}$route_args
+  # Antennas as in the flow's detailed route: one repair and a new route
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
   if {![design_is_routed]} {
     utl::error FLW 972 "ECO: the design has unrouted nets after the patch"
   }
