@@ -131,17 +131,16 @@ export POST_GLOBAL_ROUTE_TCL  = $(TCC_FLOW_DIR)/scripts/route_repair.tcl
 # The second repair at global route aims this many percent under the slew
 # limit (routed slew ran up to 1.5 times the estimate on R19b)
 export TCC_ROUTE_SLEW_MARGIN  = 35
-# Slew aims on the global route's parasitics (slew_split.tcl), at any
-# corner loaded: registers' and gates' clock pins over TCC_ROUTE_CLOCK_SLEW
-# ps and the tree's buffer inputs over TCC_ROUTE_TREE_SLEW ps are reported
-# (sign-off's clock-pin limit is 60 ps at TT, and the slow corner reads 1.07
-# to 1.17 times TT); signal loads over the Liberty's max_transition
-# (TCC_ROUTE_SIGNAL_LIMIT, ps) less the margin above are split off behind
-# a new buffer, for at most TCC_ROUTE_SPLIT_ROUNDS rounds.
+# Slew aims reported at the start and end of the stage (slew_split.tcl),
+# at any corner loaded: registers' and gates' clock pins over
+# TCC_ROUTE_CLOCK_SLEW ps, the tree's buffer inputs over TCC_ROUTE_TREE_SLEW
+# ps (sign-off's clock-pin limit is 60 ps at TT, and the slow corner reads
+# 1.07 to 1.17 times TT), and signal loads over the Liberty's
+# max_transition (TCC_ROUTE_SIGNAL_LIMIT, ps) less the margin above. The
+# ECO's slew patch uses the buffer below.
 export TCC_ROUTE_CLOCK_SLEW   = 50
 export TCC_ROUTE_TREE_SLEW    = 120
 export TCC_ROUTE_SIGNAL_LIMIT = 320
-export TCC_ROUTE_SPLIT_ROUNDS = 3
 export TCC_ROUTE_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 
 # ECO

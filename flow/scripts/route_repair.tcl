@@ -24,8 +24,13 @@ source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
 
 # SLEW AIMS
 # The slew of clock sinks, of the tree's inner pins and of signal loads is
-# reported on this stage's parasitics at its start and end, and signal nets
-# over their aim are split after the second repair (see slew_split.tcl).
+# reported on this stage's parasitics at its start and end (see
+# slew_split.tcl). Inside an incremental global route the estimate is not
+# brought up to date for the nets that a repair has changed, so no figure
+# is taken there: a trial that split signal nets there by such figures
+# (R23a) split the same 800 nets in each of three rounds and ended the
+# stage 223 ps short of setup. What is left over the limit after routing
+# is patched by the ECO.
 set sink_aim $::env(TCC_ROUTE_CLOCK_SLEW)
 set tree_aim $::env(TCC_ROUTE_TREE_SLEW)
 set signal_aim [expr {$::env(TCC_ROUTE_SIGNAL_LIMIT) * (100 - $::env(TCC_ROUTE_SLEW_MARGIN)) / 100.0}]
@@ -56,16 +61,6 @@ set ::env(SLEW_MARGIN) $::env(TCC_ROUTE_SLEW_MARGIN)
 repair_design_helper
 unset ::env(SLEW_MARGIN)
 
-# SIGNAL SLEW
-# The nets that repair_design leaves over the aim are split by the same
-# rule, ahead of the setup repair.
-estimate_parasitics -global_routing
-split_report "after the second repair" $sink_aim $tree_aim $signal_aim
-for {set round 1} {$round <= $::env(TCC_ROUTE_SPLIT_ROUNDS)} {incr round} {
-  if {![split_round $sink_aim $tree_aim $signal_aim]} break
-  estimate_parasitics -global_routing
-}
-split_report "after the signal split" $sink_aim $tree_aim $signal_aim
 repair_timing_helper -setup
 
 # The kit's delay cells are freed as in the tree step's hold repair

@@ -1,22 +1,24 @@
-# SLEW SPLIT ON THE GLOBAL ROUTE
+# SLEW SPLIT
 # The resizer's repair_design picks its repeaters on Steiner-tree estimates
-# of the wires, so a net that the global router detours or lays on resistive
-# layers can keep a load over the slew limit on the global route's
-# parasitics, and repair_design then leaves it alone. On R22's global route
-# the second repair (35% under the limit) left 237 input pins over that aim
-# on 42 nets; the worst, a placement buffer tree 75 um wide with 48 fF of
-# wire, read 353 ps at the slow corner there and 429 ps at sign-off. The
-# global route's estimate saw it, within 20% of the routed figure. These
-# procedures split such nets by the estimate itself: the loads over the
-# aim, read at every corner loaded, move to a new buffer placed at their
-# centre. When every load is over the aim, or only one, the buffer stands
-# half way between the driver and the loads' centre.
+# of the wires, so a net that the router detours or lays on resistive
+# layers can keep a load over the slew limit, and repair_design then leaves
+# it alone. On R22 the global route's estimate left 237 input pins over 65%
+# of the limit on 42 nets after the second repair; the worst, a placement
+# buffer tree 75 um wide with 48 fF of wire, read 353 ps at the slow corner
+# there and 429 ps at sign-off. These procedures find such nets on the
+# parasitics at hand (the global route's estimate or an extraction) and
+# split them: the loads over the aim, read at every corner loaded, move to
+# a new buffer placed at their centre. When every load is over the aim, or
+# only one, the buffer stands half way between the driver and the loads'
+# centre. The global route's stage reports with them (route_repair.tcl);
+# the ECO splits with them (eco.tcl).
 #
-# Clock nets are only reported here. Their copies are made in the database
-# (cts_repair.tcl), and the resizer's insert_buffer stopped with EST-0104
-# (inconsistent parasitics state) after such edits in this stage, with or
-# without a new estimate between, in trials on R22's global route. Loads of
-# the tree's own trunk, taps and root are not reported.
+# Clock nets are counted by kind: sinks (registers' and gates' clock pins)
+# and the tree's inner pins (buffer inputs); loads of the tree's own trunk,
+# taps and root are left out. Clock copies are made in the database, and
+# the resizer's insert_buffer stopped with EST-0104 (inconsistent
+# parasitics state) after such edits inside an incremental global route,
+# with or without a new estimate between, in trials on R22's global route.
 #
 # Needs clock_balance.tcl (sta_pin).
 
@@ -110,24 +112,6 @@ proc split_signal_net {net driver over loads index} {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name route_split_$index -net_name route_split_net_$index
   return [llength $over]
-}
-
-# One round: every signal net with a load over its aim gets one buffer.
-# Returns the number of nets split.
-proc split_round {sink_aim tree_aim signal_aim} {
-  if {![info exists ::split_index]} { set ::split_index 0 }
-  set split 0
-  set moved 0
-  foreach entry [split_candidates $sink_aim $tree_aim $signal_aim] {
-    lassign $entry net driver over loads clock
-    if {$clock} continue
-    incr ::split_index
-    incr moved [split_signal_net $net $driver $over $loads $::split_index]
-    incr split
-    puts [format "Slew split: %-44s %2d of %2d loads moved" [$net getName] [llength $over] [llength $loads]]
-  }
-  puts "Slew split: $split nets split, $moved loads moved"
-  return $split
 }
 
 # Loads over the aims, for the stage's log
