@@ -16,17 +16,16 @@ verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
 run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
 ports is defined in the Osakaite-TCC interface note.
 
-The latest run, R22 (``runs/r20_r22_release.rst``), has the same
+The latest run, R23b (``runs/r23_release.rst``), has the same
 floorplan, pins and grid, and is not signed off either (SIGNOFF FAIL).
 Where it differs from R17 for a level that places the block: setup is met
-at every corner; hold misses by 8.2 ps at FF on one internal scan path,
-and every port meets setup and hold; the ``core_clk`` port registers lie
-within 28.3 ps of their mean at SS (limit 47.2 ps), since the tap groups
-are balanced once more on the global route's parasitics, which moved the
-mean ``core_clk`` arrival at the port registers to 348.8 ps at SS; three
-clock pins miss the slew limit at TT; 87,991 cells are placed; power at TT
-is 147.7 mW and IR drop 1.58%. The hand-off views in ``build/views`` are
-R22's. The tables below stay R17's.
+at every corner and internal hold is met; DAQ output hold in shift mode
+misses by 4.7 ps at FF on seven outputs; one ``core_clk`` port register,
+``u_map/entry[117]``, lies 56.8 ps after the mean of the port registers
+at SS (limit 47.2 ps), while the others lie within it; clock-pin slew is
+met; 88,425 cells are placed; power at TT is 148.5 mW and IR drop 1.59%.
+The hand-off views in ``build/views`` are R23b's. The tables below stay
+R17's.
 
 Outline and keep-out
 --------------------

@@ -269,6 +269,26 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0
+   * - R23a
+     - fd06686 (from the tree step on; R22's placement)
+     - detailed route, stopped
+     - -
+     - -223.3 (flow, end of global route)
+     - -24.6 (flow, end of global route)
+     - -
+     - 0
+     - -
+     - die 243.2 x 175.0
+   * - R23b
+     - e40ac6a (from global route on; R22's placement, R23a's tree step)
+     - GDS, sign-off, own checks
+     - 88,425 routed
+     - +10.7 (sign-off)
+     - 0 (sign-off)
+     - +3.4 (FF, internal); -4.7 (FF, shift, DAQ outputs)
+     - 0
+     - 0
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -277,5 +297,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r15_clean_signoff.rst``, ``r16_closure_attempts.rst`` (R16, R16a to
 R16c and the ECO versions), ``r17_release.rst``,
 ``r18_closure_attempts.rst`` (R18, R18a to R18c and the ECO versions),
-``r19_release.rst`` (R19 and R19b), ``r20_r22_release.rst`` (R20 to R22). R10 ran beside
+``r19_release.rst`` (R19 and R19b), ``r20_r22_release.rst`` (R20 to R22),
+``r23_release.rst`` (R23a and R23b). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

@@ -9,52 +9,54 @@ keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
 **Nothing is signed off yet.** Release 1.0 is run R17, one `make signoff`
 from a clean checkout of commit 86c972a, with the verdict SIGNOFF FAIL
-(`runs/r17_release.rst`). The latest run is R22, `make signoff` on a clone
-of commit 02c1b7f that kept the synthesis, floorplan and placement of R21
-(a clean `make route` of commit 487ffd6, whose inputs 02c1b7f does not
-change) (`runs/r20_r22_release.rst`). Its verdict is **SIGNOFF FAIL**:
-setup, port skew, routing, DRC, LVS and gate-level simulation pass; one
-hold path at FF and three clock pins' slew fail, and signal slew on 15 pins
-and the record stand open in `signoff/pending`, as do, among the own
+(`runs/r17_release.rst`). The latest run is R23b, `make signoff` on a clone
+of commit e40ac6a that kept R22's synthesis, floorplan and placement and
+R23a's tree step (whose inputs e40ac6a does not change)
+(`runs/r23_release.rst`). Its verdict is **SIGNOFF FAIL**: setup, internal
+hold, clock-pin slew, routing, DRC, LVS and gate-level simulation pass;
+DAQ output hold in shift mode at FF (-4.7 ps) and one port register's
+clock (56.8 ps from the mean) fail, and signal slew (one pin at SS, 36 at
+FF) and the record stand open in `signoff/pending`, as do, among the own
 checks, the clock tree's insertion and skew (section Status).
 
-![Routed layout of R22](runs/r22_route_small.png)
+![Routed layout of R23b](runs/r23_route_small.png)
 
-Routed layout of R22 (commit 02c1b7f): flops coloured by unit (blue energy
+Routed layout of R23b (commit e40ac6a): flops coloured by unit (blue energy
 lanes, orange tag lanes, green crossbar, red builders, brown classifier,
 pink ring, grey readout, olive sequencer, cyan map), other cells light
 grey, macros framed, PLL keep-out in red. A larger picture is
-`runs/r22_route.png`.
+`runs/r23_route.png`.
 
 ## Targets and results
 
-Every figure is from R22 (commit 02c1b7f) unless the row says otherwise.
+Every figure is from R23b (commit e40ac6a) unless the row says otherwise.
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +10.9 ps (+158.4 ps at TT, +220.1 ps at FF) | sign-off |
-| hold, every mode and corner | 0 | missed by 8.2 ps at FF on one scan path in `func` and `shift` (R19b: met, +7.4 ps); +24.0 ps at SS, +17.6 ps at TT; output hold met | sign-off |
+| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +10.7 ps (+178.5 ps at TT, +238.8 ps at FF) | sign-off |
+| hold, every mode and corner | 0 | internal hold met (+3.4 ps at FF, +16.5 ps at SS, +14.5 ps at TT in `func`); DAQ output hold in `shift` missed by 4.7 ps at FF on 7 outputs (R22: met) | sign-off |
 | first alignment read to last primitive out | at most 36 cycles | 31 cycles (`FIGURE latency_cycles`) | bench `test=workload` |
 | cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload` |
-| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 458.7 ps max at SS (mean 378.6 ps), missed (best R17 428.4 ps); cfg_clk 389.6 ps | `make clock-report` |
-| skew per domain | 80 ps | core_clk 113.7 ps (SS) and 118.1 ps (FF), missed (R19b 139.4 ps); cfg_clk 36.4 ps; daq_clk 14.0 ps | `make clock-report` |
-| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 11.7 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 41.0 ps, at FF) | `make clock-report` |
-| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | met, 28.3 ps at SS, 25.1 ps at TT, 30.5 ps at FF (R19b: 53.8 ps); `cfg_clk` 12.8 ps at SS | sign-off |
-| clock-pin slew at TT | 60 ps | 117.6 ps on 3 pins, missed (R19b: 58.0 ps) | sign-off |
-| slew and capacitance | Liberty's | slew 429 ps at SS on 15 pins (limit 320), missed (R19b: 452 ps, 276 pins); capacitance met | sign-off |
-| static IR drop | 2% a rail | 1.58% at 147.7 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
+| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 453.8 ps max at SS (mean 389.6 ps), missed (best R17 428.4 ps); cfg_clk 399.0 ps | `make clock-report` |
+| skew per domain | 80 ps | core_clk 97.9 ps (SS) and 93.5 ps (FF), missed (R22 113.7 ps); cfg_clk 37.4 ps; daq_clk 11.8 ps | `make clock-report` |
+| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 11.1 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 29.6 ps, at FF) | `make clock-report` |
+| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | missed on one of 893 registers, `u_map/entry[117]`: 56.8 ps at SS, 49.5 ps at TT; met at FF (R22: 28.3 ps at SS) | sign-off |
+| clock-pin slew at TT | 60 ps | met, 41.2 ps (R22: 117.6 ps on 3 pins) | sign-off |
+| slew and capacitance | Liberty's | slew missed: 362 ps at SS on one pin, the DAQ clock multiplexer's select (limit 320); 36 pins at FF at up to 330.3 ps; met at TT (R22: 429 ps, 15 pins at SS); capacitance met | sign-off |
+| static IR drop | 2% a rail | 1.59% at 148.5 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
 | SRAM macros | 21 | 21 | floorplan |
 | starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | `scripts/check_floorplan.tcl` |
 | die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 | sign-off `goals` |
-| SLVT share | at most 28% | 9.0% of cells | `scripts/check_cells.tcl` |
+| SLVT share | at most 28% | 9.6% of cells | `scripts/check_cells.tcl` |
 | coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
-standard cells, and R22 places 87,991 with the clock tree, hold and repair
-buffers (R17: 77,513; the hold margin of 25 ps adds 7,425 hold buffers at
-the tree step, and the slew margin at global route 1,201 buffers), besides
+standard cells, and R23b places 88,425 with the clock tree, hold and repair
+buffers (R17: 77,513; R22: 87,991, with 7,425 hold buffers at the tree
+step, where R23b's hold repair took 761 larger ones to the same area
+limit; the slew margin at global route adds about 1,200 buffers), besides
 the 21 macros. A hierarchical count of the frozen RTL puts
 53% of the logic in two places: the eight tag lanes, whose eight-word
 overflow FIFOs are built from flops, and the crossbar, whose selects ASAP7
@@ -79,21 +81,25 @@ RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
 commits changed the flow, constraints, testbench and checks only.
 
 Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL; `runs/r17_release.rst`).
-The latest run is R22 (`runs/r20_r22_release.rst`), `make signoff` at 14
-threads on a clone of commit 02c1b7f that kept R21's synthesis, floorplan
-and placement (a clean `make route` of commit 487ffd6 at 8 threads, whose
-inputs 02c1b7f does not change). Against R19b (`runs/r19_release.rst`) it
-adds a 35% slew margin to the second design repair at global route and
-balances the clock tree's tap groups once more on the global route's
-parasitics. R22's sign-off passes 24 checks; hold fails by 8.2 ps at FF on
-one scan path and clock-pin slew by 57.6 ps on three pins, and signal slew
-and the record stay open. Its own checks: ECO, floorplan and scan targets,
-SLVT share, the four-state reset on RTL and netlist and the scan shift
-through all 16 chains pass; the clock report and the two listed bench
-misses stand open. With `signoff/pending` brought to R22 afterwards, a
-run of the slack, clocks, electrical and record checks alone on R22's
-database reads all four OPEN. R20 (a wider trunk rule, stopped in detailed
-routing) and R21 (stopped in global routing) are in the same record.
+The latest run is R23b (`runs/r23_release.rst`), `make signoff` at 14
+threads on a clone of commit e40ac6a that kept R22's synthesis, floorplan
+and placement and R23a's tree step (whose inputs e40ac6a does not change).
+Against R22 (`runs/r20_r22_release.rst`) the tree step also splits a leaf
+whose sinks stand on both sides of a macro (134 leaf nets split, R22 18),
+the global route reports slews against their aims, and the ECO patches
+with new cells and a new detailed route what threshold-voltage swaps
+cannot mend (76 hold delay cells and 12 slew buffers in R23b), then swaps
+again. R23b's sign-off passes 24 checks, as R22's: internal hold, clock-pin
+slew and setup pass; DAQ output hold in shift mode at FF (-4.7 ps) and one
+port register's clock (56.8 ps from the mean at SS) fail, the rows for the
+closed hold and clock-pin slew misses went stale, and signal slew and the
+record stay open. `signoff/pending` is brought to R23b afterwards. Its own
+checks: ECO, floorplan and scan targets, SLVT share, the four-state reset
+on RTL and netlist and the scan shift through all 16 chains pass; the
+clock report (core_clk insertion 453.8 ps, skew 97.9 ps at SS) and the
+two listed bench misses stand open. R23a (signal nets split inside the
+incremental global route, which ended 223 ps short of setup; stopped) is
+in the same record.
 
 Closed:
 
@@ -107,57 +113,61 @@ Closed:
   together from a random start; coverage and mutants in the test command.
   `NB` of 5 and 6 simulated by `scripts/bench.sh` on copies of `tcc_top`
   (all runs pass; 22 and 21 cycles a crossing). Gate-level runs of both
-  netlists pass every run from random and all-ones starts (R22).
-- Setup: met at every corner in R22 (+10.9 ps at SS; R17 -55.9 ps). The
-  misses came from clock skew on the crossbar paths (101.5 ps on R17's worst
-  path); the ECO now swaps the cells on the paths under 10 ps to SLVT under
-  a hold guard, which moves no cell and no wire (`runs/r18_closure_attempts.rst`).
-- Port skew: met at every corner (28.3 ps at SS against 47.2 ps; R19b
-  53.8 ps). The energy lanes' port registers behind the west alignment
-  tap came some 40 ps after the mean of all port registers on the global
-  route's parasitics, which the tree step's placement estimates do not
-  show; the tap groups are balanced once more after global routing
-  (`runs/r20_r22_release.rst`). `cfg_clk` port skew 12.8 ps (R19b 94.4 ps,
-  from its gate tap split as a leaf; fixed in c62a8dc).
+  netlists pass every run from random and all-ones starts (R23b).
+- Setup: met at every corner in R22 and R23b (+10.7 ps at SS in R23b;
+  R17 -55.9 ps). The misses came from clock skew on the crossbar paths
+  (101.5 ps on R17's worst path); the ECO swaps the cells on the paths
+  under 10 ps to SLVT under a hold guard (`runs/r18_closure_attempts.rst`).
+- Internal hold: met at every corner in R23b (+3.4 ps at FF; R22 -8.2 ps
+  on one scan path). The ECO's first pass now gives each endpoint under
+  5 ps an HB1xp67 delay cell (76 in R23b) and routes the design again
+  (`runs/r23_release.rst`).
+- Clock-pin slew: met in R23b (41.2 ps at TT; R22 117.6 ps on three pins
+  of a leaf that reached across an energy SRAM). The tree step splits a
+  leaf at a macro that stands between its sinks.
+- Port skew of `cfg_clk` (12.8 ps in R22; fixed in c62a8dc), and of
+  `core_clk` in R22 (28.3 ps at SS, from a second balance of the tap groups
+  on the global route's parasitics, `runs/r20_r22_release.rst`).
 - Shift mode: configuration and DAQ roots aligned on `scan_clk` before a
-  shift hold repair of its own; output hold in `shift` met.
-- Capacitance met; routing, DRC and LVS clean after the ECO (R22).
+  shift hold repair of its own; internal hold in `shift` met.
+- Capacitance met; routing, DRC and LVS clean after the ECO's new route
+  (R23b).
 - PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
   in the abstract (`runs/r16_closure_attempts.rst`).
 - Hand-off views from `make views`: GDS, LEF, Liberty at SS, TT and FF (one
   corner a session, no driving cell), netlists with and without physical
   cells, SPEF, a flat SDC for each mode and corner, each written with its
   corner alone loaded, and the clock report (`runs/views_readback.rst`,
-  `runs/r22_clock_report.txt`).
+  `runs/r23_clock_report.txt`).
 
-Open (each stands in `signoff/pending` with its R22 figure):
+Open (each stands in `signoff/pending` with its R23b figure):
 
-- Hold: -8.2 ps at FF in `func` and `shift` on one scan link,
-  `u_sequencer/queue_tail[4]` to `g_energy[4].u_align/framing_drop`
-  (R19b +7.4 ps). Its capture leaf buffer drives five pins with 89.6 ps of
-  cell delay at FF through its routed net, and the ECO can swap threshold
-  voltages only, while the path's hold buffers are already of the slowest
-  flavour.
-- Clock-pin slew: 117.6 ps at TT on three pins (limit 60; R19b 58.0 ps),
-  the registers west of the west macro column on a leaf net whose sinks
-  stand on both sides of the column, 44 um of half-perimeter, under the
-  60 um at which the tree step splits a leaf.
-- Signal slew: 429 ps at SS on 15 pins (limit 320; R19b 452 ps on 276,
-  R17 633 ps on 547). The second design repair at global route now aims
-  35% under the limit, since routed wires on the placement buffer trees
-  read up to 1.5 times the estimated slew; 13 pins are left on those trees
-  and two on the DAQ clock multiplexer's select inputs.
-- `core_clk` insertion 458.7 ps and skew 113.7 ps at SS (R17 428.4 and
-  116.6, R19b 446.1 and 139.4). The alignment taps set the balancing
-  target, and the routed trunk legs to the west alignment tap come later
-  still. Four tree variants were tried at the tree step (R16a, kept; R16b,
-  R16c and R18a, eight alignment taps, rejected), a trunk rule of twice the
-  width broke the kit's width tables (R20), and the balance at global
-  route took skew to 113.7 ps; this target stands with its best figures,
-  R17's insertion of 428.4 ps and R22's skew.
-- The ECO's routed versions that lay only the changed nets again failed
-  in the router (`runs/r18_closure_attempts.rst`); slew and hold misses
-  after routing can not be repaired there.
+- DAQ output hold in `shift` at FF: -4.7 ps on seven outputs, worst
+  `u_readout/daq_data[21]` to `daq_data[21]` (met in R22). The ECO's hold
+  patch takes internal endpoints only; the paths were not traced.
+- Port skew: one of 893 `core_clk` port registers, `u_map/entry[117]`,
+  56.8 ps after the mean at SS and 49.5 ps at TT (limit 47.2; R22 28.3
+  ps). Its leaf moved with the tree step's splits at the macros; not
+  traced further.
+- Signal slew: 362 ps at SS on the DAQ clock multiplexer's select (limit
+  320; R22 429 ps on 15 pins), and 36 scan-enable pins of the readout FIFO
+  at up to 330.3 ps at FF, which met the limit in R22; met at TT. The ECO's
+  patch, aimed at 300 ps in the flow's two-corner view, did not take these
+  nets; the FF pins were not traced.
+- `core_clk` insertion 453.8 ps and skew 97.9 ps at SS (93.5 ps at FF) in
+  R23b (R17 428.4 and 116.6, R22 458.7 and 113.7). The alignment taps set
+  the balancing target, and the routed trunk legs to the west alignment
+  tap come later still. Four tree variants were tried at the tree step
+  (R16a, kept; R16b, R16c and R18a, eight alignment taps, rejected), a
+  trunk rule of twice the width broke the kit's width tables (R20), the
+  balance at global route took skew to 113.7 ps (R22) and the leaf splits
+  at the macros to 97.9 ps (R23b); this target stands with its best
+  figures, R17's insertion of 428.4 ps and R23b's skew.
+- The ECO's new detailed route costs setup: 9.3 ps on the flow's worst
+  path in R23b, 10.0 ps in the trial on R22's database; sign-off still
+  read +10.7 ps at SS. The flow's two-corner view read -48.9 ps after the
+  ECO, against sign-off's +10.7 ps on the same database; the difference
+  was not traced.
 - `runs/signoff.csv` is written by a whole run with `--record` once
   everything else passes.
 - Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
