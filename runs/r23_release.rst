@@ -272,3 +272,20 @@ FIFO at 330 ps at FF, pins that met the limit in R22. Not traced in this run:
 why the map register comes late (the tree step's leaf splits moved the
 map's leaves), why the scan-enable tree is slower at FF than at SS, and the
 DAQ output hold paths.
+
+Own checks of R23b (``scripts/own_checks.sh``): ECO, floorplan and scan
+targets, SLVT share (9.6% of 88,425 cells), the four-state reset on RTL
+and netlist and the scan shift through all 16 chains pass; the clock
+report (``core_clk`` insertion 453.8 ps and skew 97.9 ps at SS, 93.5 ps at
+FF; ``runs/r23_clock_report.txt``) and the two listed bench misses stand
+open in ``signoff/pending``.
+
+``signoff/pending`` was brought to R23b after the run: the rows of the
+closed hold and clock-pin slew misses went out, rows for the DAQ output
+hold and the port register came in, and the slew and clock report rows
+took R23b's figures.
+
+Not done in R23: the DAQ output hold paths, the late map register and the
+readout FIFO's scan-enable slew at FF were not traced; the ECO's slew
+patch aims in the flow's two-corner view, which read 64 pins over 300 ps
+after it, and sign-off's per-corner view was not compared pin by pin.
