@@ -283,7 +283,9 @@ open in ``signoff/pending``.
 ``signoff/pending`` was brought to R23b after the run: the rows of the
 closed hold and clock-pin slew misses went out, rows for the DAQ output
 hold and the port register came in, and the slew and clock report rows
-took R23b's figures.
+took R23b's figures. With those rows, ``signoff run --only
+slack,clocks,electrical,record`` on R23b's database reads all four OPEN
+(``SIGNOFF PARTIAL``, no stale row).
 
 Not done in R23: the DAQ output hold paths, the late map register and the
 readout FIFO's scan-enable slew at FF were not traced; the ECO's slew

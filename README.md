@@ -93,7 +93,9 @@ again. R23b's sign-off passes 24 checks, as R22's: internal hold, clock-pin
 slew and setup pass; DAQ output hold in shift mode at FF (-4.7 ps) and one
 port register's clock (56.8 ps from the mean at SS) fail, the rows for the
 closed hold and clock-pin slew misses went stale, and signal slew and the
-record stay open. `signoff/pending` is brought to R23b afterwards. Its own
+record stay open. With `signoff/pending` brought to R23b afterwards, a run
+of the slack, clocks, electrical and record checks alone on R23b's
+database reads all four OPEN. Its own
 checks: ECO, floorplan and scan targets, SLVT share, the four-state reset
 on RTL and netlist and the scan shift through all 16 chains pass; the
 clock report (core_clk insertion 453.8 ps, skew 97.9 ps at SS) and the
