@@ -287,7 +287,14 @@ took R23b's figures. With those rows, ``signoff run --only
 slack,clocks,electrical,record`` on R23b's database reads all four OPEN
 (``SIGNOFF PARTIAL``, no stale row).
 
-Not done in R23: the DAQ output hold paths, the late map register and the
-readout FIFO's scan-enable slew at FF were not traced; the ECO's slew
+DAQ output hold in shift (sign-off's report, FF): ``daq_data[21]`` is
+launched by a DAQ register clocked at 184.5 ps, through the shift step's
+delay chain on the DAQ root, and its output budget counts from the
+reference register ``u_readout/event_number_q[5]`` on the ring tap,
+clocked at 233.4 ps; the output arrives at 236.7 ps against 241.4 ps
+required. The ring tap's clock came later in R23b (seven balancing
+delay buffers ahead of it), and the shift step aligns the DAQ root to
+``scan_clk`` before that. Not done in R23: a fix for it; the late map
+register and the readout FIFO's scan-enable slew at FF were not traced; the ECO's slew
 patch aims in the flow's two-corner view, which read 64 pins over 300 ps
 after it, and sign-off's per-corner view was not compared pin by pin.

@@ -145,8 +145,11 @@ Closed:
 Open (each stands in `signoff/pending` with its R23b figure):
 
 - DAQ output hold in `shift` at FF: -4.7 ps on seven outputs, worst
-  `u_readout/daq_data[21]` to `daq_data[21]` (met in R22). The ECO's hold
-  patch takes internal endpoints only; the paths were not traced.
+  `u_readout/daq_data[21]` to `daq_data[21]` (met in R22). In shift the
+  DAQ registers are clocked at 184.5 ps at FF, and the output budget
+  counts from the ring tap's reference register at 233.4 ps, which came
+  later with R23b's balancing; the ECO's hold patch takes internal
+  endpoints only.
 - Port skew: one of 893 `core_clk` port registers, `u_map/entry[117]`,
   56.8 ps after the mean at SS and 49.5 ps at TT (limit 47.2; R22 28.3
   ps). Its leaf moved with the tree step's splits at the macros; not
