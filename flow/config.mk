@@ -164,6 +164,21 @@ export TCC_ECO_SLEW         = 300
 export TCC_ECO_HOLD_AIM     = 5
 export TCC_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export TCC_ECO_CLOCK_SLEW   = 60
+# Signal nets of TCC_ECO_WIDE_FANOUT loads or more are split from a lower
+# aim (ps, any corner), since the first pass's new detailed route moved
+# such a net's slew by 68 ps in R23b; their buffer is a stronger one
+export TCC_ECO_WIDE_FANOUT = 48
+export TCC_ECO_WIDE_SLEW   = 240
+export TCC_ECO_WIDE_BUFFER = BUFx12f_ASAP7_75t_L
+# Port skew (eco.tcl): a port register later than the mean of the port
+# registers by more than the aim (ps, slow corner; sign-off's limit is 47.2
+# ps) gets a repeater on the first tree net above it whose load is over
+# TCC_ROUTE_TREE_SLEW, if the registers below keep this much hold (ps) on
+# the paths they launch. Ports left out of the port registers: clocks,
+# resets, and inputs held by case analysis.
+export TCC_ECO_PORT_SKEW_AIM   = 35
+export TCC_ECO_PORT_SKEW_GUARD = 30
+export TCC_ECO_PORT_SKIP       = core_clk cfg_clk daq_clk scan_clk cfg_clk_out core_rst_n cfg_rst_n daq_rst_n scan_mode scan_en
 
 # FINISH
 export PRE_FINAL_REPORT_TCL   = $(TCC_FLOW_DIR)/scripts/final_layers.tcl

@@ -35,7 +35,8 @@ FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,floorplan_size.t
 FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl clock_cluster.tcl place_region.tcl)
 FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl clock_balance.tcl cts_repair.tcl shift_hold.tcl mode_report.tcl) $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl clock_balance.tcl slew_split.tcl route_repair.tcl stage_report.tcl)
-FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco.tcl clock_balance.tcl slew_split.tcl) $(FLOW_ROOT)/flow/constraints/tcc_func.sdc
+FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco_shift.tcl eco_clock.tcl eco.tcl clock_balance.tcl slew_split.tcl) \
+                         $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl) $(FLOW_ROOT)/flow/power/feeds.toml $(FLOW_ROOT)/signoff/tcc.limits.toml
 FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
 
@@ -119,7 +120,9 @@ $(FLOW_ROUTE_STAMP): | $(FLOW_CTS_STAMP)
 
 # ECO
 # The last misses are repaired on the routed database with its extracted
-# parasitics, in two passes (eco.tcl): threshold-voltage swaps, and where
+# parasitics: the shift alignment of the configuration and DAQ roots
+# (eco_shift.tcl, at the fast corner alone), then two passes (eco.tcl):
+# threshold-voltage swaps, and where
 # swaps cannot mend a miss, new cells and a new detailed route; then swaps
 # again on a new extraction. The step reads the router's database and
 # replaces the stage's result. Should it fail, the router's database goes
@@ -131,6 +134,8 @@ eco: $(FLOW_ECO_STAMP)
 $(FLOW_ECO_STAMP): | $(FLOW_ROUTE_STAMP)
 	rm -f $(call flow_later,6) $(FLOW_ECO_FAILED)
 	{ TCC_ECO_PASS=1 $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift CORNERS=fast \
+	       TCC_SHIFT_SDC_FILE=$(FLOW_ROOT)/flow/constraints/tcc_shift.sdc \
 	  && TCC_ECO_PASS=1 $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  && TCC_ECO_PASS=2 $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
 	  && TCC_ECO_PASS=2 $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco; } \

@@ -7,7 +7,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # and a new detailed route. The second pass reads the first's database and
 # a new extraction of it, and swaps threshold voltages only.
 set pass $::env(TCC_ECO_PASS)
-set input [expr {$pass == 1 ? "5_3_fillcell.odb" : "5_4_eco_patched.odb"}]
+# The first pass reads the router's database after the shift alignment
+# (eco_shift.tcl), which swaps threshold voltages only.
+set input [expr {$pass == 1 ? "5_4_eco_shift.odb" : "5_4_eco_patched.odb"}]
 set output [expr {$pass == 1 ? "5_4_eco_patched.odb" : "5_route.odb"}]
 set spef [expr {$pass == 1 ? "5_4_eco_before.spef" : "5_5_eco_after.spef"}]
 read_db $::env(RESULTS_DIR)/$input
@@ -153,6 +155,132 @@ read_parasitics
 puts [format "ECO: %d input pins over %s ps of slew, %d drivers swapped, %d kept for hold, %d pins over it after" \
   [llength $pins] $::env(TCC_ECO_SLEW) [dict size $swaps] $held [llength [slow_inputs $::env(TCC_ECO_SLEW)]]]
 
+# NETS FROM INPUT PORTS
+# The slew split (slew_split.tcl) leaves out nets with a port. A net that
+# an input port drives with no buffer between (scan_mode, held by case
+# analysis in each mode and so left alone by the port buffering) reached
+# the DAQ clock multiplexer's select 190 um away at 362 ps in R23b, over
+# the limit of 320 ps. Such nets are listed here: {net bterm over}.
+proc port_slew_nets {aim} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT" || [split_is_clock $net]} continue
+    set over {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set over {}; break }
+      if {[$iterm isInputSignal] && [split_slew $iterm] > $aim} { lappend over $iterm }
+    }
+    if {[llength $over]} { lappend found [list $net [lindex $bterms 0] $over] }
+  }
+  return $found
+}
+
+# PORT SKEW
+# Sign-off wants the registers at the ports clocked near their mean. In
+# R23b one, u_map/entry[117] (the tail of a scan chain), came 56.8 ps after
+# the mean at SS (limit 47.2): its clock gate's delay buffer stands 100 um
+# from the region's gate tap, and the tap's net reached it and four other
+# far loads at 155 to 162 ps of slew, against the tree aim of 120 ps. Here
+# each port register later than the mean by more than the aim is traced up
+# its tree, through buffers and gates, to the first tree pin over the tree
+# aim; that net's loads over the aim get a repeater of the driver's cell
+# half way to them. The registers below those loads must keep hold at the
+# guard on the paths they launch, since they are clocked earlier after.
+# Port registers: the endpoints of the data inputs and the startpoints of
+# the outputs, ports named in TCC_ECO_PORT_SKIP left out (clocks, resets,
+# and the mode and enable inputs held by case analysis).
+proc port_register_clocks {} {
+  set skip [get_ports $::env(TCC_ECO_PORT_SKIP)]
+  set skipped {}
+  foreach port $skip { dict set skipped [get_full_name $port] 1 }
+  set inputs [lmap port [all_inputs] { expr {[dict exists $skipped [get_full_name $port]] ? [continue] : $port }}]
+  set outputs [lmap port [all_outputs] { expr {[dict exists $skipped [get_full_name $port]] ? [continue] : $port }}]
+  set clocks {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} continue
+    set clock [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock ne ""} { dict set clocks [get_full_name $clock] $clock }
+  }
+  return [dict values $clocks]
+}
+
+proc sta_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0
+}
+
+# {net driver_iterm over register} for each late port register's first
+# tree net over the aim
+proc port_skew_nets {} {
+  set block [ord::get_db_block]
+  set clocks [port_register_clocks]
+  set arrivals {}
+  foreach pin $clocks {
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne "" && ![string match -nocase *inf* $time]} { lappend arrivals [list $pin $time] }
+  }
+  if {![llength $arrivals]} { utl::error FLW 977 "ECO: no port register with a clock arrival" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+  set found {}
+  set taken {}
+  set late 0
+  foreach entry $arrivals {
+    lassign $entry clock time
+    if {$time - $mean <= $::env(TCC_ECO_PORT_SKEW_AIM)} continue
+    incr late
+    set register [get_full_name [$clock instance]]
+    puts [format "ECO: port register %s clocked %.1f ps after the mean of %d (%.1f ps)" $register [expr {$time - $mean}] \
+      [llength $arrivals] $mean]
+    # Up the tree to the first tree pin over the aim
+    set pin $clock
+    set load ""
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [sta_driver $pin]
+      if {$driver eq "" || [$driver is_top_level_port]} break
+      set cell [$driver instance]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set pin [get_pins [get_full_name $cell]/A]
+      } elseif {[string match ICG* $master]} {
+        set pin [get_pins [get_full_name $cell]/CLK]
+      } else break
+      if {[get_property $pin slew_max] > $::env(TCC_ROUTE_TREE_SLEW)} { set load $pin; break }
+    }
+    if {$load eq ""} { puts "ECO: port register $register, no tree pin over $::env(TCC_ROUTE_TREE_SLEW) ps above it"; continue }
+    set net [$block findNet [get_full_name [get_nets -of_objects $load]]]
+    if {[dict exists $taken [$net getName]]} continue
+    dict set taken [$net getName] 1
+    set driver_iterm ""
+    set over {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver_iterm $iterm; continue }
+      if {[$iterm isInputSignal] && ![split_is_sink $iterm] && [split_slew $iterm] > $::env(TCC_ROUTE_TREE_SLEW)} { lappend over $iterm }
+    }
+    if {$driver_iterm eq "" || [llength [$net getBTerms]]} continue
+    # Hold guard on the registers below the loads
+    set worst 1e9
+    foreach iterm $over {
+      foreach sink [clocked_below [$iterm getInst]] {
+        set slack [get_property $sink slack_min]
+        if {$slack ne "" && ![string match -nocase *inf* $slack]} { set worst [expr {min($worst, $slack)}] }
+      }
+    }
+    if {$worst < $::env(TCC_ECO_PORT_SKEW_GUARD)} {
+      puts [format "ECO: port register %s, %s kept: hold %.1f ps below its loads" $register [$net getName] $worst]
+      continue
+    }
+    puts [format "ECO: port register %s, %d loads of %s over %s ps, hold %.1f ps below them" $register [llength $over] \
+      [$net getName] $::env(TCC_ROUTE_TREE_SLEW) $worst]
+    lappend found [list $net $driver_iterm $over $register]
+  }
+  puts [format "ECO: %d port registers, mean clock arrival %.1f ps, %d later than the mean by over %s ps" \
+    [llength $arrivals] $mean $late $::env(TCC_ECO_PORT_SKEW_AIM)]
+  return $found
+}
+
 # PATCH (first pass only)
 # What a swap cannot mend is patched with new cells: a delay cell ahead of
 # each endpoint under the hold aim, a buffer ahead of the loads of a signal
@@ -169,6 +297,7 @@ set patched 0
 if {$pass == 1} {
   source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
   source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
+  source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
   set dbu [$block getDbUnitsPerMicron]
   set hold_ends {}
   foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
@@ -185,17 +314,49 @@ if {$pass == 1} {
     lassign $entry net driver over loads clock
     expr {$clock ? $entry : [continue]}
   }]
+  # Wide nets: a signal net of many loads over the lower aim. The first
+  # pass routes every net again, and in R23b that took a scan-enable net of
+  # 102 loads from 262 ps at the fast corner before it to 330 ps at
+  # sign-off, over the limit of 320 ps.
+  set split_names {}
+  foreach entry $slew_nets { dict set split_names [[lindex $entry 0] getName] 1 }
+  set wide_nets [lmap entry [split_candidates 1e9 1e9 $::env(TCC_ECO_WIDE_SLEW)] {
+    lassign $entry net driver over loads clock
+    expr {$clock || [llength $loads] < $::env(TCC_ECO_WIDE_FANOUT) || [dict exists $split_names [$net getName]] ? [continue] : $entry}
+  }]
+  set port_nets [port_slew_nets $::env(TCC_ECO_SLEW)]
+  set tree_nets [port_skew_nets]
   puts [format "ECO: %d hold endpoints under %s ps, %d signal nets over %s ps of slew, %d clock nets with sinks over %s ps" \
     [llength $hold_ends] $::env(TCC_ECO_HOLD_AIM) [llength $slew_nets] $::env(TCC_ECO_SLEW) \
     [llength $clock_nets] $::env(TCC_ECO_CLOCK_SLEW)]
+  puts [format "ECO: %d nets of %s loads or more over %s ps, %d nets from input ports over %s ps of slew, %d tree nets ahead of late port registers" \
+    [llength $wide_nets] $::env(TCC_ECO_WIDE_FANOUT) $::env(TCC_ECO_WIDE_SLEW) [llength $port_nets] $::env(TCC_ECO_SLEW) [llength $tree_nets]]
 }
-if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $clock_nets]} {
+if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_nets] + [llength $clock_nets] + [llength $port_nets] + [llength $tree_nets]} {
   set patched 1
   remove_fillers
   global_route -start_incremental
   detailed_placement
   set old_cells {}
   foreach inst [$block getInsts] { lappend old_cells $inst }
+
+  # Port skew: a repeater of the tree net's driver, half way between it and
+  # its loads over the tree aim, ahead of the hold patch so that the hold
+  # patch times the earlier clock
+  set index 0
+  foreach entry $tree_nets {
+    lassign $entry net driver over register
+    incr index
+    lassign [split_mean $over] x y
+    lassign [split_centre $driver] driver_x driver_y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+    insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [sta::find_net [$net getName]] \
+      -load_pins [lmap iterm $over {sta_pin $iterm}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_tree_$index -net_name eco_tree_net_$index
+    puts "ECO: port skew $register, [llength $over] loads of [$net getName] behind a repeater"
+  }
 
   # Hold: the smallest delay cell that brings the endpoint to the aim, as
   # long as its setup keeps the ECO's setup margin
@@ -233,6 +394,36 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $clock_
     incr ::split_index
     split_signal_net $net $driver $over $loads eco_$::split_index
     puts "ECO: slew [$net getName], [llength $over] of [llength $loads] loads behind a buffer"
+  }
+
+  # Wide nets: a stronger buffer at the centre of the loads over the aim
+  set index 0
+  foreach entry $wide_nets {
+    lassign $entry net driver over loads clock
+    incr index
+    lassign [split_mean $over] x y
+    insert_buffer -buffer_cell $::env(TCC_ECO_WIDE_BUFFER) -net [sta::find_net [$net getName]] \
+      -load_pins [lmap iterm $over {sta_pin $iterm}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_wide_$index -net_name eco_wide_net_$index
+    puts "ECO: slew [$net getName], [llength $over] of [llength $loads] loads behind a buffer"
+  }
+
+  # Slew on nets that an input port drives: a buffer half way between the
+  # port and the loads over the aim
+  set index 0
+  foreach entry $port_nets {
+    lassign $entry net bterm over
+    incr index
+    lassign [split_mean $over] x y
+    set box [$bterm getBBox]
+    set x [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2}]
+    set y [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 2}]
+    insert_buffer -buffer_cell $::env(TCC_ROUTE_SPLIT_BUFFER) -net [sta::find_net [$net getName]] \
+      -load_pins [lmap iterm $over {sta_pin $iterm}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_port_$index -net_name eco_port_net_$index
+    puts "ECO: slew [$net getName], [llength $over] loads of the port behind a buffer"
   }
 
   # Clock: a copy of the leaf driver takes the sinks over the aim, or the
@@ -322,6 +513,16 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $clock_
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
+}
+
+# Second pass: what stands after the ECO, for the log
+if {$pass == 2} {
+  source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
+  source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
+  source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
+  split_report "after the ECO" $::env(TCC_ECO_CLOCK_SLEW) $::env(TCC_ROUTE_TREE_SLEW) $::env(TCC_ECO_SLEW)
+  puts "ECO: [llength [port_slew_nets $::env(TCC_ECO_SLEW)]] nets from input ports over $::env(TCC_ECO_SLEW) ps of slew after the ECO"
+  port_skew_nets
 }
 
 unset_path_exceptions -hold -from $axi_ports
