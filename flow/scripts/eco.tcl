@@ -180,14 +180,20 @@ proc port_slew_nets {aim} {
 # PORT SKEW
 # Sign-off wants the registers at the ports clocked near their mean. In
 # R23b one, u_map/entry[117] (the tail of a scan chain), came 56.8 ps after
-# the mean at SS (limit 47.2): its clock gate's delay buffer stands 100 um
-# from the region's gate tap, and the tap's net reached it and four other
-# far loads at 155 to 162 ps of slew, against the tree aim of 120 ps. Here
-# each port register later than the mean by more than the aim is traced up
-# its tree, through buffers and gates, to the first tree pin over the tree
-# aim; that net's loads over the aim get a repeater of the driver's cell
-# half way to them. The registers below those loads must keep hold at the
-# guard on the paths they launch, since they are clocked earlier after.
+# the mean at SS (limit 47.2): its clock gate's balancing delay buffer
+# (clock_delay20393, a BUFx2 placed by the tree step on placement
+# estimates) stands 100 um from the region's gate tap, and the tap's net
+# reached it and four other far loads at 155 to 162 ps of slew, against the
+# tree aim of 120 ps; the BUFx2 took 34 ps on that slew. Here each port
+# register later than the mean by more than the aim is traced up its tree,
+# through buffers and gates, to the first tree pin over the tree aim; that
+# net's loads over the aim get a repeater of the driver's cell at their
+# centre, and if the pin is a balancing delay buffer (clock_delay*) with a
+# single load, that buffer is taken out, since its branch is already later
+# than the mean. A repeater half way to the loads with the delay buffer
+# kept (trial R24t) brought the slew under the aim and the register 6 ps
+# later. The registers below the loads must keep hold at the guard on the
+# paths they launch, since they are clocked earlier after.
 # Port registers: the endpoints of the data inputs and the startpoints of
 # the outputs, ports named in TCC_ECO_PORT_SKIP left out (clocks, resets,
 # and the mode and enable inputs held by case analysis).
@@ -212,8 +218,9 @@ proc sta_driver {pin} {
   lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0
 }
 
-# {net driver_iterm over register} for each late port register's first
-# tree net over the aim
+# {net driver_iterm over register bypass} for each late port register's
+# first tree net over the aim; bypass names the delay buffer to take out,
+# or is empty
 proc port_skew_nets {} {
   set block [ord::get_db_block]
   set clocks [port_register_clocks]
@@ -272,9 +279,15 @@ proc port_skew_nets {} {
       puts [format "ECO: port register %s, %s kept: hold %.1f ps below its loads" $register [$net getName] $worst]
       continue
     }
-    puts [format "ECO: port register %s, %d loads of %s over %s ps, hold %.1f ps below them" $register [llength $over] \
-      [$net getName] $::env(TCC_ROUTE_TREE_SLEW) $worst]
-    lappend found [list $net $driver_iterm $over $register]
+    set bypass ""
+    set load_inst [$block findInst [get_full_name [$load instance]]]
+    if {[regexp {^clock_delay} [$load_inst getName]] && [regexp {^BUF} [[$load_inst getMaster] getName]]} {
+      set out [[$load_inst findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] == 2 && ![llength [$out getBTerms]]} { set bypass [$load_inst getName] }
+    }
+    puts [format "ECO: port register %s, %d loads of %s over %s ps, hold %.1f ps below them, delay buffer %s out" $register \
+      [llength $over] [$net getName] $::env(TCC_ROUTE_TREE_SLEW) $worst [expr {$bypass eq "" ? "none" : $bypass}]]
+    lappend found [list $net $driver_iterm $over $register $bypass]
   }
   puts [format "ECO: %d port registers, mean clock arrival %.1f ps, %d later than the mean by over %s ps" \
     [llength $arrivals] $mean $late $::env(TCC_ECO_PORT_SKEW_AIM)]
@@ -334,23 +347,24 @@ if {$pass == 1} {
 }
 if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_nets] + [llength $clock_nets] + [llength $port_nets] + [llength $tree_nets]} {
   set patched 1
+  # New clock nets keep to the clock layers of the global route's stage
+  set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
   remove_fillers
   global_route -start_incremental
   detailed_placement
   set old_cells {}
   foreach inst [$block getInsts] { lappend old_cells $inst }
 
-  # Port skew: a repeater of the tree net's driver, half way between it and
-  # its loads over the tree aim, ahead of the hold patch so that the hold
-  # patch times the earlier clock
+  # Port skew: a repeater of the tree net's driver at the centre of its
+  # loads over the tree aim, ahead of the hold patch; the delay buffers go
+  # with the database edits below
   set index 0
+  set bypassed {}
   foreach entry $tree_nets {
-    lassign $entry net driver over register
+    lassign $entry net driver over register bypass
     incr index
+    if {$bypass ne ""} { lappend bypassed $bypass }
     lassign [split_mean $over] x y
-    lassign [split_centre $driver] driver_x driver_y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
     insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [sta::find_net [$net getName]] \
       -load_pins [lmap iterm $over {sta_pin $iterm}] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -388,11 +402,21 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_n
   }
   set_dont_use $delay_cells
 
-  # Slew: one buffer a net, by the rule of the global route's split
+  # Slew: one buffer a net, half way between the driver and the loads over
+  # the aim. The global route's rule (slew_split.tcl) puts the buffer at the
+  # loads' centre when only some are over; in R24t that left a BUFx3 to
+  # drive 60 um of wire to the buffer, whose input read 472 ps at sign-off.
   foreach entry $slew_nets {
     lassign $entry net driver over loads clock
     incr ::split_index
-    split_signal_net $net $driver $over $loads eco_$::split_index
+    lassign [split_mean $over] x y
+    lassign [split_centre $driver] driver_x driver_y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+    insert_buffer -buffer_cell $::env(TCC_ROUTE_SPLIT_BUFFER) -net [sta::find_net [$net getName]] \
+      -load_pins [lmap iterm $over {sta_pin $iterm}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name route_split_eco_$::split_index -net_name route_split_net_eco_$::split_index
     puts "ECO: slew [$net getName], [llength $over] of [llength $loads] loads behind a buffer"
   }
 
@@ -459,6 +483,23 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_n
     $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $copy setPlacementStatus PLACED
     puts "ECO: clock [$net getName], [llength $over] of [llength $loads] sinks to clock_eco_$index"
+  }
+  # Port skew: the delay buffers named above are taken out, their load
+  # joined to their input net
+  foreach name $bypassed {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts "ECO: port skew, delay buffer $name taken out"
   }
   global_connect
 
@@ -530,8 +571,8 @@ unset_path_exceptions -hold -to $axi_ports
 
 # CHECKS
 # A cell may change its threshold voltage and nothing else; the patch adds
-# cells named eco_*, clock_eco_* and route_split_eco_*, and places the
-# fillers again
+# cells named eco_*, clock_eco_* and route_split_eco_*, places the fillers
+# again,
 proc is_filler {name master} {
   expr {[string match FILLER* $master] || [string match DECAP* $master]}
 }
@@ -563,8 +604,16 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-if {$present != [dict size $before] - $fillers_before} {
-  puts "ECO: [expr {[dict size $before] - $fillers_before - $present}] instances fewer"
+# and takes out the port-skew delay buffers it names
+if {![info exists bypassed]} { set bypassed {} }
+foreach name $bypassed {
+  if {![regexp {^clock_delay} $name] || [$block findInst $name] ne "NULL"} {
+    puts "ECO: $name was to be taken out"
+    incr changed
+  }
+}
+if {$present != [dict size $before] - $fillers_before - [llength $bypassed]} {
+  puts "ECO: [expr {[dict size $before] - $fillers_before - [llength $bypassed] - $present}] instances fewer"
   incr changed
 }
 if {$changed} {
