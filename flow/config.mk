@@ -170,8 +170,7 @@ export TCC_ECO_CLOCK_SLEW   = 50
 export TCC_ECO_SHIFT_DOMAINS = daq
 # Signal nets of TCC_ECO_WIDE_FANOUT loads or more are split from a lower
 # aim (ps, any corner), since the first pass's new detailed route moved
-# such a net's slew by 68 ps in R23b. The ECO's signal splits take the
-# buffer below (the global route's split keeps TCC_ROUTE_SPLIT_BUFFER).
+# such a net's slew by 68 ps in R23b; their buffer is a stronger one
 export TCC_ECO_WIDE_FANOUT = 48
 export TCC_ECO_WIDE_SLEW   = 240
 export TCC_ECO_WIDE_BUFFER = BUFx12f_ASAP7_75t_L

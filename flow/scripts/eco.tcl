@@ -402,23 +402,23 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_n
   }
   set_dont_use $delay_cells
 
-  # Slew: a strong buffer beside the driver takes the loads over the aim.
-  # The nets over the aim are mostly placement buffer trees whose BUFx2 or
-  # BUFx3 reaches loads 50 to 100 um apart. A BUFx4 at the loads' centre
-  # (the global route's rule, slew_split.tcl) left the weak driver with
-  # the long wire to it: 472 ps at that buffer's input in R24t. A BUFx4 half
-  # way (R24) left seven nets over the limit, up to 503 ps, with the
-  # buffer's own loads spread over 60 um. The buffer now stands a tenth of
-  # the way from the driver to the loads' centre, so that the weak driver
-  # sees a short wire and the strong buffer drives the long one.
+  # Slew: one buffer a net, half way between the driver and the loads over
+  # the aim. The global route's rule (slew_split.tcl) puts the buffer at the
+  # loads' centre when only some are over; in R24t that left a BUFx3 to
+  # drive 60 um of wire to the buffer, whose input read 472 ps at sign-off.
+  # Half way left four nets over the limit after the new route in R24 (up
+  # to 503 ps at SS); a BUFx12f a tenth of the way from the driver (R24b,
+  # same route) left more, up to 845 ps in the flow's view, where a strong
+  # buffer drove loads 80 um apart on the lower layers. One buffer does not
+  # mend loads spread that far.
   foreach entry $slew_nets {
     lassign $entry net driver over loads clock
     incr ::split_index
     lassign [split_mean $over] x y
     lassign [split_centre $driver] driver_x driver_y
-    set x [expr {$driver_x + ($x - $driver_x) / 10}]
-    set y [expr {$driver_y + ($y - $driver_y) / 10}]
-    insert_buffer -buffer_cell $::env(TCC_ECO_WIDE_BUFFER) -net [sta::find_net [$net getName]] \
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+    insert_buffer -buffer_cell $::env(TCC_ROUTE_SPLIT_BUFFER) -net [sta::find_net [$net getName]] \
       -load_pins [lmap iterm $over {sta_pin $iterm}] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name route_split_eco_$::split_index -net_name route_split_net_eco_$::split_index
