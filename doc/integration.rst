@@ -16,16 +16,17 @@ verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
 run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
 ports is defined in the Osakaite-TCC interface note.
 
-The latest run, R23b (``runs/r23_release.rst``), has the same
+The latest run, R24 (``runs/r24_release.rst``; a clean checkout of commit
+c9b0c20 to route, commit b84f468 from the ECO on), has the same
 floorplan, pins and grid, and is not signed off either (SIGNOFF FAIL).
 Where it differs from R17 for a level that places the block: setup is met
-at every corner and internal hold is met; DAQ output hold in shift mode
-misses by 4.7 ps at FF on seven outputs; one ``core_clk`` port register,
-``u_map/entry[117]``, lies 56.8 ps after the mean of the port registers
-at SS (limit 47.2 ps), while the others lie within it; clock-pin slew is
-met; 88,425 cells are placed; power at TT is 148.5 mW and IR drop 1.59%.
-The hand-off views in ``build/views`` are R23b's. The tables below stay
-R17's.
+at every corner; internal hold misses by 4.3 ps at FF on three scan
+inputs, and AXI input hold in shift mode by 4.4 ps at SS on
+``s_axi_wstrb[0]``; DAQ output hold in shift mode is met; the
+``core_clk`` port registers lie within 41.1 ps of their mean (limit 47.2
+ps); one clock pin reads 63.8 ps of slew at TT (limit 60 ps); 87,869 cells
+are placed; power at TT is 148.7 mW and IR drop 1.59%. The hand-off views
+in ``build/views`` are R24's. The tables below stay R17's.
 
 Outline and keep-out
 --------------------

@@ -289,6 +289,36 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0
+   * - R24t
+     - 538d271 (from the ECO on; R23b's route)
+     - GDS, sign-off
+     - 88,430 routed
+     - +12.5 (sign-off)
+     - 0 (sign-off)
+     - +3.2 (FF); DAQ outputs in shift +14.3 (FF)
+     - 0
+     - 0
+     - die 243.2 x 175.0
+   * - R24
+     - c9b0c20 to route, b84f468 from the ECO on; clean checkout
+     - GDS, sign-off, own checks
+     - 87,869 routed
+     - +10.2 (sign-off)
+     - 0 (sign-off)
+     - -4.3 (FF, 3 scan inputs); -4.4 (SS, shift, AXI input)
+     - 0
+     - 0
+     - die 243.2 x 175.0
+   * - R24b
+     - eaf5ab6 (from the ECO on; R24's route)
+     - ECO (flow's view)
+     - -
+     - +2.8 (flow)
+     - 0 (flow)
+     - -
+     - 0
+     - 0 (router)
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -298,5 +328,6 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 R16c and the ECO versions), ``r17_release.rst``,
 ``r18_closure_attempts.rst`` (R18, R18a to R18c and the ECO versions),
 ``r19_release.rst`` (R19 and R19b), ``r20_r22_release.rst`` (R20 to R22),
-``r23_release.rst`` (R23a and R23b). R10 ran beside
+``r23_release.rst`` (R23a and R23b), ``r24_release.rst`` (R24t, R24 and
+R24b). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

@@ -9,55 +9,59 @@ keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
 **Nothing is signed off yet.** Release 1.0 is run R17, one `make signoff`
 from a clean checkout of commit 86c972a, with the verdict SIGNOFF FAIL
-(`runs/r17_release.rst`). The latest run is R23b, `make signoff` on a clone
-of commit e40ac6a that kept R22's synthesis, floorplan and placement and
-R23a's tree step (whose inputs e40ac6a does not change)
-(`runs/r23_release.rst`). Its verdict is **SIGNOFF FAIL**: setup, internal
-hold, clock-pin slew, routing, DRC, LVS and gate-level simulation pass;
-DAQ output hold in shift mode at FF (-4.7 ps) and one port register's
-clock (56.8 ps from the mean) fail, and signal slew (one pin at SS, 36 at
-FF) and the record stand open in `signoff/pending`, as do, among the own
-checks, the clock tree's insertion and skew (section Status).
+(`runs/r17_release.rst`). The latest run is R24 (`runs/r24_release.rst`):
+`make route` on a clean checkout of commit c9b0c20 with an empty build
+folder, then `make signoff` in the same checkout at commit b84f468, which
+changes only the ECO stage's inputs, at 14 threads. Its verdict is
+**SIGNOFF FAIL**: setup, DAQ output hold in shift mode, port skew, routing,
+DRC, LVS and gate-level simulation pass; internal hold at FF (-4.3 ps on
+three scan inputs), AXI input hold in shift mode at SS (-4.4 ps) and one
+clock pin's slew (63.8 ps at TT) fail, and signal slew (19 pins at SS, up to
+503 ps) and the record stand open in `signoff/pending`, as do, among the own
+checks, the clock tree's insertion and skew (section Status). Commits after
+b84f468 change the ECO stage for those misses: eaf5ab6 ran as R24b from
+R24's route and was reverted (9342812); 5b14be3 has not been run.
 
-![Routed layout of R23b](runs/r23_route_small.png)
+![Routed layout of R24](runs/r24_route_small.png)
 
-Routed layout of R23b (commit e40ac6a): flops coloured by unit (blue energy
+Routed layout of R24 (commits c9b0c20 and b84f468): flops coloured by unit (blue energy
 lanes, orange tag lanes, green crossbar, red builders, brown classifier,
 pink ring, grey readout, olive sequencer, cyan map), other cells light
 grey, macros framed, PLL keep-out in red. A larger picture is
-`runs/r23_route.png`.
+`runs/r24_route.png`.
 
 ## Targets and results
 
-Every figure is from R23b (commit e40ac6a) unless the row says otherwise.
+Every figure is from R24 (clean checkout; commit c9b0c20 to route, b84f468
+from the ECO on) unless the row says otherwise.
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +10.7 ps (+178.5 ps at TT, +238.8 ps at FF) | sign-off |
-| hold, every mode and corner | 0 | internal hold met (+3.4 ps at FF, +16.5 ps at SS, +14.5 ps at TT in `func`); DAQ output hold in `shift` missed by 4.7 ps at FF on 7 outputs (R22: met) | sign-off |
+| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +10.2 ps (+204.3 ps at TT, +271.8 ps at FF) | sign-off |
+| hold, every mode and corner | 0 | internal hold missed by 4.3 ps at FF on 3 scan inputs (+26.8 ps at SS, +9.9 ps at TT in `func`; R23b +3.4 ps at FF); AXI input hold in `shift` missed by 4.4 ps at SS (`s_axi_wstrb[0]`); DAQ output hold in `shift` met, +26.7 ps at FF (R23b -4.7 ps) | sign-off |
 | first alignment read to last primitive out | at most 36 cycles | 31 cycles (`FIGURE latency_cycles`) | bench `test=workload` |
 | cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload` |
-| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 453.8 ps max at SS (mean 389.6 ps), missed (best R17 428.4 ps); cfg_clk 399.0 ps | `make clock-report` |
-| skew per domain | 80 ps | core_clk 97.9 ps (SS) and 93.5 ps (FF), missed (R22 113.7 ps); cfg_clk 37.4 ps; daq_clk 11.8 ps | `make clock-report` |
-| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 11.1 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 29.6 ps, at FF) | `make clock-report` |
-| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | missed on one of 893 registers, `u_map/entry[117]`: 56.8 ps at SS, 49.5 ps at TT; met at FF (R22: 28.3 ps at SS) | sign-off |
-| clock-pin slew at TT | 60 ps | met, 41.2 ps (R22: 117.6 ps on 3 pins) | sign-off |
-| slew and capacitance | Liberty's | slew missed: 362 ps at SS on one pin, the DAQ clock multiplexer's select (limit 320); 36 pins at FF at up to 330.3 ps; met at TT (R22: 429 ps, 15 pins at SS); capacitance met | sign-off |
-| static IR drop | 2% a rail | 1.59% at 148.5 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
+| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 434.2 ps max at SS (mean 354.7 ps), missed (best R17 428.4 ps); cfg_clk 383.4 ps | `make clock-report` |
+| skew per domain | 80 ps | core_clk 121.9 ps (SS) and 106.0 ps (FF), missed (best R23b 97.9 ps); cfg_clk 47.3 ps; daq_clk 10.5 ps | `make clock-report` |
+| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 10.1 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 37.7 ps, at FF) | `make clock-report` |
+| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | met, 41.1 ps (R23b: 56.8 ps on `u_map/entry[117]`) | sign-off |
+| clock-pin slew at TT | 60 ps | missed on one pin, 63.8 ps on `u_map/step_read_q` (R23b: met, 41.2 ps) | sign-off |
+| slew and capacitance | Liberty's | slew missed on 19 pins at SS, worst 503 ps on the net of an ECO split buffer (limit 320), 15 at TT, 12 at FF (R23b: 1 pin at SS, 36 at FF); capacitance met | sign-off |
+| static IR drop | 2% a rail | 1.59% at 148.7 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
 | SRAM macros | 21 | 21 | floorplan |
 | starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | `scripts/check_floorplan.tcl` |
 | die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 | sign-off `goals` |
-| SLVT share | at most 28% | 9.6% of cells | `scripts/check_cells.tcl` |
+| SLVT share | at most 28% | 9.4% of cells | `scripts/check_cells.tcl` |
 | coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
-standard cells, and R23b places 88,425 with the clock tree, hold and repair
-buffers (R17: 77,513; R22: 87,991, with 7,425 hold buffers at the tree
-step, where R23b's hold repair took 761 larger ones to the same area
-limit; the slew margin at global route adds about 1,200 buffers), besides
-the 21 macros. A hierarchical count of the frozen RTL puts
+standard cells, and R24 places 87,869 with the clock tree, hold and repair
+buffers (R17: 77,513; R22: 87,991 and R24 with 7,425 and 7,949 hold
+buffers at the tree step, where R23b's hold repair took 761 larger ones to
+the same area limit; the slew margin at global route adds about 1,200
+buffers), besides the 21 macros. A hierarchical count of the frozen RTL puts
 53% of the logic in two places: the eight tag lanes, whose eight-word
 overflow FIFOs are built from flops, and the crossbar, whose selects ASAP7
 builds from AND-OR cells because it has no 2:1 multiplexer. Nothing was
@@ -81,27 +85,36 @@ RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
 commits changed the flow, constraints, testbench and checks only.
 
 Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL; `runs/r17_release.rst`).
-The latest run is R23b (`runs/r23_release.rst`), `make signoff` at 14
-threads on a clone of commit e40ac6a that kept R22's synthesis, floorplan
-and placement and R23a's tree step (whose inputs e40ac6a does not change).
-Against R22 (`runs/r20_r22_release.rst`) the tree step also splits a leaf
-whose sinks stand on both sides of a macro (134 leaf nets split, R22 18),
-the global route reports slews against their aims, and the ECO patches
-with new cells and a new detailed route what threshold-voltage swaps
-cannot mend (76 hold delay cells and 12 slew buffers in R23b), then swaps
-again. R23b's sign-off passes 24 checks, as R22's: internal hold, clock-pin
-slew and setup pass; DAQ output hold in shift mode at FF (-4.7 ps) and one
-port register's clock (56.8 ps from the mean at SS) fail, the rows for the
-closed hold and clock-pin slew misses went stale, and signal slew and the
-record stay open. With `signoff/pending` brought to R23b afterwards, a run
-of the slack, clocks, electrical and record checks alone on R23b's
-database reads all four OPEN. Its own
-checks: ECO, floorplan and scan targets, SLVT share, the four-state reset
-on RTL and netlist and the scan shift through all 16 chains pass; the
-clock report (core_clk insertion 453.8 ps, skew 97.9 ps at SS) and the
-two listed bench misses stand open. R23a (signal nets split inside the
-incremental global route, which ended 223 ps short of setup; stopped) is
-in the same record.
+The latest run is R24 (`runs/r24_release.rst`), at 14 threads: `make
+route` on a clean checkout of commit c9b0c20 with an empty build folder
+and an empty home, then `make signoff` in that checkout at commit b84f468,
+which changes only the ECO stage's inputs, so that every earlier stage
+stood. Against R23b (`runs/r23_release.rst`) the ECO stage now aligns the
+DAQ root's mean `scan_clk` arrival to the core's on the routed extraction
+(threshold-voltage swaps of the buffers on the DAQ multiplexer's scan
+input), splits nets driven by an input port and signal nets of 48 loads or
+more, and traces a late port register up its tree to a repeater and a
+balancing delay buffer taken out. R24's sign-off passes 24 checks: setup,
+DAQ output hold in shift and port skew pass; internal hold at FF (-4.3
+ps), AXI input hold in shift at SS (-4.4 ps) and one clock pin at 63.8 ps
+of slew fail, and signal slew (19 pins at SS) and the record stay open.
+Each of those followed the ECO's new detailed route or its own splits:
+the hold endpoints and the clock pin met the ECO's aims before its
+route, the AXI input hold came from aligning the configuration root too,
+and the signal splits half way to the loads left four nets over the
+limit. With `signoff/pending` brought to R24, a run of the slack, clocks,
+electrical and record checks alone on R24's database reads all four OPEN.
+Own checks: ECO, floorplan and scan targets, SLVT share, the
+four-state reset on RTL and netlist and the scan shift through all 16
+chains pass; the clock report (core_clk insertion 434.2 ps, skew 121.9 ps
+at SS) and the two listed bench misses stand open. R24t, the ECO of commit
+538d271 on R23b's route, closed DAQ output hold and the two slew misses
+of R23b and is in the same record, as is R24b, the ECO of eaf5ab6 (a
+BUFx12f beside the driver for each signal split) on R24's route, whose
+splits read worse than R24's in the flow's view (worst 844.5 ps against
+517.1 ps); 9342812 reverts it. Commit 5b14be3 (shift alignment of the
+DAQ root only, ECO hold aim 15 ps, clock-sink aim 50 ps) has not been
+run, nor has 9342812.
 
 Closed:
 
@@ -115,25 +128,25 @@ Closed:
   together from a random start; coverage and mutants in the test command.
   `NB` of 5 and 6 simulated by `scripts/bench.sh` on copies of `tcc_top`
   (all runs pass; 22 and 21 cycles a crossing). Gate-level runs of both
-  netlists pass every run from random and all-ones starts (R23b).
-- Setup: met at every corner in R22 and R23b (+10.7 ps at SS in R23b;
+  netlists pass every run from random and all-ones starts (R24).
+- Setup: met at every corner in R22, R23b and R24 (+10.2 ps at SS in R24;
   R17 -55.9 ps). The misses came from clock skew on the crossbar paths
   (101.5 ps on R17's worst path); the ECO swaps the cells on the paths
   under 10 ps to SLVT under a hold guard (`runs/r18_closure_attempts.rst`).
-- Internal hold: met at every corner in R23b (+3.4 ps at FF; R22 -8.2 ps
-  on one scan path). The ECO's first pass now gives each endpoint under
-  5 ps an HB1xp67 delay cell (76 in R23b) and routes the design again
-  (`runs/r23_release.rst`).
-- Clock-pin slew: met in R23b (41.2 ps at TT; R22 117.6 ps on three pins
-  of a leaf that reached across an energy SRAM). The tree step splits a
-  leaf at a macro that stands between its sinks.
+- DAQ output hold in `shift`: met in R24t (+14.3 ps at FF) and R24 (+26.7
+  ps; R23b -4.7 ps). The ECO stage aligns the DAQ root's mean `scan_clk`
+  arrival to the core's on the routed extraction, at the fast corner
+  (`flow/scripts/eco_shift.tcl`).
 - Port skew of `cfg_clk` (12.8 ps in R22; fixed in c62a8dc), and of
-  `core_clk` in R22 (28.3 ps at SS, from a second balance of the tap groups
-  on the global route's parasitics, `runs/r20_r22_release.rst`).
+  `core_clk` in R22 (28.3 ps) and R24 (41.1 ps at SS; R23b 56.8 ps on one
+  register, `runs/r24_release.rst`).
+- The two slew misses of R23b: the DAQ clock multiplexer's select (the
+  `scan_mode` port's net, now split) and 36 scan-enable pins at FF (a net of
+  102 loads, now split from a lower aim), met in R24t and R24.
 - Shift mode: configuration and DAQ roots aligned on `scan_clk` before a
-  shift hold repair of its own; internal hold in `shift` met.
+  shift hold repair of its own.
 - Capacitance met; routing, DRC and LVS clean after the ECO's new route
-  (R23b).
+  (R24).
 - PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
   in the abstract (`runs/r16_closure_attempts.rst`).
 - Hand-off views from `make views`: GDS, LEF, Liberty at SS, TT and FF (one
@@ -142,25 +155,31 @@ Closed:
   corner alone loaded, and the clock report (`runs/views_readback.rst`,
   `runs/r23_clock_report.txt`).
 
-Open (each stands in `signoff/pending` with its R23b figure):
+Open (each stands in `signoff/pending` with its R24 figure):
 
-- DAQ output hold in `shift` at FF: -4.7 ps on seven outputs, worst
-  `u_readout/daq_data[21]` to `daq_data[21]` (met in R22). In shift the
-  DAQ registers are clocked at 184.5 ps at FF, and the output budget
-  counts from the ring tap's reference register at 233.4 ps, which came
-  later with R23b's balancing; the ECO's hold patch takes internal
-  endpoints only.
-- Port skew: one of 893 `core_clk` port registers, `u_map/entry[117]`,
-  56.8 ps after the mean at SS and 49.5 ps at TT (limit 47.2; R22 28.3
-  ps). Its leaf moved with the tree step's splits at the macros; not
-  traced further.
-- Signal slew: 362 ps at SS on the DAQ clock multiplexer's select (limit
-  320; R22 429 ps on 15 pins), and 36 scan-enable pins of the readout FIFO
-  at up to 330.3 ps at FF, which met the limit in R22; met at TT. The ECO's
-  patch, aimed at 300 ps in the flow's two-corner view, did not take these
-  nets; the FF pins were not traced.
-- `core_clk` insertion 453.8 ps and skew 97.9 ps at SS (93.5 ps at FF) in
-  R23b (R17 428.4 and 116.6, R22 458.7 and 113.7). The alignment taps set
+- Internal hold at FF: -4.3 ps on three scan inputs, worst
+  `u_sequencer/queue_tag[5][2]` to `u_sequencer/same_dropped[1]` (R23b met
+  at +3.4 ps, R24t +3.2 ps). The flow read them above the ECO's 5 ps aim
+  before the ECO's new detailed route, which moved them; 5b14be3 raises
+  the aim to 15 ps, not yet run.
+- AXI input hold in `shift` at SS: -4.4 ps, `s_axi_wstrb[0]` to
+  `u_regs/write_strobe_q[0]`, after the ECO aligned the configuration root
+  in shift as well (three buffers swapped, about 27 ps at SS on this
+  check); 5b14be3 aligns the DAQ root only, not yet run.
+- Clock-pin slew at TT: 63.8 ps on `u_map/step_read_q` (limit 60; R23b met
+  at 41.2 ps). It read under the ECO's 60 ps aim at SS before the new
+  route; 5b14be3 aims at 50 ps, not yet run.
+- Signal slew: 19 pins at SS, worst 503 ps (limit 320), 15 at TT and 12 at
+  FF, on nets of the ECO's own splits: a BUFx4 half way to the loads left
+  its loads spread over 60 um, or the weak driver with half the wire. A
+  BUFx12f beside the driver (R24b) read worse; one buffer does not mend
+  loads 60 to 80 um apart on the lower layers, which come from the
+  placement's buffer trees. Every one of these
+  misses follows from the ECO's new detailed route, which takes every wire
+  up: the flow sees its result only after the route, and no pass after it
+  adds cells.
+- `core_clk` insertion 434.2 ps and skew 121.9 ps at SS (106.0 ps at FF)
+  in R24 (R17 428.4 and 116.6, R22 458.7 and 113.7, R23b 453.8 and 97.9). The alignment taps set
   the balancing target, and the routed trunk legs to the west alignment
   tap come later still. Four tree variants were tried at the tree step
   (R16a, kept; R16b, R16c and R18a, eight alignment taps, rejected), a
@@ -170,9 +189,12 @@ Open (each stands in `signoff/pending` with its R23b figure):
   figures, R17's insertion of 428.4 ps and R23b's skew.
 - The ECO's new detailed route costs setup: 9.3 ps on the flow's worst
   path in R23b, 10.0 ps in the trial on R22's database; sign-off still
-  read +10.7 ps at SS. The flow's two-corner view read -48.9 ps after the
-  ECO, against sign-off's +10.7 ps on the same database; the difference
-  was not traced.
+  read +10.7 ps at SS (R24 +10.2 ps). The flow's two-corner view read
+  -48.9 ps after R23b's ECO against sign-off's +10.7 ps on the same
+  database (R24: +2.9 ps against +10.2 ps); the difference was not traced.
+- R24's placement differs from R22's: R22 placed at 8 threads and R24 at
+  14, and the count changes the placer's repair. `make signoff` uses 8
+  threads unless `FLOW_CORES` says otherwise; the runs since R23 used 14.
 - `runs/signoff.csv` is written by a whole run with `--record` once
   everything else passes.
 - Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
