@@ -250,8 +250,13 @@ signal loads over 300 ps, worst 844.5 ps (R24: 38 loads, 517.1 ps), on
 ``route_split_net_eco_637588``, whose BUFx12f at x 37 um drives six loads
 at x 53 to 114 um; a clock sink at 60.7 ps (R24: 68.7 ps).
 
-R24b's sign-off had not ended when this record was written; its figures
-are the flow's only.
+Sign-off (1.6d, with R23b's pending rows in that clone): SIGNOFF FAIL.
+Setup +10.4 ps at SS; internal hold -18.7 ps at FF on 4 endpoints and
+-4.5 ps at TT, worst the same sequencer scan input as R24's; AXI input
+hold in shift -3.3 ps at SS; DAQ output hold in shift met; port skew met
+(43.6 ps); clock-pin slew met (55.5 ps at TT); signal slew on 43 pins at
+SS, worst 844.5 ps on ``place17278/A``; 87,869 cells placed; routing, DRC,
+LVS and gate-level simulation pass.
 
 Read: a strong buffer beside the driver does not mend loads that stand up
 to 80 um apart; the wire on the lower layers makes the slew. 9342812

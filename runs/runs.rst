@@ -311,13 +311,13 @@ names the commit of its inputs.
      - die 243.2 x 175.0
    * - R24b
      - eaf5ab6 (from the ECO on; R24's route)
-     - ECO (flow's view)
-     - -
-     - +2.8 (flow)
-     - 0 (flow)
-     - -
+     - GDS, sign-off
+     - 87,869 routed
+     - +10.4 (sign-off)
+     - 0 (sign-off)
+     - -18.7 (FF, 4 endpoints); -3.3 (SS, shift, AXI input)
      - 0
-     - 0 (router)
+     - 0
      - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,

@@ -110,9 +110,10 @@ chains pass; the clock report (core_clk insertion 434.2 ps, skew 121.9 ps
 at SS) and the two listed bench misses stand open. R24t, the ECO of commit
 538d271 on R23b's route, closed DAQ output hold and the two slew misses
 of R23b and is in the same record, as is R24b, the ECO of eaf5ab6 (a
-BUFx12f beside the driver for each signal split) on R24's route, whose
-splits read worse than R24's in the flow's view (worst 844.5 ps against
-517.1 ps); 9342812 reverts it. Commit 5b14be3 (shift alignment of the
+BUFx12f beside the driver for each signal split) on R24's route: its
+sign-off read signal slew on 43 pins at SS up to 844.5 ps and internal
+hold -18.7 ps at FF (clock-pin slew met at 55.5 ps, port skew 43.6 ps),
+worse than R24, and 9342812 reverts it. Commit 5b14be3 (shift alignment of the
 DAQ root only, ECO hold aim 15 ps, clock-sink aim 50 ps) has not been
 run, nor has 9342812.
 
