@@ -187,3 +187,23 @@ export TCC_ECO_PORT_SKIP       = core_clk cfg_clk daq_clk scan_clk cfg_clk_out c
 # FINISH
 export PRE_FINAL_REPORT_TCL   = $(TCC_FLOW_DIR)/scripts/final_layers.tcl
 export POST_FINAL_REPORT_TCL  = $(TCC_FLOW_DIR)/scripts/stage_report.tcl
+
+# PATCH
+# After the ECO (eco_patch.tcl), on a new extraction of its database:
+# drivers of signal loads over TCC_PATCH_SLEW (ps, slow corner; the limit
+# is 320 ps) and clock leaf buffers of sinks over TCC_PATCH_CLOCK_SLEW (ps,
+# slow corner; sign-off's limit is 60 ps at TT, and SS reads 1.07 to 1.17
+# times TT) take larger drive strengths, and endpoints under
+# TCC_PATCH_HOLD_AIM (ps, fast corner) get delay cells; only the touched
+# nets are routed again, so the aims stand close to the limits. Loads still
+# over TCC_PATCH_SLEW at the largest drive strength move behind a
+# TCC_PATCH_SPLIT_BUFFER at their centre, if that lies more than
+# TCC_PATCH_SPLIT_NEAR (um) from the driver. Each pass reads what the one
+# before gave; TCC_PATCH_PASSES at most.
+export TCC_PATCH_PASSES      = 3
+export TCC_PATCH_SLEW        = 290
+export TCC_PATCH_CLOCK_SLEW  = 55
+export TCC_PATCH_HOLD_AIM    = 8
+export TCC_PATCH_ROUTE_TRIES = 4
+export TCC_PATCH_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
+export TCC_PATCH_SPLIT_NEAR   = 10

@@ -37,6 +37,7 @@ FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl 
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl clock_balance.tcl slew_split.tcl route_repair.tcl stage_report.tcl)
 FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco_shift.tcl eco_clock.tcl eco.tcl clock_balance.tcl slew_split.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
+FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl clock_balance.tcl slew_split.tcl) $(FLOW_ROOT)/flow/constraints/tcc_func.sdc
 FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl) $(FLOW_ROOT)/flow/power/feeds.toml $(FLOW_ROOT)/signoff/tcc.limits.toml
 FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
 
@@ -46,7 +47,8 @@ FLOW_PLACE_HASH     := $(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_FLOORPLAN_HA
 FLOW_CTS_HASH       := $(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_PLACE_HASH) $(call flow_settings,CLOCK))
 FLOW_ROUTE_HASH     := $(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_CTS_HASH) $(call flow_settings,GLOBAL))
 FLOW_ECO_HASH       := $(call flow_hash,$(FLOW_ECO_INPUTS),$(FLOW_ROUTE_HASH) $(call flow_settings,ECO))
-FLOW_FINAL_HASH     := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_ECO_HASH) $(call flow_settings,FINISH))
+FLOW_PATCH_HASH     := $(call flow_hash,$(FLOW_PATCH_INPUTS),$(FLOW_ECO_HASH) $(call flow_settings,PATCH))
+FLOW_FINAL_HASH     := $(call flow_hash,$(FLOW_FINAL_INPUTS),$(FLOW_PATCH_HASH) $(call flow_settings,FINISH))
 FLOW_VIEWS_HASH     := $(call flow_hash,$(FLOW_VIEWS_INPUTS),$(FLOW_FINAL_HASH) $(subst $(FLOW_ROOT),.,$(FLOW_VIEWS)))
 
 FLOW_SYNTH_STAMP     := $(FLOW_STAMPS)/synth.$(FLOW_SYNTH_HASH)
@@ -55,14 +57,15 @@ FLOW_PLACE_STAMP     := $(FLOW_STAMPS)/place.$(FLOW_PLACE_HASH)
 FLOW_CTS_STAMP       := $(FLOW_STAMPS)/cts.$(FLOW_CTS_HASH)
 FLOW_ROUTE_STAMP     := $(FLOW_STAMPS)/route.$(FLOW_ROUTE_HASH)
 FLOW_ECO_STAMP       := $(FLOW_STAMPS)/eco.$(FLOW_ECO_HASH)
+FLOW_PATCH_STAMP     := $(FLOW_STAMPS)/patch.$(FLOW_PATCH_HASH)
 FLOW_FINAL_STAMP     := $(FLOW_STAMPS)/final.$(FLOW_FINAL_HASH)
 FLOW_VIEWS_STAMP     := $(FLOW_STAMPS)/views.$(FLOW_VIEWS_HASH)
 
 # Each stage removes the stamps of the stages after it
-FLOW_STAGES = synth floorplan place cts route eco final views
+FLOW_STAGES = synth floorplan place cts route eco patch final views
 flow_later = $(foreach stage,$(wordlist $(1),$(words $(FLOW_STAGES)),$(FLOW_STAGES)),$(FLOW_STAMPS)/$(stage).*)
 
-.PHONY: synth floorplan place cts route eco final views layout flow-check flow-rtl
+.PHONY: synth floorplan place cts route eco patch final views layout flow-check flow-rtl
 
 flow-rtl:
 	@test -n "$(strip $(FLOW_RTL))" || { echo "flow: no RTL files (design.json has no file list)"; exit 1; }
@@ -141,14 +144,44 @@ $(FLOW_ECO_STAMP): | $(FLOW_ROUTE_STAMP)
 	  && TCC_ECO_PASS=2 $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco; } \
 	  || { cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; touch $(FLOW_ECO_FAILED); \
 	       echo "eco: failed, the router's database goes on"; }
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco.odb
+	touch $@
+
+# PATCH
+# What stands after the ECO is mended with few edits (drive strengths,
+# buffers, clock copies and delay cells) and a route of the touched nets
+# only (eco_patch.tcl), in up to TCC_PATCH_PASSES passes, each on a new
+# extraction of the database before it. Pass 1 reads the ECO's database
+# (5_5_eco.odb, which the stage never writes; a build folder from before
+# this stage has only the ECO's 5_route.odb, copied once). The passes stop
+# when one finds nothing to patch. Should a pass fail, the database before
+# it goes on, and the own checks report the failed patch.
+FLOW_PATCH_FAILED := $(FLOW_WORK)/patch_failed
+FLOW_PATCH_PASSES := $(shell awk '$$1 == "export" && $$2 == "TCC_PATCH_PASSES" { print $$4 }' $(FLOW_ROOT)/flow/config.mk)
+FLOW_PATCH_RUN     = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_patch.tcl
+FLOW_PATCH_LOGS   := $(FLOW_WORK)/logs/asap7/tcc/base
+
+patch: $(FLOW_PATCH_STAMP)
+
+$(FLOW_PATCH_STAMP): | $(FLOW_ECO_STAMP)
+	rm -f $(call flow_later,7) $(FLOW_PATCH_FAILED) $(FLOW_RESULTS)/5_6_patch_* $(FLOW_PATCH_LOGS)/5_6_patch_*
+	test -f $(FLOW_RESULTS)/5_5_eco.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco.odb
+	cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb
+	for pass in $(shell seq 1 $(FLOW_PATCH_PASSES)); do \
+	  { $(FLOW_PATCH_RUN) TCC_PATCH_PASS=$$pass TCC_PATCH_STEP=extract RUN_LOG_NAME_STEM=5_6_patch_$${pass}_extract \
+	    && $(FLOW_PATCH_RUN) TCC_PATCH_PASS=$$pass TCC_PATCH_STEP=patch RUN_LOG_NAME_STEM=5_6_patch_$$pass \
+	    && cp $(FLOW_RESULTS)/5_6_patch_$$pass.odb $(FLOW_RESULTS)/5_route.odb; } \
+	  || { touch $(FLOW_PATCH_FAILED); echo "patch: pass $$pass failed, the database before it goes on"; break; }; \
+	  grep -q "^PATCH: pass $$pass, nothing to patch" $(FLOW_PATCH_LOGS)/5_6_patch_$$pass.log && break; \
+	done; true
 	touch $@
 
 # FINISH
 # Metal fill, the final report and the GDS
 final: $(FLOW_FINAL_STAMP)
 
-$(FLOW_FINAL_STAMP): | $(FLOW_ECO_STAMP)
-	rm -f $(call flow_later,7)
+$(FLOW_FINAL_STAMP): | $(FLOW_PATCH_STAMP)
+	rm -f $(call flow_later,8)
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -176,7 +209,7 @@ views: $(FLOW_VIEWS_STAMP)
 # A clock report that misses a limit still belongs in the folder. The step
 # fails only when the report could not be made.
 $(FLOW_VIEWS_STAMP): | $(FLOW_FINAL_STAMP)
-	rm -f $(call flow_later,8)
+	rm -f $(call flow_later,9)
 	rm -rf $(FLOW_VIEWS) && mkdir -p $(FLOW_VIEWS)
 	for corner in slow typ fast; do \
 	  $(FLOW_VIEWS_RUN) CORNERS=$$corner TCC_VIEWS_TASK=model RUN_LOG_NAME_STEM=views_$$corner || exit 1; \

@@ -34,6 +34,17 @@ done
 [ ! -e "$work/eco_failed" ] && grep -q "^ECO: pass 2, after the ECO" "$work/logs/asap7/tcc/base/5_5_eco.log" 2>/dev/null
 record eco $?
 
+# PATCH AFTER THE ECO
+# Every pass that ran ends with its own line, and none failed
+patch_logs=("$work"/logs/asap7/tcc/base/5_6_patch_[0-9].log)
+patch_ok=1
+[ ! -e "$work/patch_failed" ] && [ -f "${patch_logs[0]}" ] || patch_ok=0
+for log in "${patch_logs[@]}"; do
+  grep -Eq "^PATCH: pass [0-9]+( done|, nothing to patch)" "$log" 2>/dev/null || patch_ok=0
+done
+[ "$patch_ok" -eq 1 ]
+record patch $?
+
 # FLOORPLAN AND SCAN TARGETS
 TCC_CHECK_DB=$results/6_final.odb TCC_CHECK_SYNTH_DB=$results/1_synth.odb \
   openroad -no_init -exit -threads "$threads" scripts/check_floorplan.tcl > "$out/floorplan.log" 2>&1
