@@ -35,13 +35,16 @@ done
 record eco $?
 
 # PATCH AFTER THE ECO
-# Every pass that ran ends with its own line, and none failed
+# Every pass that ran ends with its own line, none failed,
 patch_logs=("$work"/logs/asap7/tcc/base/5_6_patch_[0-9].log)
 patch_ok=1
 [ ! -e "$work/patch_failed" ] && [ -f "${patch_logs[0]}" ] || patch_ok=0
 for log in "${patch_logs[@]}"; do
   grep -Eq "^PATCH: pass [0-9]+( done|, nothing to patch)" "$log" 2>/dev/null || patch_ok=0
 done
+# and the last pass left no routing violations
+last_log=${patch_logs[${#patch_logs[@]}-1]}
+grep -q "^PATCH: pass [0-9]* left [0-9]* routing violations" "$last_log" 2>/dev/null && patch_ok=0
 [ "$patch_ok" -eq 1 ]
 record patch $?
 

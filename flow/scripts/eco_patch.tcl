@@ -129,6 +129,31 @@ proc resize_for_slew {driver aim input_aim} {
   list $original $best $best_slew
 }
 
+# ROUTING VIOLATIONS
+# The nets that the router's report names, and the number of violations
+# in it. R25's ECO route ended with two M3 spacing violations of one net
+# against a macro's obstruction, which 60 iterations had not cleared; the
+# pass takes up the wires of such nets so that they are routed anew.
+proc drc_nets {report} {
+  set nets {}
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} { incr count }
+    foreach token [regexp -all -inline {net:\S+} $line] {
+      dict set nets [string range $token 4 end] 1
+    }
+  }
+  close $file
+  list $count [dict keys $nets]
+}
+set previous_drc $::env(REPORTS_DIR)/[expr {$pass == 1 ? "5_4_eco_drc.rpt" : "5_6_patch_[expr {$pass - 1}]_drc.rpt"}]
+if {![file exists $previous_drc]} {
+  utl::error FLW 986 "PATCH: no routing report $previous_drc from the route before"
+}
+lassign [drc_nets $previous_drc] inherited_count inherited
+puts "PATCH: pass $pass, $inherited_count routing violations before it, on [llength $inherited] nets"
+
 set sizes [dict create]
 foreach inst [$block getInsts] {
   dict set sizes [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -274,7 +299,7 @@ puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cel
   $pass [llength $resized] $splits $index $copies]
 
 set output 5_6_patch_${pass}.odb
-if {![llength $resized] && !$splits && !$index && !$copies} {
+if {![llength $resized] && !$splits && !$index && !$copies && !$inherited_count} {
   puts "PATCH: pass $pass, nothing to patch"
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -319,6 +344,21 @@ foreach inst [$block getInsts] {
     if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
   }
 }
+# A net named in the report before gets a new global route as well: one
+# of its loads is disconnected and connected again, which marks it for the
+# incremental global route
+foreach name $inherited {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  dict set touched $name 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 set taken 0
 foreach name [dict keys $touched] {
   incr taken [take_up [$block findNet $name]]
@@ -346,17 +386,29 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_6_patch_${pass}_drc.rpt \
+set drc_report $::env(REPORTS_DIR)/5_6_patch_${pass}_drc.rpt
+set route_args [concat [list -output_drc $drc_report \
   -output_maze $::env(RESULTS_DIR)/maze_patch_${pass}.log] $route_args -verbose 1]
 # A pin without an access point on a net that kept its wire: that net is
-# taken up too, up to TCC_PATCH_ROUTE_TRIES routes in all
-# (the router's message is read from the log's copy that utl::teeString
-# keeps; the Tcl error carries only the message's number)
+# taken up too (the router's message is read from the log's copy that
+# utl::teeString keeps; the Tcl error carries only the message's number).
+# Nets left with violations are taken up and routed again. Up to
+# TCC_PATCH_ROUTE_TRIES routes in all.
 for {set try 1} {1} {incr try} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set log [utl::teeStringEnd]
-  if {!$failed} break
+  if {!$failed} {
+    lassign [drc_nets $drc_report] left_count left
+    if {!$left_count} break
+    if {$try >= $::env(TCC_PATCH_ROUTE_TRIES) || ![llength $left]} {
+      puts "PATCH: pass $pass left $left_count routing violations, on nets [join $left {, }]"
+      break
+    }
+    puts "PATCH: route $try left $left_count violations on [join $left {, }], taken up"
+    foreach name $left { take_up [$block findNet $name] }
+    continue
+  }
   if {$try >= $::env(TCC_PATCH_ROUTE_TRIES) || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
     utl::error FLW 982 "PATCH: detailed route failed: $message"
   }
@@ -373,6 +425,10 @@ for {set try 1} {1} {incr try} {
 # Antennas as in the flow's detailed route: one repair and a new route
 if {[repair_antennas]} {
   detailed_route {*}$route_args
+  lassign [drc_nets $drc_report] left_count left
+  if {$left_count} {
+    puts "PATCH: pass $pass left $left_count routing violations, on nets [join $left {, }]"
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_6_patch_${pass}_antennas.log
 if {![design_is_routed]} {
