@@ -412,7 +412,8 @@ for {set try 1} {1} {incr try} {
   if {$try >= $::env(TCC_PATCH_ROUTE_TRIES) || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
     utl::error FLW 982 "PATCH: detailed route failed: $message"
   }
-  set pin_name [string map {\\ ""} $pin_name]
+  # the router names the pin as the database does, escapes and all; the
+  # last slash, unescaped, stands before the pin's own name
   set slash [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
   set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
