@@ -160,14 +160,10 @@ export TCC_ECO_HOLD_GUARD   = 25
 export TCC_ECO_SLEW         = 300
 # Patch aims: hold slack at the fast corner (ps), the delay cells tried
 # from the smallest, and clock sinks' slew at the slow corner (ps; sign-off
-# reads 60 ps at TT, and SS reads 1.07 to 1.17 times TT). The first pass
-# routes every net again, which moved hold by up to 9 ps and a clock pin's
-# slew over 60 ps at TT in R24 (aims 5 and 60 ps then), hence 15 and 50.
-export TCC_ECO_HOLD_AIM     = 15
+# reads 60 ps at TT, and SS reads 1.07 to 1.17 times TT)
+export TCC_ECO_HOLD_AIM     = 5
 export TCC_ECO_DELAY_CELLS  = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export TCC_ECO_CLOCK_SLEW   = 50
-# Clock roots aligned in shift on the routed database (eco_shift.tcl)
-export TCC_ECO_SHIFT_DOMAINS = daq
+export TCC_ECO_CLOCK_SLEW   = 60
 # Signal nets of TCC_ECO_WIDE_FANOUT loads or more are split from a lower
 # aim (ps, any corner), since the first pass's new detailed route moved
 # such a net's slew by 68 ps in R23b; their buffer is a stronger one

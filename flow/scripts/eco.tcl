@@ -406,11 +406,6 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_n
   # the aim. The global route's rule (slew_split.tcl) puts the buffer at the
   # loads' centre when only some are over; in R24t that left a BUFx3 to
   # drive 60 um of wire to the buffer, whose input read 472 ps at sign-off.
-  # Half way left four nets over the limit after the new route in R24 (up
-  # to 503 ps at SS); a BUFx12f a tenth of the way from the driver (R24b,
-  # same route) left more, up to 845 ps in the flow's view, where a strong
-  # buffer drove loads 80 um apart on the lower layers. One buffer does not
-  # mend loads spread that far.
   foreach entry $slew_nets {
     lassign $entry net driver over loads clock
     incr ::split_index

@@ -1,4 +1,4 @@
-# Clock-tree procedures of the ECO (eco_shift.tcl, eco.tcl)
+# Clock-tree helpers of the ECO (eco_shift.tcl, eco.tcl)
 
 # Clock pins of registers and macros below a cell of the tree (a
 # multiplexer, a buffer), through buffers, inverters and clock gates. With

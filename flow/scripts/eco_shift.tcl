@@ -15,11 +15,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # the core's and shift hold stays at the ECO's aim or above its own worst
 # figure. A swap changes no outline and no wire, so the extraction stays
 # valid. The functional clocks take the other multiplexer input and do not
-# see these cells. The domains aligned are TCC_ECO_SHIFT_DOMAINS: in R24
-# the configuration root's alignment (6 swaps, mean 240.6 to 249.4 ps at
-# FF) took AXI input hold in shift at SS to -4.4 ps (s_axi_wstrb[0]), since
-# its registers capture from ports whose budget counts from the core's
-# reference register; the configuration root had no miss to mend.
+# see these cells.
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -85,7 +81,7 @@ proc mux_of {domain} {
 set target [mean_of [clocked_below [mux_of core]]]
 set guard [expr {min([hold_wns], $::env(TCC_ECO_HOLD_AIM))}]
 puts [format "ECO shift alignment: core mean %.1f ps, shift hold WNS %.1f ps, guard %.1f ps" $target [hold_wns] $guard]
-foreach domain $::env(TCC_ECO_SHIFT_DOMAINS) {
+foreach domain {cfg daq} {
   set mux [mux_of $domain]
   set sinks [clocked_below $mux]
   set chain [scan_input_chain $mux]
