@@ -16,17 +16,19 @@ verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
 run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
 ports is defined in the Osakaite-TCC interface note.
 
-The latest run, R24 (``runs/r24_release.rst``; a clean checkout of commit
-c9b0c20 to route, commit b84f468 from the ECO on), has the same
-floorplan, pins and grid, and is not signed off either (SIGNOFF FAIL).
-Where it differs from R17 for a level that places the block: setup is met
-at every corner; internal hold misses by 4.3 ps at FF on three scan
-inputs, and AXI input hold in shift mode by 4.4 ps at SS on
+The latest run, R27 (``runs/r25_r27_release.rst``; R24's clean-checkout
+build of commit c9b0c20 to route and commit b84f468 for the ECO, then
+commit f215255 from the patch stage on), has the same floorplan, pins and
+grid, and is not signed off either (SIGNOFF FAIL). Where it differs from
+R17 for a level that places the block: setup is met at every corner
+(+8.6 ps at SS); hold is met at every corner in ``func`` (+8.4 ps at FF)
+and in ``shift`` but for AXI input hold at SS, which misses by 4.3 ps on
 ``s_axi_wstrb[0]``; DAQ output hold in shift mode is met; the
-``core_clk`` port registers lie within 41.1 ps of their mean (limit 47.2
-ps); one clock pin reads 63.8 ps of slew at TT (limit 60 ps); 87,869 cells
-are placed; power at TT is 148.7 mW and IR drop 1.59%. The hand-off views
-in ``build/views`` are R24's. The tables below stay R17's.
+``core_clk`` port registers lie within 41.0 ps of their mean (limit 47.2
+ps); clock-pin slew at TT is 44.1 ps at most; slew and capacitance are
+met; 87,888 cells are placed; power at TT is 148.7 mW and IR drop 1.59%.
+The hand-off views in ``build/views`` are R27's. The tables below stay
+R17's.
 
 Outline and keep-out
 --------------------

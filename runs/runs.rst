@@ -319,6 +319,36 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0
+   * - R25
+     - 7fff6ba (from the ECO on; R24's route)
+     - GDS, sign-off
+     - 87,956 routed
+     - +10.5 (sign-off)
+     - 0 (sign-off)
+     - -8.2 (FF, 5 scan inputs); AXI input in shift met
+     - 0
+     - 2 (M3 spacing)
+     - die 243.2 x 175.0
+   * - R26
+     - fdefc0d (from the patch stage on; R25's ECO)
+     - patch, first pass; stopped
+     -
+     -
+     -
+     -
+     - 0
+     - 1,776 (patch route, stalled)
+     - die 243.2 x 175.0
+   * - R27
+     - f215255 (from the patch stage on; R24's ECO)
+     - GDS, sign-off, own checks
+     - 87,888 routed
+     - +8.6 (sign-off)
+     - 0 (sign-off)
+     - +8.4 (FF); -4.3 (SS, shift, AXI input)
+     - 0
+     - 0
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -329,5 +359,5 @@ R16c and the ECO versions), ``r17_release.rst``,
 ``r18_closure_attempts.rst`` (R18, R18a to R18c and the ECO versions),
 ``r19_release.rst`` (R19 and R19b), ``r20_r22_release.rst`` (R20 to R22),
 ``r23_release.rst`` (R23a and R23b), ``r24_release.rst`` (R24t, R24 and
-R24b). R10 ran beside
+R24b), ``r25_r27_release.rst`` (R25 to R27). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.
