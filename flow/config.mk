@@ -194,12 +194,16 @@ export POST_FINAL_REPORT_TCL  = $(TCC_FLOW_DIR)/scripts/stage_report.tcl
 # nets are routed again, so the aims stand close to the limits. Loads still
 # over TCC_PATCH_SLEW at the largest drive strength move behind a
 # TCC_PATCH_SPLIT_BUFFER at their centre, if that lies more than
-# TCC_PATCH_SPLIT_NEAR (um) from the driver. Each pass reads what the one
-# before gave; TCC_PATCH_PASSES at most.
+# TCC_PATCH_SPLIT_NEAR (um) from the driver. AXI inputs whose hold in
+# shift at the slow corner reads under TCC_PATCH_SHIFT_HOLD_AIM (ps; the
+# step read within 0.1 ps of sign-off on R27) get a delay cell behind their
+# input buffer. Each pass reads what the one before gave;
+# TCC_PATCH_PASSES at most.
 export TCC_PATCH_PASSES      = 3
 export TCC_PATCH_SLEW        = 290
 export TCC_PATCH_CLOCK_SLEW  = 55
 export TCC_PATCH_HOLD_AIM    = 8
+export TCC_PATCH_SHIFT_HOLD_AIM = 12
 export TCC_PATCH_ROUTE_TRIES = 6
 export TCC_PATCH_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 export TCC_PATCH_SPLIT_NEAR   = 10

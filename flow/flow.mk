@@ -37,7 +37,8 @@ FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl 
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl clock_balance.tcl slew_split.tcl route_repair.tcl stage_report.tcl)
 FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco_shift.tcl eco_clock.tcl eco.tcl clock_balance.tcl slew_split.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
-FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl clock_balance.tcl slew_split.tcl) $(FLOW_ROOT)/flow/constraints/tcc_func.sdc
+FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl clock_balance.tcl slew_split.tcl) \
+                         $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl) $(FLOW_ROOT)/flow/power/feeds.toml $(FLOW_ROOT)/signoff/tcc.limits.toml
 FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
 
@@ -149,7 +150,8 @@ $(FLOW_ECO_STAMP): | $(FLOW_ROUTE_STAMP)
 
 # PATCH
 # What stands after the ECO is mended with few edits (drive strengths,
-# buffers, clock copies and delay cells) and a route of the touched nets
+# buffers, clock copies, delay cells, and delay cells on AXI inputs chosen
+# with the shift constraints at the slow corner alone) and a route of the touched nets
 # only (eco_patch.tcl), in up to TCC_PATCH_PASSES passes, each on a new
 # extraction of the database before it. Pass 1 reads the ECO's database
 # (5_5_eco.odb, which the stage never writes; a build folder from before
@@ -169,6 +171,8 @@ $(FLOW_PATCH_STAMP): | $(FLOW_ECO_STAMP)
 	cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb
 	for pass in $(shell seq 1 $(FLOW_PATCH_PASSES)); do \
 	  { $(FLOW_PATCH_RUN) TCC_PATCH_PASS=$$pass TCC_PATCH_STEP=extract RUN_LOG_NAME_STEM=5_6_patch_$${pass}_extract \
+	    && $(FLOW_PATCH_RUN) TCC_PATCH_PASS=$$pass TCC_PATCH_STEP=shift RUN_LOG_NAME_STEM=5_6_patch_$${pass}_shift CORNERS=slow \
+	         TCC_SHIFT_SDC_FILE=$(FLOW_ROOT)/flow/constraints/tcc_shift.sdc \
 	    && $(FLOW_PATCH_RUN) TCC_PATCH_PASS=$$pass TCC_PATCH_STEP=patch RUN_LOG_NAME_STEM=5_6_patch_$$pass \
 	    && cp $(FLOW_RESULTS)/5_6_patch_$$pass.odb $(FLOW_RESULTS)/5_route.odb; } \
 	  || { touch $(FLOW_PATCH_FAILED); echo "patch: pass $$pass failed, the database before it goes on"; break; }; \

@@ -19,7 +19,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 #     larger drive strength the same way; if none is enough, a copy of it
 #     at their centre takes those sinks, as in the ECO's first pass;
 #   - an endpoint under TCC_PATCH_HOLD_AIM at the fast corner gets a delay
-#     cell ahead of it, as in the ECO's first pass.
+#     cell ahead of it, as in the ECO's first pass;
+#   - an AXI input under TCC_PATCH_SHIFT_HOLD_AIM in shift at the slow
+#     corner gets a delay cell behind its input buffer (see the shift step).
 # A new buffer's nets have no extraction within the pass, so the next pass
 # reads what it gave. Only the nets whose pins were added, moved or resized
 # lose their wires and are routed again; every other wire stays. Should the
@@ -27,10 +29,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # that was not touched, that net's wire is taken up too and the route is
 # run again.
 #
-# Each pass runs the script twice: TCC_PATCH_STEP=extract writes the
+# Each pass runs the script three times: TCC_PATCH_STEP=extract writes the
 # extraction of the pass's input in a session of its own (see
-# eco_extract.tcl for why), TCC_PATCH_STEP=patch reads both and writes the
-# pass's database. Pass 1 reads the ECO's database (5_5_eco.odb).
+# eco_extract.tcl for why); TCC_PATCH_STEP=shift, with the slow corner
+# alone, chooses the shift-mode delay cells and writes them to a list;
+# TCC_PATCH_STEP=patch reads all three and writes the pass's database.
+# Pass 1 reads the ECO's database (5_5_eco.odb).
 set step $::env(TCC_PATCH_STEP)
 set pass $::env(TCC_PATCH_PASS)
 set input [expr {$pass == 1 ? "5_5_eco.odb" : "5_6_patch_[expr {$pass - 1}].odb"}]
@@ -47,6 +51,99 @@ source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set shift_list $::env(RESULTS_DIR)/5_6_patch_${pass}_shift.txt
+
+# AXI INPUT HOLD IN SHIFT
+# In shift mode the tester drives the AXI inputs on scan_clk with the
+# budget counted from the register nearest the mean scan_clk arrival, and
+# the configuration registers that take them sit on the configuration root,
+# which the ECO's shift alignment delays (R27 at sign-off, SS: s_axi_wstrb[0]
+# -4.3 ps, s_axi_awaddr[2] +0.4, [5] +5.6, s_axi_wstrb[1] +7.4). The func
+# session below mixes two corners and does not load these constraints, so
+# this step reads them with the slow corner alone (the stage runs it with
+# CORNERS = slow), on the pass's extraction. The SPEF is read before the
+# SDC, since the SDC's port budgets take their reference register from the
+# arrivals at hand, and the scan enable is left free with every scan flop's
+# SE held at 1 instead, since OpenSTA passes no clock through a clock gate
+# whose SE is held at 1 and the reference would then be drawn from the
+# ungated registers only. On R27's ECO database this step read the four
+# inputs named within 0.1 ps of sign-off on R27's patched one (s_axi_wstrb[0]
+# -4.4 ps); the aim leaves room for the new net's wire. An input under
+# TCC_PATCH_SHIFT_HOLD_AIM gets the smallest delay cell of
+# TCC_ECO_DELAY_CELLS that brings it to the aim, behind its input buffer so
+# that only paths from the port slow down; the patch step places it and
+# routes it, and reads func setup through it. The new net has no extraction
+# within the pass, so the next pass reads what it gave.
+if {$step eq "shift"} {
+  if {[llength $::env(CORNERS)] != 1} {
+    utl::error FLW 987 "PATCH: the shift step reads one corner, not $::env(CORNERS)"
+  }
+  read_spef $::env(RESULTS_DIR)/$spef
+  set source [open $::env(TCC_SHIFT_SDC_FILE)]
+  set text [read $source]
+  close $source
+  set free {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]}
+  if {[regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text $free text] != 1} {
+    utl::error FLW 988 "PATCH: the shift constraints hold scan_en other than by one set_case_analysis line"
+  }
+  set shift_sdc $::env(OBJECTS_DIR)/tcc_shift_patch.sdc
+  set target [open $shift_sdc w]
+  puts $target $text
+  close $target
+  set ::clock_tree_built 1
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  set aim $::env(TCC_PATCH_SHIFT_HOLD_AIM)
+  set delay_cells [get_lib_cells $::env(TCC_ECO_DELAY_CELLS)]
+  unset_dont_use $delay_cells
+  set chosen_list {}
+  set index 0
+  foreach port [lsort [lmap object [get_ports -filter "direction == input" {s_axi_*}] { get_full_name $object }]] {
+    set pin [get_ports $port]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || [string match -nocase *inf* $slack] || $slack >= $aim} continue
+    # behind the input buffer where the port drives one buffer alone
+    set net [[$block findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer_inst [[lindex $loads 0] getInst]
+      foreach iterm [$buffer_inst getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+      }
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    }
+    lassign [split_mean $loads] x y
+    incr index
+    set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $::env(TCC_ECO_DELAY_CELLS) 0] \
+      -net [sta::find_net [$net getName]] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name shift_trial_$index -net_name shift_trial_net_$index]]
+    set chosen [[$cell getMaster] getName]
+    foreach master [lrange $::env(TCC_ECO_DELAY_CELLS) 1 end] {
+      if {[get_property $pin slack_min] >= $aim} break
+      replace_cell [$cell getName] $master
+      set chosen $master
+    }
+    set now [get_property $pin slack_min]
+    puts [format "PATCH: shift hold %-20s %6.1f ps, %s on %s (%d loads), now %6.1f ps (setup %.1f ps)" \
+      $port $slack $chosen [$net getName] [llength $loads] $now [get_property $pin slack_max]]
+    if {$now < $aim} {
+      puts "PATCH: shift hold $port stays under the aim with the largest delay cell"
+    }
+    lappend chosen_list [list $port [$net getName] $chosen]
+  }
+  set target [open $shift_list w]
+  foreach entry $chosen_list { puts $target $entry }
+  close $target
+  puts "PATCH: pass $pass, [llength $chosen_list] AXI inputs under the shift hold aim of $aim ps"
+  exit
+}
+if {![file exists $shift_list]} {
+  utl::error FLW 989 "PATCH: no list $shift_list from the shift step"
+}
+set shift_file [open $shift_list]
+set shift_entries [lsearch -all -inline -not [split [read $shift_file] "\n"] {}]
+close $shift_file
 
 set ::clock_tree_built 1
 read_sdc $::env(TCC_SDC_FILE)
@@ -244,6 +341,25 @@ foreach entry $hold_ends {
   puts [format "PATCH: hold %-56s %6.1f ps, %s, now %6.1f ps (setup %6.1f ps)" $name $slack $chosen \
     [get_property $pin slack_min] [get_property $pin slack_max]]
 }
+# Shift hold on the AXI inputs: the delay cells chosen by the shift step;
+# func setup through each is read here, where the func constraints stand
+set shift_cells 0
+foreach entry $shift_entries {
+  lassign $entry port name master
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 990 "PATCH: shift hold $port, no net $name"
+  }
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  lassign [split_mean $loads] x y
+  incr shift_cells
+  insert_buffer -buffer_cell $master -net [sta::find_net $name] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name patch_shift_${pass}_$shift_cells -net_name patch_shift_net_${pass}_$shift_cells
+  set output [get_pins patch_shift_${pass}_$shift_cells/Y]
+  puts [format "PATCH: shift hold %-20s %s behind %s, func setup %.1f ps, func hold %.1f ps" $port $master $name \
+    [get_property $output slack_max] [get_property $output slack_min]]
+}
 set_dont_use $delay_cells
 patch_line "after the hold patch (new nets unextracted)"
 
@@ -295,11 +411,11 @@ foreach name $clock_copies {
   puts "PATCH: clock $name, [llength $over] of [llength $loads] sinks to patch_clock_${pass}_$copies"
 }
 global_connect
-puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cells, %d clock copies" \
-  $pass [llength $resized] $splits $index $copies]
+puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cells, %d shift delay cells, %d clock copies" \
+  $pass [llength $resized] $splits $index $shift_cells $copies]
 
 set output 5_6_patch_${pass}.odb
-if {![llength $resized] && !$splits && !$index && !$copies && !$inherited_count} {
+if {![llength $resized] && !$splits && !$index && !$shift_cells && !$copies && !$inherited_count} {
   puts "PATCH: pass $pass, nothing to patch"
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -449,7 +565,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match FILLER* $master] || [string match DECAP* $master]} continue
   if {![dict exists $sizes $name]} {
-    if {[regexp {^patch_(hold|split|clock)_} $name] || [regexp {^ANTENNA} $master]} { incr added; continue }
+    if {[regexp {^patch_(hold|split|clock|shift)_} $name] || [regexp {^ANTENNA} $master]} { incr added; continue }
     puts "PATCH: new instance $name ($master)"
     incr changed
     continue
