@@ -19,16 +19,35 @@ set ::clock_tree_built 1
 # helpers, one file for each mode and corner. The port budgets count from
 # the register nearest the mean clock arrival, which differs by corner, so
 # each file is written in a session with its corner alone loaded, as
-# sign-off times each corner.
+# sign-off times each corner. The SDC picks that register from the
+# arrivals at hand when it is read, so the extraction is read first (read
+# after it, R17 to R27 took the register from arrivals without wires, 6.8 ps
+# from sign-off's at SS on R19). In shift, OpenSTA passes no clock through
+# a clock gate whose SE is held at 1, so the mean would be drawn from the
+# ungated registers alone: the line that holds scan_en moves to the end of
+# a copy of the SDC, after every budget, and still stands in the file
+# written.
 if {$task in {func shift}} {
   if {[llength $::env(CORNERS)] != 1} {
     error "views: the $task constraints need one corner loaded, not '$::env(CORNERS)'"
   }
   set name [dict get {slow ss typ tt fast ff} $::env(CORNERS)]
   set ::env(SIGNOFF_MODE) $task
-  read_sdc $::env(TCC_FLOW_DIR)/constraints/tcc_$task.sdc
-  set_propagated_clock [all_clocks]
   read_spef $results/6_final.spef
+  set source [open $::env(TCC_FLOW_DIR)/constraints/tcc_$task.sdc]
+  set lines [split [read $source] "\n"]
+  close $source
+  set hold {^set_case_analysis 1 \[get_ports scan_en\]$}
+  set held [lsearch -all -inline -regexp $lines $hold]
+  if {$task eq "shift" && [llength $held] != 1} {
+    error "views: the shift constraints hold scan_en other than by one set_case_analysis line"
+  }
+  set mode_sdc $::env(OBJECTS_DIR)/tcc_${task}_views.sdc
+  set target [open $mode_sdc w]
+  puts $target [join [concat [lsearch -all -inline -not -regexp $lines $hold] $held] "\n"]
+  close $target
+  read_sdc $mode_sdc
+  set_propagated_clock [all_clocks]
   write_sdc -no_timestamp -digits 4 $views/tcc_top_${task}_$name.sdc
   exit
 }
@@ -51,9 +70,9 @@ puts $target [join $lines "\n"]
 close $target
 
 set ::env(SIGNOFF_MODE) func
+read_spef $results/6_final.spef
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
 
 # The model counts latency from the clock port, not from an outside source.
 # write_timing_model leaves the derates out, so the model's setup and hold
