@@ -353,12 +353,14 @@ foreach entry $shift_entries {
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   lassign [split_mean $loads] x y
   incr shift_cells
-  insert_buffer -buffer_cell $master -net [sta::find_net $name] -load_pins [lmap iterm $loads {sta_pin $iterm}] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name patch_shift_${pass}_$shift_cells -net_name patch_shift_net_${pass}_$shift_cells
-  set output [get_pins patch_shift_${pass}_$shift_cells/Y]
-  puts [format "PATCH: shift hold %-20s %s behind %s, func setup %.1f ps, func hold %.1f ps" $port $master $name \
-    [get_property $output slack_max] [get_property $output slack_min]]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [sta::find_net $name] \
+    -load_pins [lmap iterm $loads {sta_pin $iterm}] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name patch_shift_${pass}_$shift_cells -net_name patch_shift_net_${pass}_$shift_cells]]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { set output [sta_pin $iterm] }
+  }
+  puts [format "PATCH: shift hold %-20s %s (%s) behind %s, func setup through it %.1f ps" \
+    $port [$buffer getName] $master $name [get_property $output slack_max]]
 }
 set_dont_use $delay_cells
 patch_line "after the hold patch (new nets unextracted)"
