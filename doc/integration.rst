@@ -16,19 +16,22 @@ verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
 run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
 ports is defined in the Osakaite-TCC interface note.
 
-The latest run, R27 (``runs/r25_r27_release.rst``; R24's clean-checkout
+The latest run, R28 (``runs/r28_release.rst``; R24's clean-checkout
 build of commit c9b0c20 to route and commit b84f468 for the ECO, then
-commit f215255 from the patch stage on), has the same floorplan, pins and
-grid, and is not signed off either (SIGNOFF FAIL). Where it differs from
-R17 for a level that places the block: setup is met at every corner
-(+8.6 ps at SS); hold is met at every corner in ``func`` (+8.4 ps at FF)
-and in ``shift`` but for AXI input hold at SS, which misses by 4.3 ps on
-``s_axi_wstrb[0]``; DAQ output hold in shift mode is met; the
-``core_clk`` port registers lie within 41.0 ps of their mean (limit 47.2
-ps); clock-pin slew at TT is 44.1 ps at most; slew and capacitance are
-met; 87,888 cells are placed; power at TT is 148.7 mW and IR drop 1.59%.
-The hand-off views in ``build/views`` are R27's. The tables below stay
-R17's.
+commit 3931721 from the patch stage on), has the same floorplan, pins and
+grid. Its sign-off met every timing, electrical and layout check, and the
+record run on its build folder is in ``runs/signoff.csv``; the clock
+tree's insertion and skew miss the specification's limits (own clock
+report). Where it differs from R17 for a level that places the block:
+setup is met at every corner (+8.6 ps at SS); hold is met at every corner
+in ``func`` (+8.3 ps at FF) and in ``shift`` (+14.1 ps at SS, AXI inputs
+included, +8.3 ps at FF); the ``core_clk`` port registers lie within
+41.1 ps of their mean (limit 47.2 ps); clock-pin slew at TT is 44.1 ps at
+most; slew and capacitance are met; 87,893 cells are placed; power at TT
+is 148.7 mW and IR drop 1.59%. Five AXI inputs (``s_axi_awaddr[2]``,
+``[4]``, ``[5]``, ``s_axi_wstrb[0]``, ``[1]``) carry a delay cell behind
+their input buffer for hold in shift. The hand-off views in
+``build/views`` are R28's. The tables below stay R17's.
 
 Outline and keep-out
 --------------------
@@ -615,11 +618,17 @@ section Port timing by 11.1 ps at SS (links 173.1 ps of setup in place of
 at FF, where sign-off finds 9.2 ps of slack.
 
 The views now write one file for each mode and corner. On R19's database
-the SS and FF files of ``func`` name different registers
-(``u_classifier/at_high_q[0]`` and ``u_map/entry[128]``). They still take
-the mean from the flow's extraction, while sign-off takes its own: at SS
-sign-off chose ``g_tag[3].u_align/g_fifo.fifo_slot[1][21]``, and timed on
-sign-off's parasitics its arrival lies 6.8 ps before that of the register
-in the SS file. A top should therefore take the port budgets from section
-Port timing and the references from section Clock latencies, and use the
-written files where a few picoseconds do not matter.
+the SS and FF files of ``func`` named different registers
+(``u_classifier/at_high_q[0]`` and ``u_map/entry[128]``), but the SDC was
+read before the extraction, so the mean came from arrivals without wires:
+at SS sign-off chose ``g_tag[3].u_align/g_fifo.fifo_slot[1][21]``, whose
+arrival on sign-off's parasitics lies 6.8 ps before that of the register
+in the SS file. From R28 on, each file is written in a session that reads
+the extraction first, and in ``shift`` holds ``scan_en`` only after the
+budgets (with it held first, OpenSTA passes no clock through the clock
+gates and the mean would come from the ungated registers alone). In R28
+every file, ``func`` and ``shift`` at SS, TT and FF, names the same
+reference registers as sign-off's constraints of that mode and corner
+(``runs/r28_release.rst``, section Hand-off views). The budgets' values
+were not compared line by line; the figures in section Port timing
+remain the reference.

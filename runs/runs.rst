@@ -349,6 +349,16 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0
+   * - R28
+     - 3931721 (from the patch stage on; R24's ECO)
+     - GDS, sign-off, own checks
+     - 87,893 routed
+     - +8.6 (sign-off)
+     - 0 (sign-off)
+     - +8.3 (FF); +14.1 (SS, shift)
+     - 0
+     - 0
+     - die 243.2 x 175.0
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -359,5 +369,6 @@ R16c and the ECO versions), ``r17_release.rst``,
 ``r18_closure_attempts.rst`` (R18, R18a to R18c and the ECO versions),
 ``r19_release.rst`` (R19 and R19b), ``r20_r22_release.rst`` (R20 to R22),
 ``r23_release.rst`` (R23a and R23b), ``r24_release.rst`` (R24t, R24 and
-R24b), ``r25_r27_release.rst`` (R25 to R27). R10 ran beside
+R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
+(R28). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

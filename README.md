@@ -7,44 +7,43 @@ links in SRAM, builds the 68 trigger towers of each bunch crossing through a
 steering map and four tower builders, sends four primitives a cycle, and
 keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
-**Nothing is signed off yet.** Release 1.0 is run R17, one `make signoff`
-from a clean checkout of commit 86c972a, with the verdict SIGNOFF FAIL
-(`runs/r17_release.rst`). The latest run is R27 (`runs/r25_r27_release.rst`):
-R24's build folder (`make route` on a clean checkout of commit c9b0c20,
-then the ECO stage of commit b84f468), then `make signoff` at commit
-f215255, whose ECO stage is byte for byte b84f468's, so that it runs the new
-patch stage, the finish, the views and sign-off, at 14 threads. Its verdict
-is **SIGNOFF FAIL** on one check: AXI input hold in shift mode misses by
-4.3 ps at SS, and stands open in `signoff/pending` with the record. Setup,
-internal hold at every corner, DAQ output hold in shift, port skew,
-clock-pin slew, signal slew and capacitance, routing, DRC, LVS and
-gate-level simulation pass. Among the own checks the clock tree's insertion
-and skew and two listed bench misses stand open (section Status).
+Release 1.0 is run R17, one `make signoff` from a clean checkout of commit
+86c972a, with the verdict SIGNOFF FAIL (`runs/r17_release.rst`). The latest
+run is R28 (`runs/r28_release.rst`): R24's build folder (`make route` on a
+clean checkout of commit c9b0c20, then the ECO stage of commit b84f468,
+which later commits keep byte for byte), then `make signoff` at commit
+3931721 from the patch stage on, at 14 threads. Its sign-off passed every
+timing, electrical, layout and function check; the one item left was the
+pending row of the AXI input hold it had closed. With `signoff/pending`
+brought to R28, a whole sign-off run with `--record` on R28's build folder
+at commit 3f7c65e reads **SIGNOFF PASS** (28 passed; `runs/signoff.csv`). Among the own
+checks the clock tree's insertion and skew and two listed bench misses
+stand open (section Status), so the block is not yet accepted for hand-off.
 
-![Routed layout of R27](runs/r27_route_small.png)
+![Routed layout of R28](runs/r28_route_small.png)
 
-Routed layout of R27 (commits c9b0c20, b84f468 and f215255): flops coloured by unit (blue energy
+Routed layout of R28 (commits c9b0c20, b84f468 and 3931721): flops coloured by unit (blue energy
 lanes, orange tag lanes, green crossbar, red builders, brown classifier,
 pink ring, grey readout, olive sequencer, cyan map), other cells light
 grey, macros framed, PLL keep-out in red. A larger picture is
-`runs/r27_route.png`.
+`runs/r28_route.png`.
 
 ## Targets and results
 
-Every figure is from R27 (R24's clean-checkout build: commit c9b0c20 to
-route, b84f468 for the ECO; commit f215255 from the patch stage on) unless
+Every figure is from R28 (R24's clean-checkout build: commit c9b0c20 to
+route, b84f468 for the ECO; commit 3931721 from the patch stage on) unless
 the row says otherwise.
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +8.6 ps (+204.5 ps at TT, +272.4 ps at FF) | sign-off |
-| hold, every mode and corner | 0 | `func` met at every corner (+8.4 ps at FF, +17.1 ps at TT, +28.5 ps at SS; R24 -4.3 ps at FF); `shift` met at FF (+8.4 ps, DAQ outputs included) and TT (+12.9 ps); AXI input hold in `shift` missed by 4.3 ps at SS (`s_axi_wstrb[0]`; R24 -4.4 ps) | sign-off |
+| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +8.6 ps (+204.5 ps at TT, +273.3 ps at FF) | sign-off |
+| hold, every mode and corner | 0 | met: `func` +8.3 ps at FF, +17.1 ps at TT, +28.5 ps at SS; `shift` +8.3 ps at FF (DAQ outputs included), +17.1 ps at TT, +14.1 ps at SS (AXI inputs included; R27 -4.3 ps on `s_axi_wstrb[0]`) | sign-off |
 | first alignment read to last primitive out | at most 36 cycles | 31 cycles (`FIGURE latency_cycles`) | bench `test=workload` |
 | cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload` |
-| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 434.1 ps max at SS, missed (best R17 428.4 ps); cfg_clk 383.5 ps | `make clock-report` |
-| skew per domain | 80 ps | core_clk 121.8 ps (SS) and 105.9 ps (FF), missed (best R23b 97.9 ps); cfg_clk 47.3 ps; daq_clk 10.5 ps | `make clock-report` |
+| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 434.4 ps max at SS, missed (best R17 428.4 ps); cfg_clk 383.5 ps | `make clock-report` |
+| skew per domain | 80 ps | core_clk 122.1 ps (SS) and 106.2 ps (FF), missed (best R23b 97.9 ps); cfg_clk 47.3 ps; daq_clk 10.5 ps | `make clock-report` |
 | regional gate outputs, gated share, enables | 20 ps, 90%, met | within 10.1 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 37.7 ps, at FF) | `make clock-report` |
-| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | met, 41.0 ps (R25: 53.7 ps on `u_map/load_data[6]`) | sign-off |
+| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | met, 41.1 ps (R25: 53.7 ps on `u_map/load_data[6]`) | sign-off |
 | clock-pin slew at TT | 60 ps | met, 44.1 ps (R24: 63.8 ps on `u_map/step_read_q`) | sign-off |
 | slew and capacitance | Liberty's | met at every corner (R24: 19 pins over at SS, worst 503 ps); capacitance met | sign-off |
 | static IR drop | 2% a rail | 1.59% at 148.7 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
@@ -57,7 +56,7 @@ the row says otherwise.
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
-standard cells, and R27 places 87,888 with the clock tree, hold and repair
+standard cells, and R28 places 87,893 with the clock tree, hold and repair
 buffers (R17: 77,513; R22: 87,991 and R24 with 7,425 and 7,949 hold
 buffers at the tree step, where R23b's hold repair took 761 larger ones to
 the same area limit; the slew margin at global route adds about 1,200
@@ -85,30 +84,35 @@ RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
 commits changed the flow, constraints, testbench and checks only.
 
 Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL; `runs/r17_release.rst`).
-The latest run is R27 (`runs/r25_r27_release.rst`), at 14 threads. Its
-build folder is R24's (`runs/r24_release.rst`): `make route` on a clean
-checkout of commit c9b0c20 with an empty build folder and an empty home,
-then the ECO stage of commit b84f468. `make signoff` at commit f215255 then
-ran the new patch stage (`flow/scripts/eco_patch.tcl`, `make patch`), the
-finish, the views and sign-off; f215255's ECO stage is byte for byte
-b84f468's, so its stamp stood. The patch stage mends what the ECO's full
-new route leaves, on a new extraction each pass: larger drive strengths
-for drivers of slow loads, a buffer at the far loads' centre where no size
-is enough, a copy of a clock leaf driver for sinks over the aim, delay
-cells for hold, and an incremental route of the touched nets only. In R27
-its first pass (11 resized drivers, 3 splits, 12 delay cells, 2 clock
-copies) and second (1, 1 and 1) closed internal hold, the clock pin and
-signal slew, and its third found nothing to patch. Sign-off passes 24
-checks; AXI input hold in shift misses by 4.3 ps at SS and, with the
-record, stands open; with `signoff/pending` brought to R27, a run of the
-slack, clocks, electrical and record checks alone on R27's database reads
-slack and record OPEN and the others PASS. Own checks: ECO, patch,
-floorplan and scan targets, SLVT share, the four-state reset on RTL and
-netlist and the scan shift through all 16 chains pass; the clock report
-(core_clk insertion 434.1 ps, skew 121.8 ps at SS) and the two listed
-bench misses stand open.
+The latest run is R28 (`runs/r28_release.rst`), at 14 threads. Its build
+folder is R24's (`runs/r24_release.rst`): `make route` on a clean checkout
+of commit c9b0c20 with an empty build folder and an empty home, then the
+ECO stage of commit b84f468, whose scripts and settings every later commit
+keeps byte for byte, so its stamp stood. `make signoff` at commit 3931721
+then ran the patch stage (`flow/scripts/eco_patch.tcl`, `make patch`), the
+finish, the views, sign-off and the own checks. The patch stage mends what
+the ECO's full new route leaves, on a new extraction each pass: larger
+drive strengths for drivers of slow loads, a buffer at the far loads'
+centre where no size is enough, a copy of a clock leaf driver for sinks
+over the aim, delay cells for hold and, from 3931721, delay cells behind
+the input buffers of AXI inputs whose hold in shift reads under 12 ps at
+SS in a session of that corner alone with the shift constraints; then an
+incremental route of the touched nets only. In R28 its first pass took R27's
+edits and five such delay cells, its second R27's three, and its third
+found nothing to patch. Sign-off passed 26 checks; the one failed item was
+the pending row of the AXI input hold in shift, which had nothing left
+under it. With `signoff/pending` brought to R28 (commit 3f7c65e), a whole
+sign-off run with `--record` on R28's build folder reads SIGNOFF PASS
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record
+not applicable) and wrote `runs/signoff.csv`.
+Own checks: ECO, patch, floorplan and scan targets, SLVT share, the
+four-state reset on RTL and netlist and the scan shift through all 16
+chains pass; the clock report (core_clk insertion 434.4 ps, skew 122.1 ps
+at SS) and the two listed bench misses stand open.
 
-R25 ran commit 5b14be3's ECO (DAQ root alone aligned in shift, hold aim 15
+R27 (`runs/r25_r27_release.rst`), the patch stage's first run, closed
+internal hold, the clock pin and signal slew on R24's ECO database and
+left the AXI input hold in shift at -4.3 ps. R25 ran commit 5b14be3's ECO (DAQ root alone aligned in shift, hold aim 15
 ps, clock-sink aim 50 ps) on R24's route: it met AXI input hold in shift
 and the clock pin, but its new route ended with two M3 spacing violations,
 internal hold read -8.2 ps at FF and port skew 53.7 ps. R26 ran the patch
@@ -129,60 +133,61 @@ Closed:
   together from a random start; coverage and mutants in the test command.
   `NB` of 5 and 6 simulated by `scripts/bench.sh` on copies of `tcc_top`
   (all runs pass; 22 and 21 cycles a crossing). Gate-level runs of both
-  netlists pass every run from random and all-ones starts (R27).
-- Setup: met at every corner in R22, R23b, R24 and R27 (+8.6 ps at SS in
-  R27; R17 -55.9 ps). The misses came from clock skew on the crossbar paths
+  netlists pass every run from random and all-ones starts (R28).
+- Setup: met at every corner in R22, R23b, R24, R27 and R28 (+8.6 ps at
+  SS in R28; R17 -55.9 ps). The misses came from clock skew on the crossbar paths
   (101.5 ps on R17's worst path); the ECO swaps the cells on the paths
   under 10 ps to SLVT under a hold guard (`runs/r18_closure_attempts.rst`).
-- Internal hold at every corner in both modes: met in R27 (+8.4 ps at FF;
-  R24 -4.3 ps on three scan inputs, R25 -8.2 ps). The ECO's full new route
+- Internal hold at every corner in both modes: met in R27 and R28 (+8.3
+  ps at FF in R28; R24 -4.3 ps on three scan inputs, R25 -8.2 ps). The ECO's full new route
   moved hold by up to 9 ps after its hold patch; the patch stage puts delay
   cells on a new extraction and routes only the nets it touched
   (`runs/r25_r27_release.rst`).
 - DAQ output hold in `shift`: met in R24t (+14.3 ps at FF), R24 (+26.7
-  ps) and R27 (every shift hold at FF at least +8.4 ps; R23b -4.7 ps). The
+  ps), R27 and R28 (every shift hold at FF at least +8.3 ps in R28; R23b
+  -4.7 ps). The
   ECO stage aligns the DAQ root's mean `scan_clk` arrival to the core's on
   the routed extraction, at the fast corner (`flow/scripts/eco_shift.tcl`).
 - Port skew of `cfg_clk` (12.8 ps in R22; fixed in c62a8dc), and of
-  `core_clk` in R22 (28.3 ps), R24 (41.1 ps) and R27 (41.0 ps at SS;
+  `core_clk` in R22 (28.3 ps), R24 (41.1 ps), R27 (41.0 ps) and R28
+  (41.1 ps at SS;
   R23b 56.8 ps and R25 53.7 ps on one register each).
-- Clock-pin slew at TT: 44.1 ps in R27 (R24 63.8 ps on `u_map/step_read_q`):
+- Clock-pin slew at TT: 44.1 ps in R27 and R28 (R24 63.8 ps on
+  `u_map/step_read_q`):
   the patch stage copies the leaf driver of sinks over 55 ps at SS where no
   larger size is enough.
-- Signal slew at every corner in R27 (R24: 19 pins at SS up to 503 ps, on
+- Signal slew at every corner in R27 and R28 (R24: 19 pins at SS up to 503 ps, on
   nets of the ECO's own splits): the patch stage sizes each slow driver by
   its extracted net and splits the loads that the largest size leaves over
   290 ps.
 - The two slew misses of R23b: the DAQ clock multiplexer's select (the
   `scan_mode` port's net, now split) and 36 scan-enable pins at FF (a net of
-  102 loads, now split from a lower aim), met in R24t, R24 and R27.
+  102 loads, now split from a lower aim), met in R24t, R24, R27 and R28.
 - Shift mode: configuration and DAQ roots aligned on `scan_clk` before a
   shift hold repair of its own.
 - Capacitance met; routing, DRC and LVS clean after the patch stage's
-  incremental routes (R27).
+  incremental routes (R27, R28).
+- AXI input hold in `shift` at SS: +14.1 ps worst shift hold at SS in
+  R28 (R27 -4.3 ps on `s_axi_wstrb[0]`, R24 -4.4 ps). It came from the
+  ECO's shift alignment of the configuration root; the patch stage's
+  shift step, at SS alone with the shift constraints, put one HB1xp67
+  behind the input buffer of each of the five AXI inputs under 12 ps
+  (`runs/r28_release.rst`).
 - PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
   in the abstract (`runs/r16_closure_attempts.rst`).
 - Hand-off views from `make views`: GDS, LEF, Liberty at SS, TT and FF (one
   corner a session, no driving cell), netlists with and without physical
   cells, SPEF, a flat SDC for each mode and corner, each written with its
-  corner alone loaded, and the clock report (`runs/views_readback.rst`,
-  `runs/r27_clock_report.txt`).
+  corner alone loaded after the extraction, and the clock report
+  (`runs/views_readback.rst`, `runs/r28_clock_report.txt`). In R28 every
+  flat SDC names the same port-budget reference registers as sign-off's
+  constraints of that mode and corner (R19's SS file: 6.8 ps off).
 
-Open (each stands in `signoff/pending` with its R27 figure):
+Open (the own checks' misses stand in `signoff/pending` with their R28
+figures):
 
-- AXI input hold in `shift` at SS: -4.3 ps, `s_axi_wstrb[0]` to
-  `u_regs/write_strobe_q[0]` (R24 -4.4 ps), after the ECO of b84f468's
-  inputs aligned the configuration root in shift as well (three buffers
-  swapped, about 27 ps at SS on this check). Aligning the DAQ root only
-  met it in R25 (5b14be3), whose ECO route read worse elsewhere (section
-  above), so the ECO stage stands at b84f468's inputs. The patch stage
-  leaves the AXI ports out of its hold patch (with both corners in one
-  session `cfg_clk_out`'s latency mixes them) and loads the `func`
-  constraints only, so it does not see this check; a delay cell ahead of
-  `u_regs/write_strobe_q[0]`, chosen in a session of the slow corner with
-  the shift constraints, was not tried.
-- `core_clk` insertion 434.1 ps and skew 121.8 ps at SS (105.9 ps at FF)
-  in R27 (R17 428.4 and 116.6, R22 458.7 and 113.7, R23b 453.8 and 97.9). The alignment taps set
+- `core_clk` insertion 434.4 ps and skew 122.1 ps at SS (106.2 ps at FF)
+  in R28 (R27 434.1 and 121.8, R17 428.4 and 116.6, R22 458.7 and 113.7, R23b 453.8 and 97.9). The alignment taps set
   the balancing target, and the routed trunk legs to the west alignment
   tap come later still. Four tree variants were tried at the tree step
   (R16a, kept; R16b, R16c and R18a, eight alignment taps, rejected), a
@@ -199,18 +204,25 @@ Open (each stands in `signoff/pending` with its R27 figure):
   (the hold delay cells, the clock-driver copy, the router's arguments and
   the cell checks; `duplicates` lists them). Folding them into shared
   procedures changes the ECO stage's inputs and so its result, which R27
-  keeps at b84f468's; it is left for the next change of the ECO stage.
+  and R28 keep at b84f468's; it is left for the next change of the ECO
+  stage. The patch stage's `func` session and the ECO's shift alignment
+  read the SDC before the SPEF, so their port budgets take reference
+  registers from arrivals without wires (the views and the shift step no
+  longer do); left for the same change.
 - The ECO's new detailed route costs setup: 9.3 ps on the flow's worst
   path in R23b, 10.0 ps in the trial on R22's database; sign-off read
-  +10.7 ps at SS in R23b, +10.2 ps in R24 and +8.6 ps in R27 after the
-  patch stage. The flow's two-corner view read -48.9 ps after R23b's ECO
-  against sign-off's +10.7 ps on the same database (R27: +8.6 ps in both);
+  +10.7 ps at SS in R23b, +10.2 ps in R24 and +8.6 ps in R27 and R28
+  after the patch stage. The flow's two-corner view read -48.9 ps after
+  R23b's ECO against sign-off's +10.7 ps on the same database (R28: +8.6
+  ps in both);
   the R23b difference was not traced.
 - R24's placement differs from R22's: R22 placed at 8 threads and R24 at
   14, and the count changes the placer's repair. `make signoff` uses 8
   threads unless `FLOW_CORES` says otherwise; the runs since R23 used 14.
-- `runs/signoff.csv` is written by a whole run with `--record` once
-  everything else passes.
+- R28 ran from R24's build folder up to the ECO, as R27 did; a `make
+  signoff` of 3931721 from an empty build folder (about five hours at 14
+  threads) was not run. `runs/signoff.csv` holds the record run on R28's
+  build folder.
 - Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
   `scripts/bench.sh misses` and the own checks): the tag lane marks a late
   lost first word only from its close (`test=late_first_word`), and one L1A
@@ -234,11 +246,8 @@ Open (each stands in `signoff/pending` with its R27 figure):
   are written and the RTL reads them. No run drives that case.
 - The sequencer fence raised placed wirelength by 16%. The Liberty models
   leave out the 5% derates and carry no AXI arcs
-  (`runs/views_readback.rst`). The flat SDCs of the hand-off views now
-  resolve the port budgets' reference register for each corner, but from
-  the flow's timing: on R19's database the SS file read link setup 6.7 ps
-  below a session with sign-off's parasitics and helpers
-  (`doc/integration.rst`, section Hand-off views).
+  (`runs/views_readback.rst`). The flat SDCs' port budgets were compared
+  with sign-off's by their reference registers only, not line by line.
 
 ## Using the repository
 
@@ -257,7 +266,7 @@ OpenROAD, Verilator, Icarus Verilog and KLayout.
 | `make ci` | `make test` and `make flow-check`, as `.ci/run` calls them |
 | `make clock-report` | insertion, skew, gate arrival and enable slack in both modes at SS and FF on the final database |
 | `make eco` | the flow through the ECO on the routed database |
-| `make patch` | the flow through the patch stage after the ECO (`flow/scripts/eco_patch.tcl`) |
+| `make patch` | the flow through the patch stage after the ECO (`flow/scripts/eco_patch.tcl`, with its shift-mode step for the AXI inputs) |
 | `make feeds` | regenerates the bump feed points `flow/power/feeds.toml` from the floorplan |
 | `make model-map` | regenerates `tests/cases/map_interleaved.hex` from the reference model |
 | `scripts/bench.sh` | builds the testbench with Verilator and runs every run, one line each; `scripts/bench.sh misses` runs the listed misses of `tb/miss_runs.txt`, and `NB=5` or `NB=6` builds a copy of `tcc_top` with that builder count |
