@@ -16,7 +16,7 @@ which later commits keep byte for byte), then `make signoff` at commit
 timing, electrical, layout and function check; the one item left was the
 pending row of the AXI input hold it had closed. With `signoff/pending`
 brought to R28, a whole sign-off run with `--record` on R28's build folder
-at commit 3f7c65e reads **SIGNOFF PASS** (28 passed; `runs/signoff.csv`). Among the own
+at commit 3f7c65e (with the documents of 3037701 not yet committed) reads **SIGNOFF PASS** (28 passed; `runs/signoff.csv`). Among the own
 checks the clock tree's insertion and skew and two listed bench misses
 stand open (section Status), so the block is not yet accepted for hand-off.
 
