@@ -165,7 +165,7 @@ With ``signoff/pending`` brought to R28 (commit 3f7c65e: the rows of the
 AXI input hold, the record and the views' SDCs removed, the clock report's
 row at R28's figures), a whole sign-off run from the repository's root on
 R28's build folder, ``signoff run signoff/tcc.toml -D work=flow -j 14
---record`` with an empty home (07:54 to 08:40; the document edits of the
+--record`` with an empty home (07:54 to 08:24; the document edits of the
 next commit, 3037701, stood uncommitted in the tree):
 
 .. code-block:: text
