@@ -192,11 +192,24 @@ What was not run or not traced
   checkout of 3931721; the stages up to the ECO have the same input hashes
   at 3931721 as at c9b0c20 and b84f468, which is what the stamps check,
   and the patch stage's passes at 6 and 14 threads read the same in R27.
-  A ``make signoff`` of 3931721 from an empty build folder (about five
-  hours at 14 threads) was not run.
+  R29, ``make signoff FLOW_CORES=14 THREADS=14`` of commit 98ed5ca (the
+  flow of 3931721, later commits being documents) on a fresh clone with an
+  empty build folder and an empty home, started at 08:30 beside the CI
+  dry run and was in its detailed route when this record was landed,
+  which ends it. Its stamps for synthesis, floorplan, placement and the
+  tree have R24's hashes; the databases after the floorplan, global
+  placement, detailed placement and the tree have R24's checksums (the
+  sha1sum column of the flow's log table: c11552ea, 7b0191fd, 15244c59,
+  c1b4ad0e); the tree step's ``func`` report reads as R24's (setup WNS
+  -37.6 ps, TNS -2011.5 ps, hold WNS -120.5 ps). The global route's log
+  (5_1_grt) matches R24's line for line but for the run time and the
+  checksum (R29 d529172c, R24 3cd9bdd0): its database is 76 bytes longer,
+  one list of 1,646 entries holding 1,647, not traced to its object, so
+  the detailed route need not repeat R24's. A clean checkout's ``make
+  signoff`` ending in SIGNOFF PASS is still to be seen.
 - The patch stage's ``func`` session and the ECO's shift alignment
-  (``flow/scripts/eco_shift.tcl``) read the SDC before the SPEF, so their port budgets take reference registers from
-  arrivals without wires. R28's sign-off met every port check; those
+  (``flow/scripts/eco_shift.tcl``) read the SDC before the SPEF, so their
+  port budgets take reference registers from arrivals without wires. R28's sign-off met every port check; those
   sessions were left as they are, since changing the ECO's scripts changes
   its stamp and so its result.
 - The shift step patches the AXI inputs only. Other shift-mode hold

@@ -219,10 +219,16 @@ figures):
 - R24's placement differs from R22's: R22 placed at 8 threads and R24 at
   14, and the count changes the placer's repair. `make signoff` uses 8
   threads unless `FLOW_CORES` says otherwise; the runs since R23 used 14.
-- R28 ran from R24's build folder up to the ECO, as R27 did; a `make
-  signoff` of 3931721 from an empty build folder (about five hours at 14
-  threads) was not run. `runs/signoff.csv` holds the record run on R28's
-  build folder.
+- R28 ran from R24's build folder up to the ECO, as R27 did, so `make
+  signoff` from a clean checkout has not yet been seen to end in SIGNOFF
+  PASS. R29, `make signoff` of commit 98ed5ca on a fresh clone with an
+  empty build folder and an empty home at 14 threads, was in its detailed
+  route when this state was landed, which ends it. Its floorplan,
+  placement and tree databases have R24's checksums; its global route's
+  log matches R24's line for line, while its database differs from R24's
+  by one entry in one list (76 bytes), so its detailed route need not
+  repeat R24's (`runs/r28_release.rst`). `runs/signoff.csv` holds the
+  record run on R28's build folder.
 - Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
   `scripts/bench.sh misses` and the own checks): the tag lane marks a late
   lost first word only from its close (`test=late_first_word`), and one L1A
