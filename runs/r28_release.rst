@@ -204,9 +204,11 @@ What was not run or not traced
   -37.6 ps, TNS -2011.5 ps, hold WNS -120.5 ps). The global route's log
   (5_1_grt) matches R24's line for line but for the run time and the
   checksum (R29 d529172c, R24 3cd9bdd0): its database is 76 bytes longer,
-  one list of 1,646 entries holding 1,647, not traced to its object, so
-  the detailed route need not repeat R24's. A clean checkout's ``make
-  signoff`` ending in SIGNOFF PASS is still to be seen.
+  one list of 1,646 entries holding 1,647, not traced to its object. The
+  detailed route's progress lines (violations at each tenth of each
+  iteration) equal R24's through the iteration numbered 5 (613 violations
+  after it), the last read at 10:48. A clean checkout's ``make signoff``
+  ending in SIGNOFF PASS is still to be seen.
 - The patch stage's ``func`` session and the ECO's shift alignment
   (``flow/scripts/eco_shift.tcl``) read the SDC before the SPEF, so their
   port budgets take reference registers from arrivals without wires. R28's sign-off met every port check; those

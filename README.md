@@ -226,8 +226,9 @@ figures):
   route when this state was landed, which ends it. Its floorplan,
   placement and tree databases have R24's checksums; its global route's
   log matches R24's line for line, while its database differs from R24's
-  by one entry in one list (76 bytes), so its detailed route need not
-  repeat R24's (`runs/r28_release.rst`). `runs/signoff.csv` holds the
+  by one entry in one list (76 bytes); its detailed route's violation
+  counts equalled R24's through the sixth iteration (613), the last read
+  (`runs/r28_release.rst`). `runs/signoff.csv` holds the
   record run on R28's build folder.
 - Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
   `scripts/bench.sh misses` and the own checks): the tag lane marks a late
