@@ -636,10 +636,18 @@ Known misses and gaps:
   flags.
 * ``test=core_reset_daq,sweep=daq_handshake`` fails at the last step of
   its sweep, a core reset 75 edges into the handshake of a DAQ reset. The
-  reset is released at edge 18643, and the model counts the L1A at edge
-  18644 as refused, but ``L1A_REFUSED`` reads 0. The interface note leaves
-  only the release edge itself open, and the cause has not been found. The
-  rest of ``test=core_reset_daq`` passes and stays in the bench list.
+  reset is released at edge 18643 (the first edge at which ``core_rst_n``
+  is sampled high), and the testbench's model counts the L1A at edge 18644
+  as refused, but ``L1A_REFUSED`` reads 0. The readout's reset is still
+  high at edges 18643 and 18644 and low from 18645 (read with a monitor in
+  a scratch copy of the testbench), so the two-stage synchronizer holds
+  the L1A at 18644 in reset, where it is neither accepted nor counted. The
+  interface note (section Resets) leaves the first and the second such
+  edge open; the model's L1A rule leaves only the first, and so expects
+  more than the note. The miss is in the model, not in the RTL; the run
+  stays listed until the model's rule is brought to the note and the
+  function checks are run again. The rest of ``test=core_reset_daq``
+  passes and stays in the bench list.
 * The interface note does not say at which read the mark of a crossing
   that closes during its read begins. The RTL marks the read one edge
   after the edge of the third idle cycle, and the testbench's model marks

@@ -194,7 +194,17 @@ figures):
   trunk rule of twice the width broke the kit's width tables (R20), the
   balance at global route took skew to 113.7 ps (R22) and the leaf splits
   at the macros to 97.9 ps (R23b); this target stands with its best
-  figures, R17's insertion of 428.4 ps and R23b's skew.
+  figures, R17's insertion of 428.4 ps and R23b's skew. R30
+  (`runs/r30_clock_trials.rst`) read R28's routed tree by group and tried
+  five tree-step changes and six global-route readings on R24's placement;
+  none is taken. Taking out the tree builder's root buffer beside each tap
+  lowered the register taps by 16.8 ps, but the gate taps' trees, one level
+  deeper, then set the target; the clock layer range M6 to M7 took 39 ps
+  off one tree's insertion maximum at global route and added 62 ps to the
+  other's; and group
+  means moved by up to 30 ps between two global routes of nearly the same
+  netlist. The trunks start at the regional gates beside the `core_clk`
+  pin on the south edge, 228.7 um from the farthest tap.
 - The patch stage on R25's ECO database (R26) stopped twice on scan-enable
   pins without access points (DRT-1231) of nets it had not touched, and
   with those nets taken up its route stalled at 1,776 violations; why the
@@ -234,7 +244,12 @@ figures):
   `scripts/bench.sh misses` and the own checks): the tag lane marks a late
   lost first word only from its close (`test=late_first_word`), and one L1A
   right after a core reset in a DAQ reset's handshake is not counted as
-  refused (`test=core_reset_daq +sweep=daq_handshake`, cause not found).
+  refused (`test=core_reset_daq +sweep=daq_handshake`). The second is the
+  testbench's: the L1A comes at the second edge with `core_rst_n` high,
+  which the interface note leaves open and the RTL's two-stage
+  synchronizer holds in reset, while the model's rule leaves only the first
+  edge open (`doc/spec.rst`, Known misses). The run stays listed until the
+  model is corrected and the function checks run again.
 - Mutants: four of the 30 drawn in `all` survive (12, 13, 16 and 20 of
   `make test`). Mutants 13 and 16 only open the builders' clock gate more
   often than needed and 12 moves the core reset's release by one edge,
