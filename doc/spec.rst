@@ -499,11 +499,11 @@ The workload run prints its stimulus and each crossing's result, and
 ``model/tcc_model.py check LOG`` replays it against the reference model.
 
 Every run is named by its plusargs. The runs that pass are in the bench
-list of ``design.json``, which the sign-off runs. The two runs that fail on
-the frozen RTL are listed misses in ``tb/miss_runs.txt``, which
+list of ``design.json``, which the sign-off runs. The run that fails on
+the frozen RTL is a listed miss in ``tb/miss_runs.txt``, which
 ``scripts/bench.sh misses`` builds and runs like the others. It fails while
-any of them fails, and the own checks report it as ``bench_misses``, open in
-``signoff/pending``.
+any listed run fails, and the own checks report it as ``bench_misses``, open
+in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -536,8 +536,9 @@ any of them fails, and the own checks report it as ``bench_misses``, open in
        ``daq_clk`` cycles into the handshake of a core reset
    * - ``test=core_reset_daq``
      - core reset in mid-event (abort word), empty events from a fresh ring;
-       then a core reset from each of 40 edges after an L1A, each followed
-       by an event that must arrive whole
+       then a core reset from each of 40 edges after an L1A, and from each
+       of 76 edges into the handshake of a DAQ reset, each followed by an
+       event that must arrive whole
    * - ``test=all_resets,seed=3,verilator+rand+reset+2``
      - from a random power-up state: three rounds of all resets together,
        then each reset alone, every one at its minimum length at a random
@@ -556,7 +557,7 @@ any of them fails, and the own checks report it as ``bench_misses``, open in
      - reset values, strobes, errors, simultaneous read and write, map load
        back, ``MAP_BUSY``, ``CLEAR``
 
-The listed misses are these:
+The listed miss is this:
 
 .. list-table::
    :header-rows: 1
@@ -569,11 +570,6 @@ The listed misses are these:
        read, and on an early one; expects the whole short crossing to read
        as an error
      - edge 2160, crossing 3 (tag 13) step 2 (39 errors)
-   * - ``test=core_reset_daq,sweep=daq_handshake``
-     - all of ``test=core_reset_daq``, then a core reset from each of 76
-       edges into the handshake of a DAQ reset, each followed by an event
-       that must arrive whole
-     - edge 18900, ``L1A_REFUSED`` reads 0 where 1 is expected (1 error)
 
 The resets are covered as follows. The minimum length is 16 cycles of the
 reset's own clock, and every reset that the table names is held for exactly
@@ -613,8 +609,7 @@ that.
      - ``cfg_reset``
      - not applicable
    * - each cycle of the FIFO pointer-clear handshake
-     - ``core_reset_daq,sweep=daq_handshake`` (handshake of a DAQ reset,
-       listed miss)
+     - ``core_reset_daq`` (handshake of a DAQ reset)
      - not applicable
      - ``daq_reset`` (handshake of a core reset)
    * - each cycle of a DAQ event
@@ -634,20 +629,19 @@ Known misses and gaps:
   without an error mark (interface note, section Reading). Besides the
   missing error bit, such a strip can veto its tower on another strip's
   flags.
-* ``test=core_reset_daq,sweep=daq_handshake`` fails at the last step of
-  its sweep, a core reset 75 edges into the handshake of a DAQ reset. The
-  reset is released at edge 18643 (the first edge at which ``core_rst_n``
-  is sampled high), and the testbench's model counts the L1A at edge 18644
-  as refused, but ``L1A_REFUSED`` reads 0. The readout's reset is still
-  high at edges 18643 and 18644 and low from 18645 (read with a monitor in
-  a scratch copy of the testbench), so the two-stage synchronizer holds
-  the L1A at 18644 in reset, where it is neither accepted nor counted. The
-  interface note (section Resets) leaves the first and the second such
-  edge open; the model's L1A rule leaves only the first, and so expects
-  more than the note. The miss is in the model, not in the RTL; the run
-  stays listed until the model's rule is brought to the note and the
-  function checks are run again. The rest of ``test=core_reset_daq``
-  passes and stays in the bench list.
+* ``test=core_reset_daq`` with its sweep of the DAQ reset's handshake was a
+  listed miss (``+sweep=daq_handshake``) until the testbench's L1A rule was
+  corrected. Its last step, a core reset 75 edges into the handshake of a
+  DAQ reset, is released at edge 18643 (the first edge at which
+  ``core_rst_n`` is sampled high); the model counted the L1A at edge 18644
+  as refused, and ``L1A_REFUSED`` read 0. The readout's reset is still high
+  at edges 18643 and 18644 and low from 18645 (read with a monitor in a
+  scratch copy of the testbench), so the two-stage synchronizer holds the
+  L1A at 18644 in reset, where it is neither accepted nor counted. The
+  interface note (section Resets) leaves the first and the second such edge
+  open; the model's rule left only the first, a rule older than the note's
+  present wording. The model now leaves both open, the sweep runs in
+  ``test=core_reset_daq`` without a plusarg, and the run passes.
 * The interface note does not say at which read the mark of a crossing
   that closes during its read begins. The RTL marks the read one edge
   after the edge of the third idle cycle, and the testbench's model marks

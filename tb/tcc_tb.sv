@@ -1213,9 +1213,10 @@ module tcc_tb;
     event_t item;
     if (core_reset_model)
       return;
-    // At the first edge with core_rst_n high the release is still in the
-    // synchronizer, so such an L1A may or may not be counted.
-    if (at == core_release_edge) begin
+    // At the first and second edges with core_rst_n high the release is
+    // still in the two-stage synchronizer, so such an L1A may or may not be
+    // counted (interface note, section Resets).
+    if (at == core_release_edge || at == core_release_edge + 1) begin
       counter_slack[C_REFUSED]++;
       return;
     end
@@ -2468,12 +2469,9 @@ module tcc_tb;
     for (int offset = 0; offset < 40; offset++)
       reset_in_readout(2, offset);
 
-    // Core reset in each cycle of the handshake of a DAQ reset. Its last
-    // offset fails and is a listed miss, so the sweep runs only with
-    // +sweep=daq_handshake and the rest of the test stays in the bench list.
-    if ($test$plusargs("sweep=daq_handshake"))
-      for (int offset = 0; offset < 76; offset++)
-        reset_in_readout(3, offset);
+    // Core reset in each cycle of the handshake of a DAQ reset
+    for (int offset = 0; offset < 76; offset++)
+      reset_in_readout(3, offset);
     finish_checks();
     note($sformatf("%0d events aborted", events_aborted));
   endtask

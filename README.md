@@ -17,7 +17,7 @@ timing, electrical, layout and function check; the one item left was the
 pending row of the AXI input hold it had closed. With `signoff/pending`
 brought to R28, a whole sign-off run with `--record` on R28's build folder
 at commit 3f7c65e (with the documents of 3037701 not yet committed) reads **SIGNOFF PASS** (28 passed; `runs/signoff.csv`). Among the own
-checks the clock tree's insertion and skew and two listed bench misses
+checks the clock tree's insertion and skew and one listed bench miss
 stand open (section Status), so the block is not yet accepted for hand-off.
 
 ![Routed layout of R28](runs/r28_route_small.png)
@@ -108,7 +108,8 @@ not applicable) and wrote `runs/signoff.csv`.
 Own checks: ECO, patch, floorplan and scan targets, SLVT share, the
 four-state reset on RTL and netlist and the scan shift through all 16
 chains pass; the clock report (core_clk insertion 434.4 ps, skew 122.1 ps
-at SS) and the two listed bench misses stand open.
+at SS) and the two listed bench misses then stood open (one since
+corrected in the testbench, section Closed).
 
 R27 (`runs/r25_r27_release.rst`), the patch stage's first run, closed
 internal hold, the clock pin and signal slew on R24's ECO database and
@@ -173,6 +174,16 @@ Closed:
   shift step, at SS alone with the shift constraints, put one HB1xp67
   behind the input buffer of each of the five AXI inputs under 12 ps
   (`runs/r28_release.rst`).
+- The handshake sweep of `test=core_reset_daq` (a core reset from each of
+  76 edges into a DAQ reset's handshake), a listed miss until now: its last
+  step put an L1A at the second edge with `core_rst_n` high, which the
+  interface note leaves open and the RTL's two-stage synchronizer holds in
+  reset, while the testbench's model left only the first edge open. The
+  model now leaves both open and the sweep runs in the bench list without
+  a plusarg (`doc/spec.rst`, Known misses). With it, `signoff run --only
+  lock,design,bench,coverage,mutants` passed: 16 bench runs, coverage
+  99.72% of lines and 99.05% of branches, mutants 26 of 30 and 20 of 20,
+  the same four survivors as before.
 - PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
   in the abstract (`runs/r16_closure_attempts.rst`).
 - Hand-off views from `make views`: GDS, LEF, Liberty at SS, TT and FF (one
@@ -240,16 +251,10 @@ figures):
   counts equalled R24's through the sixth iteration (613), the last read
   (`runs/r28_release.rst`). `runs/signoff.csv` holds the
   record run on R28's build folder.
-- Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
+- One bench run fails and is a listed miss (`tb/miss_runs.txt`, run by
   `scripts/bench.sh misses` and the own checks): the tag lane marks a late
-  lost first word only from its close (`test=late_first_word`), and one L1A
-  right after a core reset in a DAQ reset's handshake is not counted as
-  refused (`test=core_reset_daq +sweep=daq_handshake`). The second is the
-  testbench's: the L1A comes at the second edge with `core_rst_n` high,
-  which the interface note leaves open and the RTL's two-stage
-  synchronizer holds in reset, while the model's rule leaves only the first
-  edge open (`doc/spec.rst`, Known misses). The run stays listed until the
-  model is corrected and the function checks run again.
+  lost first word only from its close (`test=late_first_word`), a weakness
+  of the frozen RTL.
 - Mutants: four of the 30 drawn in `all` survive (12, 13, 16 and 20 of
   `make test`). Mutants 13 and 16 only open the builders' clock gate more
   often than needed and 12 moves the core reset's release by one edge,
