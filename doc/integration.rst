@@ -16,11 +16,13 @@ verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
 run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
 ports is defined in the Osakaite-TCC interface note.
 
-The latest run, R28 (``runs/r28_release.rst``; R24's clean-checkout
-build of commit c9b0c20 to route and commit b84f468 for the ECO, then
-commit 3931721 from the patch stage on), has the same floorplan, pins and
-grid. Its sign-off met every timing, electrical and layout check, and the
-record run on its build folder is in ``runs/signoff.csv``; the clock
+The latest run, R29 (``runs/r29_release.rst``), is ``make signoff`` from a
+clean checkout; it rebuilt the database of R28 (``runs/r28_release.rst``;
+R24's clean-checkout build of commit c9b0c20 to route and commit b84f468
+for the ECO, then commit 3931721 from the patch stage on) byte for byte
+and its sign-off reads SIGNOFF PASS. It has the same floorplan, pins and
+grid. The record run on R28's build folder is in ``runs/signoff.csv``;
+the clock
 tree's insertion and skew miss the specification's limits (own clock
 report). Where it differs from R17 for a level that places the block:
 setup is met at every corner (+8.6 ps at SS); hold is met at every corner
@@ -31,7 +33,8 @@ most; slew and capacitance are met; 87,893 cells are placed; power at TT
 is 148.7 mW and IR drop 1.59%. Five AXI inputs (``s_axi_awaddr[2]``,
 ``[4]``, ``[5]``, ``s_axi_wstrb[0]``, ``[1]``) carry a delay cell behind
 their input buffer for hold in shift. The hand-off views in
-``build/views`` are R28's. The tables below stay R17's.
+``build/views`` are R28's, as R29 wrote them again from the same
+database (not read back in R29). The tables below stay R17's.
 
 Outline and keep-out
 --------------------

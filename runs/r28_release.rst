@@ -208,7 +208,8 @@ What was not run or not traced
   detailed route's progress lines (violations at each tenth of each
   iteration) equal R24's through the iteration numbered 5 (613 violations
   after it), the last read at 10:48. A clean checkout's ``make signoff``
-  ending in SIGNOFF PASS is still to be seen.
+  ending in SIGNOFF PASS was still to be seen; R29 was resumed and ended
+  in SIGNOFF PASS in the next session (``runs/r29_release.rst``).
 - The patch stage's ``func`` session and the ECO's shift alignment
   (``flow/scripts/eco_shift.tcl``) read the SDC before the SPEF, so their
   port budgets take reference registers from arrivals without wires. R28's sign-off met every port check; those

@@ -359,6 +359,16 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0
+   * - R29
+     - 98ed5ca, resumed at 3f3caf8; sign-off at 681c6ac (clean checkout)
+     - GDS, sign-off (SIGNOFF PASS), own checks
+     - 87,893 routed (R28's database)
+     - +8.6 (sign-off)
+     - 0 (sign-off)
+     - +8.3 (FF); +14.1 (SS, shift)
+     - 0
+     - 0
+     - die 243.2 x 175.0
    * - R30
      - 3f3caf8 with the trial patches of ``runs/r30_clock_trials/``
      - tree step (T0 to T5), global route without repair (G0 to G5)
@@ -380,5 +390,5 @@ R16c and the ECO versions), ``r17_release.rst``,
 ``r19_release.rst`` (R19 and R19b), ``r20_r22_release.rst`` (R20 to R22),
 ``r23_release.rst`` (R23a and R23b), ``r24_release.rst`` (R24t, R24 and
 R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
-(R28), ``r30_clock_trials.rst`` (R30). R10 ran beside
+(R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

@@ -9,20 +9,24 @@ keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
 Release 1.0 is run R17, one `make signoff` from a clean checkout of commit
 86c972a, with the verdict SIGNOFF FAIL (`runs/r17_release.rst`). The latest
-run is R28 (`runs/r28_release.rst`): R24's build folder (`make route` on a
-clean checkout of commit c9b0c20, then the ECO stage of commit b84f468,
-which later commits keep byte for byte), then `make signoff` at commit
-3931721 from the patch stage on, at 14 threads. Its sign-off passed every
-timing, electrical, layout and function check; the one item left was the
-pending row of the AXI input hold it had closed. With `signoff/pending`
-brought to R28, a whole sign-off run with `--record` on R28's build folder
-at commit 3f7c65e (with the documents of 3037701 not yet committed) reads **SIGNOFF PASS** (28 passed; `runs/signoff.csv`). Among the own
+run is R29 (`runs/r29_release.rst`): `make signoff` from a fresh clone with
+an empty build folder and an empty home, at 14 threads, started at commit
+98ed5ca and, after a session stop in its detailed route, resumed from its
+stamps at commit 3f3caf8; its sign-off and own checks ran commit 681c6ac's
+testbench and pending rows (no file of the flow, the RTL or the sign-off
+configuration differs between these commits). From the detailed route on
+it rebuilt R24's and R28's databases byte for byte, so its figures are
+R28's (`runs/r28_release.rst`), and its sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable).
+R28 was the same database from R24's build folder (`make route` at commit
+c9b0c20, the ECO of b84f468, then commit 3931721 from the patch stage on),
+and its record run wrote `runs/signoff.csv`. Among the own
 checks the clock tree's insertion and skew and one listed bench miss
 stand open (section Status), so the block is not yet accepted for hand-off.
 
-![Routed layout of R28](runs/r28_route_small.png)
+![Routed layout of R28 and R29](runs/r28_route_small.png)
 
-Routed layout of R28 (commits c9b0c20, b84f468 and 3931721): flops coloured by unit (blue energy
+Routed layout of R28, which R29 rebuilt byte for byte (commits c9b0c20,
+b84f468 and 3931721; R29 from a clean checkout): flops coloured by unit (blue energy
 lanes, orange tag lanes, green crossbar, red builders, brown classifier,
 pink ring, grey readout, olive sequencer, cyan map), other cells light
 grey, macros framed, PLL keep-out in red. A larger picture is
@@ -30,9 +34,10 @@ grey, macros framed, PLL keep-out in red. A larger picture is
 
 ## Targets and results
 
-Every figure is from R28 (R24's clean-checkout build: commit c9b0c20 to
-route, b84f468 for the ECO; commit 3931721 from the patch stage on) unless
-the row says otherwise.
+Every figure is from R28's database, which R29 rebuilt byte for byte from
+a clean checkout (R28: R24's clean-checkout build, commit c9b0c20 to
+route, b84f468 for the ECO, commit 3931721 from the patch stage on),
+unless the row says otherwise.
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
@@ -84,7 +89,15 @@ RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
 commits changed the flow, constraints, testbench and checks only.
 
 Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL; `runs/r17_release.rst`).
-The latest run is R28 (`runs/r28_release.rst`), at 14 threads. Its build
+The latest run is R29 (`runs/r29_release.rst`), `make signoff` from a
+clean checkout at 14 threads (commits 98ed5ca, 3f3caf8 and 681c6ac, which
+differ in documents, the testbench and pending rows only). It rebuilt
+R28's final database byte for byte and its sign-off reads SIGNOFF PASS
+(28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable). Its own checks, the same script at 681c6ac run on its final
+database while the recipe wrote the views, pass but for the two open rows:
+the clock report and the one listed bench miss.
+
+R28 (`runs/r28_release.rst`) ran at 14 threads. Its build
 folder is R24's (`runs/r24_release.rst`): `make route` on a clean checkout
 of commit c9b0c20 with an empty build folder and an empty home, then the
 ECO stage of commit b84f468, whose scripts and settings every later commit
@@ -174,6 +187,11 @@ Closed:
   shift step, at SS alone with the shift constraints, put one HB1xp67
   behind the input buffer of each of the five AXI inputs under 12 ps
   (`runs/r28_release.rst`).
+- `make signoff` from a clean checkout: R29 (SIGNOFF PASS, 28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), with
+  databases equal to R24's and R28's from the detailed route on
+  (`runs/r29_release.rst`). `runs/signoff.csv` holds the record run on
+  R28's build folder, whose figures R29's sign-off matched (its record
+  check).
 - The handshake sweep of `test=core_reset_daq` (a core reset from each of
   76 edges into a DAQ reset's handshake), a listed miss until now: its last
   step put an L1A at the second edge with `core_rst_n` high, which the
@@ -240,17 +258,6 @@ figures):
 - R24's placement differs from R22's: R22 placed at 8 threads and R24 at
   14, and the count changes the placer's repair. `make signoff` uses 8
   threads unless `FLOW_CORES` says otherwise; the runs since R23 used 14.
-- R28 ran from R24's build folder up to the ECO, as R27 did, so `make
-  signoff` from a clean checkout has not yet been seen to end in SIGNOFF
-  PASS. R29, `make signoff` of commit 98ed5ca on a fresh clone with an
-  empty build folder and an empty home at 14 threads, was in its detailed
-  route when this state was landed, which ends it. Its floorplan,
-  placement and tree databases have R24's checksums; its global route's
-  log matches R24's line for line, while its database differs from R24's
-  by one entry in one list (76 bytes); its detailed route's violation
-  counts equalled R24's through the sixth iteration (613), the last read
-  (`runs/r28_release.rst`). `runs/signoff.csv` holds the
-  record run on R28's build folder.
 - One bench run fails and is a listed miss (`tb/miss_runs.txt`, run by
   `scripts/bench.sh misses` and the own checks): the tag lane marks a late
   lost first word only from its close (`test=late_first_word`), a weakness
