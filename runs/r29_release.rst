@@ -98,9 +98,9 @@ threads) while the recipe wrote the views: eco, patch, floorplan,
 slvt_share, reset_x_rtl, reset_x_netlist and scan_shift pass; clock_report
 (core_clk insertion 434.4 ps and skew 122.1 ps at SS, 106.2 ps at FF) and
 bench_misses (``test=late_first_word``, 39 errors) are open rows of
-``signoff/pending``. The recipe's own run of the same script started after
-the sign-off, at 15:59, and had not ended when this record was written; a
-session stop ends it.
+``signoff/pending``. The recipe's own run of the same script, after the
+sign-off (15:59 to 16:12), printed the same summary, and ``make signoff``
+ended without an error.
 
 Not run
 -------

@@ -93,9 +93,10 @@ The latest run is R29 (`runs/r29_release.rst`), `make signoff` from a
 clean checkout at 14 threads (commits 98ed5ca, 3f3caf8 and 681c6ac, which
 differ in documents, the testbench and pending rows only). It rebuilt
 R28's final database byte for byte and its sign-off reads SIGNOFF PASS
-(28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable). Its own checks, the same script at 681c6ac run on its final
-database while the recipe wrote the views, pass but for the two open rows:
-the clock report and the one listed bench miss.
+(28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable). Its own checks (the recipe's, and a second run of the same
+script on its final database while the recipe wrote the views) pass but
+for the two open rows: the clock report and the one listed bench miss, and
+`make signoff` ended without an error.
 
 R28 (`runs/r28_release.rst`) ran at 14 threads. Its build
 folder is R24's (`runs/r24_release.rst`): `make route` on a clean checkout
