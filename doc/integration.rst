@@ -21,7 +21,8 @@ clean checkout; it rebuilt the database of R28 (``runs/r28_release.rst``;
 R24's clean-checkout build of commit c9b0c20 to route and commit b84f468
 for the ECO, then commit 3931721 from the patch stage on) byte for byte
 and its sign-off reads SIGNOFF PASS. It has the same floorplan, pins and
-grid. The record run on R28's build folder is in ``runs/signoff.csv``;
+grid. ``runs/signoff.csv`` is the record of R28's build folder, and a
+record run on R29's wrote it again unchanged;
 the clock
 tree's insertion and skew miss the specification's limits (own clock
 report). Where it differs from R17 for a level that places the block:

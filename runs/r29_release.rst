@@ -102,9 +102,18 @@ bench_misses (``test=late_first_word``, 39 errors) are open rows of
 sign-off (15:59 to 16:12), printed the same summary, and ``make signoff``
 ended without an error.
 
+Record
+------
+
+``signoff run signoff/tcc.toml -D work=flow -j 14 --record --out
+build/signoff/record`` from the repository's own folder at commit ef5a254,
+with ``build`` a link to R29's build folder (16:13 to 16:31): **SIGNOFF
+PASS tcc: 28 passed** (lock passed against the locked limits); not
+applicable: frozen, antenna, rebuilt, levels, faults and record, which
+wrote its 15 figures to ``runs/signoff.csv`` rather than comparing them.
+The file it wrote is byte for byte the one that R28's record run wrote.
+
 Not run
 -------
 
-- No record run (``--record``) on R29: its figures equal R28's record, and
-  ``runs/signoff.csv`` stays R28's.
 - The hand-off views were written by the recipe and not read back.

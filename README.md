@@ -17,9 +17,11 @@ testbench and pending rows (no file of the flow, the RTL or the sign-off
 configuration differs between these commits). From the detailed route on
 it rebuilt R24's and R28's databases byte for byte, so its figures are
 R28's (`runs/r28_release.rst`), and its sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable).
-R28 was the same database from R24's build folder (`make route` at commit
-c9b0c20, the ECO of b84f468, then commit 3931721 from the patch stage on),
-and its record run wrote `runs/signoff.csv`. Among the own
+A record run on R29's build folder from the repository's folder
+also reads SIGNOFF PASS (28 passed, lock included) and wrote
+`runs/signoff.csv`, byte for byte the file of R28's record run. R28 was
+the same database from R24's build folder (`make route` at commit c9b0c20,
+the ECO of b84f468, then commit 3931721 from the patch stage on). Among the own
 checks the clock tree's insertion and skew and one listed bench miss
 stand open (section Status), so the block is not yet accepted for hand-off.
 
@@ -190,9 +192,10 @@ Closed:
   (`runs/r28_release.rst`).
 - `make signoff` from a clean checkout: R29 (SIGNOFF PASS, 28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), with
   databases equal to R24's and R28's from the detailed route on
-  (`runs/r29_release.rst`). `runs/signoff.csv` holds the record run on
-  R28's build folder, whose figures R29's sign-off matched (its record
-  check).
+  (`runs/r29_release.rst`). Its sign-off's record check matched
+  `runs/signoff.csv` (R28's record run), and a record run on R29's build
+  folder (SIGNOFF PASS, 28 passed, lock included) wrote the same file
+  again, byte for byte.
 - The handshake sweep of `test=core_reset_daq` (a core reset from each of
   76 edges into a DAQ reset's handshake), a listed miss until now: its last
   step put an L1A at the second edge with `core_rst_n` high, which the
