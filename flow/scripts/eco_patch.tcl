@@ -49,6 +49,7 @@ if {$step eq "extract"} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
+source $::env(TCC_FLOW_DIR)/scripts/eco_edit.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set shift_list $::env(RESULTS_DIR)/5_6_patch_${pass}_shift.txt
@@ -79,17 +80,8 @@ if {$step eq "shift"} {
     utl::error FLW 987 "PATCH: the shift step reads one corner, not $::env(CORNERS)"
   }
   read_spef $::env(RESULTS_DIR)/$spef
-  set source [open $::env(TCC_SHIFT_SDC_FILE)]
-  set text [read $source]
-  close $source
-  set free {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]}
-  if {[regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text $free text] != 1} {
-    utl::error FLW 988 "PATCH: the shift constraints hold scan_en other than by one set_case_analysis line"
-  }
   set shift_sdc $::env(OBJECTS_DIR)/tcc_shift_patch.sdc
-  set target [open $shift_sdc w]
-  puts $target $text
-  close $target
+  shift_sdc_copy $::env(TCC_SHIFT_SDC_FILE) $shift_sdc PATCH
   set ::clock_tree_built 1
   read_sdc $shift_sdc
   set_propagated_clock [all_clocks]
@@ -145,25 +137,18 @@ set shift_file [open $shift_list]
 set shift_entries [lsearch -all -inline -not [split [read $shift_file] "\n"] {}]
 close $shift_file
 
+# The extraction goes first, as in the shift step
+read_extraction $::env(RESULTS_DIR)/$spef
 set ::clock_tree_built 1
 read_sdc $::env(TCC_SDC_FILE)
 set_propagated_clock [all_clocks]
-# Each corner reads the extraction by itself (see eco.tcl)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$spef
-}
 # The AXI ports stay out of the hold patch as in the ECO: with both corners
 # in one session, cfg_clk_out's latency mixes them
 set axi_ports [get_ports {s_axi_*}]
 set_false_path -hold -from $axi_ports
 set_false_path -hold -to $axi_ports
 
-proc patch_line {label} {
-  puts [format "PATCH: pass %d, %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $::pass $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-}
-patch_line "before the patch"
+timing_line PATCH $pass "before the patch"
 split_report "before patch pass $pass" $::env(TCC_PATCH_CLOCK_SLEW) $::env(TCC_ROUTE_TREE_SLEW) $::env(TCC_PATCH_SLEW)
 
 # DRIVE STRENGTHS
@@ -304,43 +289,13 @@ foreach entry [split_candidates $::env(TCC_PATCH_CLOCK_SLEW) 1e9 1e9] {
     lappend resized [[$driver getInst] getName]
   }
 }
-patch_line "after resizing"
+timing_line PATCH $pass "after resizing"
 
-# Hold: the smallest delay cell that brings the endpoint to the aim, as long
-# as its setup keeps the ECO's setup margin
-set hold_ends {}
-foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-               -slack_max $::env(TCC_PATCH_HOLD_AIM)] {
-  set pin [get_property $end endpoint]
-  if {[$pin is_top_level_port]} continue
-  lappend hold_ends [list [get_full_name $pin] [get_property $end slack]]
-}
+# Hold: the smallest delay cell that brings the endpoint to the aim
 set delay_cells [get_lib_cells $::env(TCC_ECO_DELAY_CELLS)]
 unset_dont_use $delay_cells
-set index 0
-foreach entry $hold_ends {
-  lassign $entry name slack
-  set pin [get_pins $name]
-  if {[get_property $pin slack_min] >= $::env(TCC_PATCH_HOLD_AIM)} continue
-  lassign [split_centre [sta::sta_to_db_pin $pin]] x y
-  incr index
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $::env(TCC_ECO_DELAY_CELLS) 0] \
-    -net [get_nets -of_objects $pin] -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name patch_hold_${pass}_$index -net_name patch_hold_net_${pass}_$index]]
-  set chosen [[$buffer getMaster] getName]
-  foreach cell [lrange $::env(TCC_ECO_DELAY_CELLS) 1 end] {
-    if {[get_property $pin slack_min] >= $::env(TCC_PATCH_HOLD_AIM)} break
-    set previous [[$buffer getMaster] getName]
-    replace_cell [$buffer getName] $cell
-    if {[get_property $pin slack_max] < $::env(TCC_ECO_SETUP_MARGIN)} {
-      replace_cell [$buffer getName] $previous
-      break
-    }
-    set chosen $cell
-  }
-  puts [format "PATCH: hold %-56s %6.1f ps, %s, now %6.1f ps (setup %6.1f ps)" $name $slack $chosen \
-    [get_property $pin slack_min] [get_property $pin slack_max]]
-}
+set hold_cells [hold_delay_cells [hold_endpoints $::env(TCC_PATCH_HOLD_AIM)] $::env(TCC_PATCH_HOLD_AIM) patch_hold_$pass PATCH]
+
 # Shift hold on the AXI inputs: the delay cells chosen by the shift step;
 # func setup through each is read here, where the func constraints stand
 set shift_cells 0
@@ -363,11 +318,9 @@ foreach entry $shift_entries {
     $port [$buffer getName] $master $name [get_property $output slack_max]]
 }
 set_dont_use $delay_cells
-patch_line "after the hold patch (new nets unextracted)"
+timing_line PATCH $pass "after the hold patch (new nets unextracted)"
 
-# Clock copies: the sinks over the aim, or the farther half if every sink
-# is over it, move to a copy of the leaf driver at their centre. The copies
-# are made in the database, after every resizer command (see slew_split.tcl).
+# Clock copies: the sinks over the aim move to a copy of the leaf driver
 set copies 0
 foreach name $clock_copies {
   set net [$block findNet $name]
@@ -377,47 +330,18 @@ foreach name $clock_copies {
     if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   set over [lmap iterm $loads { expr {[split_slew $iterm] > $::env(TCC_PATCH_CLOCK_SLEW) ? $iterm : [continue]} }]
-  if {[llength $over] == [llength $loads]} {
-    set points [lmap iterm $loads { concat [list $iterm] [split_centre $iterm] }]
-    set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
-    set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set ordered [lsort -integer -index $axis $points]
-    lassign [split_centre $driver] driver_x driver_y
-    set near [expr {$axis == 1 ? $driver_x : $driver_y}]
-    # the half farther from the driver along the wider axis
-    if {abs([lindex $ordered 0 $axis] - $near) > abs([lindex $ordered end $axis] - $near)} {
-      set ordered [lreverse $ordered]
-    }
-    set over [lmap point [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $point 0 }]
-  }
-  if {![llength $over]} continue
+  set copy patch_clock_${pass}_[expr {$copies + 1}]
+  set moved [clock_copy $driver $loads $over $copy]
+  if {!$moved} continue
   incr copies
-  set source [$driver getInst]
-  set master [$source getMaster]
-  set copy [odb::dbInst_create $block $master patch_clock_${pass}_$copies]
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-  }
-  set copy_net [odb::dbNet_create $block patch_clock_net_${pass}_$copies]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  foreach iterm $over {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  lassign [split_mean $over] x y
-  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $copy setPlacementStatus PLACED
-  puts "PATCH: clock $name, [llength $over] of [llength $loads] sinks to patch_clock_${pass}_$copies"
+  puts "PATCH: clock $name, $moved of [llength $loads] sinks to $copy"
 }
 global_connect
 puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cells, %d shift delay cells, %d clock copies" \
-  $pass [llength $resized] $splits $index $shift_cells $copies]
+  $pass [llength $resized] $splits $hold_cells $shift_cells $copies]
 
 set output 5_6_patch_${pass}.odb
-if {![llength $resized] && !$splits && !$index && !$shift_cells && !$copies && !$inherited_count} {
+if {![llength $resized] && !$splits && !$hold_cells && !$shift_cells && !$copies && !$inherited_count} {
   puts "PATCH: pass $pass, nothing to patch"
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -431,14 +355,7 @@ set old_cells {}
 foreach inst [$block getInsts] {
   if {[dict exists $sizes [$inst getName]] && [lsearch -exact $resized [$inst getName]] < 0} { lappend old_cells $inst }
 }
-foreach inst $old_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } else { set kept([$inst getName]) 1 }
-}
-detailed_placement
-foreach inst $old_cells {
-  if {![info exists kept([$inst getName])]} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
+legalize_around $old_cells
 
 # ROUTING
 # The nets of every cell that is new, resized or moved lose their wires
@@ -484,29 +401,12 @@ foreach name [dict keys $touched] {
 puts "PATCH: $moved cells moved in legalization, wires of $taken of [dict size $touched] touched nets taken up"
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_${pass}.rpt
-set unguided 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-    puts "PATCH: no guides for $name"
-    incr unguided
-  }
-}
+set unguided [unguided_nets [lmap name [dict keys $touched] { $block findNet $name }] PATCH]
 if {$unguided} {
   utl::error FLW 981 "PATCH: $unguided nets without guides"
 }
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_6_patch_${pass}_drc.rpt
-set route_args [concat [list -output_drc $drc_report \
-  -output_maze $::env(RESULTS_DIR)/maze_patch_${pass}.log] $route_args -verbose 1]
+set route_args [route_arguments $drc_report $::env(RESULTS_DIR)/maze_patch_${pass}.log]
 # A pin without an access point on a net that kept its wire: that net is
 # taken up too (the router's message is read from the log's copy that
 # utl::teeString keeps; the Tcl error carries only the message's number).
