@@ -291,7 +291,7 @@ proc port_skew_nets {} {
 
 # PATCH (first pass only)
 # The delay buffers that the tree balance names (eco_clock.tcl) are taken
-# out. What a swap cannot mend is patched with new cells: a delay cell ahead of
+# out, and the early leaves get delay buffers. What a swap cannot mend is patched with new cells: a delay cell ahead of
 # each endpoint under the hold aim, a buffer ahead of the loads of a signal
 # net over the slew limit (slew_split.tcl's rule), and a copy of the
 # driver of a clock net whose sinks are over the clock-pin aim, taking
@@ -307,7 +307,9 @@ if {$pass == 1} {
   set dbu [$block getDbUnitsPerMicron]
   set tree_groups [tree_groups]
   tree_group_lines ECO $tree_groups
-  set tree_bypass [tree_balance_plan $tree_groups]
+  lassign [tree_balance_plan $tree_groups] tree_bypass tree_shifts tree_latest
+  set leaf_delays [tree_leaf_plan $tree_groups $tree_shifts $tree_latest $::env(TCC_ECO_LEAF_SKEW_AIM) \
+    $::env(TCC_CLOCK_BALANCE_STEP) $::env(TCC_ECO_LEAF_DELAYS)]
   set hold_ends [hold_endpoints $::env(TCC_ECO_HOLD_AIM)]
   set slew_nets [lmap entry [split_candidates 1e9 1e9 $::env(TCC_ECO_SLEW)] {
     lassign $entry net driver over loads clock
@@ -329,14 +331,15 @@ if {$pass == 1} {
   }]
   set port_nets [port_slew_nets $::env(TCC_ECO_SLEW)]
   set tree_nets [port_skew_nets]
-  puts "ECO: tree balance takes out [llength $tree_bypass] delay buffers"
+  puts [format "ECO: tree balance takes out %d delay buffers, latest sink %.1f ps predicted; leaf balance puts delay buffers ahead of %d leaves" \
+    [llength $tree_bypass] $tree_latest [llength $leaf_delays]]
   puts [format "ECO: %d hold endpoints under %s ps, %d signal nets over %s ps of slew, %d clock nets with sinks over %s ps" \
     [llength $hold_ends] $::env(TCC_ECO_HOLD_AIM) [llength $slew_nets] $::env(TCC_ECO_SLEW) \
     [llength $clock_nets] $::env(TCC_ECO_CLOCK_SLEW)]
   puts [format "ECO: %d nets of %s loads or more over %s ps, %d nets from input ports over %s ps of slew, %d tree nets ahead of late port registers" \
     [llength $wide_nets] $::env(TCC_ECO_WIDE_FANOUT) $::env(TCC_ECO_WIDE_SLEW) [llength $port_nets] $::env(TCC_ECO_SLEW) [llength $tree_nets]]
 }
-if {$pass == 1 && [llength $tree_bypass] + [llength $hold_ends] + [llength $slew_nets] + [llength $wide_nets] + [llength $clock_nets] + [llength $port_nets] + [llength $tree_nets]} {
+if {$pass == 1 && [llength $tree_bypass] + [llength $leaf_delays] + [llength $hold_ends] + [llength $slew_nets] + [llength $wide_nets] + [llength $clock_nets] + [llength $port_nets] + [llength $tree_nets]} {
   set patched 1
   # New clock nets keep to the clock layers of the global route's stage
   set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -361,6 +364,21 @@ if {$pass == 1 && [llength $tree_bypass] + [llength $hold_ends] + [llength $slew
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_tree_$index -net_name eco_tree_net_$index
     puts "ECO: port skew $register, [llength $over] loads of [$net getName] behind a repeater"
+  }
+
+  # Leaf balance: delay buffers ahead of the early leaves, at the leaf
+  set index 0
+  foreach entry $leaf_delays {
+    lassign $entry name count
+    set leaf [$block findInst $name]
+    set pin [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      incr index
+      insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) -net [sta::find_net [[$pin getNet] getName]] \
+        -load_pins [list [sta_pin $pin]] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_eco_delay_$index -net_name clock_eco_delay_net_$index
+    }
   }
 
   # Hold: the smallest delay cell that brings the endpoint to the aim

@@ -81,7 +81,8 @@ proc tree_group_lines {prefix groups} {
   }
 }
 
-# The delay buffers to take out, in order, as timed now
+# The delay buffers to take out, in order, as timed now; returns them with
+# each tap's predicted shift (ps) and the domain's predicted latest sink
 proc tree_balance_plan {groups} {
   set state {}
   set floor ""
@@ -96,6 +97,7 @@ proc tree_balance_plan {groups} {
     if {$floor eq "" || [lindex $range 0] < $floor} { set floor [lindex $range 0] }
   }
   set plan {}
+  set shifts {}
   while {[dict size $state]} {
     set latest ""
     dict for {name entry} $state {
@@ -114,7 +116,67 @@ proc tree_balance_plan {groups} {
     puts [format "ECO: tree balance, %s ahead of %s out, %.1f ps, its sinks %.1f to %.1f ps before" \
       [[lindex $chain 0] getName] $latest $delay $earliest $last]
     lappend plan [[lindex $chain 0] getName]
+    if {![dict exists $shifts $latest]} { dict set shifts $latest 0.0 }
+    dict set shifts $latest [expr {[dict get $shifts $latest] - $delay}]
     dict set state $latest [list [expr {$earliest - $delay}] [expr {$last - $delay}] [lrange $chain 1 end] [lrange $delays 1 end]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {name entry} $state { lindex $entry 1 }]]
+  list $plan $shifts $latest
+}
+
+# LEAF BALANCE
+# Within a tap the tree builder's leaves spread by up to 75 ps (R28: the
+# crossbar leaves of the second builder tap at 312 to 330 ps, its latest at
+# 388 ps), and the earliest leaves set the skew once the latest tap has
+# given up its delay buffers. A leaf buffer whose earliest sink comes more
+# than the aim before the domain's predicted latest sink gets delay
+# buffers ahead of it, one step each, as many as keep its latest sink at or
+# before that predicted latest sink. Returns {leaf count} pairs.
+proc tree_leaf_plan {groups shifts latest aim step most} {
+  set plan {}
+  foreach group $groups {
+    lassign $group tap sinks chain
+    set shift [expr {[dict exists $shifts [$tap getName]] ? [dict get $shifts [$tap getName]] : 0.0}]
+    set pending [list [output_net $tap]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      set loads {}
+      set inner {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          lappend inner $inst
+        } else {
+          lappend loads $iterm
+        }
+      }
+      foreach inst $inner {
+        set out [output_net $inst]
+        if {$out eq "NULL"} continue
+        set below [lmap iterm [$out getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set leaf [expr {[regexp {^BUF} [[$inst getMaster] getName]] && [llength $below]}]
+        foreach iterm $below {
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[regexp {^(BUF|INV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} { set leaf 0 }
+        }
+        if {!$leaf} {
+          lappend pending $out
+          continue
+        }
+        set range [arrival_range [lmap iterm $below { sta_pin $iterm }]]
+        if {$range eq ""} continue
+        lassign $range first mean last
+        set first [expr {$first + $shift}]
+        set last [expr {$last + $shift}]
+        if {$first >= $latest - $aim} continue
+        set count [expr {min($most, int(floor(($latest - $last) / $step)), int(ceil(($latest - $aim - $first) / $step)))}]
+        if {$count < 1} continue
+        puts [format "ECO: leaf balance, %s (%s) sinks %.1f to %.1f ps, %d delay buffers ahead" [$inst getName] [$tap getName] $first $last $count]
+        lappend plan [list [$inst getName] $count]
+      }
+    }
   }
   return $plan
 }
