@@ -169,6 +169,9 @@ module tcc_tb;
   int lane_guard [16];
   logic [5:0] slot_tag [16][8];
   int slot_state [16][8];   // 0 empty, 1 good, 2 bad
+  int slot_change [16][8];  // first read edge that sees the present slot entry
+  logic [5:0] slot_tag_before [16][8];
+  int slot_state_before [16][8];
   logic buffer_written [16][128];
   logic [5:0] buffer_tag [16][128];
   logic buffer_error [16][128];
@@ -635,6 +638,13 @@ module tcc_tb;
   endfunction
 
   // MODEL: CORE RESET AND RUN
+  function automatic void slots_clear(input int lane);
+    for (int s = 0; s < 8; s++) begin
+      slot_state[lane][s] = 0;
+      slot_change[lane][s] = -1000;
+    end
+  endfunction
+
   function automatic void sequencer_clear();
     seq_last_valid = 0;
     seq_first_valid = 0;
@@ -651,8 +661,7 @@ module tcc_tb;
       lane_tag_valid[lane] = 0;
       lane_seen_valid[lane] = 0;
       lane_idle[lane] = 0;
-      for (int s = 0; s < 8; s++)
-        slot_state[lane][s] = 0;
+      slots_clear(lane);
       tag_fifo[lane].delete();
     end
     seq_tag.delete();
@@ -697,8 +706,7 @@ module tcc_tb;
       lane_seen_valid[lane] = 0;
       lane_guard[lane] = at + 3;
       tag_fifo[lane].delete();
-      for (int s = 0; s < 8; s++)
-        slot_state[lane][s] = 0;
+      slots_clear(lane);
       if (raw_valid[lane]) begin
         if (raw_change_edge[lane] >= window_start)
           report($sformatf("bench: lane %0d starts a crossing inside the wake-up window", lane));
@@ -743,15 +751,29 @@ module tcc_tb;
       counter_increment(C_LANE + lane, at);
   endfunction
 
-  function automatic void mark_bad(input int lane);
+  // A slot entry written by the word or idle cycle that arrives at edge at
+  // is seen by the read check from the read at edge at + 1.
+  function automatic void slot_set(input int lane, input logic [5:0] tag, input int state, input int at);
+    int s;
+    s = int'(tag[2:0]);
+    if (slot_change[lane][s] != at + 1) begin
+      slot_tag_before[lane][s] = slot_tag[lane][s];
+      slot_state_before[lane][s] = slot_state[lane][s];
+      slot_change[lane][s] = at + 1;
+    end
+    slot_tag[lane][s] = tag;
+    slot_state[lane][s] = state;
+  endfunction
+
+  function automatic void mark_bad(input int lane, input int at);
     if (slot_tag[lane][lane_tag[lane][2:0]] == lane_tag[lane] && slot_state[lane][lane_tag[lane][2:0]] == 1)
-      slot_state[lane][lane_tag[lane][2:0]] = 2;
+      slot_set(lane, lane_tag[lane], 2, at);
   endfunction
 
   function automatic void close_crossing(input int lane, input int at);
     lane_open[lane] = 0;
     if (lane_count[lane] != 22 && !lane_bad[lane]) begin
-      mark_bad(lane);
+      mark_bad(lane, at);
       count_lane_error(lane, at);
     end
   endfunction
@@ -849,8 +871,7 @@ module tcc_tb;
     lane_bad[lane] = 0;
     behind = seq_first_tag - tag;
     lane_old[lane] = lane >= 8 && lane_old[lane] && (!seq_first_valid || (behind != 0 && behind < 32));
-    slot_tag[lane][tag[2:0]] = tag;
-    slot_state[lane][tag[2:0]] = 1;
+    slot_set(lane, tag, 1, at);
     store_word(lane, at, word, 0);
     if (lane < 8) begin
       last_energy_start_edge = at;
@@ -918,7 +939,7 @@ module tcc_tb;
         lane_count[lane]++;
         if (!lane_bad[lane]) begin
           lane_bad[lane] = 1;
-          mark_bad(lane);
+          mark_bad(lane, at);
           count_lane_error(lane, at);
         end
         count_lane_error(lane, at);
@@ -1003,6 +1024,9 @@ module tcc_tb;
     logic [5:0] entry_tag;
     logic entry_error;
     logic error;
+    int slot;
+    logic [5:0] seen_tag;
+    int seen_state;
     depth = lane < 8 ? 128 : 64;
     entry = (22 * int'(tag) + step) % depth;
     strip = '0;
@@ -1010,6 +1034,14 @@ module tcc_tb;
     entry_tag = buffer_tag[lane][entry];
     entry_error = buffer_error[lane][entry];
     word = buffer_word[lane][entry];
+    slot = tag[2:0];
+    if (at >= slot_change[lane][slot]) begin
+      seen_tag = slot_tag[lane][slot];
+      seen_state = slot_state[lane][slot];
+    end else begin
+      seen_tag = slot_tag_before[lane][slot];
+      seen_state = slot_state_before[lane][slot];
+    end
 
     // An energy word is written at its arrival edge + 2, and a read at that
     // edge or before returns the old entry. A tag lane's write edge depends on
@@ -1023,13 +1055,13 @@ module tcc_tb;
       end else if (entry_tag == tag)
         report($sformatf("bench: lane %0d word %0d arrives too late for its read", lane, step));
     end
-    error = !(slot_state[lane][tag[2:0]] == 1 && slot_tag[lane][tag[2:0]] == tag);
+    error = !(seen_state == 1 && seen_tag == tag);
     error = error || !written || entry_tag != tag || entry_error;
     if (strict_framing && planned_short[lane][tag])
       error = 1;
     if (error && debug_level > 0)
       $display("DEBUG read lane %0d tag %0d step %0d half %0d slot %0d/%0d written %0d entry tag %0d error %0d", lane, tag,
-               step, half, slot_state[lane][tag[2:0]], slot_tag[lane][tag[2:0]], written, entry_tag, entry_error);
+               step, half, seen_state, seen_tag, written, entry_tag, entry_error);
     if (lane < 8) begin
       if (error)
         strip.energy_error = 1;
@@ -3208,6 +3240,7 @@ module tcc_tb;
       for (int s = 0; s < 8; s++) begin
         slot_state[lane][s] = 0;
         slot_tag[lane][s] = 0;
+        slot_change[lane][s] = -1000;
       end
       for (int t = 0; t < 64; t++)
         planned_short[lane][t] = 0;
