@@ -163,7 +163,6 @@ module tcc_tb;
   logic lane_gap_mark [16];
   int lane_idle [16];
   logic lane_bad [16];      // 23rd word seen, already counted
-  logic lane_old [16];      // tag lane still on crossings older than the first one taken
   logic lane_seen_valid [16];
   logic [5:0] lane_seen_tag [16];
   int lane_guard [16];
@@ -177,10 +176,10 @@ module tcc_tb;
   logic buffer_error [16][128];
   logic [55:0] buffer_word [16][128];
   int buffer_edge [16][128];
-  logic before_written [8][128];  // energy entry before its last write, read up to two edges after it
-  logic [5:0] before_tag [8][128];
-  logic before_error [8][128];
-  logic [55:0] before_word [8][128];
+  logic before_written [16][128];  // entry before its last write, read at the write edge or earlier
+  logic [5:0] before_tag [16][128];
+  logic before_error [16][128];
+  logic [55:0] before_word [16][128];
   logic raw_valid [16];
   logic [5:0] raw_tag [16];
   int raw_idle [16];
@@ -188,11 +187,13 @@ module tcc_tb;
 
   typedef struct packed {
     int address;
+    int admit;             // edge at which a tag lane takes the word, two after its arrival
     logic [5:0] tag;
     logic error;
     logic [55:0] word;
   } pending_t;
   pending_t tag_fifo [16][$];
+  pending_t tag_incoming [16][$];
 
   // MODEL STATE: CORE
   logic last_read_valid;
@@ -210,10 +211,12 @@ module tcc_tb;
   int last_energy_start_edge;
   int seq_tag [$];
   int seq_due [$];
+  int seq_taken [$];       // edge of the confirming start
   logic seq_last_valid;
   logic [5:0] seq_last_tag;
   logic seq_first_valid;   // first crossing taken since the core reset or RUN start
   logic [5:0] seq_first_tag;
+  int seq_first_edge;
   logic candidate_valid;   // start that no second lane has confirmed yet
   logic [5:0] candidate_tag;
   int candidate_edge;
@@ -663,9 +666,11 @@ module tcc_tb;
       lane_idle[lane] = 0;
       slots_clear(lane);
       tag_fifo[lane].delete();
+      tag_incoming[lane].delete();
     end
     seq_tag.delete();
     seq_due.delete();
+    seq_taken.delete();
     sequencer_clear();
     seq_due_valid = 0;
     last_read_valid = 0;
@@ -701,11 +706,11 @@ module tcc_tb;
       lane_open[lane] = 0;
       lane_tag_valid[lane] = 0;
       lane_bad[lane] = 0;
-      lane_old[lane] = 1;
       lane_idle[lane] = 0;
       lane_seen_valid[lane] = 0;
       lane_guard[lane] = at + 3;
       tag_fifo[lane].delete();
+      tag_incoming[lane].delete();
       slots_clear(lane);
       if (raw_valid[lane]) begin
         if (raw_change_edge[lane] >= window_start)
@@ -727,6 +732,7 @@ module tcc_tb;
       lane_active[lane] = 0;
       lane_open[lane] = 0;
       tag_fifo[lane].delete();
+      tag_incoming[lane].delete();
     end
     lanes_stopping = 0;
   endfunction
@@ -778,15 +784,15 @@ module tcc_tb;
     end
   endfunction
 
+  // 'at' is the edge at which the macro takes the write; a read at that edge
+  // or earlier still returns the entry's old content.
   function automatic void buffer_write(input int lane, input int at, input pending_t item);
     int entry;
     entry = item.address % (lane < 8 ? 128 : 64);
-    if (lane < 8) begin
-      before_written[lane][entry] = buffer_written[lane][entry];
-      before_tag[lane][entry] = buffer_tag[lane][entry];
-      before_error[lane][entry] = buffer_error[lane][entry];
-      before_word[lane][entry] = buffer_word[lane][entry];
-    end
+    before_written[lane][entry] = buffer_written[lane][entry];
+    before_tag[lane][entry] = buffer_tag[lane][entry];
+    before_error[lane][entry] = buffer_error[lane][entry];
+    before_word[lane][entry] = buffer_word[lane][entry];
     buffer_written[lane][entry] = 1;
     buffer_tag[lane][entry] = item.tag;
     buffer_error[lane][entry] = item.error;
@@ -794,66 +800,67 @@ module tcc_tb;
     buffer_edge[lane][entry] = at;
   endfunction
 
-  // Read pointer seen by the tag lanes: the word being read, or word 0 of
-  // the next crossing between crossings
+  // Read pointer R that the tag lanes judge a write at edge 'at' against: the
+  // word read there, or word 0 of the next crossing between reads. A newly
+  // taken crossing reaches the pointer seven edges after its confirming start;
+  // until then it is word 0 after the last crossing read, or none after a core
+  // reset, when every entry is free.
   function automatic int read_pointer(input int at);
     if (read_crossing >= 0)
       return (22 * int'(crossings[read_crossing].tag) + at - read_start) % 1408;
-    if (seq_tag.size() > 0)
+    if (seq_tag.size() > 0 && at >= seq_taken[0] + 7)
       return 22 * seq_tag[0];
     if (last_read_valid)
       return (22 * int'(last_read_tag) + 22) % 1408;
     return -1;
   endfunction
 
-  // Late words count only for crossings 0 to 31 after the first one taken
-  function automatic logic late_counted(input logic [5:0] tag);
+  function automatic logic entry_free(input int address, input int pointer);
+    return pointer < 0 || (address - pointer + 1408) % 1408 < 64;
+  endfunction
+
+  function automatic logic entry_late(input int address, input int pointer);
+    return pointer >= 0 && (pointer - address + 1408) % 1408 >= 1 && (pointer - address + 1408) % 1408 <= 703;
+  endfunction
+
+  // Late words count only for crossings 0 to 31 after the first one taken,
+  // from five edges after its confirming start on
+  function automatic logic late_counted(input logic [5:0] tag, input int at);
     logic [5:0] ahead;
     ahead = tag - seq_first_tag;
-    return seq_first_valid && ahead < 32;
+    return seq_first_valid && at >= seq_first_edge + 5 && ahead < 32;
   endfunction
 
-  // Tag lanes write a word when its entry is free, else it waits in the
-  // eight-word FIFO; a word whose entry was already read is dropped as late.
-  function automatic void tag_lane_drain(input int lane, input int at);
+  // Tag lane admission at edge 'at'. The oldest waiting word leaves first,
+  // written if its entry is free or dropped if late, at most one an edge.
+  // The word that arrived two edges earlier is then written straight away
+  // only if nothing was waiting, dropped if late, and otherwise queued; with
+  // eight words still waiting it is dropped and counted.
+  function automatic void tag_lane_admit(input int lane, input int at);
     int pointer;
+    logic waiting;
+    pending_t item;
     pointer = read_pointer(at);
-    while (tag_fifo[lane].size() > 0) begin
-      pending_t item;
+    waiting = tag_fifo[lane].size() > 0;
+    if (waiting) begin
       item = tag_fifo[lane][0];
-      if (pointer < 0 || (item.address - pointer + 1408) % 1408 < 64) begin
+      if (entry_free(item.address, pointer)) begin
         buffer_write(lane, at, item);
         void'(tag_fifo[lane].pop_front());
-      end else if ((pointer - item.address + 1408) % 1408 >= 1 && (pointer - item.address + 1408) % 1408 <= 703) begin
-        if (late_counted(item.tag))
+      end else if (entry_late(item.address, pointer)) begin
+        if (late_counted(item.tag, at))
           count_lane_error(lane, at);
         void'(tag_fifo[lane].pop_front());
-      end else
-        break;
-    end
-  endfunction
-
-  function automatic void store_word(input int lane, input int at, input logic [55:0] word, input logic error);
-    pending_t item;
-    int pointer;
-    item.address = 22 * int'(lane_tag[lane]) + lane_count[lane];
-    item.tag = lane_tag[lane];
-    item.error = error;
-    item.word = word;
-    lane_count[lane]++;
-    if (lane < 8) begin
-      buffer_write(lane, at, item);
-      return;
+      end
     end
 
-    // crossings before the first one taken are never read
-    if (lane_old[lane])
+    if (tag_incoming[lane].size() == 0 || tag_incoming[lane][0].admit != at)
       return;
-    pointer = read_pointer(at);
-    if (tag_fifo[lane].size() == 0 && (pointer < 0 || (item.address - pointer + 1408) % 1408 < 64))
+    item = tag_incoming[lane].pop_front();
+    if (!waiting && entry_free(item.address, pointer))
       buffer_write(lane, at, item);
-    else if (pointer >= 0 && (pointer - item.address + 1408) % 1408 >= 1 && (pointer - item.address + 1408) % 1408 <= 703) begin
-      if (late_counted(item.tag))
+    else if (entry_late(item.address, pointer)) begin
+      if (late_counted(item.tag, at))
         count_lane_error(lane, at);
     end else if (tag_fifo[lane].size() >= 8)
       count_lane_error(lane, at);
@@ -861,16 +868,27 @@ module tcc_tb;
       tag_fifo[lane].push_back(item);
   endfunction
 
+  function automatic void store_word(input int lane, input int at, input logic [55:0] word, input logic error);
+    pending_t item;
+    item.address = 22 * int'(lane_tag[lane]) + lane_count[lane];
+    item.tag = lane_tag[lane];
+    item.error = error;
+    item.word = word;
+    item.admit = at + 2;
+    lane_count[lane]++;
+    if (lane < 8)
+      buffer_write(lane, at + 2, item);
+    else
+      tag_incoming[lane].push_back(item);
+  endfunction
+
   function automatic void open_crossing(input int lane, input int at, input logic [5:0] tag, input logic [55:0] word);
-    logic [5:0] behind;
     lane_open[lane] = 1;
     lane_tag[lane] = tag;
     lane_tag_valid[lane] = 1;
     lane_count[lane] = 0;
     lane_gap_mark[lane] = 0;
     lane_bad[lane] = 0;
-    behind = seq_first_tag - tag;
-    lane_old[lane] = lane >= 8 && lane_old[lane] && (!seq_first_valid || (behind != 0 && behind < 32));
     slot_set(lane, tag, 1, at);
     store_word(lane, at, word, 0);
     if (lane < 8) begin
@@ -966,6 +984,7 @@ module tcc_tb;
     dropped_valid = 0;
     seq_tag.push_back(tag);
     seq_due.push_back(due);
+    seq_taken.push_back(at);
     seq_last_valid = 1;
     seq_last_tag = tag;
     seq_due_valid = 1;
@@ -973,6 +992,7 @@ module tcc_tb;
     if (!seq_first_valid) begin
       seq_first_valid = 1;
       seq_first_tag = tag;
+      seq_first_edge = at;
     end
   endfunction
 
@@ -1042,18 +1062,11 @@ module tcc_tb;
       seen_tag = slot_tag_before[lane][slot];
       seen_state = slot_state_before[lane][slot];
     end
-
-    // An energy word is written at its arrival edge + 2, and a read at that
-    // edge or before returns the old entry. A tag lane's write edge depends on
-    // its FIFO, so the bench keeps tag words clear of their reads.
-    if (written && buffer_edge[lane][entry] > at - 3) begin
-      if (lane < 8) begin
-        written = before_written[lane][entry];
-        entry_tag = before_tag[lane][entry];
-        entry_error = before_error[lane][entry];
-        word = before_word[lane][entry];
-      end else if (entry_tag == tag)
-        report($sformatf("bench: lane %0d word %0d arrives too late for its read", lane, step));
+    if (written && buffer_edge[lane][entry] >= at) begin
+      written = before_written[lane][entry];
+      entry_tag = before_tag[lane][entry];
+      entry_error = before_error[lane][entry];
+      word = before_word[lane][entry];
     end
     error = !(seen_state == 1 && seen_tag == tag);
     error = error || !written || entry_tag != tag || entry_error;
@@ -1218,6 +1231,7 @@ module tcc_tb;
     x = '0;
     x.tag = 6'(seq_tag.pop_front());
     void'(seq_due.pop_front());
+    void'(seq_taken.pop_front());
     x.count = crossing_count;
     x.read_edge = at;
     x.epoch = core_epoch;
@@ -1417,7 +1431,7 @@ module tcc_tb;
 
     // links
     for (int lane = 8; lane < 16; lane++)
-      tag_lane_drain(lane, at);
+      tag_lane_admit(lane, at);
     for (int lane = 0; lane < 8; lane++)
       frame_lane(lane, at, energy_valid[lane], {16'd0, energy_data[40*lane +: 40]});
     sequencer_edge(at);
@@ -3250,8 +3264,7 @@ module tcc_tb;
         buffer_error[lane][e] = 0;
         buffer_word[lane][e] = 0;
         buffer_edge[lane][e] = -1000;
-        if (lane < 8)
-          before_written[lane][e] = 0;
+        before_written[lane][e] = 0;
       end
     end
     for (int i = 0; i < 64; i++) begin
