@@ -80,7 +80,8 @@
       "+test=l1a_rate +next=margins",
       "+test=settings",
       "+test=run_toggle",
-      "+test=registers"
+      "+test=registers",
+      "+test=tag_lanes"
     ]
   },
   "spec": "doc/spec.rst",

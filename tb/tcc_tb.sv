@@ -2337,6 +2337,42 @@ module tcc_tb;
     finish_checks();
   endtask
 
+  // TAG LANES OUTSIDE THE STATED LAGS
+  task automatic test_tag_lanes();
+    settings_t value;
+    int first;
+
+    // Tag links 0, 1, 3 and 7 arrive with their energy words. Energy link 0
+    // alone starts at the base edge and the crossing is taken three edges
+    // later, so the first crossing's tag words come before any is taken.
+    // Links 4 and 6 arrive four edges before their reads: one loses word 21
+    // and closes short during its read, the other gets a 23rd word there.
+    energy_skew = '{0, 3, 3, 3, 4, 4, 5, 5};
+    tag_delay = '{0, 1, 27, 0, 53, 27, 53, 2};
+    value = default_settings();
+    bring_up(value, latency_for_links(), 2, 0);
+    traffic_number = 30;
+    faults.push_back('{32, 12, F_DROP, 21, 0});
+    faults.push_back('{33, 14, F_EXTRA, 0, 0});
+    start_traffic(6, 20);
+    finish_checks();
+
+    // Tag link 0 runs 124 edges ahead of its reads, so its FIFO stays full.
+    // Its seventh crossing opens under the tag before the first one taken,
+    // and those late words meet the full FIFO.
+    axi_write(A_CTRL, 32'd0);
+    core_wait(40);
+    default_links();
+    tag_delay = '{0, 105, 79, 105, 53, 105, 79, 105};
+    axi_write(A_READ_LATENCY, 32'd124);
+    axi_write(A_CTRL, 32'd1);
+    core_wait(30);
+    first = traffic_number;
+    faults.push_back('{first + 6, 8, F_TAG0, 0, 57});
+    start_traffic(10, 20);
+    finish_checks();
+  endtask
+
   task automatic test_core_reset();
     settings_t value;
     int release_edge;
@@ -3303,6 +3339,7 @@ module tcc_tb;
       "run_toggle": test_run_toggle();
       "registers": test_registers();
       "late_first_word": test_late_first_word();
+      "tag_lanes": test_tag_lanes();
       "margins": ;
       default: report($sformatf("unknown test %s", test_name));
     endcase
