@@ -100,6 +100,7 @@ First review of the plan
      - The 8-word FIFO stands on the write side; every macro read is in
        lock step.
      - bench ``test=workload`` (lags of one to four crossings),
+       ``test=tag_lanes`` (a tag link more than three crossings ahead),
        ``FIGURE latency_cycles``
      - passes
    * - R8

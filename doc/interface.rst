@@ -254,21 +254,62 @@ crossing, from which the latency figure counts.
 * A tag link holds at most 72 words that have arrived and not yet been
   read. The tag links' lags may therefore spread over at most three
   crossings (earliest to latest, at 26 or 27 cycles a crossing), with the
-  read latency set to the latest link's lag plus four. A word that finds no
-  room, or that arrives after its entry has been read, is dropped and
-  counted, and the strip then reads as missing. A late word is counted
-  only when its tag lies 0 to 31 crossings after the first crossing taken
-  since the core reset or ``RUN`` start (mod 64); older words are dropped
-  without being counted, since they are never read, and before any
-  crossing is taken a tag link's words are written and never counted.
+  read latency set to the latest link's lag plus four. Which words a tag
+  link keeps is given in section Tag-link buffering.
 * An energy buffer holds 128 words, so the read latency must stay at or
   below 147 cycles.
-* A short tag-link crossing that closes only after its read has begun is
-  marked bad from that moment; the words read before are not marked.
+* The framing reaches the read check one edge after the word or idle cycle
+  that it acts on. A crossing that becomes bad while it is read, because
+  its third idle cycle, the next crossing's word 0 or its 23rd word
+  arrives at edge *x*, reads as bad from the read at edge *x* + 1, and the
+  reads up to edge *x* are not marked. A crossing opened at edge *x* is
+  likewise seen by the reads from edge *x* + 1.
 * A link whose word 0 carries a corrupted tag opens a false crossing. It
   loses the true crossing, and, when the false tag's slot holds a crossing
   not yet read, that crossing too (see the specification, section
   Framing).
+
+Tag-link buffering
+~~~~~~~~~~~~~~~~~~
+
+Each tag link writes its 64-entry buffer through a queue of eight waiting
+words, so that it can run up to three crossings ahead of its reads. We
+write *W* = 22\ *T* + *k* (mod 1408) for the linear address of word *k* of
+crossing *T*, and *R*\ (*x*) for the linear address that the block reads
+at edge *x*:
+
+* During a crossing's read, *R*\ (*x*) is the word read at edge *x*.
+  Between reads it is word 0 of the next crossing to be read. A taken
+  crossing becomes the next one at the seventh edge after the edge at
+  which its confirming word 0 arrived. Until then *R* stays at word 0 of
+  the crossing after the last one read.
+* After a core reset, *R* is undefined until the first crossing taken
+  becomes the next one. Clearing and setting ``RUN`` leaves *R* as it is.
+
+At edge *x* the entry of word *W* is free when (*W* - *R*\ (*x*)) mod 1408
+is below 64, that is, when the word that it held was read at edge *x* - 1
+or earlier. While *R* is undefined every entry is free. *W* is late when
+(*R*\ (*x*) - *W*) mod 1408 lies in 1 to 703. At each edge *x*:
+
+#. The oldest waiting word is written if its entry is free, or dropped if
+   it is late. At most one waiting word leaves at an edge.
+#. The word that arrived at edge *x* - 2 is then written if no word was
+   waiting before the edge and its entry is free. It is dropped if it is
+   late. Otherwise it joins the queue, unless eight words are still
+   waiting, in which case it is dropped and counted.
+
+A word written at edge *x* is read from edge *x* + 1 on, and a strip whose
+word was dropped reads as missing. A late word is counted only when its
+tag lies 0 to 31 crossings after the first crossing taken since the core
+reset or ``RUN`` start (mod 64), and only from the fifth edge after the
+edge at which that crossing's confirming word 0 arrived. Older words are
+dropped without being counted, since they are never read.
+
+These rules hold outside the stated lags too. A tag link that delivers a
+crossing together with its energy words (a lag of zero) has its words
+written as usual, also those that arrive before the crossing is taken. A
+tag link more than three crossings ahead of its reads keeps the words
+that the queue admits and loses the others, each counted once.
 
 Primitive output
 ----------------
@@ -654,8 +695,17 @@ Where requests meet
      - from the next first read
    * - L1A, FIFO without room for a whole event
      - refused and counted
-   * - tag-link word, full alignment lane
+   * - tag-link word, eight words waiting and none leaving
      - dropped and counted; the strip reads as missing
+   * - tag-link word, waiting words of the same link
+     - the oldest waiting word first, one an edge, and a new word is written
+       straight away only when none was waiting (section Tag-link
+       buffering)
+   * - read of a tag-link entry, write of the word 64 places later
+     - the write at the edge after the read at the earliest
+   * - read of a crossing, framing that makes it bad
+     - reads from the edge after the word or idle cycle that makes it bad
+       are marked
    * - crossing start, eight crossings waiting or a read in progress
      - dropped and counted in ``SEQ_DROPPED``
    * - ``CLEAR`` and a counter increment in the same cycle

@@ -128,6 +128,20 @@ late when (*R* - *W*) mod 1408 lies in 1 to 703. A word that finds the FIFO
 full is dropped and counted, and its strips read as missing. Energy lanes
 have no FIFO: 128 entries cover the latency of up to 147 cycles.
 
+The pointer leaves the sequencer with the read broadcast, two edges ahead
+of the macro read that it names, so each lane judges the FIFO head and the
+framed word one edge early against the *R* of its write edge and registers
+only the verdicts. The macro write port then takes one word an edge: the
+head when it is free, else the framed word when the FIFO is empty. The
+macro would return the old word to a read at the edge of a write, but the
+test against *R* lets a word in only at the edge after its entry's last
+read. A late head is popped without a write, and a push is allowed into a
+full FIFO at an edge at which the head leaves. The take of a crossing
+comes three edges after its confirming start arrives and reaches the
+pointer through the queue count two edges later, so the lanes judge
+writes against it from the seventh edge after that arrival. The interface
+note gives the resulting rules at the ports (section Tag-link buffering).
+
 Read check
 ~~~~~~~~~~
 
@@ -136,7 +150,9 @@ macro's read edge *r*. The macro output is checked and reduced in the cycle
 after *r* and registered beside the macro at *r* + 1:
 
 * the entry's tag must equal *T*, the slot must hold *T* and not be bad, and
-  the entry's error-word bit must be clear;
+  the entry's error-word bit must be clear (the slot table is registered,
+  so a slot opened or marked bad by the word or idle cycle of edge *x* is
+  seen from the read at *x* + 1);
 * in a tag lane, each strip's five crystals are reduced to a spike tag
   against the crossing's timing window;
 * an energy lane sends two 17-bit strips and a tag lane two spike tags, each
@@ -499,7 +515,9 @@ The workload run prints its stimulus and each crossing's result, and
 ``model/tcc_model.py check LOG`` replays it against the reference model.
 
 Every run is named by its plusargs. The runs that pass are in the bench
-list of ``design.json``, which the sign-off runs. The run that fails on
+list of ``design.json``, which the sign-off runs. That list holds twelve
+runs, the most that the sign-off takes, so a further run must be chained
+onto an existing one, as ``next=margins`` is. The run that fails on
 the frozen RTL is a listed miss in ``tb/miss_runs.txt``, which
 ``scripts/bench.sh misses`` builds and runs like the others. It fails while
 any listed run fails, and the own checks report it as ``bench_misses``, open
@@ -556,6 +574,14 @@ in ``signoff/pending``.
    * - ``test=registers``
      - reset values, strobes, errors, simultaneous read and write, map load
        back, ``MAP_BUSY``, ``CLEAR``
+   * - ``test=tag_lanes``
+     - tag links outside the stated lags: four links with no lag, whose
+       first words arrive before the first crossing is taken; a tag crossing
+       that loses word 21 and one with a 23rd word, each closing during its
+       read four edges after its words; then tag link 0 124 edges ahead of
+       its reads, so that its FIFO stays full, with its seventh crossing
+       opened under a tag from before the first one taken, whose late words
+       meet the full FIFO and must not be counted
 
 The listed miss is this:
 
@@ -642,10 +668,23 @@ Known misses and gaps:
   open; the model's rule left only the first, a rule older than the note's
   present wording. The model now leaves both open, the sweep runs in
   ``test=core_reset_daq`` without a plusarg, and the run passes.
-* The interface note does not say at which read the mark of a crossing
+* The interface note did not say at which read the mark of a crossing
   that closes during its read begins. The RTL marks the read one edge
-  after the edge of the third idle cycle, and the testbench's model marks
-  it from that edge itself, so the two differ by one step there.
+  after the edge of the third idle cycle, because the slot table is a
+  register, and the testbench's model marked it from that edge itself.
+  The note (section Reading) now gives the RTL's edge for every framing
+  change, the model follows it, and ``test=tag_lanes`` checks it on a
+  short crossing and a 23-word one.
+* Two more cases where the model and the RTL differed now follow the
+  interface note (section Tag-link buffering) and are driven by
+  ``test=tag_lanes``. The model wrote a waiting tag word against the read
+  pointer of the word's arrival edge and drained its FIFO without limit,
+  where the RTL decides two edges later and writes one waiting word an
+  edge, so the two differed once a tag link ran more than three crossings
+  ahead of its reads. It also treated the tag words that arrive before the
+  first crossing is taken (a lag of zero crossings) as never written,
+  where the RTL writes them. With the former model the run fails at each
+  of the three points.
 * ``NB`` of 5 and 6 cannot run in the sign-off bench, because the bench may
   not override a parameter and the RTL takes ``NB`` from no define.
   ``NB=5 scripts/bench.sh`` (or 6) builds a copy of ``tcc_top`` with that
