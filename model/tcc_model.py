@@ -199,23 +199,38 @@ class Lane:
         self.count = 0
         self.gap_mark = False
         self.bad = False
-        self.old = index >= 8     # tag lane still on crossings before the first taken
         self.idle = 1000
         self.seen_tag = None
         self.errors = 0
-        self.slot = {}          # tag low bits -> (tag, state): 1 good, 2 bad
-        self.buffer = {}        # entry -> (tag, error, word, edge)
+        self.slot = {}          # tag low bits -> (tag, state, edge seen from, entry before): state 1 good, 2 bad
+        self.buffer = {}        # entry -> (tag, error, word, write edge, entry before)
         self.fifo = []          # tag lanes: (address, tag, error, word)
+        self.incoming = []      # tag lanes: (admission edge, address, tag, error, word)
         self.pointer = None     # read pointer of the current edge
+        self.first = None       # (tag, edge) of the first crossing taken
 
-    def mark_bad(self):
-        if self.slot.get(self.tag & 7) == (self.tag, 1):
-            self.slot[self.tag & 7] = (self.tag, 2)
+    def slot_set(self, tag, state, edge):
+        # the read check sees the change from the next edge on
+        present = self.slot.get(tag & 7)
+        before = present[3] if present and present[2] == edge + 1 else present
+        if before is not None:
+            before = before[:3] + (None,)
+        self.slot[tag & 7] = (tag, state, edge + 1, before)
 
-    def close(self):
+    def slot_seen(self, tag, edge):
+        present = self.slot.get(tag & 7)
+        if present is not None and edge < present[2]:
+            present = present[3]
+        return None if present is None else present[:2]
+
+    def mark_bad(self, edge):
+        if self.slot.get(self.tag & 7, (None, None))[:2] == (self.tag, 1):
+            self.slot_set(self.tag, 2, edge)
+
+    def close(self, edge):
         self.open = False
         if self.count != 22 and not self.bad:
-            self.mark_bad()
+            self.mark_bad(edge)
             self.errors += 1
 
     def free(self, address):
@@ -224,69 +239,80 @@ class Lane:
     def is_late(self, address):
         return self.pointer is not None and 1 <= (self.pointer - address) % 1408 <= 703
 
-    def write(self, address, tag, error, word, edge):
-        self.buffer[address % self.depth] = (tag, error, word, edge)
+    def late_counted(self, tag, edge):
+        return self.first is not None and edge >= self.first[1] + 5 and (tag - self.first[0]) % 64 < 32
 
-    def drain(self, edge):
-        while self.fifo:
+    def write(self, address, tag, error, word, edge):
+        entry = address % self.depth
+        before = self.buffer.get(entry)
+        if before is not None:
+            before = before[:4] + (None,)
+        self.buffer[entry] = (tag, error, word, edge, before)
+
+    def admit(self, edge):
+        """Tag lane at one edge: the oldest waiting word, then the word that arrived two edges earlier."""
+        waiting = bool(self.fifo)
+        if waiting:
             address, tag, error, word = self.fifo[0]
             if self.free(address):
                 self.write(address, tag, error, word, edge)
+                self.fifo.pop(0)
             elif self.is_late(address):
-                self.errors += 1
-            else:
-                break
-            self.fifo.pop(0)
+                self.errors += self.late_counted(tag, edge)
+                self.fifo.pop(0)
+        if not self.incoming or self.incoming[0][0] != edge:
+            return
+        _, address, tag, error, word = self.incoming.pop(0)
+        if not waiting and self.free(address):
+            self.write(address, tag, error, word, edge)
+        elif self.is_late(address):
+            self.errors += self.late_counted(tag, edge)
+        elif len(self.fifo) >= 8:
+            self.errors += 1
+        else:
+            self.fifo.append((address, tag, error, word))
 
     def store(self, word, error, edge):
         address = 22 * self.tag + self.count
         self.count += 1
         if self.index < 8:
-            self.write(address, self.tag, error, word, edge)
-        elif self.old:
-            pass
-        elif not self.fifo and self.free(address):
-            self.write(address, self.tag, error, word, edge)
-        elif self.is_late(address) or len(self.fifo) >= 8:
-            self.errors += 1
+            self.write(address, self.tag, error, word, edge + 2)
         else:
-            self.fifo.append((address, self.tag, error, word))
+            self.incoming.append((edge + 2, address, self.tag, error, word))
 
-    def open_crossing(self, tag, word, edge, first_tag):
+    def open_crossing(self, tag, word, edge):
         self.open = True
         self.tag = tag
         self.count = 0
         self.gap_mark = False
         self.bad = False
-        if self.old and first_tag is not None and not 1 <= (first_tag - tag) % 64 <= 31:
-            self.old = False
-        self.slot[tag & 7] = (tag, 1)
+        self.slot_set(tag, 1, edge)
         self.store(word, False, edge)
         return tag if self.index < 8 else None
 
-    def step(self, edge, word, first_tag):
+    def step(self, edge, word):
         """One edge of the link; returns the tag of an energy crossing start."""
         if word is None:
             self.idle = min(self.idle + 1, 1000)
             if self.framed and self.open and self.idle == 3:
-                self.close()
+                self.close(edge)
             return None
         tag = (word >> 34) & 0x3F if self.index < 8 else (word >> 50) & 0x3F
         started = None
         if not self.framed:
             if (self.seen_tag is not None and tag != self.seen_tag) or self.idle >= 3:
                 self.framed = True
-                started = self.open_crossing(tag, word, edge, first_tag)
+                started = self.open_crossing(tag, word, edge)
             else:
                 self.seen_tag = tag
         elif self.idle >= 3 or not self.open:
             if tag == self.tag:
                 self.errors += 1
             else:
-                started = self.open_crossing(tag, word, edge, first_tag)
+                started = self.open_crossing(tag, word, edge)
         elif tag == (self.tag + 1) & 0x3F:
-            self.close()
-            started = self.open_crossing(tag, word, edge, first_tag)
+            self.close(edge)
+            started = self.open_crossing(tag, word, edge)
         else:
             if self.idle >= 1:
                 self.gap_mark = True
@@ -294,7 +320,7 @@ class Lane:
                 self.count += 1
                 if not self.bad:
                     self.bad = True
-                    self.mark_bad()
+                    self.mark_bad(edge)
                     self.errors += 1
                 self.errors += 1
             else:
@@ -306,9 +332,9 @@ class Lane:
         strip = Strip()
         entry = (22 * tag + step) % self.depth
         stored = self.buffer.get(entry)
-        if stored is not None and stored[3] > edge - 3 and stored[0] == tag:
-            raise ValueError("lane %d word %d arrives too late for its read" % (self.index, step))
-        error = self.slot.get(tag & 7) != (tag, 1) or stored is None or stored[0] != tag or stored[1]
+        if stored is not None and stored[3] >= edge:
+            stored = stored[4]
+        error = self.slot_seen(tag, edge) != (tag, 1) or stored is None or stored[0] != tag or stored[1]
         if self.index < 8:
             if error:
                 strip.energy_error = True
@@ -330,20 +356,22 @@ class Sequencer:
         self.queue = []
         self.last_tag = None
         self.first_tag = None
+        self.first_edge = None
         self.last_due = None
         self.candidate = None   # (tag, edge)
         self.dropped = 0
 
-    def take(self, tag, first_edge):
+    def take(self, tag, first_edge, edge):
         due = first_edge + self.latency
         if self.last_due is not None and due - self.last_due < 22 or len(self.queue) >= 8:
             self.dropped += 1
             return
-        self.queue.append((tag, due))
+        self.queue.append((tag, due, edge))
         self.last_tag = tag
         self.last_due = due
         if self.first_tag is None:
             self.first_tag = tag
+            self.first_edge = edge
 
     def edge(self, edge, starts):
         if self.candidate and edge - self.candidate[1] > 8:
@@ -353,10 +381,10 @@ class Sequencer:
             if tag == self.last_tag:
                 continue
             if self.candidate and self.candidate[0] == tag:
-                self.take(tag, self.candidate[1])
+                self.take(tag, self.candidate[1], edge)
                 self.candidate = None
             elif starts.count(tag) >= 2:
-                self.take(tag, edge)
+                self.take(tag, edge, edge)
             else:
                 lone.append(tag)
         follows = None if self.last_tag is None else (self.last_tag + 1) & 0x3F
@@ -441,9 +469,10 @@ class Workload:
         entries = [interleaved_entry(step) for step in range(STEPS)]
         last_read_tag = None
         for edge in range(self.base - 5, last_edge):
+            # a taken crossing reaches the tag lanes' pointer seven edges after its confirming start
             if reading is not None:
                 pointer = (22 * reading["tag"] + edge - reading["read"]) % 1408
-            elif queue:
+            elif queue and edge >= queue[0][2] + 7:
                 pointer = 22 * queue[0][0]
             elif last_read_tag is not None:
                 pointer = (22 * last_read_tag + 22) % 1408
@@ -451,18 +480,20 @@ class Workload:
                 pointer = None
             for lane in lanes:
                 lane.pointer = pointer
+                if sequencer.first_tag is not None:
+                    lane.first = (sequencer.first_tag, sequencer.first_edge)
                 if lane.index >= 8:
-                    lane.drain(edge)
+                    lane.admit(edge)
             starts = []
             for lane in lanes[:8]:
-                started = lane.step(edge, words[lane.index].get(edge), sequencer.first_tag)
+                started = lane.step(edge, words[lane.index].get(edge))
                 if started is not None:
                     starts.append(started)
             sequencer.edge(edge, starts)
             for lane in lanes[8:]:
-                lane.step(edge, words[lane.index].get(edge), sequencer.first_tag)
+                lane.step(edge, words[lane.index].get(edge))
             if reading is None and queue and queue[0][1] == edge:
-                tag, due = queue.pop(0)
+                tag, due, _ = queue.pop(0)
                 reading = {"tag": tag, "read": edge, "count": len(crossings), "hash": 0x811C9DC5,
                            "energy": [0] * TOWERS, "veto": [0] * TOWERS, "unknown": False, "last": -1}
                 previous = [Strip(absent=True) for _ in range(16)]
