@@ -58,8 +58,8 @@ unless the row says otherwise.
 | starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | `scripts/check_floorplan.tcl` |
 | die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 | sign-off `goals` |
 | SLVT share | at most 28% | 9.4% of cells | `scripts/check_cells.tcl` |
-| coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | sign-off |
+| coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off, testbench of commit ab5e03f |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off, testbench of commit ab5e03f |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
@@ -206,6 +206,41 @@ Closed:
   lock,design,bench,coverage,mutants` passed: 16 bench runs, coverage
   99.72% of lines and 99.05% of branches, mutants 26 of 30 and 20 of 20,
   the same four survivors as before.
+- Three places on the tag lanes where the interface note was silent and
+  the testbench's model and the RTL differed (`doc/spec.rst`, Known
+  misses). The note now states what the frozen RTL does, the testbench's
+  model and the reference model follow it, and the new run
+  `test=tag_lanes` drives each case. With the former testbench model that
+  run fails at all three.
+  - The edges at which a tag word is written, queued or dropped (interface
+    note, section Tag-link buffering). An entry is free from the edge after
+    its read, one waiting word leaves the eight-word queue an edge, and a
+    newly taken crossing reaches the read pointer seven edges after its
+    confirming word 0. This decides which words a tag link keeps once it
+    runs more than three crossings ahead of its reads. The run puts tag
+    link 0 124 edges ahead and lets a crossing under an older tag meet its
+    full FIFO, which catches mutant 20.
+  - The read from which a crossing that closes during its read is marked:
+    the read at the edge after its third idle cycle, the next crossing's
+    word 0 or its 23rd word arrives.
+  - Tag words that arrive before the first crossing is taken (a lag of
+    zero crossings), which are written and read like any others.
+
+  The checks of `make test` (`signoff run signoff/tcc.toml --only
+  lock,design,bench,coverage,mutants -j 4`) on the testbench of commit
+  ab5e03f passed: 17 bench items (the 12 runs pass), coverage 99.72% of
+  lines (1082 of 1085) and 99.05% of branches (419 of 423), unchanged,
+  and mutants 27 of 30 in `all` (one more proved equivalent, one set
+  aside) and 20 of 20 in `control`. A run with `--only
+  lock,design,bench,coverage` gave the same bench and coverage figures.
+  Timed one at a time from the `scripts/bench.sh` build, `test=tag_lanes`
+  takes 0.3 s against 9.6 s for the other eleven runs. The bench list now
+  holds twelve runs, the sign-off's maximum. The reference model's replay
+  still agrees with the workload run, and also with a workload in which
+  tag links 0 and 1 ran more than three crossings ahead (a scratch copy of
+  the bench, not kept). The gate-level runs of the netlists (`gatesim`)
+  and the NB = 5 and 6 copies with `test=tag_lanes` were not run; the
+  NB = 5 and 6 runs of `scripts/bench.sh` pass with the new model.
 - PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
   in the abstract (`runs/r16_closure_attempts.rst`).
 - Hand-off views from `make views`: GDS, LEF, Liberty at SS, TT and FF (one
@@ -266,22 +301,15 @@ figures):
   `scripts/bench.sh misses` and the own checks): the tag lane marks a late
   lost first word only from its close (`test=late_first_word`), a weakness
   of the frozen RTL.
-- Mutants: four of the 30 drawn in `all` survive (12, 13, 16 and 20 of
+- Mutants: three of the 30 drawn in `all` survive (12, 13 and 16 of
   `make test`). Mutants 13 and 16 only open the builders' clock gate more
   often than needed and 12 moves the core reset's release by one edge,
   inside the interface note's stated uncertainty, so no check at the ports
-  can see them; a bench check bound inside `tcc_clocking` caught all three
-  on hand-mutated copies but is refused by sign-off's `design` check
-  (the bench may not reach inside the design). Mutant 20 shows only when a
-  late word meets a full tag FIFO, which takes a tag link more than three
-  crossings ahead of its read; there the bench's model and the RTL differ
-  on the edge at which a read frees an entry, which the interface note
-  does not define. Mutant 107 of `control`, which survived R19b, is now
-  caught by the tag-FIFO rounds of `test=link_errors`.
-- The bench's model treats words of a tag link that arrive before the
-  sequencer takes its first crossing (a lag of zero crossings, outside the
-  stated one to four) as never written, while the interface note says they
-  are written and the RTL reads them. No run drives that case.
+  can see them. A bench check bound inside `tcc_clocking` caught all three
+  on hand-mutated copies but is refused by sign-off's `design` check,
+  because the bench may not reach inside the design. Mutant 20 is now
+  caught by `test=tag_lanes`, and mutant 107 of `control`, which survived
+  R19b, by the tag-FIFO rounds of `test=link_errors`.
 - The sequencer fence raised placed wirelength by 16%. The Liberty models
   leave out the 5% derates and carry no AXI arcs
   (`runs/views_readback.rst`). The flat SDCs' port budgets were compared
