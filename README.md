@@ -207,8 +207,8 @@ Closed:
   99.72% of lines and 99.05% of branches, mutants 26 of 30 and 20 of 20,
   the same four survivors as before.
 - Three places on the tag lanes where the interface note was silent and
-  the testbench's model and the RTL differed (`doc/spec.rst`, Known
-  misses). The note now states what the frozen RTL does, the testbench's
+  the testbench's model and the RTL differed (specification, Known misses
+  and gaps). The note now states what the frozen RTL does, the testbench's
   model and the reference model follow it, and the new run
   `test=tag_lanes` drives each case. With the former testbench model that
   run fails at all three.
