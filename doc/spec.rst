@@ -677,11 +677,11 @@ Known misses and gaps:
   short crossing and a 23-word one.
 * Two more cases where the model and the RTL differed now follow the
   interface note (section Tag-link buffering) and are driven by
-  ``test=tag_lanes``. The model wrote a waiting tag word against the read
-  pointer of the word's arrival edge and drained its FIFO without limit,
-  where the RTL decides two edges later and writes one waiting word an
-  edge, so the two differed once a tag link ran more than three crossings
-  ahead of its reads. It also treated the tag words that arrive before the
+  ``test=tag_lanes``. The model judged a new tag word against the read
+  pointer of its arrival edge and drained its FIFO without limit, where
+  the RTL decides two edges later and writes one waiting word an edge, so
+  the two differed once a tag link ran more than three crossings ahead of
+  its reads. It also treated the tag words that arrive before the
   first crossing is taken (a lag of zero crossings) as never written,
   where the RTL writes them. With the former model the run fails at each
   of the three points.
