@@ -136,7 +136,7 @@ FLOW_ECO_FAILED := $(FLOW_WORK)/eco_failed
 eco: $(FLOW_ECO_STAMP)
 
 $(FLOW_ECO_STAMP): | $(FLOW_ROUTE_STAMP)
-	rm -f $(call flow_later,6) $(FLOW_ECO_FAILED)
+	rm -f $(call flow_later,6) $(FLOW_ECO_FAILED) $(FLOW_RESULTS)/5_4_eco_* $(FLOW_RESULTS)/5_5_eco*
 	{ TCC_ECO_PASS=1 $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift CORNERS=fast \
 	       TCC_SHIFT_SDC_FILE=$(FLOW_ROOT)/flow/constraints/tcc_shift.sdc \

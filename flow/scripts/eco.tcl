@@ -9,10 +9,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set pass $::env(TCC_ECO_PASS)
 # The first pass reads the router's database after the shift alignment
 # (eco_shift.tcl), which swaps threshold voltages only.
-set input [expr {$pass == 1 ? "5_4_eco_shift.odb" : "5_4_eco_patched.odb"}]
-set output [expr {$pass == 1 ? "5_4_eco_patched.odb" : "5_route.odb"}]
+set input_db [expr {$pass == 1 ? "5_4_eco_shift.odb" : "5_4_eco_patched.odb"}]
+set output_db [expr {$pass == 1 ? "5_4_eco_patched.odb" : "5_route.odb"}]
 set spef [expr {$pass == 1 ? "5_4_eco_before.spef" : "5_5_eco_after.spef"}]
-read_db $::env(RESULTS_DIR)/$input
+read_db $::env(RESULTS_DIR)/$input_db
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
@@ -447,17 +447,17 @@ if {$pass == 1 && [llength $tree_bypass] + [llength $leaf_delays] + [llength $ho
   foreach name $bypassed {
     set inst [$block findInst $name]
     set old_cells [lsearch -all -inline -not -exact $old_cells $inst]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
+    set fanin [[$inst findITerm A] getNet]
+    set fanout [[$inst findITerm Y] getNet]
+    foreach iterm [$fanout getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
-        $iterm connect $input
+        $iterm connect $fanin
       }
     }
     [$inst findITerm A] disconnect
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    odb::dbNet_destroy $fanout
     puts "ECO: delay buffer $name taken out"
   }
   global_connect
@@ -556,4 +556,4 @@ if {$changed} {
 check_placement -verbose
 puts "ECO: $swapped cells to a faster threshold voltage, $added cells added, fillers $fillers_before before and $fillers_after after"
 timing_line ECO $pass "after the ECO"
-write_db $::env(RESULTS_DIR)/$output
+write_db $::env(RESULTS_DIR)/$output_db

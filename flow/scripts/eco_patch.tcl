@@ -312,10 +312,10 @@ foreach entry $shift_entries {
     -load_pins [lmap iterm $loads {sta_pin $iterm}] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name patch_shift_${pass}_$shift_cells -net_name patch_shift_net_${pass}_$shift_cells]]
   foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} { set output [sta_pin $iterm] }
+    if {[$iterm isOutputSignal]} { set buffer_out [sta_pin $iterm] }
   }
   puts [format "PATCH: shift hold %-20s %s (%s) behind %s, func setup through it %.1f ps" \
-    $port [$buffer getName] $master $name [get_property $output slack_max]]
+    $port [$buffer getName] $master $name [get_property $buffer_out slack_max]]
 }
 set_dont_use $delay_cells
 timing_line PATCH $pass "after the hold patch (new nets unextracted)"
@@ -340,12 +340,12 @@ global_connect
 puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cells, %d shift delay cells, %d clock copies" \
   $pass [llength $resized] $splits $hold_cells $shift_cells $copies]
 
-set output 5_6_patch_${pass}.odb
+set output_db 5_6_patch_${pass}.odb
 if {![llength $resized] && !$splits && !$hold_cells && !$shift_cells && !$copies && !$inherited_count} {
   puts "PATCH: pass $pass, nothing to patch"
   filler_placement $::env(FILL_CELLS)
   global_connect
-  write_db $::env(RESULTS_DIR)/$output
+  write_db $::env(RESULTS_DIR)/$output_db
   exit
 }
 
@@ -494,4 +494,4 @@ if {$changed} {
 }
 check_placement -verbose
 puts "PATCH: pass $pass done, [llength $resized] drivers resized, $added cells added"
-write_db $::env(RESULTS_DIR)/$output
+write_db $::env(RESULTS_DIR)/$output_db
