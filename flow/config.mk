@@ -214,3 +214,6 @@ export TCC_PATCH_SHIFT_HOLD_AIM = 12
 export TCC_PATCH_ROUTE_TRIES = 6
 export TCC_PATCH_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 export TCC_PATCH_SPLIT_NEAR   = 10
+# Leaves whose earliest sink comes more than this (ps, slow corner) before
+# the latest core_clk sink take one delay buffer a pass (skew limit 80 ps)
+export TCC_PATCH_LEAF_SKEW_AIM = 65

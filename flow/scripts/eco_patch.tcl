@@ -50,6 +50,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
 source $::env(TCC_FLOW_DIR)/scripts/eco_edit.tcl
+source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set shift_list $::env(RESULTS_DIR)/5_6_patch_${pass}_shift.txt
@@ -151,6 +152,57 @@ set_false_path -hold -to $axi_ports
 timing_line PATCH $pass "before the patch"
 split_report "before patch pass $pass" $::env(TCC_PATCH_CLOCK_SLEW) $::env(TCC_ROUTE_TREE_SLEW) $::env(TCC_PATCH_SLEW)
 
+# CLOCK BALANCE
+# The ECO's full new route moves the leaves again: in R31 the primitive
+# outputs' leaves of the second builder tap came 15 to 20 ps earlier than
+# the ECO had read them, after their neighbours took delay buffers and
+# their parent net lost load. Each pass walks every core_clk tap's tree from
+# the top and puts one delay buffer ahead of the highest buffer or gate
+# whose earliest sink comes more than the aim before the latest core_clk
+# sink and whose latest sink stays at or before it with the buffer. Only the new buffer's nets are
+# routed, so the next pass reads what it gave.
+proc clock_children {inst} {
+  set children {}
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    foreach load [[$out getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[[$load getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master] || ([string match ICG* $master] && [[$load getMTerm] getName] eq "CLK")} {
+        lappend children $load
+      }
+    }
+  }
+  return $children
+}
+
+proc early_branches {pin latest aim step} {
+  set inst [$pin getInst]
+  set range [arrival_range [clocked_below $inst]]
+  if {$range eq ""} { return {} }
+  lassign $range first mean last
+  if {$first > $latest - $aim} { return {} }
+  if {$last + $step <= $latest} {
+    puts [format "PATCH: clock balance, %s sinks %.1f to %.1f ps, a delay buffer ahead" [$inst getName] $first $last]
+    return [list [$inst getName] [[$pin getMTerm] getName]]
+  }
+  set found {}
+  foreach child [clock_children $inst] {
+    lappend found {*}[early_branches $child $latest $aim $step]
+  }
+  return $found
+}
+
+set balance_groups [tree_groups]
+set balance_latest [lindex [arrival_range [concat {*}[lmap group $balance_groups { lindex $group 1 }]]] 2]
+set balance_pins {}
+foreach group $balance_groups {
+  set tap [lindex $group 0]
+  lappend balance_pins {*}[early_branches [$tap findITerm A] $balance_latest $::env(TCC_PATCH_LEAF_SKEW_AIM) $::env(TCC_CLOCK_BALANCE_STEP)]
+}
+puts [format "PATCH: pass %d, latest core_clk sink %.1f ps, %d branches take a delay buffer" $pass $balance_latest \
+  [expr {[llength $balance_pins] / 2}]]
+
 # DRIVE STRENGTHS
 # The larger drive strengths of a cell: same function name and flavour
 # (BUFx2_ASAP7_75t_R to BUFx3, BUFx4, BUFx4f, ... _R), from the smallest,
@@ -242,6 +294,18 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Clock balance: a delay buffer ahead of each early branch, at its buffer
+set leaf_cells 0
+foreach {name pin_name} $balance_pins {
+  set branch [$block findInst $name]
+  set pin [$branch findITerm $pin_name]
+  lassign [$branch getLocation] x y
+  incr leaf_cells
+  insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) -net [sta::find_net [[$pin getNet] getName]] \
+    -load_pins [list [sta_pin $pin]] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name patch_clock_delay_${pass}_$leaf_cells -net_name patch_clock_delay_net_${pass}_$leaf_cells
+}
 
 # Signal slew: the drivers of nets with a load over the aim; the loads
 # still over it move behind a buffer at their centre, unless that centre
@@ -337,11 +401,11 @@ foreach name $clock_copies {
   puts "PATCH: clock $name, $moved of [llength $loads] sinks to $copy"
 }
 global_connect
-puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cells, %d shift delay cells, %d clock copies" \
-  $pass [llength $resized] $splits $hold_cells $shift_cells $copies]
+puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cells, %d shift delay cells, %d clock copies, %d clock delay buffers" \
+  $pass [llength $resized] $splits $hold_cells $shift_cells $copies $leaf_cells]
 
 set output_db 5_6_patch_${pass}.odb
-if {![llength $resized] && !$splits && !$hold_cells && !$shift_cells && !$copies && !$inherited_count} {
+if {![llength $resized] && !$splits && !$hold_cells && !$shift_cells && !$leaf_cells && !$copies && !$inherited_count} {
   puts "PATCH: pass $pass, nothing to patch"
   filler_placement $::env(FILL_CELLS)
   global_connect
