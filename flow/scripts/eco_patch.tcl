@@ -159,7 +159,9 @@ split_report "before patch pass $pass" $::env(TCC_PATCH_CLOCK_SLEW) $::env(TCC_R
 # their parent net lost load. Each pass walks every core_clk tap's tree from
 # the top and puts one delay buffer ahead of the highest buffer or gate
 # whose earliest sink comes more than the aim before the latest core_clk
-# sink and whose latest sink stays at or before it with the buffer. Only the new buffer's nets are
+# sink and whose latest sink stays at or before it with the buffer, as long
+# as the paths that its sinks launch keep the ECO's setup margin beyond the
+# buffer's delay, since the patch repairs no setup. Only the new buffer's nets are
 # routed, so the next pass reads what it gave.
 proc clock_children {inst} {
   set children {}
@@ -176,15 +178,31 @@ proc clock_children {inst} {
   return $children
 }
 
+# The worst setup slack of the paths that the clock pins launch
+proc launch_slack {clock_pins} {
+  set worst 1e9
+  foreach clock_pin $clock_pins {
+    foreach pin [get_pins -quiet -of_objects [$clock_pin instance] -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && ![string match -nocase *inf* $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+  }
+  return $worst
+}
+
 proc early_branches {pin latest aim step} {
   set inst [$pin getInst]
-  set range [arrival_range [clocked_below $inst]]
+  set sinks [clocked_below $inst]
+  set range [arrival_range $sinks]
   if {$range eq ""} { return {} }
   lassign $range first mean last
   if {$first > $latest - $aim} { return {} }
-  if {$last + $step <= $latest} {
-    puts [format "PATCH: clock balance, %s sinks %.1f to %.1f ps, a delay buffer ahead" [$inst getName] $first $last]
-    return [list [$inst getName] [[$pin getMTerm] getName]]
+  set slack [launch_slack $sinks]
+  if {$last + $step <= $latest && $slack >= $step + $::env(TCC_ECO_SETUP_MARGIN)} {
+    puts [format "PATCH: clock balance, %s sinks %.1f to %.1f ps, launch setup %.1f ps, a delay buffer ahead" \
+      [$inst getName] $first $last $slack]
+    set room [expr {min($latest - $last, $slack - $::env(TCC_ECO_SETUP_MARGIN))}]
+    return [list [list [$inst getName] [[$pin getMTerm] getName] [get_full_name [lindex $sinks 0]] $room]]
   }
   set found {}
   foreach child [clock_children $inst] {
@@ -201,7 +219,7 @@ foreach group $balance_groups {
   lappend balance_pins {*}[early_branches [$tap findITerm A] $balance_latest $::env(TCC_PATCH_LEAF_SKEW_AIM) $::env(TCC_CLOCK_BALANCE_STEP)]
 }
 puts [format "PATCH: pass %d, latest core_clk sink %.1f ps, %d branches take a delay buffer" $pass $balance_latest \
-  [expr {[llength $balance_pins] / 2}]]
+  [llength $balance_pins]]
 
 # DRIVE STRENGTHS
 # The larger drive strengths of a cell: same function name and flavour
@@ -295,16 +313,33 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock balance: a delay buffer ahead of each early branch, at its buffer
+# Clock balance: a delay buffer ahead of each early branch, at its buffer.
+# The balancing step is a BUFx2's delay into a small load; ahead of a tap
+# or a large buffer the cell delays more, so a larger drive strength is
+# taken until the branch's sinks move by no more than the room that the
+# latest sink and the launch setup leave. The delay is read on the cell's
+# pin loads, since its new nets have no extraction yet.
 set leaf_cells 0
-foreach {name pin_name} $balance_pins {
+foreach entry $balance_pins {
+  lassign $entry name pin_name sink_name room
   set branch [$block findInst $name]
   set pin [$branch findITerm $pin_name]
+  set sink [get_pins $sink_name]
+  set before [get_property $sink arrival_max_rise]
   lassign [$branch getLocation] x y
   incr leaf_cells
-  insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) -net [sta::find_net [[$pin getNet] getName]] \
-    -load_pins [list [sta_pin $pin]] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name patch_clock_delay_${pass}_$leaf_cells -net_name patch_clock_delay_net_${pass}_$leaf_cells
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) \
+    -net [sta::find_net [[$pin getNet] getName]] -load_pins [list [sta_pin $pin]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name patch_clock_delay_${pass}_$leaf_cells -net_name patch_clock_delay_net_${pass}_$leaf_cells]]
+  set shift [expr {[get_property $sink arrival_max_rise] - $before}]
+  foreach master [larger_masters $buffer] {
+    if {$shift <= $room} break
+    replace_cell [$buffer getName] $master
+    set shift [expr {[get_property $sink arrival_max_rise] - $before}]
+  }
+  puts [format "PATCH: clock balance, %s ahead of %s, its sinks %.1f ps later (room %.1f ps)" \
+    [[$buffer getMaster] getName] $name $shift $room]
 }
 
 # Signal slew: the drivers of nets with a load over the aim; the loads
