@@ -448,11 +448,51 @@ if {![llength $resized] && !$splits && !$hold_cells && !$shift_cells && !$leaf_c
   exit
 }
 
+# CELLS BESIDE AN OBSTRUCTION
+# A cell of a net that the route before left with violations, standing in
+# the rows within TCC_PATCH_OBSTRUCTION_GAP (um) above or below a block
+# obstruction, moves away from it by whole rows and is legalized with the
+# new cells, and its nets are routed again. In R31 the ECO's route left two
+# M3 spacing violations of net37052 against the top edge of the PLL
+# keep-out, whose load stood in the row right above it, and routes of that
+# net alone did not clear them.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gap [expr {round($::env(TCC_PATCH_OBSTRUCTION_GAP) * $dbu)}]
+set moved_away {}
+foreach name $inherited {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [$inst getName] in $moved_away} continue
+    set box [$inst getBBox]
+    foreach obstruction [$block getObstructions] {
+      set edge [$obstruction getBBox]
+      if {[$box xMax] <= [$edge xMin] || [$box xMin] >= [$edge xMax]} continue
+      set above [expr {[$box yMin] - [$edge yMax]}]
+      set below [expr {[$edge yMin] - [$box yMax]}]
+      set shift 0
+      if {$above >= 0 && $above < $gap} {
+        set shift [expr {int(ceil(double($gap - $above) / $row_height)) * $row_height}]
+      } elseif {$below >= 0 && $below < $gap} {
+        set shift [expr {-int(ceil(double($gap - $below) / $row_height)) * $row_height}]
+      }
+      if {!$shift} continue
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y + $shift}]
+      lappend moved_away [$inst getName]
+      puts [format "PATCH: %s of %s moved %.2f um away from an obstruction" [$inst getName] $name [expr {double($shift) / $dbu}]]
+      break
+    }
+  }
+}
+
 # PLACEMENT
-# The new and resized cells are legalized; the others stay locked
+# The new, resized and moved cells are legalized; the others stay locked
 set old_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $sizes [$inst getName]] && [lsearch -exact $resized [$inst getName]] < 0} { lappend old_cells $inst }
+  set name [$inst getName]
+  if {[dict exists $sizes $name] && $name ni $resized && $name ni $moved_away} { lappend old_cells $inst }
 }
 legalize_around $old_cells
 
