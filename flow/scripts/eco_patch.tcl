@@ -310,6 +310,28 @@ set sizes [dict create]
 foreach inst [$block getInsts] {
   dict set sizes [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# ROUTING ALONG OBSTRUCTIONS
+# The gcell row along the top edge of a block obstruction (the PLL keep-out,
+# closed to M1 to M4) is closed on M2 to M4 for the nets that the patch
+# routes again. In R31 the global route kept net37052 in that row, and the
+# detailed router's vias up to M3 there came 15 nm from the keep-out (two
+# M3 spacing violations), through three routes of the net and a fourth
+# with its load moved four rows up.
+set edges {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box yMax] >= [[$block getCoreArea] yMax]} continue
+  dict set edges [list [$box xMin] [$box yMax] [$box xMax]] 1
+}
+foreach edge [dict keys $edges] {
+  lassign $edge x_min y_top x_max
+  set region [list [expr {double($x_min) / $dbu}] [expr {double($y_top) / $dbu}] \
+    [expr {double($x_max) / $dbu}] [expr {double($y_top) / $dbu + 0.1}]]
+  foreach layer {M2 M3 M4} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+  puts "PATCH: gcells along the obstruction edge at y [expr {double($y_top) / $dbu}] um closed on M2 to M4"
+}
 remove_fillers
 global_route -start_incremental
 
