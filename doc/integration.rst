@@ -35,7 +35,9 @@ is 148.7 mW and IR drop 1.59%. Five AXI inputs (``s_axi_awaddr[2]``,
 ``[4]``, ``[5]``, ``s_axi_wstrb[0]``, ``[1]``) carry a delay cell behind
 their input buffer for hold in shift. The hand-off views in
 ``build/views`` are R28's, as R29 wrote them again from the same
-database (not read back in R29). The tables below stay R17's.
+database; R29's were read back (``runs/views_readback.rst``), and their
+output arcs read 28 ps pessimistic on setup and up to 49 ps optimistic on
+hold at SS against the block. The tables below stay R17's.
 
 Outline and keep-out
 --------------------

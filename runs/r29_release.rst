@@ -116,4 +116,5 @@ The file it wrote is byte for byte the one that R28's record run wrote.
 Not run
 -------
 
-- The hand-off views were written by the recipe and not read back.
+- The hand-off views were written by the recipe and not read back by it; a
+  later read-back on this build folder is in ``runs/views_readback.rst``.

@@ -1,5 +1,5 @@
-Hand-off views of R15, read back
-================================
+Hand-off views of R15 and R29, read back
+========================================
 
 The hand-off views were rebuilt with ``make views`` from the R15 database
 (a copy of the R15 build folder, routed at commit 1c1331e) with the
@@ -228,3 +228,122 @@ Not checked
 * The scan ports carry no arcs in the models, since ``scan_en`` is held
   low, so shift-mode timing at a top needs the netlist.
 * The GDS was copied from the flow and not streamed or checked again.
+
+R29
+---
+
+R29's views (``build/views`` of its clean-checkout build folder, the
+database of R28) were read back with the same script and commands, at 4
+threads, each side and corner in a session of its own (commit 29754a8).
+Figures in ps, model minus block in the last columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - corner
+     - setup, model
+     - setup, block
+     - hold, model
+     - hold, block
+     - setup diff.
+     - hold diff.
+   * - ``energy_data[0]``
+     - SS
+     - 959.5
+     - 931.5
+     - -112.3
+     - -138.4
+     - +28.0
+     - +26.1
+   * - ``energy_data[0]``
+     - FF
+     - 1020.1
+     - 1003.8
+     - -113.0
+     - -128.9
+     - +16.3
+     - +15.9
+   * - ``tag_data[447]``
+     - SS
+     - 1024.2
+     - 999.9
+     - -139.7
+     - -163.8
+     - +24.3
+     - +24.1
+   * - ``l1a``
+     - SS
+     - 1015.4
+     - 989.7
+     - -159.8
+     - -182.3
+     - +25.7
+     - +22.5
+   * - ``l1a``
+     - FF
+     - 1028.3
+     - 1013.2
+     - -123.0
+     - -136.5
+     - +15.1
+     - +13.5
+   * - ``prim_data[47]``
+     - SS
+     - 436.0
+     - 464.2
+     - 447.6
+     - 399.0
+     - -28.2
+     - +48.6
+   * - ``prim_data[47]``
+     - FF
+     - 641.2
+     - 654.3
+     - 271.8
+     - 246.9
+     - -13.1
+     - +24.9
+   * - ``daq_data[0]``
+     - SS
+     - 2858.0
+     - 2885.9
+     - 233.9
+     - 198.8
+     - -27.9
+     - +35.1
+   * - ``daq_data[0]``
+     - FF
+     - 2972.5
+     - 2985.0
+     - 137.5
+     - 119.1
+     - -12.5
+     - +18.4
+   * - ``daq_valid``
+     - SS
+     - 2816.7
+     - 2844.7
+     - 266.7
+     - 228.4
+     - -28.0
+     - +38.3
+
+Clock latency, earliest and latest register clock pin, model against
+block: ``core_clk`` 40.4 / 408.2 against 38.4 / 428.6 ps at SS and 25.7 /
+291.7 against 24.4 / 306.3 ps at FF; ``daq_clk`` 92.2 / 111.4 against 87.6
+/ 117.0 ps at SS. The AXI ports again have no arcs in the models, and the
+abstract holds every pin on its planned side and layer (328 energy pins
+west on M4, 456 tag pins east on M4, 86 primitive and 68 DAQ pins north
+on M5, 106 AXI and 35 scan pins south on M5).
+
+* Inputs read 24 to 30 ps optimistic at SS and 14 to 18 ps at FF on setup
+  and hold alike, as in R15 (the model's setup and hold arcs carry no
+  derate).
+* Outputs now read 28 ps pessimistic on setup at SS and 13 ps at FF, where
+  R15's agreed within 1.1 ps, and 34 to 49 ps optimistic on hold at SS
+  (R15: 6 to 24 ps). The model's latencies are still the block's divided
+  by 1.05. The cause of the setup difference was not traced. A top that
+  times with these models must allow for both.
+* The TT model, the ``shift`` constraints and the GDS were not read back,
+  as for R15.
