@@ -379,6 +379,16 @@ names the commit of its inputs.
      -
      -
      - core_clk insertion and skew only
+   * - R31
+     - ECO at 5b98690, patch stage at 5713f45, a80e115 and f43fba3 (``runs/r31_release/flow.patch``), on R29's route
+     - ECO; patch stage stopped in its first pass (two M3 spacing violations at the PLL keep-out)
+     - not counted
+     - +10.4 (ECO, flow's view)
+     - 0 (ECO, flow's view)
+     - not read
+     - 0
+     - 2 (patch route)
+     - core_clk 401.1 ps insertion and 86.3 ps skew at SS after the ECO
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -390,5 +400,6 @@ R16c and the ECO versions), ``r17_release.rst``,
 ``r19_release.rst`` (R19 and R19b), ``r20_r22_release.rst`` (R20 to R22),
 ``r23_release.rst`` (R23a and R23b), ``r24_release.rst`` (R24t, R24 and
 R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
-(R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30). R10 ran beside
+(R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30),
+``r31_release.rst`` (R31, R31a and R31b). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

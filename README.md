@@ -24,6 +24,11 @@ the same database from R24's build folder (`make route` at commit c9b0c20,
 the ECO of b84f468, then commit 3931721 from the patch stage on). Among the own
 checks the clock tree's insertion and skew and one listed bench miss
 stand open (section Status), so the block is not yet accepted for hand-off.
+R31 (`runs/r31_release.rst`) balanced the `core_clk` tree on the routed
+database and brought the ECO database to 401.1 ps of insertion and 86.3
+ps of skew at SS, but its patch stage left two M3 spacing violations at
+the PLL keep-out's edge, so it has no final database or sign-off; the
+flow stays R29's and R31's changes are kept as a patch.
 
 ![Routed layout of R28 and R29](runs/r28_route_small.png)
 
@@ -47,8 +52,8 @@ unless the row says otherwise.
 | hold, every mode and corner | 0 | met: `func` +8.3 ps at FF, +17.1 ps at TT, +28.5 ps at SS; `shift` +8.3 ps at FF (DAQ outputs included), +17.1 ps at TT, +14.1 ps at SS (AXI inputs included; R27 -4.3 ps on `s_axi_wstrb[0]`) | sign-off |
 | first alignment read to last primitive out | at most 36 cycles | 31 cycles (`FIGURE latency_cycles`) | bench `test=workload` |
 | cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload` |
-| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 434.4 ps max at SS, missed (best R17 428.4 ps); cfg_clk 383.5 ps | `make clock-report` |
-| skew per domain | 80 ps | core_clk 122.1 ps (SS) and 106.2 ps (FF), missed (best R23b 97.9 ps); cfg_clk 47.3 ps; daq_clk 10.5 ps | `make clock-report` |
+| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 434.4 ps max at SS, missed (R31's ECO database, not finished: 401.1 ps); cfg_clk 383.5 ps | `make clock-report` |
+| skew per domain | 80 ps | core_clk 122.1 ps (SS) and 106.2 ps (FF), missed (R31's ECO database, not finished: 86.3 and 83.1 ps); cfg_clk 47.3 ps; daq_clk 10.5 ps | `make clock-report` |
 | regional gate outputs, gated share, enables | 20 ps, 90%, met | within 10.1 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 37.7 ps, at FF) | `make clock-report` |
 | port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | met, 41.1 ps (R25: 53.7 ps on `u_map/load_data[6]`) | sign-off |
 | clock-pin slew at TT | 60 ps | met, 44.1 ps (R24: 63.8 ps on `u_map/step_read_q`) | sign-off |
@@ -99,6 +104,15 @@ R28's final database byte for byte and its sign-off reads SIGNOFF PASS
 script on its final database while the recipe wrote the views) pass but
 for the two open rows: the clock report and the one listed bench miss, and
 `make signoff` ended without an error.
+
+R31 (`runs/r31_release.rst`) ran the ECO and the patch stage again on
+a copy of R29's build folder with a balance of the `core_clk` tree on the
+routed extraction, SPEF-first constraint reading and the ECO's shared
+procedures. Its ECO database reads 401.1 ps of insertion and 86.3 ps of
+skew at SS. Its patch stage's first pass kept two M3 spacing violations
+of one net at the PLL keep-out's top edge through three versions of the
+stage, so R31 has no final database; the flow in the repository is R29's,
+and R31's changes are `runs/r31_release/flow.patch`.
 
 R28 (`runs/r28_release.rst`) ran at 14 threads. Its build
 folder is R24's (`runs/r24_release.rst`): `make route` on a clean checkout
@@ -250,12 +264,23 @@ Closed:
   (`runs/views_readback.rst`, `runs/r28_clock_report.txt`). In R28 every
   flat SDC names the same port-budget reference registers as sign-off's
   constraints of that mode and corner (R19's SS file: 6.8 ps off).
+  R29's views were read back against its block at SS and FF
+  (`runs/views_readback.rst`).
 
 Open (the own checks' misses stand in `signoff/pending` with their R28
 figures):
 
 - `core_clk` insertion 434.4 ps and skew 122.1 ps at SS (106.2 ps at FF)
-  in R28 (R27 434.1 and 121.8, R17 428.4 and 116.6, R22 458.7 and 113.7, R23b 453.8 and 97.9). The alignment taps set
+  in R28 (R27 434.1 and 121.8, R17 428.4 and 116.6, R22 458.7 and 113.7, R23b 453.8 and 97.9). R31
+  (`runs/r31_release.rst`) balanced the tree on the routed extraction: the
+  ECO took the delay buffers out ahead of the latest taps and put delay
+  buffers ahead of early leaves, which gave its database 401.1 ps and 86.3
+  ps at SS (83.1 ps at FF); the patch stage's balance of the leaves that
+  the ECO's new route moved never completed, because that stage's first
+  pass kept two M3 spacing violations at the PLL keep-out's edge. The
+  insertion delay stays 51 ps over the limit with the west alignment tap
+  free of delay buffers, so only a shorter trunk or a faster tree can meet
+  it. The alignment taps set
   the balancing target, and the routed trunk legs to the west alignment
   tap come later still. Four tree variants were tried at the tree step
   (R16a, kept; R16b, R16c and R18a, eight alignment taps, rejected), a
@@ -280,13 +305,17 @@ figures):
   traced. Only R24's ECO database has been patched to completion.
 - `flow/scripts/eco_patch.tcl` repeats blocks of `flow/scripts/eco.tcl`
   (the hold delay cells, the clock-driver copy, the router's arguments and
-  the cell checks; `duplicates` lists them). Folding them into shared
-  procedures changes the ECO stage's inputs and so its result, which R27
-  and R28 keep at b84f468's; it is left for the next change of the ECO
-  stage. The patch stage's `func` session and the ECO's shift alignment
-  read the SDC before the SPEF, so their port budgets take reference
-  registers from arrivals without wires (the views and the shift step no
-  longer do); left for the same change.
+  the cell checks; `duplicates` lists them). The ECO, its shift alignment
+  and the patch stage's `func` session read the SDC before the SPEF, so
+  their port budgets take reference registers from arrivals without wires
+  (the views and the shift step no longer do). R31's patch
+  (`runs/r31_release/flow.patch`) folds the blocks into shared procedures
+  and reads the SPEF first; it is not in the flow, because R31 did not
+  finish.
+- The ECO's full new route can leave a signal net along the PLL keep-out's
+  top edge, where the router's vias up to M3 break the spacing to the
+  keep-out's obstruction (R31, net37052). R29's route does not, but no
+  stage keeps cells or global routes out of the row along that edge.
 - The ECO's new detailed route costs setup: 9.3 ps on the flow's worst
   path in R23b, 10.0 ps in the trial on R22's database; sign-off read
   +10.7 ps at SS in R23b, +10.2 ps in R24 and +8.6 ps in R27 and R28
@@ -311,7 +340,9 @@ figures):
   caught by `test=tag_lanes`, and mutant 107 of `control`, which survived
   R19b, by the tag-FIFO rounds of `test=link_errors`.
 - The sequencer fence raised placed wirelength by 16%. The Liberty models
-  leave out the 5% derates and carry no AXI arcs
+  leave out the 5% derates on their setup and hold arcs and carry no AXI
+  arcs, and R29's output arcs read 28 ps pessimistic on setup and 34 to
+  49 ps optimistic on hold at SS against the block, for a cause not traced
   (`runs/views_readback.rst`). The flat SDCs' port budgets were compared
   with sign-off's by their reference registers only, not line by line.
 
