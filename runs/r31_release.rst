@@ -138,9 +138,12 @@ What failed
   along the keep-out's top edge on M2 to M4 for the nets that the patch
   routes. In a scratch session that moved the load four rows up and
   skipped legalization, that global route kept the net a gcell row above
-  the keep-out. The stage's own route still left the same two violations,
-  so legalization probably put the load back beside the keep-out. This
-  was not confirmed, and it was stopped there.
+  the keep-out. The stage's own route still left the same two violations.
+  A scratch session of f43fba3's stage code up to its legalization found
+  the load at y = 28.35 um, four rows above the keep-out, so legalization
+  did not put it back. Why the net's detailed route still meets the
+  keep-out's edge (its guides in the stage's own global route, or the
+  router) was not traced, and the run was stopped there.
 
 Not done
 --------

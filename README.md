@@ -19,7 +19,11 @@ it rebuilt R24's and R28's databases byte for byte, so its figures are
 R28's (`runs/r28_release.rst`), and its sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable).
 A record run on R29's build folder from the repository's folder
 also reads SIGNOFF PASS (28 passed, lock included) and wrote
-`runs/signoff.csv`, byte for byte the file of R28's record run. R28 was
+`runs/signoff.csv`, byte for byte the file of R28's record run. A second
+record run on the same build folder with commit e7ed4dd's testbench and
+pending rows (`signoff run signoff/tcc.toml -D work=flow -j 12 --record`)
+reads SIGNOFF PASS (28 passed, lock included; gatesim 24 of 24 with
+`test=tag_lanes`) and wrote `runs/signoff.csv` unchanged. R28 was
 the same database from R24's build folder (`make route` at commit c9b0c20,
 the ECO of b84f468, then commit 3931721 from the patch stage on). Among the own
 checks the clock tree's insertion and skew and one listed bench miss
@@ -63,8 +67,8 @@ unless the row says otherwise.
 | starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | `scripts/check_floorplan.tcl` |
 | die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 | sign-off `goals` |
 | SLVT share | at most 28% | 9.4% of cells | `scripts/check_cells.tcl` |
-| coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off, testbench of commit ab5e03f |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off, testbench of commit ab5e03f |
+| coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off, testbench of commit a0b37f9 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off, testbench of commit a0b37f9 |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
@@ -242,7 +246,8 @@ Closed:
 
   The checks of `make test` (`signoff run signoff/tcc.toml --only
   lock,design,bench,coverage,mutants -j 4`) on the testbench of commit
-  ab5e03f passed: 17 bench items (the 12 runs pass), coverage 99.72% of
+  a0b37f9 passed, and again in a clean clone of commit 5ae64e9 with an
+  empty home: 17 bench items (the 12 runs pass), coverage 99.72% of
   lines (1082 of 1085) and 99.05% of branches (419 of 423), unchanged,
   and mutants 27 of 30 in `all` (one more proved equivalent, one set
   aside) and 20 of 20 in `control`. A run with `--only
@@ -253,7 +258,8 @@ Closed:
   still agrees with the workload run, and also with a workload in which
   tag links 0 and 1 ran more than three crossings ahead (a scratch copy of
   the bench, not kept). The gate-level runs of the netlists (`gatesim`)
-  and the NB = 5 and 6 copies with `test=tag_lanes` were not run; the
+  pass 24 of 24 in the record run of commit e7ed4dd on R29's build
+  folder. The NB = 5 and 6 copies were not run with `test=tag_lanes`; the
   NB = 5 and 6 runs of `scripts/bench.sh` pass with the new model.
 - PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
   in the abstract (`runs/r16_closure_attempts.rst`).
@@ -313,8 +319,8 @@ figures):
   and reads the SPEF first; it is not in the flow, because R31 did not
   finish.
 - The ECO's full new route can leave a signal net along the PLL keep-out's
-  top edge, where the router's vias up to M3 break the spacing to the
-  keep-out's obstruction (R31, net37052). R29's route does not, but no
+  top edge, where its M3 shapes come closer to the keep-out's obstruction
+  than the spacing rule allows (R31, net37052). R29's route does not, but no
   stage keeps cells or global routes out of the row along that edge.
 - The ECO's new detailed route costs setup: 9.3 ps on the flow's worst
   path in R23b, 10.0 ps in the trial on R22's database; sign-off read
