@@ -141,9 +141,14 @@ What failed
   the keep-out. The stage's own route still left the same two violations.
   A scratch session of f43fba3's stage code up to its legalization found
   the load at y = 28.35 um, four rows above the keep-out, so legalization
-  did not put it back. Why the net's detailed route still meets the
-  keep-out's edge (its guides in the stage's own global route, or the
-  router) was not traced, and the run was stopped there.
+  did not put it back. The same session, run on to the stage's
+  incremental global route, gave the net an M4 guide along the gcell row
+  26.79 to 27.36 um from x = 111.15 to 127.68 um, with M3 guides down into
+  that row at both ends, although the row was closed on M2 to M4 there.
+  So the stage's own global route still takes the row along the keep-out
+  (the scratch session that routed the net alone had kept it a row
+  higher), and the M3 shapes where the net drops into that row break the
+  spacing. The run was stopped there.
 
 Not done
 --------
@@ -154,5 +159,7 @@ Not done
   stage's balance. The skew that the patch stage's balance would reach
   was read only as the pass's planned moves.
 - A fix for the keep-out edge belongs before the route: cells kept out of
-  the rows along the keep-out, or the gcell row closed in the route
-  stage, not only in the patch.
+  the rows along the keep-out, or the keep-out's routing obstruction
+  extended to the gcell boundary above it, so that no stage's global route
+  can use that row. Why the region adjustment left M4 open there was not
+  traced.
