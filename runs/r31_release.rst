@@ -148,7 +148,11 @@ What failed
   So the stage's own global route still takes the row along the keep-out
   (the scratch session that routed the net alone had kept it a row
   higher), and the M3 shapes where the net drops into that row break the
-  spacing. The run was stopped there.
+  spacing. The run was stopped there. In the same scratch session with
+  the keep-out's M1 to M4 obstructions extended from 27.16 to 27.36 um
+  (the gcell boundary) ahead of the global route, the stage's global route
+  kept the net on M4 at 29.64 to 30.21 um; its detailed route was not
+  run.
 
 Not done
 --------
