@@ -179,6 +179,13 @@ export TCC_ECO_WIDE_BUFFER = BUFx12f_ASAP7_75t_L
 export TCC_ECO_PORT_SKEW_AIM   = 35
 export TCC_ECO_PORT_SKEW_GUARD = 30
 export TCC_ECO_PORT_SKIP       = core_clk cfg_clk daq_clk scan_clk cfg_clk_out core_rst_n cfg_rst_n daq_rst_n scan_mode scan_en
+# Tree balance (eco_clock.tcl): the latest core_clk taps give up their
+# delay buffers, then leaves whose earliest sink comes more than the aim (ps,
+# slow corner) before the latest sink get up to TCC_ECO_LEAF_DELAYS delay
+# buffers of one balancing step each. The skew limit is 80 ps; the aim
+# leaves room for the new detailed route.
+export TCC_ECO_LEAF_SKEW_AIM   = 60
+export TCC_ECO_LEAF_DELAYS     = 2
 
 # FINISH
 export PRE_FINAL_REPORT_TCL   = $(TCC_FLOW_DIR)/scripts/final_layers.tcl
@@ -207,3 +214,9 @@ export TCC_PATCH_SHIFT_HOLD_AIM = 12
 export TCC_PATCH_ROUTE_TRIES = 6
 export TCC_PATCH_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 export TCC_PATCH_SPLIT_NEAR   = 10
+# Leaves whose earliest sink comes more than this (ps, slow corner) before
+# the latest core_clk sink take one delay buffer a pass (skew limit 80 ps)
+export TCC_PATCH_LEAF_SKEW_AIM = 65
+# Cells of nets left with violations move this far (um) from an
+# obstruction's edge above or below them
+export TCC_PATCH_OBSTRUCTION_GAP = 1.0

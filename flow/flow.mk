@@ -35,9 +35,9 @@ FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,floorplan_size.t
 FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl clock_cluster.tcl place_region.tcl)
 FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl clock_balance.tcl cts_repair.tcl shift_hold.tcl mode_report.tcl) $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl clock_balance.tcl slew_split.tcl route_repair.tcl stage_report.tcl)
-FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco_shift.tcl eco_clock.tcl eco.tcl clock_balance.tcl slew_split.tcl) \
+FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco_shift.tcl eco_clock.tcl eco_edit.tcl eco.tcl clock_balance.tcl slew_split.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
-FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl clock_balance.tcl slew_split.tcl) \
+FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl eco_edit.tcl eco_clock.tcl clock_balance.tcl slew_split.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl) $(FLOW_ROOT)/flow/power/feeds.toml $(FLOW_ROOT)/signoff/tcc.limits.toml
 FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
@@ -136,7 +136,7 @@ FLOW_ECO_FAILED := $(FLOW_WORK)/eco_failed
 eco: $(FLOW_ECO_STAMP)
 
 $(FLOW_ECO_STAMP): | $(FLOW_ROUTE_STAMP)
-	rm -f $(call flow_later,6) $(FLOW_ECO_FAILED)
+	rm -f $(call flow_later,6) $(FLOW_ECO_FAILED) $(FLOW_RESULTS)/5_4_eco_* $(FLOW_RESULTS)/5_5_eco*
 	{ TCC_ECO_PASS=1 $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift CORNERS=fast \
 	       TCC_SHIFT_SDC_FILE=$(FLOW_ROOT)/flow/constraints/tcc_shift.sdc \

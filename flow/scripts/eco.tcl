@@ -9,16 +9,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set pass $::env(TCC_ECO_PASS)
 # The first pass reads the router's database after the shift alignment
 # (eco_shift.tcl), which swaps threshold voltages only.
-set input [expr {$pass == 1 ? "5_4_eco_shift.odb" : "5_4_eco_patched.odb"}]
-set output [expr {$pass == 1 ? "5_4_eco_patched.odb" : "5_route.odb"}]
+set input_db [expr {$pass == 1 ? "5_4_eco_shift.odb" : "5_4_eco_patched.odb"}]
+set output_db [expr {$pass == 1 ? "5_4_eco_patched.odb" : "5_route.odb"}]
 set spef [expr {$pass == 1 ? "5_4_eco_before.spef" : "5_5_eco_after.spef"}]
-read_db $::env(RESULTS_DIR)/$input
+read_db $::env(RESULTS_DIR)/$input_db
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
+source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
+source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
+source $::env(TCC_FLOW_DIR)/scripts/eco_edit.tcl
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $::env(TCC_SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # THRESHOLD-VOLTAGE ECO
 # The last setup misses of the routed database are repaired by swapping
@@ -34,22 +34,17 @@ set_propagated_clock [all_clocks]
 # The extraction is written by a session of its own (eco_extract.tcl):
 # extract_parasitics drops the router's patch shapes from the wires, and
 # R19's ECO, which extracted in this session and then wrote the database,
-# lost them all and failed routing, DRC and LVS at sign-off. Each corner
-# reads the extraction by itself, since with one read the fast corner's
-# hold came out a few picoseconds off sign-off's.
+# lost them all and failed routing, DRC and LVS at sign-off. It is read
+# before the SDC, whose port budgets take their reference register from
+# the clock arrivals at hand.
 proc read_parasitics {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::spef
-  }
+  read_extraction $::env(RESULTS_DIR)/$::spef
 }
 read_parasitics
-
-proc slack_line {label} {
-  puts [format "ECO: pass %d, %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $::pass $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-}
-slack_line "routed"
+set ::clock_tree_built 1
+read_sdc $::env(TCC_SDC_FILE)
+set_propagated_clock [all_clocks]
+timing_line ECO $pass "routed"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -117,7 +112,7 @@ for {set round 1} {$round <= $::env(TCC_ECO_ROUNDS)} {incr round} {
     [$block findInst $name] swapMaster $master
   }
   read_parasitics
-  slack_line [format "round %d, %d paths under the margin, %d cells swapped, %d kept for hold" \
+  timing_line ECO $pass [format "round %d, %d paths under the margin, %d cells swapped, %d kept for hold" \
     $round $path_count [dict size $swaps] $held]
 }
 # SLEW
@@ -295,7 +290,8 @@ proc port_skew_nets {} {
 }
 
 # PATCH (first pass only)
-# What a swap cannot mend is patched with new cells: a delay cell ahead of
+# The delay buffers that the tree balance names (eco_clock.tcl) are taken
+# out, and the early leaves get delay buffers. What a swap cannot mend is patched with new cells: a delay cell ahead of
 # each endpoint under the hold aim, a buffer ahead of the loads of a signal
 # net over the slew limit (slew_split.tcl's rule), and a copy of the
 # driver of a clock net whose sinks are over the clock-pin aim, taking
@@ -308,17 +304,13 @@ proc port_skew_nets {} {
 # stay out of it as above.
 set patched 0
 if {$pass == 1} {
-  source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
-  source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
-  source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
   set dbu [$block getDbUnitsPerMicron]
-  set hold_ends {}
-  foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max $::env(TCC_ECO_HOLD_AIM)] {
-    set pin [get_property $end endpoint]
-    if {[$pin is_top_level_port]} continue
-    lappend hold_ends [list [get_full_name $pin] [get_property $end slack]]
-  }
+  set tree_groups [tree_groups]
+  tree_group_lines ECO $tree_groups
+  lassign [tree_balance_plan $tree_groups] tree_bypass tree_shifts tree_latest
+  set leaf_delays [tree_leaf_plan $tree_groups $tree_shifts $tree_latest $::env(TCC_ECO_LEAF_SKEW_AIM) \
+    $::env(TCC_CLOCK_BALANCE_STEP) $::env(TCC_ECO_LEAF_DELAYS)]
+  set hold_ends [hold_endpoints $::env(TCC_ECO_HOLD_AIM)]
   set slew_nets [lmap entry [split_candidates 1e9 1e9 $::env(TCC_ECO_SLEW)] {
     lassign $entry net driver over loads clock
     expr {$clock ? [continue] : $entry}
@@ -339,13 +331,15 @@ if {$pass == 1} {
   }]
   set port_nets [port_slew_nets $::env(TCC_ECO_SLEW)]
   set tree_nets [port_skew_nets]
+  puts [format "ECO: tree balance takes out %d delay buffers, latest sink %.1f ps predicted; leaf balance puts delay buffers ahead of %d leaves" \
+    [llength $tree_bypass] $tree_latest [llength $leaf_delays]]
   puts [format "ECO: %d hold endpoints under %s ps, %d signal nets over %s ps of slew, %d clock nets with sinks over %s ps" \
     [llength $hold_ends] $::env(TCC_ECO_HOLD_AIM) [llength $slew_nets] $::env(TCC_ECO_SLEW) \
     [llength $clock_nets] $::env(TCC_ECO_CLOCK_SLEW)]
   puts [format "ECO: %d nets of %s loads or more over %s ps, %d nets from input ports over %s ps of slew, %d tree nets ahead of late port registers" \
     [llength $wide_nets] $::env(TCC_ECO_WIDE_FANOUT) $::env(TCC_ECO_WIDE_SLEW) [llength $port_nets] $::env(TCC_ECO_SLEW) [llength $tree_nets]]
 }
-if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_nets] + [llength $clock_nets] + [llength $port_nets] + [llength $tree_nets]} {
+if {$pass == 1 && [llength $tree_bypass] + [llength $leaf_delays] + [llength $hold_ends] + [llength $slew_nets] + [llength $wide_nets] + [llength $clock_nets] + [llength $port_nets] + [llength $tree_nets]} {
   set patched 1
   # New clock nets keep to the clock layers of the global route's stage
   set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -359,11 +353,11 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_n
   # loads over the tree aim, ahead of the hold patch; the delay buffers go
   # with the database edits below
   set index 0
-  set bypassed {}
+  set bypassed $tree_bypass
   foreach entry $tree_nets {
     lassign $entry net driver over register bypass
     incr index
-    if {$bypass ne ""} { lappend bypassed $bypass }
+    if {$bypass ne "" && $bypass ni $bypassed} { lappend bypassed $bypass }
     lassign [split_mean $over] x y
     insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [sta::find_net [$net getName]] \
       -load_pins [lmap iterm $over {sta_pin $iterm}] \
@@ -372,34 +366,25 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_n
     puts "ECO: port skew $register, [llength $over] loads of [$net getName] behind a repeater"
   }
 
-  # Hold: the smallest delay cell that brings the endpoint to the aim, as
-  # long as its setup keeps the ECO's setup margin
+  # Leaf balance: delay buffers ahead of the early leaves, at the leaf
+  set index 0
+  foreach entry $leaf_delays {
+    lassign $entry name count
+    set leaf [$block findInst $name]
+    set pin [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      incr index
+      insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) -net [sta::find_net [[$pin getNet] getName]] \
+        -load_pins [list [sta_pin $pin]] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_eco_delay_$index -net_name clock_eco_delay_net_$index
+    }
+  }
+
+  # Hold: the smallest delay cell that brings the endpoint to the aim
   set delay_cells [get_lib_cells $::env(TCC_HOLD_DELAY_CELLS)]
   unset_dont_use $delay_cells
-  set index 0
-  foreach entry $hold_ends {
-    lassign $entry name slack
-    set pin [get_pins $name]
-    if {[get_property $pin slack_min] >= $::env(TCC_ECO_HOLD_AIM)} continue
-    lassign [split_centre [sta::sta_to_db_pin $pin]] x y
-    incr index
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $::env(TCC_ECO_DELAY_CELLS) 0] \
-      -net [get_nets -of_objects $pin] -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index]]
-    set chosen [[$buffer getMaster] getName]
-    foreach cell [lrange $::env(TCC_ECO_DELAY_CELLS) 1 end] {
-      if {[get_property $pin slack_min] >= $::env(TCC_ECO_HOLD_AIM)} break
-      set previous [[$buffer getMaster] getName]
-      replace_cell [$buffer getName] $cell
-      if {[get_property $pin slack_max] < $::env(TCC_ECO_SETUP_MARGIN)} {
-        replace_cell [$buffer getName] $previous
-        break
-      }
-      set chosen $cell
-    }
-    puts [format "ECO: hold %-56s %6.1f ps, %s, now %6.1f ps (setup %6.1f ps)" $name $slack $chosen \
-      [get_property $pin slack_min] [get_property $pin slack_max]]
-  }
+  hold_delay_cells $hold_ends $::env(TCC_ECO_HOLD_AIM) eco_hold ECO
   set_dont_use $delay_cells
 
   # Slew: one buffer a net, half way between the driver and the loads over
@@ -450,68 +435,35 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_n
     puts "ECO: slew [$net getName], [llength $over] loads of the port behind a buffer"
   }
 
-  # Clock: a copy of the leaf driver takes the sinks over the aim, or the
-  # farther half if every sink is over it. The copies are made in the
-  # database, after every resizer command (see slew_split.tcl).
+  # Clock: a copy of the leaf driver takes the sinks over the aim
   foreach entry $clock_nets {
     lassign $entry net driver over loads clock
-    set source [$driver getInst]
-    set master [$source getMaster]
-    if {[llength $over] == [llength $loads]} {
-      set points [lmap iterm $loads { concat [list $iterm] [split_centre $iterm] }]
-      set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
-      set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
-      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-      set ordered [lsort -integer -index $axis $points]
-      set over [lmap point [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $point 0 }]
-    }
-    if {![llength $over]} continue
-    incr index
-    set copy [odb::dbInst_create $block $master clock_eco_$index]
-    foreach iterm [$source getITerms] {
-      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-    set copy_net [odb::dbNet_create $block clock_eco_${index}_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-    foreach iterm $over {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    lassign [split_mean $over] x y
-    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $copy setPlacementStatus PLACED
-    puts "ECO: clock [$net getName], [llength $over] of [llength $loads] sinks to clock_eco_$index"
+    set name clock_eco_[incr index]
+    set moved [clock_copy $driver $loads $over $name]
+    if {$moved} { puts "ECO: clock [$net getName], $moved of [llength $loads] sinks to $name" }
   }
-  # Port skew: the delay buffers named above are taken out, their load
-  # joined to their input net
+  # Tree balance and port skew: the delay buffers named above are taken
+  # out, their load joined to their input net
   foreach name $bypassed {
     set inst [$block findInst $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
+    set old_cells [lsearch -all -inline -not -exact $old_cells $inst]
+    set fanin [[$inst findITerm A] getNet]
+    set fanout [[$inst findITerm Y] getNet]
+    foreach iterm [$fanout getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
-        $iterm connect $input
+        $iterm connect $fanin
       }
     }
     [$inst findITerm A] disconnect
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    puts "ECO: port skew, delay buffer $name taken out"
+    odb::dbNet_destroy $fanout
+    puts "ECO: delay buffer $name taken out"
   }
   global_connect
 
   # Legalize the new cells only
-  foreach inst $old_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } else { set kept([$inst getName]) 1 }
-  }
-  detailed_placement
-  foreach inst $old_cells {
-    if {![info exists kept([$inst getName])]} { $inst setPlacementStatus PLACED }
-  }
-  check_placement -verbose
+  legalize_around $old_cells
 
   # Route again
   set taken 0
@@ -521,28 +473,12 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_n
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr taken }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  set unguided 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-      puts "ECO: no guides for [$net getName]"
-      incr unguided
-    }
-  }
+  set unguided [unguided_nets [$block getNets] ECO]
   if {$unguided} {
     utl::error FLW 971 "ECO: $unguided nets without guides"
   }
   puts "ECO: wires of $taken nets taken up, routing again"
-  set route_args {}
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log] $route_args -verbose 1]
+  set route_args [route_arguments $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(RESULTS_DIR)/maze_eco.log]
   detailed_route {*}$route_args
   # Antennas as in the flow's detailed route: one repair and a new route
   if {[repair_antennas]} {
@@ -558,9 +494,7 @@ if {$pass == 1 && [llength $hold_ends] + [llength $slew_nets] + [llength $wide_n
 
 # Second pass: what stands after the ECO, for the log
 if {$pass == 2} {
-  source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
-  source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
-  source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
+  tree_group_lines ECO [tree_groups]
   split_report "after the ECO" $::env(TCC_ECO_CLOCK_SLEW) $::env(TCC_ROUTE_TREE_SLEW) $::env(TCC_ECO_SLEW)
   puts "ECO: [llength [port_slew_nets $::env(TCC_ECO_SLEW)]] nets from input ports over $::env(TCC_ECO_SLEW) ps of slew after the ECO"
   port_skew_nets
@@ -621,5 +555,5 @@ if {$changed} {
 }
 check_placement -verbose
 puts "ECO: $swapped cells to a faster threshold voltage, $added cells added, fillers $fillers_before before and $fillers_after after"
-slack_line "after the ECO"
-write_db $::env(RESULTS_DIR)/$output
+timing_line ECO $pass "after the ECO"
+write_db $::env(RESULTS_DIR)/$output_db

@@ -49,6 +49,8 @@ if {$step eq "extract"} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
+source $::env(TCC_FLOW_DIR)/scripts/eco_edit.tcl
+source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set shift_list $::env(RESULTS_DIR)/5_6_patch_${pass}_shift.txt
@@ -79,17 +81,8 @@ if {$step eq "shift"} {
     utl::error FLW 987 "PATCH: the shift step reads one corner, not $::env(CORNERS)"
   }
   read_spef $::env(RESULTS_DIR)/$spef
-  set source [open $::env(TCC_SHIFT_SDC_FILE)]
-  set text [read $source]
-  close $source
-  set free {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]}
-  if {[regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text $free text] != 1} {
-    utl::error FLW 988 "PATCH: the shift constraints hold scan_en other than by one set_case_analysis line"
-  }
   set shift_sdc $::env(OBJECTS_DIR)/tcc_shift_patch.sdc
-  set target [open $shift_sdc w]
-  puts $target $text
-  close $target
+  shift_sdc_copy $::env(TCC_SHIFT_SDC_FILE) $shift_sdc PATCH
   set ::clock_tree_built 1
   read_sdc $shift_sdc
   set_propagated_clock [all_clocks]
@@ -145,26 +138,88 @@ set shift_file [open $shift_list]
 set shift_entries [lsearch -all -inline -not [split [read $shift_file] "\n"] {}]
 close $shift_file
 
+# The extraction goes first, as in the shift step
+read_extraction $::env(RESULTS_DIR)/$spef
 set ::clock_tree_built 1
 read_sdc $::env(TCC_SDC_FILE)
 set_propagated_clock [all_clocks]
-# Each corner reads the extraction by itself (see eco.tcl)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$spef
-}
 # The AXI ports stay out of the hold patch as in the ECO: with both corners
 # in one session, cfg_clk_out's latency mixes them
 set axi_ports [get_ports {s_axi_*}]
 set_false_path -hold -from $axi_ports
 set_false_path -hold -to $axi_ports
 
-proc patch_line {label} {
-  puts [format "PATCH: pass %d, %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $::pass $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-}
-patch_line "before the patch"
+timing_line PATCH $pass "before the patch"
 split_report "before patch pass $pass" $::env(TCC_PATCH_CLOCK_SLEW) $::env(TCC_ROUTE_TREE_SLEW) $::env(TCC_PATCH_SLEW)
+
+# CLOCK BALANCE
+# The ECO's full new route moves the leaves again: in R31 the primitive
+# outputs' leaves of the second builder tap came 15 to 20 ps earlier than
+# the ECO had read them, after their neighbours took delay buffers and
+# their parent net lost load. Each pass walks every core_clk tap's tree from
+# the top and puts one delay buffer ahead of the highest buffer or gate
+# whose earliest sink comes more than the aim before the latest core_clk
+# sink and whose latest sink stays at or before it with the buffer, as long
+# as the paths that its sinks launch keep the ECO's setup margin beyond the
+# buffer's delay, since the patch repairs no setup. Only the new buffer's nets are
+# routed, so the next pass reads what it gave.
+proc clock_children {inst} {
+  set children {}
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    foreach load [[$out getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set master [[[$load getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master] || ([string match ICG* $master] && [[$load getMTerm] getName] eq "CLK")} {
+        lappend children $load
+      }
+    }
+  }
+  return $children
+}
+
+# The worst setup slack of the paths that the clock pins launch
+proc launch_slack {clock_pins} {
+  set worst 1e9
+  foreach clock_pin $clock_pins {
+    foreach pin [get_pins -quiet -of_objects [$clock_pin instance] -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && ![string match -nocase *inf* $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+  }
+  return $worst
+}
+
+proc early_branches {pin latest aim step} {
+  set inst [$pin getInst]
+  set sinks [clocked_below $inst]
+  set range [arrival_range $sinks]
+  if {$range eq ""} { return {} }
+  lassign $range first mean last
+  if {$first > $latest - $aim} { return {} }
+  set slack [launch_slack $sinks]
+  if {$last + $step <= $latest && $slack >= $step + $::env(TCC_ECO_SETUP_MARGIN)} {
+    puts [format "PATCH: clock balance, %s sinks %.1f to %.1f ps, launch setup %.1f ps, a delay buffer ahead" \
+      [$inst getName] $first $last $slack]
+    set room [expr {min($latest - $last, $slack - $::env(TCC_ECO_SETUP_MARGIN))}]
+    return [list [list [$inst getName] [[$pin getMTerm] getName] [get_full_name [lindex $sinks 0]] $room]]
+  }
+  set found {}
+  foreach child [clock_children $inst] {
+    lappend found {*}[early_branches $child $latest $aim $step]
+  }
+  return $found
+}
+
+set balance_groups [tree_groups]
+set balance_latest [lindex [arrival_range [concat {*}[lmap group $balance_groups { lindex $group 1 }]]] 2]
+set balance_pins {}
+foreach group $balance_groups {
+  set tap [lindex $group 0]
+  lappend balance_pins {*}[early_branches [$tap findITerm A] $balance_latest $::env(TCC_PATCH_LEAF_SKEW_AIM) $::env(TCC_CLOCK_BALANCE_STEP)]
+}
+puts [format "PATCH: pass %d, latest core_clk sink %.1f ps, %d branches take a delay buffer" $pass $balance_latest \
+  [llength $balance_pins]]
 
 # DRIVE STRENGTHS
 # The larger drive strengths of a cell: same function name and flavour
@@ -255,8 +310,85 @@ set sizes [dict create]
 foreach inst [$block getInsts] {
   dict set sizes [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# ROUTING ALONG OBSTRUCTIONS
+# A block obstruction that ends inside a gcell (the PLL keep-out, M1 to M4,
+# ends at y = 27.16 um in the gcell row 26.79 to 27.36 um) leaves that
+# gcell row part of its capacity, and the global router gives it to the
+# nets that the patch routes again. In R31 it kept net37052 on M4 in that
+# row, and the detailed router's vias up to M3 there came 15 nm from the
+# keep-out (two M3 spacing violations), through three routes of the net,
+# a fourth with its load moved four rows up, and a fifth with the row's
+# capacity adjusted to zero on M2 to M4 (the region adjustment left M4
+# open there; why was not traced). For the global route only, each such
+# obstruction gets a copy on its layer grown up and down to the gcell
+# rows' boundaries that enclose it; the copies are removed again before the
+# detailed route, so that the pins in the first row above the keep-out
+# keep their access (257 nets of R31's ECO database have wire within
+# 0.24 um above it). The sides are not grown: no violation was seen there,
+# and a grown side would cut the global router off from the pins in the
+# gcell column beside it. The cell moves below measure from the block's
+# own obstructions, not from these copies. In a
+# scratch session on R31's ECO database with f43fba3's stage, the grown
+# obstruction kept net37052 on M4 at 29.64 to 30.21 um.
+proc gcell_bounds {lines low high} {
+  set below [lindex $lines 0]
+  set above [lindex $lines end]
+  foreach line $lines {
+    if {$line <= $low} { set below $line }
+    if {$line >= $high} { set above $line; break }
+  }
+  list $below $above
+}
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid eq "NULL"} {
+  utl::error FLW 979 "PATCH: the database before the patch has no gcell grid"
+}
+set grid_y [$gcell_grid getGridY]
+set grown_obstructions {}
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction getInstance] ne "NULL"} continue
+  set box [$obstruction getBBox]
+  set x_min [$box xMin]
+  set x_max [$box xMax]
+  lassign [gcell_bounds $grid_y [$box yMin] [$box yMax]] y_min y_max
+  if {$y_min == [$box yMin] && $y_max == [$box yMax]} continue
+  lappend grown_obstructions [odb::dbObstruction_create $block [$box getTechLayer] $x_min $y_min $x_max $y_max]
+  puts [format "PATCH: obstruction on %s grown for the global route from %s to %s um" \
+    [[$box getTechLayer] getName] \
+    [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }] " "] \
+    [join [lmap value [list $x_min $y_min $x_max $y_max] { expr {double($value) / $dbu} }] " "]]
+}
 remove_fillers
 global_route -start_incremental
+
+# Clock balance: a delay buffer ahead of each early branch, at its buffer.
+# The balancing step is a BUFx2's delay into a small load; ahead of a tap
+# or a large buffer the cell delays more, so a larger drive strength is
+# taken until the branch's sinks move by no more than the room that the
+# latest sink and the launch setup leave. The delay is read on the cell's
+# pin loads, since its new nets have no extraction yet.
+set leaf_cells 0
+foreach entry $balance_pins {
+  lassign $entry name pin_name sink_name room
+  set branch [$block findInst $name]
+  set pin [$branch findITerm $pin_name]
+  set sink [get_pins $sink_name]
+  set before [get_property $sink arrival_max_rise]
+  lassign [$branch getLocation] x y
+  incr leaf_cells
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) \
+    -net [sta::find_net [[$pin getNet] getName]] -load_pins [list [sta_pin $pin]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name patch_clock_delay_${pass}_$leaf_cells -net_name patch_clock_delay_net_${pass}_$leaf_cells]]
+  set shift [expr {[get_property $sink arrival_max_rise] - $before}]
+  foreach master [larger_masters $buffer] {
+    if {$shift <= $room} break
+    replace_cell [$buffer getName] $master
+    set shift [expr {[get_property $sink arrival_max_rise] - $before}]
+  }
+  puts [format "PATCH: clock balance, %s ahead of %s, its sinks %.1f ps later (room %.1f ps)" \
+    [[$buffer getMaster] getName] $name $shift $room]
+}
 
 # Signal slew: the drivers of nets with a load over the aim; the loads
 # still over it move behind a buffer at their centre, unless that centre
@@ -304,43 +436,13 @@ foreach entry [split_candidates $::env(TCC_PATCH_CLOCK_SLEW) 1e9 1e9] {
     lappend resized [[$driver getInst] getName]
   }
 }
-patch_line "after resizing"
+timing_line PATCH $pass "after resizing"
 
-# Hold: the smallest delay cell that brings the endpoint to the aim, as long
-# as its setup keeps the ECO's setup margin
-set hold_ends {}
-foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-               -slack_max $::env(TCC_PATCH_HOLD_AIM)] {
-  set pin [get_property $end endpoint]
-  if {[$pin is_top_level_port]} continue
-  lappend hold_ends [list [get_full_name $pin] [get_property $end slack]]
-}
+# Hold: the smallest delay cell that brings the endpoint to the aim
 set delay_cells [get_lib_cells $::env(TCC_ECO_DELAY_CELLS)]
 unset_dont_use $delay_cells
-set index 0
-foreach entry $hold_ends {
-  lassign $entry name slack
-  set pin [get_pins $name]
-  if {[get_property $pin slack_min] >= $::env(TCC_PATCH_HOLD_AIM)} continue
-  lassign [split_centre [sta::sta_to_db_pin $pin]] x y
-  incr index
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $::env(TCC_ECO_DELAY_CELLS) 0] \
-    -net [get_nets -of_objects $pin] -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name patch_hold_${pass}_$index -net_name patch_hold_net_${pass}_$index]]
-  set chosen [[$buffer getMaster] getName]
-  foreach cell [lrange $::env(TCC_ECO_DELAY_CELLS) 1 end] {
-    if {[get_property $pin slack_min] >= $::env(TCC_PATCH_HOLD_AIM)} break
-    set previous [[$buffer getMaster] getName]
-    replace_cell [$buffer getName] $cell
-    if {[get_property $pin slack_max] < $::env(TCC_ECO_SETUP_MARGIN)} {
-      replace_cell [$buffer getName] $previous
-      break
-    }
-    set chosen $cell
-  }
-  puts [format "PATCH: hold %-56s %6.1f ps, %s, now %6.1f ps (setup %6.1f ps)" $name $slack $chosen \
-    [get_property $pin slack_min] [get_property $pin slack_max]]
-}
+set hold_cells [hold_delay_cells [hold_endpoints $::env(TCC_PATCH_HOLD_AIM)] $::env(TCC_PATCH_HOLD_AIM) patch_hold_$pass PATCH]
+
 # Shift hold on the AXI inputs: the delay cells chosen by the shift step;
 # func setup through each is read here, where the func constraints stand
 set shift_cells 0
@@ -357,17 +459,15 @@ foreach entry $shift_entries {
     -load_pins [lmap iterm $loads {sta_pin $iterm}] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name patch_shift_${pass}_$shift_cells -net_name patch_shift_net_${pass}_$shift_cells]]
   foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} { set output [sta_pin $iterm] }
+    if {[$iterm isOutputSignal]} { set buffer_out [sta_pin $iterm] }
   }
   puts [format "PATCH: shift hold %-20s %s (%s) behind %s, func setup through it %.1f ps" \
-    $port [$buffer getName] $master $name [get_property $output slack_max]]
+    $port [$buffer getName] $master $name [get_property $buffer_out slack_max]]
 }
 set_dont_use $delay_cells
-patch_line "after the hold patch (new nets unextracted)"
+timing_line PATCH $pass "after the hold patch (new nets unextracted)"
 
-# Clock copies: the sinks over the aim, or the farther half if every sink
-# is over it, move to a copy of the leaf driver at their centre. The copies
-# are made in the database, after every resizer command (see slew_split.tcl).
+# Clock copies: the sinks over the aim move to a copy of the leaf driver
 set copies 0
 foreach name $clock_copies {
   set net [$block findNet $name]
@@ -377,68 +477,73 @@ foreach name $clock_copies {
     if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   set over [lmap iterm $loads { expr {[split_slew $iterm] > $::env(TCC_PATCH_CLOCK_SLEW) ? $iterm : [continue]} }]
-  if {[llength $over] == [llength $loads]} {
-    set points [lmap iterm $loads { concat [list $iterm] [split_centre $iterm] }]
-    set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
-    set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set ordered [lsort -integer -index $axis $points]
-    lassign [split_centre $driver] driver_x driver_y
-    set near [expr {$axis == 1 ? $driver_x : $driver_y}]
-    # the half farther from the driver along the wider axis
-    if {abs([lindex $ordered 0 $axis] - $near) > abs([lindex $ordered end $axis] - $near)} {
-      set ordered [lreverse $ordered]
-    }
-    set over [lmap point [lrange $ordered [expr {[llength $ordered] / 2}] end] { lindex $point 0 }]
-  }
-  if {![llength $over]} continue
+  set copy patch_clock_${pass}_[expr {$copies + 1}]
+  set moved [clock_copy $driver $loads $over $copy]
+  if {!$moved} continue
   incr copies
-  set source [$driver getInst]
-  set master [$source getMaster]
-  set copy [odb::dbInst_create $block $master patch_clock_${pass}_$copies]
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-  }
-  set copy_net [odb::dbNet_create $block patch_clock_net_${pass}_$copies]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  foreach iterm $over {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  lassign [split_mean $over] x y
-  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $copy setPlacementStatus PLACED
-  puts "PATCH: clock $name, [llength $over] of [llength $loads] sinks to patch_clock_${pass}_$copies"
+  puts "PATCH: clock $name, $moved of [llength $loads] sinks to $copy"
 }
 global_connect
-puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cells, %d shift delay cells, %d clock copies" \
-  $pass [llength $resized] $splits $index $shift_cells $copies]
+puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cells, %d shift delay cells, %d clock copies, %d clock delay buffers" \
+  $pass [llength $resized] $splits $hold_cells $shift_cells $copies $leaf_cells]
 
-set output 5_6_patch_${pass}.odb
-if {![llength $resized] && !$splits && !$index && !$shift_cells && !$copies && !$inherited_count} {
+set output_db 5_6_patch_${pass}.odb
+if {![llength $resized] && !$splits && !$hold_cells && !$shift_cells && !$leaf_cells && !$copies && !$inherited_count} {
   puts "PATCH: pass $pass, nothing to patch"
   filler_placement $::env(FILL_CELLS)
   global_connect
-  write_db $::env(RESULTS_DIR)/$output
+  write_db $::env(RESULTS_DIR)/$output_db
   exit
 }
 
+# CELLS BESIDE AN OBSTRUCTION
+# A cell of a net that the route before left with violations, standing in
+# the rows within TCC_PATCH_OBSTRUCTION_GAP (um) above or below a block
+# obstruction, moves away from it by whole rows and is legalized with the
+# new cells, and its nets are routed again. In R31 the ECO's route left two
+# M3 spacing violations of net37052 against the top edge of the PLL
+# keep-out, whose load stood in the row right above it, and routes of that
+# net alone did not clear them.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gap [expr {round($::env(TCC_PATCH_OBSTRUCTION_GAP) * $dbu)}]
+set moved_away {}
+foreach name $inherited {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [$inst getName] in $moved_away} continue
+    set box [$inst getBBox]
+    foreach obstruction [$block getObstructions] {
+      if {$obstruction in $grown_obstructions} continue
+      set edge [$obstruction getBBox]
+      if {[$box xMax] <= [$edge xMin] || [$box xMin] >= [$edge xMax]} continue
+      set above [expr {[$box yMin] - [$edge yMax]}]
+      set below [expr {[$edge yMin] - [$box yMax]}]
+      set shift 0
+      if {$above >= 0 && $above < $gap} {
+        set shift [expr {int(ceil(double($gap - $above) / $row_height)) * $row_height}]
+      } elseif {$below >= 0 && $below < $gap} {
+        set shift [expr {-int(ceil(double($gap - $below) / $row_height)) * $row_height}]
+      }
+      if {!$shift} continue
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y + $shift}]
+      lappend moved_away [$inst getName]
+      puts [format "PATCH: %s of %s moved %.2f um away from an obstruction" [$inst getName] $name [expr {double($shift) / $dbu}]]
+      break
+    }
+  }
+}
+
 # PLACEMENT
-# The new and resized cells are legalized; the others stay locked
+# The new, resized and moved cells are legalized; the others stay locked
 set old_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $sizes [$inst getName]] && [lsearch -exact $resized [$inst getName]] < 0} { lappend old_cells $inst }
+  set name [$inst getName]
+  if {[dict exists $sizes $name] && $name ni $resized && $name ni $moved_away} { lappend old_cells $inst }
 }
-foreach inst $old_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } else { set kept([$inst getName]) 1 }
-}
-detailed_placement
-foreach inst $old_cells {
-  if {![info exists kept([$inst getName])]} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
+legalize_around $old_cells
 
 # ROUTING
 # The nets of every cell that is new, resized or moved lose their wires
@@ -484,29 +589,14 @@ foreach name [dict keys $touched] {
 puts "PATCH: $moved cells moved in legalization, wires of $taken of [dict size $touched] touched nets taken up"
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_${pass}.rpt
-set unguided 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-    puts "PATCH: no guides for $name"
-    incr unguided
-  }
-}
+set unguided [unguided_nets [lmap name [dict keys $touched] { $block findNet $name }] PATCH]
+foreach obstruction $grown_obstructions { odb::dbObstruction_destroy $obstruction }
+puts "PATCH: [llength $grown_obstructions] grown obstructions removed before the detailed route"
 if {$unguided} {
   utl::error FLW 981 "PATCH: $unguided nets without guides"
 }
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_6_patch_${pass}_drc.rpt
-set route_args [concat [list -output_drc $drc_report \
-  -output_maze $::env(RESULTS_DIR)/maze_patch_${pass}.log] $route_args -verbose 1]
+set route_args [route_arguments $drc_report $::env(RESULTS_DIR)/maze_patch_${pass}.log]
 # A pin without an access point on a net that kept its wire: that net is
 # taken up too (the router's message is read from the log's copy that
 # utl::teeString keeps; the Tcl error carries only the message's number).
@@ -594,4 +684,4 @@ if {$changed} {
 }
 check_placement -verbose
 puts "PATCH: pass $pass done, [llength $resized] drivers resized, $added cells added"
-write_db $::env(RESULTS_DIR)/$output
+write_db $::env(RESULTS_DIR)/$output_db

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(TCC_FLOW_DIR)/scripts/eco_edit.tcl
 # SHIFT ALIGNMENT ON THE ROUTED DATABASE
 # The tree's shift step (shift_hold.tcl) brings the mean scan_clk arrival
 # of the configuration and DAQ registers to the core's, on placement
@@ -19,16 +20,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(TCC_SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
-# As in the shift step: the scan flops' SE pins are held in place of
-# scan_en, so that OpenSTA passes the clock through the gates
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+# The extraction goes ahead of the SDC, whose port budgets take their
+# reference register from the clock arrivals at hand
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
+set ::clock_tree_built 1
+set shift_sdc $::env(OBJECTS_DIR)/tcc_shift_eco.sdc
+shift_sdc_copy $::env(TCC_SHIFT_SDC_FILE) $shift_sdc "ECO shift alignment"
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
 
 source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
 
