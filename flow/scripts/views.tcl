@@ -55,14 +55,17 @@ if {$task in {func shift}} {
 # TIMING MODEL
 # write_timing_model counts the ports' driving cell into every arc, so the
 # model is written from a copy of the func SDC without set_driving_cell.
-# The integrating level drives the pins with its own cells.
+# The integrating level drives the pins with its own cells. The output load
+# goes too, because on a design timed before the call the output arcs keep
+# it in the port's arrival and add it again from the table (R29: 27 ps at
+# SS on every output).
 set corner $::env(CORNERS)
 set name [dict get {slow ss typ tt fast ff} $corner]
 set source [open $::env(TCC_FLOW_DIR)/constraints/tcc_func.sdc]
-set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
+set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_(driving_cell|load)\s}]
 close $source
-if {[string match *set_driving_cell* [join $lines]]} {
-  error "views: set_driving_cell left in the model constraints"
+if {[regexp {set_(driving_cell|load)} [join $lines]]} {
+  error "views: set_driving_cell or set_load left in the model constraints"
 }
 set model_sdc $::env(OBJECTS_DIR)/tcc_func_model.sdc
 set target [open $model_sdc w]
