@@ -52,69 +52,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Each round takes the paths that miss the margin, worst first, and swaps
-# every cell on them that has a faster flavour to the fastest, as long as
-# each of the cell's pins keeps the hold guard at the fast corner; the
-# extraction is then read again and the design timed anew. The resizer's
-# own swap move was not used: inside repair_timing it crashed in the
-# global router's callbacks (R18), since the routed database has guides
-# and no global route is run here.
-#
 # The AXI ports are left out of the hold guard as in the other steps:
 # with both corners in one session, cfg_clk_out's latency mixes them and
 # shows hold misses that a session of one corner does not have.
 set axi_ports [get_ports {s_axi_*}]
 set_false_path -hold -from $axi_ports
 set_false_path -hold -to $axi_ports
-set ::fast_suffix _ASAP7_75t_$::env(TCC_ECO_FAST_VT)
-proc faster_master {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $name -> base flavour] || "_ASAP7_75t_$flavour" eq $::fast_suffix} { return "" }
-  set master [[ord::get_db] findMaster $base$::fast_suffix]
-  if {$master eq "NULL" || [get_lib_cells -quiet */$base$::fast_suffix] eq ""} { return "" }
-  return $master
-}
-proc hold_guarded {sta_inst} {
-  foreach pin [get_pins -of_objects $sta_inst] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $::env(TCC_ECO_HOLD_GUARD)} { return 0 }
-  }
-  return 1
-}
-for {set round 1} {$round <= $::env(TCC_ECO_ROUNDS)} {incr round} {
-  set swaps {}
-  set held 0
-  set ends [sta::find_timing_paths -path_delay max -group_path_count $::env(TCC_ECO_PATHS) \
-    -endpoint_path_count 1 -slack_max $::env(TCC_ECO_SETUP_MARGIN)]
-  if {$ends eq ""} break
-  # The paths' instances are read before anything else is asked of the
-  # timer, since a later query frees the path ends
-  set candidates {}
-  foreach end $ends {
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port]} continue
-      set sta_inst [$pin instance]
-      dict set candidates [get_full_name $sta_inst] $sta_inst
-    }
-  }
-  set path_count [llength $ends]
-  unset ends
-  dict for {full_name sta_inst} $candidates {
-    set inst [sta::sta_to_db_inst $sta_inst]
-    set master [faster_master $inst]
-    if {$master eq ""} continue
-    if {![hold_guarded $sta_inst]} { incr held; continue }
-    dict set swaps [$inst getName] $master
-  }
-  if {![dict size $swaps]} break
-  dict for {name master} $swaps {
-    [$block findInst $name] swapMaster $master
-  }
-  read_parasitics
-  timing_line ECO $pass [format "round %d, %d paths under the margin, %d cells swapped, %d kept for hold" \
-    $round $path_count [dict size $swaps] $held]
-}
+setup_swaps ECO $pass read_parasitics
+
 # SLEW
 # A driver whose net still brings an input pin near the slew limit at the
 # slow corner takes the fastest flavour too, under the same hold guard.

@@ -8,6 +8,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # SS), and no pass after it adds cells. This stage mends what stands after
 # the ECO in a few passes, each on a new extraction of the database before
 # it, with few edits:
+#   - cells on paths under the setup margin take the fastest flavour, as in
+#     the ECO;
 #   - a signal driver whose loads read over TCC_PATCH_SLEW takes a larger
 #     drive strength of the same cell and flavour, the smallest that brings
 #     its loads under the aim as timed on the net's extracted wires; if none
@@ -150,6 +152,13 @@ set_false_path -hold -from $axi_ports
 set_false_path -hold -to $axi_ports
 
 timing_line PATCH $pass "before the patch"
+
+# SETUP
+# The edits of the pass before can cost setup: in R32 the first pass took
+# the control tap's leaves later and left the enable register of the
+# alignment gate at -8.7 ps. Cells on the paths under the margin take the
+# fastest flavour, as in the ECO.
+set swapped [setup_swaps PATCH $pass [list read_extraction $::env(RESULTS_DIR)/$spef]]
 split_report "before patch pass $pass" $::env(TCC_PATCH_CLOCK_SLEW) $::env(TCC_ROUTE_TREE_SLEW) $::env(TCC_PATCH_SLEW)
 
 # CLOCK BALANCE
@@ -211,10 +220,15 @@ proc early_branches {pin latest aim step} {
   return $found
 }
 
+# The balance runs in the first pass only. In R32 the first pass brought
+# core_clk's skew to 75.9 ps at SS and 79.7 ps at FF; the second, on the
+# first one's route, put delay buffers ahead of 17 more branches, and the
+# third read the latest sink at 421.8 ps (405.7 before the second) and
+# chose 85.
 set balance_groups [tree_groups]
 set balance_latest [lindex [arrival_range [concat {*}[lmap group $balance_groups { lindex $group 1 }]]] 2]
 set balance_pins {}
-foreach group $balance_groups {
+foreach group [expr {$pass == 1 ? $balance_groups : {}}] {
   set tap [lindex $group 0]
   lappend balance_pins {*}[early_branches [$tap findITerm A] $balance_latest $::env(TCC_PATCH_LEAF_SKEW_AIM) $::env(TCC_CLOCK_BALANCE_STEP)]
 }
@@ -489,7 +503,7 @@ puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cel
 
 set output_db 5_6_patch_${pass}.odb
 if {![llength $resized] && !$splits && !$hold_cells && !$shift_cells && !$leaf_cells && !$copies && !$inherited_count} {
-  puts "PATCH: pass $pass, nothing to patch"
+  puts "PATCH: pass $pass, nothing to patch beyond $swapped flavour swaps"
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_db $::env(RESULTS_DIR)/$output_db
