@@ -220,3 +220,6 @@ export TCC_PATCH_LEAF_SKEW_AIM = 65
 # Cells of nets left with violations move this far (um) from an
 # obstruction's edge above or below them
 export TCC_PATCH_OBSTRUCTION_GAP = 1.0
+# Core_clk port registers later than the mean of them all by more than
+# this (ps, slow corner) take a copy of their leaf driver (limit 47.2 ps)
+export TCC_PATCH_PORT_SKEW_AIM = 40

@@ -481,8 +481,54 @@ foreach entry $shift_entries {
 set_dont_use $delay_cells
 timing_line PATCH $pass "after the hold patch (new nets unextracted)"
 
-# Clock copies: the sinks over the aim move to a copy of the leaf driver
+# Port registers: from the second pass on, after the first pass's balance,
+# a core_clk port register clocked more than TCC_PATCH_PORT_SKEW_AIM (ps)
+# after the mean of core_clk's port registers moves to a copy of its leaf
+# driver. In R32b sign-off read u_map/load_data[6] 48.8 ps after the mean
+# (limit 47.2 ps), behind a leaf of 11 loads whose stage took 88 ps.
+set port_late {}
+if {$pass > 1} {
+  set skipped {}
+  foreach port [get_ports $::env(TCC_ECO_PORT_SKIP)] { dict set skipped [get_full_name $port] 1 }
+  set inputs [lmap port [all_inputs] { expr {[dict exists $skipped [get_full_name $port]] ? [continue] : $port }}]
+  set outputs [lmap port [all_outputs] { expr {[dict exists $skipped [get_full_name $port]] ? [continue] : $port }}]
+  set port_clocks {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} continue
+    set clock [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock eq "" || [lsearch -exact [lmap c [get_property $clock clocks] { get_property $c name }] core_clk] < 0} continue
+    set time [get_property $clock arrival_max_rise]
+    if {$time ne "" && ![string match -nocase *inf* $time]} { dict set port_clocks [get_full_name $clock] [list $clock $time] }
+  }
+  set port_mean [expr {[tcl::mathop::+ 0 {*}[lmap entry [dict values $port_clocks] { lindex $entry 1 }]] / max(1, [dict size $port_clocks])}]
+  dict for {name entry} $port_clocks {
+    lassign $entry clock time
+    if {$time - $port_mean <= $::env(TCC_PATCH_PORT_SKEW_AIM)} continue
+    set iterm [sta::sta_to_db_pin $clock]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+    dict lappend port_late [[$iterm getNet] getName] $iterm
+    puts [format "PATCH: port register %s clocked %.1f ps after the mean of %d core_clk port registers (%.1f ps)" \
+      $name [expr {$time - $port_mean}] [dict size $port_clocks] $port_mean]
+  }
+}
+
+# Clock copies: the sinks over the aim, and the late port registers, move
+# to a copy of the leaf driver
 set copies 0
+dict for {name over} $port_late {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq ""} continue
+  set copy patch_clock_${pass}_[expr {$copies + 1}]
+  set moved [clock_copy $driver $loads $over $copy]
+  if {!$moved} continue
+  incr copies
+  puts "PATCH: clock $name, $moved of [llength $loads] sinks to $copy for port skew"
+}
 foreach name $clock_copies {
   set net [$block findNet $name]
   set driver ""
@@ -504,6 +550,7 @@ puts [format "PATCH: pass %d, %d drivers resized, %d signal splits, %d delay cel
 set output_db 5_6_patch_${pass}.odb
 if {![llength $resized] && !$splits && !$hold_cells && !$shift_cells && !$leaf_cells && !$copies && !$inherited_count} {
   puts "PATCH: pass $pass, nothing to patch beyond $swapped flavour swaps"
+  foreach obstruction $grown_obstructions { odb::dbObstruction_destroy $obstruction }
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_db $::env(RESULTS_DIR)/$output_db
