@@ -48,8 +48,10 @@ First review of the plan
        ``test=run_toggle``, the four-state reset run on the RTL and the
        routed netlist, and the clock report's gate enables (every enable
        met in both modes, worst hold 41.5 ps, gate outputs within
-       11.2 ps). The same report misses ``core_clk`` insertion and skew,
-       which stand open in ``signoff/pending``.
+       11.2 ps). The same report misses ``core_clk`` insertion (R32c:
+       401.1 ps against 350 ps), which stands open in
+       ``signoff/pending``; its skew is met from R32c on (71.2 ps at SS,
+       79.7 ps at FF, ``runs/r32_release.rst``).
    * - R3
      - serious
      - The AXI master cannot know the divider's phase; an input launched on

@@ -16,28 +16,23 @@ verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
 run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
 ports is defined in the Osakaite-TCC interface note.
 
-The latest run, R29 (``runs/r29_release.rst``), is ``make signoff`` from a
-clean checkout; it rebuilt the database of R28 (``runs/r28_release.rst``;
-R24's clean-checkout build of commit c9b0c20 to route and commit b84f468
-for the ECO, then commit 3931721 from the patch stage on) byte for byte
-and its sign-off reads SIGNOFF PASS. It has the same floorplan, pins and
-grid. ``runs/signoff.csv`` is the record of R28's build folder, and a
-record run on R29's wrote it again unchanged;
-the clock
-tree's insertion and skew miss the specification's limits (own clock
-report). Where it differs from R17 for a level that places the block:
-setup is met at every corner (+8.6 ps at SS); hold is met at every corner
-in ``func`` (+8.3 ps at FF) and in ``shift`` (+14.1 ps at SS, AXI inputs
-included, +8.3 ps at FF); the ``core_clk`` port registers lie within
-41.1 ps of their mean (limit 47.2 ps); clock-pin slew at TT is 44.1 ps at
-most; slew and capacitance are met; 87,893 cells are placed; power at TT
-is 148.7 mW and IR drop 1.59%. Five AXI inputs (``s_axi_awaddr[2]``,
-``[4]``, ``[5]``, ``s_axi_wstrb[0]``, ``[1]``) carry a delay cell behind
-their input buffer for hold in shift. The hand-off views in
-``build/views`` are R28's, as R29 wrote them again from the same
-database; R29's were read back (``runs/views_readback.rst``), and their
-output arcs read 28 ps pessimistic on setup and up to 49 ps optimistic on
-hold at SS against the block. The tables below stay R17's.
+The latest run, R32c (``runs/r32_release.rst``), is ``make signoff`` at
+commit 2f61e03 on a copy of R29's clean-checkout build folder, from the
+ECO on; its sign-off reads SIGNOFF PASS. It has R29's floorplan, pins and
+grid. The ``core_clk`` tree's insertion delay misses the specification's
+limit (401.1 ps against 350 ps at SS, own clock report), and its skew is
+met (71.2 ps at SS, 79.7 ps at FF). Where it differs from R17 for a level
+that places the block: setup is met at every corner (+12.1 ps at SS);
+hold is met at every corner in ``func`` (+8.2 ps at FF) and in ``shift``
+(+15.2 ps at SS, AXI inputs included, +8.2 ps at FF); the ``core_clk``
+port registers lie within 28.2 ps of their mean (limit 47.2 ps);
+clock-pin slew at TT is 47.1 ps at most; slew and capacitance are met;
+87,958 cells are placed; power at TT is 148.6 mW and IR drop 1.59%. Five
+AXI inputs (``s_axi_awaddr[2]``, ``[4]``, ``[5]``, ``s_axi_wstrb[0]``,
+``[1]``) carry a delay cell behind their input buffer for hold in shift.
+The hand-off views are R32c's, written with commit 8716fb0's views step;
+their output arcs agree with the block within 1.6 ps on setup, and read
+5 to 26 ps optimistic on hold at SS (``runs/views_readback.rst``). The tables below stay R17's.
 
 Outline and keep-out
 --------------------

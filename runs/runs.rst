@@ -389,6 +389,46 @@ names the commit of its inputs.
      - 0
      - 2 (patch route)
      - core_clk 401.1 ps insertion and 86.3 ps skew at SS after the ECO
+   * - R32a
+     - 45b8ea0 on R31's ECO database
+     - patch stage, stopped in its third pass (its balance drove the tree apart)
+     - not counted
+     - -8.7 (first pass, flow's view)
+     - not read
+     - -11.2 (third pass, before it)
+     - 0
+     - 0 (first and second pass routes)
+     - core_clk 405.7 ps insertion and 75.9 ps skew at SS, 79.7 ps at FF after the first pass
+   * - R32b
+     - fc4009a, ECO and patch on R29's route
+     - sign-off (SIGNOFF FAIL: routing, clocks)
+     - not counted
+     - +12.1
+     - 0
+     - +8.2
+     - 0
+     - 303 against the grown obstructions left in the database
+     - core_clk 406.2 ps insertion and 76.3 ps skew at SS, 79.7 ps at FF; port skew 48.8 ps
+   * - R32t
+     - fc4009a with ``runs/r32_release/trunk_paths.patch``, R29's placement
+     - tree step and one global route (trial)
+     - not counted
+     - not read
+     - not read
+     - not read
+     - not read
+     -
+     - core_clk 425.6 ps insertion and 111.1 ps skew at global route (R30's G0: 414.2 and 116.5)
+   * - R32c
+     - 2f61e03, patch stage on R32b's ECO database
+     - GDS, sign-off (SIGNOFF PASS), own checks
+     - 87,958 routed
+     - +12.1 (sign-off)
+     - 0 (sign-off)
+     - +8.2 (FF); +15.2 (SS, shift)
+     - 0
+     - 0
+     - die 243.2 x 175.0; core_clk 401.1 ps insertion, 71.2 ps skew at SS and 79.7 ps at FF
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -401,5 +441,6 @@ R16c and the ECO versions), ``r17_release.rst``,
 ``r23_release.rst`` (R23a and R23b), ``r24_release.rst`` (R24t, R24 and
 R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
 (R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30),
-``r31_release.rst`` (R31, R31a and R31b). R10 ran beside
+``r31_release.rst`` (R31, R31a and R31b), ``r32_release.rst`` (R32a to
+R32c and the trial R32t). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

@@ -1,5 +1,5 @@
-Hand-off views of R15 and R29, read back
-========================================
+Hand-off views of R15, R29 and R32c, read back
+=============================================
 
 The hand-off views were rebuilt with ``make views`` from the R15 database
 (a copy of the R15 build folder, routed at commit 1c1331e) with the
@@ -347,3 +347,119 @@ on M5, 106 AXI and 35 scan pins south on M5).
   times with these models must allow for both.
 * The TT model, the ``shift`` constraints and the GDS were not read back,
   as for R15.
+
+R32c
+----
+
+R29's output arcs were traced to the timing model's constraints. The
+views step reads the extraction ahead of the SDC, whose port budgets time
+the design, so the design had been timed with the 10 fF output load
+before ``write_timing_model`` ran. The model then kept that load in the
+port's arrival and added it again from each arc's table. At SS the table
+of ``prim_data[47]`` read 483.2 ps at its 10.26 fF against the block's
+456.4 ps without derates, and its first point (1.44 fF) held the
+already loaded arrival. Written from the same database without
+``set_load``, the table came out as from R15's order of reads, where
+nothing was timed before the model. Commit 8716fb0 leaves ``set_load``
+out of the model's copy of the func SDC, as it already did
+``set_driving_cell``.
+
+R32c's views (``build/views`` of its build folder, commit 2f61e03's flow)
+were read back with the same script, each side and corner in a session
+of its own at 2 threads. Figures in ps, model minus block in the last
+columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - corner
+     - setup, model
+     - setup, block
+     - hold, model
+     - hold, block
+     - setup diff.
+     - hold diff.
+   * - ``energy_data[0]``
+     - SS
+     - 959.0
+     - 931.0
+     - -111.8
+     - -137.9
+     - +28.0
+     - +26.1
+   * - ``energy_data[0]``
+     - FF
+     - 1019.7
+     - 1003.5
+     - -112.6
+     - -128.5
+     - +16.2
+     - +15.9
+   * - ``tag_data[447]``
+     - SS
+     - 1025.0
+     - 1000.6
+     - -140.7
+     - -164.8
+     - +24.4
+     - +24.1
+   * - ``l1a``
+     - SS
+     - 1015.9
+     - 990.3
+     - -161.2
+     - -183.7
+     - +25.6
+     - +22.5
+   * - ``prim_data[47]``
+     - SS
+     - 457.8
+     - 457.2
+     - 432.4
+     - 406.3
+     - +0.6
+     - +26.1
+   * - ``prim_data[47]``
+     - FF
+     - 652.9
+     - 652.2
+     - 262.1
+     - 249.4
+     - +0.7
+     - +12.7
+   * - ``daq_data[0]``
+     - SS
+     - 2887.6
+     - 2886.4
+     - 211.8
+     - 198.3
+     - +1.2
+     - +13.5
+   * - ``daq_data[0]``
+     - FF
+     - 2986.5
+     - 2985.5
+     - 124.8
+     - 118.7
+     - +1.0
+     - +6.1
+   * - ``daq_valid``
+     - SS
+     - 2847.3
+     - 2846.2
+     - 243.9
+     - 227.2
+     - +1.1
+     - +16.7
+
+- Outputs agree within 1.6 ps on setup again, over the six outputs read
+  at SS and FF (R29: 28 ps pessimistic at SS).
+- Hold at the outputs reads 5 to 26 ps optimistic, as in R15, because the
+  model keeps one clock-to-output table per arc, from the late path.
+- Inputs read 14 to 29 ps optimistic on setup and hold alike, as before,
+  since the model's setup and hold arcs carry no derate.
+- Clock latency, model against block: ``core_clk`` 40.4 / 376.4 against
+  38.4 / 395.3 ps at SS, ``daq_clk`` 92.8 / 111.0 against 88.1 / 116.5
+  ps. The AXI ports still have no arcs.
+- The TT model, the ``shift`` constraints and the GDS were not read back.
