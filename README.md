@@ -9,71 +9,61 @@ keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
 Release 1.0 is run R17, one `make signoff` from a clean checkout of commit
 86c972a, with the verdict SIGNOFF FAIL (`runs/r17_release.rst`). The latest
-run is R29 (`runs/r29_release.rst`): `make signoff` from a fresh clone with
-an empty build folder and an empty home, at 14 threads, started at commit
-98ed5ca and, after a session stop in its detailed route, resumed from its
-stamps at commit 3f3caf8; its sign-off and own checks ran commit 681c6ac's
-testbench and pending rows (no file of the flow, the RTL or the sign-off
-configuration differs between these commits). From the detailed route on
-it rebuilt R24's and R28's databases byte for byte, so its figures are
-R28's (`runs/r28_release.rst`), and its sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable).
-A record run on R29's build folder from the repository's folder
-also reads SIGNOFF PASS (28 passed, lock included) and wrote
-`runs/signoff.csv`, byte for byte the file of R28's record run. A second
-record run on the same build folder with commit e7ed4dd's testbench and
-pending rows (`signoff run signoff/tcc.toml -D work=flow -j 12 --record`)
-reads SIGNOFF PASS (28 passed, lock included; gatesim 24 of 24 with
-`test=tag_lanes`) and wrote `runs/signoff.csv` unchanged. R28 was
-the same database from R24's build folder (`make route` at commit c9b0c20,
-the ECO of b84f468, then commit 3931721 from the patch stage on). Among the own
-checks the clock tree's insertion and skew and one listed bench miss
-stand open (section Status), so the block is not yet accepted for hand-off.
-R31 (`runs/r31_release.rst`) balanced the `core_clk` tree on the routed
-database and brought the ECO database to 401.1 ps of insertion and 86.3
-ps of skew at SS, but its patch stage left two M3 spacing violations at
-the PLL keep-out's edge, so it has no final database or sign-off; the
-flow stays R29's and R31's changes are kept as a patch.
+run is R32c (`runs/r32_release.rst`): `make signoff FLOW_CORES=14
+THREADS=14` at commit 2f61e03 on a copy of R29's build folder, so that
+synthesis, floorplan, placement, the tree and the route stood on their
+stamps (R29's clean-checkout databases), and the ECO, the patch stage,
+the finish, the views, sign-off and the own checks ran at 2f61e03. Its
+sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna,
+rebuilt, levels and faults not applicable). Its own checks pass but for
+two rows that stand open in `signoff/pending`: the `core_clk` insertion
+delay (401.1 ps at SS against 350 ps) and one listed bench miss of the
+frozen RTL. The block is therefore not signed off. Since R29 the
+`core_clk` tree is balanced again on the routed extraction, and its skew
+now meets the limit at both corners (71.2 ps at SS, 79.7 ps at FF; R29:
+122.1 and 106.2 ps). A record run of commit 58a234e on R32c's build
+folder from the repository's folder reads SIGNOFF PASS (28 passed, lock
+included) and wrote `runs/signoff.csv`. R32c's stages up to the route are
+R29's, by stamp, and no clean-checkout run of 2f61e03 has finished yet.
 
-![Routed layout of R28 and R29](runs/r28_route_small.png)
+![Routed layout of R32c](runs/r32_route_small.png)
 
-Routed layout of R28, which R29 rebuilt byte for byte (commits c9b0c20,
-b84f468 and 3931721; R29 from a clean checkout): flops coloured by unit (blue energy
-lanes, orange tag lanes, green crossbar, red builders, brown classifier,
-pink ring, grey readout, olive sequencer, cyan map), other cells light
-grey, macros framed, PLL keep-out in red. A larger picture is
-`runs/r28_route.png`.
+Routed layout of R32c (commit 2f61e03 from the ECO on, R29's databases
+before it): flops coloured by unit (blue energy lanes, orange tag lanes,
+green crossbar, red builders, brown classifier, pink ring, grey readout,
+olive sequencer, cyan map), other cells light grey, macros framed, PLL
+keep-out in red. A larger picture is `runs/r32_route.png`.
 
 ## Targets and results
 
-Every figure is from R28's database, which R29 rebuilt byte for byte from
-a clean checkout (R28: R24's clean-checkout build, commit c9b0c20 to
-route, b84f468 for the ECO, commit 3931721 from the patch stage on),
+Every figure is from R32c (commit 2f61e03 from the ECO on, R29's
+clean-checkout databases of commits 98ed5ca and 3f3caf8 before it),
 unless the row says otherwise.
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
-| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +8.6 ps (+204.5 ps at TT, +273.3 ps at FF) | sign-off |
-| hold, every mode and corner | 0 | met: `func` +8.3 ps at FF, +17.1 ps at TT, +28.5 ps at SS; `shift` +8.3 ps at FF (DAQ outputs included), +17.1 ps at TT, +14.1 ps at SS (AXI inputs included; R27 -4.3 ps on `s_axi_wstrb[0]`) | sign-off |
+| clock period, `core_clk`, setup at SS in `func` | 943.4 ps | met, WNS +12.1 ps (+203.9 ps at TT, +272.8 ps at FF) | sign-off |
+| hold, every mode and corner | 0 | met: `func` +8.2 ps at FF, +14.1 ps at TT, +20.7 ps at SS; `shift` +8.2 ps at FF (DAQ outputs included), +14.1 ps at TT, +15.2 ps at SS (AXI inputs included; R27 -4.3 ps on `s_axi_wstrb[0]`) | sign-off |
 | first alignment read to last primitive out | at most 36 cycles | 31 cycles (`FIGURE latency_cycles`) | bench `test=workload` |
 | cycles a crossing occupies the primitive output | at most 22 | 22 (`FIGURE crossing_cycles`) | bench `test=workload` |
-| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 434.4 ps max at SS, missed (R31's ECO database, not finished: 401.1 ps); cfg_clk 383.5 ps | `make clock-report` |
-| skew per domain | 80 ps | core_clk 122.1 ps (SS) and 106.2 ps (FF), missed (R31's ECO database, not finished: 86.3 and 83.1 ps); cfg_clk 47.3 ps; daq_clk 10.5 ps | `make clock-report` |
-| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 10.1 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 37.7 ps, at FF) | `make clock-report` |
-| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | met, 41.1 ps (R25: 53.7 ps on `u_map/load_data[6]`) | sign-off |
-| clock-pin slew at TT | 60 ps | met, 44.1 ps (R24: 63.8 ps on `u_map/step_read_q`) | sign-off |
+| insertion delay `core_clk` / `cfg_clk` | 350 / 420 ps | core_clk 401.1 ps max at SS, missed (R29: 434.4 ps); cfg_clk 382.4 ps | `make clock-report` |
+| skew per domain | 80 ps | met: core_clk 71.2 ps (SS) and 79.7 ps (FF) (R29: 122.1 and 106.2 ps); cfg_clk 46.4 ps; daq_clk 9.3 ps | `make clock-report` |
+| regional gate outputs, gated share, enables | 20 ps, 90%, met | within 10.1 ps; 99.6% of core_clk flops; every enable met in `func` and `shift` (least hold slack 34.8 ps, at FF) | `make clock-report` |
+| port registers' clock arrival | within 47.2 ps of the mean (`core_clk`) | met, 28.2 ps (R32b: 48.8 ps on `u_map/load_data[6]`) | sign-off |
+| clock-pin slew at TT | 60 ps | met, 47.1 ps (R24: 63.8 ps on `u_map/step_read_q`) | sign-off |
 | slew and capacitance | Liberty's | met at every corner (R24: 19 pins over at SS, worst 503 ps); capacitance met | sign-off |
-| static IR drop | 2% a rail | 1.59% at 148.7 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
+| static IR drop | 2% a rail | 1.59% at 148.6 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
 | SRAM macros | 21 | 21 | floorplan |
 | starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | `scripts/check_floorplan.tcl` |
 | die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 | sign-off `goals` |
-| SLVT share | at most 28% | 9.4% of cells | `scripts/check_cells.tcl` |
+| SLVT share | at most 28% | 9.5% of cells | `scripts/check_cells.tcl` |
 | coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off, testbench of commit a0b37f9 |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off, testbench of commit a0b37f9 |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
-standard cells, and R28 places 87,893 with the clock tree, hold and repair
-buffers (R17: 77,513; R22: 87,991 and R24 with 7,425 and 7,949 hold
+standard cells, and R32c places 87,958 with the clock tree, hold and repair
+buffers (R28: 87,893; R17: 77,513; R22: 87,991 and R24 with 7,425 and 7,949 hold
 buffers at the tree step, where R23b's hold repair took 761 larger ones to
 the same area limit; the slew margin at global route adds about 1,200
 buffers), besides the 21 macros. A hierarchical count of the frozen RTL puts
@@ -100,23 +90,52 @@ RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
 commits changed the flow, constraints, testbench and checks only.
 
 Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL; `runs/r17_release.rst`).
-The latest run is R29 (`runs/r29_release.rst`), `make signoff` from a
-clean checkout at 14 threads (commits 98ed5ca, 3f3caf8 and 681c6ac, which
-differ in documents, the testbench and pending rows only). It rebuilt
-R28's final database byte for byte and its sign-off reads SIGNOFF PASS
-(28 passed; lock, frozen, antenna, rebuilt, levels and faults not applicable). Its own checks (the recipe's, and a second run of the same
-script on its final database while the recipe wrote the views) pass but
-for the two open rows: the clock report and the one listed bench miss, and
-`make signoff` ended without an error.
+The latest run is R32c (`runs/r32_release.rst`), `make signoff` at 14
+threads on a copy of R29's build folder at commit 2f61e03. Its ECO and
+patch stage balance the `core_clk` tree on the routed extraction (R31's
+changes, `runs/r31_release.rst`), and its sign-off reads SIGNOFF PASS (28
+passed; lock, frozen, antenna, rebuilt, levels and faults not applicable).
+Its own checks pass but for the two open rows: the `core_clk` insertion
+delay and the one listed bench miss, and `make signoff` ended without an
+error.
 
-R31 (`runs/r31_release.rst`) ran the ECO and the patch stage again on
-a copy of R29's build folder with a balance of the `core_clk` tree on the
-routed extraction, SPEF-first constraint reading and the ECO's shared
-procedures. Its ECO database reads 401.1 ps of insertion and 86.3 ps of
-skew at SS. Its patch stage's first pass kept two M3 spacing violations
-of one net at the PLL keep-out's top edge through three versions of the
-stage, so R31 has no final database; the flow in the repository is R29's,
-and R31's changes are `runs/r31_release/flow.patch`.
+R32 took three attempts, all on R29's routed database:
+
+- R32a (commit 45b8ea0) started from R31's ECO database. The patch stage
+  now copies each block obstruction for its own global route, grown to
+  the gcell rows that enclose it, and removes the copies before the
+  detailed route, so its first pass routed R31's net at the PLL keep-out
+  without a violation. That pass met the skew limit (75.9 ps at SS, 79.7
+  ps at FF) but left setup at -8.7 ps, and the balance of the second and
+  third passes moved the latest sink from 405.7 to 421.8 ps. It was
+  stopped.
+- R32b (commit fc4009a) balances in the first pass only, and each pass
+  first swaps cells on paths under the setup margin to the fastest
+  flavour, with the ECO's swap rounds. Its ECO database equals R31's byte
+  for byte. Sign-off read SIGNOFF FAIL. A pass that found nothing to patch
+  had written its database with the grown obstructions still in it (303
+  routing violations), and one port register came 48.8 ps after the mean
+  (limit 47.2 ps).
+- R32c (commit 2f61e03) removes the copies on that path too. From the
+  second pass on, a late port register moves to a copy of its leaf
+  driver.
+
+A clean-checkout run (a fresh clone with an empty build folder and an
+empty home, 14 threads) rebuilt synthesis to the tree at commit fc4009a,
+whose inputs to those stages are 2f61e03's. Its route was stopped so that
+its detailed route would not share the machine's memory with R32c's patch
+stage, and it then ran the route stage again at 2f61e03. It has not
+finished. The views of commit 8716fb0 on leave the output load out of the
+timing models, which had counted it twice (`runs/views_readback.rst`).
+
+R29 (`runs/r29_release.rst`) was `make signoff` from a clean checkout at
+14 threads (commits 98ed5ca, 3f3caf8 and 681c6ac, which differ in
+documents, the testbench and pending rows only). It rebuilt R28's final
+database byte for byte, and its sign-off read SIGNOFF PASS. Its clock
+report missed both insertion (434.4 ps) and skew (122.1 ps at SS). R31 ran
+the routed balance on a copy of R29's build folder. Its ECO database read
+401.1 ps and 86.3 ps at SS, but its patch stage kept two M3 spacing
+violations at the PLL keep-out, so it had no final database.
 
 R28 (`runs/r28_release.rst`) ran at 14 threads. Its build
 folder is R24's (`runs/r24_release.rst`): `make route` on a clean checkout
@@ -169,41 +188,44 @@ Closed:
   `NB` of 5 and 6 simulated by `scripts/bench.sh` on copies of `tcc_top`
   (all runs pass; 22 and 21 cycles a crossing). Gate-level runs of both
   netlists pass every run from random and all-ones starts (R28).
-- Setup: met at every corner in R22, R23b, R24, R27 and R28 (+8.6 ps at
-  SS in R28; R17 -55.9 ps). The misses came from clock skew on the crossbar paths
+- Setup: met at every corner in R22, R23b, R24, R27, R28 and R32c (+12.1
+  ps at SS in R32c; R17 -55.9 ps). The misses came from clock skew on the crossbar paths
   (101.5 ps on R17's worst path); the ECO swaps the cells on the paths
-  under 10 ps to SLVT under a hold guard (`runs/r18_closure_attempts.rst`).
-- Internal hold at every corner in both modes: met in R27 and R28 (+8.3
-  ps at FF in R28; R24 -4.3 ps on three scan inputs, R25 -8.2 ps). The ECO's full new route
+  under 10 ps to SLVT under a hold guard (`runs/r18_closure_attempts.rst`),
+  and from R32b on each patch pass does the same on its new extraction.
+- Internal hold at every corner in both modes: met in R27, R28 and R32c
+  (+8.2 ps at FF in R32c; R24 -4.3 ps on three scan inputs, R25 -8.2 ps). The ECO's full new route
   moved hold by up to 9 ps after its hold patch; the patch stage puts delay
   cells on a new extraction and routes only the nets it touched
   (`runs/r25_r27_release.rst`).
 - DAQ output hold in `shift`: met in R24t (+14.3 ps at FF), R24 (+26.7
-  ps), R27 and R28 (every shift hold at FF at least +8.3 ps in R28; R23b
+  ps), R27, R28 and R32c (every shift hold at FF at least +8.2 ps in R32c; R23b
   -4.7 ps). The
   ECO stage aligns the DAQ root's mean `scan_clk` arrival to the core's on
   the routed extraction, at the fast corner (`flow/scripts/eco_shift.tcl`).
 - Port skew of `cfg_clk` (12.8 ps in R22; fixed in c62a8dc), and of
-  `core_clk` in R22 (28.3 ps), R24 (41.1 ps), R27 (41.0 ps) and R28
-  (41.1 ps at SS;
-  R23b 56.8 ps and R25 53.7 ps on one register each).
-- Clock-pin slew at TT: 44.1 ps in R27 and R28 (R24 63.8 ps on
-  `u_map/step_read_q`):
+  `core_clk` in R22 (28.3 ps), R24 (41.1 ps), R27 (41.0 ps), R28
+  (41.1 ps at SS) and R32c (28.2 ps at SS; R23b 56.8 ps, R25 53.7 ps and
+  R32b 48.8 ps on one register each). From R32c on, the patch stage moves
+  a port register later than the mean by more than 40 ps to a copy of its
+  leaf driver.
+- Clock-pin slew at TT: 44.1 ps in R27 and R28, 47.1 ps in R32c (R24
+  63.8 ps on `u_map/step_read_q`):
   the patch stage copies the leaf driver of sinks over 55 ps at SS where no
   larger size is enough.
-- Signal slew at every corner in R27 and R28 (R24: 19 pins at SS up to 503 ps, on
+- Signal slew at every corner in R27, R28 and R32c (R24: 19 pins at SS up to 503 ps, on
   nets of the ECO's own splits): the patch stage sizes each slow driver by
   its extracted net and splits the loads that the largest size leaves over
   290 ps.
 - The two slew misses of R23b: the DAQ clock multiplexer's select (the
   `scan_mode` port's net, now split) and 36 scan-enable pins at FF (a net of
-  102 loads, now split from a lower aim), met in R24t, R24, R27 and R28.
+  102 loads, now split from a lower aim), met in R24t, R24, R27, R28 and R32c.
 - Shift mode: configuration and DAQ roots aligned on `scan_clk` before a
   shift hold repair of its own.
 - Capacitance met; routing, DRC and LVS clean after the patch stage's
-  incremental routes (R27, R28).
+  incremental routes (R27, R28, R32c).
 - AXI input hold in `shift` at SS: +14.1 ps worst shift hold at SS in
-  R28 (R27 -4.3 ps on `s_axi_wstrb[0]`, R24 -4.4 ps). It came from the
+  R28 and +15.2 ps in R32c (R27 -4.3 ps on `s_axi_wstrb[0]`, R24 -4.4 ps). It came from the
   ECO's shift alignment of the configuration root; the patch stage's
   shift step, at SS alone with the shift constraints, put one HB1xp67
   behind the input buffer of each of the five AXI inputs under 12 ps
@@ -261,71 +283,87 @@ Closed:
   pass 24 of 24 in the record run of commit e7ed4dd on R29's build
   folder. The NB = 5 and 6 copies were not run with `test=tag_lanes`; the
   NB = 5 and 6 runs of `scripts/bench.sh` pass with the new model.
+- `core_clk` skew: 71.2 ps at SS and 79.7 ps at FF in R32c (limit 80 ps;
+  R29 122.1 and 106.2 ps). The ECO takes the delay buffers out ahead of
+  the latest taps and puts delay buffers ahead of early leaves, on the
+  router's extraction, and the patch stage's first pass balances the
+  branches that the ECO's new route moved (`runs/r31_release.rst`,
+  `runs/r32_release.rst`). The FF figure has 0.3 ps to spare.
+- Routing along the PLL keep-out's top edge in the patch stage: its global
+  route no longer guides nets into the gcell row that the keep-out half
+  fills (R31: two M3 spacing violations of `net37052`; R32a routed it
+  clean).
+- The ECO and the patch stage share their edits as procedures
+  (`flow/scripts/eco_edit.tcl`), and read the extraction before the SDC.
 - PLL keep-out blocked to signal wires on M1 to M4 and open on those layers
   in the abstract (`runs/r16_closure_attempts.rst`).
 - Hand-off views from `make views`: GDS, LEF, Liberty at SS, TT and FF (one
   corner a session, no driving cell), netlists with and without physical
   cells, SPEF, a flat SDC for each mode and corner, each written with its
   corner alone loaded after the extraction, and the clock report
-  (`runs/views_readback.rst`, `runs/r28_clock_report.txt`). In R28 every
+  (`runs/views_readback.rst`, `runs/r32_clock_report.txt`). In R28 every
   flat SDC names the same port-budget reference registers as sign-off's
   constraints of that mode and corner (R19's SS file: 6.8 ps off).
   R29's views were read back against its block at SS and FF
-  (`runs/views_readback.rst`).
+  (`runs/views_readback.rst`). Their output arcs counted the 10 fF output
+  load twice (28 ps late at SS), because the design had been timed before
+  `write_timing_model`. From commit 8716fb0 on the model is written
+  without `set_load`, and R32c's outputs agree with the block within 1.6
+  ps on setup.
 
-Open (the own checks' misses stand in `signoff/pending` with their R28
+Open (the own checks' misses stand in `signoff/pending` with their R32c
 figures):
 
-- `core_clk` insertion 434.4 ps and skew 122.1 ps at SS (106.2 ps at FF)
-  in R28 (R27 434.1 and 121.8, R17 428.4 and 116.6, R22 458.7 and 113.7, R23b 453.8 and 97.9). R31
-  (`runs/r31_release.rst`) balanced the tree on the routed extraction: the
-  ECO took the delay buffers out ahead of the latest taps and put delay
-  buffers ahead of early leaves, which gave its database 401.1 ps and 86.3
-  ps at SS (83.1 ps at FF); the patch stage's balance of the leaves that
-  the ECO's new route moved never completed, because that stage's first
-  pass kept two M3 spacing violations at the PLL keep-out's edge. The
-  insertion delay stays 51 ps over the limit with the west alignment tap
-  free of delay buffers, so only a shorter trunk or a faster tree can meet
-  it. The alignment taps set
-  the balancing target, and the routed trunk legs to the west alignment
-  tap come later still. Four tree variants were tried at the tree step
-  (R16a, kept; R16b, R16c and R18a, eight alignment taps, rejected), a
-  trunk rule of twice the width broke the kit's width tables (R20), the
-  balance at global route took skew to 113.7 ps (R22) and the leaf splits
-  at the macros to 97.9 ps (R23b); this target stands with its best
-  figures, R17's insertion of 428.4 ps and R23b's skew. R30
-  (`runs/r30_clock_trials.rst`) read R28's routed tree by group and tried
-  five tree-step changes and six global-route readings on R24's placement;
-  none is taken. Taking out the tree builder's root buffer beside each tap
-  lowered the register taps by 16.8 ps, but the gate taps' trees, one level
-  deeper, then set the target; the clock layer range M6 to M7 took 39 ps
-  off one tree's insertion maximum at global route and added 62 ps to the
-  other's; and group
-  means moved by up to 30 ps between two global routes of nearly the same
-  netlist. The trunks start at the regional gates beside the `core_clk`
-  pin on the south edge, 228.7 um from the farthest tap.
+- `core_clk` insertion delay: 401.1 ps at SS in R32c against 350 ps (R29
+  434.4, R17 428.4, R22 458.7, R23b 453.8). The target stands, missed by
+  more than three well-founded attempts, and the block is not signed off.
+  With the west alignment tap free of delay buffers, that tap's group still
+  sets the maximum, so balancing cannot meet the limit; only a shorter
+  trunk or a faster tree can. The trunks start at the regional gates
+  beside the `core_clk` pin on the south edge, 228.7 um from the farthest
+  tap, and the legs to the west alignment tap run along the map SRAM's top
+  edge, where the router took 131 um of wire for 58 um between the pins.
+  Attempts so far: four tree variants at the tree step (R16a, kept; R16b,
+  R16c and R18a, eight alignment taps, rejected); a trunk rule of twice the
+  width, which broke the kit's width tables (R20); the balance at global
+  route (R22) and the leaf splits at the macros (R23b); R30's five
+  tree-step changes and six global-route readings
+  (`runs/r30_clock_trials.rst`), where taking out the tree builder's root
+  buffer beside each tap lowered the register taps by 16.8 ps but left the
+  gate taps, one level deeper, setting the target, and group means moved by
+  up to 30 ps between two global routes; R31 and R32's balance on the
+  routed extraction (434.4 to 401.1 ps); and R32t, trunk paths clear of the
+  macros (`runs/r32_release/trunk_paths.patch`), which took the west
+  alignment tap 27.5 ps earlier at global route, while the control gate
+  tap's group, with the tree step's higher target, came latest at 425.6
+  ps. A tree balanced after its trunks are routed is where that change
+  would count; it has not been run through the route.
 - The patch stage on R25's ECO database (R26) stopped twice on scan-enable
   pins without access points (DRT-1231) of nets it had not touched, and
   with those nets taken up its route stalled at 1,776 violations; why the
   router asks for those pins there and not on R24's database was not
   traced. Only R24's ECO database has been patched to completion.
-- `flow/scripts/eco_patch.tcl` repeats blocks of `flow/scripts/eco.tcl`
-  (the hold delay cells, the clock-driver copy, the router's arguments and
-  the cell checks; `duplicates` lists them). The ECO, its shift alignment
-  and the patch stage's `func` session read the SDC before the SPEF, so
-  their port budgets take reference registers from arrivals without wires
-  (the views and the shift step no longer do). R31's patch
-  (`runs/r31_release/flow.patch`) folds the blocks into shared procedures
-  and reads the SPEF first; it is not in the flow, because R31 did not
-  finish.
 - The ECO's full new route can leave a signal net along the PLL keep-out's
   top edge, where its M3 shapes come closer to the keep-out's obstruction
-  than the spacing rule allows (R31, net37052). R29's route does not, but no
-  stage keeps cells or global routes out of the row along that edge.
+  than the spacing rule allows (R31, `net37052`). Only the patch stage's
+  global route keeps out of that gcell row; the route stage and the ECO do
+  not, and the patch stage mends what the ECO leaves there.
+- The incremental global route reroutes only nets whose pins moved after
+  it started (a scratch session on R31's ECO database). The patch stage's
+  comment that a reconnected load marks a net for it is wrong; such nets
+  keep their guides and are routed again in them by the detailed router.
+- The patch stage's balance runs in its first pass only. It reads a new
+  buffer's delay on its pin loads, and the route adds to it, so a balance
+  on a second pass overshot in R32a. The skew at FF has 0.3 ps to spare.
+- The patch stage's set of `core_clk` port registers is drawn as the
+  ECO's, which counts 898 against sign-off's 894.
+- No clean-checkout run of commit 2f61e03 has finished: R32c's stages up
+  to the route are R29's by stamp, and a clean-checkout run reached the
+  route stage (section Status).
 - The ECO's new detailed route costs setup: 9.3 ps on the flow's worst
   path in R23b, 10.0 ps in the trial on R22's database; sign-off read
-  +10.7 ps at SS in R23b, +10.2 ps in R24 and +8.6 ps in R27 and R28
-  after the patch stage. The flow's two-corner view read -48.9 ps after
+  +10.7 ps at SS in R23b, +10.2 ps in R24, +8.6 ps in R27 and R28 and
+  +12.1 ps in R32c after the patch stage. The flow's two-corner view read -48.9 ps after
   R23b's ECO against sign-off's +10.7 ps on the same database (R28: +8.6
   ps in both);
   the R23b difference was not traced.
@@ -346,10 +384,10 @@ figures):
   caught by `test=tag_lanes`, and mutant 107 of `control`, which survived
   R19b, by the tag-FIFO rounds of `test=link_errors`.
 - The sequencer fence raised placed wirelength by 16%. The Liberty models
-  leave out the 5% derates on their setup and hold arcs and carry no AXI
-  arcs, and R29's output arcs read 28 ps pessimistic on setup and 34 to
-  49 ps optimistic on hold at SS against the block, for a cause not traced
-  (`runs/views_readback.rst`). The flat SDCs' port budgets were compared
+  leave out the 5% derates on their setup and hold arcs (inputs 14 to 29
+  ps optimistic), keep one clock-to-output table per arc from the late
+  path (output hold 5 to 26 ps optimistic at SS in R32c) and carry no AXI
+  arcs (`runs/views_readback.rst`). The flat SDCs' port budgets were compared
   with sign-off's by their reference registers only, not line by line.
 
 ## Using the repository
