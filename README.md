@@ -342,7 +342,7 @@ figures):
   pins without access points (DRT-1231) of nets it had not touched, and
   with those nets taken up its route stalled at 1,776 violations; why the
   router asks for those pins there and not on R24's database was not
-  traced. Only R24's ECO database has been patched to completion.
+  traced. R24's and R31's ECO databases have been patched to completion.
 - The ECO's full new route can leave a signal net along the PLL keep-out's
   top edge, where its M3 shapes come closer to the keep-out's obstruction
   than the spacing rule allows (R31, `net37052`). Only the patch stage's
