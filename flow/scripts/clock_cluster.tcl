@@ -56,7 +56,10 @@ foreach gate $gates {
   }
   lappend enable_cells $driver
 }
-set enable_cells [lsort -unique $enable_cells]
+# Sorted by name: a handle's text is its address, which differs from run
+# to run, and a clean checkout of commit fc4009a placed the cluster in
+# another order than R29 did from the same inputs
+set enable_cells [lmap name [lsort -unique [lmap inst $enable_cells { $inst getName }]] { $block findInst $name }]
 
 # The multiplexer and the gates take the kit's fastest threshold voltage,
 # since each picosecond there adds to every insertion delay.
