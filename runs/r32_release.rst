@@ -293,11 +293,19 @@ Not done
 --------
 
 - R32's stages up to the route are R29's, by stamp. A clean-checkout run
-  (fresh clone, empty build folder, empty home, 14 threads) rebuilt
-  synthesis to the tree at commit fc4009a, whose inputs to those stages
-  are 2f61e03's. Its route was stopped so that its detailed route would
-  not share the machine's memory with R32c's patch stage, and it started
-  again at 2f61e03 from the route stage. It has not finished.
+  (fresh clone, empty build folder, empty home, 14 threads) of commit
+  fc4009a, whose inputs to those stages are 2f61e03's, matched R29's
+  synthesis and floorplan databases and the placement's first two steps
+  byte for byte, but its global placement differed (``3_3_place_gp.odb``
+  of 45,202,580 bytes against 45,072,219). The first difference in the
+  logs is the order of the clock cluster's enable cells, which
+  ``clock_cluster.tcl`` sorted by their handles, whose text is an
+  address. Commit 11a0ca7 sorts them by name. With it, ``make
+  flow-check`` at 8 threads in two clones at paths of different lengths
+  gave ``3_3_place_gp.odb`` and ``3_place.odb`` byte for byte alike. R32c
+  therefore rebuilds only from R29's build folder. The clean-checkout run's route was
+  stopped once to keep its detailed route's memory apart from R32c's
+  patch stage, completed at 2f61e03, and the run was then stopped.
 - The patch stage's second-pass balance was not traced to the branch that
   set the 421.8 ps in R32a.
 - R32t was read on one global route only. Group means moved by up to 30

@@ -24,7 +24,11 @@ now meets the limit at both corners (71.2 ps at SS, 79.7 ps at FF; R29:
 122.1 and 106.2 ps). A record run of commit 58a234e on R32c's build
 folder from the repository's folder reads SIGNOFF PASS (28 passed, lock
 included) and wrote `runs/signoff.csv`. R32c's stages up to the route are
-R29's, by stamp, and no clean-checkout run of 2f61e03 has finished yet.
+R29's, by stamp. A clean-checkout run of the same inputs placed the design
+differently, because the clock cluster's enable cells were ordered by
+their handles' addresses. Commit 11a0ca7 orders them by name, so the flow
+at the head of the repository places differently from R32c and has not
+been run past placement (section Status).
 
 ![Routed layout of R32c](runs/r32_route_small.png)
 
@@ -121,11 +125,21 @@ R32 took three attempts, all on R29's routed database:
   driver.
 
 A clean-checkout run (a fresh clone with an empty build folder and an
-empty home, 14 threads) rebuilt synthesis to the tree at commit fc4009a,
-whose inputs to those stages are 2f61e03's. Its route was stopped so that
-its detailed route would not share the machine's memory with R32c's patch
-stage, and it then ran the route stage again at 2f61e03. It has not
-finished. The views of commit 8716fb0 on leave the output load out of the
+empty home, 14 threads) of commit fc4009a, whose inputs up to the route
+are 2f61e03's and R29's, matched R29's databases byte for byte through
+the floorplan and the placement's first two steps, but not from global
+placement on (`3_3_place_gp.odb`: 45,202,580 bytes against R29's
+45,072,219). The first difference in the logs is the order in which
+`flow/scripts/clock_cluster.tcl` placed the regional gates' enable cells:
+it sorted them by their handles, whose text is an address that changes
+from run to run. So R32c's databases rebuild only from R29's build
+folder, not from a clean checkout. Commit 11a0ca7 sorts the cells by
+name. With it, `make flow-check` at 8 threads in two clones at paths of
+different lengths placed the design byte for byte alike. That changes
+the placement stage's inputs, so the flow at the head of the repository
+places the design differently from R32c; it has been run through
+placement only. The clean-checkout run
+was stopped after its route. The views of commit 8716fb0 on leave the output load out of the
 timing models, which had counted it twice (`runs/views_readback.rst`).
 
 R29 (`runs/r29_release.rst`) was `make signoff` from a clean checkout at
@@ -357,9 +371,11 @@ figures):
   on a second pass overshot in R32a. The skew at FF has 0.3 ps to spare.
 - The patch stage's set of `core_clk` port registers is drawn as the
   ECO's, which counts 898 against sign-off's 894.
-- No clean-checkout run of commit 2f61e03 has finished: R32c's stages up
-  to the route are R29's by stamp, and a clean-checkout run reached the
-  route stage (section Status).
+- R32c does not rebuild from a clean checkout: its placement is R29's,
+  whose order of the clock cluster's enable cells came from handle
+  addresses. The head's flow sorts them by name (commit 11a0ca7) and has
+  not been run past placement, so no routed database of it exists yet
+  (section Status).
 - The ECO's new detailed route costs setup: 9.3 ps on the flow's worst
   path in R23b, 10.0 ps in the trial on R22's database; sign-off read
   +10.7 ps at SS in R23b, +10.2 ps in R24, +8.6 ps in R27 and R28 and
