@@ -76,7 +76,7 @@ the extraction that the second pass read, in ps:
      - 382.4
 
 The first pass put delay buffers ahead of eight early branches and met
-the skew limit of 80 ps at both corners, the first time since R15. It also
+the skew limit of 80 ps at both corners. It also
 left setup at -8.7 ps on the enable register of the alignment gate, whose
 path starts at a sequencer register on a leaf of the control tap:
 
