@@ -250,19 +250,51 @@ proc port_skew_nets {} {
 set patched 0
 if {$pass == 1} {
   set dbu [$block getDbUnitsPerMicron]
+  # Clock nets: sinks over the clock-pin aim, and inner nets of the tree
+  # whose buffer inputs are over the tree aim (TCC_ROUTE_TREE_SLEW). In
+  # R33's routed tree the inner net clknet_2_2_0_clock_tap_align_1_net
+  # (19 leaf buffers over 75 um) read 269 ps of slew at its far loads and
+  # put 88 ps of wire ahead of them, and its sinks came latest at 479.8 ps;
+  # the global route's stage had ended with 64 tree pins over 120 ps.
+  set clock_nets [lmap entry [split_candidates $::env(TCC_ECO_CLOCK_SLEW) $::env(TCC_ROUTE_TREE_SLEW) 1e9] {
+    lassign $entry net driver over loads clock
+    expr {$clock ? $entry : [continue]}
+  }]
+  set tree_splits 0
+  foreach entry $clock_nets {
+    lassign $entry net driver over loads clock
+    foreach iterm $over {
+      if {![split_is_sink $iterm]} { incr tree_splits; break }
+    }
+  }
   set tree_groups [tree_groups]
   tree_group_lines ECO $tree_groups
-  lassign [tree_balance_plan $tree_groups] tree_bypass tree_shifts tree_latest
-  set leaf_delays [tree_leaf_plan $tree_groups $tree_shifts $tree_latest $::env(TCC_ECO_LEAF_SKEW_AIM) \
-    $::env(TCC_CLOCK_BALANCE_STEP) $::env(TCC_ECO_LEAF_DELAYS)]
+  # The balance reads the sinks' arrivals as routed. Behind an inner net
+  # over the tree aim they are late by its wire, which the copy takes away,
+  # so a balance on them would take delay buffers out ahead of the taps that
+  # hold such a net and put delay buffers ahead of every other leaf: in R33
+  # the leaf balance named 401 leaves, and the incremental global route of
+  # their delay buffers stopped with GRT-0232 (congestion). With an inner
+  # net to split, the balance waits for the patch stage, which balances on
+  # the next extraction.
+  if {$tree_splits} {
+    set tree_bypass {}
+    set tree_shifts {}
+    set tree_latest [tcl::mathfunc::max {*}[lmap group $tree_groups {
+      set range [arrival_range [lindex $group 1]]
+      expr {$range eq "" ? [continue] : [lindex $range 2]}
+    }]]
+    set leaf_delays {}
+    puts "ECO: $tree_splits inner tree nets over $::env(TCC_ROUTE_TREE_SLEW) ps; the tree and leaf balance wait for the patch stage"
+  } else {
+    lassign [tree_balance_plan $tree_groups] tree_bypass tree_shifts tree_latest
+    set leaf_delays [tree_leaf_plan $tree_groups $tree_shifts $tree_latest $::env(TCC_ECO_LEAF_SKEW_AIM) \
+      $::env(TCC_CLOCK_BALANCE_STEP) $::env(TCC_ECO_LEAF_DELAYS)]
+  }
   set hold_ends [hold_endpoints $::env(TCC_ECO_HOLD_AIM)]
   set slew_nets [lmap entry [split_candidates 1e9 1e9 $::env(TCC_ECO_SLEW)] {
     lassign $entry net driver over loads clock
     expr {$clock ? [continue] : $entry}
-  }]
-  set clock_nets [lmap entry [split_candidates $::env(TCC_ECO_CLOCK_SLEW) 1e9 1e9] {
-    lassign $entry net driver over loads clock
-    expr {$clock ? $entry : [continue]}
   }]
   # Wide nets: a signal net of many loads over the lower aim. The first
   # pass routes every net again, and in R23b that took a scan-enable net of
@@ -380,7 +412,7 @@ if {$pass == 1 && [llength $tree_bypass] + [llength $leaf_delays] + [llength $ho
     puts "ECO: slew [$net getName], [llength $over] loads of the port behind a buffer"
   }
 
-  # Clock: a copy of the leaf driver takes the sinks over the aim
+  # Clock: a copy of the driver takes the loads over the aim
   foreach entry $clock_nets {
     lassign $entry net driver over loads clock
     set name clock_eco_[incr index]
