@@ -35,7 +35,7 @@ FLOW_FLOORPLAN_INPUTS := $(addprefix $(FLOW_ROOT)/flow/scripts/,floorplan_size.t
 FLOW_PLACE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_stitch.tcl place_connect.tcl clock_cluster.tcl place_region.tcl)
 FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl clock_balance.tcl cts_repair.tcl shift_hold.tcl mode_report.tcl) $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl clock_balance.tcl slew_split.tcl route_repair.tcl stage_report.tcl)
-FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco_shift.tcl eco_clock.tcl eco_edit.tcl eco.tcl clock_balance.tcl slew_split.tcl) \
+FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco_shift.tcl eco_clock.tcl eco_edit.tcl eco.tcl clock_balance.tcl slew_split.tcl route_layers.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl eco_edit.tcl eco_clock.tcl clock_balance.tcl slew_split.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc

@@ -449,7 +449,7 @@ if {$pass == 1 && [llength $tree_bypass] + [llength $leaf_delays] + [llength $ho
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr taken }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  end_incremental_route $::env(REPORTS_DIR)/congestion_eco.rpt ECO 1
   set unguided [unguided_nets [$block getNets] ECO]
   if {$unguided} {
     utl::error FLW 971 "ECO: $unguided nets without guides"

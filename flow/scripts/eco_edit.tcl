@@ -216,6 +216,47 @@ proc route_arguments {drc_report maze_log} {
   concat [list -output_drc $drc_report -output_maze $maze_log] $route_args -verbose 1
 }
 
+# The end of an incremental global route. GRT-0232 (congestion) ended
+# R33a's and R33b's ECO there, on a route stage's database that had ended
+# with no gcell over its capacity, though R32c's ECO had ended on R29's.
+# The incremental route ends allowing congestion. With a full route, as
+# in the ECO, whose detailed route takes up every wire anyway, the design
+# is then routed globally from the start with the route stage's layer
+# settings and the flow's arguments, which stops with GRT-0116 if gcells
+# stay over their capacity. Without one, as in the patch stage, the
+# router's report counts the gcells left over, and the detailed route's
+# violations decide; the router writes that report only when some gcell
+# is over (R33a's reports: none for its routes without overflow).
+proc end_incremental_route {report prefix full} {
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {$full} {
+    file delete -force $report
+    # The layer settings of the route stage. Its hold exceptions on the
+    # AXI ports come with them; no timing is read after this route.
+    source $::env(TCC_FLOW_DIR)/scripts/route_layers.tcl
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $report
+    puts "$prefix: routed globally from the start, with no gcell over its capacity"
+    return 0
+  }
+  set over [congested_gcells $report]
+  if {$over} {
+    puts "$prefix: the incremental global route left $over gcells over their capacity"
+  }
+  return $over
+}
+
+proc congested_gcells {report} {
+  if {![file exists $report]} { return 0 }
+  set file [open $report]
+  set count [llength [lsearch -all -regexp [split [read $file] "\n"] {^violation type:}]]
+  close $file
+  if {!$count} {
+    utl::error FLW 993 "congestion report $report has no gcell in it"
+  }
+  return $count
+}
+
 # Nets of more than one pin left without guides by the global router
 proc unguided_nets {nets prefix} {
   set count 0

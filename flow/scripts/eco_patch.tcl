@@ -649,7 +649,7 @@ foreach name [dict keys $touched] {
 }
 puts "PATCH: $moved cells moved in legalization, wires of $taken of [dict size $touched] touched nets taken up"
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch_${pass}.rpt
+end_incremental_route $::env(REPORTS_DIR)/congestion_patch_${pass}.rpt PATCH 0
 set unguided [unguided_nets [lmap name [dict keys $touched] { $block findNet $name }] PATCH]
 foreach obstruction $grown_obstructions { odb::dbObstruction_destroy $obstruction }
 puts "PATCH: [llength $grown_obstructions] grown obstructions removed before the detailed route"
