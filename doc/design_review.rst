@@ -50,8 +50,10 @@ First review of the plan
        met in both modes, worst hold 41.5 ps, gate outputs within
        11.2 ps). The same report misses ``core_clk`` insertion (R32c:
        401.1 ps against 350 ps), which stands open in
-       ``signoff/pending``; its skew is met from R32c on (71.2 ps at SS,
-       79.7 ps at FF, ``runs/r32_release.rst``).
+       ``signoff/pending``; its skew met the limit in R32c (71.2 ps at
+       SS, 79.7 ps at FF, ``runs/r32_release.rst``) and missed it in
+       R33c on the current flow's placement (91.6 and 82.3 ps,
+       ``runs/r33_release.rst``).
    * - R3
      - serious
      - The AXI master cannot know the divider's phase; an input launched on

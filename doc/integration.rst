@@ -16,7 +16,9 @@ verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
 run R15 (run record ``runs/r15_clean_signoff.rst``). Behaviour at the
 ports is defined in the Osakaite-TCC interface note.
 
-The latest run, R32c (``runs/r32_release.rst``), is ``make signoff`` at
+The later runs R33a to R33c (``runs/r33_release.rst``), on the current
+flow's placement, read SIGNOFF FAIL, and no view of theirs is handed
+off. The latest run that passed sign-off, R32c (``runs/r32_release.rst``), is ``make signoff`` at
 commit 2f61e03 on a copy of R29's clean-checkout build folder, from the
 ECO on; its sign-off reads SIGNOFF PASS. It has R29's floorplan, pins and
 grid. The ``core_clk`` tree's insertion delay misses the specification's

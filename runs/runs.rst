@@ -429,6 +429,46 @@ names the commit of its inputs.
      - 0
      - 0
      - die 243.2 x 175.0; core_clk 401.1 ps insertion, 71.2 ps skew at SS and 79.7 ps at FF
+   * - R33a
+     - c40a139, clean checkout (fresh clone, empty build folder and home), 14 threads
+     - sign-off (SIGNOFF FAIL: slack, clocks, electrical, record); the ECO stopped with GRT-0232, the patch stage had no input
+     - 89,103 routed
+     - -89.9 (sign-off, router's database)
+     - -0.65 (ECO's reading)
+     - +1.3 (SS, shift)
+     - 0
+     - 0
+     - core_clk 479.8 ps insertion and 134.1 ps skew at SS
+   * - R33b
+     - 89dedfa, ECO on R33a's route
+     - ECO, stopped with GRT-0232 again; run stopped in the patch stage
+     - not counted
+     - +10.0 (ECO's first swap round)
+     - not read
+     - +10.8 (same)
+     - not reached
+     -
+     - 9 inner tree nets split, no leaf delay buffers
+   * - R33w
+     - c40a139 with ``runs/r33_release/tree_wires_readings.patch`` and ``tree_wires.patch``, R33a's placement
+     - tree step and one global route a variant (trial); variant B through the route stage's repairs, which ended with 2 gcells over by one track (GRT-0116)
+     - not counted
+     - +0.1 (B, route stage's second repair)
+     - not read
+     - not read
+     - 2 gcells (B)
+     - 165 (route of the rule's nets alone)
+     - core_clk 359.4 ps insertion and 70.7 ps skew at global route with the rule (G0: 421.6 and 118.3)
+   * - R33c
+     - 5ee92b1, ECO and later stages on R33a's route
+     - sign-off (SIGNOFF FAIL: slack, electrical); own checks
+     - not counted
+     - -84.5 (sign-off, one endpoint)
+     - -0.08
+     - passed (sign-off)
+     - 0 (ECO's global route from the start)
+     - 0
+     - core_clk 445.8 ps insertion, 91.6 ps skew at SS and 82.3 ps at FF; cfg_clk 421.4 ps; 5 to 6 pins over the slew limit
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -442,5 +482,6 @@ R16c and the ECO versions), ``r17_release.rst``,
 R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
 (R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30),
 ``r31_release.rst`` (R31, R31a and R31b), ``r32_release.rst`` (R32a to
-R32c and the trial R32t). R10 ran beside
+R32c and the trial R32t), ``r33_release.rst`` (R33a to R33c and the trial
+R33w). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

@@ -8,27 +8,26 @@ steering map and four tower builders, sends four primitives a cycle, and
 keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
 Release 1.0 is run R17, one `make signoff` from a clean checkout of commit
-86c972a, with the verdict SIGNOFF FAIL (`runs/r17_release.rst`). The latest
-run is R32c (`runs/r32_release.rst`): `make signoff FLOW_CORES=14
-THREADS=14` at commit 2f61e03 on a copy of R29's build folder, so that
-synthesis, floorplan, placement, the tree and the route stood on their
-stamps (R29's clean-checkout databases), and the ECO, the patch stage,
-the finish, the views, sign-off and the own checks ran at 2f61e03. Its
-sign-off reads **SIGNOFF PASS** (28 passed; lock, frozen, antenna,
-rebuilt, levels and faults not applicable). Its own checks pass but for
-two rows that stand open in `signoff/pending`: the `core_clk` insertion
-delay (401.1 ps at SS against 350 ps) and one listed bench miss of the
-frozen RTL. The block is therefore not signed off. Since R29 the
-`core_clk` tree is balanced again on the routed extraction, and its skew
-now meets the limit at both corners (71.2 ps at SS, 79.7 ps at FF; R29:
-122.1 and 106.2 ps). A record run of commit 58a234e on R32c's build
-folder from the repository's folder reads SIGNOFF PASS (28 passed, lock
-included) and wrote `runs/signoff.csv`. R32c's stages up to the route are
-R29's, by stamp. A clean-checkout run of the same inputs placed the design
-differently, because the clock cluster's enable cells were ordered by
-their handles' addresses. Commit 11a0ca7 orders them by name, so the flow
-at the head of the repository places differently from R32c and has not
-been run past placement (section Status).
+86c972a, with the verdict SIGNOFF FAIL (`runs/r17_release.rst`). The
+latest runs are R33a to R33c (`runs/r33_release.rst`). R33a was `make
+signoff FLOW_CORES=14 THREADS=14` from a clean checkout of commit c40a139
+(a fresh clone, an empty build folder and an empty home), the first routed
+run of the flow's placement order of commit 11a0ca7. Its ECO stopped in
+its global route (GRT-0232), and its sign-off read SIGNOFF FAIL. R33c is
+`make signoff` at commit 5ee92b1 in the same clone and build folder:
+synthesis, floorplan, placement, the tree and the route stood on R33a's
+stamps, and the ECO, whose global route now starts again from scratch
+after its edits, and every stage after it ran again. Its sign-off reads **SIGNOFF FAIL**: one setup endpoint at -84.5 ps at
+SS and 5 to 6 pins over the slew limit, after the patch stage's first
+route had put nets it touched on longer wires. Its clock report reads
+`core_clk` at 445.8 ps of insertion and 91.6 ps of skew at SS, and
+`cfg_clk` at 421.4 ps (limit 420). The block is therefore not signed
+off, and the targets table below stays R32c's.
+
+The latest run that signed off with SIGNOFF PASS before R33 is R32c
+(`runs/r32_release.rst`): `make signoff` at commit 2f61e03 on a copy of
+R29's clean-checkout build folder. Its `core_clk` insertion delay (401.1
+ps at SS) and one listed bench miss of the frozen RTL stood open.
 
 ![Routed layout of R32c](runs/r32_route_small.png)
 
@@ -92,6 +91,27 @@ outline's goal (`die_area_um2`) from the freeze on.
 
 RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
 commits changed the flow, constraints, testbench and checks only.
+
+R33 (`runs/r33_release.rst`) is the first routed run of the head's
+placement. R33a, the clean checkout of c40a139, skipped the tree step's
+setup repair (-118.4 ps before it, past its reach of 100 ps), ended the
+route stage's global route at -50.8 ps (R29: -26.5 ps) with 64 tree pins
+over 120 ps of slew, and routed clean. Its routed tree ran from 345.7 to
+479.8 ps: an inner net of the tree builder, 19 leaf buffers over 75 um,
+read 269 ps of slew at its far loads. The ECO's leaf balance named 401
+leaves for delay buffers and its incremental global route stopped with
+GRT-0232. Commit 89dedfa splits such inner nets in the ECO as it splits
+clock nets of late sinks and leaves the balance to the patch stage
+(R33b); its route stopped the same way, so the count of new cells was not
+the cause. Commit 5ee92b1 routes globally from the start after the ECO's
+edits (R33c). R33c's ECO routed clean and met setup by
+its own reading (+12.0 ps), but sign-off read SIGNOFF FAIL (setup -84.5 ps
+on one endpoint, 5 to 6 pins over the slew limit), and the clock report
+missed `core_clk` insertion (445.8 ps) and skew (91.6 ps at SS, 82.3 ps at
+FF) and `cfg_clk` insertion (421.4 ps against 420 ps). R33's placement
+gives a slower and wider tree than R29's. R33w, a wider rule for the
+tree's wires, is the next change to take through the route (section
+Open).
 
 Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL; `runs/r17_release.rst`).
 The latest run is R32c (`runs/r32_release.rst`), `make signoff` at 14
@@ -302,7 +322,9 @@ Closed:
   the latest taps and puts delay buffers ahead of early leaves, on the
   router's extraction, and the patch stage's first pass balances the
   branches that the ECO's new route moved (`runs/r31_release.rst`,
-  `runs/r32_release.rst`). The FF figure has 0.3 ps to spare.
+  `runs/r32_release.rst`). The FF figure has 0.3 ps to spare. On R33's
+  placement the same balance left 91.6 ps at SS and 82.3 ps at FF (R33c),
+  so the skew target is met in R32c only.
 - Routing along the PLL keep-out's top edge in the patch stage: its global
   route no longer guides nets into the gcell row that the keep-out half
   fills (R31: two M3 spacing violations of `net37052`; R32a routed it
@@ -325,11 +347,14 @@ Closed:
   without `set_load`, and R32c's outputs agree with the block within 1.6
   ps on setup.
 
-Open (the own checks' misses stand in `signoff/pending` with their R32c
-figures):
+Open (the own checks' misses stand in `signoff/pending` with their latest
+figures, R33c's, and R32c's best):
 
-- `core_clk` insertion delay: 401.1 ps at SS in R32c against 350 ps (R29
-  434.4, R17 428.4, R22 458.7, R23b 453.8). The target stands, missed by
+- `core_clk` insertion delay: 401.1 ps at SS in R32c against 350 ps (R33c
+  445.8, R29 434.4, R17 428.4, R22 458.7, R23b 453.8). In R33c the skew
+  (91.6 ps at SS, 82.3 ps at FF) and `cfg_clk`'s insertion (421.4 ps against
+  420 ps) miss as well, and its sign-off misses setup on one endpoint and
+  slew on 5 to 6 pins. The target stands, missed by
   more than three well-founded attempts, and the block is not signed off.
   With the west alignment tap free of delay buffers, that tap's group still
   sets the maximum, so balancing cannot meet the limit; only a shorter
@@ -351,7 +376,15 @@ figures):
   alignment tap 27.5 ps earlier at global route, while the control gate
   tap's group, with the tree step's higher target, came latest at 425.6
   ps. A tree balanced after its trunks are routed is where that change
-  would count; it has not been run through the route.
+  would count; it has not been run through the route. R33w put the
+  trunks and the tree's inner nets on a rule of the kit's next legal
+  widths (0.12 um on M4 and M5, 0.16 um on M6 and M7): on R33a's tree one
+  global route read 359.4 ps of insertion and 70.7 ps of skew against
+  421.6 and 118.3 ps without it, and the route stage's repairs met setup
+  with no tree pin over 120 ps. The rule is not in the flow: the route
+  stage's last global route left two gcells over by one track, and a
+  route of the rule's nets alone left 165 violations, 39 of them
+  rect-only shapes on M4 (`runs/r33_release.rst`).
 - The patch stage on R25's ECO database (R26) stopped twice on scan-enable
   pins without access points (DRT-1231) of nets it had not touched, and
   with those nets taken up its route stalled at 1,776 violations; why the
@@ -371,11 +404,20 @@ figures):
   on a second pass overshot in R32a. The skew at FF has 0.3 ps to spare.
 - The patch stage's set of `core_clk` port registers is drawn as the
   ECO's, which counts 898 against sign-off's 894.
-- R32c does not rebuild from a clean checkout: its placement is R29's,
-  whose order of the clock cluster's enable cells came from handle
-  addresses. The head's flow sorts them by name (commit 11a0ca7) and has
-  not been run past placement, so no routed database of it exists yet
-  (section Status).
+- No run of the head's flow has gone from an empty build folder through
+  sign-off. R33a, a clean checkout of c40a139, stopped in its ECO; R33c
+  ran the ECO of 5ee92b1 and every stage after it on R33a's route, by
+  stamp. R32c's placement was R29's, whose order of the clock cluster's
+  enable cells came from handle addresses (sorted by name from 11a0ca7).
+- R33a's and R33b's ECO stopped with GRT-0232 at the end of their
+  incremental global route, with 401 leaf delay buffers and with none;
+  why that route found congestion on R33a's database, and not on R29's,
+  was not traced. From 5ee92b1 the ECO routes globally from the start
+  after its edits (R33c: no gcell over). The patch stage's incremental
+  route allows congestion and prints the gcells left over. In R33c its
+  first pass rerouted nets such as `net16751` with twice their
+  capacitance (31 to 73 fF), and setup read -493.9 ps before the second
+  pass, whose resizing brought it to +12.3 ps.
 - The ECO's new detailed route costs setup: 9.3 ps on the flow's worst
   path in R23b, 10.0 ps in the trial on R22's database; sign-off read
   +10.7 ps at SS in R23b, +10.2 ps in R24, +8.6 ps in R27 and R28 and
