@@ -150,8 +150,13 @@ Sign-off read SIGNOFF FAIL: setup -84.5 ps at SS on one endpoint
 (``u_xbar/window[16][2]`` to ``u_xbar/tower_strips[92]``), and signal
 slew over the limit on 5 to 6 pins at every corner (worst
 ``_071018_/B2``, 565 ps at SS, and the input of the third pass's split
-buffer ``patch_split_3_439038``, 550 ps). Hold, port skew and clock-pin
-slew passed in the checks read before this record was written (section Not done). The clock report on its final database:
+buffer ``patch_split_3_439038``, 550 ps). Hold passed (+8.5 ps at FF in
+``func``, +16.5 ps at SS in ``shift``), and so did port skew (41.3 ps
+against 47.2 ps at SS), clock-pin slew at TT (39.6 ps), DRC, LVS,
+routing, IR drop (1.59%) and power (148.5 mW); 89,327 cells are placed.
+The record check failed since ``runs/signoff.csv`` holds R32c's figures
+(setup, wire length). Sign-off read 25 passed; failed slack, electrical
+and record. The clock report on its final database:
 
 .. list-table:: Clock report, ps
    :header-rows: 1

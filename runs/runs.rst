@@ -461,11 +461,11 @@ names the commit of its inputs.
      - core_clk 359.4 ps insertion and 70.7 ps skew at global route with the rule (G0: 421.6 and 118.3)
    * - R33c
      - 5ee92b1, ECO and later stages on R33a's route
-     - sign-off (SIGNOFF FAIL: slack, electrical); own checks
-     - not counted
+     - sign-off (SIGNOFF FAIL: slack, electrical, record); own checks
+     - 89,327 routed
      - -84.5 (sign-off, one endpoint)
      - -0.08
-     - passed (sign-off)
+     - +8.5 (FF); +16.5 (SS, shift)
      - 0 (ECO's global route from the start)
      - 0
      - core_clk 445.8 ps insertion, 91.6 ps skew at SS and 82.3 ps at FF; cfg_clk 421.4 ps; 5 to 6 pins over the slew limit

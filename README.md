@@ -17,8 +17,9 @@ its global route (GRT-0232), and its sign-off read SIGNOFF FAIL. R33c is
 `make signoff` at commit 5ee92b1 in the same clone and build folder:
 synthesis, floorplan, placement, the tree and the route stood on R33a's
 stamps, and the ECO, whose global route now starts again from scratch
-after its edits, and every stage after it ran again. Its sign-off reads **SIGNOFF FAIL**: one setup endpoint at -84.5 ps at
-SS and 5 to 6 pins over the slew limit, after the patch stage's first
+after its edits, and every stage after it ran again. Its sign-off reads **SIGNOFF FAIL** (25 passed; failed slack, electrical
+and record): one setup endpoint at -84.5 ps at SS and 5 to 6 pins over
+the slew limit, after the patch stage's first
 route had put nets it touched on longer wires. Its clock report reads
 `core_clk` at 445.8 ps of insertion and 91.6 ps of skew at SS, and
 `cfg_clk` at 421.4 ps (limit 420). The block is therefore not signed
