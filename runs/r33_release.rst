@@ -156,7 +156,9 @@ against 47.2 ps at SS), clock-pin slew at TT (39.6 ps), DRC, LVS,
 routing, IR drop (1.59%) and power (148.5 mW); 89,327 cells are placed.
 The record check failed since ``runs/signoff.csv`` holds R32c's figures
 (setup, wire length). Sign-off read 25 passed; failed slack, electrical
-and record. The clock report on its final database:
+and record. The own checks: ``eco``, ``patch``, floorplan, SLVT share,
+the four-state reset on RTL and netlist and the scan shift pass;
+``clock_report`` and ``bench_misses`` stand open (``signoff/pending``). The clock report on its final database:
 
 .. list-table:: Clock report, ps
    :header-rows: 1
@@ -322,6 +324,7 @@ Not done
 - The patch stage's detours in R33c (nets at twice their capacitance after
   its first route) were not traced to their cause; whether the incremental
   route left gcells over without writing a report was not read.
-- The views of R33c were not read back.
+- The views of R33c were not read back, and ``runs/signoff.csv`` was not
+  written again: it keeps R32c's record.
 - R33w ran the tree step and the global route only; no detailed route of
   the whole design with the rule was made.
