@@ -200,13 +200,17 @@ export POST_FINAL_REPORT_TCL  = $(TCC_FLOW_DIR)/scripts/stage_report.tcl
 # TCC_PATCH_HOLD_AIM (ps, fast corner) get delay cells; only the touched
 # nets are routed again, so the aims stand close to the limits. Loads still
 # over TCC_PATCH_SLEW at the largest drive strength move behind a
-# TCC_PATCH_SPLIT_BUFFER at their centre, if that lies more than
-# TCC_PATCH_SPLIT_NEAR (um) from the driver. AXI inputs whose hold in
-# shift at the slow corner reads under TCC_PATCH_SHIFT_HOLD_AIM (ps; the
-# step read within 0.1 ps of sign-off on R27) get a delay cell behind their
-# input buffer. Each pass reads what the one before gave;
-# TCC_PATCH_PASSES at most.
-export TCC_PATCH_PASSES      = 3
+# TCC_PATCH_SPLIT_BUFFER halfway from the driver to their centre, if that
+# centre lies more than TCC_PATCH_SPLIT_NEAR (um) from the driver. AXI
+# inputs whose hold in shift at the slow corner reads under
+# TCC_PATCH_SHIFT_HOLD_AIM (ps; the step read within 0.1 ps of sign-off on
+# R27) get a delay cell behind their input buffer. Each pass reads what the
+# one before gave; TCC_PATCH_PASSES at most. In R33c three passes edited
+# 223, 45 and 14 cells, and nothing read the third pass's route before
+# sign-off, which found its new buffers' nets over the slew limit and one
+# setup endpoint at -84.5 ps behind them: five passes leave two more to
+# read and mend what the routes gave.
+export TCC_PATCH_PASSES      = 5
 export TCC_PATCH_SLEW        = 290
 export TCC_PATCH_CLOCK_SLEW  = 55
 export TCC_PATCH_HOLD_AIM    = 8

@@ -424,6 +424,13 @@ foreach entry [split_candidates 1e9 1e9 $::env(TCC_PATCH_SLEW)] {
     puts "PATCH: slew [$net getName], loads over the aim centred near the driver, not split"
     continue
   }
+  # The buffer stands halfway from the driver to those loads' centre, as a
+  # repeater. At their centre it left the wire from the driver as it was:
+  # in R33c, net17109 (a BUFx24 into 3 loads over 94 um) had one far load
+  # split off in the second pass and again in the third, and sign-off read
+  # 551.7 ps at the new buffer's input, behind 289 um of routed wire.
+  set x [expr {($x + $driver_x) / 2}]
+  set y [expr {($y + $driver_y) / 2}]
   incr splits
   insert_buffer -buffer_cell $::env(TCC_PATCH_SPLIT_BUFFER) -net [sta::find_net [$net getName]] \
     -load_pins [lmap iterm $over {sta_pin $iterm}] \
@@ -649,7 +656,15 @@ foreach name [dict keys $touched] {
 }
 puts "PATCH: $moved cells moved in legalization, wires of $taken of [dict size $touched] touched nets taken up"
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-end_incremental_route $::env(REPORTS_DIR)/congestion_patch_${pass}.rpt PATCH 0
+# The incremental route writes no congestion report, so its count of gcells
+# over capacity reads 0 even where the router warns of congestion (R33c's
+# first and third passes): the warning is read from the log as well.
+utl::teeStringBegin
+set over [end_incremental_route $::env(REPORTS_DIR)/congestion_patch_${pass}.rpt PATCH 0]
+set grt_log [utl::teeStringEnd]
+if {!$over && [string match *GRT-0115* $grt_log]} {
+  puts "PATCH: pass $pass, the incremental global route ended with congestion (GRT-0115) and wrote no report, so the gcells over capacity were not counted"
+}
 set unguided [unguided_nets [lmap name [dict keys $touched] { $block findNet $name }] PATCH]
 foreach obstruction $grown_obstructions { odb::dbObstruction_destroy $obstruction }
 puts "PATCH: [llength $grown_obstructions] grown obstructions removed before the detailed route"
