@@ -201,7 +201,10 @@ export POST_FINAL_REPORT_TCL  = $(TCC_FLOW_DIR)/scripts/stage_report.tcl
 # nets are routed again, so the aims stand close to the limits. Loads still
 # over TCC_PATCH_SLEW at the largest drive strength move behind a
 # TCC_PATCH_SPLIT_BUFFER halfway from the driver to their centre, if that
-# centre lies more than TCC_PATCH_SPLIT_NEAR (um) from the driver. AXI
+# centre lies more than TCC_PATCH_SPLIT_NEAR (um) from the driver. A
+# signal driver whose own output reads over TCC_PATCH_SLEW with its loads
+# under it takes a larger size, or a TCC_PATCH_SPLIT_BUFFER beside it that
+# takes its loads (R34: a hold buffer read 323.7 ps at its output). AXI
 # inputs whose hold in shift at the slow corner reads under
 # TCC_PATCH_SHIFT_HOLD_AIM (ps; the step read within 0.1 ps of sign-off on
 # R27) get a delay cell behind their input buffer. Each pass reads what the

@@ -259,11 +259,15 @@ proc larger_masters {inst} {
   }
   lmap entry [lsort -integer -index 1 $found] { lindex $entry 0 }
 }
-# The worst slew over a net's loads, and over the driver's own inputs
+# The worst slew over a net's pins, the driver's output with its loads,
+# and over the driver's own inputs. The driver's output counts as well:
+# sign-off checks every pin, and on R34 a hold buffer (HB4xp67) into a
+# macro's write data pin read 323.7 ps at its output and 244.0 ps at the
+# macro, so that a measure over the loads alone never saw it.
 proc loads_slew {net} {
   set worst 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { set worst [expr {max($worst, [split_slew $iterm])}] }
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { set worst [expr {max($worst, [split_slew $iterm])}] }
   }
   return $worst
 }
@@ -437,6 +441,35 @@ foreach entry [split_candidates 1e9 1e9 $::env(TCC_PATCH_SLEW)] {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name patch_split_${pass}_$splits -net_name patch_split_net_${pass}_$splits
   puts "PATCH: slew [$net getName], [llength $over] of [llength $loads] loads behind patch_split_${pass}_$splits"
+}
+# Signal drivers whose own output reads over the aim while their loads do
+# not (a weak cell into a long wire, as R34's hold buffer): a larger size
+# first; where none exists or none is enough, the loads move behind a
+# TCC_PATCH_SPLIT_BUFFER beside the driver, so that the driver sees the
+# buffer's input alone and the buffer drives the wire.
+set split_nets [lmap entry [split_candidates 1e9 1e9 $::env(TCC_PATCH_SLEW)] { [lindex $entry 0] getName }]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [llength [$net getBTerms]]} continue
+  if {[$net getName] in $split_nets || [split_is_clock $net]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![llength $loads] || [split_slew $driver] <= $::env(TCC_PATCH_SLEW)} continue
+  set before [split_slew $driver]
+  lassign [resize_for_slew $driver $::env(TCC_PATCH_SLEW) $::env(TCC_PATCH_SLEW)] original best slew
+  puts [format "PATCH: driver slew %-33s %-28s %6.1f ps, %s %6.1f ps" [$net getName] $original $before $best $slew]
+  if {$best ne $original} { lappend resized [[$driver getInst] getName] }
+  if {$slew <= $::env(TCC_PATCH_SLEW)} continue
+  lassign [split_centre $driver] x y
+  incr splits
+  insert_buffer -buffer_cell $::env(TCC_PATCH_SPLIT_BUFFER) -net [sta::find_net [$net getName]] \
+    -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name patch_split_${pass}_$splits -net_name patch_split_net_${pass}_$splits
+  puts [format "PATCH: driver slew %s, its %d loads behind patch_split_%d_%d beside it, driver now %.1f ps" \
+    [$net getName] [llength $loads] $pass $splits [split_slew $driver]]
 }
 # Clock sinks: the leaf buffers of sinks over the aim; where no size brings
 # them under it, the driver keeps its size and gets a copy after the hold
