@@ -469,6 +469,26 @@ names the commit of its inputs.
      - 0 (ECO's global route from the start)
      - 0
      - core_clk 445.8 ps insertion, 91.6 ps skew at SS and 82.3 ps at FF; cfg_clk 421.4 ps; 5 to 6 pins over the slew limit
+   * - R34
+     - f4afe12, patch stage and later stages on R33c's ECO database
+     - sign-off (SIGNOFF FAIL: electrical, record); own checks
+     - 89,314 routed
+     - +11.1 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - not counted (GRT-0115 in the patch's first pass, no report)
+     - 0
+     - one pin over the slew limit (hold buffer output, 323.7 ps); core_clk 438.0 ps insertion, 83.9 ps skew at SS; cfg_clk 423.2 ps
+   * - R35
+     - clean checkout of f4afe12 through the route; 5915e80 from the ECO on
+     - sign-off (27 passed; failed record only); record run; own checks
+     - 89,321 routed
+     - +10.9 (sign-off)
+     - 0
+     - +8.25 (FF); +16.3 (SS, shift)
+     - 0 at route; not counted in the patch (GRT-0115, no report)
+     - 0
+     - core_clk 437.2 ps insertion, 82.5 ps skew at SS and 79.9 ps at FF; cfg_clk 421.5 ps; worst slew 314.4 ps
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -483,5 +503,5 @@ R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
 (R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30),
 ``r31_release.rst`` (R31, R31a and R31b), ``r32_release.rst`` (R32a to
 R32c and the trial R32t), ``r33_release.rst`` (R33a to R33c and the trial
-R33w). R10 ran beside
+R33w), ``r34_release.rst`` (R34 and R35). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.
