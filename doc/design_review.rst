@@ -53,7 +53,10 @@ First review of the plan
        ``signoff/pending``; its skew met the limit in R32c (71.2 ps at
        SS, 79.7 ps at FF, ``runs/r32_release.rst``) and missed it in
        R33c on the current flow's placement (91.6 and 82.3 ps,
-       ``runs/r33_release.rst``).
+       ``runs/r33_release.rst``). In R35, a clean checkout of that
+       flow (``runs/r34_release.rst``), the gate enables are met in both
+       modes (least hold 36.1 ps at FF), the gate outputs lie within
+       12.6 ps, and the skew reads 82.5 ps at SS and 79.9 ps at FF.
    * - R3
      - serious
      - The AXI master cannot know the divider's phase; an input launched on
