@@ -224,6 +224,9 @@ export TCC_PATCH_SPLIT_NEAR   = 10
 # Leaves whose earliest sink comes more than this (ps, slow corner) before
 # the latest core_clk sink take one delay buffer a pass (skew limit 80 ps)
 export TCC_PATCH_LEAF_SKEW_AIM = 65
+# From the second pass on, only branches whose earliest sink comes more
+# than this (ps, slow corner) before the latest take a delay buffer
+export TCC_PATCH_LATE_SKEW_AIM = 75
 # Cells of nets left with violations move this far (um) from an
 # obstruction's edge above or below them
 export TCC_PATCH_OBSTRUCTION_GAP = 1.0

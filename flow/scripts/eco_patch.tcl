@@ -199,7 +199,7 @@ proc launch_slack {clock_pins} {
   return $worst
 }
 
-proc early_branches {pin latest aim step} {
+proc early_branches {pin latest aim step {headroom 0}} {
   set inst [$pin getInst]
   set sinks [clocked_below $inst]
   set range [arrival_range $sinks]
@@ -207,7 +207,7 @@ proc early_branches {pin latest aim step} {
   lassign $range first mean last
   if {$first > $latest - $aim} { return {} }
   set slack [launch_slack $sinks]
-  if {$last + $step <= $latest && $slack >= $step + $::env(TCC_ECO_SETUP_MARGIN)} {
+  if {$last + $step + $headroom <= $latest && $slack >= $step + $::env(TCC_ECO_SETUP_MARGIN)} {
     puts [format "PATCH: clock balance, %s sinks %.1f to %.1f ps, launch setup %.1f ps, a delay buffer ahead" \
       [$inst getName] $first $last $slack]
     set room [expr {min($latest - $last, $slack - $::env(TCC_ECO_SETUP_MARGIN))}]
@@ -215,22 +215,36 @@ proc early_branches {pin latest aim step} {
   }
   set found {}
   foreach child [clock_children $inst] {
-    lappend found {*}[early_branches $child $latest $aim $step]
+    lappend found {*}[early_branches $child $latest $aim $step $headroom]
   }
   return $found
 }
 
-# The balance runs in the first pass only. In R32 the first pass brought
+# The full balance runs in the first pass only. In R32 the first pass brought
 # core_clk's skew to 75.9 ps at SS and 79.7 ps at FF; the second, on the
 # first one's route, put delay buffers ahead of 17 more branches, and the
 # third read the latest sink at 421.8 ps (405.7 before the second) and
 # chose 85.
+#
+# The later passes balance only the branches whose earliest sink comes more
+# than TCC_PATCH_LATE_SKEW_AIM before the latest, and only where the latest
+# sink of the branch stays a second step clear of the latest with the
+# buffer, as room for its routed wire. In R35 one register,
+# u_xbar/tower_strips[287], alone behind the tree step's clock_split_90,
+# read 354.7 ps at SS against 361.3 ps for the next sinks and set the skew
+# at 82.5 ps; its launched paths read 68.6 ps of setup slack on the final
+# database, and the first pass gave its branch no buffer.
 set balance_groups [tree_groups]
 set balance_latest [lindex [arrival_range [concat {*}[lmap group $balance_groups { lindex $group 1 }]]] 2]
 set balance_pins {}
-foreach group [expr {$pass == 1 ? $balance_groups : {}}] {
+set balance_step $::env(TCC_CLOCK_BALANCE_STEP)
+foreach group $balance_groups {
   set tap [lindex $group 0]
-  lappend balance_pins {*}[early_branches [$tap findITerm A] $balance_latest $::env(TCC_PATCH_LEAF_SKEW_AIM) $::env(TCC_CLOCK_BALANCE_STEP)]
+  if {$pass == 1} {
+    lappend balance_pins {*}[early_branches [$tap findITerm A] $balance_latest $::env(TCC_PATCH_LEAF_SKEW_AIM) $balance_step]
+  } else {
+    lappend balance_pins {*}[early_branches [$tap findITerm A] $balance_latest $::env(TCC_PATCH_LATE_SKEW_AIM) $balance_step $balance_step]
+  }
 }
 puts [format "PATCH: pass %d, latest core_clk sink %.1f ps, %d branches take a delay buffer" $pass $balance_latest \
   [llength $balance_pins]]
