@@ -56,7 +56,9 @@ First review of the plan
        ``runs/r33_release.rst``). In R35, a clean checkout of that
        flow (``runs/r34_release.rst``), the gate enables are met in both
        modes (least hold 36.1 ps at FF), the gate outputs lie within
-       12.6 ps, and the skew reads 82.5 ps at SS and 79.9 ps at FF.
+       12.6 ps, and the skew reads 82.5 ps at SS and 79.9 ps at FF; R36,
+       the head's patch stage on R33c's ECO database, meets it (72.5
+       and 79.2 ps).
    * - R3
      - serious
      - The AXI master cannot know the divider's phase; an input launched on

@@ -1,5 +1,5 @@
-R34 and R35: the patch stage's repeaters and driver slews
-=========================================================
+R34 to R36: the patch stage's repeaters, driver slews and late balance
+======================================================================
 
 R34 is ``make signoff FLOW_CORES=14 THREADS=14`` at commit f4afe12 in
 R33's clone and build folder: synthesis, floorplan, placement, the tree
@@ -247,14 +247,78 @@ ended with an error, since its record item compared with R32c's. No
 single ``make signoff`` of commit 5915e80 from an empty build folder has
 run; one would compare its record with these figures.
 
+R36: the balance in the later passes
+------------------------------------
+
+Commit d6d1912 lets the patch stage balance in its later passes too, but
+only branches whose earliest sink comes more than 75 ps
+(``TCC_PATCH_LATE_SKEW_AIM``) before the latest, and only where the
+branch's latest sink stays two steps clear of the latest with the buffer.
+Tried by itself on R35's final database, it chose one branch,
+``clkbuf_2_0_0_clock_tap_build_1_net`` (sinks 354.7 to 386.8 ps), the one
+above ``u_xbar/tower_strips[287]``. R36 is ``make signoff
+FLOW_CORES=14 THREADS=14`` at d6d1912 in R33's clone and build folder: the
+stages through the ECO stood on their stamps (R33a's clean checkout of
+c40a139 through the route, R33c's ECO of 5ee92b1, whose log R35's ECO
+equals line for line), and the patch stage and every stage after it ran
+again (17:31 to 19:30). Its first pass equals R35's (setup -326.4 ps
+before the second). The later passes:
+
+::
+
+   PATCH: clock balance, clkbuf_2_0_0_clock_tap_build_1_net sinks 354.7 to 386.8 ps, launch setup 68.6 ps, a delay buffer ahead
+   PATCH: pass 3, before the patch, setup WNS 12.3 ps, TNS 0.0 ps, hold WNS -7.6 ps, TNS -55.5 ps
+   PATCH: clock balance, clock_eco_7 sinks 353.1 to 353.2 ps, launch setup 59.3 ps, a delay buffer ahead
+   PATCH: pass 4, before the patch, setup WNS 12.3 ps, TNS 0.0 ps, hold WNS 8.1 ps, TNS 0.0 ps
+   PATCH: pass 5, before the patch, setup WNS 12.3 ps, TNS 0.0 ps, hold WNS 8.0 ps, TNS 0.0 ps
+   PATCH: clock balance, clkbuf_2_2_0_clock_tap_build_1_net sinks 362.8 to 371.7 ps, launch setup 101.3 ps, a delay buffer ahead
+   PATCH: pass 5 done, 0 drivers resized, 2 cells added
+
+The fifth and last pass still added a delay buffer and a hold cell,
+whose route only sign-off read. Sign-off:
+
+::
+
+   SIGNOFF PASS tcc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record item passed against R35's figures in ``runs/signoff.csv``
+(wire length 871,311 against 871,028 um, setup 12.2 against 10.9 ps, hold
+7.6 against 8.25 ps); the lock is not applicable in the clone. Setup
++12.2 ps at SS, hold +7.6 ps at FF and +15.8 ps at SS in ``shift``, port
+skew 41.3 ps at FF, clock-pin slew 39.9 ps at TT, worst signal slew 314.3
+ps at SS, 89,379 placed cells, 148.4 mW. ``make signoff`` ended without
+an error; the own checks pass but for the two open rows. The clock report
+(``runs/r36_clock_report.txt``):
+
+.. list-table:: Clock report, ps
+   :header-rows: 1
+
+   * - figure
+     - R35
+     - R36
+   * - core_clk insertion at SS (limit 350)
+     - 437.2
+     - 438.6
+   * - core_clk skew at SS / FF (limit 80)
+     - 82.5 / 79.9
+     - 72.5 / 79.2
+   * - cfg_clk insertion at SS (limit 420)
+     - 421.5
+     - 421.6
+
+The skew is met at both corners again; the insertion delays of
+``core_clk`` and ``cfg_clk`` still miss. R36 is not a clean checkout: no
+run of d6d1912 has started from an empty build folder, and no layout
+picture of R36 was made.
+
 What was not done
 -----------------
 
-- The clock report's three misses stand (``signoff/pending``): the
-  ``core_clk`` insertion target after more than three attempts, and the
-  skew at SS and ``cfg_clk``'s insertion by 2.5 and 1.5 ps. The branch of
-  ``u_xbar/tower_strips[287]`` was not balanced, and no run tried a
-  balance beyond the patch stage's first pass since R32a's overshoot.
+- The clock report's misses stand (``signoff/pending``): the ``core_clk``
+  insertion target after more than three attempts, and ``cfg_clk``'s
+  insertion by 1.5 ps (leaf 14 of the configuration tap, 12 registers at
+  420.5 to 421.5 ps in R35). R35's skew at SS (2.5 ps over) is met in R36
+  only, which is not a clean checkout.
 - The patch stage's incremental global route still ends with congestion
   in its first pass and detours some of the nets it touches; the later
   passes mend what it leaves, and the gcells over capacity are not

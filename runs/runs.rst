@@ -489,6 +489,16 @@ names the commit of its inputs.
      - 0 at route; not counted in the patch (GRT-0115, no report)
      - 0
      - core_clk 437.2 ps insertion, 82.5 ps skew at SS and 79.9 ps at FF; cfg_clk 421.5 ps; worst slew 314.4 ps
+   * - R36
+     - d6d1912, patch stage and later stages on R33c's ECO database
+     - sign-off (SIGNOFF PASS, 28 passed, record included); own checks
+     - 89,379 routed
+     - +12.2 (sign-off)
+     - 0
+     - +7.6 (FF); +15.8 (SS, shift)
+     - not counted in the patch (GRT-0115, no report)
+     - 0
+     - core_clk 438.6 ps insertion, skew met at 72.5 ps (SS) and 79.2 ps (FF); cfg_clk 421.6 ps
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -503,5 +513,5 @@ R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
 (R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30),
 ``r31_release.rst`` (R31, R31a and R31b), ``r32_release.rst`` (R32a to
 R32c and the trial R32t), ``r33_release.rst`` (R33a to R33c and the trial
-R33w), ``r34_release.rst`` (R34 and R35). R10 ran beside
+R33w), ``r34_release.rst`` (R34 to R36). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

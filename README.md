@@ -24,7 +24,10 @@ error, since its record item failed. The own checks pass
 but for two open rows in `signoff/pending`: the clock report (`core_clk`
 insertion 437.2 ps against 350 ps, its skew 82.5 ps at SS against 80 ps,
 `cfg_clk` insertion 421.5 ps against 420 ps) and one listed bench miss of
-the frozen RTL.
+the frozen RTL. R36 (same record) runs the head's patch stage, commit
+d6d1912, on R33's build folder and meets the `core_clk` skew (72.5 ps at
+SS, 79.2 ps at FF); its sign-off reads SIGNOFF PASS with the record
+included, but it is not a clean checkout.
 
 ![Routed layout of R35](runs/r35_route_small.png)
 
@@ -107,7 +110,13 @@ and its sign-off failed on the record item alone; the record run on its
 build folder reads SIGNOFF PASS and wrote R35's figures into
 `runs/signoff.csv`. A single `make signoff` of the head from an empty
 build folder, whose record item would then compare with R35's figures,
-has not run.
+has not run. Commit d6d1912 lets the patch stage's later passes balance a
+branch whose earliest sink comes more than 75 ps before the latest; R36
+ran it on R33's build folder (R33c's ECO database, whose ECO log R35's
+equals) and read SIGNOFF PASS (28 passed, the record against R35's
+figures included), setup +12.2 ps, hold +7.6 ps, and `core_clk` skew met
+at 72.5 ps at SS and 79.2 ps at FF; `core_clk` insertion (438.6 ps) and
+`cfg_clk` insertion (421.6 ps) still miss.
 
 R33 (`runs/r33_release.rst`) is the first routed run of the head's
 placement. R33a, the clean checkout of c40a139, skipped the tree step's
@@ -378,9 +387,12 @@ figures, R35's, and R32c's best):
   by one register, `u_xbar/tower_strips[287]`, alone behind the tree
   step's `clock_split_90` at 354.7 ps, 6.6 ps before the next sinks; the
   patch stage's balance, which runs in its first pass only, gave its
-  branch no delay buffer, and what it read there was not printed. The
-  insertion target stands, missed by more than three well-founded
-  attempts, and the clock report's row stays open.
+  branch no delay buffer, and what it read there was not printed. From
+  d6d1912 the later passes balance such branches; R36, not a clean
+  checkout, meets the skew (72.5 ps at SS, 79.2 ps at FF). `cfg_clk`'s
+  latest sinks are 12 registers on leaf 14 of the configuration tap (420.5
+  to 421.5 ps in R35). The insertion target stands, missed by more than
+  three well-founded attempts, and the clock report's row stays open.
   With the west alignment tap free of delay buffers, that tap's group still
   sets the maximum, so balancing cannot meet the limit; only a shorter
   trunk or a faster tree can. The trunks start at the regional gates
@@ -433,8 +445,9 @@ figures, R35's, and R32c's best):
 - R35 is a clean checkout in two steps: `make route` in a fresh clone of
   f4afe12, then `make signoff` at 5915e80 in the same clone, whose stages
   up to the route stood by stamp (their inputs are the same at both
-  commits). No single `make signoff` of 5915e80 from an empty build folder
-  has run. R35's route repeats R33a's placement and tree byte for byte,
+  commits). No single `make signoff` of 5915e80 or of the head (d6d1912)
+  from an empty build folder has run; R36 ran the head's patch stage on
+  R33's build folder only. R35's route repeats R33a's placement and tree byte for byte,
   but its global-route and routed databases differ from R33a's in their
   bytes; why was not traced. R32c's placement was R29's, whose order of the clock cluster's
   enable cells came from handle addresses (sorted by name from 11a0ca7).
