@@ -22,6 +22,7 @@ module tcc_clocking (
   output logic daq_root,
   output logic core_reset,
   output logic cfg_reset,
+  output logic cfg_register_reset,
   output logic daq_reset
 );
 
@@ -66,11 +67,28 @@ module tcc_clocking (
 
   assign cfg_clk_out = cfg_clk;
 
-  tcc_reset_sync u_cfg_reset_sync (
-    .clk   (cfg_clk),
-    .rst_n (cfg_rst_n),
-    .reset (cfg_reset)
+  // The configuration reset is synchronized on the core root, both ways, and
+  // not on cfg_clk, which stops during a core reset. The core sees the
+  // registers at reset values from this edge on, so it never acts on a value
+  // that the reset has not reached yet, and no asynchronous edge reaches a map
+  // write.
+  logic cfg_released;
+
+  tcc_sync u_cfg_reset_sync (
+    .clk (core_root),
+    .d   (cfg_rst_n),
+    .q   (cfg_released)
   );
+
+  assign cfg_reset = !cfg_released;
+
+  // The registers are cleared from a copy one core edge later. A map write
+  // issued at the last edge before the core saw the reset takes the staging
+  // register at the next edge, which must still hold it, also in a zero-delay
+  // simulation where cfg_clk flops see core flops' new values at a shared edge.
+  always_ff @(posedge core_root) begin
+    cfg_register_reset <= cfg_reset;
+  end
 
   // DAQ ROOT
 

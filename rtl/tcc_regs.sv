@@ -2,6 +2,7 @@
 module tcc_regs (
   input  logic         clk,
   input  logic         reset,
+  input  logic         view_reset,                // outputs towards the core at reset values
   input  logic [11:0]  s_axi_awaddr,
   input  logic         s_axi_awvalid,
   output logic         s_axi_awready,
@@ -65,6 +66,14 @@ module tcc_regs (
   localparam logic [11:0] ADDR_L1A_ACCEPTED = 12'h084;
   localparam logic [11:0] ADDR_L1A_REFUSED = 12'h088;
   localparam logic [11:0] ADDR_SEQ_DROPPED = 12'h08C;
+
+  localparam logic [7:0]  RESET_READ_LATENCY = 8'd120;
+  localparam logic [3:0]  RESET_SPIKE_LO = 4'h0;
+  localparam logic [3:0]  RESET_SPIKE_HI = 4'hF;
+  localparam logic [3:0]  RESET_SPIKE_FRACTION = 4'd4;
+  localparam logic [7:0]  RESET_FLAG_MEDIUM = 8'h20;
+  localparam logic [7:0]  RESET_FLAG_HIGH = 8'h80;
+  localparam logic [8:0]  RESET_L1A_OFFSET = 9'd1;
 
   // TRANSFER CONTROL
 
@@ -145,6 +154,21 @@ module tcc_regs (
 
   // WRITE DECODE
 
+  logic        run_q;
+  logic        bank_q;
+  logic [7:0]  read_latency_q;
+  logic [3:0]  spike_lo_q;
+  logic [3:0]  spike_hi_q;
+  logic [3:0]  spike_fraction_q;
+  logic [11:0] fg_threshold_q;
+  logic [2:0]  lsb_shift_q;
+  logic [7:0]  flag_medium_q;
+  logic [7:0]  flag_high_q;
+  logic [8:0]  l1a_offset_q;
+  logic        clear_counters_q;
+  logic        map_request_q;
+  logic        map_load_q;
+  logic [5:0]  map_entry_q;
   logic [15:0] strobe_mask;                       // no writable field above bit 15
   logic        map_busy;
   logic        write_error;
@@ -167,7 +191,7 @@ module tcc_regs (
     assign strobe_mask[8*i +: 8] = {8{write_strobe_q[i]}};
   end
 
-  assign map_busy = map_request || map_acknowledge;
+  assign map_busy = map_request_q || map_acknowledge;
   assign map_data_address = address_q[11:5] == 7'b0000_010 && address_q[1:0] == 2'b00;
 
   always_comb begin
@@ -210,10 +234,10 @@ module tcc_regs (
   logic [31:0] map_ctrl_view;
   logic [1:0]  clear_cycles_q;
 
-  assign ctrl_view = {30'd0, bank, run};
-  assign spike_window_view = {24'd0, spike_hi, spike_lo};
-  assign flag_threshold_view = {16'd0, flag_high, flag_medium};
-  assign map_ctrl_view = {map_busy, 22'd0, map_load, 2'd0, map_entry};
+  assign ctrl_view = {30'd0, bank_q, run_q};
+  assign spike_window_view = {24'd0, spike_hi_q, spike_lo_q};
+  assign flag_threshold_view = {16'd0, flag_high_q, flag_medium_q};
+  assign map_ctrl_view = {map_busy, 22'd0, map_load_q, 2'd0, map_entry_q};
 
   // A write keeps the bytes that its strobe leaves out, taken from the written register's own
   // view. The read multiplexer stays out of the write path, since it carries the core counters.
@@ -222,13 +246,13 @@ module tcc_regs (
   always_comb begin
     case (address_q)
       ADDR_CTRL: write_view = ctrl_view[15:0];
-      ADDR_READ_LATENCY: write_view = {8'd0, read_latency};
+      ADDR_READ_LATENCY: write_view = {8'd0, read_latency_q};
       ADDR_SPIKE_WINDOW: write_view = spike_window_view[15:0];
-      ADDR_SPIKE_FRACTION: write_view = {12'd0, spike_fraction};
-      ADDR_FG_THRESHOLD: write_view = {4'd0, fg_threshold};
-      ADDR_LSB_SHIFT: write_view = {13'd0, lsb_shift};
+      ADDR_SPIKE_FRACTION: write_view = {12'd0, spike_fraction_q};
+      ADDR_FG_THRESHOLD: write_view = {4'd0, fg_threshold_q};
+      ADDR_LSB_SHIFT: write_view = {13'd0, lsb_shift_q};
       ADDR_FLAG_THRESHOLD: write_view = flag_threshold_view[15:0];
-      ADDR_L1A_OFFSET: write_view = {7'd0, l1a_offset};
+      ADDR_L1A_OFFSET: write_view = {7'd0, l1a_offset_q};
       ADDR_MAP_CTRL: write_view = map_ctrl_view[15:0];
       default: write_view = 16'd0;
     endcase
@@ -238,49 +262,49 @@ module tcc_regs (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      run <= 1'b0;
-      bank <= 1'b0;
-      read_latency <= 8'd120;
-      spike_lo <= 4'h0;
-      spike_hi <= 4'hF;
-      spike_fraction <= 4'd4;
-      fg_threshold <= 12'd0;
-      lsb_shift <= 3'd0;
-      flag_medium <= 8'h20;
-      flag_high <= 8'h80;
-      l1a_offset <= 9'd1;
+      run_q <= 1'b0;
+      bank_q <= 1'b0;
+      read_latency_q <= RESET_READ_LATENCY;
+      spike_lo_q <= RESET_SPIKE_LO;
+      spike_hi_q <= RESET_SPIKE_HI;
+      spike_fraction_q <= RESET_SPIKE_FRACTION;
+      fg_threshold_q <= 12'd0;
+      lsb_shift_q <= 3'd0;
+      flag_medium_q <= RESET_FLAG_MEDIUM;
+      flag_high_q <= RESET_FLAG_HIGH;
+      l1a_offset_q <= RESET_L1A_OFFSET;
     end else if (write_commit) begin
       if (write_ctrl)
-        {bank, run} <= write_value[1:0];
+        {bank_q, run_q} <= write_value[1:0];
       if (write_read_latency)
-        read_latency <= write_value[7:0];
+        read_latency_q <= write_value[7:0];
       if (write_spike_window)
-        {spike_hi, spike_lo} <= write_value[7:0];
+        {spike_hi_q, spike_lo_q} <= write_value[7:0];
       if (write_spike_fraction)
-        spike_fraction <= write_value[3:0];
+        spike_fraction_q <= write_value[3:0];
       if (write_fg_threshold)
-        fg_threshold <= write_value[11:0];
+        fg_threshold_q <= write_value[11:0];
       if (write_lsb_shift)
-        lsb_shift <= write_value[2:0];
+        lsb_shift_q <= write_value[2:0];
       if (write_flag_threshold)
-        {flag_high, flag_medium} <= write_value[15:0];
+        {flag_high_q, flag_medium_q} <= write_value[15:0];
       if (write_l1a_offset)
-        l1a_offset <= write_value[8:0];
+        l1a_offset_q <= write_value[8:0];
     end
   end
 
   // Clear is held for four cycles so that the gated core regions see it.
   always_ff @(posedge clk) begin
     if (reset) begin
-      clear_counters <= 1'b0;
+      clear_counters_q <= 1'b0;
       clear_cycles_q <= 2'd0;
     end else if (write_commit && write_ctrl && write_value[2]) begin
-      clear_counters <= 1'b1;
+      clear_counters_q <= 1'b1;
       clear_cycles_q <= 2'd3;
     end else if (clear_cycles_q != 2'd0) begin
       clear_cycles_q <= clear_cycles_q - 2'd1;
     end else begin
-      clear_counters <= 1'b0;
+      clear_counters_q <= 1'b0;
     end
   end
 
@@ -290,7 +314,7 @@ module tcc_regs (
   always_ff @(posedge clk) begin
     if (reset) begin
       map_stage <= 256'd0;
-    end else if (map_request && map_acknowledge && map_load) begin
+    end else if (map_request_q && map_acknowledge && map_load_q) begin
       map_stage <= map_load_data;
     end else if (write_commit && write_map_data) begin
       for (int i = 0; i < 8; i++) begin
@@ -305,17 +329,39 @@ module tcc_regs (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      map_request <= 1'b0;
-      map_load <= 1'b0;
-      map_entry <= 6'd0;
+      map_request_q <= 1'b0;
+      map_load_q <= 1'b0;
+      map_entry_q <= 6'd0;
     end else if (write_commit && write_map_ctrl) begin
-      map_request <= 1'b1;
-      map_load <= write_value[8];
-      map_entry <= write_value[5:0];
+      map_request_q <= 1'b1;
+      map_load_q <= write_value[8];
+      map_entry_q <= write_value[5:0];
     end else if (map_acknowledge) begin
-      map_request <= 1'b0;
+      map_request_q <= 1'b0;
     end
   end
+
+  // CORE VIEW
+  // The reset reaches these registers only at a cfg_clk edge, and cfg_clk stops
+  // during a core reset, so the core sees every setting at its reset value
+  // from the edge at which the reset reaches the core. The staging register is
+  // left out: it goes into the map only by an operation that the core issued
+  // before that edge, and the map takes it before the registers are cleared.
+  assign run = run_q && !view_reset;
+  assign bank = bank_q && !view_reset;
+  assign read_latency = view_reset ? RESET_READ_LATENCY : read_latency_q;
+  assign spike_lo = view_reset ? RESET_SPIKE_LO : spike_lo_q;
+  assign spike_hi = view_reset ? RESET_SPIKE_HI : spike_hi_q;
+  assign spike_fraction = view_reset ? RESET_SPIKE_FRACTION : spike_fraction_q;
+  assign fg_threshold = view_reset ? 12'd0 : fg_threshold_q;
+  assign lsb_shift = view_reset ? 3'd0 : lsb_shift_q;
+  assign flag_medium = view_reset ? RESET_FLAG_MEDIUM : flag_medium_q;
+  assign flag_high = view_reset ? RESET_FLAG_HIGH : flag_high_q;
+  assign l1a_offset = view_reset ? RESET_L1A_OFFSET : l1a_offset_q;
+  assign clear_counters = clear_counters_q && !view_reset;
+  assign map_request = map_request_q && !view_reset;
+  assign map_load = map_load_q && !view_reset;
+  assign map_entry = view_reset ? 6'd0 : map_entry_q;
 
   // READ MULTIPLEXER
 
@@ -326,13 +372,13 @@ module tcc_regs (
       ADDR_ID: read_value = BLOCK_ID;
       ADDR_CTRL: read_value = ctrl_view;
       ADDR_STATUS: read_value = {30'd0, daq_ready, map_busy};
-      ADDR_READ_LATENCY: read_value = {24'd0, read_latency};
+      ADDR_READ_LATENCY: read_value = {24'd0, read_latency_q};
       ADDR_SPIKE_WINDOW: read_value = spike_window_view;
-      ADDR_SPIKE_FRACTION: read_value = {28'd0, spike_fraction};
-      ADDR_FG_THRESHOLD: read_value = {20'd0, fg_threshold};
-      ADDR_LSB_SHIFT: read_value = {29'd0, lsb_shift};
+      ADDR_SPIKE_FRACTION: read_value = {28'd0, spike_fraction_q};
+      ADDR_FG_THRESHOLD: read_value = {20'd0, fg_threshold_q};
+      ADDR_LSB_SHIFT: read_value = {29'd0, lsb_shift_q};
       ADDR_FLAG_THRESHOLD: read_value = flag_threshold_view;
-      ADDR_L1A_OFFSET: read_value = {23'd0, l1a_offset};
+      ADDR_L1A_OFFSET: read_value = {23'd0, l1a_offset_q};
       ADDR_MAP_CTRL: read_value = map_ctrl_view;
       ADDR_CROSSINGS: read_value = {16'd0, crossings};
       ADDR_L1A_ACCEPTED: read_value = {16'd0, l1a_accepted};
@@ -380,7 +426,8 @@ module tcc_regs (
     end
   end
 
-  assign access_pending = valid_seen_q || state_q != STATE_IDLE || map_request || map_acknowledge
-                       || clear_counters;
+  // Held low during a reset like the settings, since it enables the core's clock gates.
+  assign access_pending = map_acknowledge || !view_reset && (valid_seen_q || state_q != STATE_IDLE || map_request_q
+                                                        || clear_counters_q);
 
 endmodule

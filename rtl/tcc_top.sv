@@ -64,6 +64,7 @@ module tcc_top #(
   logic daq_root;
   logic core_reset;
   logic cfg_reset;
+  logic cfg_register_reset;
   logic daq_reset;
   logic align_want;
   logic build_want;
@@ -71,29 +72,30 @@ module tcc_top #(
   logic ctrl_want;
 
   tcc_clocking u_clocking (
-    .core_clk    (core_clk),
-    .scan_clk    (scan_clk),
-    .daq_clk     (daq_clk),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en),
-    .core_rst_n  (core_rst_n),
-    .cfg_rst_n   (cfg_rst_n),
-    .daq_rst_n   (daq_rst_n),
-    .align_want  (align_want),
-    .build_want  (build_want),
-    .ring_want   (ring_want),
-    .ctrl_want   (ctrl_want),
-    .core_root   (core_root),
-    .align_clk   (align_clk),
-    .build_clk   (build_clk),
-    .ring_clk    (ring_clk),
-    .ctrl_clk    (ctrl_clk),
-    .cfg_clk     (cfg_clk),
-    .cfg_clk_out (cfg_clk_out),
-    .daq_root    (daq_root),
-    .core_reset  (core_reset),
-    .cfg_reset   (cfg_reset),
-    .daq_reset   (daq_reset)
+    .core_clk           (core_clk),
+    .scan_clk           (scan_clk),
+    .daq_clk            (daq_clk),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
+    .core_rst_n         (core_rst_n),
+    .cfg_rst_n          (cfg_rst_n),
+    .daq_rst_n          (daq_rst_n),
+    .align_want         (align_want),
+    .build_want         (build_want),
+    .ring_want          (ring_want),
+    .ctrl_want          (ctrl_want),
+    .core_root          (core_root),
+    .align_clk          (align_clk),
+    .build_clk          (build_clk),
+    .ring_clk           (ring_clk),
+    .ctrl_clk           (ctrl_clk),
+    .cfg_clk            (cfg_clk),
+    .cfg_clk_out        (cfg_clk_out),
+    .daq_root           (daq_root),
+    .core_reset         (core_reset),
+    .cfg_reset          (cfg_reset),
+    .cfg_register_reset (cfg_register_reset),
+    .daq_reset          (daq_reset)
   );
 
   // REGISTERS
@@ -125,7 +127,8 @@ module tcc_top #(
 
   tcc_regs u_regs (
     .clk             (cfg_clk),
-    .reset           (cfg_reset),
+    .reset           (cfg_register_reset),
+    .view_reset      (cfg_reset),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
