@@ -83,8 +83,10 @@ module tcc_sequencer (
   end
 
   // START REGISTER
-  // The starts are registered with RUN and the latency of the same cycle, so the confirmation
-  // runs at edge e0 + 3 and its due offset is one edge shorter.
+  // A lane clears its framing only when its own copy of RUN shows the start,
+  // two edges after the register, so a start that it framed before that edge
+  // belongs to the drain. The starts are therefore qualified with the same two
+  // copies as well as with RUN itself, which still ends the takes at once.
   logic [7:0] start_q;
   logic [5:0] lane_tag [8];
   logic       run_seen;
@@ -99,7 +101,7 @@ module tcc_sequencer (
       run_seen_q <= 1'b0;
       due_offset <= 8'd0;
     end else begin
-      start_q    <= energy_start & {8{run}};
+      start_q    <= energy_start & {8{run & run_seen & run_seen_q}};
       run_seen   <= run;
       run_seen_q <= run_seen;
       due_offset <= (read_latency > 8'd5) ? read_latency - 8'd5 : 8'd0;
