@@ -108,135 +108,196 @@ module tcc_sequencer (
     end
   end
 
-  // Equal tags of two lanes are found here, a cycle ahead of the confirmation,
-  // and so is each lane's tag against the last taken and dropped crossings, as
-  // they stand after this edge.
-  logic [7:0] same_tag [8];                        // same_tag[lane][other], other below lane
-  logic [7:0] same_taken;
-  logic [7:0] same_dropped;
-  logic [7:0] same_confirm_q;
-  logic       drop_q;
-  logic       take_q;                              // take of the last edge
+  assign run_start = run_seen & ~run_seen_q;
+
+  // HELD STARTS
+  // Each lane keeps its latest start that no other lane has confirmed, for
+  // eight edges. Its tag is replaced by every start of the lane, and its valid
+  // bit says whether that start is still waiting.
+  logic [7:0] held_valid;
+  logic [5:0] held_tag [8];
+  logic [3:0] held_age [8];
+  logic [5:0] held_tag_next [8];
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      held_tag_next[lane] = start_q[lane] ? lane_tag[lane] : held_tag[lane];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      lane_tag[lane] <= energy_start_tag[6*lane +: 6];
-      same_tag[lane] <= 8'd0;
-      for (int other = 0; other < lane; other++) begin
-        same_tag[lane][other] <= (energy_start_tag[6*lane +: 6] == energy_start_tag[6*other +: 6]);
+      held_tag[lane] <= held_tag_next[lane];
+    end
+  end
+
+  // EARLY COMPARES
+  // Every tag compare that the confirmation needs is made a cycle ahead and
+  // registered: the starts against each other, against the held starts as
+  // they stand after this edge, and against the remembered tags. Where the
+  // memory changes at this edge, the registered take and drop choose the
+  // compare with the new tag in the next cycle.
+  logic [7:0] same_tag [8];                        // same_tag[lane][other], other below lane
+  logic [7:0] same_held [8];                       // same_held[lane][other], lane's start against other's held start
+  logic [7:0] same_start [8];                      // same_start[lane][other], lane's next start against other's start
+  logic [7:0] same_taken;
+  logic [7:0] same_dropped;
+  logic [7:0] same_confirm;
+  logic [7:0] same_other;
+  logic [7:0] same_confirm_q;
+  logic [7:0] same_drop_q;
+  logic [5:0] taken_tag;
+  logic [5:0] dropped_tag;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int other = 0; other < 8; other++) begin
+        same_start[lane][other] = (energy_start_tag[6*lane +: 6] == lane_tag[other]);
       end
     end
   end
 
-  assign run_start = run_seen & ~run_seen_q;
-
-  // START CONFIRMATION
-  // A crossing is taken once a second energy lane starts it, in the same edge or within eight edges
-  // of the first start, which is kept in one candidate register with its age.
-  logic       taken_valid;
-  logic [5:0] taken_tag;
-  logic [5:0] expected_tag;
-  logic       dropped_valid;
-  logic [5:0] dropped_tag;
-  logic       candidate_valid;
-  logic [5:0] candidate_tag;
-  logic [3:0] candidate_age;
-  logic       candidate_expected;
-
-  logic [7:0] lane_start;
-  logic [7:0] lane_match;                          // lane repeats the candidate
-  logic [7:0] lane_pair;
-  logic [7:0] lane_single;
-  logic [7:0] lane_expected;
-  logic [7:0] confirm_lane;                        // lowest paired lane, one-hot
-  logic [7:0] single_lane;                         // lowest single lane, one-hot
-  logic       confirm;
-  logic [5:0] confirm_tag;
-  logic       use_candidate;
-  logic       single;
-  logic       single_expected;
-  logic [5:0] single_tag;
-  logic       load_candidate;
-
-  assign expected_tag       = taken_tag + 6'd1;
-  assign candidate_expected = taken_valid & (candidate_tag == expected_tag);
-
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      lane_start[lane]    = start_q[lane]
-                          & ~(taken_valid & (take_q ? same_confirm_q[lane] : same_taken[lane]))
-                          & ~(dropped_valid & (drop_q ? same_confirm_q[lane] : same_dropped[lane]));
-      lane_match[lane]    = candidate_valid & (lane_tag[lane] == candidate_tag);
-      lane_expected[lane] = taken_valid & (lane_tag[lane] == expected_tag);
-      lane_pair[lane]     = lane_match[lane];
-    end
-    // Each pair of lanes is compared once and marks both.
-    for (int lane = 1; lane < 8; lane++) begin
-      for (int other = 0; other < lane; other++) begin
-        if (lane_start[lane] && lane_start[other] && same_tag[lane][other]) begin
-          lane_pair[lane]  = 1'b1;
-          lane_pair[other] = 1'b1;
+      lane_tag[lane]     <= energy_start_tag[6*lane +: 6];
+      same_tag[lane]     <= 8'd0;
+      same_held[lane]    <= 8'd0;
+      same_taken[lane]   <= (energy_start_tag[6*lane +: 6] == taken_tag);
+      same_dropped[lane] <= (energy_start_tag[6*lane +: 6] == dropped_tag);
+      for (int other = 0; other < 8; other++) begin
+        if (other < lane) begin
+          same_tag[lane][other] <= (energy_start_tag[6*lane +: 6] == energy_start_tag[6*other +: 6]);
+        end
+        if (other != lane) begin
+          same_held[lane][other] <= (energy_start_tag[6*lane +: 6] == held_tag_next[other]);
         end
       end
     end
-    lane_pair   = lane_pair & lane_start;
-    lane_single = lane_start & ~lane_pair;
+  end
+
+  // START CONFIRMATION
+  // A crossing is confirmed when two lanes start it at one edge, or when one
+  // lane starts it and another lane holds a start of it. A start of the tag
+  // last taken, or of a tag dropped since, is ignored while that tag is
+  // remembered.
+  logic       taken_valid;
+  logic       dropped_valid;
+  logic       take_q;                              // take of the last edge
+  logic       first_valid_q;
+  logic       drop_q;                              // dropped tag replaced at the last edge
+  logic [7:0] lane_start;
+  logic [7:0] lane_pair;
+  logic [7:0] confirmed;
+  logic [7:0] confirm_lane;                        // lowest confirmed lane, one-hot
+  logic [7:0] confirm_group;                       // lanes that start the confirmed tag
+  logic [7:0] other_confirmed;
+  logic [7:0] other_lane;                          // lowest lane of another confirmed crossing, one-hot
+  logic [7:0] leader;                              // lowest lane of each confirmed crossing
+  logic [7:0] held_hit;
+  logic       confirm;
+  logic       other_valid;
+  logic [5:0] confirm_tag;
+  logic [5:0] other_tag;
+  logic [3:0] confirmed_count;
+
+  logic [7:0] same_pair [8];                       // same_tag made symmetric
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int other = 0; other < 8; other++) begin
+        same_pair[lane][other] = (other < lane) ? same_tag[lane][other] : same_tag[other][lane];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_start[lane] = start_q[lane]
+                       & ~(taken_valid & (take_q ? same_confirm_q[lane] : same_taken[lane]))
+                       & ~(dropped_valid & (drop_q ? same_drop_q[lane] : same_dropped[lane]));
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_pair[lane] = 1'b0;
+      held_hit[lane]  = 1'b0;
+      for (int other = 0; other < 8; other++) begin
+        if (other != lane) begin
+          lane_pair[lane] = lane_pair[lane] | (lane_start[other] & same_pair[lane][other])
+                                            | (held_valid[other] & same_held[lane][other]);
+          held_hit[lane]  = held_hit[lane] | (lane_start[other] & same_held[other][lane]);
+        end
+      end
+    end
+    confirmed = lane_start & lane_pair;
+    held_hit  = held_hit & held_valid;
   end
 
   // Lowest lane first
-  assign confirm_lane = lane_pair & ~(lane_pair - 8'd1);
-  assign single_lane  = lane_single & ~(lane_single - 8'd1);
+  assign confirm_lane = confirmed & ~(confirmed - 8'd1);
+  assign confirm      = (confirmed != 8'd0);
 
   always_comb begin
-    confirm_tag = 6'd0;
-    single_tag  = 6'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      confirm_group[lane] = confirm_lane[lane];
+      leader[lane]        = confirmed[lane];
+      for (int other = 0; other < 8; other++) begin
+        if (other != lane) begin
+          confirm_group[lane] = confirm_group[lane] | (confirm_lane[other] & same_pair[lane][other]);
+        end
+        if (other < lane) begin
+          leader[lane] = leader[lane] & ~(confirmed[other] & same_tag[lane][other]);
+        end
+      end
+    end
+    other_confirmed = confirmed & ~confirm_group;
+    confirmed_count = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      confirmed_count = confirmed_count + 4'(leader[lane]);
+    end
+  end
+
+  assign other_lane = other_confirmed & ~(other_confirmed - 8'd1);
+  assign other_valid = (other_confirmed != 8'd0);
+
+  always_comb begin
+    confirm_tag  = 6'd0;
+    other_tag    = 6'd0;
+    same_confirm = 8'd0;
+    same_other   = 8'd0;
     for (int lane = 0; lane < 8; lane++) begin
       confirm_tag = confirm_tag | ({6{confirm_lane[lane]}} & lane_tag[lane]);
-      single_tag  = single_tag | ({6{single_lane[lane]}} & lane_tag[lane]);
+      other_tag   = other_tag | ({6{other_lane[lane]}} & lane_tag[lane]);
+      for (int other = 0; other < 8; other++) begin
+        same_confirm[lane] = same_confirm[lane] | (confirm_lane[other] & same_start[lane][other]);
+        same_other[lane]   = same_other[lane] | (other_lane[other] & same_start[lane][other]);
+      end
     end
   end
 
-  assign confirm         = (lane_pair != 8'd0);
-  assign use_candidate   = ((confirm_lane & lane_match) != 8'd0);
-  assign single          = (lane_single != 8'd0);
-  assign single_expected = ((lane_single & lane_expected) != 8'd0);
-
-  // An unconfirmed start waits out its eight edges, unless a start of the expected next tag
-  // arrives, so one corrupted word 0 on the earliest lane cannot hide the true crossing.
-  assign load_candidate = single & (~candidate_valid | use_candidate | (single_expected & ~candidate_expected));
-
+  // A start that confirms a crossing is not held, and neither is one of a
+  // remembered tag. A held start that is confirmed is let go.
   always_ff @(posedge clk) begin
-    if (reset || run_start) begin
-      candidate_valid <= 1'b0;
-      candidate_age   <= 4'd0;
-    end else if (load_candidate) begin
-      candidate_valid <= 1'b1;
-      candidate_age   <= 4'd1;
-    end else if (use_candidate || candidate_age == 4'd8) begin
-      candidate_valid <= 1'b0;
-      candidate_age   <= 4'd0;
-    end else if (candidate_valid) begin
-      candidate_age <= candidate_age + 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_candidate) begin
-      candidate_tag <= single_expected ? expected_tag : single_tag;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (reset || run_start) begin
+        held_valid[lane] <= 1'b0;
+        held_age[lane]   <= 4'd0;
+      end else if (start_q[lane]) begin
+        held_valid[lane] <= lane_start[lane] & ~confirmed[lane];
+        held_age[lane]   <= 4'd1;
+      end else if (held_hit[lane] || held_age[lane] == 4'd8) begin
+        held_valid[lane] <= 1'b0;
+        held_age[lane]   <= 4'd0;
+      end else if (held_valid[lane]) begin
+        held_age[lane] <= held_age[lane] + 4'd1;
+      end
     end
   end
 
   // SPACING AND QUEUE ADMISSION
-  // Both offsets and their spacing checks come from registers, so only the choice between them
-  // waits for the confirmation.
-  logic [7:0] candidate_offset;
+  // The due edge is added up a cycle ahead from the next values of the counter
+  // and the offset, so that the take only loads a register.
   logic [8:0] spacing;
   logic [8:0] spacing_direct;
-  logic [8:0] spacing_candidate;
   logic       fits_direct;
-  logic       fits_candidate;
-  logic [9:0] due_direct;
-  logic [9:0] due_candidate;
   logic [3:0] queue_count;
   logic [3:0] queue_held;                          // queue as the original confirmation edge saw it
   logic [5:0] take_tag_q;
@@ -245,74 +306,70 @@ module tcc_sequencer (
   logic       take;
   logic       drop;
   logic       start_read;
-
-  // A start sampled at edge e0 + 2 is confirmed at e0 + 3 and due in the cycle that ends at
-  // broadcast edge r - 2. A crossing confirmed through the candidate counts from the candidate's edge.
-  assign candidate_offset  = (due_offset > {4'd0, candidate_age}) ? due_offset - {4'd0, candidate_age} : 8'd0;
-  assign fits_direct       = ({1'b0, due_offset} >= spacing);
-  assign fits_candidate    = ({1'b0, candidate_offset} >= spacing);
-  assign spacing_direct    = {1'b0, due_offset} + 9'd21;
-  assign spacing_candidate = {1'b0, candidate_offset} + 9'd21;
-
-  // Both due edges are added up a cycle ahead from the next values of the
-  // counter, the offset and the candidate's age, so that the take only selects
-  // between two registers. A candidate is either loaded now (age 1 next) or
-  // ages by one; in every other case it is not valid and its due is unused.
   logic [9:0] now_next;
   logic [7:0] offset_next;
-  logic [7:0] loaded_offset;
-  logic [7:0] stepped_offset;
   logic [9:0] due_direct_q;
-  logic [9:0] due_loaded_q;
-  logic [9:0] due_stepped_q;
-  logic       loaded_q;
 
+  // A start sampled at edge c + 2 is confirmed at c + 3 and due in the cycle
+  // that ends at broadcast edge r - 2.
+  assign fits_direct    = ({1'b0, due_offset} >= spacing);
+  assign spacing_direct = {1'b0, due_offset} + 9'd21;
   assign now_next       = reset ? 10'd0 : now + 10'd1;
   assign offset_next    = (!reset && read_latency > 8'd5) ? read_latency - 8'd5 : 8'd0;
-  assign loaded_offset  = (offset_next > 8'd1) ? offset_next - 8'd1 : 8'd0;
-  assign stepped_offset = (offset_next > {4'd0, candidate_age + 4'd1}) ? offset_next - {4'd0, candidate_age + 4'd1} : 8'd0;
 
-  // The two candidate sums stay apart in registers: a shared adder behind the
-  // late load select would put the whole sum back on the take path.
-  (* keep *)
   always_ff @(posedge clk) begin
-    due_direct_q  <= now_next + {2'd0, offset_next};
-    due_loaded_q  <= now_next + {2'd0, loaded_offset};
-    due_stepped_q <= now_next + {2'd0, stepped_offset};
-    loaded_q      <= load_candidate;
+    due_direct_q <= now_next + {2'd0, offset_next};
   end
-
-  assign due_direct    = due_direct_q;
-  assign due_candidate = loaded_q ? due_loaded_q : due_stepped_q;
 
   // A pop at the last edge is added back, since the original confirmation ran before it.
   assign queue_held = queue_count + 4'(take_q) + 4'(start_read_q);
-  assign take       = confirm & (use_candidate ? fits_candidate : fits_direct) & (queue_held != 4'(QUEUE_DEPTH));
+  assign take       = confirm & fits_direct & (queue_held != 4'(QUEUE_DEPTH));
   assign drop       = confirm & ~take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       spacing <= 9'd0;
     end else if (take) begin
-      spacing <= use_candidate ? spacing_candidate : spacing_direct;
+      spacing <= spacing_direct;
     end else if (spacing != 9'd0) begin
       spacing <= spacing - 9'd1;
     end
   end
 
-  // A dropped crossing is counted once, however many lanes start it.
+  // TAG MEMORY
+  // The last taken tag, and a tag dropped since, are remembered for 32 edges.
+  // Of several crossings confirmed at one edge, the one that is not taken is
+  // remembered first, and else the lowest other.
+  logic [4:0] taken_left;
+  logic [4:0] dropped_left;
+
   always_ff @(posedge clk) begin
     if (reset || run_start) begin
-      taken_valid   <= 1'b0;
-      dropped_valid <= 1'b0;
+      taken_valid <= 1'b0;
+      taken_left  <= 5'd0;
+    end else if (take) begin
+      taken_valid <= 1'b1;
+      taken_left  <= 5'd31;
+    end else if (taken_left != 5'd0) begin
+      taken_left <= taken_left - 5'd1;
     end else begin
-      if (take) begin
-        taken_valid   <= 1'b1;
-        dropped_valid <= 1'b0;
-      end
-      if (drop) begin
-        dropped_valid <= 1'b1;
-      end
+      taken_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || run_start) begin
+      dropped_valid <= 1'b0;
+      dropped_left  <= 5'd0;
+    end else if (drop || other_valid) begin
+      dropped_valid <= 1'b1;
+      dropped_left  <= 5'd31;
+    end else if (take) begin
+      dropped_valid <= 1'b0;
+    end else if (dropped_left != 5'd0) begin
+      dropped_left <= dropped_left - 5'd1;
+    end else begin
+      dropped_valid <= 1'b0;
     end
   end
 
@@ -320,45 +377,31 @@ module tcc_sequencer (
     if (take) begin
       taken_tag <= confirm_tag;
     end
-    if (take && !taken_valid) begin
+    if (take && !first_valid_q) begin
       first_tag <= confirm_tag;
     end
     if (drop) begin
       dropped_tag <= confirm_tag;
-    end
-  end
-
-  // All three compares are registered, and the registered take and drop
-  // choose between them in the next cycle, off the end of the take path.
-  logic [7:0] same_confirm;
-  logic [7:0] same_taken_now;
-  logic [7:0] same_dropped_now;
-
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      same_confirm[lane]     = (energy_start_tag[6*lane +: 6] == confirm_tag);
-      same_taken_now[lane]   = (energy_start_tag[6*lane +: 6] == taken_tag);
-      same_dropped_now[lane] = (energy_start_tag[6*lane +: 6] == dropped_tag);
+    end else if (other_valid) begin
+      dropped_tag <= other_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     same_confirm_q <= same_confirm;
-    same_taken     <= same_taken_now;
-    same_dropped   <= same_dropped_now;
+    same_drop_q    <= drop ? same_confirm : same_other;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_q <= 1'b0;
     end else begin
-      drop_q <= drop;
+      drop_q <= drop | other_valid;
     end
   end
 
   // The tag lanes get their own copy of the first take, so that the long nets
   // to the east column do not pull the confirmation logic apart.
-  logic first_valid_q;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -370,6 +413,17 @@ module tcc_sequencer (
   end
 
   assign first_valid = first_valid_q;
+
+  // Every confirmed crossing but the one taken is dropped and counted.
+  logic [3:0] drop_count_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_count_q <= 4'd0;
+    end else begin
+      drop_count_q <= confirmed_count - 4'(take);
+    end
+  end
 
   // Push register between the confirmation and the queue
   always_ff @(posedge clk) begin
@@ -384,7 +438,7 @@ module tcc_sequencer (
 
   always_ff @(posedge clk) begin
     take_tag_q <= confirm_tag;
-    take_due_q <= use_candidate ? due_candidate : due_direct;
+    take_due_q <= due_direct_q;
   end
 
   // CROSSING QUEUE
@@ -520,11 +574,15 @@ module tcc_sequencer (
     end
   end
 
+  logic [16:0] dropped_sum;
+
+  assign dropped_sum = {1'b0, seq_dropped} + {13'd0, drop_count_q};
+
   always_ff @(posedge clk) begin
     if (reset || clear_counters) begin
       seq_dropped <= 16'd0;
-    end else if (drop && seq_dropped != 16'hFFFF) begin
-      seq_dropped <= seq_dropped + 16'd1;
+    end else begin
+      seq_dropped <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
     end
   end
 
