@@ -86,6 +86,7 @@ module tcc_align #(
   logic       overflow;
   logic       gap_error;
   logic [1:0] idle_count;
+  logic [5:0] silence_count;                      // held at 32
 
   logic [5:0] word_tag;
   logic [5:0] next_tag;
@@ -100,37 +101,47 @@ module tcc_align #(
   logic       extra_word;
   logic       late_word;
   logic       inner_gap;
+  logic       long_silence;
 
   assign word_tag   = input_data[WIDTH-1 -: 6];
   assign next_tag   = crossing_tag + 6'd1;
   assign word       = input_valid & active_seen & ~run_start;
   assign tag_change = tag_seen & (word_tag != last_tag);
   assign inner_gap  = (idle_count != 2'd0);
+  assign long_silence = silence_count[5];
 
   // An open crossing closes on its third idle cycle, so a word after a longer gap always finds it closed.
   // Inside a crossing only the next tag starts another one; any other foreign tag is an error word.
+  // The closed crossing's tag is late only within 32 idle cycles, since after a longer silence the
+  // crossing number may have moved on by a multiple of 64.
   assign gap_close   = framed & crossing_open & ~input_valid & (idle_count == 2'd2);
-  assign open_new    = word & (framed ? (crossing_open ? (word_tag == next_tag) : (word_tag != crossing_tag))
+  assign open_new    = word & (framed ? (crossing_open ? (word_tag == next_tag) : ((word_tag != crossing_tag) | long_silence))
                                       : (tag_change | (idle_count == 2'd3)));
   assign in_crossing = word & framed & crossing_open & ~open_new;
   assign error_word  = (word_tag != crossing_tag);
   assign store_word  = in_crossing & (word_count != 5'd22);
   assign extra_word  = in_crossing & (word_count == 5'd22);
-  assign late_word   = word & framed & ~crossing_open & (word_tag == crossing_tag);
+  assign late_word   = word & framed & ~crossing_open & (word_tag == crossing_tag) & ~long_silence;
   assign short_close = (gap_close | (open_new & framed)) & crossing_open & (word_count != 5'd22) & ~overflow;
 
   // The gate stops this clock while RUN is low, so the gap and the last tag are
   // forgotten at a RUN start: the boundary that frames a link must come after it.
   always_ff @(posedge clk) begin
     if (reset || run_start) begin
-      idle_count <= 2'd0;
-      tag_seen   <= 1'b0;
-      last_tag   <= 6'd0;
+      idle_count    <= 2'd0;
+      silence_count <= 6'd0;
+      tag_seen      <= 1'b0;
+      last_tag      <= 6'd0;
     end else begin
       if (input_valid) begin
         idle_count <= 2'd0;
       end else if (idle_count != 2'd3) begin
         idle_count <= idle_count + 2'd1;
+      end
+      if (input_valid) begin
+        silence_count <= 6'd0;
+      end else if (!long_silence) begin
+        silence_count <= silence_count + 6'd1;
       end
       if (input_valid) begin
         tag_seen <= 1'b1;
