@@ -184,30 +184,37 @@ module tcc_align #(
   end
 
   // SLOT TABLE
-  logic [7:0] slot_valid;
+  logic [7:0] slot_complete;
   logic [7:0] slot_bad;
   logic [5:0] slot_tag [8];
   logic [7:0] open_slot;
   logic [7:0] current_slot;
+  logic [7:0] complete_slot;
   logic       mark_bad;
+  logic       mark_complete;
 
-  assign mark_bad = short_close | (extra_word & ~overflow);
+  // A crossing is complete once the cycle after its 22nd word brings no further word of it. Until
+  // then its reads fail, because a lost or repeated word has moved the later words unseen.
+  assign mark_bad      = short_close | (extra_word & ~overflow);
+  assign mark_complete = framed & crossing_open & (word_count == 5'd22) & ~in_crossing;
 
   // The slot of an open crossing holds its tag until the next start, so no tag compare is needed.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      open_slot[i]    = open_new & (word_tag[2:0] == 3'(i));
-      current_slot[i] = mark_bad & (crossing_tag[2:0] == 3'(i));
+      open_slot[i]     = open_new & (word_tag[2:0] == 3'(i));
+      current_slot[i]  = mark_bad & (crossing_tag[2:0] == 3'(i));
+      complete_slot[i] = mark_complete & (crossing_tag[2:0] == 3'(i));
     end
   end
 
+  // Bad is never cleared before the next open, so a crossing found bad after its completion stays bad.
   always_ff @(posedge clk) begin
     if (reset || run_start) begin
-      slot_valid <= 8'd0;
-      slot_bad   <= 8'd0;
+      slot_complete <= 8'd0;
+      slot_bad      <= 8'd0;
     end else begin
-      slot_valid <= slot_valid | open_slot;
-      slot_bad   <= (slot_bad | current_slot) & ~open_slot;
+      slot_complete <= (slot_complete | complete_slot) & ~open_slot;
+      slot_bad      <= (slot_bad | current_slot) & ~open_slot;
     end
   end
 
@@ -607,7 +614,7 @@ module tcc_align #(
     for (int i = 0; i < 8; i++) begin
       check_slot[i] = (check_tag[2:0] == 3'(i));
       slot_tag_read = slot_tag_read | ({6{check_slot[i]}} & slot_tag[i]);
-      slot_present  = slot_present | (check_slot[i] & slot_valid[i] & ~slot_bad[i]);
+      slot_present  = slot_present | (check_slot[i] & slot_complete[i] & ~slot_bad[i]);
     end
   end
 
