@@ -368,6 +368,9 @@ module tcc_align #(
 
       logic                     first_valid_q;
       logic [5:0]               first_tag_q;
+      logic [5:0]               pointer_lead;     // R's crossing after the first one taken
+      logic                     first_reached;
+      logic                     startup_over;
 
       logic [SLOT_WIDTH-1:0]    fifo_slot [FIFO_DEPTH];
       logic [FIFO_DEPTH-1:0]    fifo_read;        // one-hot
@@ -432,13 +435,34 @@ module tcc_align #(
                    || (tag_difference > 6'd32);
       endfunction
 
-      // A late word is counted only from the first crossing read on, since older ones are never read.
-      // (W - F) mod 1408 < 704 reduces to the tag difference alone, because F is a word 0.
-      function automatic logic count_late(input logic [5:0] tag, input logic valid, input logic [5:0] reference_tag);
+      // At start-up a late word is counted only from the first crossing read on, since older ones are
+      // never read. (W - F) mod 1408 < 704 reduces to the tag difference alone, because F is a word 0.
+      // Once R has moved on from F to 32 or more crossings past it, every late word is counted.
+      function automatic logic count_late(input logic [5:0] tag, input logic valid, input logic [5:0] reference_tag,
+                                          input logic window_over);
         logic [5:0] tag_difference;
         tag_difference = tag - reference_tag;
-        count_late     = valid & (tag_difference < 6'd32);
+        count_late     = valid & (window_over | (tag_difference < 6'd32));
       endfunction
+
+      // START-UP WINDOW
+      // R may still name the crossing before a RUN start for a few edges after the first take, so the
+      // window waits for R to reach F before it looks for the end.
+      assign pointer_lead = pointer_tag - first_tag_q;
+
+      always_ff @(posedge clk) begin
+        if (reset || !first_valid_q) begin
+          first_reached <= 1'b0;
+          startup_over  <= 1'b0;
+        end else begin
+          if (pointer_valid && pointer_lead == 6'd0) begin
+            first_reached <= 1'b1;
+          end
+          if (first_reached && pointer_valid && pointer_lead[5]) begin
+            startup_over <= 1'b1;
+          end
+        end
+      end
 
       // HEAD SELECT
       always_comb begin
@@ -537,8 +561,8 @@ module tcc_align #(
       assign macro_write         = write_head | write_new;
       assign macro_write_address = write_head ? head_address : write_address;
       assign macro_write_entry   = write_head ? {head_error, head_word} : {write_error, write_word};
-      assign admission_errors    = {head_late & count_late(head_tag, first_valid_q, first_tag_q),
-                                    new_late & count_late(new_tag, first_valid_q, first_tag_q),
+      assign admission_errors    = {head_late & count_late(head_tag, first_valid_q, first_tag_q, startup_over),
+                                    new_late & count_late(new_tag, first_valid_q, first_tag_q, startup_over),
                                     full_drop};
 
       always_ff @(posedge clk) begin
