@@ -86,6 +86,7 @@ module tcc_align #(
   logic       overflow;
   logic       gap_error;
   logic [1:0] idle_count;
+  logic [5:0] silence_count;                      // held at 32
 
   logic [5:0] word_tag;
   logic [5:0] next_tag;
@@ -100,37 +101,47 @@ module tcc_align #(
   logic       extra_word;
   logic       late_word;
   logic       inner_gap;
+  logic       long_silence;
 
   assign word_tag   = input_data[WIDTH-1 -: 6];
   assign next_tag   = crossing_tag + 6'd1;
   assign word       = input_valid & active_seen & ~run_start;
   assign tag_change = tag_seen & (word_tag != last_tag);
   assign inner_gap  = (idle_count != 2'd0);
+  assign long_silence = silence_count[5];
 
   // An open crossing closes on its third idle cycle, so a word after a longer gap always finds it closed.
   // Inside a crossing only the next tag starts another one; any other foreign tag is an error word.
+  // The closed crossing's tag is late only within 32 idle cycles, since after a longer silence the
+  // crossing number may have moved on by a multiple of 64.
   assign gap_close   = framed & crossing_open & ~input_valid & (idle_count == 2'd2);
-  assign open_new    = word & (framed ? (crossing_open ? (word_tag == next_tag) : (word_tag != crossing_tag))
+  assign open_new    = word & (framed ? (crossing_open ? (word_tag == next_tag) : ((word_tag != crossing_tag) | long_silence))
                                       : (tag_change | (idle_count == 2'd3)));
   assign in_crossing = word & framed & crossing_open & ~open_new;
   assign error_word  = (word_tag != crossing_tag);
   assign store_word  = in_crossing & (word_count != 5'd22);
   assign extra_word  = in_crossing & (word_count == 5'd22);
-  assign late_word   = word & framed & ~crossing_open & (word_tag == crossing_tag);
+  assign late_word   = word & framed & ~crossing_open & (word_tag == crossing_tag) & ~long_silence;
   assign short_close = (gap_close | (open_new & framed)) & crossing_open & (word_count != 5'd22) & ~overflow;
 
   // The gate stops this clock while RUN is low, so the gap and the last tag are
   // forgotten at a RUN start: the boundary that frames a link must come after it.
   always_ff @(posedge clk) begin
     if (reset || run_start) begin
-      idle_count <= 2'd0;
-      tag_seen   <= 1'b0;
-      last_tag   <= 6'd0;
+      idle_count    <= 2'd0;
+      silence_count <= 6'd0;
+      tag_seen      <= 1'b0;
+      last_tag      <= 6'd0;
     end else begin
       if (input_valid) begin
         idle_count <= 2'd0;
       end else if (idle_count != 2'd3) begin
         idle_count <= idle_count + 2'd1;
+      end
+      if (input_valid) begin
+        silence_count <= 6'd0;
+      end else if (!long_silence) begin
+        silence_count <= silence_count + 6'd1;
       end
       if (input_valid) begin
         tag_seen <= 1'b1;
@@ -173,30 +184,37 @@ module tcc_align #(
   end
 
   // SLOT TABLE
-  logic [7:0] slot_valid;
+  logic [7:0] slot_complete;
   logic [7:0] slot_bad;
   logic [5:0] slot_tag [8];
   logic [7:0] open_slot;
   logic [7:0] current_slot;
+  logic [7:0] complete_slot;
   logic       mark_bad;
+  logic       mark_complete;
 
-  assign mark_bad = short_close | (extra_word & ~overflow);
+  // A crossing is complete once the cycle after its 22nd word brings no further word of it. Until
+  // then its reads fail, because a lost or repeated word has moved the later words unseen.
+  assign mark_bad      = short_close | (extra_word & ~overflow);
+  assign mark_complete = framed & crossing_open & (word_count == 5'd22) & ~in_crossing;
 
   // The slot of an open crossing holds its tag until the next start, so no tag compare is needed.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      open_slot[i]    = open_new & (word_tag[2:0] == 3'(i));
-      current_slot[i] = mark_bad & (crossing_tag[2:0] == 3'(i));
+      open_slot[i]     = open_new & (word_tag[2:0] == 3'(i));
+      current_slot[i]  = mark_bad & (crossing_tag[2:0] == 3'(i));
+      complete_slot[i] = mark_complete & (crossing_tag[2:0] == 3'(i));
     end
   end
 
+  // Bad is never cleared before the next open, so a crossing found bad after its completion stays bad.
   always_ff @(posedge clk) begin
     if (reset || run_start) begin
-      slot_valid <= 8'd0;
-      slot_bad   <= 8'd0;
+      slot_complete <= 8'd0;
+      slot_bad      <= 8'd0;
     end else begin
-      slot_valid <= slot_valid | open_slot;
-      slot_bad   <= (slot_bad | current_slot) & ~open_slot;
+      slot_complete <= (slot_complete | complete_slot) & ~open_slot;
+      slot_bad      <= (slot_bad | current_slot) & ~open_slot;
     end
   end
 
@@ -350,6 +368,9 @@ module tcc_align #(
 
       logic                     first_valid_q;
       logic [5:0]               first_tag_q;
+      logic [5:0]               pointer_lead;     // R's crossing after the first one taken
+      logic                     first_reached;
+      logic                     startup_over;
 
       logic [SLOT_WIDTH-1:0]    fifo_slot [FIFO_DEPTH];
       logic [FIFO_DEPTH-1:0]    fifo_read;        // one-hot
@@ -414,13 +435,34 @@ module tcc_align #(
                    || (tag_difference > 6'd32);
       endfunction
 
-      // A late word is counted only from the first crossing read on, since older ones are never read.
-      // (W - F) mod 1408 < 704 reduces to the tag difference alone, because F is a word 0.
-      function automatic logic count_late(input logic [5:0] tag, input logic valid, input logic [5:0] reference_tag);
+      // At start-up a late word is counted only from the first crossing read on, since older ones are
+      // never read. (W - F) mod 1408 < 704 reduces to the tag difference alone, because F is a word 0.
+      // Once R has moved on from F to 32 or more crossings past it, every late word is counted.
+      function automatic logic count_late(input logic [5:0] tag, input logic valid, input logic [5:0] reference_tag,
+                                          input logic window_over);
         logic [5:0] tag_difference;
         tag_difference = tag - reference_tag;
-        count_late     = valid & (tag_difference < 6'd32);
+        count_late     = valid & (window_over | (tag_difference < 6'd32));
       endfunction
+
+      // START-UP WINDOW
+      // R may still name the crossing before a RUN start for a few edges after the first take, so the
+      // window waits for R to reach F before it looks for the end.
+      assign pointer_lead = pointer_tag - first_tag_q;
+
+      always_ff @(posedge clk) begin
+        if (reset || !first_valid_q) begin
+          first_reached <= 1'b0;
+          startup_over  <= 1'b0;
+        end else begin
+          if (pointer_valid && pointer_lead == 6'd0) begin
+            first_reached <= 1'b1;
+          end
+          if (first_reached && pointer_valid && pointer_lead[5]) begin
+            startup_over <= 1'b1;
+          end
+        end
+      end
 
       // HEAD SELECT
       always_comb begin
@@ -519,8 +561,8 @@ module tcc_align #(
       assign macro_write         = write_head | write_new;
       assign macro_write_address = write_head ? head_address : write_address;
       assign macro_write_entry   = write_head ? {head_error, head_word} : {write_error, write_word};
-      assign admission_errors    = {head_late & count_late(head_tag, first_valid_q, first_tag_q),
-                                    new_late & count_late(new_tag, first_valid_q, first_tag_q),
+      assign admission_errors    = {head_late & count_late(head_tag, first_valid_q, first_tag_q, startup_over),
+                                    new_late & count_late(new_tag, first_valid_q, first_tag_q, startup_over),
                                     full_drop};
 
       always_ff @(posedge clk) begin
@@ -596,7 +638,7 @@ module tcc_align #(
     for (int i = 0; i < 8; i++) begin
       check_slot[i] = (check_tag[2:0] == 3'(i));
       slot_tag_read = slot_tag_read | ({6{check_slot[i]}} & slot_tag[i]);
-      slot_present  = slot_present | (check_slot[i] & slot_valid[i] & ~slot_bad[i]);
+      slot_present  = slot_present | (check_slot[i] & slot_complete[i] & ~slot_bad[i]);
     end
   end
 
