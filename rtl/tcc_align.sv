@@ -184,7 +184,7 @@ module tcc_align #(
   end
 
   // SLOT TABLE
-  logic [7:0] slot_complete;
+  logic [7:0] slot_ready;
   logic [7:0] slot_bad;
   logic [5:0] slot_tag [8];
   logic [7:0] open_slot;
@@ -193,8 +193,10 @@ module tcc_align #(
   logic       mark_bad;
   logic       mark_complete;
 
-  // A crossing is complete once the cycle after its 22nd word brings no further word of it. Until
-  // then its reads fail, because a lost or repeated word has moved the later words unseen.
+  // An energy crossing reads as good only once the cycle after its 22nd word brings no further
+  // word of it, because a lost or repeated word moves the later words unseen. Tag lanes cannot
+  // wait for that: three crossings of lag spread fill 66 of their 72 words, so the latest tag link
+  // is read a few edges after its word 0, and its slot reads as present from the open.
   assign mark_bad      = short_close | (extra_word & ~overflow);
   assign mark_complete = framed & crossing_open & (word_count == 5'd22) & ~in_crossing;
 
@@ -210,11 +212,11 @@ module tcc_align #(
   // Bad is never cleared before the next open, so a crossing found bad after its completion stays bad.
   always_ff @(posedge clk) begin
     if (reset || run_start) begin
-      slot_complete <= 8'd0;
-      slot_bad      <= 8'd0;
+      slot_ready <= 8'd0;
+      slot_bad   <= 8'd0;
     end else begin
-      slot_complete <= (slot_complete | complete_slot) & ~open_slot;
-      slot_bad      <= (slot_bad | current_slot) & ~open_slot;
+      slot_ready <= TAG_LANE ? (slot_ready | open_slot) : ((slot_ready | complete_slot) & ~open_slot);
+      slot_bad   <= (slot_bad | current_slot) & ~open_slot;
     end
   end
 
@@ -638,7 +640,7 @@ module tcc_align #(
     for (int i = 0; i < 8; i++) begin
       check_slot[i] = (check_tag[2:0] == 3'(i));
       slot_tag_read = slot_tag_read | ({6{check_slot[i]}} & slot_tag[i]);
-      slot_present  = slot_present | (check_slot[i] & slot_complete[i] & ~slot_bad[i]);
+      slot_present  = slot_present | (check_slot[i] & slot_ready[i] & ~slot_bad[i]);
     end
   end
 
