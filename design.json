@@ -81,7 +81,11 @@
       "+test=settings",
       "+test=run_toggle",
       "+test=registers",
-      "+test=tag_lanes"
+      "+test=tag_lanes",
+      "+test=map_reset",
+      "+test=lone_start",
+      "+test=run_restart",
+      "+test=double_confirm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -214,15 +214,18 @@ module tcc_tb;
   int seq_taken [$];       // edge of the confirming start
   logic seq_last_valid;
   logic [5:0] seq_last_tag;
+  int seq_last_edge;
   logic seq_first_valid;   // first crossing taken since the core reset or RUN start
   logic [5:0] seq_first_tag;
   int seq_first_edge;
-  logic candidate_valid;   // start that no second lane has confirmed yet
-  logic [5:0] candidate_tag;
-  int candidate_edge;
+  logic held_valid [8];    // each energy lane's start that no other lane has confirmed yet
+  logic [5:0] held_tag [8];
+  int held_edge [8];
   logic dropped_valid;
   logic [5:0] dropped_tag;
+  int dropped_edge;
   logic [5:0] starts [$];  // energy lane starts of the current edge
+  int start_lanes [$];     // their lanes
   int lanes_stopping_until; // RUN cleared: lane counts up to here are not determined
   logic lanes_stopping;
   logic seq_due_valid;
@@ -283,6 +286,9 @@ module tcc_tb;
   logic [31:0] shadow [int];
   logic [255:0] map_model [64];
   logic map_known [64];
+  logic [255:0] map_before [64];   // entry before its last commit
+  logic map_before_known [64];
+  logic map_open [64];             // commit cut by a configuration reset: before or after it, whole
   logic [255:0] staging_model;
   logic staging_known;
   int map_state;           // 0 idle, 1 busy, 2 not determined
@@ -651,9 +657,11 @@ module tcc_tb;
   function automatic void sequencer_clear();
     seq_last_valid = 0;
     seq_first_valid = 0;
-    candidate_valid = 0;
     dropped_valid = 0;
+    for (int lane = 0; lane < 8; lane++)
+      held_valid[lane] = 0;
     starts.delete();
+    start_lanes.delete();
   endfunction
 
   function automatic void model_core_reset(input int at);
@@ -695,9 +703,12 @@ module tcc_tb;
   // Lanes start unframed, with empty slot tables. A lane that is idle must
   // stay idle for three edges, and a lane in mid-crossing must not start one
   // in the window, because the edge at which the block wakes up is not exact.
-  function automatic void lanes_activate(input int at, input int window_start);
-    if (read_crossing >= 0 || seq_tag.size() > 0)
-      report("bench: RUN set again before the crossings taken were read");
+  // Only a crossing that starts in the first 'early' edges of the window is
+  // let through: the lanes see RUN set after its word 0, so it is never taken
+  // and they drop the rest of it.
+  function automatic void lanes_activate(input int at, input int window_start, input int early);
+    if (read_crossing >= 0)
+      report("bench: RUN set again while a crossing is read");
     sequencer_clear();
     lanes_stopping = 0;
     for (int lane = 0; lane < 16; lane++) begin
@@ -713,7 +724,7 @@ module tcc_tb;
       tag_incoming[lane].delete();
       slots_clear(lane);
       if (raw_valid[lane]) begin
-        if (raw_change_edge[lane] >= window_start)
+        if (raw_change_edge[lane] >= window_start + early)
           report($sformatf("bench: lane %0d starts a crossing inside the wake-up window", lane));
         lane_seen_valid[lane] = 1;
         lane_seen_tag[lane] = raw_tag[lane];
@@ -736,6 +747,10 @@ module tcc_tb;
     end
     lanes_stopping = 0;
   endfunction
+
+  // The window opens at the edge before the B response of a RUN write, and the
+  // lanes see RUN set one or two edges after that response.
+  localparam int RUN_EARLY = 3;
 
   function automatic void model_run_change(input logic value, input int window_start, input int settle);
     note($sformatf("RUN %0d written, window %0d to %0d", value, window_start, settle));
@@ -968,18 +983,34 @@ module tcc_tb;
   endfunction
 
   // MODEL: SEQUENCER
-  function automatic void take_crossing(input logic [5:0] tag, input int first_edge, input int at);
-    int due;
+  localparam int HOLD_EDGES = 8;    // a lone start confirms up to this many edges after its own
+  localparam int TAG_MEMORY = 32;   // edges for which a taken or dropped tag is not taken again
+
+  function automatic logic tag_remembered(input logic [5:0] tag, input int at);
+    return seq_last_valid && tag == seq_last_tag && at - seq_last_edge <= TAG_MEMORY ||
+           dropped_valid && tag == dropped_tag && at - dropped_edge <= TAG_MEMORY;
+  endfunction
+
+  function automatic void drop_crossing(input logic [5:0] tag, input int at, input logic remember);
     if (debug_level > 0)
-      $display("DEBUG take tag %0d first %0d at %0d run %0d", tag, first_edge, at, run_model);
-    if (!run_model)
-      return;
-    due = first_edge + int'(shadow[A_READ_LATENCY][7:0]);
-    if (seq_due_valid && due - seq_last_due < 22 || seq_tag.size() >= 8) begin
-      counter_increment(C_DROPPED, at);
+      $display("DEBUG drop tag %0d at %0d", tag, at);
+    counter_increment(C_DROPPED, at);
+    if (remember) begin
       dropped_valid = 1;
       dropped_tag = tag;
-      return;
+      dropped_edge = at;
+    end
+  endfunction
+
+  // The read is due READ_LATENCY edges after the confirming start, and seven at least
+  function automatic logic take_crossing(input logic [5:0] tag, input int at);
+    int due;
+    if (debug_level > 0)
+      $display("DEBUG take tag %0d at %0d run %0d", tag, at, run_model);
+    due = at + (shadow[A_READ_LATENCY][7:0] > 7 ? int'(shadow[A_READ_LATENCY][7:0]) : 7);
+    if (seq_due_valid && due - seq_last_due < 22 || seq_tag.size() >= 8) begin
+      drop_crossing(tag, at, 1);
+      return 0;
     end
     dropped_valid = 0;
     seq_tag.push_back(tag);
@@ -987,6 +1018,7 @@ module tcc_tb;
     seq_taken.push_back(at);
     seq_last_valid = 1;
     seq_last_tag = tag;
+    seq_last_edge = at;
     seq_due_valid = 1;
     seq_last_due = due;
     if (!seq_first_valid) begin
@@ -994,43 +1026,63 @@ module tcc_tb;
       seq_first_tag = tag;
       seq_first_edge = at;
     end
+    return 1;
   endfunction
 
-  // Two starts of one tag take a crossing, in one edge or within eight
+  // A tag is confirmed by two lanes that start it at this edge, or by one
+  // that starts it here and another that holds a start of it. Of several
+  // confirmed at one edge, the one with the lowest starting lane is taken and
+  // the others are dropped.
   function automatic void sequencer_edge(input int at);
-    logic [5:0] lone [$];
-    if (candidate_valid && at - candidate_edge > 8)
-      candidate_valid = 0;
-    while (starts.size() > 0) begin
-      logic [5:0] tag;
-      int same;
-      tag = starts.pop_front();
-      same = 1;
-      for (int i = starts.size() - 1; i >= 0; i--)
-        if (starts[i] == tag) begin
-          starts.delete(i);
-          same++;
-        end
-      if (seq_last_valid && tag == seq_last_tag || dropped_valid && tag == dropped_tag)
-        continue;
-      if (candidate_valid && candidate_tag == tag) begin
-        candidate_valid = 0;
-        take_crossing(tag, candidate_edge, at);
-      end else if (same >= 2)
-        take_crossing(tag, at, at);
-      else
-        lone.push_back(tag);
+    logic [7:0] start_valid;
+    logic [5:0] start_tag [8];
+    logic [5:0] confirmed [$];
+    logic taken;
+
+    start_valid = '0;
+    foreach (starts[i]) begin
+      start_valid[start_lanes[i]] = 1;
+      start_tag[start_lanes[i]] = starts[i];
+    end
+    starts.delete();
+    start_lanes.delete();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (held_valid[lane] && at - held_edge[lane] > HOLD_EDGES)
+        held_valid[lane] = 0;
+      if (start_valid[lane] && tag_remembered(start_tag[lane], at))
+        start_valid[lane] = 0;
     end
 
-    // one start is remembered: the oldest, or one that follows the last taken
-    foreach (lone[i]) begin
-      if (seq_last_valid && lone[i] == seq_last_tag)
+    // confirmations in the order of their lowest starting lane
+    for (int lane = 0; lane < 8; lane++) begin
+      int support;
+      if (!start_valid[lane] || start_tag[lane] inside {confirmed})
         continue;
-      if (!candidate_valid || seq_last_valid && lone[i] == seq_last_tag + 6'd1 && candidate_tag != seq_last_tag + 6'd1) begin
-        candidate_valid = 1;
-        candidate_tag = lone[i];
-        candidate_edge = at;
+      support = 0;
+      for (int other = 0; other < 8; other++)
+        if (start_valid[other] && start_tag[other] == start_tag[lane] ||
+            held_valid[other] && held_tag[other] == start_tag[lane])
+          support++;
+      if (support >= 2)
+        confirmed.push_back(start_tag[lane]);
+    end
+    if (run_model)
+      foreach (confirmed[i]) begin
+        if (i == 0)
+          taken = take_crossing(confirmed[i], at);
+        else
+          drop_crossing(confirmed[i], at, i == 1 && taken);
       end
+
+    // a newer start replaces the lane's held one
+    for (int lane = 0; lane < 8; lane++) begin
+      if (start_valid[lane]) begin
+        held_valid[lane] = 1;
+        held_tag[lane] = start_tag[lane];
+        held_edge[lane] = at;
+      end
+      if (held_valid[lane] && held_tag[lane] inside {confirmed})
+        held_valid[lane] = 0;
     end
   endfunction
 
@@ -1412,14 +1464,14 @@ module tcc_tb;
     // RUN change settles
     if (run_pending && at == run_pending_edge) begin
       run_pending = 0;
-      if (last_energy_start_edge >= run_window_start)
+      if (last_energy_start_edge >= run_window_start + (run_pending_value ? RUN_EARLY : 0))
         report("bench: a crossing starts inside a RUN change window");
       run_model = run_pending_value;
       if (run_model && !core_reset_model && at >= core_active_from)
-        lanes_activate(at, run_window_start);
+        lanes_activate(at, run_window_start, RUN_EARLY);
     end
     if (!core_reset_model && at == core_active_from && run_model)
-      lanes_activate(at, at - 3);
+      lanes_activate(at, at - 3, 0);
 
     // RUN cleared: the lanes stop once every crossing taken is read and built
     if (!run_model && !run_pending && lane_active[0] && !lanes_stopping && read_crossing < 0 && seq_tag.size() == 0) begin
@@ -1432,8 +1484,13 @@ module tcc_tb;
     // links
     for (int lane = 8; lane < 16; lane++)
       tag_lane_admit(lane, at);
-    for (int lane = 0; lane < 8; lane++)
+    for (int lane = 0; lane < 8; lane++) begin
+      int start_count;
+      start_count = starts.size();
       frame_lane(lane, at, energy_valid[lane], {16'd0, energy_data[40*lane +: 40]});
+      if (starts.size() > start_count)
+        start_lanes.push_back(lane);
+    end
     sequencer_edge(at);
     for (int lane = 0; lane < 8; lane++)
       frame_lane(8 + lane, at, tag_valid[lane], tag_data[56*lane +: 56]);
@@ -1681,6 +1738,8 @@ module tcc_tb;
         for (int i = 0; i < 8; i++)
           shadow[A_MAP_DATA + 12'(4*i)] = staging_model[32*i +: 32];
       end else begin
+        map_before[entry] = map_model[entry];
+        map_before_known[entry] = map_known[entry];
         map_model[entry] = staging_model;
         map_known[entry] = staging_known;
         map_pending_entry = entry;
@@ -1990,10 +2049,15 @@ module tcc_tb;
     daq_rst_n = 1;
   endtask
 
-  // cfg registers return to reset values
+  // cfg registers return to reset values, and a commit still pending is
+  // either carried out or dropped
   function automatic void model_cfg_reset(input int at);
     logic run_before;
     run_before = shadow[A_CTRL][0];
+    if (map_pending_entry >= 0 && map_state != 0) begin
+      map_open[map_pending_entry] = 1;
+      map_known[map_pending_entry] = 0;
+    end
     reset_shadow();
     map_pending_entry = -1;
     settings_changed(at, at + 6);
@@ -2755,6 +2819,243 @@ module tcc_tb;
     end
   endtask
 
+  // One crossing whose earliest energy word 0 arrives at edge 'base'
+  task automatic send_crossing(input int number, input int base);
+    if (traffic_remaining > 0 || base < edge_number + 3)
+      report($sformatf("bench: crossing %0d cannot be sent at edge %0d", number, base));
+    traffic_number = number;
+    traffic_base = base;
+    traffic_first_base = base;
+    traffic_pattern = 0;
+    traffic_remaining = 1;
+  endtask
+
+  // MAP COMMIT CUT BY A CONFIGURATION RESET
+  // The commit of entry k is written while a crossing is read at edges r to
+  // r + 21, so it waits for the gap after the reads. With 'core_after' = 0 a
+  // configuration reset alone falls just before edge r + 'fall'. Otherwise a
+  // core reset falls 'core_after' edges after the commit's B response, and the
+  // configuration reset 'fall' edges into it, while cfg_clk is stopped.
+  // Either way the entry must read back whole, old or new.
+  task automatic commit_cut(input int round, input int fall, input int core_after, input int shift);
+    settings_t value;
+    logic [255:0] old_value;
+    logic [255:0] new_value;
+    logic [255:0] seen;
+    logic [31:0] data;
+    int entry;
+    int read_edge;
+    int rises;
+    value = default_settings();
+    entry = 22 + round % 10;
+    for (int i = 0; i < 8; i++) begin
+      old_value[32*i +: 32] = rng_next(rng_params) | 32'h1;
+      new_value[32*i +: 32] = rng_next(rng_params) | 32'h2;
+    end
+    map_write_entry(entry, old_value);
+    stage_map(new_value);
+    send_crossing(3 * round, edge_number + 12 + shift);
+    read_edge = traffic_base + 40;
+    wait_until_edge(read_edge + 3);
+    axi_write(A_MAP_CTRL, 32'(entry));
+    if (axi_last_b_edge < read_edge || axi_last_b_edge > read_edge + 16)
+      report($sformatf("bench: commit response at edge %0d, reads from %0d", axi_last_b_edge, read_edge));
+
+    if (core_after == 0) begin
+      wait_until_edge(read_edge + fall);
+      cfg_reset_until(16);
+    end else begin
+      wait_until_edge(axi_last_b_edge + core_after);
+      core_rst_n = 0;
+      core_wait(fall);
+      cfg_rst_n = 0;
+      core_wait(24 - fall);
+      core_rst_n = 1;
+      rises = cfg_rise_count;
+      while (cfg_rise_count - rises < 17)
+        @(drive_event);
+      cfg_rst_n = 1;
+      poll_daq_ready();
+    end
+
+    configure(value, 40, 1);
+    axi_write(A_CTRL, 32'd1);
+    axi_write(A_MAP_CTRL, 32'h100 | 32'(entry));
+    poll_map_idle();
+    for (int i = 0; i < 8; i++) begin
+      axi_read(A_MAP_DATA + 12'(4*i), data);
+      seen[32*i +: 32] = data;
+    end
+    if (seen != old_value && seen != new_value)
+      report($sformatf("map entry %0d after a %s reset at %0d: %064h, expected %064h or %064h", entry,
+                       core_after == 0 ? "configuration" : "core and configuration", fall, seen, old_value, new_value));
+    else
+      note($sformatf("map entry %0d after the reset: %s", entry, seen == new_value ? "new" : "old"));
+    map_model[entry] = seen;
+    map_known[entry] = 1;
+    map_open[entry] = 0;
+  endtask
+
+  task automatic test_map_reset();
+    settings_t value;
+    energy_skew = '{0, 0, 0, 0, 0, 0, 0, 0};
+    tag_delay = '{5, 7, 9, 11, 13, 15, 6, 8};
+    value = default_settings();
+    bring_up(value, 40, 1, 0);
+
+    // configuration reset alone, falling around the commit, on both cfg_clk phases
+    for (int fall = 19; fall <= 25; fall++)
+      for (int shift = 0; shift < 2; shift++)
+        commit_cut(2 * (fall - 19) + shift, fall, 0, shift);
+
+    // core reset one or two edges after the response, configuration reset inside it
+    commit_cut(14, 0, 1, 0);
+    commit_cut(15, 1, 2, 1);
+    commit_cut(16, 3, 1, 0);
+    commit_cut(17, 5, 2, 1);
+    commit_cut(18, 8, 1, 1);
+    commit_cut(19, 12, 2, 0);
+    finish_checks();
+  endtask
+
+  // LONE STARTS
+  // Energy link 3 alone delivers word 0 six edges before the others, so every
+  // read rests on the others' word 0. A corrupted tag or a missing crossing on
+  // link 3 must not move the schedule: the next crossing is read as usual.
+  // After a RUN start and after a silence, link 0's corrupted word 0 comes
+  // first and the others follow one edge apart, and the crossing is taken
+  // when the second of them arrives.
+  task automatic test_lone_start();
+    settings_t value;
+    int first;
+    energy_skew = '{6, 6, 6, 0, 6, 6, 6, 6};
+    tag_delay = '{27, 30, 33, 27, 30, 33, 27, 36};
+    value = default_settings();
+    bring_up(value, 60, 2, 0);
+    traffic_number = 10;
+    faults.push_back('{13, 3, F_TAG0, 0, 20});
+    faults.push_back('{17, 3, F_LOST, 0, 0});
+    faults.push_back('{20, 3, F_TAG0, 0, 41});
+    start_traffic(14, 20);
+    periodic_l1a(traffic_first_base + 200, traffic_first_base + 14 * 26, 83);
+    finish_checks();
+
+    axi_write(A_CTRL, 32'd0);
+    core_wait(40);
+    energy_skew = '{0, 1, 2, 3, 4, 5, 6, 7};
+    tag_delay = '{27, 28, 29, 30, 31, 32, 33, 34};
+    axi_write(A_CTRL, 32'd1);
+    core_wait(30);
+    first = 40;
+    traffic_number = first;
+    faults.push_back('{first, 0, F_TAG0, 0, 20});
+    start_traffic(4, 20);
+    finish_checks();
+
+    // five crossings of silence
+    core_wait(5 * 26);
+    traffic_number = first + 10;
+    faults.push_back('{first + 10, 0, F_TAG0, 0, 33});
+    start_traffic(4, 20);
+    finish_checks();
+    if (crossing_count != 14 + 8)
+      report($sformatf("%0d crossings read, 22 sent", crossing_count));
+  endtask
+
+  // RUN SET AGAIN IN A DRAIN
+  // RUN is cleared after a crossing is taken, and set again before it is
+  // read, while the links still frame for the drain. Word 0 of the next
+  // crossing arrives one edge before the B response of that write, or at its
+  // edge. The links must not frame it, so nothing of it is read, and the
+  // crossing after it is the first. The crossing taken before is still read,
+  // from the slot tables that the RUN start cleared.
+  task automatic run_restart_round(input int number, input int lead);
+    int base;
+    int start;
+    int response;
+    int word0;
+    base = edge_number + 20;
+    send_crossing(number, base);
+    wait_until_edge(base + 4);
+    cfg_wait();
+    start = edge_number;
+    axi_write(A_CTRL, 32'd0);
+    response = axi_last_b_offer - start;
+
+    // the write starts at a cfg_clk_out rise, one or two edges after the wait
+    word0 = base + 30 + lead;
+    send_crossing(number + 1, word0);
+    wait_until_edge(word0 - response);
+    cfg_wait();
+    axi_write(A_CTRL, 32'd1);
+    note($sformatf("RUN set: response at %0d, word 0 at %0d", axi_last_b_offer, word0));
+    if (axi_last_b_offer - word0 < 0 || axi_last_b_offer - word0 > 1)
+      report($sformatf("bench: RUN response at edge %0d, word 0 at %0d", axi_last_b_offer, word0));
+    wait_traffic_done();
+    send_crossing(number + 2, edge_number + 8);
+    wait_traffic_done();
+    core_wait(120);
+    if (!seq_first_valid || seq_first_tag != 6'(number + 2))
+      report($sformatf("bench: first crossing after the restart has tag %0d", seq_first_tag));
+  endtask
+
+  task automatic test_run_restart();
+    settings_t value;
+    int read_before;
+    energy_skew = '{0, 0, 0, 0, 0, 0, 0, 0};
+    tag_delay = '{9, 10, 11, 12, 13, 14, 15, 17};
+    value = default_settings();
+    bring_up(value, 40, 1, 0);
+    traffic_number = 4;
+    start_traffic(4, 20);
+    wait_traffic_done();
+    core_wait(80);
+    read_before = crossing_total;
+    run_restart_round(10, 0);
+    run_restart_round(20, 1);
+    run_restart_round(30, 0);
+    run_restart_round(40, 1);
+    if (crossing_total - read_before != 8)
+      report($sformatf("%0d crossings read in the restarts, 8 expected", crossing_total - read_before));
+    finish_checks();
+  endtask
+
+  // TWO CROSSINGS CONFIRMED AT ONE EDGE
+  // Links 0 and 1 carry a false word-0 tag and links 2 to 7 the true one, all
+  // at one edge: the false crossing has the lowest lane and is taken, and the
+  // true one is dropped and counted. Then link 0 leads by two edges, and links
+  // 6 and 7 pair on a false tag at the edge at which the others confirm the
+  // true one: the true one is taken and the false one counted.
+  task automatic test_double_confirm();
+    settings_t value;
+    energy_skew = '{0, 0, 0, 0, 0, 0, 0, 0};
+    tag_delay = '{27, 28, 29, 30, 31, 32, 33, 34};
+    value = default_settings();
+    bring_up(value, 60, 2, 0);
+    traffic_number = 8;
+    faults.push_back('{11, 0, F_TAG0, 0, 20});
+    faults.push_back('{11, 1, F_TAG0, 0, 20});
+    start_traffic(8, 20);
+    periodic_l1a(traffic_first_base + 150, traffic_first_base + 8 * 26, 80);
+    finish_checks();
+    if (counter_value[C_DROPPED] != 1)
+      report($sformatf("bench: %0d crossings dropped, one expected", counter_value[C_DROPPED]));
+
+    axi_write(A_CTRL, 32'd0);
+    core_wait(40);
+    energy_skew = '{0, 2, 2, 2, 2, 2, 2, 2};
+    axi_write(A_CTRL, 32'd1);
+    core_wait(30);
+    traffic_number = 30;
+    faults.push_back('{33, 6, F_TAG0, 0, 20});
+    faults.push_back('{33, 7, F_TAG0, 0, 20});
+    start_traffic(8, 20);
+    periodic_l1a(traffic_first_base + 150, traffic_first_base + 8 * 26, 80);
+    finish_checks();
+    if (counter_value[C_DROPPED] != 2)
+      report($sformatf("bench: %0d crossings dropped, two expected", counter_value[C_DROPPED]));
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] pattern;
@@ -3253,10 +3554,7 @@ module tcc_tb;
     bvalid_rise_edge = 0;
     lanes_stopping = 0;
     lanes_stopping_until = 0;
-    seq_last_valid = 0;
-    seq_first_valid = 0;
-    candidate_valid = 0;
-    dropped_valid = 0;
+    sequencer_clear();
     last_scheduled_l1a = -1000;
     daq_word_index = -1;
     daq_reset_seen = 0;
@@ -3306,6 +3604,7 @@ module tcc_tb;
     for (int i = 0; i < 64; i++) begin
       map_model[i] = '0;
       map_known[i] = 0;
+      map_open[i] = 0;
     end
     for (int i = 0; i < COUNTERS; i++) begin
       counter_set(i, 0, 0);
@@ -3340,6 +3639,10 @@ module tcc_tb;
       "registers": test_registers();
       "late_first_word": test_late_first_word();
       "tag_lanes": test_tag_lanes();
+      "map_reset": test_map_reset();
+      "lone_start": test_lone_start();
+      "run_restart": test_run_restart();
+      "double_confirm": test_double_confirm();
       "margins": ;
       default: report($sformatf("unknown test %s", test_name));
     endcase
