@@ -25,5 +25,5 @@ kit=("$out/seq_cells.v" "$cells"/asap7sc7p5t_{AO_RVT_TT_201020,OA_RVT_TT_201020,
 
 iverilog -g2012 -o "$out/xcheck.vvp" -s tcc_reset_x_tb "$root/scripts/xcheck/tcc_reset_x_tb.sv" \
   "${design[@]}" "${models[@]}" "${kit[@]}" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "XCHECK FAIL: build"; exit 1; }
-timeout 600 vvp -n "$out/xcheck.vvp" ${XCHECK_PLUSARGS:-} | tee "$out/run.log" | tail -8
+timeout 600 vvp -n "$out/xcheck.vvp" +map="$root/tests/cases/map_interleaved.hex" ${XCHECK_PLUSARGS:-} | tee "$out/run.log" | tail -8
 grep -q "^XCHECK PASS" "$out/run.log"

@@ -54,11 +54,118 @@ module tcc_reset_x_tb;
   // scan_out shows the last flop of each chain in a netlist, often a data
   // register without reset, so it is left out
 
-  // STIMULUS
+  // AXI MASTER
   int unsigned errors = 0;
   int unsigned checked = 0;
+  int unsigned stalls = 0;
+  int unsigned misses = 0;
   logic checking = 1'b0;
   logic skip_reset;
+
+  // A handshake that never completes is counted once and abandoned, so that
+  // an unknown ready or valid cannot hang the run.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    int guard;
+    logic aw_done, w_done;
+    @(posedge cfg_clk_out);
+    #0.1;
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    guard = 0;
+    while (!(aw_done && w_done) && guard < 50) begin
+      @(posedge cfg_clk_out);
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        w_done = 1'b1;
+      #0.1;
+      s_axi_awvalid = !aw_done;
+      s_axi_wvalid = !w_done;
+      guard++;
+    end
+    while (s_axi_bvalid !== 1'b1 && guard < 50) begin
+      @(posedge cfg_clk_out);
+      guard++;
+    end
+    @(posedge cfg_clk_out);
+    #0.1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (guard >= 50)
+      stalls++;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    int guard;
+    @(posedge cfg_clk_out);
+    #0.1;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    guard = 0;
+    do begin
+      @(posedge cfg_clk_out);
+      guard++;
+    end while (s_axi_arready !== 1'b1 && guard < 50);
+    #0.1;
+    s_axi_arvalid = 1'b0;
+    while (s_axi_rvalid !== 1'b1 && guard < 50) begin
+      @(posedge cfg_clk_out);
+      guard++;
+    end
+    data = s_axi_rdata;
+    @(posedge cfg_clk_out);
+    if (guard >= 50)
+      stalls++;
+  endtask
+
+  // LINKS AND L1As
+  // Crossings 26 cycles apart from the traffic start, energy word 0 at the
+  // start of each, tag word 0 ten cycles later; an L1A every 97 cycles.
+  localparam int CROSSINGS = 12;
+  localparam int TAG_LAG = 10;
+  int traffic_cycle = -1;
+
+  function automatic logic [39:0] energy_word(input int number, input int lane, input int k);
+    logic [31:0] mix;
+    mix = 32'(number * 7919 + lane * 104729 + k * 1299709) ^ 32'h5A3C_96E1;
+    return {6'(number + 5), 4'd0, mix[25:13], 4'd0, mix[12:0]};
+  endfunction
+
+  function automatic logic [55:0] tag_word(input int number, input int lane, input int k);
+    logic [31:0] mix;
+    mix = 32'(number * 6007 + lane * 15485863 + k * 49979687) ^ 32'hC3A5_0F1E;
+    return {6'(number + 5), mix[24:0], mix[31:7]};
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (traffic_cycle >= 0) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        int e_number, e_k, t_number, t_k;
+        e_number = traffic_cycle / 26;
+        e_k = traffic_cycle % 26;
+        t_number = (traffic_cycle - TAG_LAG) / 26;
+        t_k = (traffic_cycle - TAG_LAG) % 26;
+        energy_valid[lane] = e_number < CROSSINGS && e_k < 22;
+        energy_data[40*lane +: 40] = energy_valid[lane] ? energy_word(e_number, lane, e_k) : '0;
+        tag_valid[lane] = traffic_cycle >= TAG_LAG && t_number < CROSSINGS && t_k < 22;
+        tag_data[56*lane +: 56] = tag_valid[lane] ? tag_word(t_number, lane, t_k) : '0;
+      end
+      l1a = traffic_cycle >= 150 && traffic_cycle % 97 == 0;
+      traffic_cycle++;
+    end
+  end
+
+  // STIMULUS
+  logic [255:0] map_entries [0:31];
+  string map_path;
+  logic [31:0] data;
 
   initial begin
     skip_reset = $test$plusargs("noreset");
@@ -94,13 +201,46 @@ module tcc_reset_x_tb;
     repeat (16) @(posedge core_clk);
     checking = 1'b1;
     repeat (400) @(posedge core_clk);
+
+    // an ordinary run: settings, the interleaved map in bank 0, RUN, traffic and L1As
+    if (!$value$plusargs("map=%s", map_path)) begin
+      $display("XCHECK FAIL: no +map file given");
+      $finish;
+    end
+    for (int i = 0; i < 32; i++)
+      map_entries[i] = 'x;
+    $readmemh(map_path, map_entries);
+    axi_write(12'h00C, 32'd40);
+    axi_write(12'h010, 32'h0000_00C3);
+    for (int entry = 0; entry < 22; entry++) begin
+      if ($isunknown(map_entries[entry])) begin
+        $display("XCHECK FAIL: map entry %0d missing from %s", entry, map_path);
+        $finish;
+      end
+      for (int i = 0; i < 8; i++)
+        axi_write(12'h040 + 12'(4*i), map_entries[entry][32*i +: 32]);
+      axi_write(12'h030, 32'(entry));
+      do
+        axi_read(12'h030, data);
+      while (data[31] === 1'b1);
+    end
+    axi_write(12'h004, 32'd1);
+    repeat (20) @(posedge core_clk);
+    traffic_cycle = 0;
+    repeat (CROSSINGS * 26 + 600) @(posedge core_clk);
+    traffic_cycle = -1;
+    axi_read(12'h080, data);
+    $display("CROSSINGS read %0d of %0d sent", data, CROSSINGS);
+    if (data !== 32'(CROSSINGS))
+      misses++;
+    axi_read(12'h084, data);
+    $display("L1A_ACCEPTED read %0d", data);
     checking = 1'b0;
-    if (checked == 0)
-      errors++;
-    if (errors == 0)
+    if (errors == 0 && checked != 0 && stalls == 0 && misses == 0)
       $display("XCHECK PASS: %0d edges checked, no unknown output", checked);
     else
-      $display("XCHECK FAIL: %0d edges with an unknown output", errors);
+      $display("XCHECK FAIL: %0d edges with an unknown output, %0d stalled transfers, %0d counts wrong", errors, stalls,
+               misses);
     $finish;
   end
 
