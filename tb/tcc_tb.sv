@@ -124,6 +124,8 @@ module tcc_tb;
   localparam int F_EXTRA = 6;      // a 23rd word
   localparam int F_TAG0 = 7;       // word 0 alone carries tag + param
   localparam int F_MID_TAG = 8;    // word k alone carries tag + param
+  localparam int F_SHIFT = 9;      // word k missing, the later words one edge early
+  localparam int F_TWICE = 10;     // word k sent twice, the later words one edge late
 
   typedef struct packed {
     int crossing;
@@ -163,11 +165,14 @@ module tcc_tb;
   logic lane_gap_mark [16];
   int lane_idle [16];
   logic lane_bad [16];      // 23rd word seen, already counted
+  int lane_full_edge [16];  // edge of the 22nd word of the open crossing
+  logic late_reached = 0;      // read pointer has reached the first crossing taken
+  logic late_window_over = 0;
   logic lane_seen_valid [16];
   logic [5:0] lane_seen_tag [16];
   int lane_guard [16];
   logic [5:0] slot_tag [16][8];
-  int slot_state [16][8];   // 0 empty, 1 good, 2 bad
+  int slot_state [16][8];   // 0 empty, 1 good, 2 bad, 3 open and not yet known complete
   int slot_change [16][8];  // first read edge that sees the present slot entry
   logic [5:0] slot_tag_before [16][8];
   int slot_state_before [16][8];
@@ -501,11 +506,13 @@ module tcc_tb;
         if (faults[i].crossing == number && faults[i].lane == lane)
           fault = faults[i];
       at = base + (lane < 8 ? energy_skew[lane] : tag_delay[lane - 8]);
-      planned_short[lane][tag] = fault.kind == F_DROP;
+      planned_short[lane][tag] = fault.kind == F_DROP || fault.kind == F_SHIFT || fault.kind == F_TWICE;
       if (fault.kind == F_LOST)
         continue;
       for (int k = 0; k < 22; k++) begin
         link_word_t item;
+        if (fault.kind == F_SHIFT && k == fault.k)
+          continue;
         if ((fault.kind == F_IDLE && k == fault.k) || (fault.kind == F_PAUSE && k == fault.k))
           at += (fault.kind == F_IDLE) ? 1 : 3;
         item.at = at;
@@ -519,6 +526,11 @@ module tcc_tb;
         if (!(fault.kind == F_DROP && k == fault.k))
           link_queue[lane].push_back(item);
         at++;
+        if (fault.kind == F_TWICE && k == fault.k) begin
+          item.at = at;
+          link_queue[lane].push_back(item);
+          at++;
+        end
       end
       if (fault.kind == F_EXTRA) begin
         link_word_t item;
@@ -748,6 +760,8 @@ module tcc_tb;
   endfunction
 
   // MODEL: FRAMING
+  localparam int LATE_IDLE_LIMIT = 32;
+  localparam int READ_MARGIN = 23;    // word 0 of a link to its first read
   function automatic void count_lane_error(input int lane, input int at);
     if (debug_level > 1)
       $display("DEBUG lane %0d error at %0d%s", lane, at, lanes_stopping ? " (open)" : "");
@@ -772,8 +786,23 @@ module tcc_tb;
   endfunction
 
   function automatic void mark_bad(input int lane, input int at);
-    if (slot_tag[lane][lane_tag[lane][2:0]] == lane_tag[lane] && slot_state[lane][lane_tag[lane][2:0]] == 1)
+    int s;
+    s = int'(lane_tag[lane][2:0]);
+    if (slot_tag[lane][s] == lane_tag[lane] && (slot_state[lane][s] == 1 || slot_state[lane][s] == 3))
       slot_set(lane, lane_tag[lane], 2, at);
+  endfunction
+
+  // A crossing is known complete at the edge after its 22nd word when that
+  // edge brings no further word of it: an idle cycle, or the next tag's word 0.
+  function automatic void check_complete(input int lane, input int at, input logic valid, input logic [5:0] tag);
+    int s;
+    if (!lane_open[lane] || lane_bad[lane] || lane_count[lane] != 22 || lane_full_edge[lane] != at - 1)
+      return;
+    if (valid && tag != lane_tag[lane] + 6'd1)
+      return;
+    s = int'(lane_tag[lane][2:0]);
+    if (slot_tag[lane][s] == lane_tag[lane] && slot_state[lane][s] == 3)
+      slot_set(lane, lane_tag[lane], 1, at);
   endfunction
 
   function automatic void close_crossing(input int lane, input int at);
@@ -823,12 +852,34 @@ module tcc_tb;
     return pointer >= 0 && (pointer - address + 1408) % 1408 >= 1 && (pointer - address + 1408) % 1408 <= 703;
   endfunction
 
-  // Late words count only for crossings 0 to 31 after the first one taken,
-  // from five edges after its confirming start on
+  // Late words count from five edges after the first crossing's confirming
+  // start on. Only those of crossings 0 to 31 after it count until the read
+  // pointer, having reached it, lies 32 to 63 crossings past it; from then on
+  // every late word counts.
+  function automatic void late_window_track(input int pointer);
+    logic [5:0] ahead;
+    if (!seq_first_valid) begin
+      late_reached = 0;
+      late_window_over = 0;
+      return;
+    end
+    if (pointer < 0)
+      return;
+    ahead = 6'(pointer / 22) - seq_first_tag;
+    if (ahead == 0)
+      late_reached = 1;
+    if (late_reached && ahead >= 32)
+      late_window_over = 1;
+  endfunction
+
   function automatic logic late_counted(input logic [5:0] tag, input int at);
     logic [5:0] ahead;
+    if (!seq_first_valid || at < seq_first_edge + 5)
+      return 0;
+    if (late_window_over)
+      return 1;
     ahead = tag - seq_first_tag;
-    return seq_first_valid && at >= seq_first_edge + 5 && ahead < 32;
+    return ahead < 32;
   endfunction
 
   // Tag lane admission at edge 'at'. The oldest waiting word leaves first,
@@ -841,6 +892,7 @@ module tcc_tb;
     logic waiting;
     pending_t item;
     pointer = read_pointer(at);
+    late_window_track(pointer);
     waiting = tag_fifo[lane].size() > 0;
     if (waiting) begin
       item = tag_fifo[lane][0];
@@ -876,6 +928,8 @@ module tcc_tb;
     item.word = word;
     item.admit = at + 2;
     lane_count[lane]++;
+    if (lane_count[lane] == 22)
+      lane_full_edge[lane] = at;
     if (lane < 8)
       buffer_write(lane, at + 2, item);
     else
@@ -889,7 +943,8 @@ module tcc_tb;
     lane_count[lane] = 0;
     lane_gap_mark[lane] = 0;
     lane_bad[lane] = 0;
-    slot_set(lane, tag, 1, at);
+    lane_full_edge[lane] = -1000;
+    slot_set(lane, tag, 3, at);
     store_word(lane, at, word, 0);
     if (lane < 8) begin
       last_energy_start_edge = at;
@@ -915,6 +970,7 @@ module tcc_tb;
 
     if (!lane_active[lane])
       return;
+    check_complete(lane, at, valid, tag);
     if (!valid) begin
       if (lane_idle[lane] < 1000)
         lane_idle[lane]++;
@@ -937,9 +993,10 @@ module tcc_tb;
       return;
     end
 
-    // after a gap of three, or after late words
+    // after a gap of three, or after late words; a repeated tag is late only
+    // while the link has been idle for fewer than LATE_IDLE_LIMIT cycles
     if (lane_idle[lane] >= 3 || !lane_open[lane]) begin
-      if (tag == lane_tag[lane])
+      if (tag == lane_tag[lane] && lane_idle[lane] < LATE_IDLE_LIMIT)
         count_lane_error(lane, at);
       else
         open_crossing(lane, at, tag, word);
@@ -2146,7 +2203,7 @@ module tcc_tb;
       if (energy_skew[lane] > latency)
         latency = energy_skew[lane];
     end
-    return latency + 4;
+    return latency + READ_MARGIN;
   endfunction
 
   function automatic settings_t default_settings();
@@ -2323,10 +2380,10 @@ module tcc_tb;
     tag_delay[(round + 4) % 8] = 27;
     tag_delay[(round + 1) % 8] = 40;
     tag_delay[(round + 2) % 8] = 53;
-    tag_delay[(round + 3) % 8] = 66;
-    tag_delay[(round + 5) % 8] = 79;
-    tag_delay[(round + 6) % 8] = 88;
-    tag_delay[(round + 7) % 8] = 99;
+    tag_delay[(round + 3) % 8] = 60;
+    tag_delay[(round + 5) % 8] = 66;
+    tag_delay[(round + 6) % 8] = 73;
+    tag_delay[(round + 7) % 8] = 80;
     axi_write(A_READ_LATENCY, 32'(latency_for_links()));
     axi_write(A_CTRL, 32'd1);
     core_wait(30);
@@ -2345,8 +2402,9 @@ module tcc_tb;
     // Tag links 0, 1, 3 and 7 arrive with their energy words. Energy link 0
     // alone starts at the base edge and the crossing is taken three edges
     // later, so the first crossing's tag words come before any is taken.
-    // Links 4 and 6 arrive four edges before their reads: one loses word 21
-    // and closes short during its read, the other gets a 23rd word there.
+    // Links 4 and 6 arrive READ_MARGIN edges before their reads: one loses
+    // word 21 and closes short during its read, the other gets a 23rd word
+    // there, and both crossings read as bad from the first step.
     energy_skew = '{0, 3, 3, 3, 4, 4, 5, 5};
     tag_delay = '{0, 1, 27, 0, 53, 27, 53, 2};
     value = default_settings();
@@ -2363,8 +2421,8 @@ module tcc_tb;
     axi_write(A_CTRL, 32'd0);
     core_wait(40);
     default_links();
-    tag_delay = '{0, 105, 79, 105, 53, 105, 79, 105};
-    axi_write(A_READ_LATENCY, 32'd124);
+    tag_delay = '{0, 101, 79, 101, 53, 101, 79, 101};
+    axi_write(A_READ_LATENCY, 32'(latency_for_links()));
     axi_write(A_CTRL, 32'd1);
     core_wait(30);
     first = traffic_number;
@@ -2890,10 +2948,11 @@ module tcc_tb;
     int due;
     int leads [6];
 
-    // link 2 alone is earliest, so it sets every first read; energy link 6
-    // lags 55 cycles and tag link 6 starts on time
-    energy_skew = '{1, 1, 0, 1, 1, 1, 55, 1};
-    tag_delay = '{27, 27, 27, 27, 27, 27, 53, 27};
+    // links 1 and 2 are earliest, so they set every first read; energy link 6
+    // and tag link 6 lag 35 cycles and are read exactly READ_MARGIN edges
+    // after their word 0
+    energy_skew = '{1, 0, 0, 1, 1, 1, 35, 1};
+    tag_delay = '{27, 27, 27, 27, 27, 27, 35, 27};
     value = default_settings();
     bring_up(value, 58, 2, 0);
     traffic_number = 20;
@@ -2901,8 +2960,9 @@ module tcc_tb;
     start_traffic(count, 20);
     wait_until_edge(traffic_first_base + 6 * 26);
 
-    // READ_LATENCY 57: energy link 6 is read two edges after its words
-    // arrive and must see the old entries; tag link 6 now arrives after its reads
+    // READ_LATENCY 57: energy link 6 is read one edge before its crossings
+    // are known complete, so each of them reads as bad at its first step;
+    // tag link 6 now arrives after its reads
     write_between_crossings(A_READ_LATENCY, 32'd57);
     tag_delay[6] = 61;
     leads = '{4, 3, 3, 2, 2, 1};
@@ -2955,18 +3015,19 @@ module tcc_tb;
   endtask
 
 
-  // The lost word shifts every later word of the link down by one entry, and
-  // the crossing is marked bad only when it closes. The run expects every
-  // strip of a short crossing to read as an error, as the framing rules say.
+  // The lost word shifts every later word of the link down by one entry. The
+  // crossing is never known complete, so every strip of it must read as an
+  // error, also those read before it closes short.
   task automatic test_late_first_word();
     settings_t value;
     default_links();
+    tag_delay = '{53, 79, 53, 105, 79, 79, 53, 105};
     value = default_settings();
     bring_up(value, latency_for_links(), 2, 0);
     strict_framing = 1;
     traffic_number = 10;
 
-    // tag links 3 and 7 arrive four edges before their reads, tag link 0 three crossings earlier
+    // tag links 3 and 7 arrive READ_MARGIN edges before their reads, tag link 0 two crossings earlier
     faults.push_back('{13, 11, F_DROP, 0, 0});
     faults.push_back('{15, 8, F_DROP, 0, 0});
     faults.push_back('{17, 15, F_DROP, 0, 0});
