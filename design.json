@@ -81,7 +81,10 @@
       "+test=settings",
       "+test=run_toggle",
       "+test=registers",
-      "+test=tag_lanes"
+      "+test=tag_lanes",
+      "+test=silence_wrap",
+      "+test=incomplete_crossings",
+      "+test=late_tag_count"
     ]
   },
   "spec": "doc/spec.rst",

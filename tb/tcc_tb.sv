@@ -2431,6 +2431,95 @@ module tcc_tb;
     finish_checks();
   endtask
 
+  // SILENCES OF A MULTIPLE OF 64 CROSSINGS
+  // The links fall silent for 63 and then 127 crossings, so the first crossing
+  // after each silence carries the tag of the last one before it. A silence of
+  // one crossing follows as a plain case. Every crossing sent must be read.
+  task automatic test_silence_wrap();
+    settings_t value;
+    int sent;
+    default_links();
+    for (int lane = 0; lane < 8; lane++)
+      tag_delay[lane] = 26;
+    value = default_settings();
+    bring_up(value, latency_for_links(), 2, 0);
+    traffic_number = 5;
+    for (int number = 6; number < 69; number++)
+      for (int lane = 0; lane < 16; lane++)
+        faults.push_back('{number, lane, F_LOST, 0, 0});
+    for (int number = 71; number < 198; number++)
+      for (int lane = 0; lane < 16; lane++)
+        faults.push_back('{number, lane, F_LOST, 0, 0});
+    for (int lane = 0; lane < 16; lane++)
+      faults.push_back('{200, lane, F_LOST, 0, 0});
+    sent = 1 + 2 + 2 + 2;
+    start_traffic(1 + 63 + 2 + 127 + 2 + 1 + 2, 20);
+    periodic_l1a(traffic_first_base + 300, traffic_first_base + 202 * 26, 401);
+    finish_checks();
+    if (crossing_count != sent)
+      report($sformatf("%0d crossings read, %0d sent", crossing_count, sent));
+  endtask
+
+  // WORDS LOST OR REPEATED WHILE THE CROSSING IS READ
+  // Energy link 7 and tag links 3 and 7 deliver word 0 exactly READ_MARGIN
+  // edges before its read, so their crossings are read while their words
+  // still arrive. Each faulty crossing must read as bad on its link from the
+  // first read step on, and the clean ones in between as good.
+  task automatic test_incomplete_crossings();
+    settings_t value;
+    int latency;
+    energy_skew = '{0, 0, 1, 2, 1, 0, 2, 37};
+    tag_delay = '{27, 30, 27, 37, 33, 27, 30, 37};
+    latency = latency_for_links();
+    value = default_settings();
+    value.fraction = 0;
+    bring_up(value, latency, 2, 0);
+    strict_framing = 1;
+    traffic_number = 50;
+
+    // energy link 7
+    faults.push_back('{52, 7, F_DROP, 0, 0});
+    faults.push_back('{54, 7, F_SHIFT, 9, 0});
+    faults.push_back('{56, 7, F_TWICE, 6, 0});
+    faults.push_back('{58, 7, F_SHIFT, 20, 0});
+
+    // tag links 3 and 7
+    faults.push_back('{53, 15, F_DROP, 0, 0});
+    faults.push_back('{55, 11, F_SHIFT, 12, 0});
+    faults.push_back('{57, 15, F_TWICE, 3, 0});
+    faults.push_back('{59, 11, F_TWICE, 20, 0});
+    faults.push_back('{61, 11, F_DROP, 0, 0});
+    faults.push_back('{61, 15, F_SHIFT, 1, 0});
+    start_traffic(14, 20);
+    periodic_l1a(traffic_first_base + 200, traffic_first_base + 14 * 26, 83);
+    finish_checks();
+    if (crossing_count != 14)
+      report($sformatf("%0d crossings read, 14 sent", crossing_count));
+  endtask
+
+  // LATE WORDS OF A TAG LINK BEHIND ITS READS
+  // Tag link 5 lags 30 edges behind its reads, so every word it sends is late,
+  // and each one belongs to a crossing that was read and must be counted.
+  task automatic test_late_tag_count();
+    settings_t value;
+    logic [31:0] data;
+    int count;
+    default_links();
+    for (int lane = 0; lane < 8; lane++)
+      tag_delay[lane] = 30;
+    value = default_settings();
+    bring_up(value, latency_for_links(), 2, 0);
+    tag_delay[5] = latency_for_links() + 30;
+    traffic_number = 20;
+    count = 130;
+    start_traffic(count, 20);
+    periodic_l1a(traffic_first_base + 300, traffic_first_base + count * 26, 157);
+    finish_checks();
+    axi_read(A_LANE_ERRORS + 12'(4 * 13), data);
+    if (data != 32'(22 * count))
+      report($sformatf("LANE_ERRORS13 = %0d, %0d late words sent", data, 22 * count));
+  endtask
+
   task automatic test_core_reset();
     settings_t value;
     int release_edge;
@@ -3401,6 +3490,9 @@ module tcc_tb;
       "registers": test_registers();
       "late_first_word": test_late_first_word();
       "tag_lanes": test_tag_lanes();
+      "silence_wrap": test_silence_wrap();
+      "incomplete_crossings": test_incomplete_crossings();
+      "late_tag_count": test_late_tag_count();
       "margins": ;
       default: report($sformatf("unknown test %s", test_name));
     endcase
