@@ -80,11 +80,11 @@
       "+test=l1a_rate +next=margins",
       "+test=settings",
       "+test=run_toggle",
-      "+test=registers",
-      "+test=tag_lanes",
       "+test=silence_wrap",
       "+test=incomplete_crossings",
-      "+test=late_tag_count"
+      "+test=late_tag_count",
+      "+test=registers",
+      "+test=tag_lanes"
     ]
   },
   "spec": "doc/spec.rst",

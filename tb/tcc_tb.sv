@@ -3487,12 +3487,12 @@ module tcc_tb;
       "l1a_rate": test_l1a_rate();
       "settings": test_settings();
       "run_toggle": test_run_toggle();
-      "registers": test_registers();
-      "late_first_word": test_late_first_word();
-      "tag_lanes": test_tag_lanes();
       "silence_wrap": test_silence_wrap();
       "incomplete_crossings": test_incomplete_crossings();
       "late_tag_count": test_late_tag_count();
+      "registers": test_registers();
+      "late_first_word": test_late_first_word();
+      "tag_lanes": test_tag_lanes();
       "margins": ;
       default: report($sformatf("unknown test %s", test_name));
     endcase
