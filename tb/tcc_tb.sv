@@ -126,6 +126,7 @@ module tcc_tb;
   localparam int F_MID_TAG = 8;    // word k alone carries tag + param
   localparam int F_SHIFT = 9;      // word k missing, the later words one edge early
   localparam int F_TWICE = 10;     // word k sent twice, the later words one edge late
+  localparam int F_REPEAT = 11;    // every word carries tag + param, word 0 after k idle cycles
 
   typedef struct packed {
     int crossing;
@@ -144,6 +145,7 @@ module tcc_tb;
   logic [31:0] rng_params;
   logic [31:0] rng_junk;
   int energy_skew [8];
+  int link_last_at [16];   // edge of the last word scheduled on each link
   int tag_delay [8];
   int traffic_remaining;
   int traffic_number;      // next crossing number (tag is its low six bits)
@@ -506,6 +508,8 @@ module tcc_tb;
         if (faults[i].crossing == number && faults[i].lane == lane)
           fault = faults[i];
       at = base + (lane < 8 ? energy_skew[lane] : tag_delay[lane - 8]);
+      if (fault.kind == F_REPEAT)
+        at = link_last_at[lane] + 1 + fault.k;
       planned_short[lane][tag] = fault.kind == F_DROP || fault.kind == F_SHIFT || fault.kind == F_TWICE;
       if (fault.kind == F_LOST)
         continue;
@@ -517,7 +521,8 @@ module tcc_tb;
           at += (fault.kind == F_IDLE) ? 1 : 3;
         item.at = at;
         word_tag = tag;
-        if (fault.kind == F_WRONG_TAG || (fault.kind == F_TAG0 && k == 0) || (fault.kind == F_MID_TAG && k == fault.k))
+        if (fault.kind == F_WRONG_TAG || fault.kind == F_REPEAT || (fault.kind == F_TAG0 && k == 0) ||
+            (fault.kind == F_MID_TAG && k == fault.k))
           word_tag = tag + 6'(fault.param);
         if (lane < 8)
           item.word = {16'd0, word_tag, words[lane][k][33:0]};
@@ -544,7 +549,9 @@ module tcc_tb;
         else
           item.word = {word_tag, extra_high[17:0], extra_low};
         link_queue[lane].push_back(item);
+        at++;
       end
+      link_last_at[lane] = at - 1;
     end
     traffic_number++;
     traffic_remaining--;
@@ -2438,6 +2445,7 @@ module tcc_tb;
   task automatic test_silence_wrap();
     settings_t value;
     int sent;
+    int first;
     default_links();
     for (int lane = 0; lane < 8; lane++)
       tag_delay[lane] = 26;
@@ -2455,6 +2463,22 @@ module tcc_tb;
     sent = 1 + 2 + 2 + 2;
     start_traffic(1 + 63 + 2 + 127 + 2 + 1 + 2, 20);
     periodic_l1a(traffic_first_base + 300, traffic_first_base + 202 * 26, 401);
+    finish_checks();
+    if (crossing_count != sent)
+      report($sformatf("%0d crossings read, %0d sent", crossing_count, sent));
+
+    // In a silence of three crossings, energy link 2 repeats the last tag
+    // after 31 idle cycles, which is late, and energy link 3 after 32, which
+    // opens a crossing that no other link starts
+    first = traffic_number;
+    for (int number = first + 1; number < first + 4; number++)
+      for (int lane = 0; lane < 16; lane++)
+        if (number != first + 2 || lane != 2 && lane != 3)
+          faults.push_back('{number, lane, F_LOST, 0, 0});
+    faults.push_back('{first + 2, 2, F_REPEAT, 31, 62});
+    faults.push_back('{first + 2, 3, F_REPEAT, 32, 62});
+    sent += 3;
+    start_traffic(6, 20);
     finish_checks();
     if (crossing_count != sent)
       report($sformatf("%0d crossings read, %0d sent", crossing_count, sent));
