@@ -80,6 +80,9 @@
       "+test=l1a_rate +next=margins",
       "+test=settings",
       "+test=run_toggle",
+      "+test=silence_wrap",
+      "+test=incomplete_crossings",
+      "+test=late_tag_count",
       "+test=registers",
       "+test=tag_lanes",
       "+test=map_reset",
