@@ -142,8 +142,9 @@ Each of the eight energy links and eight tag links carries one word a cycle
 when its valid bit is high. Global strip *n* (0 to 339, tower *n*/5) travels
 on link *n* mod 8 of both kinds, in slot *n*/8. Word *k* (0 to 21) of a
 crossing holds slots 2\ *k* (strip A) and 2\ *k*\ +1 (strip B). Word 21 of
-links 4 to 7 and strip B of every word 21 carry no strip; their contents
-are ignored.
+links 4 to 7 and strip B of every word 21 carry no strip. A map position
+that names one of them takes its bits as sent and checks them like a
+strip.
 
 .. list-table:: Energy word (40 bits)
    :header-rows: 1
@@ -178,6 +179,10 @@ are ignored.
    * - ``[55:50]``
      - crossing tag
 
+A tag that jumps between crossings is a link fault. The crossing is still
+framed, and its tag words are kept, or dropped and counted, by the rules
+of section Tag-link buffering.
+
 Crossing framing
 ~~~~~~~~~~~~~~~~
 
@@ -199,9 +204,11 @@ Each link is framed on its own:
   the crossing are dropped and counted, so a 23-word crossing adds two to
   the lane's count (one bad crossing, one dropped word).
 * A word that would start a crossing with the same tag as the crossing just
-  closed is a late word of that crossing: it is dropped and counted, and so
-  are the following words until the tag changes. After a closed crossing,
-  any other tag starts the next crossing.
+  closed is a late word of that crossing, as long as the link has been idle
+  for fewer than 32 cycles. It is dropped and counted, and so are the
+  following words until the tag changes. After a closed crossing any other
+  tag starts the next crossing, and after 32 or more idle cycles any tag
+  does.
 * A gap of one or two cycles inside a crossing marks every later word of
   that crossing as an error word.
 * A crossing that closes with a count other than 22 (short, or a word past
@@ -211,8 +218,13 @@ Each link is framed on its own:
   its words without counting them until it sees a tag change or a gap of
   three cycles; the word that follows is word 0 of its first crossing. A
   link therefore never starts in the middle of a crossing. The tag change or
-  gap must come after ``RUN`` is seen set; a word in the cycle in which
-  ``RUN`` is first seen set is dropped.
+  gap must come after ``RUN`` is seen set, and a word in the cycle in which
+  ``RUN`` is first seen set is dropped. A start that arrives at or before
+  the edge at which the links see ``RUN`` set is never taken, also on a
+  link that is still framing the crossings of a drain.
+* After a core reset the links see ``RUN``, if it is set, as newly set at
+  the third or fourth edge at which ``core_rst_n`` is sampled high, and the
+  rule for a ``RUN`` start applies from there.
 
 Reading
 ~~~~~~~
