@@ -229,53 +229,78 @@ Each link is framed on its own:
 Reading
 ~~~~~~~
 
-The block reads the 16 buffers in lock step. For each crossing *T* that an
-energy link starts, the first read of *T* (word 0 of every link) takes place
-at edge *e*\ :sub:`0`\ (*T*) + ``READ_LATENCY``, where *e*\ :sub:`0`\ (*T*)
-is the edge at which the earliest energy link delivered word 0 of *T*. Word
-*k* is read at that edge + *k*. This is the first alignment read of the
-crossing, from which the latency figure counts.
+The block reads the 16 buffers in lock step. A crossing *T* is confirmed at
+edge *e*\ :sub:`0`\ (*T*) by the rules below. With the energy links within
+eight edges of each other, this is the edge at which word 0 of *T* arrives
+on the second energy link. The first read of *T* (word 0 of every link)
+takes place at edge *e*\ :sub:`0`\ (*T*) + ``READ_LATENCY``, or at
+*e*\ :sub:`0`\ (*T*) + 7 if that is later. Word *k* is read at that edge +
+*k*. This is the first alignment read of the crossing, from which the
+latency figure counts.
 
-* A word that arrives at edge *p* can be read from edge *p* + 3; a read at
-  edge *p* + 2 or earlier returns the entry's old content. The read
-  latency must be set so that word 0 of every link arrives at least four
-  edges before its read (one edge of margin).
+* A word that arrives at edge *p* can be read from edge *p* + 3. A read at
+  edge *p* + 2 or earlier returns the entry's old content.
+* A link's crossing reads as good only once it is known complete, when its
+  22nd word has arrived and the next cycle has brought no further word of
+  it. The reads see this from the edge after that cycle. A crossing whose
+  words arrive without a gap from edge *p* is therefore complete for the
+  reads from edge *p* + 23, and the read latency must be set so that word
+  0 of every link arrives at least 23 edges before its read.
 * A strip has an alignment error when its word is missing (the entry holds
-  another crossing's tag), is an error word, or belongs to a bad crossing,
-  or when the link did not frame crossing *T* at all. An energy-link error
-  zeroes the strip's energy, fine-grain flag, masked and saturated bits and
-  sets its front-end error to 3. A tag-link error clears the strip's spike tag and sets its
+  another crossing's tag), is an error word, or belongs to a bad crossing
+  or to one not yet known complete, or when the link did not frame
+  crossing *T* at all. An energy-link error zeroes the strip's energy,
+  fine-grain flag, masked and saturated bits and sets its front-end error
+  to 3. A tag-link error clears the strip's spike tag and sets its
   front-end error to 3.
-* A crossing is taken when two energy links have started it: two starts
-  with the same tag in one edge, or a second start within eight edges of
-  the first (the eighth edge included). *e*\ :sub:`0`\ (*T*) is the edge
-  of the first start. One unconfirmed start is remembered at a time: the
-  oldest, except that a start whose tag is the last taken plus one replaces
-  a remembered start whose tag is not. Of several unconfirmed starts at one
-  edge, the lowest-numbered link's is the one remembered. A start that no other link confirms within eight edges
-  is forgotten, so a corrupted tag on one link never moves the schedule. A tag equal to the
-  last crossing taken is not taken again; after a core reset or a ``RUN``
-  start no tag counts as taken.
+* Each energy link holds its latest start that has not been confirmed,
+  with its tag, for eight edges after the edge at which it arrived (the
+  eighth included). A newer start on the same link replaces it. A crossing
+  with tag *X* is confirmed at edge *c* when two links start *X* at *c*, or
+  when one link starts *X* at *c* and another holds a start of *X*. Starts
+  that arrive at the edge that confirms a crossing are compared with the
+  crossing taken before that edge.
+* A held start that no other link confirms is forgotten after its eighth
+  edge. A corrupted or missing word 0 on one link therefore moves the
+  schedule only when that link is one of the two earliest to deliver it.
+* A tag equal to the last crossing taken, or to one dropped since, is not
+  taken again within 32 edges of that take or drop. Its starts are ignored
+  and not held. After a core reset or a ``RUN`` start no tag counts as
+  taken or dropped.
 * A crossing is taken only if its read would begin at least 22 edges after
   the previous read began. Otherwise it is dropped and counted in
-  ``SEQ_DROPPED``. At most eight crossings wait to be read; a ninth is
-  dropped and counted. A dropped crossing is counted once, however many
+  ``SEQ_DROPPED``. At most eight crossings wait to be read, and a ninth is
+  dropped and counted. The count is taken at edge *e*\ :sub:`0`\ (*T*) +
+  3, and a crossing whose first read is at that edge or earlier no longer
+  counts as waiting. A dropped crossing is counted once, however many
   links start it.
+* When several crossings are confirmed at one edge, the one whose
+  lowest-numbered starting link at that edge is lowest is taken, if it
+  fits. Every other one is dropped and counted once, and the
+  lowest-numbered of them is remembered as dropped.
 * Link crossings are at least 26 cycles apart (the trigger rules give 26 or
   27). The read latency limits below assume that spacing.
 * A tag link holds at most 72 words that have arrived and not yet been
-  read. The tag links' lags may therefore spread over at most three
-  crossings (earliest to latest, at 26 or 27 cycles a crossing), with the
-  read latency set to the latest link's lag plus four. Which words a tag
-  link keeps is given in section Tag-link buffering.
-* An energy buffer holds 128 words, so the read latency must stay at or
-  below 147 cycles.
+  read (64 entries and eight waiting). Even the latest tag link's words
+  wait at least 23 edges, in which a link delivers up to 22 words, so an
+  earlier link holds 22 words plus its lead over the latest link. A lead
+  of two crossings comes to 2 x 22 + 22 = 66 words, and one of three to
+  88. The tag links' lags may therefore spread over at most two crossings
+  (earliest to latest, at 26 or 27 cycles a crossing), with the read
+  latency set to the latest link's lag plus 23. Which words a tag link
+  keeps is given in section Tag-link buffering.
+* An energy buffer holds 128 words. The next word to use the entry of word
+  *k* of a crossing comes 128 words later on the same link (word *k* + 18
+  of the fifth crossing on, or a word of the sixth), at least
+  5 x 26 + 18 = 148 cycles after word *k*. The earliest energy link may
+  deliver word 0 up to eight edges before *e*\ :sub:`0`\ (*T*), so with one
+  edge of margin the read latency must stay at or below 148 - 8 - 1 = 139
+  cycles.
 * The framing reaches the read check one edge after the word or idle cycle
-  that it acts on. A crossing that becomes bad while it is read, because
-  its third idle cycle, the next crossing's word 0 or its 23rd word
-  arrives at edge *x*, reads as bad from the read at edge *x* + 1, and the
-  reads up to edge *x* are not marked. A crossing opened at edge *x* is
-  likewise seen by the reads from edge *x* + 1.
+  that it acts on. A crossing opened at edge *x* is seen by the reads from
+  edge *x* + 1. A crossing that becomes bad at edge *x* after it was known
+  complete (a word after one or two idle cycles) reads as bad from the
+  read at edge *x* + 1.
 * A link whose word 0 carries a corrupted tag opens a false crossing. It
   loses the true crossing, and, when the false tag's slot holds a crossing
   not yet read, that crossing too (see the specification, section
@@ -292,11 +317,11 @@ at edge *x*:
 
 * During a crossing's read, *R*\ (*x*) is the word read at edge *x*.
   Between reads it is word 0 of the next crossing to be read. A taken
-  crossing becomes the next one at the seventh edge after the edge at
-  which its confirming word 0 arrived. Until then *R* stays at word 0 of
-  the crossing after the last one read.
+  crossing *T* becomes the next one at edge *e*\ :sub:`0`\ (*T*) + 7.
+  Until then *R* stays at word 0 of the crossing after the last one read.
 * After a core reset, *R* is undefined until the first crossing taken
   becomes the next one. Clearing and setting ``RUN`` leaves *R* as it is.
+  A ``RUN`` start empties the queue.
 
 At edge *x* the entry of word *W* is free when (*W* - *R*\ (*x*)) mod 1408
 is below 64, that is, when the word that it held was read at edge *x* - 1
@@ -311,17 +336,26 @@ or earlier. While *R* is undefined every entry is free. *W* is late when
    waiting, in which case it is dropped and counted.
 
 A word written at edge *x* is read from edge *x* + 1 on, and a strip whose
-word was dropped reads as missing. A late word is counted only when its
-tag lies 0 to 31 crossings after the first crossing taken since the core
-reset or ``RUN`` start (mod 64), and only from the fifth edge after the
-edge at which that crossing's confirming word 0 arrived. Older words are
-dropped without being counted, since they are never read.
+word was dropped reads as missing.
+
+Every late word of a crossing that is read is counted. Words of crossings
+before the first crossing *F* taken since the core reset or ``RUN`` start
+are dropped without being counted, since they are never read. Until the
+reads have passed crossing *F* + 32, the two kinds are told apart by the
+tag. A late word is then counted only when its tag lies 0 to 31 crossings
+after *F* (mod 64), and only from edge *e*\ :sub:`0`\ (*F*) + 5. After
+that every late word is counted.
 
 These rules hold outside the stated lags too. A tag link that delivers a
-crossing together with its energy words (a lag of zero) has its words
-written as usual, also those that arrive before the crossing is taken. A
-tag link more than three crossings ahead of its reads keeps the words
-that the queue admits and loses the others, each counted once.
+crossing together with its energy words (a lag of zero) has the words
+that arrive before the crossing becomes the next one judged against the
+*R* of the crossing before. They are written or queued as usual when the
+crossing lies fewer than 32 crossings after the one that *R* names
+(mod 64), as in steady traffic, or while *R* is undefined. After a silence
+of the links that moves the crossing number on by 32 or more, they are
+late by the rule above and dropped, and their strips read as missing. A
+tag link more than three crossings ahead of its reads keeps the words that
+the queue admits and loses the others, each counted once.
 
 Primitive output
 ----------------
