@@ -403,9 +403,14 @@ tower has ``prim_valid`` low and zero ``prim_data`` and ``prim_tower``.
 ``prim_crossing`` carries the crossing tag while any lane is valid, and 0
 otherwise. With the interleaved map the primitives of one crossing leave over
 22 consecutive edges, and its last primitive leaves 31 edges after its first
-alignment read. With four builders no step can finish more than four towers;
-with five or six, towers past the fourth of a step wait in order and leave
-in the following cycles.
+alignment read. With four builders no step can finish more than four towers.
+With five or six, towers past the fourth of a step wait in order and leave
+in the following cycles. Waiting towers of one crossing leave first when
+the next crossing's towers are due, and the next crossing's towers wait
+behind them. At most 2 x (``NB`` - 4) towers may wait at once, those of the
+previous crossing included. Towers beyond that are lost, so a map that
+needs more is not legal (with ``NB`` = 6, for example, three steps in a row
+that finish six towers each).
 
 Steering map
 ------------
@@ -436,7 +441,8 @@ The map is written and read through a 256-bit staging register
 (``MAP_DATA0`` to ``MAP_DATA7``, bits ``[32i+31:32i]`` in ``MAP_DATAi``). A
 write of ``MAP_CTRL`` with ``LOAD`` = 0 commits the staging register to map
 entry ``ENTRY``; with ``LOAD`` = 1 it copies the entry into the staging
-register. ``BUSY`` stays set until the operation is done. The map is
+register. ``BUSY`` stays set until the operation is done, and clears within
+ten edges once no crossing is being read. The map is
 single-ported, so an operation waits for a cycle in which no crossing is
 being read. A crossing's 22 reads therefore all see the map either before or
 after a commit, never both. Software loads the inactive bank and then
@@ -454,17 +460,24 @@ before the first read of a crossing applies to it; one whose response is
 offered at or after that read applies from the next crossing. Between the
 two, either may hold, but the whole crossing uses one.
 ``READ_LATENCY`` is taken when the crossing is taken (at its confirmation),
-``L1A_OFFSET`` when the L1A arrives. A write of ``CTRL`` (``RUN``,
-``BANK``) takes effect at the edge at which its B response is offered
-(after which ``bvalid`` is high); the links see ``RUN`` set or cleared one
-or two edges later.
+``L1A_OFFSET`` when the L1A arrives. A ``READ_LATENCY`` write applies to a
+crossing when its B response is offered at or before edge
+*e*\ :sub:`0`\ (*T*), and not when it is offered at
+*e*\ :sub:`0`\ (*T*) + 2 or later. At *e*\ :sub:`0`\ (*T*) + 1 either may
+hold. ``L1A_OFFSET`` is taken as it stands before the L1A's edge, so a
+response offered at that edge or later applies from the next L1A. A write
+of ``CTRL`` (``RUN``, ``BANK``) takes effect at the edge at which its B
+response is offered (after which ``bvalid`` is high). The links see
+``RUN`` set or cleared one or two edges later.
 
 Readout flags and DAQ events
 ----------------------------
 
 Once the last tower of a crossing is built, each of the 68 towers gets a
 readout flag from the compressed energies of the crossing (a tower that the
-map did not build has energy 0 and no spike). Tower *t* sits at eta *t*/4,
+map did not build has energy 0 and no spike). For a tower built twice in
+one crossing, the classifier and the ring keep the last one built, which
+within a step is the one of the higher builder. Tower *t* sits at eta *t*/4,
 phi *t* mod 4 of the 17 x 4 grid; neighbours outside it count as zero.
 
 .. list-table::
@@ -519,7 +532,9 @@ beside the events already accepted. Otherwise it is refused and counted in
 79 cycles, at which no L1A is ever refused.
 
 An event is five 64-bit words on ``daq_clk``, in order, with ``daq_last`` on
-the fifth. Words of one event may be separated by idle cycles.
+the fifth. Words of one event may be separated by idle cycles. The header
+of an accepted event leaves within 20 ``core_clk`` cycles plus 4
+``daq_clk`` cycles of its L1A.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +558,10 @@ Registers
 
 Byte addresses; every register is 32 bits. Writes honour ``WSTRB``. Reads
 and writes are handled one at a time; when both are requested in the same
-cycle, the write is taken first, so the read returns the new value. An
+cycle, the write is taken first, so the read returns the new value. When
+no transfer is in progress, ``awready`` and ``wready`` (``arready`` for a
+read) rise in the ``cfg_clk`` cycle after the valids, and the response is
+offered at the edge of the handshake. An
 address that is not in the table, and a write to a read-only register, get
 ``SLVERR``; such a read returns 0 and such a write changes nothing. All
 other accesses get ``OKAY``.
@@ -648,11 +666,16 @@ other accesses get ``OKAY``.
 While ``MAP_BUSY`` is set, writes to ``MAP_CTRL`` and ``MAP_DATA*`` get
 ``SLVERR`` and change nothing. Counters saturate at 0xFFFF, except
 ``CROSSINGS``, which wraps. The counters live in the core domain: a core
-reset clears them and a configuration reset does not.
+reset clears them and a configuration reset does not. A counter shows an
+event within eight edges, and ``CROSSINGS`` counts a crossing up to four
+edges before its first read. ``CLEAR`` holds the counters of 0x084 to 0x0FC at
+zero for the eight edges after the edge at which its B response is offered, and events
+counted in those edges are lost.
 
-When ``RUN`` is cleared, no new crossing is taken. The links keep framing
-and writing until every crossing already taken has been read and built;
-after that they drop their words without counting them. Setting ``RUN``
+When ``RUN`` is cleared, a crossing with *e*\ :sub:`0`\ (*T*) two or more
+edges before the B response is taken, and a later one is not. The links
+keep framing and writing until every crossing already taken has been read
+and built, and after that they drop their words without counting them. Setting ``RUN``
 again unframes every link (section Crossing framing).
 
 Resets
