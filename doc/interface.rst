@@ -681,17 +681,29 @@ again unframes every link (section Crossing framing).
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. The logic behind it leaves reset at the
-second or third rising edge of its clock after the reset input rises. Each
-reset must be held low for at least 16 cycles of its own clock while that
-clock runs. ``cfg_clk`` runs only while the core is out of reset, so a
+``core_rst_n`` and ``daq_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer on their own clocks. ``cfg_rst_n`` passes
+through one two-stage synchronizer on ``core_clk``, on its assertion as well
+as on its release. That one signal resets the configuration registers and
+the AXI slave at the next ``cfg_clk`` edge, and while it is asserted the
+core sees every configuration output (settings, ``RUN``, ``CLEAR``, map
+request) at its reset value. The logic behind each reset leaves it at the
+second or third rising edge of its clock after the reset input rises. The
+configuration registers and the AXI outputs likewise take their reset
+values at the second or third ``cfg_clk`` edge after ``cfg_rst_n`` falls,
+and the core sees the reset values from that edge or one ``core_clk`` edge
+earlier. A write whose B response was offered before that edge has taken
+effect.
+
+Each reset must be held low for at least 16 cycles of its own clock while
+that clock runs. ``cfg_clk`` runs only while the core is out of reset, so a
 ``cfg_rst_n`` that ends together with ``core_rst_n`` must stay low for 16
 ``cfg_clk_out`` cycles after ``core_rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset:
-``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` stay low
-during a configuration reset, ``daq_valid`` stays low during a DAQ reset,
+``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low from
+the edge at which the registers take their reset values to the end of a
+configuration reset, ``daq_valid`` stays low during a DAQ reset,
 and during a core reset the links are ignored, L1As are refused without
 being counted, and ``prim_valid`` is low at every edge from the second
 after ``core_rst_n`` falls. After power-up, when the state is unknown,
@@ -701,9 +713,15 @@ at which ``core_rst_n`` is sampled high; at the first and second such edges
 it may or may not be counted, since the release passes through the
 two-stage synchronizer.
 
-An access in the first cycle after a reset ends waits, as the handshakes allow, until the logic is out of
-reset: an AXI master keeps its valid high, a link word is dropped by the
-framing rule and an L1A is refused.
+A handshake that the AXI master completes between the fall of
+``cfg_rst_n`` and the edge at which the registers take their reset values,
+that edge included, gets no response. The AXI4-Lite master must therefore
+be reset with ``cfg_rst_n``, as ``ARESETn`` resets both sides of an AXI4
+interface.
+
+An access in the first cycle after a reset ends waits, as the handshakes
+allow, until the logic is out of reset: an AXI master keeps its valid high,
+a link word is dropped by the framing rule and an L1A is refused.
 
 .. list-table::
    :header-rows: 1
@@ -720,12 +738,15 @@ framing rule and an L1A is refused.
        within four cycles after the core leaves reset. The configuration
        registers and any AXI transfer in progress stay as they are and
        continue when the clock restarts; a pending map operation is carried
-       out after the reset. The FIFO handshake then runs (below).
+       out after the reset unless a configuration reset reaches it first.
+       The FIFO handshake then runs (below).
    * - ``cfg_rst_n``
      - Returns every configuration register and the AXI slave to reset,
-       clears the staging register and drops a pending map operation. The
-       core keeps running; crossings taken after the reset use the reset
-       values (``RUN`` = 0, so no new crossing is taken).
+       clears the staging register and drops a map operation that the core
+       has not yet issued. An operation already issued is carried out
+       whole, so a cut commit leaves the entry either old or new. The core
+       keeps running; crossings taken after the reset use the reset values
+       (``RUN`` = 0, so no new crossing is taken).
    * - ``daq_rst_n``
      - Clears the DAQ side of the FIFO; the FIFO handshake then runs. Events
        in the FIFO, the event being written and accepted events not yet
@@ -772,10 +793,17 @@ Where requests meet
        buffering)
    * - read of a tag-link entry, write of the word 64 places later
      - the write at the edge after the read at the earliest
-   * - read of a crossing, framing that makes it bad
-     - reads from the edge after the word or idle cycle that makes it bad
-       are marked
+   * - read of a crossing, framing that completes it or makes it bad
+     - reads before the edge after the idle cycle that completes it, and
+       from the edge after the word that makes it bad, are marked
    * - crossing start, eight crossings waiting or a read in progress
      - dropped and counted in ``SEQ_DROPPED``
+   * - two crossings confirmed at one edge
+     - the one started by the lowest-numbered link is taken if it fits; the
+       other is dropped and counted
+   * - map operation, configuration reset
+     - carried out whole if the core has issued it, else dropped
+   * - AXI handshake, configuration reset
+     - no response once ``cfg_rst_n`` has fallen (section Resets)
    * - ``CLEAR`` and a counter increment in the same cycle
      - the clear wins
