@@ -759,7 +759,9 @@ neither side restarts until both have seen it. A reset never clears a
 pointer directly: each side clears its own pointer only once the other side
 has answered, so neither side ever sees the other's pointer jump while it
 still reads it. While it runs,
-``STATUS.DAQ_READY`` is low and every L1A is refused and counted. If a core
+``STATUS.DAQ_READY`` is low and every L1A is refused and counted.
+``DAQ_READY`` rises within 80 ``core_clk`` edges after the last reset
+ends. If a core
 reset finds the DAQ side in the middle of an event (header sent, ``daq_last``
 not yet), the DAQ side first sends one abort word with ``daq_last`` and only
 then clears its pointer, so that every started event ends with ``daq_last``.
