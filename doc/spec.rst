@@ -98,25 +98,43 @@ slot table below catches that case too, since the lane must have framed the
 crossing since its last reset.
 
 Each lane keeps a slot table of eight entries, indexed by the tag's low
-three bits: the tag that opened the slot and a bad bit. Opening crossing *T*
-writes ``{T, 0}``; closing it with a count other than 22 sets bad. The read
-of *T* marks every strip of the lane as an error unless the slot holds *T*
+three bits: the tag that opened the slot, a bad bit and a complete bit.
+Opening crossing *T* writes ``{T, 0, 0}``. The slot becomes complete when
+the cycle after the 22nd word brings no further word of the crossing, and
+bad when the crossing closes with another count. The read of *T* marks
+every strip of the lane as an error unless the slot holds *T*, is complete
 and is not bad. A core reset or a ``RUN`` start clears the table.
+
+A crossing is thus marked until it is known complete, which covers a lost
+word 0, a lost word in the middle and a word sent twice alike: each of
+them moves the later words, and a crossing read while its words still
+arrive would otherwise pass its early steps with the neighbouring words'
+strips. Word 21 arrives 21 edges after word 0, the idle cycle after it
+comes one edge later, and the read check sees it one edge after that, so
+word 0 must arrive at least 23 edges before its read.
+
+The lane drops a word that would start a crossing with the tag of the one
+just closed as late only while the link has been idle fewer than 32
+cycles. A six-bit counter of idle cycles, held at 32, lifts the rule, so
+that a silence of any multiple of 64 crossings loses nothing.
 
 A crossing opens out of sequence only after a gap of three cycles; inside a
 crossing a tag other than the current one or the next is an error word.
 A corrupted tag on a word 0 still opens a false crossing, and its slot
 (tag mod 8) may hold an older crossing not yet read, which is then lost on
 that link too. We accept this, since one flipped bit then costs one link at
-most two crossings, both flagged.
+most two crossings, both flagged. On one of the two earliest energy links
+it also moves the read of the crossing (section Sequencer).
 
 Tag-lane overflow FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A tag lane holds the spread between the earliest and the latest tag link:
-three crossings are 66 words, plus the read margin, about 70. The 64-entry
-macro and an 8-word FIFO of flops in front of it give 72. The FIFO sits on
-the write side, so every macro read stays in lock step with the energy
+A tag lane holds the spread between the earliest and the latest tag link
+plus the read margin. The 64-entry macro and an 8-word FIFO of flops in
+front of it give 72 words. The margin is 23 edges, in which a link
+delivers up to 22 words, so a spread of two crossings needs
+2 x 22 + 22 = 66 words and fits, and one of three would need 88. The FIFO
+sits on the write side, so every macro read stays in lock step with the energy
 lanes, and the first read of a crossing is the same cycle in all 16 lanes.
 
 The sequencer broadcasts the read pointer *R* = 22\ *T* + *k* (mod 1408) of
@@ -126,7 +144,10 @@ framed word with linear address *W* = 22\ *T* + *k* goes to the macro when
 when the entry still holds an unread word, and is dropped and counted as
 late when (*R* - *W*) mod 1408 lies in 1 to 703. A word that finds the FIFO
 full is dropped and counted, and its strips read as missing. Energy lanes
-have no FIFO: 128 entries cover the latency of up to 147 cycles.
+have no FIFO. An entry is used again 128 words later, at least
+5 x 26 + 18 = 148 cycles on, and the earliest energy link may arrive eight
+edges before the confirming edge, so 128 entries cover a read latency of
+up to 139 cycles with one edge of margin.
 
 The pointer leaves the sequencer with the read broadcast, two edges ahead
 of the macro read that it names, so each lane judges the FIFO head and the
@@ -149,10 +170,10 @@ The sequencer's read broadcast reaches each lane two edges before the
 macro's read edge *r*. The macro output is checked and reduced in the cycle
 after *r* and registered beside the macro at *r* + 1:
 
-* the entry's tag must equal *T*, the slot must hold *T* and not be bad, and
-  the entry's error-word bit must be clear (the slot table is registered,
-  so a slot opened or marked bad by the word or idle cycle of edge *x* is
-  seen from the read at *x* + 1);
+* the entry's tag must equal *T*, the slot must hold *T*, be complete and
+  not be bad, and the entry's error-word bit must be clear (the slot table
+  is registered, so a slot opened, completed or marked bad by the word or
+  idle cycle of edge *x* is seen from the read at *x* + 1);
 * in a tag lane, each strip's five crystals are reduced to a spike tag
   against the crossing's timing window;
 * an energy lane sends two 17-bit strips and a tag lane two spike tags, each
@@ -163,12 +184,29 @@ Sequencer
 
 The sequencer takes a crossing when two energy lanes have started it, as
 the interface note's Reading section says, under its spacing rule, and
-queues ``{T, due}``, where *due* is the edge of its first read. It keeps one
-candidate (tag, edge) for a start that no second lane has confirmed yet, and
-a valid bit on the last tag taken, cleared at reset and at a ``RUN`` start.
-It broadcasts the linear address of the first crossing taken since the
-start, so that the tag lanes count late words only for crossings that are
-read. When ``RUN`` is cleared it keeps the lanes and itself running until
+queues ``{T, due}``, where *due* is the edge of its first read. It holds
+each energy lane's latest unconfirmed start, tag and age, for eight edges.
+A crossing is confirmed by a second lane, so its read counts from the
+second start and not the first: a corrupted or missing word 0 on one lane
+then blocks no true start and moves no read, unless that lane is one of
+the two earliest. When several crossings are confirmed at one edge, the
+one with the lowest starting lane is taken if it fits, and the others are
+dropped and counted.
+
+The last tag taken and the last tag dropped are each remembered for 32
+edges from the take or drop, and starts of a remembered tag are ignored,
+so that the lanes of one crossing are not taken or counted twice, while a
+tag that comes round again after a silence of a multiple of 64 crossings
+is taken. Both are forgotten at reset and at a ``RUN`` start. Starts are
+qualified with the lanes' own view of ``RUN``, so that no start is taken
+at or before the edge at which the lanes see a ``RUN`` start and clear
+their slot tables.
+
+The sequencer also broadcasts the tag of the first crossing taken since
+the start. Until the reads have passed 32 crossings after it, the tag
+lanes count a late word only when its tag lies 0 to 31 crossings after
+that one, because older words belong to crossings that are never read.
+After that they count every late word. When ``RUN`` is cleared it keeps the lanes and itself running until
 its queue is empty and the last crossing taken has been read. At the
 due edge minus the broadcast delay it starts 22 read steps. At step 0 it
 takes the settings snapshot (map bank, spike window, builder settings, flag
@@ -199,15 +237,22 @@ stages:
 #. the shift by ``LSB_SHIFT`` and the limit to 8 bits.
 
 Steering by map means the builders never need to know the link order. The
-reference model computes the map for the interleaved order; any map that
-respects the window and ``NB`` towers a step is legal.
+reference model computes the map for the interleaved order. A map is legal
+when it respects the window and ``NB`` towers a step and, with five or six
+builders, never has more than 2 x (``NB`` - 4) towers waiting at once,
+those of the previous crossing included (section Primitive output).
 
 Primitive output
 ~~~~~~~~~~~~~~~~
 
 ``tcc_prim_out`` compacts the valid builder outputs of a cycle onto lanes 0
 upward, in builder order, and registers them at the north edge. With ``NB``
-above four a queue of up to two steps' excess keeps the order.
+above four a queue of 2 x (``NB`` - 4) towers keeps the order. Waiting
+towers leave first, and a cycle sends towers of one crossing only, so the
+next crossing's towers wait behind those of the last. Towers beyond the
+queue are lost. Maps that share strips between towers can reach that, for
+example three steps in a row that finish six towers each with ``NB`` = 6,
+or five each with ``NB`` = 5.
 
 Classifier and ring
 -------------------
