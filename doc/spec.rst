@@ -307,6 +307,18 @@ into the core, and the core's status into the registers likewise. Core-side
 counters sit beside the events they count and are read through a
 multiplexer.
 
+The configuration reset is synchronized once, on the ungated ``core_clk``
+root, on its assertion as well as its release. ``cfg_clk`` stops during a
+core reset, so the registers, which reset synchronously, can only take the
+reset at a later ``cfg_clk`` edge. Until then the core would act on the old
+values. The one synchronized signal therefore both resets the registers
+and forces every output towards the core (settings, ``RUN``, ``CLEAR``, map
+request, load and entry, and the access-pending gate request) to its reset
+value while it is asserted. The staging register is not forced: only an
+operation that the core issued before the reset reached it writes it into
+the map, and the map takes it before the reset can clear it. No
+asynchronous reset edge reaches the map's write data.
+
 Clocks, resets and gating
 -------------------------
 
@@ -345,8 +357,10 @@ assertion and its release, so every high phase of ``cfg_clk`` lasts one full
 metastable. A core reset stops ``cfg_clk`` low, which freezes the
 configuration domain and the AXI master on ``cfg_clk_out`` together.
 
-Each domain's reset is asserted asynchronously and released through a
-two-stage synchronizer of kit flops with an asynchronous clear. Logic flops
+The core and DAQ resets are asserted asynchronously and released through a
+two-stage synchronizer of kit flops with an asynchronous clear. The
+configuration reset passes both ways through a two-stage synchronizer on
+``core_clk`` (section Configuration). Logic flops
 reset synchronously, since ASAP7's scan flop has no reset pin. The minimum
 reset length of 16 cycles covers the synchronizer (two cycles), the gate
 enable flop (one), two edges at the gated flops, the divider's clear, and
@@ -562,11 +576,11 @@ The workload run prints its stimulus and each crossing's result, and
 Every run is named by its plusargs. The runs that pass are in the bench
 list of ``design.json``, which the sign-off runs. That list holds twelve
 runs, the most that the sign-off takes, so a further run must be chained
-onto an existing one, as ``next=margins`` is. The run that fails on
-the frozen RTL is a listed miss in ``tb/miss_runs.txt``, which
-``scripts/bench.sh misses`` builds and runs like the others. It fails while
-any listed run fails, and the own checks report it as ``bench_misses``, open
-in ``signoff/pending``.
+onto an existing one, as ``next=margins`` is. A run that fails on the
+RTL is a listed miss in ``tb/miss_runs.txt``, which ``scripts/bench.sh
+misses`` builds and runs like the others. It fails while any listed run
+fails, and the own checks report it as ``bench_misses``, open in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -628,20 +642,6 @@ in ``signoff/pending``.
        opened under a tag from before the first one taken, whose late words
        meet the full FIFO and must not be counted
 
-The listed miss is this:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - what it covers
-     - first error
-   * - ``test=late_first_word``
-     - word 0 lost on the two tag links that arrive four edges before their
-       read, and on an early one; expects the whole short crossing to read
-       as an error
-     - edge 2160, crossing 3 (tag 13) step 2 (39 errors)
-
 The resets are covered as follows. The minimum length is 16 cycles of the
 reset's own clock, and every reset that the table names is held for exactly
 that.
@@ -693,13 +693,19 @@ and the testbench accepts either, but never a mix of old and new fields.
 
 Known misses and gaps:
 
-* ``test=late_first_word`` fails on a known weakness of the RTL. A tag link
-  that arrives just before its read and loses word 0 stores every later
-  word one entry early, and the crossing is marked bad only when it closes,
-  so the steps read before that carry the neighbouring word's spike flags
-  without an error mark (interface note, section Reading). Besides the
-  missing error bit, such a strip can veto its tower on another strip's
-  flags.
+* One link's corrupted or missing word 0 moves the read of its crossing
+  when that link is one of the two earliest energy links to deliver it,
+  since the crossing is confirmed by the second start. The read then
+  begins as much later as the next link's word 0 arrives after the second
+  one's, and the 22-edge rule can drop the next crossing. A fault on any
+  later link moves nothing, and only that link's strips are flagged.
+* A crossing is marked until it is known complete, so a tag link that loses
+  word 0, loses a word in the middle or sends a word twice has every strip
+  of that crossing marked (``test=late_first_word``). The cost is the
+  23-edge read margin, with which the tag links' lags may spread over two
+  crossings and not three. Tag links that trail the energy links by one to
+  four crossings, each link at its own lag, therefore fit only when their
+  lags lie within two crossings of each other.
 * ``test=core_reset_daq`` with its sweep of the DAQ reset's handshake was a
   listed miss (``+sweep=daq_handshake``) until the testbench's L1A rule was
   corrected. Its last step, a core reset 75 edges into the handshake of a
@@ -713,12 +719,10 @@ Known misses and gaps:
   open; the model's rule left only the first, a rule older than the note's
   present wording. The model now leaves both open, the sweep runs in
   ``test=core_reset_daq`` without a plusarg, and the run passes.
-* The interface note did not say at which read the mark of a crossing
-  that closes during its read begins. The RTL marks the read one edge
-  after the edge of the third idle cycle, because the slot table is a
-  register, and the testbench's model marked it from that edge itself.
-  The note (section Reading) now gives the RTL's edge for every framing
-  change, the model follows it, and ``test=tag_lanes`` checks it on a
+* The read check sees a framing change one edge after the word or idle
+  cycle that makes it, because the slot table is a register. The interface
+  note (section Reading) gives that edge for every framing change, the
+  testbench's model follows it, and ``test=tag_lanes`` checks it on a
   short crossing and a 23-word one.
 * Two more cases where the model and the RTL differed now follow the
   interface note (section Tag-link buffering) and are driven by
