@@ -334,6 +334,9 @@ The AXI4-Lite master must:
   change at least 34.6 ps after that edge (R17, FF)
 * let a transfer in progress wait while the clock is stopped, without a
   time-out and without driving it from another clock
+* be reset with ``cfg_rst_n``, because the block's AXI outputs are low only
+  from the second or third ``cfg_clk_out`` edge after ``cfg_rst_n`` falls,
+  and a handshake completed before then gets no response
 
 A core reset stops ``cfg_clk_out`` low within four ``core_clk`` cycles,
 after a full high phase, and it restarts within four cycles after the core
@@ -404,9 +407,12 @@ targets in R17.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. Its clock must run while it is held, and
-``cfg_clk_out`` runs only while the core is out of reset. At power-up we
+``core_rst_n`` and ``daq_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer on their own clocks. ``cfg_rst_n`` passes
+through a two-stage synchronizer on ``core_clk`` both ways, and the
+registers take it at the next ``cfg_clk`` edge. A reset's clock must run
+while it is held, and ``cfg_clk_out`` runs only while the core is out of
+reset. At power-up we
 therefore release them in this order:
 
 #. Hold all three low with ``core_clk`` and ``daq_clk`` running.
