@@ -98,13 +98,13 @@ reason = "readout FIFO Gray pointers and the pointer-clear handshake, two-stage 
 [[crossing]]
 scheme = "qualified"
 from = ["u_readout.fifo_q"]
-reason = "FIFO words are read on daq_clk only below the synchronized write pointer, written a cycle before it moves"
+reason = "a FIFO word and the Gray write pointer change at the same core_clk edge, but the DAQ side reads a word only below its copy of the pointer, which arrives through a two-stage daq_clk synchronizer, and every core_clk to daq_clk path is bounded to one core_clk period, so the word has settled before the pointer that admits it is seen"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "cfg_rst_n", "daq_rst_n"]
-reason = "resets are asserted asynchronously and released through two-stage synchronizers; core_rst_n also clears the divider through its own synchronizer"
+reason = "core_rst_n and daq_rst_n are asserted asynchronously and released through two-stage synchronizers, and core_rst_n also clears the divider through its own synchronizer; cfg_rst_n passes both ways through one two-stage synchronizer on core_clk"
 
 # STRUCTURE
 [[allow]]
