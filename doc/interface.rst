@@ -340,11 +340,11 @@ word was dropped reads as missing.
 
 Every late word of a crossing that is read is counted. Words of crossings
 before the first crossing *F* taken since the core reset or ``RUN`` start
-are dropped without being counted, since they are never read. Until the
-reads have passed crossing *F* + 32, the two kinds are told apart by the
-tag. A late word is then counted only when its tag lies 0 to 31 crossings
-after *F* (mod 64), and only from edge *e*\ :sub:`0`\ (*F*) + 5. After
-that every late word is counted.
+are dropped without being counted, since they are never read. Until *R*
+has reached *F* and then moved on to crossing *F* + 32 or beyond (mod 64),
+the two kinds are told apart by the tag. A late word is then counted only
+when its tag lies 0 to 31 crossings after *F* (mod 64), and only from edge
+*e*\ :sub:`0`\ (*F*) + 5. After that every late word is counted.
 
 These rules hold outside the stated lags too. A tag link that delivers a
 crossing together with its energy words (a lag of zero) has the words

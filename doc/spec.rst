@@ -203,10 +203,12 @@ at or before the edge at which the lanes see a ``RUN`` start and clear
 their slot tables.
 
 The sequencer also broadcasts the tag of the first crossing taken since
-the start. Until the reads have passed 32 crossings after it, the tag
-lanes count a late word only when its tag lies 0 to 31 crossings after
-that one, because older words belong to crossings that are never read.
-After that they count every late word. When ``RUN`` is cleared it keeps the lanes and itself running until
+the start. Until the read pointer has reached that crossing and then moved
+on 32 crossings or more past it, a tag lane counts a late word only when
+its tag lies 0 to 31 crossings after that one, because older words belong
+to crossings that are never read. After that it counts every late word,
+since a tag compare mod 64 would otherwise leave out every other run of
+32 crossings. When ``RUN`` is cleared it keeps the lanes and itself running until
 its queue is empty and the last crossing taken has been read. At the
 due edge minus the broadcast delay it starts 22 read steps. At step 0 it
 takes the settings snapshot (map bank, spike window, builder settings, flag
