@@ -276,8 +276,9 @@ latency figure counts.
   links start it.
 * When several crossings are confirmed at one edge, the one whose
   lowest-numbered starting link at that edge is lowest is taken, if it
-  fits. Every other one is dropped and counted once, and the
-  lowest-numbered of them is remembered as dropped.
+  fits. Every other one is dropped and counted once. Of those dropped at
+  that edge, the one whose lowest-numbered starting link is lowest is
+  remembered as dropped.
 * Link crossings are at least 26 cycles apart (the trigger rules give 26 or
   27). The read latency limits below assume that spacing.
 * A tag link holds at most 72 words that have arrived and not yet been
