@@ -685,15 +685,15 @@ Resets
 ``core_rst_n`` and ``daq_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer on their own clocks. ``cfg_rst_n`` passes
 through one two-stage synchronizer on ``core_clk``, on its assertion as well
-as on its release. That one signal resets the configuration registers and
-the AXI slave at the next ``cfg_clk`` edge, and while it is asserted the
-core sees every configuration output (settings, ``RUN``, ``CLEAR``, map
-request) at its reset value. The logic behind each reset leaves it at the
+as on its release. While that signal is asserted the core sees every
+configuration output (settings, ``RUN``, ``CLEAR``, map request) at its
+reset value, and one ``core_clk`` edge later it resets the configuration
+registers and the AXI slave at the next ``cfg_clk`` edge. The logic behind each reset leaves it at the
 second or third rising edge of its clock after the reset input rises. The
 configuration registers and the AXI outputs likewise take their reset
 values at the second or third ``cfg_clk`` edge after ``cfg_rst_n`` falls,
-and the core sees the reset values from that edge or one ``core_clk`` edge
-earlier. A write whose B response was offered before that edge has taken
+and the core sees the reset values from one or two ``core_clk`` edges
+before that edge. A write whose B response was offered before that edge has taken
 effect.
 
 Each reset must be held low for at least 16 cycles of its own clock while

@@ -313,13 +313,14 @@ The configuration reset is synchronized once, on the ungated ``core_clk``
 root, on its assertion as well as its release. ``cfg_clk`` stops during a
 core reset, so the registers, which reset synchronously, can only take the
 reset at a later ``cfg_clk`` edge. Until then the core would act on the old
-values. The one synchronized signal therefore both resets the registers
-and forces every output towards the core (settings, ``RUN``, ``CLEAR``, map
-request, load and entry, and the access-pending gate request) to its reset
-value while it is asserted. The staging register is not forced: only an
-operation that the core issued before the reset reached it writes it into
-the map, and the map takes it before the reset can clear it. No
-asynchronous reset edge reaches the map's write data.
+values. The one synchronized signal therefore forces every output towards
+the core (settings, ``RUN``, ``CLEAR``, map request, load and entry, and
+the access-pending gate request) to its reset value while it is asserted,
+and a copy of it one ``core_clk`` edge later resets the registers. The
+staging register is not forced: only an operation that the core issued
+before it saw the reset writes it into the map, and the map takes it at
+the next edge, before the delayed reset can clear it. No asynchronous
+reset edge reaches the map's write data.
 
 Clocks, resets and gating
 -------------------------
