@@ -410,7 +410,8 @@ Resets
 ``core_rst_n`` and ``daq_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer on their own clocks. ``cfg_rst_n`` passes
 through a two-stage synchronizer on ``core_clk`` both ways, and the
-registers take it at the next ``cfg_clk`` edge. A reset's clock must run
+registers take it at the second or third ``cfg_clk`` edge after it falls
+or rises. A reset's clock must run
 while it is held, and ``cfg_clk_out`` runs only while the core is out of
 reset. At power-up we
 therefore release them in this order:
