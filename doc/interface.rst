@@ -802,8 +802,8 @@ Where requests meet
    * - crossing start, eight crossings waiting or a read in progress
      - dropped and counted in ``SEQ_DROPPED``
    * - two crossings confirmed at one edge
-     - the one started by the lowest-numbered link is taken if it fits; the
-       other is dropped and counted
+     - the one started by the lowest-numbered link is taken if it fits, and
+       the other is dropped and counted
    * - map operation, configuration reset
      - carried out whole if the core has issued it, else dropped
    * - AXI handshake, configuration reset
