@@ -142,8 +142,9 @@ Each of the eight energy links and eight tag links carries one word a cycle
 when its valid bit is high. Global strip *n* (0 to 339, tower *n*/5) travels
 on link *n* mod 8 of both kinds, in slot *n*/8. Word *k* (0 to 21) of a
 crossing holds slots 2\ *k* (strip A) and 2\ *k*\ +1 (strip B). Word 21 of
-links 4 to 7 and strip B of every word 21 carry no strip; their contents
-are ignored.
+links 4 to 7 and strip B of every word 21 carry no strip. A map position
+that names one of them takes its bits as sent and checks them like a
+strip.
 
 .. list-table:: Energy word (40 bits)
    :header-rows: 1
@@ -178,6 +179,10 @@ are ignored.
    * - ``[55:50]``
      - crossing tag
 
+A tag that jumps between crossings is a link fault. The crossing is still
+framed, and its tag words are kept, or dropped and counted, by the rules
+of section Tag-link buffering.
+
 Crossing framing
 ~~~~~~~~~~~~~~~~
 
@@ -199,9 +204,11 @@ Each link is framed on its own:
   the crossing are dropped and counted, so a 23-word crossing adds two to
   the lane's count (one bad crossing, one dropped word).
 * A word that would start a crossing with the same tag as the crossing just
-  closed is a late word of that crossing: it is dropped and counted, and so
-  are the following words until the tag changes. After a closed crossing,
-  any other tag starts the next crossing.
+  closed is a late word of that crossing, as long as the link has been idle
+  for fewer than 32 cycles. It is dropped and counted, and so are the
+  following words until the tag changes. After a closed crossing any other
+  tag starts the next crossing, and after 32 or more idle cycles any tag
+  does.
 * A gap of one or two cycles inside a crossing marks every later word of
   that crossing as an error word.
 * A crossing that closes with a count other than 22 (short, or a word past
@@ -211,59 +218,90 @@ Each link is framed on its own:
   its words without counting them until it sees a tag change or a gap of
   three cycles; the word that follows is word 0 of its first crossing. A
   link therefore never starts in the middle of a crossing. The tag change or
-  gap must come after ``RUN`` is seen set; a word in the cycle in which
-  ``RUN`` is first seen set is dropped.
+  gap must come after ``RUN`` is seen set, and a word in the cycle in which
+  ``RUN`` is first seen set is dropped. A start that arrives at or before
+  the edge at which the links see ``RUN`` set is never taken, also on a
+  link that is still framing the crossings of a drain.
+* After a core reset the links see ``RUN``, if it is set, as newly set at
+  the third or fourth edge at which ``core_rst_n`` is sampled high, and the
+  rule for a ``RUN`` start applies from there.
 
 Reading
 ~~~~~~~
 
-The block reads the 16 buffers in lock step. For each crossing *T* that an
-energy link starts, the first read of *T* (word 0 of every link) takes place
-at edge *e*\ :sub:`0`\ (*T*) + ``READ_LATENCY``, where *e*\ :sub:`0`\ (*T*)
-is the edge at which the earliest energy link delivered word 0 of *T*. Word
-*k* is read at that edge + *k*. This is the first alignment read of the
-crossing, from which the latency figure counts.
+The block reads the 16 buffers in lock step. A crossing *T* is confirmed at
+edge *e*\ :sub:`0`\ (*T*) by the rules below. With the energy links within
+eight edges of each other, this is the edge at which word 0 of *T* arrives
+on the second energy link. The first read of *T* (word 0 of every link)
+takes place at edge *e*\ :sub:`0`\ (*T*) + ``READ_LATENCY``, or at
+*e*\ :sub:`0`\ (*T*) + 7 if that is later. Word *k* is read at that edge +
+*k*. This is the first alignment read of the crossing, from which the
+latency figure counts.
 
-* A word that arrives at edge *p* can be read from edge *p* + 3; a read at
-  edge *p* + 2 or earlier returns the entry's old content. The read
-  latency must be set so that word 0 of every link arrives at least four
-  edges before its read (one edge of margin).
+* A word that arrives at edge *p* can be read from edge *p* + 3. A read at
+  edge *p* + 2 or earlier returns the entry's old content.
+* A link's crossing reads as good only once it is known complete, when its
+  22nd word has arrived and the next cycle has brought no further word of
+  it. The reads see this from the edge after that cycle. A crossing whose
+  words arrive without a gap from edge *p* is therefore complete for the
+  reads from edge *p* + 23, and the read latency must be set so that word
+  0 of every link arrives at least 23 edges before its read.
 * A strip has an alignment error when its word is missing (the entry holds
-  another crossing's tag), is an error word, or belongs to a bad crossing,
-  or when the link did not frame crossing *T* at all. An energy-link error
-  zeroes the strip's energy, fine-grain flag, masked and saturated bits and
-  sets its front-end error to 3. A tag-link error clears the strip's spike tag and sets its
+  another crossing's tag), is an error word, or belongs to a bad crossing
+  or to one not yet known complete, or when the link did not frame
+  crossing *T* at all. An energy-link error zeroes the strip's energy,
+  fine-grain flag, masked and saturated bits and sets its front-end error
+  to 3. A tag-link error clears the strip's spike tag and sets its
   front-end error to 3.
-* A crossing is taken when two energy links have started it: two starts
-  with the same tag in one edge, or a second start within eight edges of
-  the first (the eighth edge included). *e*\ :sub:`0`\ (*T*) is the edge
-  of the first start. One unconfirmed start is remembered at a time: the
-  oldest, except that a start whose tag is the last taken plus one replaces
-  a remembered start whose tag is not. Of several unconfirmed starts at one
-  edge, the lowest-numbered link's is the one remembered. A start that no other link confirms within eight edges
-  is forgotten, so a corrupted tag on one link never moves the schedule. A tag equal to the
-  last crossing taken is not taken again; after a core reset or a ``RUN``
-  start no tag counts as taken.
+* Each energy link holds its latest start that has not been confirmed,
+  with its tag, for eight edges after the edge at which it arrived (the
+  eighth included). A newer start on the same link replaces it. A crossing
+  with tag *X* is confirmed at edge *c* when two links start *X* at *c*, or
+  when one link starts *X* at *c* and another holds a start of *X*. Starts
+  that arrive at the edge that confirms a crossing are compared with the
+  crossing taken before that edge.
+* A held start that no other link confirms is forgotten after its eighth
+  edge. A corrupted or missing word 0 on one link therefore moves the
+  schedule only when that link is one of the two earliest to deliver it.
+* A tag equal to the last crossing taken, or to one dropped since, is not
+  taken again within 32 edges of that take or drop. Its starts are ignored
+  and not held. After a core reset or a ``RUN`` start no tag counts as
+  taken or dropped.
 * A crossing is taken only if its read would begin at least 22 edges after
   the previous read began. Otherwise it is dropped and counted in
-  ``SEQ_DROPPED``. At most eight crossings wait to be read; a ninth is
-  dropped and counted. A dropped crossing is counted once, however many
+  ``SEQ_DROPPED``. At most eight crossings wait to be read, and a ninth is
+  dropped and counted. The count is taken at edge *e*\ :sub:`0`\ (*T*) +
+  3, and a crossing whose first read is at that edge or earlier no longer
+  counts as waiting. A dropped crossing is counted once, however many
   links start it.
+* When several crossings are confirmed at one edge, the one whose
+  lowest-numbered starting link at that edge is lowest is taken, if it
+  fits. Every other one is dropped and counted once. Of those dropped at
+  that edge, the one whose lowest-numbered starting link is lowest is
+  remembered as dropped.
 * Link crossings are at least 26 cycles apart (the trigger rules give 26 or
   27). The read latency limits below assume that spacing.
 * A tag link holds at most 72 words that have arrived and not yet been
-  read. The tag links' lags may therefore spread over at most three
-  crossings (earliest to latest, at 26 or 27 cycles a crossing), with the
-  read latency set to the latest link's lag plus four. Which words a tag
-  link keeps is given in section Tag-link buffering.
-* An energy buffer holds 128 words, so the read latency must stay at or
-  below 147 cycles.
+  read (64 entries and eight waiting). Even the latest tag link's words
+  wait at least 23 edges, in which a link delivers up to 22 words, so an
+  earlier link holds 22 words plus its lead over the latest link. A lead
+  of two crossings comes to 2 x 22 + 22 = 66 words, and one of three to
+  88. The tag links' lags may therefore spread over at most two crossings
+  (earliest to latest, at 26 or 27 cycles a crossing), with the read
+  latency set to the latest link's lag plus 23. Which words a tag link
+  keeps is given in section Tag-link buffering.
+* An energy buffer holds 128 words. The next word to use the entry of word
+  *k* of a crossing comes 128 words later on the same link (word *k* + 18
+  of the fifth crossing on, or a word of the sixth), at least
+  5 x 26 + 18 = 148 cycles after word *k*. The earliest energy link may
+  deliver word 0 up to eight edges before *e*\ :sub:`0`\ (*T*), so with one
+  edge of margin the read latency must stay at or below 148 - 8 - 1 = 139
+  cycles.
 * The framing reaches the read check one edge after the word or idle cycle
-  that it acts on. A crossing that becomes bad while it is read, because
-  its third idle cycle, the next crossing's word 0 or its 23rd word
-  arrives at edge *x*, reads as bad from the read at edge *x* + 1, and the
-  reads up to edge *x* are not marked. A crossing opened at edge *x* is
-  likewise seen by the reads from edge *x* + 1.
+  that it acts on. A crossing opened at edge *x* is seen by the reads from
+  edge *x* + 1. A crossing that becomes bad at edge *x* after it was known
+  complete (a word after one or two idle cycles) reads as bad from the
+  read at edge *x* + 1.
 * A link whose word 0 carries a corrupted tag opens a false crossing. It
   loses the true crossing, and, when the false tag's slot holds a crossing
   not yet read, that crossing too (see the specification, section
@@ -280,11 +318,11 @@ at edge *x*:
 
 * During a crossing's read, *R*\ (*x*) is the word read at edge *x*.
   Between reads it is word 0 of the next crossing to be read. A taken
-  crossing becomes the next one at the seventh edge after the edge at
-  which its confirming word 0 arrived. Until then *R* stays at word 0 of
-  the crossing after the last one read.
+  crossing *T* becomes the next one at edge *e*\ :sub:`0`\ (*T*) + 7.
+  Until then *R* stays at word 0 of the crossing after the last one read.
 * After a core reset, *R* is undefined until the first crossing taken
   becomes the next one. Clearing and setting ``RUN`` leaves *R* as it is.
+  A ``RUN`` start empties the queue.
 
 At edge *x* the entry of word *W* is free when (*W* - *R*\ (*x*)) mod 1408
 is below 64, that is, when the word that it held was read at edge *x* - 1
@@ -299,17 +337,26 @@ or earlier. While *R* is undefined every entry is free. *W* is late when
    waiting, in which case it is dropped and counted.
 
 A word written at edge *x* is read from edge *x* + 1 on, and a strip whose
-word was dropped reads as missing. A late word is counted only when its
-tag lies 0 to 31 crossings after the first crossing taken since the core
-reset or ``RUN`` start (mod 64), and only from the fifth edge after the
-edge at which that crossing's confirming word 0 arrived. Older words are
-dropped without being counted, since they are never read.
+word was dropped reads as missing.
+
+Every late word of a crossing that is read is counted. Words of crossings
+before the first crossing *F* taken since the core reset or ``RUN`` start
+are dropped without being counted, since they are never read. Until *R*
+has reached *F* and then moved on to crossing *F* + 32 or beyond (mod 64),
+the two kinds are told apart by the tag. A late word is then counted only
+when its tag lies 0 to 31 crossings after *F* (mod 64), and only from edge
+*e*\ :sub:`0`\ (*F*) + 5. After that every late word is counted.
 
 These rules hold outside the stated lags too. A tag link that delivers a
-crossing together with its energy words (a lag of zero) has its words
-written as usual, also those that arrive before the crossing is taken. A
-tag link more than three crossings ahead of its reads keeps the words
-that the queue admits and loses the others, each counted once.
+crossing together with its energy words (a lag of zero) has the words
+that arrive before the crossing becomes the next one judged against the
+*R* of the crossing before. They are written or queued as usual when the
+crossing lies fewer than 32 crossings after the one that *R* names
+(mod 64), as in steady traffic, or while *R* is undefined. After a silence
+of the links that moves the crossing number on by 32 or more, they are
+late by the rule above and dropped, and their strips read as missing. A
+tag link more than three crossings ahead of its reads keeps the words that
+the queue admits and loses the others, each counted once.
 
 Primitive output
 ----------------
@@ -357,9 +404,14 @@ tower has ``prim_valid`` low and zero ``prim_data`` and ``prim_tower``.
 ``prim_crossing`` carries the crossing tag while any lane is valid, and 0
 otherwise. With the interleaved map the primitives of one crossing leave over
 22 consecutive edges, and its last primitive leaves 31 edges after its first
-alignment read. With four builders no step can finish more than four towers;
-with five or six, towers past the fourth of a step wait in order and leave
-in the following cycles.
+alignment read. With four builders no step can finish more than four towers.
+With five or six, towers past the fourth of a step wait in order and leave
+in the following cycles. Waiting towers of one crossing leave first when
+the next crossing's towers are due, and the next crossing's towers wait
+behind them. At most 2 x (``NB`` - 4) towers may wait at once, those of the
+previous crossing included. Towers beyond that are lost, so a map that
+needs more is not legal (with ``NB`` = 6, for example, three steps in a row
+that finish six towers each).
 
 Steering map
 ------------
@@ -390,7 +442,8 @@ The map is written and read through a 256-bit staging register
 (``MAP_DATA0`` to ``MAP_DATA7``, bits ``[32i+31:32i]`` in ``MAP_DATAi``). A
 write of ``MAP_CTRL`` with ``LOAD`` = 0 commits the staging register to map
 entry ``ENTRY``; with ``LOAD`` = 1 it copies the entry into the staging
-register. ``BUSY`` stays set until the operation is done. The map is
+register. ``BUSY`` stays set until the operation is done, and clears within
+ten edges once no crossing is being read. The map is
 single-ported, so an operation waits for a cycle in which no crossing is
 being read. A crossing's 22 reads therefore all see the map either before or
 after a commit, never both. Software loads the inactive bank and then
@@ -408,17 +461,24 @@ before the first read of a crossing applies to it; one whose response is
 offered at or after that read applies from the next crossing. Between the
 two, either may hold, but the whole crossing uses one.
 ``READ_LATENCY`` is taken when the crossing is taken (at its confirmation),
-``L1A_OFFSET`` when the L1A arrives. A write of ``CTRL`` (``RUN``,
-``BANK``) takes effect at the edge at which its B response is offered
-(after which ``bvalid`` is high); the links see ``RUN`` set or cleared one
-or two edges later.
+``L1A_OFFSET`` when the L1A arrives. A ``READ_LATENCY`` write applies to a
+crossing when its B response is offered at or before edge
+*e*\ :sub:`0`\ (*T*), and not when it is offered at
+*e*\ :sub:`0`\ (*T*) + 2 or later. At *e*\ :sub:`0`\ (*T*) + 1 either may
+hold. ``L1A_OFFSET`` is taken as it stands before the L1A's edge, so a
+response offered at that edge or later applies from the next L1A. A write
+of ``CTRL`` (``RUN``, ``BANK``) takes effect at the edge at which its B
+response is offered (after which ``bvalid`` is high). The links see
+``RUN`` set or cleared one or two edges later.
 
 Readout flags and DAQ events
 ----------------------------
 
 Once the last tower of a crossing is built, each of the 68 towers gets a
 readout flag from the compressed energies of the crossing (a tower that the
-map did not build has energy 0 and no spike). Tower *t* sits at eta *t*/4,
+map did not build has energy 0 and no spike). For a tower built twice in
+one crossing, the classifier and the ring keep the last one built, which
+within a step is the one of the higher builder. Tower *t* sits at eta *t*/4,
 phi *t* mod 4 of the 17 x 4 grid; neighbours outside it count as zero.
 
 .. list-table::
@@ -473,7 +533,9 @@ beside the events already accepted. Otherwise it is refused and counted in
 79 cycles, at which no L1A is ever refused.
 
 An event is five 64-bit words on ``daq_clk``, in order, with ``daq_last`` on
-the fifth. Words of one event may be separated by idle cycles.
+the fifth. Words of one event may be separated by idle cycles. The header
+of an accepted event leaves within 20 ``core_clk`` cycles plus 4
+``daq_clk`` cycles of its L1A.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +559,10 @@ Registers
 
 Byte addresses; every register is 32 bits. Writes honour ``WSTRB``. Reads
 and writes are handled one at a time; when both are requested in the same
-cycle, the write is taken first, so the read returns the new value. An
+cycle, the write is taken first, so the read returns the new value. When
+no transfer is in progress, ``awready`` and ``wready`` (``arready`` for a
+read) rise in the ``cfg_clk`` cycle after the valids, and the response is
+offered at the edge of the handshake. An
 address that is not in the table, and a write to a read-only register, get
 ``SLVERR``; such a read returns 0 and such a write changes nothing. All
 other accesses get ``OKAY``.
@@ -602,27 +667,44 @@ other accesses get ``OKAY``.
 While ``MAP_BUSY`` is set, writes to ``MAP_CTRL`` and ``MAP_DATA*`` get
 ``SLVERR`` and change nothing. Counters saturate at 0xFFFF, except
 ``CROSSINGS``, which wraps. The counters live in the core domain: a core
-reset clears them and a configuration reset does not.
+reset clears them and a configuration reset does not. A counter shows an
+event within eight edges, and ``CROSSINGS`` counts a crossing up to four
+edges before its first read. ``CLEAR`` holds the counters of 0x084 to 0x0FC at
+zero for the eight edges after the edge at which its B response is offered, and events
+counted in those edges are lost.
 
-When ``RUN`` is cleared, no new crossing is taken. The links keep framing
-and writing until every crossing already taken has been read and built;
-after that they drop their words without counting them. Setting ``RUN``
+When ``RUN`` is cleared, a crossing with *e*\ :sub:`0`\ (*T*) two or more
+edges before the B response is taken, and a later one is not. The links
+keep framing and writing until every crossing already taken has been read
+and built, and after that they drop their words without counting them. Setting ``RUN``
 again unframes every link (section Crossing framing).
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. The logic behind it leaves reset at the
-second or third rising edge of its clock after the reset input rises. Each
-reset must be held low for at least 16 cycles of its own clock while that
-clock runs. ``cfg_clk`` runs only while the core is out of reset, so a
+``core_rst_n`` and ``daq_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer on their own clocks. ``cfg_rst_n`` passes
+through one two-stage synchronizer on ``core_clk``, on its assertion as well
+as on its release. While that signal is asserted the core sees every
+configuration output (settings, ``RUN``, ``CLEAR``, map request) at its
+reset value, and one ``core_clk`` edge later it resets the configuration
+registers and the AXI slave at the next ``cfg_clk`` edge. The logic behind each reset leaves it at the
+second or third rising edge of its clock after the reset input rises. The
+configuration registers and the AXI outputs likewise take their reset
+values at the second or third ``cfg_clk`` edge after ``cfg_rst_n`` falls,
+and the core sees the reset values from one or two ``core_clk`` edges
+before that edge. A write whose B response was offered before that edge has taken
+effect.
+
+Each reset must be held low for at least 16 cycles of its own clock while
+that clock runs. ``cfg_clk`` runs only while the core is out of reset, so a
 ``cfg_rst_n`` that ends together with ``core_rst_n`` must stay low for 16
 ``cfg_clk_out`` cycles after ``core_rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset:
-``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` stay low
-during a configuration reset, ``daq_valid`` stays low during a DAQ reset,
+``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low from
+the edge at which the registers take their reset values to the end of a
+configuration reset, ``daq_valid`` stays low during a DAQ reset,
 and during a core reset the links are ignored, L1As are refused without
 being counted, and ``prim_valid`` is low at every edge from the second
 after ``core_rst_n`` falls. After power-up, when the state is unknown,
@@ -632,9 +714,15 @@ at which ``core_rst_n`` is sampled high; at the first and second such edges
 it may or may not be counted, since the release passes through the
 two-stage synchronizer.
 
-An access in the first cycle after a reset ends waits, as the handshakes allow, until the logic is out of
-reset: an AXI master keeps its valid high, a link word is dropped by the
-framing rule and an L1A is refused.
+A handshake that the AXI master completes between the fall of
+``cfg_rst_n`` and the edge at which the registers take their reset values,
+that edge included, gets no response. The AXI4-Lite master must therefore
+be reset with ``cfg_rst_n``, as ``ARESETn`` resets both sides of an AXI4
+interface.
+
+An access in the first cycle after a reset ends waits, as the handshakes
+allow, until the logic is out of reset: an AXI master keeps its valid high,
+a link word is dropped by the framing rule and an L1A is refused.
 
 .. list-table::
    :header-rows: 1
@@ -651,12 +739,15 @@ framing rule and an L1A is refused.
        within four cycles after the core leaves reset. The configuration
        registers and any AXI transfer in progress stay as they are and
        continue when the clock restarts; a pending map operation is carried
-       out after the reset. The FIFO handshake then runs (below).
+       out after the reset unless a configuration reset reaches it first.
+       The FIFO handshake then runs (below).
    * - ``cfg_rst_n``
      - Returns every configuration register and the AXI slave to reset,
-       clears the staging register and drops a pending map operation. The
-       core keeps running; crossings taken after the reset use the reset
-       values (``RUN`` = 0, so no new crossing is taken).
+       clears the staging register and drops a map operation that the core
+       has not yet issued. An operation already issued is carried out
+       whole, so a cut commit leaves the entry either old or new. The core
+       keeps running; crossings taken after the reset use the reset values
+       (``RUN`` = 0, so no new crossing is taken).
    * - ``daq_rst_n``
      - Clears the DAQ side of the FIFO; the FIFO handshake then runs. Events
        in the FIFO, the event being written and accepted events not yet
@@ -669,7 +760,9 @@ neither side restarts until both have seen it. A reset never clears a
 pointer directly: each side clears its own pointer only once the other side
 has answered, so neither side ever sees the other's pointer jump while it
 still reads it. While it runs,
-``STATUS.DAQ_READY`` is low and every L1A is refused and counted. If a core
+``STATUS.DAQ_READY`` is low and every L1A is refused and counted.
+``DAQ_READY`` rises within 80 ``core_clk`` edges after the last reset
+ends. If a core
 reset finds the DAQ side in the middle of an event (header sent, ``daq_last``
 not yet), the DAQ side first sends one abort word with ``daq_last`` and only
 then clears its pointer, so that every started event ends with ``daq_last``.
@@ -703,10 +796,17 @@ Where requests meet
        buffering)
    * - read of a tag-link entry, write of the word 64 places later
      - the write at the edge after the read at the earliest
-   * - read of a crossing, framing that makes it bad
-     - reads from the edge after the word or idle cycle that makes it bad
-       are marked
+   * - read of a crossing, framing that completes it or makes it bad
+     - reads before the edge after the idle cycle that completes it, and
+       from the edge after the word that makes it bad, are marked
    * - crossing start, eight crossings waiting or a read in progress
      - dropped and counted in ``SEQ_DROPPED``
+   * - two crossings confirmed at one edge
+     - the one started by the lowest-numbered link is taken if it fits, and
+       the other is dropped and counted
+   * - map operation, configuration reset
+     - carried out whole if the core has issued it, else dropped
+   * - AXI handshake, configuration reset
+     - no response once ``cfg_rst_n`` has fallen (section Resets)
    * - ``CLEAR`` and a counter increment in the same cycle
      - the clear wins
