@@ -1,6 +1,5 @@
 #!/bin/bash
 # Own checks of a routed level: scripts/own_checks.sh [FLOW_WORK]
-# A check that fails while its name stands in signoff/pending is open, not failed.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -12,16 +11,107 @@ threads=${THREADS:-8}
 summary=()
 failed=0
 
+# FAILING ITEMS
+# One line for each failing item of a check's log: the item, its figure and
+# the relation that the figure must keep to its limit. A line that starts
+# with "-" is a failure that no pending row can cover, such as a report that
+# could not be made. Checks that print no figures have no items.
+failing_items() {
+  local name=$1 log=$2
+  [ -z "$log" ] || [ -f "$log" ] || { echo "- no log at $log"; return; }
+  case $name in
+    clock_report)
+      awk '
+        /^clock-report: / { verdict = $0 }
+        /^clock-report (func|shift) (SS|FF) / {
+          if ($NF == "FAIL" && NF == 10 && $7 == "limit" && ($8 == "<=" || $8 == ">=") && $5 ~ /^-?[0-9]+(\.[0-9]+)?$/) {
+            print $2 "/" $3 "/" $4, $5, $8
+            listed++
+          } else if ($NF == "FAIL" || $NF == "MISSING" || / session failed$/) {
+            print "- " $0
+          }
+        }
+        END {
+          if (verdict !~ /^clock-report: [0-9]+ item\(s\) over their limits$/) {
+            print "- " (verdict == "" ? "no verdict line" : verdict)
+          } else {
+            split(verdict, word, " ")
+            if (word[2] + 0 != listed) print "- the verdict counts " word[2] " items, the report lists " listed
+          }
+        }' "$log"
+      ;;
+    bench_misses)
+      awk '
+        /^bench: / { print "- " $0; next }
+        /^[^[:space:]]+: BENCH FAIL \([0-9]+ errors\)/ {
+          run = $1
+          sub(/:$/, "", run)
+          errors = $4
+          sub(/^\(/, "", errors)
+          print run, errors, "<="
+          runs++
+          next
+        }
+        /^[^[:space:]]+: BENCH PASS / { runs++; next }
+        /^[^[:space:]]+: / { print "- " $0; runs++ }
+        END { if (!runs) print "- no run line" }' "$log"
+      ;;
+    *)
+      echo "- $name prints no figures that a pending row could give"
+      ;;
+  esac
+}
+
+# PENDING ROWS
+# A row holds the check's name, the failing items that it covers as
+# ITEM=FIGURE (clock report items as MODE/CORNER/ITEM, bench misses as the
+# run's name with its error count), a bar, and the reason. A failing check is
+# open only while every item that fails stands in its row and is no worse
+# than the row's figure. A row that cannot be read covers nothing.
 record() {
-  local name=$1 status=$2
+  local name=$1 status=$2 log=${3:-}
+  local rows verdict
   if [ "$status" -eq 0 ]; then
     summary+=("PASS  $name")
-  elif grep -Eq "^$name([[:space:]]|$)" signoff/pending 2>/dev/null; then
-    summary+=("OPEN  $name (listed in signoff/pending)")
-  else
+    return
+  fi
+  rows=$(grep -E "^$name([[:space:]]|$)" signoff/pending 2>/dev/null)
+  if [ -z "$rows" ]; then
     summary+=("FAIL  $name")
     failed=1
+    return
   fi
+  verdict=$(failing_items "$name" "$log" | PENDING_ROWS=$rows awk '
+    BEGIN {
+      rows = ENVIRON["PENDING_ROWS"]
+      if (split(rows, line, "\n") != 1) { unreadable = "more than one row"; exit }
+      count = split(rows, word, /[[:space:]]+/)
+      for (i = 2; i <= count && word[i] != "|"; i++) {
+        if (!match(word[i], /=-?[0-9]+(\.[0-9]+)?$/) || RSTART == 1) { unreadable = "unreadable item " word[i]; exit }
+        item = substr(word[i], 1, RSTART - 1)
+        if (item in figure) { unreadable = "item " item " twice"; exit }
+        figure[item] = substr(word[i], RSTART + 1)
+        items++
+      }
+      if (i > count) unreadable = "no bar before the reason"
+      else if (!items) unreadable = "no items"
+    }
+    $1 == "-" { sub(/^- /, ""); missed = missed "; " $0; next }
+    !($1 in figure) { missed = missed "; " $1 " at " $2 " is not in the row"; next }
+    ($3 == "<=" && $2 + 0 > figure[$1] + 0) || ($3 == ">=" && $2 + 0 < figure[$1] + 0) {
+      missed = missed "; " $1 " at " $2 " is worse than the row'"'"'s " figure[$1]
+      next
+    }
+    { covered = covered ", " $1 " at " $2; next }
+    END {
+      if (unreadable != "") print "FAIL  signoff/pending row of this check: " unreadable
+      else if (missed != "") print "FAIL  not covered by signoff/pending: " substr(missed, 3)
+      else if (covered == "") print "FAIL  no failing item found for signoff/pending to cover"
+      else print "OPEN  signoff/pending covers " substr(covered, 3)
+    }')
+  [ -n "$verdict" ] || verdict="FAIL  no verdict on the pending row"
+  summary+=("${verdict:0:4}  $name (${verdict:6})")
+  [ "${verdict:0:4}" = OPEN ] || failed=1
 }
 
 # FINAL DATABASE
@@ -62,7 +152,7 @@ record slvt_share $?
 # CLOCK REPORT
 make --no-print-directory clock-report FLOW_WORK="$work" FLOW_CORES="$threads" > "$out/clock_report.log" 2>&1
 grep -q "^clock-report: .* all limits met" "$out/clock_report.log"
-record clock_report $?
+record clock_report $? "$out/clock_report.log"
 
 # FOUR-STATE RESET, RTL AND ROUTED NETLIST
 scripts/check_reset_x.sh > "$out/reset_x_rtl.log" 2>&1
@@ -76,7 +166,7 @@ record scan_shift $?
 
 # LISTED BENCH MISSES
 THREADS=$threads BENCH_OUT=$out/bench scripts/bench.sh misses > "$out/bench_misses.log" 2>&1
-record bench_misses $?
+record bench_misses $? "$out/bench_misses.log"
 
 # SUMMARY
 printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"
