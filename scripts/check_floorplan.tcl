@@ -22,6 +22,35 @@ proc box_of {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+proc checked {script} {
+  if {[catch {uplevel 1 $script} message]} {
+    puts "FAIL unreadable       $message"
+    exit 1
+  }
+}
+
+# TARGETS
+# Specification, section Floorplan. Macro columns and orientations, ring
+# pairs and pin sides are held to that section where they are checked.
+set target_utilization 52.0     ;# percent of the core less the keep-out
+set target_aspect 1.4
+set target_keepout {30.0 25.0}
+set target_edge_gap 15.0        ;# outer macro column to the core edge, at least
+set target_column_gap 15.0      ;# channel between macro columns, at least
+set target_pair_gap 20.0        ;# channel of a ring pair, about
+set pair_tolerance 5.0
+
+# Specification, section Design for test: 16 chains, with the two stages of
+# every synchronizer and the clock divider left off them
+set target_chains 16
+set target_scan_exclude {*/u_stage0 */u_stage1 *cfg_divider_q*}
+
+# Locked limits
+checked {
+  set top_layer [exec python3 -c {import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["routing"]["top_layer"])} \
+    signoff/tcc.limits.toml]
+}
+
 # FLOW SETTINGS
 set settings {}
 set config [open flow/config.mk]
@@ -32,19 +61,35 @@ foreach line [split [read $config] "\n"] {
 }
 close $config
 foreach name {TCC_UTILIZATION TCC_ASPECT_RATIO TCC_KEEPOUT_SIZE TCC_MACRO_EDGE_GAP TCC_MACRO_COLUMN_GAP
-              TCC_RING_PAIR_GAP TCC_SCAN_EXCLUDE MAX_ROUTING_LAYER} {
+              TCC_RING_PAIR_GAP TCC_SCAN_EXCLUDE MAX_ROUTING_LAYER TCC_PIN_LAYERS} {
   if {![dict exists $settings $name]} {
     puts "FAIL settings         $name is not set in flow/config.mk"
     exit 1
   }
 }
 
-proc checked {script} {
-  if {[catch {uplevel 1 $script} message]} {
-    puts "FAIL unreadable       $message"
-    exit 1
-  }
+proc number {value} {
+  return [string is double -strict $value]
 }
+
+set value [dict get $settings TCC_UTILIZATION]
+report [expr {[number $value] && $value == $target_utilization}] TCC_UTILIZATION "$value, target $target_utilization"
+set value [dict get $settings TCC_ASPECT_RATIO]
+report [expr {[number $value] && $value == $target_aspect}] TCC_ASPECT_RATIO "$value, target $target_aspect"
+set value [dict get $settings TCC_KEEPOUT_SIZE]
+report [expr {[llength $value] == 2 && [number [lindex $value 0]] && [number [lindex $value 1]]
+              && [lindex $value 0] == [lindex $target_keepout 0] && [lindex $value 1] == [lindex $target_keepout 1]}] \
+  TCC_KEEPOUT_SIZE "$value, target [join $target_keepout { x }] um"
+set value [dict get $settings TCC_MACRO_EDGE_GAP]
+report [expr {[number $value] && $value >= $target_edge_gap}] TCC_MACRO_EDGE_GAP "$value, target at least $target_edge_gap um"
+set value [dict get $settings TCC_MACRO_COLUMN_GAP]
+report [expr {[number $value] && $value >= $target_column_gap}] TCC_MACRO_COLUMN_GAP "$value, target at least $target_column_gap um"
+set value [dict get $settings TCC_RING_PAIR_GAP]
+report [expr {[number $value] && abs($value - $target_pair_gap) <= $pair_tolerance}] TCC_RING_PAIR_GAP \
+  "$value, target $target_pair_gap um +- $pair_tolerance"
+set value [dict get $settings TCC_SCAN_EXCLUDE]
+report [expr {[lsort -unique $value] eq [lsort -unique $target_scan_exclude]}] TCC_SCAN_EXCLUDE \
+  "$value, target $target_scan_exclude"
 
 # SYNTHESIZED AREA
 checked {
@@ -77,7 +122,7 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
 # KEEP-OUT
-lassign [dict get $settings TCC_KEEPOUT_SIZE] keepout_width keepout_height
+lassign $target_keepout keepout_width keepout_height
 set keepout {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
@@ -139,16 +184,18 @@ if {$keepout eq ""} {
 }
 
 # UTILIZATION AND ASPECT
-set target [dict get $settings TCC_UTILIZATION]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_width * $keepout_height)}]
-report [expr {abs($utilization - $target) <= 0.5}] utilization \
+report [expr {abs($utilization - $target_utilization) <= 0.5}] utilization \
   [format "%.2f%% of the core less the keep-out at the floorplan (%.0f um2 cells, %.0f um2 macros), target %s%% +- 0.5" \
-    $utilization $cell_area $macro_area $target]
+    $utilization $cell_area $macro_area $target_utilization]
 set aspect [expr {$core_width / $core_height}]
-report [expr {abs($aspect - [dict get $settings TCC_ASPECT_RATIO]) <= 0.01}] aspect \
-  [format "core %.3f x %.3f um, %.3f to 1, target %s +- 0.01" $core_width $core_height $aspect [dict get $settings TCC_ASPECT_RATIO]]
+report [expr {abs($aspect - $target_aspect) <= 0.01}] aspect \
+  [format "core %.3f x %.3f um, %.3f to 1, target %s +- 0.01" $core_width $core_height $aspect $target_aspect]
 
 # MACROS
+# Energy columns face east, tag columns west, the map is flush south, and
+# the ring pairs face each other along the north edge with their clock pins
+# to the south (specification, sections Memories and Floorplan)
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -170,8 +217,8 @@ proc columns {insts} {
   return [lsort -real -unique [lmap inst $insts {um [[$inst getBBox] xMin]}]]
 }
 
-set edge_gap [dict get $settings TCC_MACRO_EDGE_GAP]
-set column_gap [dict get $settings TCC_MACRO_COLUMN_GAP]
+set edge_gap $target_edge_gap
+set column_gap $target_column_gap
 
 set placement_ok 1
 foreach inst $macros {
@@ -229,9 +276,8 @@ if {[llength $ring] == 4} {
   set pair_gaps [lmap {west east} $ring {expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}}]
   set corridor [expr {[um [[[lindex $ring 2] getBBox] xMin]] - [um [[[lindex $ring 1] getBBox] xMax]]}]
 }
-set pair_target [dict get $settings TCC_RING_PAIR_GAP]
 report [expr {[llength $ring] == 4 && $orients eq "R180 MX R180 MX" && $flush && $clock_south && $corridor > 0
-              && [llength [lmap gap $pair_gaps {expr {abs($gap - $pair_target) <= 5 ? $gap : [continue]}}]] == 2}] ring \
+              && [llength [lmap gap $pair_gaps {expr {abs($gap - $target_pair_gap) <= $pair_tolerance ? $gap : [continue]}}]] == 2}] ring \
   [format "orientations %s, pair channels %s um, corridor %.2f um, clock pins at the south end: %s" \
     $orients [join [lmap gap $pair_gaps {format %.2f $gap}] ", "] $corridor [expr {$clock_south ? "yes" : "no"}]]
 
@@ -256,6 +302,7 @@ report [expr {$blocked eq ""}] pin-edges \
   "[llength $macros] macros with a ${column_gap} um channel or logic in front of the pins[expr {$blocked eq "" ? "" : ", blocked: [lsort -unique $blocked]"}]"
 
 # PINS
+# Sides of the specification's Floorplan section, core_clk beside the keep-out
 proc side_of {box} {
   global die_x0 die_y0 die_x1 die_y1 tolerance
   lassign $box x0 y0 x1 y1
@@ -269,7 +316,8 @@ proc side_of {box} {
 set wrong {}
 set count 0
 set layer_ok 1
-set max_level [[[[ord::get_db] getTech] findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
+set tech [[ord::get_db] getTech]
+set max_level [[$tech findLayer $top_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -309,8 +357,10 @@ set clock_gap [expr {[info exists clock_x] ? min(abs($clock_x - $keepout_x1), ab
 report [expr {$clock_gap <= 5.0}] clock-pin [format "core_clk %.2f um from the keep-out" $clock_gap]
 
 # ROUTING LAYERS
-report [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M7" && $layer_ok}] layers \
-  "MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER], every port pin at or below it"
+set pin_layers [dict get $settings TCC_PIN_LAYERS]
+set pin_levels [lmap layer $pin_layers {expr {[$tech findLayer $layer] eq "NULL" ? 99 : [[$tech findLayer $layer] getRoutingLevel]}}]
+report [expr {[dict get $settings MAX_ROUTING_LAYER] eq $top_layer && [tcl::mathfunc::max {*}$pin_levels] <= $max_level && $layer_ok}] layers \
+  "top layer $top_layer, MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER], TCC_PIN_LAYERS $pin_layers, every port pin at or below $top_layer"
 
 # SCAN
 set scan 0
@@ -320,7 +370,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* $master]} { incr scan }
   if {![string match DFFHQN* $master]} continue
   set excluded 0
-  foreach pattern [dict get $settings TCC_SCAN_EXCLUDE] {
+  foreach pattern $target_scan_exclude {
     if {[string match $pattern [$inst getName]]} { set excluded 1 }
   }
   if {!$excluded} { lappend plain [$inst getName] }
@@ -371,7 +421,7 @@ for {set index 0} {$index < [llength $ports]} {incr index} {
   lappend lengths $length
   incr chained $length
 }
-report [expr {[llength $ports] == 16 && $broken eq "" && $chained == $scan}] chains \
+report [expr {[llength $ports] == $target_chains && $broken eq "" && $chained == $scan}] chains \
   "[llength $ports] chains of [join $lengths {, }] flops, $chained of $scan scan flops chained[expr {$broken eq "" ? "" : ", broken: $broken"}]"
 
 if {$misses} {
