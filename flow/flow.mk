@@ -267,6 +267,7 @@ flow-check: $(FLOW_PLACE_STAMP)
 	@cd $(FLOW_ROOT); failed=""; \
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/flow_check.tcl TCC_CHECK_DIR=$(FLOW_CHECK_DIR) \
 	  TCC_CHECK_DB=$(FLOW_RESULTS)/3_place.odb TCC_CHECK_SDC=$(FLOW_ROOT)/flow/constraints/tcc_func.sdc \
+	  TCC_CHECK_SHIFT_SDC=$(FLOW_ROOT)/flow/constraints/tcc_shift.sdc \
 	  > $(FLOW_CHECK_DIR)/flow_check.log 2>&1 || failed="$$failed flow_check"; \
 	grep "^flow-check" $(FLOW_CHECK_DIR)/flow_check.log; \
 	grep -q "^flow-check: passed" $(FLOW_CHECK_DIR)/flow_check.log || failed="$$failed flow_check"; \

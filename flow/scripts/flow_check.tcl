@@ -11,10 +11,20 @@ proc report {ok item detail} {
   puts [format "flow-check %s %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
 }
 
+# A query that finds nothing leaves a warning, and so does a command left
+# without objects. with_output_to_variable would hide an error that stops
+# the file halfway, so the messages are taken here.
+proc read_constraints {mode file args} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc {*}$args $file} error]
+  set messages [sta::redirect_string_end]
+  set unmatched [lsearch -all -inline -regexp [split $messages "\n"] {not found|matches nothing|no objects|no valid objects}]
+  report [expr {!$failed && $unmatched eq ""}] sdc-$mode [expr {$failed ? "[file tail $file] stopped: $error" :
+    "[llength $unmatched] constraint objects of [file tail $file] that match nothing[expr {$unmatched eq "" ? "" : ": [lindex $unmatched 0]"}]"}]
+}
+
 # CONSTRAINTS
-with_output_to_variable sdc_messages { read_sdc $::env(TCC_CHECK_SDC) }
-set unmatched [lsearch -all -inline -regexp [split $sdc_messages "\n"] {not found|matches nothing|no objects}]
-report [expr {$unmatched eq ""}] sdc-matches "[llength $unmatched] constraint objects that match nothing[expr {$unmatched eq "" ? "" : ": [lindex $unmatched 0]"}]"
+read_constraints func $::env(TCC_CHECK_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
@@ -44,6 +54,11 @@ foreach line [split $setup_messages "\n"] {
   lappend setup_lines [string trim $line]
 }
 report [expr {$setup_lines eq ""}] check-setup "[llength $setup_lines] findings from check_setup[expr {$setup_lines eq "" ? "" : ": [lrange $setup_lines 0 4]"}]"
+
+# SHIFT CONSTRAINTS
+# Read as a mode of their own, which takes the place of the functional
+# constraints instead of adding to them, so they come after the timing checks
+read_constraints shift $::env(TCC_CHECK_SHIFT_SDC) -mode shift
 
 # MACROS
 set dbu [$block getDbUnitsPerMicron]
