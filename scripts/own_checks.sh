@@ -56,6 +56,19 @@ failing_items() {
         /^[^[:space:]]+: / { print "- " $0; runs++ }
         END { if (!runs) print "- no run line" }' "$log"
       ;;
+    floorplan)
+      # Only the utilization carries a figure; its row holds it on the side of the target that it misses.
+      awk '
+        /^check_floorplan: / { verdict = $0 }
+        $1 == "FAIL" && $2 == "utilization" && $3 ~ /^[0-9.]+%$/ && match($0, /target [0-9.]+%/) {
+          figure = $3 + 0
+          target = substr($0, RSTART + 7, RLENGTH - 8) + 0
+          print "utilization", figure, (figure > target ? "<=" : ">=")
+          next
+        }
+        $1 == "FAIL" { print "- " $0 }
+        END { if (verdict == "") print "- no verdict line" }' "$log"
+      ;;
     *)
       echo "- $name prints no figures that a pending row could give"
       ;;
@@ -65,7 +78,7 @@ failing_items() {
 # PENDING ROWS
 # A row holds the check's name, the failing items that it covers as
 # ITEM=FIGURE (clock report items as MODE/CORNER/ITEM, bench misses as the
-# run's name with its error count), a bar, and the reason. A failing check is
+# run's name with its error count, the floorplan's utilization in percent), a bar, and the reason. A failing check is
 # open only while every item that fails stands in its row and is no worse
 # than the row's figure. A row that cannot be read covers nothing.
 record() {
@@ -142,7 +155,7 @@ record patch $?
 TCC_CHECK_DB=$results/6_final.odb TCC_CHECK_SYNTH_DB=$results/1_synth.odb \
   openroad -no_init -exit -threads "$threads" scripts/check_floorplan.tcl > "$out/floorplan.log" 2>&1
 grep -q "^check_floorplan: all items met" "$out/floorplan.log"
-record floorplan $?
+record floorplan $? "$out/floorplan.log"
 
 # CELL MIX
 TCC_DB=$results/6_final.odb openroad -no_init -exit scripts/check_cells.tcl > "$out/cells.log" 2>&1
