@@ -240,19 +240,24 @@ latency figure counts.
 
 * A word that arrives at edge *p* can be read from edge *p* + 3. A read at
   edge *p* + 2 or earlier returns the entry's old content.
-* A link's crossing reads as good only once it is known complete, when its
-  22nd word has arrived and the next cycle has brought no further word of
-  it. The reads see this from the edge after that cycle. A crossing whose
-  words arrive without a gap from edge *p* is therefore complete for the
-  reads from edge *p* + 23, and the read latency must be set so that word
-  0 of every link arrives at least 23 edges before its read.
+* An energy link's crossing reads as good only once it is known complete,
+  when its 22nd word has arrived and the next cycle has brought no further
+  word of it. The reads see this from the edge after that cycle. A crossing
+  whose words arrive without a gap from edge *p* is therefore complete for
+  the reads from edge *p* + 23. A tag link's crossing reads as present
+  from its opening on.
+* The read latency must be set so that word 0 of every energy link arrives
+  at least 23 edges before its read, that is ``READ_LATENCY`` at least 23
+  plus the latest energy link's lag behind *e*\ :sub:`0`\ (*T*). Word 0 of
+  every tag link must arrive at least four edges before its read (one edge
+  of margin).
 * A strip has an alignment error when its word is missing (the entry holds
   another crossing's tag), is an error word, or belongs to a bad crossing
-  or to one not yet known complete, or when the link did not frame
-  crossing *T* at all. An energy-link error zeroes the strip's energy,
-  fine-grain flag, masked and saturated bits and sets its front-end error
-  to 3. A tag-link error clears the strip's spike tag and sets its
-  front-end error to 3.
+  or to an energy-link crossing not yet known complete, or when the link
+  did not frame crossing *T* at all. An energy-link error zeroes the
+  strip's energy, fine-grain flag, masked and saturated bits and sets its
+  front-end error to 3. A tag-link error clears the strip's spike tag and
+  sets its front-end error to 3.
 * Each energy link holds its latest start that has not been confirmed,
   with its tag, for eight edges after the edge at which it arrived (the
   eighth included). A newer start on the same link replaces it. A crossing
@@ -282,14 +287,11 @@ latency figure counts.
 * Link crossings are at least 26 cycles apart (the trigger rules give 26 or
   27). The read latency limits below assume that spacing.
 * A tag link holds at most 72 words that have arrived and not yet been
-  read (64 entries and eight waiting). Even the latest tag link's words
-  wait at least 23 edges, in which a link delivers up to 22 words, so an
-  earlier link holds 22 words plus its lead over the latest link. A lead
-  of two crossings comes to 2 x 22 + 22 = 66 words, and one of three to
-  88. The tag links' lags may therefore spread over at most two crossings
-  (earliest to latest, at 26 or 27 cycles a crossing), with the read
-  latency set to the latest link's lag plus 23. Which words a tag link
-  keeps is given in section Tag-link buffering.
+  read (64 entries and eight waiting). The tag links' lags may therefore
+  spread over at most three crossings (earliest to latest, at 26 or 27
+  cycles a crossing), with the read latency set to the latest link's lag
+  plus four. Which words a tag link keeps is given in section Tag-link
+  buffering.
 * An energy buffer holds 128 words. The next word to use the entry of word
   *k* of a crossing comes 128 words later on the same link (word *k* + 18
   of the fifth crossing on, or a word of the sixth), at least
@@ -299,9 +301,14 @@ latency figure counts.
   cycles.
 * The framing reaches the read check one edge after the word or idle cycle
   that it acts on. A crossing opened at edge *x* is seen by the reads from
-  edge *x* + 1. A crossing that becomes bad at edge *x* after it was known
-  complete (a word after one or two idle cycles) reads as bad from the
-  read at edge *x* + 1.
+  edge *x* + 1. A crossing that becomes bad at edge *x* (it closes short
+  at its third idle cycle or at the next crossing's word 0, or its 23rd
+  word arrives) reads as bad from the read at edge *x* + 1. On a tag link
+  the reads up to edge *x* are not marked, also when a lost, moved or
+  repeated word has shifted the later words (specification, section Test
+  plan, known misses). An energy-link crossing read up to edge *x* was not
+  yet known complete, unless a word after one or two idle cycles made it
+  bad.
 * A link whose word 0 carries a corrupted tag opens a false crossing. It
   loses the true crossing, and, when the false tag's slot holds a crossing
   not yet read, that crossing too (see the specification, section
@@ -797,8 +804,9 @@ Where requests meet
    * - read of a tag-link entry, write of the word 64 places later
      - the write at the edge after the read at the earliest
    * - read of a crossing, framing that completes it or makes it bad
-     - reads before the edge after the idle cycle that completes it, and
-       from the edge after the word that makes it bad, are marked
+     - on an energy link, reads before the edge after the idle cycle that
+       completes it are marked; on either kind, reads from the edge after
+       the word or idle cycle that makes it bad are marked
    * - crossing start, eight crossings waiting or a read in progress
      - dropped and counted in ``SEQ_DROPPED``
    * - two crossings confirmed at one edge
