@@ -277,13 +277,15 @@ latency figure counts.
   ``SEQ_DROPPED``. At most eight crossings wait to be read, and a ninth is
   dropped and counted. The count is taken at edge *e*\ :sub:`0`\ (*T*) +
   3, and a crossing whose first read is at that edge or earlier no longer
-  counts as waiting. A dropped crossing is counted once, however many
-  links start it.
+  counts as waiting. A dropped crossing that is remembered (below) is
+  counted once, however many links start it.
 * When several crossings are confirmed at one edge, the one whose
   lowest-numbered starting link at that edge is lowest is taken, if it
   fits. Every other one is dropped and counted once. Of those dropped at
   that edge, the one whose lowest-numbered starting link is lowest is
-  remembered as dropped.
+  remembered as dropped. The others are not, so two links that start one
+  of them later confirm it again, and unless it then fits it is dropped
+  and counted a second time.
 * Link crossings are at least 26 cycles apart (the trigger rules give 26 or
   27). The read latency limits below assume that spacing.
 * A tag link holds at most 72 words that have arrived and not yet been
