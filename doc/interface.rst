@@ -356,16 +356,19 @@ the two kinds are told apart by the tag. A late word is then counted only
 when its tag lies 0 to 31 crossings after *F* (mod 64), and only from edge
 *e*\ :sub:`0`\ (*F*) + 5. After that every late word is counted.
 
-These rules hold outside the stated lags too. A tag link that delivers a
-crossing together with its energy words (a lag of zero) has the words
-that arrive before the crossing becomes the next one judged against the
-*R* of the crossing before. They are written or queued as usual when the
-crossing lies fewer than 32 crossings after the one that *R* names
-(mod 64), as in steady traffic, or while *R* is undefined. After a silence
-of the links that moves the crossing number on by 32 or more, they are
-late by the rule above and dropped, and their strips read as missing. A
-tag link more than three crossings ahead of its reads keeps the words that
-the queue admits and loses the others, each counted once.
+These rules hold outside the stated lags too. A tag link that delivers
+crossing *T* together with its energy words (a lag of zero) has the words
+that arrive up to edge *e*\ :sub:`0`\ (*T*) + 4, before *T* becomes the
+next one, judged against the *R* of the crossing before. They are written
+or queued as usual while *R* is undefined, or when *T* lies fewer than 32
+crossings after the crossing that *R* names (mod 64), as in steady
+traffic. After a silence of the links that moves the crossing number on
+by 33 to 64 (mod 64), *T* lies 32 to 63 crossings after it, and those
+words (word 0 excepted at 32) are late by the rule above. They are
+dropped and their strips read as missing, five words when the tag link's
+word 0 arrives at *e*\ :sub:`0`\ (*T*). A tag link more than three
+crossings ahead of its reads keeps the words that the queue admits and
+loses the others, each counted once.
 
 Primitive output
 ----------------
