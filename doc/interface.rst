@@ -695,18 +695,24 @@ Resets
 ------
 
 ``core_rst_n`` and ``daq_rst_n`` are asserted asynchronously and released
-through a two-stage synchronizer on their own clocks. ``cfg_rst_n`` passes
-through one two-stage synchronizer on ``core_clk``, on its assertion as well
-as on its release. While that signal is asserted the core sees every
-configuration output (settings, ``RUN``, ``CLEAR``, map request) at its
-reset value, and one ``core_clk`` edge later it resets the configuration
-registers and the AXI slave at the next ``cfg_clk`` edge. The logic behind each reset leaves it at the
-second or third rising edge of its clock after the reset input rises. The
-configuration registers and the AXI outputs likewise take their reset
-values at the second or third ``cfg_clk`` edge after ``cfg_rst_n`` falls,
-and the core sees the reset values from one or two ``core_clk`` edges
-before that edge. A write whose B response was offered before that edge has taken
-effect.
+through a two-stage synchronizer on their own clocks. The logic behind
+each leaves reset at the second or third rising edge of its clock after
+the reset input rises.
+
+``cfg_rst_n`` is taken through a two-stage synchronizer on ``core_clk``,
+on its fall as well as on its rise. From the third ``core_clk`` edge at
+which ``cfg_rst_n`` is sampled low, the core sees every configuration
+output (``RUN``, ``BANK``, the settings, ``L1A_OFFSET``, ``CLEAR`` and the
+map request) at its reset value. The synchronized reset, delayed by one
+more ``core_clk`` edge, resets the configuration registers and the AXI
+slave at the next ``cfg_clk`` edge, which is the second or third
+``cfg_clk`` edge after ``cfg_rst_n`` falls. From that edge the registers
+and the AXI outputs hold their reset values. A write whose B response was
+offered before that edge has taken effect, except for a map operation
+that the core has not yet issued (below). The registers and the AXI slave
+leave reset at the second or third ``cfg_clk`` edge after ``cfg_rst_n``
+rises, and the core sees the registers again from the third ``core_clk``
+edge at which ``cfg_rst_n`` is sampled high.
 
 Each reset must be held low for at least 16 cycles of its own clock while
 that clock runs. ``cfg_clk`` runs only while the core is out of reset, so a
@@ -715,16 +721,16 @@ that clock runs. ``cfg_clk`` runs only while the core is out of reset, so a
 
 No port accepts a transfer while the logic behind it is in reset:
 ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low from
-the edge at which the registers take their reset values to the end of a
-configuration reset, ``daq_valid`` stays low during a DAQ reset,
-and during a core reset the links are ignored, L1As are refused without
-being counted, and ``prim_valid`` is low at every edge from the second
-after ``core_rst_n`` falls. After power-up, when the state is unknown,
-this holds from the third edge, because a regional clock gate's enable
-register may hold back the first. A refused L1A is counted from the third edge
-at which ``core_rst_n`` is sampled high; at the first and second such edges
-it may or may not be counted, since the release passes through the
-two-stage synchronizer.
+the edge at which the registers take their reset values until they leave
+reset, ``daq_valid`` stays low during a DAQ reset, and during a core reset
+the links are ignored, L1As are refused without being counted, and
+``prim_valid`` is low at every edge from the second after ``core_rst_n``
+falls. After power-up, when the state is unknown, this holds from the
+third edge, because a regional clock gate's enable register may hold back
+the first. A refused L1A is counted from the third edge at which
+``core_rst_n`` is sampled high; at the first and second such edges it may
+or may not be counted, since the release passes through the two-stage
+synchronizer.
 
 A handshake that the AXI master completes between the fall of
 ``cfg_rst_n`` and the edge at which the registers take their reset values,
