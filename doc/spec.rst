@@ -98,20 +98,27 @@ slot table below catches that case too, since the lane must have framed the
 crossing since its last reset.
 
 Each lane keeps a slot table of eight entries, indexed by the tag's low
-three bits: the tag that opened the slot, a bad bit and a complete bit.
-Opening crossing *T* writes ``{T, 0, 0}``. The slot becomes complete when
-the cycle after the 22nd word brings no further word of the crossing, and
-bad when the crossing closes with another count. The read of *T* marks
-every strip of the lane as an error unless the slot holds *T*, is complete
-and is not bad. A core reset or a ``RUN`` start clears the table.
+three bits: the tag that opened the slot, a bad bit and a ready bit.
+Opening crossing *T* writes the tag and clears bad, and the slot becomes
+bad when the crossing closes with a count other than 22. In an energy
+lane the open clears ready, and the slot becomes ready when the cycle
+after the 22nd word brings no further word of the crossing. In a tag lane
+the open sets ready. The read of *T* marks every strip of the lane as an
+error unless the slot holds *T*, is ready and is not bad. A core reset or
+a ``RUN`` start clears the table.
 
-A crossing is thus marked until it is known complete, which covers a lost
-word 0, a lost word in the middle and a word sent twice alike: each of
-them moves the later words, and a crossing read while its words still
-arrive would otherwise pass its early steps with the neighbouring words'
-strips. Word 21 arrives 21 edges after word 0, the idle cycle after it
-comes one edge later, and the read check sees it one edge after that, so
-word 0 must arrive at least 23 edges before its read.
+An energy crossing is thus marked until it is known complete, which
+covers a lost word 0, a lost word in the middle and a word sent twice
+alike: each of them moves the later words, and a crossing read while its
+words still arrive would otherwise pass its early steps with the
+neighbouring words' strips. Word 21 arrives 21 edges after word 0, the
+idle cycle after it comes one edge later, and the read check sees it one
+edge after that, so word 0 of an energy link must arrive at least 23 edges
+before its read. This costs nothing within the stated lags: the tag link
+of the latest energy link trails it by at least 26 cycles and is read at
+least four edges after its word 0, so every energy link is read 30 or more
+edges after its word 0. A tag lane cannot wait in the same way (section
+Tag-lane overflow FIFO), and what it misses is listed under Test plan.
 
 The lane drops a word that would start a crossing with the tag of the one
 just closed as late only while the link has been idle fewer than 32
@@ -129,13 +136,14 @@ it also moves the read of the crossing (section Sequencer).
 Tag-lane overflow FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A tag lane holds the spread between the earliest and the latest tag link
-plus the read margin. The 64-entry macro and an 8-word FIFO of flops in
-front of it give 72 words. The margin is 23 edges, in which a link
-delivers up to 22 words, so a spread of two crossings needs
-2 x 22 + 22 = 66 words and fits, and one of three would need 88. The FIFO
-sits on the write side, so every macro read stays in lock step with the energy
-lanes, and the first read of a crossing is the same cycle in all 16 lanes.
+A tag lane holds the spread between the earliest and the latest tag link:
+three crossings are 66 words, plus the read margin, about 70. The 64-entry
+macro and an 8-word FIFO of flops in front of it give 72. The latest tag
+link is therefore read four to six edges after its word 0, and waiting for
+a crossing's completion as the energy lanes do (23 edges) would need
+3 x 22 + 22 = 88 words. The FIFO sits on the write side, so every macro
+read stays in lock step with the energy lanes, and the first read of a
+crossing is the same cycle in all 16 lanes.
 
 The sequencer broadcasts the read pointer *R* = 22\ *T* + *k* (mod 1408) of
 the word being read, or of the next crossing's word 0 between crossings. A
@@ -170,9 +178,9 @@ The sequencer's read broadcast reaches each lane two edges before the
 macro's read edge *r*. The macro output is checked and reduced in the cycle
 after *r* and registered beside the macro at *r* + 1:
 
-* the entry's tag must equal *T*, the slot must hold *T*, be complete and
-  not be bad, and the entry's error-word bit must be clear (the slot table
-  is registered, so a slot opened, completed or marked bad by the word or
+* the entry's tag must equal *T*, the slot must hold *T*, be ready and not
+  be bad, and the entry's error-word bit must be clear (the slot table is
+  registered, so a slot opened, completed or marked bad by the word or
   idle cycle of edge *x* is seen from the read at *x* + 1);
 * in a tag lane, each strip's five crystals are reduced to a spike tag
   against the crossing's timing window;
