@@ -130,8 +130,7 @@ crossing a tag other than the current one or the next is an error word.
 A corrupted tag on a word 0 still opens a false crossing, and its slot
 (tag mod 8) may hold an older crossing not yet read, which is then lost on
 that link too. We accept this, since one flipped bit then costs one link at
-most two crossings, both flagged. On one of the two earliest energy links
-it also moves the read of the crossing (section Sequencer).
+most two crossings, both flagged.
 
 Tag-lane overflow FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -194,12 +193,11 @@ The sequencer takes a crossing when two energy lanes have started it, as
 the interface note's Reading section says, under its spacing rule, and
 queues ``{T, due}``, where *due* is the edge of its first read. It holds
 each energy lane's latest unconfirmed start, tag and age, for eight edges.
-A crossing is confirmed by a second lane, so its read counts from the
-second start and not the first: a corrupted or missing word 0 on one lane
-then blocks no true start and moves no read, unless that lane is one of
-the two earliest. When several crossings are confirmed at one edge, the
-one with the lowest starting lane is taken if it fits, and the others are
-dropped and counted.
+A crossing is confirmed by a second lane, and its read counts from that
+confirming start, so a corrupted or missing word 0 on one lane blocks no
+true start. When several crossings are confirmed at one edge, the one
+with the lowest starting lane is taken if it fits, and the others are
+dropped and counted. One register holds the dropped tag.
 
 The last tag taken and the last tag dropped are each remembered for 32
 edges from the take or drop, and starts of a remembered tag are ignored,
@@ -704,19 +702,38 @@ and the testbench accepts either, but never a mix of old and new fields.
 
 Known misses and gaps:
 
-* One link's corrupted or missing word 0 moves the read of its crossing
-  when that link is one of the two earliest energy links to deliver it,
-  since the crossing is confirmed by the second start. The read then
-  begins as much later as the next link's word 0 arrives after the second
-  one's, and the 22-edge rule can drop the next crossing. A fault on any
-  later link moves nothing, and only that link's strips are flagged.
-* A crossing is marked until it is known complete, so a tag link that loses
-  word 0, loses a word in the middle or sends a word twice has every strip
-  of that crossing marked (``test=late_first_word``). The cost is the
-  23-edge read margin, with which the tag links' lags may spread over two
-  crossings and not three. Tag links that trail the energy links by one to
-  four crossings, each link at its own lag, therefore fit only when their
-  lags lie within two crossings of each other.
+* A tag link's lost, moved or repeated word is marked only from the read
+  after its count goes wrong (its close, or its 23rd word). A tag link read
+  less than 23 edges after its word 0 can therefore give towers built from
+  the neighbouring word's spike flags without the error mark. The energy
+  lanes wait for a crossing's completion, but a tag lane cannot, because
+  three crossings of tag-lag spread fill 66 of the 72 words that it holds.
+  The latest tag link must be read within a few edges of its word 0, and
+  the words carry no index by which the lane could see the fault sooner.
+  The listed misses ``test=late_first_word`` and the tag-link part of
+  ``test=incomplete_crossings`` show it.
+* A corrupted or missing word 0 on one of the two earliest energy links
+  moves the read of its crossing to the next link's start, since a crossing
+  is confirmed by its second start. Where that brings the next crossing's
+  read within 22 edges of it, the next crossing is dropped and counted. A
+  fault on any later link moves nothing, and only that link's strips are
+  flagged.
+* When three or more crossings are confirmed at one edge, every one but
+  the one taken is dropped and counted, but only one of them is remembered
+  as dropped, because the sequencer holds a single dropped tag. Two late
+  links that start another one of them again can have it counted twice.
+* ``core_rst_n`` is asserted asynchronously into the core, and only the
+  configuration reset passes through a synchronizer on its fall. A core
+  reset that falls close to an edge during a map write can leave the
+  write's registers split between their reset and their new values and so
+  corrupt that entry. Software that resets the core during a map operation
+  should write the map again.
+* A tag link at a lag of zero loses its first few words of the first
+  crossing after a silence that moves the crossing number on by about half
+  the tag range or more (interface note, section Tag-link buffering). Those
+  words arrive before the crossing becomes the next one to be read, so
+  they are judged against the read pointer of the crossing before, and
+  against it they are late.
 * ``test=core_reset_daq`` with its sweep of the DAQ reset's handshake was a
   listed miss (``+sweep=daq_handshake``) until the testbench's L1A rule was
   corrected. Its last step, a core reset 75 edges into the handshake of a
