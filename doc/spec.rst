@@ -949,9 +949,18 @@ the utilization.
 RTL freeze
 ----------
 
-The RTL is frozen at the RTL of commit 2180877, with ``NB`` = 4. Later
-changes were to the flow, the constraints, the testbench and the checks.
-From the freeze on, an RTL change needs a reason from a report, a review
-or a failing test, and is entered in the design review table. The die
-area of 42,553 um2 (243.216 x 174.960 um) is the goal that the outline is
-held to from here.
+The RTL was frozen at the RTL of commit 2180877, with ``NB`` = 4. Since
+then it has changed only by the mends entered in the design review,
+section Defects found after the RTL freeze. Other changes were to the
+flow, the constraints, the testbench and the checks. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test,
+and is entered in the design review table.
+
+A synthesis of the mended RTL at 8 threads (run R38s in ``runs/``) gives
+9,788.7 um2 of standard cells (68,733 cells) and 11,293.8 um2 of macros.
+The die stays at 243.216 x 174.960 um (42,553 um2), since the outline is
+the goal fixed at the freeze for the integration. The cells and macros
+therefore fill 52.69% of the core less the keep-out instead of 52%, and
+the mended RTL misses the 52% starting-utilization target. At 52% the
+derivation of section Floorplan would give 636 rows and a die of
+244.728 x 176.040 um (43,082 um2).
