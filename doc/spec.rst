@@ -197,13 +197,14 @@ A crossing is confirmed by a second lane, and its read counts from that
 confirming start, so a corrupted or missing word 0 on one lane blocks no
 true start. When several crossings are confirmed at one edge, the one
 with the lowest starting lane is taken if it fits, and the others are
-dropped and counted. One register holds the dropped tag.
+dropped and counted.
 
-The last tag taken and the last tag dropped are each remembered for 32
-edges from the take or drop, and starts of a remembered tag are ignored,
-so that the lanes of one crossing are not taken or counted twice, while a
-tag that comes round again after a silence of a multiple of 64 crossings
-is taken. Both are forgotten at reset and at a ``RUN`` start. Starts are
+The last tag taken, and the last tag dropped since that take, are each
+remembered in one register for 32 edges from the take or drop, and starts
+of a remembered tag are ignored. The lanes of one crossing are thus not
+taken or counted twice, while a tag that comes round again after a
+silence of a multiple of 64 crossings is taken. Both are forgotten at
+reset and at a ``RUN`` start. Starts are
 qualified with the lanes' own view of ``RUN``, so that no start is taken
 at or before the edge at which the lanes see a ``RUN`` start and clear
 their slot tables.
