@@ -280,8 +280,8 @@ review of those changes found the following.
      - passes
    * - N8
      - minor
-     - The 147-cycle read latency limit holds only for crossings at least
-       26 cycles apart.
+     - The energy buffers' read latency limit holds only for crossings at
+       least 26 cycles apart.
      - The interface note states the spacing.
      - document only
      - closed
@@ -300,4 +300,107 @@ review of those changes found the following.
        the RTL's tie to 0 is not a property of the block.
      - The interface note leaves ``scan_out`` unspecified in functional use.
      - sign-off ``power`` workload on the routed netlist (R15)
+     - passes
+
+Defects found after the RTL freeze
+----------------------------------
+
+The defects below were found in the frozen RTL and mended in it, which is
+the only RTL change since the freeze (specification, section RTL freeze).
+Each bench run named here drives the failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - D1
+     - serious
+     - A map commit waiting for the gap after a crossing's reads is cut by
+       a configuration reset, alone or after a core reset, and the entry
+       is written as zeros. From power-up the first map writes answer with
+       an unknown ``bresp`` and the first primitives are unknown.
+     - ``cfg_rst_n`` is synchronized on ``core_clk`` on both edges. While
+       it is asserted the core sees every configuration output at its
+       reset value, and the registers reset one core edge later, so a cut
+       commit is carried out whole or dropped.
+     - bench ``test=map_reset``; four-state check
+       ``scripts/check_reset_x.sh``
+     - passes
+   * - D2
+     - serious
+     - Energy link 3 leads the others by six edges and its word 0 of
+       crossing *T* carries a wrong tag or is missing. *T* is read six
+       edges late and the 22-edge rule drops *T* + 1 on every link. After
+       a start, a wrong tag on the first link blocks a crossing whose
+       links arrive one edge apart.
+     - Each energy link holds its latest unconfirmed start for eight
+       edges, and a crossing is confirmed, and its *e*\ :sub:`0`
+       set, by its second start.
+     - bench ``test=lone_start``
+     - passes
+   * - D3
+     - serious
+     - After a silence that moves the crossing number on by 64 (or a
+       multiple), the first crossing repeats the last tag taken and is
+       dropped word by word as late on every link.
+     - A repeated tag is late only within 32 idle cycles of the link, and
+       the sequencer remembers a taken or dropped tag for 32 edges.
+     - bench ``test=silence_wrap``
+     - passes
+   * - D4a
+     - serious
+     - An energy link read four edges after its word 0 loses word 0,
+       loses a middle word with the later words early, or repeats a word.
+       Its crossing is marked only from its close or its 23rd word, so the
+       steps read before carry the neighbouring word's strips unmarked.
+     - An energy lane reads a crossing as good only once it is known
+       complete, and word 0 of every energy link must arrive 23 edges
+       before its read.
+     - bench ``test=incomplete_crossings`` (energy links)
+     - passes
+   * - D4b
+     - serious
+     - The same faults on a tag link give wrong spike flags, vetoes and
+       energies without the error mark.
+     - None. Three crossings of tag-lag spread fill 66 of a tag lane's 72
+       words, so the latest tag link is read a few edges after its word 0
+       and cannot wait for completion (specification, Test plan, known
+       misses).
+     - bench ``test=incomplete_crossings`` (tag links),
+       ``test=late_first_word``
+     - open: listed miss
+   * - D5
+     - moderate
+     - ``RUN`` is set again during a drain, one edge before or at the edge
+       of word 0 of the next crossing. The crossing is taken and read with
+       every strip in error, gets a ring entry and is counted.
+     - Starts are qualified with the lanes' own view of ``RUN``, so none
+       is taken at or before the edge at which the lanes see it set.
+     - bench ``test=run_restart``
+     - passes
+   * - D6a
+     - minor
+     - Two links start a wrong tag at the edge at which the other six
+       start crossing *T*. The crossing of the lowest-numbered links is
+       taken, and the other is neither taken nor counted in
+       ``SEQ_DROPPED``.
+     - Every other crossing confirmed at that edge is dropped and counted
+       once, and the lowest of them is remembered as dropped.
+     - bench ``test=double_confirm``
+     - passes
+   * - D6b
+     - minor
+     - A tag link that trails its reads counts in ``LANE_ERRORS`` only the
+       late words whose tag lies 0 to 31 crossings after the first crossing
+       taken (mod 64), about half of them over a long run.
+     - The start-up window ends once the read pointer has moved 32
+       crossings past the first crossing taken; every late word of a
+       crossing that is read is counted from then on.
+     - bench ``test=late_tag_count``
      - passes
