@@ -411,10 +411,9 @@ Resets
 through a two-stage synchronizer on their own clocks. ``cfg_rst_n`` passes
 through a two-stage synchronizer on ``core_clk`` both ways, and the
 registers take it at the second or third ``cfg_clk`` edge after it falls
-or rises. A reset's clock must run
-while it is held, and ``cfg_clk_out`` runs only while the core is out of
-reset. At power-up we
-therefore release them in this order:
+or rises. A reset's clock must run while it is held, and ``cfg_clk_out``
+runs only while the core is out of reset. At power-up we therefore release
+them in this order:
 
 #. Hold all three low with ``core_clk`` and ``daq_clk`` running.
 #. Release ``core_rst_n`` after at least 16 ``core_clk`` cycles.
