@@ -729,12 +729,12 @@ Known misses and gaps:
   write's registers split between their reset and their new values and so
   corrupt that entry. Software that resets the core during a map operation
   should write the map again.
-* A tag link at a lag of zero loses its first few words of the first
-  crossing after a silence that moves the crossing number on by about half
-  the tag range or more (interface note, section Tag-link buffering). Those
-  words arrive before the crossing becomes the next one to be read, so
-  they are judged against the read pointer of the crossing before, and
-  against it they are late.
+* A tag link at a lag of zero loses the first words of the first crossing
+  after a silence of the links that moves the crossing number on by about
+  half the tag range or more (the interface note, section Tag-link
+  buffering, gives the range and the words). Those words arrive before
+  the crossing becomes the next one to be read, so they are judged against
+  the read pointer of the crossing before, and against it they are late.
 * ``test=core_reset_daq`` with its sweep of the DAQ reset's handshake was a
   listed miss (``+sweep=daq_handshake``) until the testbench's L1A rule was
   corrected. Its last step, a core reset 75 edges into the handshake of a
