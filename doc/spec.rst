@@ -100,7 +100,7 @@ crossing since its last reset.
 Each lane keeps a slot table of eight entries, indexed by the tag's low
 three bits: the tag that opened the slot, a bad bit and a ready bit.
 Opening crossing *T* writes the tag and clears bad, and the slot becomes
-bad when the crossing closes with a count other than 22. In an energy
+bad when the crossing gets a 23rd word or closes short. In an energy
 lane the open clears ready, and the slot becomes ready when the cycle
 after the 22nd word brings no further word of the crossing. In a tag lane
 the open sets ready. The read of *T* marks every strip of the lane as an
@@ -204,10 +204,9 @@ remembered in one register for 32 edges from the take or drop, and starts
 of a remembered tag are ignored. The lanes of one crossing are thus not
 taken or counted twice, while a tag that comes round again after a
 silence of a multiple of 64 crossings is taken. Both are forgotten at
-reset and at a ``RUN`` start. Starts are
-qualified with the lanes' own view of ``RUN``, so that no start is taken
-at or before the edge at which the lanes see a ``RUN`` start and clear
-their slot tables.
+reset and at a ``RUN`` start. Starts are qualified with the lanes' own
+view of ``RUN``, so that no start is taken at or before the edge at which
+the lanes see a ``RUN`` start and clear their slot tables.
 
 The sequencer also broadcasts the tag of the first crossing taken since
 the start. Until the read pointer has reached that crossing and then moved
