@@ -307,7 +307,9 @@ Defects found after the RTL freeze
 
 The defects below were found in the frozen RTL and mended in it, which is
 the only RTL change since the freeze (specification, section RTL freeze).
-Each bench run named here drives the failing case.
+Each bench run named here drives the failing case. The runs were added
+with the mends, so their status holds from the commit that the README
+names for the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +365,8 @@ Each bench run named here drives the failing case.
        complete, and word 0 of every energy link must arrive 23 edges
        before its read.
      - bench ``test=incomplete_crossings`` (energy links)
-     - passes
+     - passes on its energy-link crossings; the run fails on its tag-link
+       ones (D4b)
    * - D4b
      - serious
      - The same faults on a tag link give wrong spike flags, vetoes and
