@@ -277,7 +277,7 @@ latency figure counts.
   ``SEQ_DROPPED``. At most eight crossings wait to be read, and a ninth is
   dropped and counted. The count is taken at edge *e*\ :sub:`0`\ (*T*) +
   3, and a crossing whose first read is at that edge or earlier no longer
-  counts as waiting. A dropped crossing that is remembered (below) is
+  counts as waiting. A dropped crossing that is remembered as dropped is
   counted once, however many links start it.
 * When several crossings are confirmed at one edge, the one whose
   lowest-numbered starting link at that edge is lowest is taken, if it
