@@ -240,19 +240,24 @@ latency figure counts.
 
 * A word that arrives at edge *p* can be read from edge *p* + 3. A read at
   edge *p* + 2 or earlier returns the entry's old content.
-* A link's crossing reads as good only once it is known complete, when its
-  22nd word has arrived and the next cycle has brought no further word of
-  it. The reads see this from the edge after that cycle. A crossing whose
-  words arrive without a gap from edge *p* is therefore complete for the
-  reads from edge *p* + 23, and the read latency must be set so that word
-  0 of every link arrives at least 23 edges before its read.
+* An energy link's crossing reads as good only once it is known complete,
+  when its 22nd word has arrived and the next cycle has brought no further
+  word of it. The reads see this from the edge after that cycle. A crossing
+  whose words arrive without a gap from edge *p* is therefore complete for
+  the reads from edge *p* + 23. A tag link's crossing reads as present
+  from its opening on.
+* The read latency must be set so that word 0 of every energy link arrives
+  at least 23 edges before its read, that is ``READ_LATENCY`` at least 23
+  plus the latest energy link's lag behind *e*\ :sub:`0`\ (*T*). Word 0 of
+  every tag link must arrive at least four edges before its read (one edge
+  of margin).
 * A strip has an alignment error when its word is missing (the entry holds
   another crossing's tag), is an error word, or belongs to a bad crossing
-  or to one not yet known complete, or when the link did not frame
-  crossing *T* at all. An energy-link error zeroes the strip's energy,
-  fine-grain flag, masked and saturated bits and sets its front-end error
-  to 3. A tag-link error clears the strip's spike tag and sets its
-  front-end error to 3.
+  or to an energy-link crossing not yet known complete, or when the link
+  did not frame crossing *T* at all. An energy-link error zeroes the
+  strip's energy, fine-grain flag, masked and saturated bits and sets its
+  front-end error to 3. A tag-link error clears the strip's spike tag and
+  sets its front-end error to 3.
 * Each energy link holds its latest start that has not been confirmed,
   with its tag, for eight edges after the edge at which it arrived (the
   eighth included). A newer start on the same link replaces it. A crossing
@@ -272,24 +277,23 @@ latency figure counts.
   ``SEQ_DROPPED``. At most eight crossings wait to be read, and a ninth is
   dropped and counted. The count is taken at edge *e*\ :sub:`0`\ (*T*) +
   3, and a crossing whose first read is at that edge or earlier no longer
-  counts as waiting. A dropped crossing is counted once, however many
-  links start it.
+  counts as waiting. A dropped crossing that is remembered as dropped is
+  counted once, however many links start it.
 * When several crossings are confirmed at one edge, the one whose
   lowest-numbered starting link at that edge is lowest is taken, if it
   fits. Every other one is dropped and counted once. Of those dropped at
   that edge, the one whose lowest-numbered starting link is lowest is
-  remembered as dropped.
+  remembered as dropped. The others are not, so two links that start one
+  of them later confirm it again, and unless it then fits it is dropped
+  and counted a second time.
 * Link crossings are at least 26 cycles apart (the trigger rules give 26 or
   27). The read latency limits below assume that spacing.
 * A tag link holds at most 72 words that have arrived and not yet been
-  read (64 entries and eight waiting). Even the latest tag link's words
-  wait at least 23 edges, in which a link delivers up to 22 words, so an
-  earlier link holds 22 words plus its lead over the latest link. A lead
-  of two crossings comes to 2 x 22 + 22 = 66 words, and one of three to
-  88. The tag links' lags may therefore spread over at most two crossings
-  (earliest to latest, at 26 or 27 cycles a crossing), with the read
-  latency set to the latest link's lag plus 23. Which words a tag link
-  keeps is given in section Tag-link buffering.
+  read (64 entries and eight waiting). The tag links' lags may therefore
+  spread over at most three crossings (earliest to latest, at 26 or 27
+  cycles a crossing), with the read latency set to the latest link's lag
+  plus four. Which words a tag link keeps is given in section Tag-link
+  buffering.
 * An energy buffer holds 128 words. The next word to use the entry of word
   *k* of a crossing comes 128 words later on the same link (word *k* + 18
   of the fifth crossing on, or a word of the sixth), at least
@@ -299,9 +303,14 @@ latency figure counts.
   cycles.
 * The framing reaches the read check one edge after the word or idle cycle
   that it acts on. A crossing opened at edge *x* is seen by the reads from
-  edge *x* + 1. A crossing that becomes bad at edge *x* after it was known
-  complete (a word after one or two idle cycles) reads as bad from the
-  read at edge *x* + 1.
+  edge *x* + 1. A crossing that becomes bad at edge *x* (it closes short
+  at its third idle cycle or at the next crossing's word 0, or its 23rd
+  word arrives) reads as bad from the read at edge *x* + 1. On a tag link
+  the reads up to edge *x* are not marked, also when a lost, moved or
+  repeated word has shifted the later words (specification, section Test
+  plan, known misses). An energy-link crossing read up to edge *x* was not
+  yet known complete, unless a word after one or two idle cycles made it
+  bad.
 * A link whose word 0 carries a corrupted tag opens a false crossing. It
   loses the true crossing, and, when the false tag's slot holds a crossing
   not yet read, that crossing too (see the specification, section
@@ -347,16 +356,19 @@ the two kinds are told apart by the tag. A late word is then counted only
 when its tag lies 0 to 31 crossings after *F* (mod 64), and only from edge
 *e*\ :sub:`0`\ (*F*) + 5. After that every late word is counted.
 
-These rules hold outside the stated lags too. A tag link that delivers a
-crossing together with its energy words (a lag of zero) has the words
-that arrive before the crossing becomes the next one judged against the
-*R* of the crossing before. They are written or queued as usual when the
-crossing lies fewer than 32 crossings after the one that *R* names
-(mod 64), as in steady traffic, or while *R* is undefined. After a silence
-of the links that moves the crossing number on by 32 or more, they are
-late by the rule above and dropped, and their strips read as missing. A
-tag link more than three crossings ahead of its reads keeps the words that
-the queue admits and loses the others, each counted once.
+These rules hold outside the stated lags too. A tag link that delivers
+crossing *T* together with its energy words (a lag of zero) has the words
+that arrive up to edge *e*\ :sub:`0`\ (*T*) + 4, before *T* becomes the
+next one, judged against the *R* of the crossing before. They are written
+or queued as usual while *R* is undefined, or when *T* lies fewer than 32
+crossings after the crossing that *R* names (mod 64), as in steady
+traffic. After a silence of the links that moves the crossing number on
+by 33 to 64 (mod 64), *T* lies 32 to 63 crossings after it, and those
+words (word 0 excepted at 32) are late by the rule above. They are
+dropped and their strips read as missing, five words when the tag link's
+word 0 arrives at *e*\ :sub:`0`\ (*T*). A tag link more than three
+crossings ahead of its reads keeps the words that the queue admits and
+loses the others, each counted once.
 
 Primitive output
 ----------------
@@ -683,18 +695,24 @@ Resets
 ------
 
 ``core_rst_n`` and ``daq_rst_n`` are asserted asynchronously and released
-through a two-stage synchronizer on their own clocks. ``cfg_rst_n`` passes
-through one two-stage synchronizer on ``core_clk``, on its assertion as well
-as on its release. While that signal is asserted the core sees every
-configuration output (settings, ``RUN``, ``CLEAR``, map request) at its
-reset value, and one ``core_clk`` edge later it resets the configuration
-registers and the AXI slave at the next ``cfg_clk`` edge. The logic behind each reset leaves it at the
-second or third rising edge of its clock after the reset input rises. The
-configuration registers and the AXI outputs likewise take their reset
-values at the second or third ``cfg_clk`` edge after ``cfg_rst_n`` falls,
-and the core sees the reset values from one or two ``core_clk`` edges
-before that edge. A write whose B response was offered before that edge has taken
-effect.
+through a two-stage synchronizer on their own clocks. The logic behind
+each leaves reset at the second or third rising edge of its clock after
+the reset input rises.
+
+``cfg_rst_n`` is taken through a two-stage synchronizer on ``core_clk``,
+on its fall as well as on its rise. From the third ``core_clk`` edge at
+which ``cfg_rst_n`` is sampled low, the core sees every configuration
+output (``RUN``, ``BANK``, the settings, ``L1A_OFFSET``, ``CLEAR`` and the
+map request) at its reset value. The synchronized reset, delayed by one
+more ``core_clk`` edge, resets the configuration registers and the AXI
+slave at the next ``cfg_clk`` edge, which is the second or third
+``cfg_clk`` edge after ``cfg_rst_n`` falls. From that edge the registers
+and the AXI outputs hold their reset values. A write whose B response was
+offered before that edge has taken effect, except for a map operation
+that the core has not yet issued (below). The registers and the AXI slave
+leave reset at the second or third ``cfg_clk`` edge after ``cfg_rst_n``
+rises, and the core sees the registers again from the third ``core_clk``
+edge at which ``cfg_rst_n`` is sampled high.
 
 Each reset must be held low for at least 16 cycles of its own clock while
 that clock runs. ``cfg_clk`` runs only while the core is out of reset, so a
@@ -703,16 +721,16 @@ that clock runs. ``cfg_clk`` runs only while the core is out of reset, so a
 
 No port accepts a transfer while the logic behind it is in reset:
 ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low from
-the edge at which the registers take their reset values to the end of a
-configuration reset, ``daq_valid`` stays low during a DAQ reset,
-and during a core reset the links are ignored, L1As are refused without
-being counted, and ``prim_valid`` is low at every edge from the second
-after ``core_rst_n`` falls. After power-up, when the state is unknown,
-this holds from the third edge, because a regional clock gate's enable
-register may hold back the first. A refused L1A is counted from the third edge
-at which ``core_rst_n`` is sampled high; at the first and second such edges
-it may or may not be counted, since the release passes through the
-two-stage synchronizer.
+the edge at which the registers take their reset values until they leave
+reset, ``daq_valid`` stays low during a DAQ reset, and during a core reset
+the links are ignored, L1As are refused without being counted, and
+``prim_valid`` is low at every edge from the second after ``core_rst_n``
+falls. After power-up, when the state is unknown, this holds from the
+third edge, because a regional clock gate's enable register may hold back
+the first. A refused L1A is counted from the third edge at which
+``core_rst_n`` is sampled high; at the first and second such edges it may
+or may not be counted, since the release passes through the two-stage
+synchronizer.
 
 A handshake that the AXI master completes between the fall of
 ``cfg_rst_n`` and the edge at which the registers take their reset values,
@@ -797,8 +815,9 @@ Where requests meet
    * - read of a tag-link entry, write of the word 64 places later
      - the write at the edge after the read at the earliest
    * - read of a crossing, framing that completes it or makes it bad
-     - reads before the edge after the idle cycle that completes it, and
-       from the edge after the word that makes it bad, are marked
+     - on an energy link, reads before the edge after the idle cycle that
+       completes it are marked; on either kind, reads from the edge after
+       the word or idle cycle that makes it bad are marked
    * - crossing start, eight crossings waiting or a read in progress
      - dropped and counted in ``SEQ_DROPPED``
    * - two crossings confirmed at one edge

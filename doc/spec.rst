@@ -98,20 +98,27 @@ slot table below catches that case too, since the lane must have framed the
 crossing since its last reset.
 
 Each lane keeps a slot table of eight entries, indexed by the tag's low
-three bits: the tag that opened the slot, a bad bit and a complete bit.
-Opening crossing *T* writes ``{T, 0, 0}``. The slot becomes complete when
-the cycle after the 22nd word brings no further word of the crossing, and
-bad when the crossing closes with another count. The read of *T* marks
-every strip of the lane as an error unless the slot holds *T*, is complete
-and is not bad. A core reset or a ``RUN`` start clears the table.
+three bits: the tag that opened the slot, a bad bit and a ready bit.
+Opening crossing *T* writes the tag and clears bad, and the slot becomes
+bad when the crossing gets a 23rd word or closes short. In an energy
+lane the open clears ready, and the slot becomes ready when the cycle
+after the 22nd word brings no further word of the crossing. In a tag lane
+the open sets ready. The read of *T* marks every strip of the lane as an
+error unless the slot holds *T*, is ready and is not bad. A core reset or
+a ``RUN`` start clears the table.
 
-A crossing is thus marked until it is known complete, which covers a lost
-word 0, a lost word in the middle and a word sent twice alike: each of
-them moves the later words, and a crossing read while its words still
-arrive would otherwise pass its early steps with the neighbouring words'
-strips. Word 21 arrives 21 edges after word 0, the idle cycle after it
-comes one edge later, and the read check sees it one edge after that, so
-word 0 must arrive at least 23 edges before its read.
+An energy crossing is thus marked until it is known complete, which
+covers a lost word 0, a lost word in the middle and a word sent twice
+alike: each of them moves the later words, and a crossing read while its
+words still arrive would otherwise pass its early steps with the
+neighbouring words' strips. Word 21 arrives 21 edges after word 0, the
+idle cycle after it comes one edge later, and the read check sees it one
+edge after that, so word 0 of an energy link must arrive at least 23 edges
+before its read. This costs nothing within the stated lags: the tag link
+of the latest energy link trails it by at least 26 cycles and is read at
+least four edges after its word 0, so every energy link is read 30 or more
+edges after its word 0. A tag lane cannot wait in the same way (section
+Tag-lane overflow FIFO), and what it misses is listed under Test plan.
 
 The lane drops a word that would start a crossing with the tag of the one
 just closed as late only while the link has been idle fewer than 32
@@ -123,19 +130,19 @@ crossing a tag other than the current one or the next is an error word.
 A corrupted tag on a word 0 still opens a false crossing, and its slot
 (tag mod 8) may hold an older crossing not yet read, which is then lost on
 that link too. We accept this, since one flipped bit then costs one link at
-most two crossings, both flagged. On one of the two earliest energy links
-it also moves the read of the crossing (section Sequencer).
+most two crossings, both flagged.
 
 Tag-lane overflow FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A tag lane holds the spread between the earliest and the latest tag link
-plus the read margin. The 64-entry macro and an 8-word FIFO of flops in
-front of it give 72 words. The margin is 23 edges, in which a link
-delivers up to 22 words, so a spread of two crossings needs
-2 x 22 + 22 = 66 words and fits, and one of three would need 88. The FIFO
-sits on the write side, so every macro read stays in lock step with the energy
-lanes, and the first read of a crossing is the same cycle in all 16 lanes.
+A tag lane holds the spread between the earliest and the latest tag link:
+three crossings are 66 words, plus the read margin, about 70. The 64-entry
+macro and an 8-word FIFO of flops in front of it give 72. The latest tag
+link is therefore read four to six edges after its word 0, and waiting for
+a crossing's completion as the energy lanes do (23 edges) would need
+3 x 22 + 22 = 88 words. The FIFO sits on the write side, so every macro
+read stays in lock step with the energy lanes, and the first read of a
+crossing is the same cycle in all 16 lanes.
 
 The sequencer broadcasts the read pointer *R* = 22\ *T* + *k* (mod 1408) of
 the word being read, or of the next crossing's word 0 between crossings. A
@@ -170,9 +177,9 @@ The sequencer's read broadcast reaches each lane two edges before the
 macro's read edge *r*. The macro output is checked and reduced in the cycle
 after *r* and registered beside the macro at *r* + 1:
 
-* the entry's tag must equal *T*, the slot must hold *T*, be complete and
-  not be bad, and the entry's error-word bit must be clear (the slot table
-  is registered, so a slot opened, completed or marked bad by the word or
+* the entry's tag must equal *T*, the slot must hold *T*, be ready and not
+  be bad, and the entry's error-word bit must be clear (the slot table is
+  registered, so a slot opened, completed or marked bad by the word or
   idle cycle of edge *x* is seen from the read at *x* + 1);
 * in a tag lane, each strip's five crystals are reduced to a spike tag
   against the crossing's timing window;
@@ -186,21 +193,20 @@ The sequencer takes a crossing when two energy lanes have started it, as
 the interface note's Reading section says, under its spacing rule, and
 queues ``{T, due}``, where *due* is the edge of its first read. It holds
 each energy lane's latest unconfirmed start, tag and age, for eight edges.
-A crossing is confirmed by a second lane, so its read counts from the
-second start and not the first: a corrupted or missing word 0 on one lane
-then blocks no true start and moves no read, unless that lane is one of
-the two earliest. When several crossings are confirmed at one edge, the
-one with the lowest starting lane is taken if it fits, and the others are
+A crossing is confirmed by a second lane, and its read counts from that
+confirming start, so a corrupted or missing word 0 on one lane blocks no
+true start. When several crossings are confirmed at one edge, the one
+with the lowest starting lane is taken if it fits, and the others are
 dropped and counted.
 
-The last tag taken and the last tag dropped are each remembered for 32
-edges from the take or drop, and starts of a remembered tag are ignored,
-so that the lanes of one crossing are not taken or counted twice, while a
-tag that comes round again after a silence of a multiple of 64 crossings
-is taken. Both are forgotten at reset and at a ``RUN`` start. Starts are
-qualified with the lanes' own view of ``RUN``, so that no start is taken
-at or before the edge at which the lanes see a ``RUN`` start and clear
-their slot tables.
+The last tag taken, and the last tag dropped since that take, are each
+remembered in one register for 32 edges from the take or drop, and starts
+of a remembered tag are ignored. The lanes of one crossing are thus not
+taken or counted twice, while a tag that comes round again after a
+silence of a multiple of 64 crossings is taken. Both are forgotten at
+reset and at a ``RUN`` start. Starts are qualified with the lanes' own
+view of ``RUN``, so that no start is taken at or before the edge at which
+the lanes see a ``RUN`` start and clear their slot tables.
 
 The sequencer also broadcasts the tag of the first crossing taken since
 the start. Until the read pointer has reached that crossing and then moved
@@ -696,19 +702,38 @@ and the testbench accepts either, but never a mix of old and new fields.
 
 Known misses and gaps:
 
-* One link's corrupted or missing word 0 moves the read of its crossing
-  when that link is one of the two earliest energy links to deliver it,
-  since the crossing is confirmed by the second start. The read then
-  begins as much later as the next link's word 0 arrives after the second
-  one's, and the 22-edge rule can drop the next crossing. A fault on any
-  later link moves nothing, and only that link's strips are flagged.
-* A crossing is marked until it is known complete, so a tag link that loses
-  word 0, loses a word in the middle or sends a word twice has every strip
-  of that crossing marked (``test=late_first_word``). The cost is the
-  23-edge read margin, with which the tag links' lags may spread over two
-  crossings and not three. Tag links that trail the energy links by one to
-  four crossings, each link at its own lag, therefore fit only when their
-  lags lie within two crossings of each other.
+* A tag link's lost, moved or repeated word is marked only from the read
+  after its count goes wrong (its close, or its 23rd word). A tag link read
+  less than 23 edges after its word 0 can therefore give towers built from
+  the neighbouring word's spike flags without the error mark. The energy
+  lanes wait for a crossing's completion, but a tag lane cannot, because
+  three crossings of tag-lag spread fill 66 of the 72 words that it holds.
+  The latest tag link must be read within a few edges of its word 0, and
+  the words carry no index by which the lane could see the fault sooner.
+  The listed misses ``test=late_first_word`` and the tag-link part of
+  ``test=incomplete_crossings`` show it.
+* A corrupted or missing word 0 on one of the two earliest energy links
+  moves the read of its crossing to the next link's start, since a crossing
+  is confirmed by its second start. Where that brings the next crossing's
+  read within 22 edges of it, the next crossing is dropped and counted. A
+  fault on any later link moves nothing, and only that link's strips are
+  flagged.
+* When three or more crossings are confirmed at one edge, every one but
+  the one taken is dropped and counted, but only one of them is remembered
+  as dropped, because the sequencer holds a single dropped tag. Two late
+  links that start another one of them again can have it counted twice.
+* ``core_rst_n`` is asserted asynchronously into the core, and only the
+  configuration reset passes through a synchronizer on its fall. A core
+  reset that falls close to an edge during a map write can leave the
+  write's registers split between their reset and their new values and so
+  corrupt that entry. Software that resets the core during a map operation
+  should write the map again.
+* A tag link at a lag of zero loses the first words of the first crossing
+  after a silence of the links that moves the crossing number on by about
+  half the tag range or more (the interface note, section Tag-link
+  buffering, gives the range and the words). Those words arrive before
+  the crossing becomes the next one to be read, so they are judged against
+  the read pointer of the crossing before, and against it they are late.
 * ``test=core_reset_daq`` with its sweep of the DAQ reset's handshake was a
   listed miss (``+sweep=daq_handshake``) until the testbench's L1A rule was
   corrected. Its last step, a core reset 75 edges into the handshake of a
@@ -924,9 +949,18 @@ the utilization.
 RTL freeze
 ----------
 
-The RTL is frozen at the RTL of commit 2180877, with ``NB`` = 4. Later
-changes were to the flow, the constraints, the testbench and the checks.
-From the freeze on, an RTL change needs a reason from a report, a review
-or a failing test, and is entered in the design review table. The die
-area of 42,553 um2 (243.216 x 174.960 um) is the goal that the outline is
-held to from here.
+The RTL was frozen at the RTL of commit 2180877, with ``NB`` = 4. Since
+then it has changed only by the mends entered in the design review,
+section Defects found after the RTL freeze. Other changes were to the
+flow, the constraints, the testbench and the checks. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test,
+and is entered in the design review table.
+
+A synthesis of the mended RTL at 8 threads (run R38s in ``runs/``) gives
+9,788.7 um2 of standard cells (68,733 cells) and 11,293.8 um2 of macros.
+The die stays at 243.216 x 174.960 um (42,553 um2), since the outline is
+the goal fixed at the freeze for the integration. The cells and macros
+therefore fill 52.69% of the core less the keep-out instead of 52%, and
+the mended RTL misses the 52% starting-utilization target. At 52% the
+derivation of section Floorplan would give 636 rows and a die of
+244.728 x 176.040 um (43,082 um2).
