@@ -956,8 +956,8 @@ flow, the constraints, the testbench and the checks. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 and is entered in the design review table.
 
-A synthesis of the mended RTL at 8 threads (run R38s in ``runs/``) gives
-9,788.7 um2 of standard cells (68,733 cells) and 11,293.8 um2 of macros.
+The flow's synthesis of the mended RTL (run R38s, in the run records) gives
+9,788.7 um2 of standard cells (68,712 cells) and 11,293.8 um2 of macros.
 The die stays at 243.216 x 174.960 um (42,553 um2), since the outline is
 the goal fixed at the freeze for the integration. The cells and macros
 therefore fill 52.69% of the core less the keep-out instead of 52%, and
