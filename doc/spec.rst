@@ -702,13 +702,16 @@ Known misses and gaps:
   begins as much later as the next link's word 0 arrives after the second
   one's, and the 22-edge rule can drop the next crossing. A fault on any
   later link moves nothing, and only that link's strips are flagged.
-* A crossing is marked until it is known complete, so a tag link that loses
-  word 0, loses a word in the middle or sends a word twice has every strip
-  of that crossing marked (``test=late_first_word``). The cost is the
-  23-edge read margin, with which the tag links' lags may spread over two
-  crossings and not three. Tag links that trail the energy links by one to
-  four crossings, each link at its own lag, therefore fit only when their
-  lags lie within two crossings of each other.
+* Only an energy link's crossing is marked until it is known complete. A
+  tag lane reads a crossing as present from its open, because the three
+  crossings of lag spread that the tag links may have leave the latest one
+  read four to six edges after its word 0. A tag link that loses word 0,
+  loses a word in the middle or sends a word twice is therefore marked only
+  from the read after the edge at which its count goes wrong, and the
+  strips read before that carry the neighbouring words without the error
+  mark. The listed misses ``test=late_first_word`` (tag links read four
+  edges after word 0) and ``test=incomplete_crossings,links=tag`` (read 23
+  edges after word 0) show it.
 * ``test=core_reset_daq`` with its sweep of the DAQ reset's handshake was a
   listed miss (``+sweep=daq_handshake``) until the testbench's L1A rule was
   corrected. Its last step, a core reset 75 edges into the handshake of a
