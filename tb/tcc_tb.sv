@@ -354,6 +354,7 @@ module tcc_tb;
   logic cfg_rise;
   int cfg_rise_count;
   int cfg_rises_in_reset;
+  int cfg_rises_released;   // cfg_clk_out rises since cfg_rst_n rose
   int cfg_reset_edge;
   logic cfg_reset_seen;
   logic axi_bready_hold;
@@ -394,10 +395,16 @@ module tcc_tb;
       cfg_rise = !cfg_level_before && cfg_clk_out === 1'b1;
       if (cfg_rise)
         cfg_rise_count++;
-      if (cfg_rst_n !== 1'b1 && cfg_rise)
-        cfg_rises_in_reset++;
-      else if (cfg_rst_n === 1'b1)
-        cfg_rises_in_reset = 0;
+      if (cfg_rst_n !== 1'b1) begin
+        cfg_rises_released = 0;
+        if (cfg_rise)
+          cfg_rises_in_reset++;
+      end else if (cfg_rises_in_reset > 0) begin
+        if (cfg_rise)
+          cfg_rises_released++;
+        if (cfg_rises_released >= 2)
+          cfg_rises_in_reset = 0;
+      end
       drive_links();
       ->drive_event;
     end
@@ -1422,7 +1429,9 @@ module tcc_tb;
     bvalid_before = s_axi_bvalid === 1'b1;
     if (outputs_trusted)
       check_primitives(at);
-    if (cfg_rst_n !== 1'b1 && cfg_rises_in_reset >= 1 &&
+    // The registers take the reset at the second or third cfg_clk edge after
+    // cfg_rst_n falls and leave it at the second or third after it rises.
+    if (cfg_rises_in_reset >= 3 && (cfg_rst_n !== 1'b1 || cfg_rises_released < 2) &&
         {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'd0)
       report("AXI ready or valid high during a configuration reset");
     if (cfg_monitor_on && cfg_rst_n === 1'b1 &&
@@ -3739,6 +3748,7 @@ module tcc_tb;
     print_crossings = 0;
     cfg_rise_count = 0;
     cfg_rises_in_reset = 0;
+    cfg_rises_released = 0;
     cfg_level_before = 0;
     cfg_rise = 0;
     axi_bready_hold = 0;
