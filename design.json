@@ -71,24 +71,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=link_errors",
+      "+test=link_errors +next=tag_lanes",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset +next=map_reset",
       "+test=daq_reset",
       "+test=core_reset_daq",
       "+test=all_resets +seed=3 +verilator+rand+reset+2",
       "+test=l1a_rate +next=margins",
-      "+test=settings",
-      "+test=run_toggle",
-      "+test=silence_wrap",
-      "+test=incomplete_crossings",
-      "+test=late_tag_count",
-      "+test=registers",
-      "+test=tag_lanes",
-      "+test=map_reset",
-      "+test=lone_start",
-      "+test=run_restart",
-      "+test=double_confirm"
+      "+test=settings +next=run_toggle,run_restart",
+      "+test=silence_wrap +next=late_tag_count",
+      "+test=incomplete_crossings +next=lone_start,double_confirm",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

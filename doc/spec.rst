@@ -578,8 +578,9 @@ The workload run prints its stimulus and each crossing's result, and
 
 Every run is named by its plusargs. The runs that pass are in the bench
 list of ``design.json``, which the sign-off runs. That list holds twelve
-runs, the most that the sign-off takes, so a further run must be chained
-onto an existing one, as ``next=margins`` is. A run that fails on the
+runs, the most that the sign-off takes, so a further test is chained onto
+an existing run with ``next=NAME[,NAME]``. Each chained test follows all
+three resets at their minimum length. A run that fails on the
 RTL is a listed miss in ``tb/miss_runs.txt``, which ``scripts/bench.sh
 misses`` builds and runs like the others. It fails while any listed run
 fails, and the own checks report it as ``bench_misses``, open in
@@ -593,23 +594,34 @@ fails, and the own checks report it as ``bench_misses``, open in
    * - ``test=workload,seed=1``
      - 70 crossings at random tag lags of one to four crossings, random
        settings and L1As; ``FIGURE latency_cycles`` and ``crossing_cycles``
-   * - ``test=link_errors``
+   * - ``test=link_errors,next=tag_lanes``
      - dropped, extra and mistagged words, gaps and pauses, a lost crossing,
        a corrupted word 0 on the earliest link; the next crossing is clean;
        then four rounds in which each tag link in turn arrives 76 edges
        before its read, so that words 20 and 21 wait in the FIFO between two
        reads, and a crossing under a tag from before the first one taken is
-       dropped without being counted
+       dropped without being counted; then tag links outside the stated
+       lags: four links with no lag, whose first words arrive before the
+       first crossing is taken, a tag crossing that loses word 21 and one
+       with a 23rd word, each closing during its read four edges after its
+       words, and tag link 0 124 edges ahead of its reads, so that its FIFO
+       stays full, with its seventh crossing opened under a tag from before
+       the first one taken, whose late words meet the full FIFO and must not
+       be counted
    * - ``test=core_reset``
      - core reset in mid-crossing with lagged tag links and an AXI write
        held open, an L1A at the release; then a core reset from each of 14
        edges after the first valid of an AXI write, an AXI read and a map
        commit
-   * - ``test=cfg_reset``
+   * - ``test=cfg_reset,next=map_reset``
      - configuration reset in mid-traffic with a write in flight, reads in
        the first cycle after it; then a configuration reset from each of 14
        edges after the first valid of an AXI write, an AXI read and a map
-       commit, each followed by a read in the first cycle after the reset
+       commit, each followed by a read in the first cycle after the reset;
+       then map commits waiting for the gap after a crossing's reads, cut by
+       a configuration reset at each of seven edges around the commit, or by
+       a core reset with a configuration reset inside it, each entry read
+       back old or new
    * - ``test=daq_reset``
      - DAQ reset in mid-event with an L1A at the release; then a DAQ reset
        from each of 14 ``daq_clk`` cycles after an L1A, and from each of 16
@@ -628,22 +640,27 @@ fails, and the own checks report it as ``bench_misses``, open in
        then all resets together at their minimum length, the read-latency
        margin, a dropped crossing, tag words late for their read and L1As
        around the core reset release
-   * - ``test=settings``
-     - setting, map and bank writes near first reads
-   * - ``test=run_toggle``
-     - ``RUN`` cleared with crossings queued, restarts in traffic and on the
-       last tag taken
+   * - ``test=settings,next=run_toggle,run_restart``
+     - setting, map and bank writes near first reads; then ``RUN`` cleared
+       with crossings queued, restarts in traffic and on the last tag taken;
+       then ``RUN`` set again in a drain, with word 0 of the next crossing
+       one edge before the write's B response or at it, which must not be
+       framed
+   * - ``test=silence_wrap,next=late_tag_count``
+     - silences of 63 and 127 crossings, whose first crossing repeats the
+       last tag, and a repeated tag after 31 and 32 idle cycles; then a tag
+       link 30 edges behind its reads for 130 crossings, every late word
+       counted
+   * - ``test=incomplete_crossings,next=lone_start,double_confirm``
+     - an energy link read 23 edges after its word 0 that loses word 0,
+       loses a middle word with the later words early, or repeats a word,
+       each crossing marked from its first read step; then a corrupted or
+       missing word 0 on a lone earliest energy link, and on the first link
+       after a ``RUN`` start and after a silence; then two crossings
+       confirmed at one edge, one taken and the other counted as dropped
    * - ``test=registers``
      - reset values, strobes, errors, simultaneous read and write, map load
        back, ``MAP_BUSY``, ``CLEAR``
-   * - ``test=tag_lanes``
-     - tag links outside the stated lags: four links with no lag, whose
-       first words arrive before the first crossing is taken; a tag crossing
-       that loses word 21 and one with a 23rd word, each closing during its
-       read four edges after its words; then tag link 0 124 edges ahead of
-       its reads, so that its FIFO stays full, with its seventh crossing
-       opened under a tag from before the first one taken, whose late words
-       meet the full FIFO and must not be counted
 
 The resets are covered as follows. The minimum length is 16 cycles of the
 reset's own clock, and every reset that the table names is held for exactly

@@ -90,6 +90,8 @@ module tcc_tb;
 
   // RUN CONTROL
   string test_name;
+  string next_names;
+  string tests [$];        // the first test, then those of +next, with every reset between
   int seed;
   real period_ns;
   int error_count;
@@ -3677,6 +3679,35 @@ module tcc_tb;
     $finish;
   endtask
 
+  task automatic run_test(input string name);
+    strict_framing = 0;
+    faults.delete();
+    case (name)
+      "workload": test_workload();
+      "link_errors": test_link_errors();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "daq_reset": test_daq_reset();
+      "core_reset_daq": test_core_reset_daq();
+      "all_resets": test_all_resets();
+      "l1a_rate": test_l1a_rate();
+      "settings": test_settings();
+      "run_toggle": test_run_toggle();
+      "silence_wrap": test_silence_wrap();
+      "incomplete_crossings": test_incomplete_crossings();
+      "late_tag_count": test_late_tag_count();
+      "registers": test_registers();
+      "late_first_word": test_late_first_word();
+      "tag_lanes": test_tag_lanes();
+      "map_reset": test_map_reset();
+      "lone_start": test_lone_start();
+      "run_restart": test_run_restart();
+      "double_confirm": test_double_confirm();
+      "margins": test_margins();
+      default: report($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -3810,38 +3841,23 @@ module tcc_tb;
     $display("test %s seed %0d period %0.4f ns builders %0d", test_name, seed, period_ns, builders);
     power_on();
 
-    case (test_name)
-      "workload": test_workload();
-      "link_errors": test_link_errors();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "daq_reset": test_daq_reset();
-      "core_reset_daq": test_core_reset_daq();
-      "all_resets": test_all_resets();
-      "l1a_rate": test_l1a_rate();
-      "settings": test_settings();
-      "run_toggle": test_run_toggle();
-      "silence_wrap": test_silence_wrap();
-      "incomplete_crossings": test_incomplete_crossings();
-      "late_tag_count": test_late_tag_count();
-      "registers": test_registers();
-      "late_first_word": test_late_first_word();
-      "tag_lanes": test_tag_lanes();
-      "map_reset": test_map_reset();
-      "lone_start": test_lone_start();
-      "run_restart": test_run_restart();
-      "double_confirm": test_double_confirm();
-      "margins": ;
-      default: report($sformatf("unknown test %s", test_name));
-    endcase
-
-    // margins alone, or after another test and every reset at its minimum length
-    if (test_name == "margins" || $test$plusargs("next=margins")) begin
-      if (test_name != "margins") begin
-        note("all resets, then test margins");
+    // the test, then those of +next, each after every reset at its minimum length
+    tests.push_back(test_name);
+    if ($value$plusargs("next=%s", next_names)) begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= next_names.len(); i++)
+        if (i == next_names.len() || next_names.substr(i, i) == ",") begin
+          tests.push_back(next_names.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        note($sformatf("all resets, then test %s", tests[i]));
         reset_all_minimum();
       end
-      test_margins();
+      run_test(tests[i]);
     end
 
     $display("crossings read %0d, events %0d seen, %0d aborted, %0d lost", crossing_total, events_seen,
