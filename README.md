@@ -473,10 +473,12 @@ figures, R35's, and R32c's best):
 - R24's placement differs from R22's: R22 placed at 8 threads and R24 at
   14, and the count changes the placer's repair. `make signoff` uses 8
   threads unless `FLOW_CORES` says otherwise; the runs since R23 used 14.
-- One bench run fails and is a listed miss (`tb/miss_runs.txt`, run by
-  `scripts/bench.sh misses` and the own checks): the tag lane marks a late
-  lost first word only from its close (`test=late_first_word`), a weakness
-  of the frozen RTL.
+- Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
+  `scripts/bench.sh misses` and the own checks). A tag lane reads a
+  crossing as present from its open, so a tag link that loses word 0, loses
+  a middle word or repeats one is marked only from the read after its count
+  goes wrong (`test=late_first_word` at a 4-edge read margin,
+  `test=incomplete_crossings,links=tag` at 23 edges).
 - Mutants: three of the 30 drawn in `all` survive (12, 13 and 16 of
   `make test`). Mutants 13 and 16 only open the builders' clock gate more
   often than needed and 12 moves the core reset's release by one edge,
