@@ -90,6 +90,8 @@ module tcc_tb;
 
   // RUN CONTROL
   string test_name;
+  string next_names;
+  string tests [$];        // the first test, then those of +next, with every reset between
   int seed;
   real period_ns;
   int error_count;
@@ -174,7 +176,7 @@ module tcc_tb;
   logic [5:0] lane_seen_tag [16];
   int lane_guard [16];
   logic [5:0] slot_tag [16][8];
-  int slot_state [16][8];   // 0 empty, 1 good, 2 bad, 3 open and not yet known complete
+  int slot_state [16][8];   // 0 empty, 1 good, 2 bad, 3 energy crossing not yet known complete
   int slot_change [16][8];  // first read edge that sees the present slot entry
   logic [5:0] slot_tag_before [16][8];
   int slot_state_before [16][8];
@@ -354,6 +356,7 @@ module tcc_tb;
   logic cfg_rise;
   int cfg_rise_count;
   int cfg_rises_in_reset;
+  int cfg_rises_released;   // cfg_clk_out rises since cfg_rst_n rose
   int cfg_reset_edge;
   logic cfg_reset_seen;
   logic axi_bready_hold;
@@ -394,10 +397,16 @@ module tcc_tb;
       cfg_rise = !cfg_level_before && cfg_clk_out === 1'b1;
       if (cfg_rise)
         cfg_rise_count++;
-      if (cfg_rst_n !== 1'b1 && cfg_rise)
-        cfg_rises_in_reset++;
-      else if (cfg_rst_n === 1'b1)
-        cfg_rises_in_reset = 0;
+      if (cfg_rst_n !== 1'b1) begin
+        cfg_rises_released = 0;
+        if (cfg_rise)
+          cfg_rises_in_reset++;
+      end else if (cfg_rises_in_reset > 0) begin
+        if (cfg_rise)
+          cfg_rises_released++;
+        if (cfg_rises_released >= 2)
+          cfg_rises_in_reset = 0;
+      end
       drive_links();
       ->drive_event;
     end
@@ -783,7 +792,8 @@ module tcc_tb;
 
   // MODEL: FRAMING
   localparam int LATE_IDLE_LIMIT = 32;
-  localparam int READ_MARGIN = 23;    // word 0 of a link to its first read
+  localparam int READ_MARGIN = 23;    // word 0 of an energy link to its first read
+  localparam int TAG_READ_MARGIN = 4; // word 0 of a tag link to its first read
   function automatic void count_lane_error(input int lane, input int at);
     if (debug_level > 1)
       $display("DEBUG lane %0d error at %0d%s", lane, at, lanes_stopping ? " (open)" : "");
@@ -814,8 +824,9 @@ module tcc_tb;
       slot_set(lane, lane_tag[lane], 2, at);
   endfunction
 
-  // A crossing is known complete at the edge after its 22nd word when that
-  // edge brings no further word of it: an idle cycle, or the next tag's word 0.
+  // An energy crossing is known complete at the edge after its 22nd word when
+  // that edge brings no further word of it: an idle cycle, or the next tag's
+  // word 0. A tag lane's slot reads as present from its open.
   function automatic void check_complete(input int lane, input int at, input logic valid, input logic [5:0] tag);
     int s;
     if (!lane_open[lane] || lane_bad[lane] || lane_count[lane] != 22 || lane_full_edge[lane] != at - 1)
@@ -966,7 +977,7 @@ module tcc_tb;
     lane_gap_mark[lane] = 0;
     lane_bad[lane] = 0;
     lane_full_edge[lane] = -1000;
-    slot_set(lane, tag, 3, at);
+    slot_set(lane, tag, lane < 8 ? 3 : 1, at);
     store_word(lane, at, word, 0);
     if (lane < 8) begin
       last_energy_start_edge = at;
@@ -1420,7 +1431,9 @@ module tcc_tb;
     bvalid_before = s_axi_bvalid === 1'b1;
     if (outputs_trusted)
       check_primitives(at);
-    if (cfg_rst_n !== 1'b1 && cfg_rises_in_reset >= 1 &&
+    // The registers take the reset at the second or third cfg_clk edge after
+    // cfg_rst_n falls and leave it at the second or third after it rises.
+    if (cfg_rises_in_reset >= 3 && (cfg_rst_n !== 1'b1 || cfg_rises_released < 2) &&
         {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'd0)
       report("AXI ready or valid high during a configuration reset");
     if (cfg_monitor_on && cfg_rst_n === 1'b1 &&
@@ -2269,12 +2282,12 @@ module tcc_tb;
     int latency;
     latency = 0;
     for (int lane = 0; lane < 8; lane++) begin
-      if (tag_delay[lane] > latency)
-        latency = tag_delay[lane];
-      if (energy_skew[lane] > latency)
-        latency = energy_skew[lane];
+      if (tag_delay[lane] + TAG_READ_MARGIN > latency)
+        latency = tag_delay[lane] + TAG_READ_MARGIN;
+      if (energy_skew[lane] + READ_MARGIN > latency)
+        latency = energy_skew[lane] + READ_MARGIN;
     end
-    return latency + READ_MARGIN;
+    return latency;
   endfunction
 
   function automatic settings_t default_settings();
@@ -2451,10 +2464,10 @@ module tcc_tb;
     tag_delay[(round + 4) % 8] = 27;
     tag_delay[(round + 1) % 8] = 40;
     tag_delay[(round + 2) % 8] = 53;
-    tag_delay[(round + 3) % 8] = 60;
-    tag_delay[(round + 5) % 8] = 66;
-    tag_delay[(round + 6) % 8] = 73;
-    tag_delay[(round + 7) % 8] = 80;
+    tag_delay[(round + 3) % 8] = 66;
+    tag_delay[(round + 5) % 8] = 79;
+    tag_delay[(round + 6) % 8] = 88;
+    tag_delay[(round + 7) % 8] = 99;
     axi_write(A_READ_LATENCY, 32'(latency_for_links()));
     axi_write(A_CTRL, 32'd1);
     core_wait(30);
@@ -2473,9 +2486,8 @@ module tcc_tb;
     // Tag links 0, 1, 3 and 7 arrive with their energy words. Energy link 0
     // alone starts at the base edge and the crossing is taken three edges
     // later, so the first crossing's tag words come before any is taken.
-    // Links 4 and 6 arrive READ_MARGIN edges before their reads: one loses
-    // word 21 and closes short during its read, the other gets a 23rd word
-    // there, and both crossings read as bad from the first step.
+    // Links 4 and 6 arrive four edges before their reads: one loses word 21
+    // and closes short during its read, the other gets a 23rd word there.
     energy_skew = '{0, 3, 3, 3, 4, 4, 5, 5};
     tag_delay = '{0, 1, 27, 0, 53, 27, 53, 2};
     value = default_settings();
@@ -2492,8 +2504,8 @@ module tcc_tb;
     axi_write(A_CTRL, 32'd0);
     core_wait(40);
     default_links();
-    tag_delay = '{0, 101, 79, 101, 53, 101, 79, 101};
-    axi_write(A_READ_LATENCY, 32'(latency_for_links()));
+    tag_delay = '{0, 105, 79, 105, 53, 105, 79, 105};
+    axi_write(A_READ_LATENCY, 32'd124);
     axi_write(A_CTRL, 32'd1);
     core_wait(30);
     first = traffic_number;
@@ -2552,7 +2564,9 @@ module tcc_tb;
   // Energy link 7 and tag links 3 and 7 deliver word 0 exactly READ_MARGIN
   // edges before its read, so their crossings are read while their words
   // still arrive. Each faulty crossing must read as bad on its link from the
-  // first read step on, and the clean ones in between as good.
+  // first read step on, and the clean ones in between as good. The faults go
+  // to the energy link, or with +links=tag to the tag links, whose lanes do
+  // not wait for a crossing's completion and so miss some of them.
   task automatic test_incomplete_crossings();
     settings_t value;
     int latency;
@@ -2564,20 +2578,19 @@ module tcc_tb;
     bring_up(value, latency, 2, 0);
     strict_framing = 1;
     traffic_number = 50;
-
-    // energy link 7
-    faults.push_back('{52, 7, F_DROP, 0, 0});
-    faults.push_back('{54, 7, F_SHIFT, 9, 0});
-    faults.push_back('{56, 7, F_TWICE, 6, 0});
-    faults.push_back('{58, 7, F_SHIFT, 20, 0});
-
-    // tag links 3 and 7
-    faults.push_back('{53, 15, F_DROP, 0, 0});
-    faults.push_back('{55, 11, F_SHIFT, 12, 0});
-    faults.push_back('{57, 15, F_TWICE, 3, 0});
-    faults.push_back('{59, 11, F_TWICE, 20, 0});
-    faults.push_back('{61, 11, F_DROP, 0, 0});
-    faults.push_back('{61, 15, F_SHIFT, 1, 0});
+    if ($test$plusargs("links=tag")) begin
+      faults.push_back('{53, 15, F_DROP, 0, 0});
+      faults.push_back('{55, 11, F_SHIFT, 12, 0});
+      faults.push_back('{57, 15, F_TWICE, 3, 0});
+      faults.push_back('{59, 11, F_TWICE, 20, 0});
+      faults.push_back('{61, 11, F_DROP, 0, 0});
+      faults.push_back('{61, 15, F_SHIFT, 1, 0});
+    end else begin
+      faults.push_back('{52, 7, F_DROP, 0, 0});
+      faults.push_back('{54, 7, F_SHIFT, 9, 0});
+      faults.push_back('{56, 7, F_TWICE, 6, 0});
+      faults.push_back('{58, 7, F_SHIFT, 20, 0});
+    end
     start_traffic(14, 20);
     periodic_l1a(traffic_first_base + 200, traffic_first_base + 14 * 26, 83);
     finish_checks();
@@ -3363,10 +3376,10 @@ module tcc_tb;
     int leads [6];
 
     // links 1 and 2 are earliest, so they set every first read; energy link 6
-    // and tag link 6 lag 35 cycles and are read exactly READ_MARGIN edges
-    // after their word 0
+    // lags 35 cycles and is read exactly READ_MARGIN edges after its word 0,
+    // and tag link 6 starts on time
     energy_skew = '{1, 0, 0, 1, 1, 1, 35, 1};
-    tag_delay = '{27, 27, 27, 27, 27, 27, 35, 27};
+    tag_delay = '{27, 27, 27, 27, 27, 27, 53, 27};
     value = default_settings();
     bring_up(value, 58, 2, 0);
     traffic_number = 20;
@@ -3429,19 +3442,18 @@ module tcc_tb;
   endtask
 
 
-  // The lost word shifts every later word of the link down by one entry. The
-  // crossing is never known complete, so every strip of it must read as an
-  // error, also those read before it closes short.
+  // The lost word shifts every later word of the link down by one entry, and
+  // the crossing is marked bad only when it closes. The run expects every
+  // strip of a short crossing to read as an error, as the framing rules say.
   task automatic test_late_first_word();
     settings_t value;
     default_links();
-    tag_delay = '{53, 79, 53, 105, 79, 79, 53, 105};
     value = default_settings();
     bring_up(value, latency_for_links(), 2, 0);
     strict_framing = 1;
     traffic_number = 10;
 
-    // tag links 3 and 7 arrive READ_MARGIN edges before their reads, tag link 0 two crossings earlier
+    // tag links 3 and 7 arrive four edges before their reads, tag link 0 three crossings earlier
     faults.push_back('{13, 11, F_DROP, 0, 0});
     faults.push_back('{15, 8, F_DROP, 0, 0});
     faults.push_back('{17, 15, F_DROP, 0, 0});
@@ -3667,6 +3679,35 @@ module tcc_tb;
     $finish;
   endtask
 
+  task automatic run_test(input string name);
+    strict_framing = 0;
+    faults.delete();
+    case (name)
+      "workload": test_workload();
+      "link_errors": test_link_errors();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "daq_reset": test_daq_reset();
+      "core_reset_daq": test_core_reset_daq();
+      "all_resets": test_all_resets();
+      "l1a_rate": test_l1a_rate();
+      "settings": test_settings();
+      "run_toggle": test_run_toggle();
+      "silence_wrap": test_silence_wrap();
+      "incomplete_crossings": test_incomplete_crossings();
+      "late_tag_count": test_late_tag_count();
+      "registers": test_registers();
+      "late_first_word": test_late_first_word();
+      "tag_lanes": test_tag_lanes();
+      "map_reset": test_map_reset();
+      "lone_start": test_lone_start();
+      "run_restart": test_run_restart();
+      "double_confirm": test_double_confirm();
+      "margins": test_margins();
+      default: report($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -3738,6 +3779,7 @@ module tcc_tb;
     print_crossings = 0;
     cfg_rise_count = 0;
     cfg_rises_in_reset = 0;
+    cfg_rises_released = 0;
     cfg_level_before = 0;
     cfg_rise = 0;
     axi_bready_hold = 0;
@@ -3799,38 +3841,23 @@ module tcc_tb;
     $display("test %s seed %0d period %0.4f ns builders %0d", test_name, seed, period_ns, builders);
     power_on();
 
-    case (test_name)
-      "workload": test_workload();
-      "link_errors": test_link_errors();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "daq_reset": test_daq_reset();
-      "core_reset_daq": test_core_reset_daq();
-      "all_resets": test_all_resets();
-      "l1a_rate": test_l1a_rate();
-      "settings": test_settings();
-      "run_toggle": test_run_toggle();
-      "silence_wrap": test_silence_wrap();
-      "incomplete_crossings": test_incomplete_crossings();
-      "late_tag_count": test_late_tag_count();
-      "registers": test_registers();
-      "late_first_word": test_late_first_word();
-      "tag_lanes": test_tag_lanes();
-      "map_reset": test_map_reset();
-      "lone_start": test_lone_start();
-      "run_restart": test_run_restart();
-      "double_confirm": test_double_confirm();
-      "margins": ;
-      default: report($sformatf("unknown test %s", test_name));
-    endcase
-
-    // margins alone, or after another test and every reset at its minimum length
-    if (test_name == "margins" || $test$plusargs("next=margins")) begin
-      if (test_name != "margins") begin
-        note("all resets, then test margins");
+    // the test, then those of +next, each after every reset at its minimum length
+    tests.push_back(test_name);
+    if ($value$plusargs("next=%s", next_names)) begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= next_names.len(); i++)
+        if (i == next_names.len() || next_names.substr(i, i) == ",") begin
+          tests.push_back(next_names.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        note($sformatf("all resets, then test %s", tests[i]));
         reset_all_minimum();
       end
-      test_margins();
+      run_test(tests[i]);
     end
 
     $display("crossings read %0d, events %0d seen, %0d aborted, %0d lost", crossing_total, events_seen,
