@@ -7,9 +7,21 @@ links in SRAM, builds the 68 trigger towers of each bunch crossing through a
 steering map and four tower builders, sends four primitives a cycle, and
 keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 
+The RTL at this commit carries the mends entered in the design review,
+section Defects found after the RTL freeze: a map commit cut by a
+configuration reset, a crossing lost to one link's word 0 or to a silence
+of a multiple of 64 crossings, energy-link words lost or repeated while
+their crossing is read, a `RUN` restart during a drain, and two counters.
+The mended RTL has been synthesized and placed (R38,
+`runs/r38_mended_rtl.rst`) but not routed or signed off, so this commit
+has no signed-off layout. The targets table below is R35's, a layout of
+the RTL before the mends (frozen at commit 2180877, the RTL of every
+commit up to ded49d2); its bench, coverage, mutant and floorplan rows are
+this commit's own.
+
 Release 1.0 is run R17, one `make signoff` from a clean checkout of commit
 86c972a, with the verdict SIGNOFF FAIL (`runs/r17_release.rst`). The
-latest run is R35 (`runs/r34_release.rst`): a fresh clone of commit
+latest routed run is R35 (`runs/r34_release.rst`): a fresh clone of commit
 f4afe12 with an empty build folder and an empty home ran `make route
 FLOW_CORES=14 THREADS=14`, and `make signoff FLOW_CORES=14 THREADS=14` at
 commit 5915e80 in the same clone and build folder ran the ECO and every
@@ -20,14 +32,13 @@ run with `--record` from the repository's root on R35's build folder then
 read **SIGNOFF PASS** (28 passed, the lock included; frozen, antenna,
 rebuilt, levels, faults and record not applicable) and wrote
 `runs/signoff.csv`; `make signoff` in the clone itself ended with an
-error, since its record item failed. The own checks pass
+error, since its record item failed. Its own checks passed
 but for two open rows in `signoff/pending`: the clock report (`core_clk`
 insertion 437.2 ps against 350 ps, its skew 82.5 ps at SS against 80 ps,
-`cfg_clk` insertion 421.5 ps against 420 ps) and one listed bench miss of
-the frozen RTL. R36 (same record) runs the head's patch stage, commit
-d6d1912, on R33's build folder and meets the `core_clk` skew (72.5 ps at
-SS, 79.2 ps at FF); its sign-off reads SIGNOFF PASS with the record
-included, but it is not a clean checkout.
+`cfg_clk` insertion 421.5 ps against 420 ps) and one listed bench miss. R36
+(same record) ran commit d6d1912's patch stage on R33's build folder and
+met the `core_clk` skew (72.5 ps at SS, 79.2 ps at FF); its sign-off read
+SIGNOFF PASS with the record included, but it is not a clean checkout.
 
 ![Routed layout of R35](runs/r35_route_small.png)
 
@@ -41,8 +52,10 @@ cells light grey, macros framed, PLL keep-out in red. A larger picture is
 ## Targets and results
 
 Every figure is from R35 (commit 5915e80 from the ECO on, the
-clean-checkout databases of commit f4afe12 before it), unless the row
-says otherwise.
+clean-checkout databases of commit f4afe12 before it), a layout of the RTL
+before the mends, unless the row says otherwise. The bench, coverage and
+mutant rows are this commit's `make test`, and the utilization and die
+rows R38b's placement of the mended RTL.
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
@@ -58,15 +71,16 @@ says otherwise.
 | slew and capacitance | Liberty's | met at every corner, worst slew 314.4 ps at SS against 320 ps (R34: 323.7 ps at a hold buffer's output); capacitance met | sign-off |
 | static IR drop | 2% a rail | 1.59% at 148.4 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
 | SRAM macros | 21 | 21 | floorplan |
-| starting utilization, aspect | 52%, 1.4:1 | 51.94% of the core less the keep-out, core 1.400:1 | `scripts/check_floorplan.tcl` |
-| die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 | sign-off `goals` |
+| starting utilization, aspect | 52%, 1.4:1 | 52.69% of the core less the keep-out, missed (the outline stays the one fixed at the freeze; R35: 51.94%), core 1.400:1 | `scripts/check_floorplan.tcl` |
+| die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 (R35 and R38b) | sign-off `goals` (R35) |
 | SLVT share | at most 28% | 9.6% of cells | `scripts/check_cells.tcl` |
 | coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
-Size. We had estimated about 50,000 placed cells. Synthesis gives 66,537
-standard cells, and R35 places 89,321 with the clock tree, hold and repair
+Size. We had estimated about 50,000 placed cells. Synthesis of the RTL
+before the mends gives 66,537 standard cells and of the mended RTL 68,712
+(R38s; R38b places 70,155 before the clock tree), and R35 places 89,321 with the clock tree, hold and repair
 buffers (R32c: 87,958; R28: 87,893; R17: 77,513; R22: 87,991 and R24 with 7,425 and 7,949 hold
 buffers at the tree step, where R23b's hold repair took 761 larger ones to
 the same area limit; the slew margin at global route adds about 1,200
@@ -86,12 +100,33 @@ of 40,722 um2. At 1.4:1 that is 170.55 um high, rounded to 632 rows of 0.27
 um (170.640 um), and 238.896 um wide on the 0.054 um site grid; cells and
 macros then fill 51.94% of the core less the keep-out. A 2.16 um margin on
 every side gives a die of **243.216 x 174.960 um, or 42,553 um2**, the
-outline's goal (`die_area_um2`) from the freeze on.
+outline's goal (`die_area_um2`) from the freeze on. The flow keeps that core
+(`TCC_CORE_SIZE` in `flow/config.mk`) for the mended RTL, whose 9,788.7
+um2 of cells fill 52.69% of it (R38b), a miss of the 52% target that
+stands in `signoff/pending`; at 52% its die would be 43,082 um2, over the
+goal.
 
 ## Status
 
-RTL freeze: the RTL is frozen at the RTL of commit 2180877 (`NB` = 4). Later
-commits changed the flow, constraints, testbench and checks only.
+RTL freeze: the RTL was frozen at the RTL of commit 2180877 (`NB` = 4).
+Up to commit ded49d2 later commits changed the flow, constraints,
+testbench and checks only. This commit changes the RTL by the mends of the
+design review's section Defects found after the RTL freeze, each with a
+bench run that fails on the RTL before it (section Closed). The mended RTL
+needs a new layout from synthesis and a sign-off; that run is the next
+work (section Open).
+
+R38 (`runs/r38_mended_rtl.rst`) took the mended RTL through placement at 8
+threads. Synthesis gives 9,788.7 um2 of standard cells, 296.7 um2 more
+than at the freeze, most of it in the sequencer's held starts and
+compares. Sized at 52% the die would grow past the outline goal (R38a), so
+the flow keeps the frozen core and the utilization reads 52.69% (R38b).
+R38b's setup at placement, with ideal clocks, is -37.6 ps on a builder's
+veto path, against -30.2 ps for the RTL before the mends placed the same
+way (R38o), whose layout closed to +10.9 ps (R35). R37, a clean checkout
+of ded49d2 through `make signoff` at 14 threads, stopped with its machine
+in the patch stage and gave no result; its ECO database had matched R35's
+byte for byte.
 
 R34 and R35 (`runs/r34_release.rst`) close R33c's sign-off misses. They
 came from the patch stage's third and last pass, whose route nothing read
