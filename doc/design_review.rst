@@ -331,8 +331,11 @@ names for the mended RTL.
        it is asserted the core sees every configuration output at its
        reset value, and the registers reset one core edge later, so a cut
        commit is carried out whole or dropped.
-     - bench ``test=map_reset``; four-state check
-       ``scripts/check_reset_x.sh``
+     - bench ``test=map_reset``; the four-state check
+       ``scripts/check_reset_x.sh``, whose ordinary run after reset fails
+       on the synthesized netlist of the RTL before the mend (AXI outputs
+       unknown from 583 ns, ``CROSSINGS`` read as unknown) but not on that
+       RTL itself
      - passes
    * - D2
      - serious
