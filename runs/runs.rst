@@ -499,10 +499,50 @@ names the commit of its inputs.
      - not counted in the patch (GRT-0115, no report)
      - 0
      - core_clk 438.6 ps insertion, skew met at 72.5 ps (SS) and 79.2 ps (FF); cfg_clk 421.6 ps
+   * - R37
+     - clean checkout of ded49d2
+     - patch stage; stopped with its machine, no result
+     - not counted
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ECO database byte for byte R35's
+   * - R38o
+     - ded49d2 (RTL before the mends), 8 threads
+     - placement (reference for R38)
+     - 68,488 placed
+     - -30.2
+     - -0.03
+     - not run
+     - not run
+     - not run
+     - cells 9,491.6; 51.94%
+   * - R38a
+     - mended RTL (integration of this commit's RTL), 8 threads
+     - placement
+     - 68,712 synthesized
+     - +34.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - cells 9,788.7; outline at 52.01%, die 43,082 um2 (over the goal)
+   * - R38b
+     - mended RTL, frozen outline, 8 threads
+     - placement
+     - 70,155 placed
+     - -37.6
+     - -0.04
+     - not run
+     - not run
+     - not run
+     - cells 9,788.7; 52.69% of the core less the keep-out
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
-``r05_r07_placement_spread.rst`` (R05 to R09, R11, R12),
+``r05_r07_placement_spread.rst`` (R05 to R09, R11, R12), ``r38_mended_rtl.rst`` (R38),
 ``r10_first_route.rst``, ``r13_r14_first_signoff.rst``,
 ``r15_clean_signoff.rst``, ``r16_closure_attempts.rst`` (R16, R16a to
 R16c and the ECO versions), ``r17_release.rst``,

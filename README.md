@@ -273,6 +273,49 @@ f215255 sets the ECO stage back to b84f468's inputs.
 
 Closed:
 
+- The RTL defects of the design review's section Defects found after the
+  RTL freeze, in the RTL and the bench (the layout is open). Each run
+  below fails on the RTL before the mends (commit ded49d2's RTL with this
+  commit's bench) and passes now:
+  - a map commit cut by a configuration reset wrote zeros
+    (`test=map_reset`; first error "map entry 29 after a configuration
+    reset at 22: 000...0"). The four-state check now runs an ordinary
+    map, traffic and L1A run after reset; it fails on the synthesized
+    netlist of the RTL before the mend (AXI outputs unknown from 583 ns)
+    and passes on the mended RTL and its netlist (3,129 edges). On the
+    earlier RTL itself Icarus took the unknown request as false and
+    passed, so that RTL case was not shown;
+  - one early link's wrong or missing word 0 moved the read and dropped
+    the next crossing, and a wrong first start blocked a crossing whose
+    links arrive an edge apart (`test=lone_start`);
+  - the first crossing after a silence of 64 crossings was dropped as
+    late (`test=silence_wrap`);
+  - an energy link's lost, moved or repeated word left strips unmarked
+    (`test=incomplete_crossings`);
+  - `RUN` set again during a drain read a crossing with every strip in
+    error (`test=run_restart`);
+  - a second crossing confirmed at one edge went uncounted
+    (`test=double_confirm`), and a tag link's late words were counted for
+    half the crossings only (`test=late_tag_count`).
+
+  `scripts/bench.sh` passes its twelve runs (33.3 s in all), which now
+  chain several tests with `+next=`, and `NB=5` and `NB=6` pass.
+- The interface note, the specification and the integration notes state
+  the mended behaviour, and the points where they were false or silent:
+  the packer queue's limit with five or six builders, the first read's
+  edge, the lag-zero tag link after a silence, the AXI master's reset with
+  `cfg_rst_n` and the edge at which the registers reset, the reason of the
+  FIFO word's crossing waiver in `signoff/tcc.toml`, and the timing of
+  writes, `RUN`, `CLEAR`, counters and latencies that a reader had to
+  guess.
+- Own checks: a row of `signoff/pending` names the items it covers with
+  their figures (`scripts/pending.sh`); any other failing item, a worse
+  figure, or a check that cannot run or finish fails, in `make signoff`
+  and, for the floorplan check, in CI. The floorplan check holds the
+  flow's settings and the placed design to targets stated in the script
+  and the locked limits, and the CI flow check reads the constraints of
+  both modes.
+
 - Specification (`doc/spec.rst`, with sizing and test plan), interface note
   (`doc/interface.rst`), design review table (`doc/design_review.rst`),
   integration notes (`doc/integration.rst`); reference model
@@ -415,6 +458,18 @@ Closed:
 Open (the own checks' misses stand in `signoff/pending` with their latest
 figures, R35's, and R32c's best):
 
+- A layout of the mended RTL from synthesis through sign-off. R38 placed
+  it (setup -37.6 ps at placement with ideal clocks, as R38o's -30.2 ps
+  for the RTL before the mends); no tree, route or sign-off has run on it.
+- Starting utilization 52.69% against 52% (`signoff/pending`, row
+  `floorplan`): the mends added 296.7 um2 of cells, and the outline stays
+  the one fixed at the freeze, the outline goal.
+- The weaknesses that the specification lists under Known misses and
+  gaps after the mends: a fault on one of the two earliest energy links
+  still moves the read; a third crossing confirmed at one edge can be
+  counted twice; `core_rst_n` reaches the map write asynchronously; a tag
+  link at lag zero loses the first words after a long silence; and the
+  tag lane's unmarked words below.
 - `core_clk` insertion delay: 401.1 ps at SS in R32c against 350 ps (R35
   437.2, R34 438.0, R33c 445.8, R29 434.4, R17 428.4, R22 458.7, R23b
   453.8). In R35 the skew at SS (82.5 ps; 79.9 ps at FF) and `cfg_clk`'s
