@@ -81,7 +81,7 @@
       "+test=settings +next=run_toggle,run_restart",
       "+test=silence_wrap +next=late_tag_count",
       "+test=incomplete_crossings +next=lone_start,double_confirm",
-      "+test=registers"
+      "+test=registers +next=false_overlap"
     ]
   },
   "spec": "doc/spec.rst",

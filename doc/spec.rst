@@ -664,9 +664,11 @@ fails, and the own checks report it as ``bench_misses``, open in
        missing word 0 on a lone earliest energy link, and on the first link
        after a ``RUN`` start and after a silence; then two crossings
        confirmed at one edge, one taken and the other counted as dropped
-   * - ``test=registers``
+   * - ``test=registers,next=false_overlap``
      - reset values, strobes, errors, simultaneous read and write, map load
-       back, ``MAP_BUSY``, ``CLEAR``
+       back, ``MAP_BUSY``, ``CLEAR``; then a corrupted word 0 on an energy
+       link whose false crossing overwrites the previous crossing's entries,
+       each at the edge of its read, which still returns the old word
 
 The resets are covered as follows. The minimum length is 16 cycles of the
 reset's own clock, and every reset that the table names is held for exactly

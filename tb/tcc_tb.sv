@@ -3240,6 +3240,27 @@ module tcc_tb;
       report($sformatf("bench: %0d crossings dropped, two expected", counter_value[C_DROPPED]));
   endtask
 
+  // FALSE CROSSING OVER A CROSSING IN ITS READ
+  // Energy links 2, 4 and 6 lag two edges and open a false crossing seven
+  // tags back in place of crossing N. Its words 4 to 21 land in the entries
+  // of words 0 to 17 of crossing N-1, each at the edge of that word's read,
+  // so the read still returns the old word. The spacing before N is 26.
+  task automatic test_false_overlap();
+    settings_t value;
+    energy_skew = '{0, 0, 2, 0, 2, 0, 2, 0};
+    tag_delay = '{30, 30, 30, 30, 30, 30, 30, 30};
+    value = default_settings();
+    bring_up(value, 26 + 2 + 6, 2, 0);
+    traffic_number = 20;
+    faults.push_back('{21, 6, F_TAG0, 0, 57});
+    faults.push_back('{22, 2, F_TAG0, 0, 57});
+    faults.push_back('{24, 6, F_TAG0, 0, 57});
+    faults.push_back('{26, 4, F_TAG0, 0, 57});
+    start_traffic(8, 20);
+    periodic_l1a(traffic_first_base + 120, traffic_first_base + 8 * 26, 80);
+    finish_checks();
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] pattern;
@@ -3704,6 +3725,7 @@ module tcc_tb;
       "run_restart": test_run_restart();
       "double_confirm": test_double_confirm();
       "margins": test_margins();
+      "false_overlap": test_false_overlap();
       default: report($sformatf("unknown test %s", name));
     endcase
   endtask
