@@ -578,6 +578,23 @@ figures, R35's, and R32c's best):
   because the bench may not reach inside the design. Mutant 20 is now
   caught by `test=tag_lanes`, and mutant 107 of `control`, which survived
   R19b, by the tag-FIFO rounds of `test=link_errors`.
+- Mutants 17 and 31 of the latest draw. Mutant 17 inverts the write clock
+  of energy link 6's macro, so each word is written half a cycle early and
+  a read at the write edge returns the new word. Within the stated limits
+  no ordinary read comes that close: a crossing reads as good from 23
+  edges after its word 0, and a word reaches an entry at least 148 edges
+  after the word it replaces, while the latest read allowed (an earliest
+  link eight edges ahead, `READ_LATENCY` 139) comes 147 edges after that
+  word. The mutant shows only at edge 150. A corrupted
+  word 0 does come that close, because its false crossing overwrites
+  entries of other crossings, so `test=registers,next=false_overlap` puts
+  those writes at the edges of the previous crossing's reads and catches
+  the mutant (37 errors). Mutant 31 holds the classifier's `fill_open_q`
+  high after a core reset. Every `last` marker follows a `first` marker,
+  so the ring writes are unchanged and only the ring clock gate stays
+  open. The one effect is that a core reset reaches the ring region one
+  edge sooner when the gate was closed, which the interface note leaves
+  open, so no check at the ports can see it.
 - The sequencer fence raised placed wirelength by 16%. The Liberty models
   leave out the 5% derates on their setup and hold arcs (inputs 14 to 29
   ps optimistic), keep one clock-to-output table per arc from the late
