@@ -3209,7 +3209,10 @@ module tcc_tb;
   // at one edge: the false crossing has the lowest lane and is taken, and the
   // true one is dropped and counted. Then link 0 leads by two edges, and links
   // 6 and 7 pair on a false tag at the edge at which the others confirm the
-  // true one: the true one is taken and the false one counted.
+  // true one: the true one is taken and the false one counted. Last, links 0
+  // and 1 start the dropped tag again 26 edges after its drop, together with
+  // the next crossing on the others. The dropped tag is still remembered, so
+  // its starts are ignored and the next crossing is taken.
   task automatic test_double_confirm();
     settings_t value;
     energy_skew = '{0, 0, 0, 0, 0, 0, 0, 0};
@@ -3238,6 +3241,22 @@ module tcc_tb;
     finish_checks();
     if (counter_value[C_DROPPED] != 2)
       report($sformatf("bench: %0d crossings dropped, two expected", counter_value[C_DROPPED]));
+
+    // dropped tag started again
+    axi_write(A_CTRL, 32'd0);
+    core_wait(40);
+    energy_skew = '{0, 0, 0, 0, 0, 0, 0, 0};
+    axi_write(A_CTRL, 32'd1);
+    core_wait(30);
+    traffic_number = 50;
+    faults.push_back('{51, 0, F_TAG0, 0, 20});
+    faults.push_back('{51, 1, F_TAG0, 0, 20});
+    faults.push_back('{52, 0, F_REPEAT, 4, 63});
+    faults.push_back('{52, 1, F_REPEAT, 4, 63});
+    start_traffic(4, 20);
+    finish_checks();
+    if (counter_value[C_DROPPED] != 3)
+      report($sformatf("bench: %0d crossings dropped, three expected", counter_value[C_DROPPED]));
   endtask
 
   task automatic test_registers();
