@@ -3600,7 +3600,11 @@ module tcc_tb;
       wait_background();
     end else
       cfg_reset_until(16);
-    axi_read(kind == 1 ? A_SPIKE_WINDOW : A_FG_THRESHOLD, data, core_side);
+
+    // After a configuration reset that cuts a commit, the first access reads
+    // STATUS. A commit issued just before the reset may leave the gated control
+    // region stopped until this access, and MAP_BUSY must still read clear.
+    axi_read(kind == 1 ? A_SPIKE_WINDOW : kind == 2 && !core_side ? A_STATUS : A_FG_THRESHOLD, data, core_side);
     wait_background();
     if (kind == 2) begin
       poll_map_idle();
