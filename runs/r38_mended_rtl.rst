@@ -85,6 +85,18 @@ placement closed to +10.9 ps at sign-off after the tree, route and ECO
 read +79.7 ps in R38a. The tag lanes' late and free flags of the FIFO head
 read +32.0 ps in R38b (R38o: +22.5 ps on ``new_late_q``).
 
-Not run: the clock tree, global and detailed route, ECO, patch, sign-off
-and the own checks on the mended RTL. The README's targets table keeps
+R39 then ran ``make signoff FLOW_CORES=12 THREADS=12`` on a fresh clone of
+commit f0571ab (the mended RTL, the frozen outline; later commits change no
+stage input) with an empty build folder and an empty home. The tree step
+read setup -104.1 ps before its repair (R33a, the RTL before the mends:
+-118.4 ps), and the route stage's global route with its repairs ended at::
+
+   worst slack max -19.4
+   tns max -165.1
+
+against -50.8 ps for R33a at the same point. The detailed route had reached
+its third iteration (14,903 violations after the second) when the run was
+stopped by hand, since the ECO, the patch stage and sign-off could not
+have finished before this record was committed. Not run on the mended RTL: the routed
+database, ECO, patch, sign-off and the own checks. The README's targets table keeps
 R35's figures, which are of the RTL before the mends.

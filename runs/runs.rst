@@ -539,6 +539,16 @@ names the commit of its inputs.
      - not run
      - not run
      - cells 9,788.7; 52.69% of the core less the keep-out
+   * - R39
+     - clean checkout of f0571ab (this commit's RTL and flow stages), 12 threads
+     - detailed route, third iteration (14,903 violations after the second); stopped by hand
+     - 90,608 after the route stage's repairs
+     - -104.1 (tree step); -19.4 (route stage's global route)
+     - -0.17 (global route)
+     - not read
+     - not read
+     - not reached
+     - R33a, the same stages for the RTL before the mends: -118.4 and -50.8
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,

@@ -123,7 +123,10 @@ compares. Sized at 52% the die would grow past the outline goal (R38a), so
 the flow keeps the frozen core and the utilization reads 52.69% (R38b).
 R38b's setup at placement, with ideal clocks, is -37.6 ps on a builder's
 veto path, against -30.2 ps for the RTL before the mends placed the same
-way (R38o), whose layout closed to +10.9 ps (R35). R37, a clean checkout
+way (R38o), whose layout closed to +10.9 ps (R35). R39, `make signoff`
+from a clean checkout of commit f0571ab (12 threads), was stopped by hand
+in its detailed route, after the route stage's global route had read
+-19.4 ps of setup (R33a: -50.8 ps). R37, a clean checkout
 of ded49d2 through `make signoff` at 14 threads, stopped with its machine
 in the patch stage and gave no result; its ECO database had matched R35's
 byte for byte.
@@ -460,7 +463,11 @@ figures, R35's, and R32c's best):
 
 - A layout of the mended RTL from synthesis through sign-off. R38 placed
   it (setup -37.6 ps at placement with ideal clocks, as R38o's -30.2 ps
-  for the RTL before the mends); no tree, route or sign-off has run on it.
+  for the RTL before the mends). R39, `make signoff` from a clean checkout
+  of f0571ab, read -104.1 ps at the tree step and -19.4 ps after the route
+  stage's global route (R33a: -118.4 and -50.8 ps) and was stopped by hand
+  in the detailed route; no routed database, ECO or sign-off of the
+  mended RTL exists.
 - Starting utilization 52.69% against 52% (`signoff/pending`, row
   `floorplan`): the mends added 296.7 um2 of cells, and the outline stays
   the one fixed at the freeze, the outline goal.
