@@ -74,8 +74,8 @@ rows R38b's placement of the mended RTL.
 | starting utilization, aspect | 52%, 1.4:1 | 52.69% of the core less the keep-out, missed (the outline stays the one fixed at the freeze; R35: 51.94%), core 1.400:1 | `scripts/check_floorplan.tcl` |
 | die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 (R35 and R38b) | sign-off `goals` (R35) |
 | SLVT share | at most 28% | 9.6% of cells | `scripts/check_cells.tcl` |
-| coverage, lines and branches | 90% | 99.72%, 99.05% | sign-off |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | sign-off |
+| coverage, lines and branches | 90% | 99.74%, 98.91% (this commit's `make test`) | sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) in this commit's draw; survivors 12, 13, 16, 31 and control 110 only keep a clock gate open or move a reset release inside the stated uncertainty | sign-off |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis of the RTL
