@@ -549,6 +549,16 @@ names the commit of its inputs.
      - not read
      - not reached
      - R33a, the same stages for the RTL before the mends: -118.4 and -50.8
+   * - R40
+     - clean checkout of 805e32d (the mended RTL), 14 threads
+     - ECO done; patch stage running when this row was written
+     - not counted
+     - -19.4 (route stage's global route); +12.8 after the ECO (flow's view)
+     - 0.0 after the ECO
+     - -48.4 after the ECO (flow's view)
+     - none (ECO's global route)
+     - 0 after the route stage; 1 M3 spacing after the ECO's route
+     - cells 9,788.7 after synthesis; 847,712 um of wire after the ECO
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -563,5 +573,5 @@ R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
 (R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30),
 ``r31_release.rst`` (R31, R31a and R31b), ``r32_release.rst`` (R32a to
 R32c and the trial R32t), ``r33_release.rst`` (R33a to R33c and the trial
-R33w), ``r34_release.rst`` (R34 to R36). R10 ran beside
+R33w), ``r34_release.rst`` (R34 to R36), ``r40_release.rst`` (R40). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

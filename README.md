@@ -12,9 +12,11 @@ section Defects found after the RTL freeze: a map commit cut by a
 configuration reset, a crossing lost to one link's word 0 or to a silence
 of a multiple of 64 crossings, energy-link words lost or repeated while
 their crossing is read, a `RUN` restart during a drain, and two counters.
-The mended RTL has been synthesized and placed (R38,
-`runs/r38_mended_rtl.rst`) but not routed or signed off, so this commit
-has no signed-off layout. The targets table below is R35's, a layout of
+R40 (`runs/r40_release.rst`), `make signoff` from a clean checkout of
+commit 805e32d, has taken the mended RTL through the route (0 violations,
+847,612 um of wire) and the ECO stage; its patch stage, finish, views,
+sign-off and own checks had not finished when this commit was made, so
+this commit has no signed-off layout of the mended RTL. The targets table below is R35's, a layout of
 the RTL before the mends (frozen at commit 2180877, the RTL of every
 commit up to ded49d2); its bench, coverage, mutant and floorplan rows are
 this commit's own.
@@ -48,6 +50,12 @@ energy lanes, orange tag lanes, green crossbar, red builders, brown
 classifier, pink ring, grey readout, olive sequencer, cyan map), other
 cells light grey, macros framed, PLL keep-out in red. A larger picture is
 `runs/r35_route.png`.
+
+![Routed layout of R40, the mended RTL](runs/r40_route_small.png)
+
+R40's route stage database (`5_2_route.odb`, commit 805e32d from a clean
+checkout, before the ECO), in the same colours; a larger picture is
+`runs/r40_route.png`.
 
 ## Targets and results
 
@@ -126,7 +134,14 @@ veto path, against -30.2 ps for the RTL before the mends placed the same
 way (R38o), whose layout closed to +10.9 ps (R35). R39, `make signoff`
 from a clean checkout of commit f0571ab (12 threads), was stopped by hand
 in its detailed route, after the route stage's global route had read
--19.4 ps of setup (R33a: -50.8 ps). R37, a clean checkout
+-19.4 ps of setup (R33a: -50.8 ps). R40, `make signoff` from a clean
+checkout of 805e32d at 14 threads (same stage inputs), rebuilt R39's
+synthesis, placement and tree databases byte for byte, read the same
+-19.4 ps at global route, routed with 0 violations and 847,612 um of wire
+(80.9 min), and ran the ECO: setup +12.8 ps and hold -48.4 ps in the
+flow's two-corner view after its second pass (R35's ECO: +12.0 and
+-28.4 ps), with one M3 spacing violation left for the patch stage's
+route. Its patch stage was running when this commit was made. R37, a clean checkout
 of ded49d2 through `make signoff` at 14 threads, stopped with its machine
 in the patch stage and gave no result; its ECO database had matched R35's
 byte for byte.
@@ -461,13 +476,14 @@ Closed:
 Open (the own checks' misses stand in `signoff/pending` with their latest
 figures, R35's, and R32c's best):
 
-- A layout of the mended RTL from synthesis through sign-off. R38 placed
-  it (setup -37.6 ps at placement with ideal clocks, as R38o's -30.2 ps
-  for the RTL before the mends). R39, `make signoff` from a clean checkout
-  of f0571ab, read -104.1 ps at the tree step and -19.4 ps after the route
-  stage's global route (R33a: -118.4 and -50.8 ps) and was stopped by hand
-  in the detailed route; no routed database, ECO or sign-off of the
-  mended RTL exists.
+- A signed-off layout of the mended RTL. R38 placed it (setup -37.6 ps
+  at placement with ideal clocks, as R38o's -30.2 ps for the RTL before
+  the mends). R39, `make signoff` from a clean checkout of f0571ab, read
+  -104.1 ps at the tree step and -19.4 ps after the route stage's global
+  route (R33a: -118.4 and -50.8 ps) and was stopped by hand in the
+  detailed route. R40, the same from a clean checkout of 805e32d, routed
+  it clean and ran the ECO (`runs/r40_release.rst`); its patch stage,
+  sign-off and own checks had not finished when this commit was made.
 - Starting utilization 52.69% against 52% (`signoff/pending`, row
   `floorplan`): the mends added 296.7 um2 of cells, and the outline stays
   the one fixed at the freeze, the outline goal.
@@ -576,32 +592,28 @@ figures, R35's, and R32c's best):
   a middle word or repeats one is marked only from the read after its count
   goes wrong (`test=late_first_word` at a 4-edge read margin,
   `test=incomplete_crossings,links=tag` at 23 edges).
-- Mutants: three of the 30 drawn in `all` survive (12, 13 and 16 of
-  `make test`). Mutants 13 and 16 only open the builders' clock gate more
-  often than needed and 12 moves the core reset's release by one edge,
-  inside the interface note's stated uncertainty, so no check at the ports
-  can see them. A bench check bound inside `tcc_clocking` caught all three
-  on hand-mutated copies but is refused by sign-off's `design` check,
-  because the bench may not reach inside the design. Mutant 20 is now
-  caught by `test=tag_lanes`, and mutant 107 of `control`, which survived
-  R19b, by the tag-FIFO rounds of `test=link_errors`.
-- Mutants 17 and 31 of the latest draw. Mutant 17 inverts the write clock
-  of energy link 6's macro, so each word is written half a cycle early and
-  a read at the write edge returns the new word. Within the stated limits
-  no ordinary read comes that close: a crossing reads as good from 23
-  edges after its word 0, and a word reaches an entry at least 148 edges
-  after the word it replaces, while the latest read allowed (an earliest
-  link eight edges ahead, `READ_LATENCY` 139) comes 147 edges after that
-  word. The mutant shows only at edge 150. A corrupted
-  word 0 does come that close, because its false crossing overwrites
-  entries of other crossings, so `test=registers,next=false_overlap` puts
-  those writes at the edges of the previous crossing's reads and catches
-  the mutant (37 errors). Mutant 31 holds the classifier's `fill_open_q`
-  high after a core reset. Every `last` marker follows a `first` marker,
-  so the ring writes are unchanged and only the ring clock gate stays
-  open. The one effect is that a core reset reaches the ring region one
-  edge sooner when the gate was closed, which the interface note leaves
-  open, so no check at the ports can see it.
+- Mutants: this commit's `make test` leaves four of the 30 drawn in
+  `all` (12, 13, 16 and 31) and one of the 20 of `control` (110)
+  uncaught. Mutants 13 and 16 only open the builders' clock gate more
+  often than needed, and 110 holds the control region's gate enable at 1,
+  so its gate never closes; 12 moves the core reset's release by one
+  edge, inside the interface note's stated uncertainty. Mutant 31 holds
+  the classifier's `fill_open_q` high after a core reset. Every `last`
+  marker follows a `first` marker, so the ring writes are unchanged and
+  only the ring clock gate stays open; the one effect is that a core reset
+  reaches the ring region one edge sooner when the gate was closed, which
+  the interface note leaves open. No check at the ports can see any of
+  them. A bench check bound inside `tcc_clocking` caught 12, 13 and 16 on
+  hand-mutated copies but is refused by sign-off's `design` check,
+  because the bench may not reach inside the design. Mutant 20 is caught
+  by `test=tag_lanes`, mutant 107 of `control`, which survived R19b, by
+  the tag-FIFO rounds of `test=link_errors`, and mutant 17 (energy link
+  6's macro written on the inverted clock, so a read at the write edge
+  returns the new word) by `test=registers,next=false_overlap`, which puts
+  a corrupted word 0's false writes at the edges of the previous
+  crossing's reads (37 errors). Within the stated limits no ordinary read
+  comes that close: a word reaches an entry at least 148 edges after the
+  word it replaces, and the latest read allowed comes 147 edges after it.
 - The sequencer fence raised placed wirelength by 16%. The Liberty models
   leave out the 5% derates on their setup and hold arcs (inputs 14 to 29
   ps optimistic), keep one clock-to-output table per arc from the late
