@@ -65,15 +65,96 @@ Its first pass read the tree groups' sinks from 328.2 to 462.7 ps.
 Hold after the ECO (-48.4 ps in the flow's view) is left to the patch
 stage's delay cells, as in every run since R27; R35's ECO left -28.4 ps.
 
-State at this record's commit
------------------------------
+Patch stage: stopped by hand
+----------------------------
 
-The patch stage had started (07:03): its first pass put one HB1xp67
-behind each of the two AXI inputs under the shift hold aim of 12 ps
-(``s_axi_wstrb[0]`` at 4.2 ps and ``s_axi_wstrb[3]`` at -2.0 ps, read
-25.5 and 19.8 ps after). The patch stage's later passes, the finish, the
-views, sign-off and the own checks had not run, so R40 has no final
-database, clock report or sign-off verdict here. The layout picture
-``runs/r40_route.png`` (``runs/r40_route_small.png``), made with
-``scripts/layout_picture.sh`` and at 450 x 330 with the same two scripts,
-shows the route stage's database ``5_2_route.odb``.
+The patch stage's first pass (from 07:03) read the ECO's database and
+patched it:
+
+::
+
+   PATCH: pass 1, before the patch, setup WNS 12.8 ps, TNS 0.0 ps, hold WNS -48.4 ps, TNS -1552.9 ps
+   PATCH: pass 1, latest core_clk sink 486.6 ps, 110 branches take a delay buffer
+   PATCH: pass 1, 1 routing violations before it, on 1 nets
+   PATCH: pass 1, after the hold patch (new nets unextracted), setup WNS 7.9 ps, TNS 0.0 ps, hold WNS -1.1 ps, TNS -1.1 ps
+   PATCH: pass 1, 30 drivers resized, 9 signal splits, 131 delay cells, 2 shift delay cells, 0 clock copies, 110 clock delay buffers
+   PATCH: 18 cells moved in legalization, wires of 228 of 482 touched nets taken up
+
+Its detailed route then stopped three times on a pin without an access
+point (DRT-1231), each time on a net that the patch had not touched, and
+the stage took up that net and routed again in the same session, as it is
+written to do:
+
+::
+
+   PATCH: route 1 stopped on u_classifier\/plane_energy_q\[58\]\[6\]$_DFF_P_/SE without an access point, its net net19302 taken up
+   PATCH: route 2 stopped on g_tag\[7\].u_align\/g_fifo.fifo_slot\[4\]\[4\]$_DFFE_PP_/D without an access point, its net g_tag\[7\].u_align\/write_word\[4\] taken up
+   PATCH: route 3 stopped on g_tag\[5\].u_align\/input_data\[32\]$_DFF_P_/SE without an access point, its net net19012 taken up
+
+The fourth route ran its 64 iterations and ended with 5,441 violations
+(shorts, spacing and end-of-line on M2 to M7, cut spacing on V3 to V6),
+unchanged from the eleventh iteration on. The stage took up the nets that its violation report named (1,200 names,
+VDD and VSS among them; two names came out garbled, ``g_energy\[5
+g_energy\[5\]...`` and ``net3t37342``, which the stage's report parser
+passed on as they stood) and began a fifth route, which read 5,441 violations at 10% and 11,889 at 30%. The run was
+stopped by hand at 08:25, since it was not converging; R40 has no final
+database, clock report or sign-off.
+
+The router's own counts show where the violations come from. Each route
+began with the count at which the one before it had stopped:
+
+.. list-table:: Violations counted in the first iteration, patch pass 1
+   :header-rows: 1
+
+   * - route
+     - at 10%
+     - at 30%
+     - end
+   * - 1
+     - 0
+     - 1,438
+     - stopped at 50% (DRT-1231)
+   * - 2
+     - 1,438
+     - 2,887
+     - stopped at 50% (DRT-1231)
+   * - 3
+     - 2,887
+     - not printed
+     - stopped (DRT-1231)
+   * - 4
+     - 5,441
+     - 6,900
+     - 5,441 after 64 iterations
+   * - 5
+     - 5,441
+     - 11,889
+     - stopped by hand
+
+So a route that stops with an error leaves its partial work inside the
+router, outside the database, and the next ``detailed_route`` of the
+same session starts from it: taking nets' wires up in the database does
+not remove those shapes. This was read from the log and has not been
+tried apart; the router's source is not on this machine. R26's patch
+stage (``runs/r25_r27_release.rst``) stopped the same way twice on
+scan-enable pins and then stalled at 1,776 violations, which fits the same
+cause. The mend is to route again in a new session after such a stop:
+the pass writes its database with the named nets taken up and the route
+runs afresh from it. It has not been written or run yet.
+
+What was not done
+-----------------
+
+- The patch stage, the finish, the views, sign-off and the own checks of
+  the mended RTL. The ECO's database (``5_5_eco.odb``) and its stamp
+  stand in R40's build folder, so a patch stage with the mend above can
+  start from them.
+- Why the three pins lost their access points after the patch's edits
+  was not traced. In the ECO's database the flops sit in rows of hold
+  buffers and fillers (``g_tag[5].u_align/input_data[32]`` abuts a hold
+  buffer on each side); the patch's legalized database before its route is
+  not saved.
+
+The layout picture ``runs/r40_route.png`` (``runs/r40_route_small.png``),
+made with ``scripts/layout_picture.sh`` and at 450 x 330 with the same two
+scripts, shows the route stage's database ``5_2_route.odb``.

@@ -551,13 +551,13 @@ names the commit of its inputs.
      - R33a, the same stages for the RTL before the mends: -118.4 and -50.8
    * - R40
      - clean checkout of 805e32d (the mended RTL), 14 threads
-     - ECO done; patch stage running when this row was written
+     - patch stage, first pass; stopped by hand (its detailed route left 5,441 violations after three DRT-1231 stops)
      - not counted
      - -19.4 (route stage's global route); +12.8 after the ECO (flow's view)
      - 0.0 after the ECO
      - -48.4 after the ECO (flow's view)
      - none (ECO's global route)
-     - 0 after the route stage; 1 M3 spacing after the ECO's route
+     - 0 after the route stage; 1 M3 spacing after the ECO's route; 5,441 in the patch's route
      - cells 9,788.7 after synthesis; 847,712 um of wire after the ECO
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,

@@ -13,10 +13,10 @@ configuration reset, a crossing lost to one link's word 0 or to a silence
 of a multiple of 64 crossings, energy-link words lost or repeated while
 their crossing is read, a `RUN` restart during a drain, and two counters.
 R40 (`runs/r40_release.rst`), `make signoff` from a clean checkout of
-commit 805e32d, has taken the mended RTL through the route (0 violations,
-847,612 um of wire) and the ECO stage; its patch stage, finish, views,
-sign-off and own checks had not finished when this commit was made, so
-this commit has no signed-off layout of the mended RTL. The targets table below is R35's, a layout of
+commit 805e32d, took the mended RTL through the route (0 violations,
+847,612 um of wire) and the ECO stage, and was stopped by hand in the
+patch stage, whose detailed route did not converge (5,441 violations).
+So this commit has no signed-off layout of the mended RTL. The targets table below is R35's, a layout of
 the RTL before the mends (frozen at commit 2180877, the RTL of every
 commit up to ded49d2); its bench, coverage, mutant and floorplan rows are
 this commit's own.
@@ -141,7 +141,12 @@ synthesis, placement and tree databases byte for byte, read the same
 (80.9 min), and ran the ECO: setup +12.8 ps and hold -48.4 ps in the
 flow's two-corner view after its second pass (R35's ECO: +12.0 and
 -28.4 ps), with one M3 spacing violation left for the patch stage's
-route. Its patch stage was running when this commit was made. R37, a clean checkout
+route. Its patch stage's first pass placed 131 hold delay cells and 110
+clock delay buffers; its detailed route stopped three times on a pin
+without an access point (DRT-1231) of a net it had not touched, and each
+new route in the same session began with the violations at which the
+last had stopped, ending at 5,441 that 64 iterations did not reduce. R40
+was stopped by hand (section Open). R37, a clean checkout
 of ded49d2 through `make signoff` at 14 threads, stopped with its machine
 in the patch stage and gave no result; its ECO database had matched R35's
 byte for byte.
@@ -482,8 +487,16 @@ figures, R35's, and R32c's best):
   -104.1 ps at the tree step and -19.4 ps after the route stage's global
   route (R33a: -118.4 and -50.8 ps) and was stopped by hand in the
   detailed route. R40, the same from a clean checkout of 805e32d, routed
-  it clean and ran the ECO (`runs/r40_release.rst`); its patch stage,
-  sign-off and own checks had not finished when this commit was made.
+  it clean and ran the ECO, and was stopped by hand in the patch stage
+  (`runs/r40_release.rst`): after a detailed route stops on a pin without
+  an access point (DRT-1231), the patch stage takes that net up and routes
+  again in the same session, and the router then starts from the stopped
+  route's partial work (the violation count carried from one route to the
+  next: 1,438, 2,887, 5,441), which taking wires up in the database does
+  not remove. R26 stalled the same way. The mend, a new session for the
+  route after such a stop, is not written yet; the ECO's database and
+  stamp stand in R40's build folder for it. Why the three pins lost their
+  access points was not traced.
 - Starting utilization 52.69% against 52% (`signoff/pending`, row
   `floorplan`): the mends added 296.7 um2 of cells, and the outline stays
   the one fixed at the freeze, the outline goal.
@@ -539,7 +552,9 @@ figures, R35's, and R32c's best):
   pins without access points (DRT-1231) of nets it had not touched, and
   with those nets taken up its route stalled at 1,776 violations; why the
   router asks for those pins there and not on R24's database was not
-  traced. R24's and R31's ECO databases have been patched to completion.
+  traced. R40's patch stage stopped the same way, and its log shows each
+  route of the session starting from the violations of the stopped one
+  (`runs/r40_release.rst`). R24's and R31's ECO databases have been patched to completion.
 - The ECO's full new route can leave a signal net along the PLL keep-out's
   top edge, where its M3 shapes come closer to the keep-out's obstruction
   than the spacing rule allows (R31, `net37052`). Only the patch stage's
