@@ -2,7 +2,7 @@
 module tcc_align #(
   parameter int WIDTH      = 40,                  // 40 energy link, 56 tag link
   parameter int DEPTH      = 128,                 // 128 energy buffer, 64 tag buffer
-  parameter int FIFO_DEPTH = 0                    // 8 on tag lanes, 0 on energy lanes
+  parameter int FIFO_DEPTH = 0                    // 28 on tag lanes, 0 on energy lanes
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -193,10 +193,8 @@ module tcc_align #(
   logic       mark_bad;
   logic       mark_complete;
 
-  // An energy crossing reads as good only once the cycle after its 22nd word brings no further
-  // word of it, because a lost or repeated word moves the later words unseen. Tag lanes cannot
-  // wait for that: three crossings of lag spread fill 66 of their 72 words, so the latest tag link
-  // is read a few edges after its word 0, and its slot reads as present from the open.
+  // A crossing reads as good only once the cycle after its 22nd word brings no further word of
+  // it, because a lost or repeated word moves the later words unseen.
   assign mark_bad      = short_close | (extra_word & ~overflow);
   assign mark_complete = framed & crossing_open & (word_count == 5'd22) & ~in_crossing;
 
@@ -215,7 +213,7 @@ module tcc_align #(
       slot_ready <= 8'd0;
       slot_bad   <= 8'd0;
     end else begin
-      slot_ready <= TAG_LANE ? (slot_ready | open_slot) : ((slot_ready | complete_slot) & ~open_slot);
+      slot_ready <= (slot_ready | complete_slot) & ~open_slot;
       slot_bad   <= (slot_bad | current_slot) & ~open_slot;
     end
   end
@@ -467,11 +465,11 @@ module tcc_align #(
       end
 
       // HEAD SELECT
+      // The head is kept in a register of its own, loaded with the slot after it on a pop, so
+      // that the wide select of the deep queue ends in a flop rather than at the macro pins.
       always_comb begin
-        head_slot      = '0;
         following_slot = '0;
         for (int i = 0; i < FIFO_DEPTH; i++) begin
-          head_slot      = head_slot | ({SLOT_WIDTH{fifo_read[i]}} & fifo_slot[i]);
           following_slot = following_slot | ({SLOT_WIDTH{fifo_read[(i + FIFO_DEPTH - 1) % FIFO_DEPTH]}} & fifo_slot[i]);
         end
       end
@@ -525,6 +523,14 @@ module tcc_align #(
       // Next head: the one after a pop, the same one, or else the word pushed now
       assign next_current   = ~pop & head_present;
       assign next_following = pop & (fifo_count > COUNT_WIDTH'(1));
+
+      always_ff @(posedge clk) begin
+        if (next_following) begin
+          head_slot <= following_slot;
+        end else if (!next_current) begin
+          head_slot <= {write_step, write_error, write_word};
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (open_new) begin

@@ -135,19 +135,19 @@ module tcc_sequencer (
   // Every tag compare that the confirmation needs is made a cycle ahead and
   // registered: the starts against each other, against the held starts as
   // they stand after this edge, and against the remembered tags. Where the
-  // memory changes at this edge, the registered take and drop choose the
-  // compare with the new tag in the next cycle.
+  // memory changes at this edge, the registered take and the compare with
+  // the dropped lanes' tags stand in for it in the next cycle.
   logic [7:0] same_tag [8];                        // same_tag[lane][other], other below lane
   logic [7:0] same_held [8];                       // same_held[lane][other], lane's start against other's held start
   logic [7:0] same_start [8];                      // same_start[lane][other], lane's next start against other's start
   logic [7:0] same_taken;
-  logic [7:0] same_dropped;
   logic [7:0] same_confirm;
-  logic [7:0] same_other;
+  logic [7:0] same_drop;
   logic [7:0] same_confirm_q;
   logic [7:0] same_drop_q;
+  logic [7:0] remembered_q;
+  logic [63:0] drop_alive;                         // dropped tags still remembered after this edge
   logic [5:0] taken_tag;
-  logic [5:0] dropped_tag;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -163,7 +163,7 @@ module tcc_sequencer (
       same_tag[lane]     <= 8'd0;
       same_held[lane]    <= 8'd0;
       same_taken[lane]   <= (energy_start_tag[6*lane +: 6] == taken_tag);
-      same_dropped[lane] <= (energy_start_tag[6*lane +: 6] == dropped_tag);
+      remembered_q[lane] <= drop_alive[energy_start_tag[6*lane +: 6]];
       for (int other = 0; other < 8; other++) begin
         if (other < lane) begin
           same_tag[lane][other] <= (energy_start_tag[6*lane +: 6] == energy_start_tag[6*other +: 6]);
@@ -178,26 +178,21 @@ module tcc_sequencer (
   // START CONFIRMATION
   // A crossing is confirmed when two lanes start it at one edge, or when one
   // lane starts it and another lane holds a start of it. A start of the tag
-  // last taken, or of a tag dropped since, is ignored while that tag is
+  // last taken, or of a tag dropped, is ignored while that tag is
   // remembered.
   logic       taken_valid;
-  logic       dropped_valid;
   logic       take_q;                              // take of the last edge
   logic       first_valid_q;
-  logic       drop_q;                              // dropped tag replaced at the last edge
   logic [7:0] lane_start;
   logic [7:0] lane_pair;
   logic [7:0] confirmed;
   logic [7:0] confirm_lane;                        // lowest confirmed lane, one-hot
   logic [7:0] confirm_group;                       // lanes that start the confirmed tag
-  logic [7:0] other_confirmed;
-  logic [7:0] other_lane;                          // lowest lane of another confirmed crossing, one-hot
+  logic [7:0] drop_lanes;                          // lanes of the crossings dropped at this edge
   logic [7:0] leader;                              // lowest lane of each confirmed crossing
   logic [7:0] held_hit;
   logic       confirm;
-  logic       other_valid;
   logic [5:0] confirm_tag;
-  logic [5:0] other_tag;
   logic [3:0] confirmed_count;
 
   logic [7:0] same_pair [8];                       // same_tag made symmetric
@@ -214,7 +209,7 @@ module tcc_sequencer (
     for (int lane = 0; lane < 8; lane++) begin
       lane_start[lane] = start_q[lane]
                        & ~(taken_valid & (take_q ? same_confirm_q[lane] : same_taken[lane]))
-                       & ~(dropped_valid & (drop_q ? same_drop_q[lane] : same_dropped[lane]));
+                       & ~remembered_q[lane] & ~same_drop_q[lane];
     end
     for (int lane = 0; lane < 8; lane++) begin
       lane_pair[lane] = 1'b0;
@@ -248,27 +243,21 @@ module tcc_sequencer (
         end
       end
     end
-    other_confirmed = confirmed & ~confirm_group;
     confirmed_count = 4'd0;
     for (int lane = 0; lane < 8; lane++) begin
       confirmed_count = confirmed_count + 4'(leader[lane]);
     end
   end
 
-  assign other_lane = other_confirmed & ~(other_confirmed - 8'd1);
-  assign other_valid = (other_confirmed != 8'd0);
-
   always_comb begin
     confirm_tag  = 6'd0;
-    other_tag    = 6'd0;
     same_confirm = 8'd0;
-    same_other   = 8'd0;
+    same_drop    = 8'd0;
     for (int lane = 0; lane < 8; lane++) begin
       confirm_tag = confirm_tag | ({6{confirm_lane[lane]}} & lane_tag[lane]);
-      other_tag   = other_tag | ({6{other_lane[lane]}} & lane_tag[lane]);
       for (int other = 0; other < 8; other++) begin
         same_confirm[lane] = same_confirm[lane] | (confirm_lane[other] & same_start[lane][other]);
-        same_other[lane]   = same_other[lane] | (other_lane[other] & same_start[lane][other]);
+        same_drop[lane]    = same_drop[lane] | (drop_lanes[other] & same_start[lane][other]);
       end
     end
   end
@@ -296,15 +285,15 @@ module tcc_sequencer (
   // The due edge is added up a cycle ahead from the next values of the counter
   // and the offset, so that the take only loads a register.
   logic [8:0] spacing;
-  logic [8:0] spacing_direct;
+  logic [8:0] spacing_next;
   logic       fits_direct;
+  logic       fits_late;
   logic [3:0] queue_count;
   logic [3:0] queue_held;                          // queue as the original confirmation edge saw it
   logic [5:0] take_tag_q;
   logic [9:0] take_due_q;
   logic       start_read_q;
   logic       take;
-  logic       drop;
   logic       start_read;
   logic [9:0] now_next;
   logic [7:0] offset_next;
@@ -312,8 +301,12 @@ module tcc_sequencer (
 
   // A start sampled at edge c + 2 is confirmed at c + 3 and due in the cycle
   // that ends at broadcast edge r - 2.
+  // A crossing that would begin its read up to four edges before the last
+  // read ends is read right after it, so that one late confirmation does not
+  // cost the next crossing. The buffers keep four edges of margin for this.
   assign fits_direct    = ({1'b0, due_offset} >= spacing);
-  assign spacing_direct = {1'b0, due_offset} + 9'd21;
+  assign fits_late      = ({1'b0, due_offset} + 9'd4 >= spacing);
+  assign spacing_next   = (fits_direct ? {1'b0, due_offset} : spacing) + 9'd21;
   assign now_next       = reset ? 10'd0 : now + 10'd1;
   assign offset_next    = (!reset && read_latency > 8'd5) ? read_latency - 8'd5 : 8'd0;
 
@@ -323,25 +316,25 @@ module tcc_sequencer (
 
   // A pop at the last edge is added back, since the original confirmation ran before it.
   assign queue_held = queue_count + 4'(take_q) + 4'(start_read_q);
-  assign take       = confirm & fits_direct & (queue_held != 4'(QUEUE_DEPTH));
-  assign drop       = confirm & ~take;
+  assign take       = confirm & fits_late & (queue_held != 4'(QUEUE_DEPTH));
+  assign drop_lanes = confirmed & ~({8{take}} & confirm_group);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       spacing <= 9'd0;
     end else if (take) begin
-      spacing <= spacing_direct;
+      spacing <= spacing_next;
     end else if (spacing != 9'd0) begin
       spacing <= spacing - 9'd1;
     end
   end
 
   // TAG MEMORY
-  // The last taken tag, and a tag dropped since, are remembered for 32 edges.
-  // Of several crossings confirmed at one edge, the one that is not taken is
-  // remembered first, and else the lowest other.
-  logic [4:0] taken_left;
-  logic [4:0] dropped_left;
+  // The last taken tag is remembered for 32 edges, and so is every dropped
+  // tag, each from its own drop.
+  logic [4:0]  taken_left;
+  logic [5:0]  drop_left [64];
+  logic [63:0] drop_now;
 
   always_ff @(posedge clk) begin
     if (reset || run_start) begin
@@ -357,19 +350,32 @@ module tcc_sequencer (
     end
   end
 
+  always_comb begin
+    drop_now = 64'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (drop_lanes[lane]) begin
+        drop_now[lane_tag[lane]] = 1'b1;
+      end
+    end
+  end
+
+  // The lanes look up the memory as it stands after the next edge, and the
+  // tags dropped at that edge through their own compare.
+  always_comb begin
+    for (int tag = 0; tag < 64; tag++) begin
+      drop_alive[tag] = (drop_left[tag][5:1] != 5'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset || run_start) begin
-      dropped_valid <= 1'b0;
-      dropped_left  <= 5'd0;
-    end else if (drop || other_valid) begin
-      dropped_valid <= 1'b1;
-      dropped_left  <= 5'd31;
-    end else if (take) begin
-      dropped_valid <= 1'b0;
-    end else if (dropped_left != 5'd0) begin
-      dropped_left <= dropped_left - 5'd1;
-    end else begin
-      dropped_valid <= 1'b0;
+    for (int tag = 0; tag < 64; tag++) begin
+      if (reset || run_start) begin
+        drop_left[tag] <= 6'd0;
+      end else if (drop_now[tag]) begin
+        drop_left[tag] <= 6'd32;
+      end else if (drop_left[tag] != 6'd0) begin
+        drop_left[tag] <= drop_left[tag] - 6'd1;
+      end
     end
   end
 
@@ -380,23 +386,14 @@ module tcc_sequencer (
     if (take && !first_valid_q) begin
       first_tag <= confirm_tag;
     end
-    if (drop) begin
-      dropped_tag <= confirm_tag;
-    end else if (other_valid) begin
-      dropped_tag <= other_tag;
-    end
   end
 
   always_ff @(posedge clk) begin
     same_confirm_q <= same_confirm;
-    same_drop_q    <= drop ? same_confirm : same_other;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      drop_q <= 1'b0;
+    if (reset || run_start) begin
+      same_drop_q <= 8'd0;
     end else begin
-      drop_q <= drop | other_valid;
+      same_drop_q <= same_drop;
     end
   end
 
