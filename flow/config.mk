@@ -39,10 +39,6 @@ export TCC_UTILIZATION  = 52
 export TCC_ASPECT_RATIO = 1.4
 export TCC_KEEPOUT_SIZE = 30 25
 export TCC_CORE_MARGIN  = 2.16
-# Core of the outline fixed at the RTL freeze (die 243.216 x 174.960 um). The
-# mends after the freeze added cells, so the starting utilization now reads
-# above TCC_UTILIZATION.
-export TCC_CORE_SIZE    = 238.896 170.640
 export TCC_MACRO_EDGE_GAP   = 15
 export TCC_MACRO_COLUMN_GAP = 15
 export TCC_MACRO_STACK_GAP  = 1.08

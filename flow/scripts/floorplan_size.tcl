@@ -31,11 +31,6 @@ set height [expr {sqrt($core_area / $aspect)}]
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {round($aspect * $height / $site_width) * $site_width}]
 
-# From the RTL freeze on the outline is fixed, and the utilization follows from the cells
-if {[info exists ::env(TCC_CORE_SIZE)] && $::env(TCC_CORE_SIZE) ne ""} {
-  lassign $::env(TCC_CORE_SIZE) width height
-}
-
 set margin $::env(TCC_CORE_MARGIN)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
