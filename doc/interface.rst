@@ -234,26 +234,24 @@ edge *e*\ :sub:`0`\ (*T*) by the rules below. With the energy links within
 eight edges of each other, this is the edge at which word 0 of *T* arrives
 on the second energy link. The first read of *T* (word 0 of every link)
 takes place at edge *e*\ :sub:`0`\ (*T*) + ``READ_LATENCY``, or at
-*e*\ :sub:`0`\ (*T*) + 7 if that is later. Word *k* is read at that edge +
-*k*. This is the first alignment read of the crossing, from which the
-latency figure counts.
+*e*\ :sub:`0`\ (*T*) + 7 if that is later, unless the read before it
+ends after that edge (see below). Word *k* is read at that edge + *k*.
+This is the first alignment read of the crossing, from which the latency
+figure counts.
 
 * A word that arrives at edge *p* can be read from edge *p* + 3. A read at
   edge *p* + 2 or earlier returns the entry's old content.
-* An energy link's crossing reads as good only once it is known complete,
-  when its 22nd word has arrived and the next cycle has brought no further
-  word of it. The reads see this from the edge after that cycle. A crossing
-  whose words arrive without a gap from edge *p* is therefore complete for
-  the reads from edge *p* + 23. A tag link's crossing reads as present
-  from its opening on.
-* The read latency must be set so that word 0 of every energy link arrives
-  at least 23 edges before its read, that is ``READ_LATENCY`` at least 23
-  plus the latest energy link's lag behind *e*\ :sub:`0`\ (*T*). Word 0 of
-  every tag link must arrive at least four edges before its read (one edge
-  of margin).
+* A link's crossing reads as good only once it is known complete, when its
+  22nd word has arrived and the next cycle has brought no further word of
+  it. The reads see this from the edge after that cycle. A crossing whose
+  words arrive without a gap from edge *p* is therefore complete for the
+  reads from edge *p* + 23. This holds for energy and tag links alike.
+* The read latency must be set so that word 0 of every link arrives at
+  least 23 edges before its read, that is ``READ_LATENCY`` at least 23 plus
+  the latest link's lag behind *e*\ :sub:`0`\ (*T*), energy or tag.
 * A strip has an alignment error when its word is missing (the entry holds
   another crossing's tag), is an error word, or belongs to a bad crossing
-  or to an energy-link crossing not yet known complete, or when the link
+  or to a crossing not yet known complete, or when the link
   did not frame crossing *T* at all. An energy-link error zeroes the
   strip's energy, fine-grain flag, masked and saturated bits and sets its
   front-end error to 3. A tag-link error clears the strip's spike tag and
@@ -266,51 +264,49 @@ latency figure counts.
   that arrive at the edge that confirms a crossing are compared with the
   crossing taken before that edge.
 * A held start that no other link confirms is forgotten after its eighth
-  edge. A corrupted or missing word 0 on one link therefore moves the
-  schedule only when that link is one of the two earliest to deliver it.
-* A tag equal to the last crossing taken, or to one dropped since, is not
-  taken again within 32 edges of that take or drop. Its starts are ignored
-  and not held. After a core reset or a ``RUN`` start no tag counts as
-  taken or dropped.
-* A crossing is taken only if its read would begin at least 22 edges after
-  the previous read began. Otherwise it is dropped and counted in
-  ``SEQ_DROPPED``. At most eight crossings wait to be read, and a ninth is
-  dropped and counted. The count is taken at edge *e*\ :sub:`0`\ (*T*) +
-  3, and a crossing whose first read is at that edge or earlier no longer
-  counts as waiting. A dropped crossing that is remembered as dropped is
-  counted once, however many links start it.
+  edge. A corrupted or missing word 0 on one link moves *e*\ :sub:`0`\ (*T*)
+  only when that link is one of the two earliest to deliver it, and then by
+  up to eight edges. The next crossing is then read up to four edges late
+  by the rule below, so it is not lost.
+* A tag equal to the last crossing taken, or to any crossing dropped, is
+  not taken again within 32 edges of that take or drop. Its starts are
+  ignored and not held. After a core reset or a ``RUN`` start no tag counts
+  as taken or dropped.
+* A read begins at least 22 edges after the previous read began. A crossing
+  whose read would begin earlier is read exactly 22 edges after the
+  previous read began, when that is at most four edges late. When it would
+  be later still, the crossing is dropped and counted in ``SEQ_DROPPED``.
+  At most eight crossings wait to be read, and a ninth is dropped and
+  counted. The count is taken at edge *e*\ :sub:`0`\ (*T*) + 3, and a
+  crossing whose first read is at that edge or earlier no longer counts as
+  waiting. A dropped crossing is counted once, however many links start
+  it.
 * When several crossings are confirmed at one edge, the one whose
   lowest-numbered starting link at that edge is lowest is taken, if it
-  fits. Every other one is dropped and counted once. Of those dropped at
-  that edge, the one whose lowest-numbered starting link is lowest is
-  remembered as dropped. The others are not, so two links that start one
-  of them later confirm it again, and unless it then fits it is dropped
-  and counted a second time.
+  fits. Every other one is dropped, counted once and remembered as
+  dropped.
 * Link crossings are at least 26 cycles apart (the trigger rules give 26 or
   27). The read latency limits below assume that spacing.
-* A tag link holds at most 72 words that have arrived and not yet been
-  read (64 entries and eight waiting). The tag links' lags may therefore
+* A tag link holds at most 92 words that have arrived and not yet been
+  read (64 entries and 28 waiting). The tag links' lags may therefore
   spread over at most three crossings (earliest to latest, at 26 or 27
   cycles a crossing), with the read latency set to the latest link's lag
-  plus four. Which words a tag link keeps is given in section Tag-link
-  buffering.
+  plus 23 and reads up to four edges late. Which words a tag link keeps is
+  given in section Tag-link buffering.
 * An energy buffer holds 128 words. The next word to use the entry of word
   *k* of a crossing comes 128 words later on the same link (word *k* + 18
   of the fifth crossing on, or a word of the sixth), at least
   5 x 26 + 18 = 148 cycles after word *k*. The earliest energy link may
-  deliver word 0 up to eight edges before *e*\ :sub:`0`\ (*T*), so with one
-  edge of margin the read latency must stay at or below 148 - 8 - 1 = 139
-  cycles.
+  deliver word 0 up to eight edges before *e*\ :sub:`0`\ (*T*) and a read
+  may begin four edges late, so with one edge of margin the read latency
+  must stay at or below 148 - 8 - 4 - 1 = 135 cycles.
 * The framing reaches the read check one edge after the word or idle cycle
   that it acts on. A crossing opened at edge *x* is seen by the reads from
   edge *x* + 1. A crossing that becomes bad at edge *x* (it closes short
   at its third idle cycle or at the next crossing's word 0, or its 23rd
-  word arrives) reads as bad from the read at edge *x* + 1. On a tag link
-  the reads up to edge *x* are not marked, also when a lost, moved or
-  repeated word has shifted the later words (specification, section Test
-  plan, known misses). An energy-link crossing read up to edge *x* was not
-  yet known complete, unless a word after one or two idle cycles made it
-  bad.
+  word arrives) reads as bad from the read at edge *x* + 1. A crossing
+  read up to edge *x* was not yet known complete, unless a word after one
+  or two idle cycles made it bad.
 * A link whose word 0 carries a corrupted tag opens a false crossing. It
   loses the true crossing, and, when the false tag's slot holds a crossing
   not yet read, that crossing too (see the specification, section
@@ -319,7 +315,7 @@ latency figure counts.
 Tag-link buffering
 ~~~~~~~~~~~~~~~~~~
 
-Each tag link writes its 64-entry buffer through a queue of eight waiting
+Each tag link writes its 64-entry buffer through a queue of 28 waiting
 words, so that it can run up to three crossings ahead of its reads. We
 write *W* = 22\ *T* + *k* (mod 1408) for the linear address of word *k* of
 crossing *T*, and *R*\ (*x*) for the linear address that the block reads
@@ -342,7 +338,7 @@ or earlier. While *R* is undefined every entry is free. *W* is late when
    it is late. At most one waiting word leaves at an edge.
 #. The word that arrived at edge *x* - 2 is then written if no word was
    waiting before the edge and its entry is free. It is dropped if it is
-   late. Otherwise it joins the queue, unless eight words are still
+   late. Otherwise it joins the queue, unless 28 words are still
    waiting, in which case it is dropped and counted.
 
 A word written at edge *x* is read from edge *x* + 1 on, and a strip whose
@@ -366,7 +362,9 @@ traffic. After a silence of the links that moves the crossing number on
 by 33 to 64 (mod 64), *T* lies 32 to 63 crossings after it, and those
 words (word 0 excepted at 32) are late by the rule above. They are
 dropped and their strips read as missing, five words when the tag link's
-word 0 arrives at *e*\ :sub:`0`\ (*T*). A tag link more than three
+word 0 arrives at *e*\ :sub:`0`\ (*T*). When *T* has the tag of one of the
+last three crossings before the silence, an entry that still holds that
+crossing's word is read as that word, unmarked. A tag link more than three
 crossings ahead of its reads keeps the words that the queue admits and
 loses the others, each counted once.
 
@@ -806,7 +804,7 @@ Where requests meet
      - from the next first read
    * - L1A, FIFO without room for a whole event
      - refused and counted
-   * - tag-link word, eight words waiting and none leaving
+   * - tag-link word, 28 words waiting and none leaving
      - dropped and counted; the strip reads as missing
    * - tag-link word, waiting words of the same link
      - the oldest waiting word first, one an edge, and a new word is written
