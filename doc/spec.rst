@@ -100,25 +100,23 @@ crossing since its last reset.
 Each lane keeps a slot table of eight entries, indexed by the tag's low
 three bits: the tag that opened the slot, a bad bit and a ready bit.
 Opening crossing *T* writes the tag and clears bad, and the slot becomes
-bad when the crossing gets a 23rd word or closes short. In an energy
-lane the open clears ready, and the slot becomes ready when the cycle
-after the 22nd word brings no further word of the crossing. In a tag lane
-the open sets ready. The read of *T* marks every strip of the lane as an
+bad when the crossing gets a 23rd word or closes short. The open clears
+ready, and the slot becomes ready when the cycle after the 22nd word
+brings no further word of the crossing. The read of *T* marks every strip of the lane as an
 error unless the slot holds *T*, is ready and is not bad. A core reset or
 a ``RUN`` start clears the table.
 
-An energy crossing is thus marked until it is known complete, which
+A crossing is thus marked until it is known complete, which
 covers a lost word 0, a lost word in the middle and a word sent twice
 alike: each of them moves the later words, and a crossing read while its
 words still arrive would otherwise pass its early steps with the
 neighbouring words' strips. Word 21 arrives 21 edges after word 0, the
 idle cycle after it comes one edge later, and the read check sees it one
 edge after that, so word 0 of an energy link must arrive at least 23 edges
-before its read. This costs nothing within the stated lags: the tag link
-of the latest energy link trails it by at least 26 cycles and is read at
-least four edges after its word 0, so every energy link is read 30 or more
-edges after its word 0. A tag lane cannot wait in the same way (section
-Tag-lane overflow FIFO), and what it misses is listed under Test plan.
+before its read. The same holds for every tag link, and the tag lanes
+hold the longer wait in a deeper FIFO (section Tag-lane overflow FIFO).
+Within the stated lags the energy links cost nothing more, since the tag
+link of the latest energy link trails it by at least 26 cycles.
 
 The lane drops a word that would start a crossing with the tag of the one
 just closed as late only while the link has been idle fewer than 32
@@ -135,12 +133,13 @@ most two crossings, both flagged.
 Tag-lane overflow FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A tag lane holds the spread between the earliest and the latest tag link:
-three crossings are 66 words, plus the read margin, about 70. The 64-entry
-macro and an 8-word FIFO of flops in front of it give 72. The latest tag
-link is therefore read four to six edges after its word 0, and waiting for
-a crossing's completion as the energy lanes do (23 edges) would need
-3 x 22 + 22 = 88 words. The FIFO sits on the write side, so every macro
+A tag lane holds the spread between the earliest and the latest tag link
+and the wait for completion: three crossings are 66 words, the latest
+link's crossing is complete 23 edges after its word 0 (22 words), and a
+read may begin four edges late (four words), 92 in all. The 64-entry
+macro and a 28-word FIFO of flops in front of it give exactly that. The
+FIFO's head is held in a register of its own, loaded from the slot after
+it on a pop, so the 28-way select ends in a flop. The FIFO sits on the write side, so every macro
 read stays in lock step with the energy lanes, and the first read of a
 crossing is the same cycle in all 16 lanes.
 
@@ -153,8 +152,9 @@ late when (*R* - *W*) mod 1408 lies in 1 to 703. A word that finds the FIFO
 full is dropped and counted, and its strips read as missing. Energy lanes
 have no FIFO. An entry is used again 128 words later, at least
 5 x 26 + 18 = 148 cycles on, and the earliest energy link may arrive eight
-edges before the confirming edge, so 128 entries cover a read latency of
-up to 139 cycles with one edge of margin.
+edges before the confirming edge and a read may begin four edges late, so
+128 entries cover a read latency of up to 135 cycles with one edge of
+margin.
 
 The pointer leaves the sequencer with the read broadcast, two edges ahead
 of the macro read that it names, so each lane judges the FIFO head and the
@@ -199,9 +199,20 @@ true start. When several crossings are confirmed at one edge, the one
 with the lowest starting lane is taken if it fits, and the others are
 dropped and counted.
 
-The last tag taken, and the last tag dropped since that take, are each
-remembered in one register for 32 edges from the take or drop, and starts
-of a remembered tag are ignored. The lanes of one crossing are thus not
+A crossing fits when its read can begin no more than four edges after the
+read before it ends. A crossing that would begin early is queued with its
+own due edge, which has then passed, so it starts at the edge after the
+last step of the read before. A lone late confirmation (a lost word 0 on
+one of the two earliest energy lanes moves it by up to eight edges) thus
+delays the next crossing instead of dropping it. The buffers give four
+edges of margin for this (section Tag-lane overflow FIFO).
+
+The last tag taken is remembered in one register for 32 edges from the
+take. Every tag dropped is remembered for 32 edges from its own drop, in a
+six-bit counter per tag value, and starts of a remembered tag are
+ignored. Each lane looks the memory up a cycle ahead for its next start,
+as it will stand after the edge, and compares that start with the tags
+dropped at the edge. The lanes of one crossing are thus not
 taken or counted twice, while a tag that comes round again after a
 silence of a multiple of 64 crossings is taken. Both are forgotten at
 reset and at a ``RUN`` start. Starts are qualified with the lanes' own
@@ -519,14 +530,15 @@ keep-out (30 x 25 um) is centred on the south edge.
 * Pins: energy links west, tag links east, primitives and DAQ north, AXI,
   L1A, clocks, resets and scan south, ``core_clk`` beside the keep-out.
 
-The outline is computed by the floorplan from the synthesized netlist. At
-RTL freeze the standard cells take 9,492 um2 and the macros 11,294 um2.
-Divided by 0.52 and with the 750 um2 keep-out added, this asks for a core
-of 40,722 um2. At 1.4:1 the height is 170.55 um, rounded to 632 rows of
-0.27 um (170.64 um), and the width is 238.896 um on the 0.054 um site grid.
-The cells and macros then fill 51.94% of the core less the keep-out. A
-2.16 um margin on every side gives a die of 243.216 x 174.960 um, or
-42,553 um2.
+The outline is computed by the floorplan from the synthesized netlist. For
+the RTL of section RTL freeze with its mends, the standard cells take
+14,480.6 um2 and the macros 11,293.8 um2 (run R41). Divided by 0.52 and
+with the 750 um2 keep-out added, this asks for a core of 50,316 um2. At
+1.4:1 the height is 189.58 um, rounded to 702 rows of 0.27 um
+(189.540 um), and the width is 265.356 um on the 0.054 um site grid. The
+cells and macros then fill 52.02% of the core less the keep-out. A
+2.16 um margin on every side gives a die of 269.676 x 193.860 um, or
+52,279 um2.
 
 Power
 -----
@@ -721,27 +733,6 @@ and the testbench accepts either, but never a mix of old and new fields.
 
 Known misses and gaps:
 
-* A tag link's lost, moved or repeated word is marked only from the read
-  after its count goes wrong (its close, or its 23rd word). A tag link read
-  less than 23 edges after its word 0 can therefore give towers built from
-  the neighbouring word's spike flags without the error mark. The energy
-  lanes wait for a crossing's completion, but a tag lane cannot, because
-  three crossings of tag-lag spread fill 66 of the 72 words that it holds.
-  The latest tag link must be read within a few edges of its word 0, and
-  the words carry no index by which the lane could see the fault sooner.
-  The listed misses ``test=late_first_word`` (tag links read four edges
-  after word 0) and ``test=incomplete_crossings,links=tag`` (read 23 edges
-  after word 0) show it.
-* A corrupted or missing word 0 on one of the two earliest energy links
-  moves the read of its crossing to the next link's start, since a crossing
-  is confirmed by its second start. Where that brings the next crossing's
-  read within 22 edges of it, the next crossing is dropped and counted. A
-  fault on any later link moves nothing, and only that link's strips are
-  flagged.
-* When three or more crossings are confirmed at one edge, every one but
-  the one taken is dropped and counted, but only one of them is remembered
-  as dropped, because the sequencer holds a single dropped tag. Two late
-  links that start another one of them again can have it counted twice.
 * ``core_rst_n`` is asserted asynchronously into the core, and only the
   configuration reset passes through a synchronizer on its fall. A core
   reset that falls close to an edge during a map write can leave the
@@ -953,8 +944,11 @@ synthesis, since no optimization crosses a unit boundary.
      - 0.2%
 
 Two units explain most of the excess over the estimate. A tag lane holds
-its eight-word overflow FIFO in flops, so it has 803 flops against an
-energy lane's 261 and is 2.8 times its size. The crossbar holds the
+its overflow FIFO in flops, so at the freeze, with eight words, it had 803
+flops against an energy lane's 261 and was 2.8 times its size. The mends
+grew the FIFO to 28 words of 62 bits, 1,240 flops more in each tag lane,
+and the flat synthesis of the mended RTL gives 92,482 cells (run R41,
+section RTL freeze). The hierarchical count has not been made again. The crossbar holds the
 transport registers, the 32-strip window and the five selected strips of
 each builder, and makes its 20 selects of 18 bits from 32 positions out of
 AND-OR logic, because ASAP7 has no 2:1 multiplexer cell. These two take 37,778 cells, 53% of the count.
@@ -976,11 +970,10 @@ flow, the constraints, the testbench and the checks. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 and is entered in the design review table.
 
-The flow's synthesis of the mended RTL (run R38s, in the run records) gives
-9,788.7 um2 of standard cells (68,712 cells) and 11,293.8 um2 of macros.
-The die stays at 243.216 x 174.960 um (42,553 um2), since the outline is
-the goal fixed at the freeze for the integration. The cells and macros
-therefore fill 52.69% of the core less the keep-out instead of 52%, and
-the mended RTL misses the 52% starting-utilization target. At 52% the
-derivation of section Floorplan would give 636 rows and a die of
-244.728 x 176.040 um (43,082 um2).
+At the freeze the standard cells took 9,492 um2 and the die was
+243.216 x 174.960 um (42,553 um2). The flow's synthesis of the mended RTL
+(run R41) gives 14,480.6 um2 of standard cells (92,482 cells and the 21
+macros), most of the growth in the tag lanes' 28-word queues, and the
+outline follows from it at 52% (section Floorplan). The die then misses
+the outline goal of 43,500 um2, which was derived from 52% of the RTL
+before the queues grew.
