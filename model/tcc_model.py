@@ -15,6 +15,12 @@ PRIM_DELAY = 10
 RING_WRITE_DELAY = 31
 SPACING = (26, 26, 27, 26, 27)
 MASK32 = 0xFFFFFFFF
+READ_MARGIN = 23        # word 0 of any link to its first read
+TAG_QUEUE_DEPTH = 28
+HOLD_EDGES = 8
+TAG_MEMORY = 32
+LATE_READ_LIMIT = 4
+QUEUE_DEPTH = 8
 MAP_FILE = os.path.join("tests", "cases", "map_interleaved.hex")
 
 
@@ -202,9 +208,11 @@ class Lane:
         self.idle = 1000
         self.seen_tag = None
         self.errors = 0
-        self.slot = {}          # tag low bits -> (tag, state, edge seen from, entry before): state 1 good, 2 bad
+        self.full_edge = None   # edge of the open crossing's 22nd word
+        self.slot = {}          # tag low bits -> (tag, state, edge seen from, entry before): 1 good, 2 bad, 3 incomplete
         self.buffer = {}        # entry -> (tag, error, word, write edge, entry before)
         self.fifo = []          # tag lanes: (address, tag, error, word)
+        self.peak = 0           # most words waiting at once
         self.incoming = []      # tag lanes: (admission edge, address, tag, error, word)
         self.pointer = None     # read pointer of the current edge
         self.first = None       # (tag, edge) of the first crossing taken
@@ -224,8 +232,17 @@ class Lane:
         return None if present is None else present[:2]
 
     def mark_bad(self, edge):
-        if self.slot.get(self.tag & 7, (None, None))[:2] == (self.tag, 1):
+        if self.slot.get(self.tag & 7, (None, None))[:2] in ((self.tag, 1), (self.tag, 3)):
             self.slot_set(self.tag, 2, edge)
+
+    def check_complete(self, edge, tag):
+        # the edge after the 22nd word must bring no further word of the crossing
+        if not self.open or self.bad or self.count != 22 or self.full_edge != edge - 1:
+            return
+        if tag is not None and tag != (self.tag + 1) & 0x3F:
+            return
+        if self.slot.get(self.tag & 7, (None, None))[:2] == (self.tag, 3):
+            self.slot_set(self.tag, 1, edge)
 
     def close(self, edge):
         self.open = False
@@ -267,14 +284,17 @@ class Lane:
             self.write(address, tag, error, word, edge)
         elif self.is_late(address):
             self.errors += self.late_counted(tag, edge)
-        elif len(self.fifo) >= 8:
+        elif len(self.fifo) >= TAG_QUEUE_DEPTH:
             self.errors += 1
         else:
             self.fifo.append((address, tag, error, word))
+            self.peak = max(self.peak, len(self.fifo))
 
     def store(self, word, error, edge):
         address = 22 * self.tag + self.count
         self.count += 1
+        if self.count == 22:
+            self.full_edge = edge
         if self.index < 8:
             self.write(address, self.tag, error, word, edge + 2)
         else:
@@ -286,18 +306,22 @@ class Lane:
         self.count = 0
         self.gap_mark = False
         self.bad = False
-        self.slot_set(tag, 1, edge)
+        self.full_edge = None
+        self.slot_set(tag, 3, edge)
         self.store(word, False, edge)
         return tag if self.index < 8 else None
 
     def step(self, edge, word):
         """One edge of the link; returns the tag of an energy crossing start."""
+        tag = None
+        if word is not None:
+            tag = (word >> 34) & 0x3F if self.index < 8 else (word >> 50) & 0x3F
+        self.check_complete(edge, tag)
         if word is None:
             self.idle = min(self.idle + 1, 1000)
             if self.framed and self.open and self.idle == 3:
                 self.close(edge)
             return None
-        tag = (word >> 34) & 0x3F if self.index < 8 else (word >> 50) & 0x3F
         started = None
         if not self.framed:
             if (self.seen_tag is not None and tag != self.seen_tag) or self.idle >= 3:
@@ -353,46 +377,70 @@ class Sequencer:
 
     def __init__(self, latency):
         self.latency = latency
-        self.queue = []
-        self.last_tag = None
+        self.queue = []             # (tag, due edge, confirming edge)
+        self.taken = None           # (tag, edge) of the last crossing taken
+        self.dropped_tags = []      # (tag, edge) of every drop still remembered
+        self.held = [None] * 8      # each lane's unconfirmed start, (tag, edge)
         self.first_tag = None
         self.first_edge = None
         self.last_due = None
-        self.candidate = None   # (tag, edge)
         self.dropped = 0
+        self.late_reads = 0
 
-    def take(self, tag, first_edge, edge):
-        due = first_edge + self.latency
-        if self.last_due is not None and due - self.last_due < 22 or len(self.queue) >= 8:
-            self.dropped += 1
+    def remembered(self, tag, edge):
+        self.dropped_tags = [(t, e) for t, e in self.dropped_tags if edge - e <= TAG_MEMORY]
+        if self.taken is not None and self.taken[0] == tag and edge - self.taken[1] <= TAG_MEMORY:
+            return True
+        return any(t == tag for t, _ in self.dropped_tags)
+
+    def drop(self, tag, edge):
+        self.dropped += 1
+        self.dropped_tags.append((tag, edge))
+
+    def take(self, tag, edge):
+        due = edge + max(self.latency, 7)
+        if self.last_due is not None and due - self.last_due < 22 - LATE_READ_LIMIT or len(self.queue) >= QUEUE_DEPTH:
+            self.drop(tag, edge)
             return
+        # a read up to four edges too early begins 22 edges after the previous one
+        if self.last_due is not None and due - self.last_due < 22:
+            due = self.last_due + 22
+            self.late_reads += 1
         self.queue.append((tag, due, edge))
-        self.last_tag = tag
+        self.taken = (tag, edge)
         self.last_due = due
         if self.first_tag is None:
             self.first_tag = tag
             self.first_edge = edge
 
     def edge(self, edge, starts):
-        if self.candidate and edge - self.candidate[1] > 8:
-            self.candidate = None
-        lone = []
-        for tag in sorted(set(starts), key=starts.index):
-            if tag == self.last_tag:
+        """starts: energy lane to the tag that it started at this edge."""
+        for lane in range(8):
+            if self.held[lane] is not None and edge - self.held[lane][1] > HOLD_EDGES:
+                self.held[lane] = None
+        starts = {lane: tag for lane, tag in starts.items() if not self.remembered(tag, edge)}
+
+        # confirmations in the order of their lowest starting lane
+        confirmed = []
+        for lane in sorted(starts):
+            tag = starts[lane]
+            if tag in confirmed:
                 continue
-            if self.candidate and self.candidate[0] == tag:
-                self.take(tag, self.candidate[1], edge)
-                self.candidate = None
-            elif starts.count(tag) >= 2:
-                self.take(tag, edge, edge)
+            support = sum(1 for t in starts.values() if t == tag)
+            support += sum(1 for held in self.held if held is not None and held[0] == tag)
+            if support >= 2:
+                confirmed.append(tag)
+        for index, tag in enumerate(confirmed):
+            if index == 0:
+                self.take(tag, edge)
             else:
-                lone.append(tag)
-        follows = None if self.last_tag is None else (self.last_tag + 1) & 0x3F
-        for tag in lone:
-            if tag == self.last_tag:
-                continue
-            if self.candidate is None or tag == follows and self.candidate[0] != follows:
-                self.candidate = (tag, edge)
+                self.drop(tag, edge)
+
+        for lane, tag in starts.items():
+            self.held[lane] = (tag, edge)
+        for lane in range(8):
+            if self.held[lane] is not None and self.held[lane][0] in confirmed:
+                self.held[lane] = None
 
 
 class Workload:
@@ -425,7 +473,7 @@ class Workload:
         )
         self.offset = 1 + params.next() % 6
         self.first = params.next() % 64
-        self.latency = max(self.tag_delay + self.energy_skew) + 4
+        self.latency = max(self.tag_delay + self.energy_skew) + READ_MARGIN
         rng_l1a = Rng(seed, 2)
         self.l1a = []
         edge = base + 300 + rng_l1a.next() % 64
@@ -484,11 +532,11 @@ class Workload:
                     lane.first = (sequencer.first_tag, sequencer.first_edge)
                 if lane.index >= 8:
                     lane.admit(edge)
-            starts = []
+            starts = {}
             for lane in lanes[:8]:
                 started = lane.step(edge, words[lane.index].get(edge))
                 if started is not None:
-                    starts.append(started)
+                    starts[lane.index] = started
             sequencer.edge(edge, starts)
             for lane in lanes[8:]:
                 lane.step(edge, words[lane.index].get(edge))

@@ -230,11 +230,12 @@ module tcc_tb;
   logic held_valid [8];    // each energy lane's start that no other lane has confirmed yet
   logic [5:0] held_tag [8];
   int held_edge [8];
-  logic dropped_valid;
-  logic [5:0] dropped_tag;
-  int dropped_edge;
+  logic [5:0] dropped_tags [$];   // every dropped tag still remembered, with its edge
+  int dropped_edges [$];
   logic [5:0] starts [$];  // energy lane starts of the current edge
   int start_lanes [$];     // their lanes
+  int late_reads;          // crossings read up to four edges late
+  int tag_queue_peak [8];  // most words waiting at once on each tag link
   int lanes_stopping_until; // RUN cleared: lane counts up to here are not determined
   logic lanes_stopping;
   logic seq_due_valid;
@@ -685,7 +686,8 @@ module tcc_tb;
   function automatic void sequencer_clear();
     seq_last_valid = 0;
     seq_first_valid = 0;
-    dropped_valid = 0;
+    dropped_tags.delete();
+    dropped_edges.delete();
     for (int lane = 0; lane < 8; lane++)
       held_valid[lane] = 0;
     starts.delete();
@@ -792,8 +794,8 @@ module tcc_tb;
 
   // MODEL: FRAMING
   localparam int LATE_IDLE_LIMIT = 32;
-  localparam int READ_MARGIN = 23;    // word 0 of an energy link to its first read
-  localparam int TAG_READ_MARGIN = 4; // word 0 of a tag link to its first read
+  localparam int READ_MARGIN = 23;      // word 0 of any link to its first read
+  localparam int TAG_QUEUE_DEPTH = 28;  // waiting words in front of a tag buffer
   function automatic void count_lane_error(input int lane, input int at);
     if (debug_level > 1)
       $display("DEBUG lane %0d error at %0d%s", lane, at, lanes_stopping ? " (open)" : "");
@@ -824,9 +826,8 @@ module tcc_tb;
       slot_set(lane, lane_tag[lane], 2, at);
   endfunction
 
-  // An energy crossing is known complete at the edge after its 22nd word when
-  // that edge brings no further word of it: an idle cycle, or the next tag's
-  // word 0. A tag lane's slot reads as present from its open.
+  // A crossing is known complete at the edge after its 22nd word when that
+  // edge brings no further word of it: an idle cycle, or the next tag's word 0.
   function automatic void check_complete(input int lane, input int at, input logic valid, input logic [5:0] tag);
     int s;
     if (!lane_open[lane] || lane_bad[lane] || lane_count[lane] != 22 || lane_full_edge[lane] != at - 1)
@@ -919,7 +920,7 @@ module tcc_tb;
   // written if its entry is free or dropped if late, at most one an edge.
   // The word that arrived two edges earlier is then written straight away
   // only if nothing was waiting, dropped if late, and otherwise queued; with
-  // eight words still waiting it is dropped and counted.
+  // the queue still full it is dropped and counted.
   function automatic void tag_lane_admit(input int lane, input int at);
     int pointer;
     logic waiting;
@@ -947,10 +948,13 @@ module tcc_tb;
     else if (entry_late(item.address, pointer)) begin
       if (late_counted(item.tag, at))
         count_lane_error(lane, at);
-    end else if (tag_fifo[lane].size() >= 8)
+    end else if (tag_fifo[lane].size() >= TAG_QUEUE_DEPTH)
       count_lane_error(lane, at);
-    else
+    else begin
       tag_fifo[lane].push_back(item);
+      if (tag_fifo[lane].size() > tag_queue_peak[lane - 8])
+        tag_queue_peak[lane - 8] = tag_fifo[lane].size();
+    end
   endfunction
 
   function automatic void store_word(input int lane, input int at, input logic [55:0] word, input logic error);
@@ -977,7 +981,7 @@ module tcc_tb;
     lane_gap_mark[lane] = 0;
     lane_bad[lane] = 0;
     lane_full_edge[lane] = -1000;
-    slot_set(lane, tag, lane < 8 ? 3 : 1, at);
+    slot_set(lane, tag, 3, at);
     store_word(lane, at, word, 0);
     if (lane < 8) begin
       last_energy_start_edge = at;
@@ -1060,34 +1064,40 @@ module tcc_tb;
   // MODEL: SEQUENCER
   localparam int HOLD_EDGES = 8;    // a lone start confirms up to this many edges after its own
   localparam int TAG_MEMORY = 32;   // edges for which a taken or dropped tag is not taken again
+  localparam int LATE_READ_LIMIT = 4;
 
   function automatic logic tag_remembered(input logic [5:0] tag, input int at);
-    return seq_last_valid && tag == seq_last_tag && at - seq_last_edge <= TAG_MEMORY ||
-           dropped_valid && tag == dropped_tag && at - dropped_edge <= TAG_MEMORY;
+    while (dropped_edges.size() > 0 && at - dropped_edges[0] > TAG_MEMORY) begin
+      void'(dropped_tags.pop_front());
+      void'(dropped_edges.pop_front());
+    end
+    return seq_last_valid && tag == seq_last_tag && at - seq_last_edge <= TAG_MEMORY || tag inside {dropped_tags};
   endfunction
 
-  function automatic void drop_crossing(input logic [5:0] tag, input int at, input logic remember);
+  function automatic void drop_crossing(input logic [5:0] tag, input int at);
     if (debug_level > 0)
       $display("DEBUG drop tag %0d at %0d", tag, at);
     counter_increment(C_DROPPED, at);
-    if (remember) begin
-      dropped_valid = 1;
-      dropped_tag = tag;
-      dropped_edge = at;
-    end
+    dropped_tags.push_back(tag);
+    dropped_edges.push_back(at);
   endfunction
 
-  // The read is due READ_LATENCY edges after the confirming start, and seven at least
-  function automatic logic take_crossing(input logic [5:0] tag, input int at);
+  // The read is due READ_LATENCY edges after the confirming start, and seven
+  // at least. A read that would begin up to LATE_READ_LIMIT edges too close
+  // to the previous one begins 22 edges after it instead.
+  function automatic void take_crossing(input logic [5:0] tag, input int at);
     int due;
     if (debug_level > 0)
       $display("DEBUG take tag %0d at %0d run %0d", tag, at, run_model);
     due = at + (shadow[A_READ_LATENCY][7:0] > 7 ? int'(shadow[A_READ_LATENCY][7:0]) : 7);
-    if (seq_due_valid && due - seq_last_due < 22 || seq_tag.size() >= 8) begin
-      drop_crossing(tag, at, 1);
-      return 0;
+    if (seq_due_valid && due - seq_last_due < 22 - LATE_READ_LIMIT || seq_tag.size() >= 8) begin
+      drop_crossing(tag, at);
+      return;
     end
-    dropped_valid = 0;
+    if (seq_due_valid && due - seq_last_due < 22) begin
+      late_reads++;
+      due = seq_last_due + 22;
+    end
     seq_tag.push_back(tag);
     seq_due.push_back(due);
     seq_taken.push_back(at);
@@ -1101,18 +1111,16 @@ module tcc_tb;
       seq_first_tag = tag;
       seq_first_edge = at;
     end
-    return 1;
   endfunction
 
   // A tag is confirmed by two lanes that start it at this edge, or by one
   // that starts it here and another that holds a start of it. Of several
   // confirmed at one edge, the one with the lowest starting lane is taken and
-  // the others are dropped.
+  // every other one is dropped and remembered.
   function automatic void sequencer_edge(input int at);
     logic [7:0] start_valid;
     logic [5:0] start_tag [8];
     logic [5:0] confirmed [$];
-    logic taken;
 
     start_valid = '0;
     foreach (starts[i]) begin
@@ -1144,9 +1152,9 @@ module tcc_tb;
     if (run_model)
       foreach (confirmed[i]) begin
         if (i == 0)
-          taken = take_crossing(confirmed[i], at);
+          take_crossing(confirmed[i], at);
         else
-          drop_crossing(confirmed[i], at, i == 1 && taken);
+          drop_crossing(confirmed[i], at);
       end
 
     // a newer start replaces the lane's held one
@@ -2282,8 +2290,8 @@ module tcc_tb;
     int latency;
     latency = 0;
     for (int lane = 0; lane < 8; lane++) begin
-      if (tag_delay[lane] + TAG_READ_MARGIN > latency)
-        latency = tag_delay[lane] + TAG_READ_MARGIN;
+      if (tag_delay[lane] + READ_MARGIN > latency)
+        latency = tag_delay[lane] + READ_MARGIN;
       if (energy_skew[lane] + READ_MARGIN > latency)
         latency = energy_skew[lane] + READ_MARGIN;
     end
@@ -2449,7 +2457,8 @@ module tcc_tb;
   endtask
 
   // TAG LANES AHEAD OF THE READ
-  // Two tag links arrive 76 edges before their reads. Their words wait in the
+  // Two tag links arrive 76 edges before their reads, and the latest one 23
+  // edges before, the tag read margin. Their words wait in the
   // FIFO only in the gap between two reads, where words 20 and 21 of a
   // crossing find their entries still unread. Another link sends crossing 5
   // of the round under a tag from before the first crossing taken, in a slot
@@ -2464,10 +2473,10 @@ module tcc_tb;
     tag_delay[(round + 4) % 8] = 27;
     tag_delay[(round + 1) % 8] = 40;
     tag_delay[(round + 2) % 8] = 53;
-    tag_delay[(round + 3) % 8] = 66;
-    tag_delay[(round + 5) % 8] = 79;
-    tag_delay[(round + 6) % 8] = 88;
-    tag_delay[(round + 7) % 8] = 99;
+    tag_delay[(round + 3) % 8] = 60;
+    tag_delay[(round + 5) % 8] = 66;
+    tag_delay[(round + 6) % 8] = 73;
+    tag_delay[(round + 7) % 8] = 80;
     axi_write(A_READ_LATENCY, 32'(latency_for_links()));
     axi_write(A_CTRL, 32'd1);
     core_wait(30);
@@ -2486,26 +2495,27 @@ module tcc_tb;
     // Tag links 0, 1, 3 and 7 arrive with their energy words. Energy link 0
     // alone starts at the base edge and the crossing is taken three edges
     // later, so the first crossing's tag words come before any is taken.
-    // Links 4 and 6 arrive four edges before their reads: one loses word 21
-    // and closes short during its read, the other gets a 23rd word there.
+    // Links 4 and 6 arrive 23 edges before their reads, the least that a tag
+    // link may: one loses word 21 and closes short in the first cycles of its
+    // read, the other gets a 23rd word, and neither ever reads as complete.
     energy_skew = '{0, 3, 3, 3, 4, 4, 5, 5};
     tag_delay = '{0, 1, 27, 0, 53, 27, 53, 2};
     value = default_settings();
-    bring_up(value, latency_for_links(), 2, 0);
+    bring_up(value, 3 + 53 + READ_MARGIN, 2, 0);
     traffic_number = 30;
     faults.push_back('{32, 12, F_DROP, 21, 0});
     faults.push_back('{33, 14, F_EXTRA, 0, 0});
     start_traffic(6, 20);
     finish_checks();
 
-    // Tag link 0 runs 124 edges ahead of its reads, so its FIFO stays full.
+    // Tag link 0 runs 128 edges ahead of its reads, so its queue stays full.
     // Its seventh crossing opens under the tag before the first one taken,
-    // and those late words meet the full FIFO.
+    // and those late words meet the full queue.
     axi_write(A_CTRL, 32'd0);
     core_wait(40);
     default_links();
     tag_delay = '{0, 105, 79, 105, 53, 105, 79, 105};
-    axi_write(A_READ_LATENCY, 32'd124);
+    axi_write(A_READ_LATENCY, 32'(latency_for_links()));
     axi_write(A_CTRL, 32'd1);
     core_wait(30);
     first = traffic_number;
@@ -2564,9 +2574,8 @@ module tcc_tb;
   // Energy link 7 and tag links 3 and 7 deliver word 0 exactly READ_MARGIN
   // edges before its read, so their crossings are read while their words
   // still arrive. Each faulty crossing must read as bad on its link from the
-  // first read step on, and the clean ones in between as good. The faults go
-  // to the energy link, or with +links=tag to the tag links, whose lanes do
-  // not wait for a crossing's completion and so miss some of them.
+  // first read step on, and the clean ones in between as good. The energy
+  // link's faults fall on even crossings and the tag links' on odd ones.
   task automatic test_incomplete_crossings();
     settings_t value;
     int latency;
@@ -2578,19 +2587,16 @@ module tcc_tb;
     bring_up(value, latency, 2, 0);
     strict_framing = 1;
     traffic_number = 50;
-    if ($test$plusargs("links=tag")) begin
-      faults.push_back('{53, 15, F_DROP, 0, 0});
-      faults.push_back('{55, 11, F_SHIFT, 12, 0});
-      faults.push_back('{57, 15, F_TWICE, 3, 0});
-      faults.push_back('{59, 11, F_TWICE, 20, 0});
-      faults.push_back('{61, 11, F_DROP, 0, 0});
-      faults.push_back('{61, 15, F_SHIFT, 1, 0});
-    end else begin
-      faults.push_back('{52, 7, F_DROP, 0, 0});
-      faults.push_back('{54, 7, F_SHIFT, 9, 0});
-      faults.push_back('{56, 7, F_TWICE, 6, 0});
-      faults.push_back('{58, 7, F_SHIFT, 20, 0});
-    end
+    faults.push_back('{52, 7, F_DROP, 0, 0});
+    faults.push_back('{54, 7, F_SHIFT, 9, 0});
+    faults.push_back('{56, 7, F_TWICE, 6, 0});
+    faults.push_back('{58, 7, F_SHIFT, 20, 0});
+    faults.push_back('{53, 15, F_DROP, 0, 0});
+    faults.push_back('{55, 11, F_SHIFT, 12, 0});
+    faults.push_back('{57, 15, F_TWICE, 3, 0});
+    faults.push_back('{59, 11, F_TWICE, 20, 0});
+    faults.push_back('{61, 11, F_DROP, 0, 0});
+    faults.push_back('{61, 15, F_SHIFT, 1, 0});
     start_traffic(14, 20);
     periodic_l1a(traffic_first_base + 200, traffic_first_base + 14 * 26, 83);
     finish_checks();
@@ -3263,11 +3269,12 @@ module tcc_tb;
   // Energy links 2, 4 and 6 lag two edges and open a false crossing seven
   // tags back in place of crossing N. Its words 4 to 21 land in the entries
   // of words 0 to 17 of crossing N-1, each at the edge of that word's read,
-  // so the read still returns the old word. The spacing before N is 26.
+  // so the read still returns the old word. The spacing before N is 26. The
+  // tag links arrive 23 edges before their reads, as close as they may.
   task automatic test_false_overlap();
     settings_t value;
     energy_skew = '{0, 0, 2, 0, 2, 0, 2, 0};
-    tag_delay = '{30, 30, 30, 30, 30, 30, 30, 30};
+    tag_delay = '{11, 11, 11, 11, 11, 11, 11, 11};
     value = default_settings();
     bring_up(value, 26 + 2 + 6, 2, 0);
     traffic_number = 20;
@@ -3416,10 +3423,10 @@ module tcc_tb;
     int leads [6];
 
     // links 1 and 2 are earliest, so they set every first read; energy link 6
-    // lags 35 cycles and is read exactly READ_MARGIN edges after its word 0,
-    // and tag link 6 starts on time
+    // and tag link 6 lag 35 cycles and are read exactly READ_MARGIN edges after
+    // their word 0. The other tag links keep that margin at READ_LATENCY 47.
     energy_skew = '{1, 0, 0, 1, 1, 1, 35, 1};
-    tag_delay = '{27, 27, 27, 27, 27, 27, 53, 27};
+    tag_delay = '{24, 24, 24, 24, 24, 24, 35, 24};
     value = default_settings();
     bring_up(value, 58, 2, 0);
     traffic_number = 20;
@@ -3457,10 +3464,11 @@ module tcc_tb;
           due = seq_due[i];
     end
 
-    // READ_LATENCY 50: the next crossing would start its read 18 or 19 edges
-    // after the previous one, so it is dropped and the ones after it are taken.
-    // Tag link 6 then arrives after the whole read of its crossing.
-    write_between_crossings(A_READ_LATENCY, 32'd50);
+    // READ_LATENCY 47: the next crossing would start its read 16 or 17 edges
+    // after the previous one, more than four edges too early, so it is dropped
+    // and the ones after it are taken. Tag link 6 then arrives after the whole
+    // read of its crossing.
+    write_between_crossings(A_READ_LATENCY, 32'd47);
     tag_delay[6] = 72;
     wait_until_edge(edge_number + 3 * 26);
     if (counter_value[C_DROPPED] != 1)
@@ -3482,9 +3490,9 @@ module tcc_tb;
   endtask
 
 
-  // The lost word shifts every later word of the link down by one entry, and
-  // the crossing is marked bad only when it closes. The run expects every
-  // strip of a short crossing to read as an error, as the framing rules say.
+  // TAG LINKS THAT LOSE WORD 0
+  // The lost word shifts every later word of the link down by one entry. The
+  // crossing never becomes complete, so every strip of it reads as an error.
   task automatic test_late_first_word();
     settings_t value;
     default_links();
@@ -3493,7 +3501,7 @@ module tcc_tb;
     strict_framing = 1;
     traffic_number = 10;
 
-    // tag links 3 and 7 arrive four edges before their reads, tag link 0 three crossings earlier
+    // tag links 3 and 7 arrive 23 edges before their reads, tag link 0 three crossings earlier
     faults.push_back('{13, 11, F_DROP, 0, 0});
     faults.push_back('{15, 8, F_DROP, 0, 0});
     faults.push_back('{17, 15, F_DROP, 0, 0});
@@ -3814,6 +3822,7 @@ module tcc_tb;
     bvalid_rise_edge = 0;
     lanes_stopping = 0;
     lanes_stopping_until = 0;
+    late_reads = 0;
     sequencer_clear();
     last_scheduled_l1a = -1000;
     daq_word_index = -1;
@@ -3846,6 +3855,8 @@ module tcc_tb;
       raw_idle[lane] = 1000;
       raw_change_edge[lane] = -1000;
       lane_guard[lane] = 0;
+      if (lane < 8)
+        tag_queue_peak[lane] = 0;
       for (int s = 0; s < 8; s++) begin
         slot_state[lane][s] = 0;
         slot_tag[lane][s] = 0;
