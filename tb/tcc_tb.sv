@@ -154,6 +154,8 @@ module tcc_tb;
   int traffic_base;        // edge of the next crossing's earliest energy word 0
   int traffic_pattern;
   int traffic_first_base;
+  int traffic_spacing;     // edges between crossings, 0 for the trigger's 26 and 27
+  logic spike_pattern;     // tag words alternate spike-tagged and clean along each link
   int l1a_edges [$];
   int last_scheduled_l1a;
   int base_of_crossing [int];
@@ -516,6 +518,8 @@ module tcc_tb;
       for (int k = 0; k < 22; k++) begin
         words[lane][k][24:0] = random_tag_strip(rng_data);
         words[lane][k][49:25] = random_tag_strip(rng_data);
+        if (spike_pattern)
+          words[lane][k][49:0] = spike_pattern_word(k, words[lane][k][49:0]);
       end
     for (int lane = 0; lane < 16; lane++) begin
       fault_t fault;
@@ -571,8 +575,20 @@ module tcc_tb;
     end
     traffic_number++;
     traffic_remaining--;
-    traffic_base += spacing_pattern[traffic_pattern];
+    traffic_base += traffic_spacing > 0 ? traffic_spacing : spacing_pattern[traffic_pattern];
     traffic_pattern = (traffic_pattern + 1) % 5;
+  endfunction
+
+  // Both strips of an even word carry one spike of timing code 0 and those of
+  // an odd word none, so a word stored one entry off changes every spike tag.
+  function automatic logic [49:0] spike_pattern_word(input int k, input logic [49:0] word);
+    for (int c = 0; c < 10; c++)
+      word[5*c + 4] = 1'b0;
+    if (k % 2 == 0) begin
+      word[4:0] = 5'b10000;
+      word[29:25] = 5'b10000;
+    end
+    return word;
   endfunction
 
   function automatic void flush_links();
@@ -2246,7 +2262,7 @@ module tcc_tb;
     pattern = traffic_pattern;
     remaining = traffic_remaining;
     while (base < edge_number + 1 + ahead) begin
-      base += spacing_pattern[pattern];
+      base += traffic_spacing > 0 ? traffic_spacing : spacing_pattern[pattern];
       pattern = (pattern + 1) % 5;
       remaining--;
     end
@@ -3510,6 +3526,181 @@ module tcc_tb;
     finish_checks();
   endtask
 
+  // CORRUPTED OR MISSING WORD 0 ON AN EARLY ENERGY LINK
+  // Energy links a and b deliver word 0 at edge e, or one of them at e + 1,
+  // and the other six at e + lag. When link a's word 0 of crossing T carries
+  // tag T + 20 or is missing, T is confirmed by the later links, and the read
+  // of T + 1 would begin up to four edges too soon after it. T + 1 must then
+  // be read late rather than dropped, and only link a's strips of T flagged.
+  function automatic void early_links(input int lag, input int order, input int a, input int b);
+    for (int lane = 0; lane < 8; lane++)
+      energy_skew[lane] = lag;
+    energy_skew[a] = order == 2 ? 1 : 0;
+    energy_skew[b] = order == 1 ? 1 : 0;
+  endfunction
+
+  // Crossings 1 and 6 of a round are followed by a spacing of 26, and
+  // crossings 4 and 9 by one of 27.
+  task automatic early_fault_round(input int lag, input int order, input int a, input int b);
+    int first;
+    early_links(lag, order, a, b);
+    first = traffic_number;
+    faults.push_back('{first + 1, a, F_TAG0, 0, 20});
+    faults.push_back('{first + 4, a, F_TAG0, 0, 20});
+    faults.push_back('{first + 6, a, F_LOST, 0, 0});
+    faults.push_back('{first + 9, a, F_LOST, 0, 0});
+    start_traffic(11, 20);
+    wait_traffic_done();
+  endtask
+
+  task automatic test_early_fault();
+    settings_t value;
+    int round;
+    int sent;
+    energy_skew = '{0, 0, 5, 5, 5, 5, 5, 5};
+    for (int lane = 0; lane < 8; lane++)
+      tag_delay[lane] = 60 - READ_MARGIN;
+    value = default_settings();
+    bring_up(value, 60, 2, 0);
+    traffic_number = 10;
+    late_reads = 0;
+    round = 0;
+    for (int lag = 5; lag <= 8; lag++)
+      for (int order = 0; order < 3; order++) begin
+        early_fault_round(lag, order, round % 8, (round + 5) % 8);
+        round++;
+      end
+    sent = 11 * round;
+
+    // the fault on the first crossing after a RUN start
+    for (int restart = 0; restart < 2; restart++) begin
+      while (read_crossing >= 0 || seq_due.size() > 0)
+        @(drive_event);
+      axi_write(A_CTRL, 32'd0);
+      core_wait(40);
+      early_links(8, 2 * restart, 2 + restart, 6 - restart);
+      axi_write(A_CTRL, 32'd1);
+      core_wait(30);
+      faults.push_back('{traffic_number, 2 + restart, restart == 0 ? F_TAG0 : F_LOST, 0, 20});
+      start_traffic(3, 20);
+      wait_traffic_done();
+      sent += 3;
+    end
+    finish_checks();
+    note($sformatf("%0d of %0d crossings read late", late_reads, sent));
+    if (crossing_count != sent)
+      report($sformatf("%0d crossings read, %0d sent", crossing_count, sent));
+    if (counter_value[C_DROPPED] != 0)
+      report($sformatf("bench: %0d crossings dropped, none expected", counter_value[C_DROPPED]));
+    if (late_reads == 0)
+      report("bench: no crossing was read late");
+  endtask
+
+  // THREE CROSSINGS CONFIRMED AT ONE EDGE
+  // Crossings are 50 edges apart. At crossing T links 0 and 1 carry T + 20 in
+  // word 0, links 2 and 3 carry T + 40, links 4 and 5 carry T, and links 6
+  // and 7 deliver T two edges later. T + 20 is taken, and T + 40 and T are
+  // both dropped and remembered, so the late pair's starts of T are ignored.
+  task automatic test_triple_confirm();
+    settings_t value;
+    int taken [2];
+    energy_skew = '{0, 0, 0, 0, 0, 0, 2, 2};
+    tag_delay = '{27, 28, 29, 30, 31, 32, 33, 34};
+    value = default_settings();
+    bring_up(value, 60, 2, 0);
+    traffic_spacing = 50;
+    traffic_number = 20;
+    foreach (taken[i]) begin
+      int number;
+      number = 22 + 3 * i;
+      taken[i] = (number + 20) % 64;
+      for (int lane = 0; lane < 4; lane++)
+        faults.push_back('{number, lane, F_TAG0, 0, lane < 2 ? 20 : 40});
+    end
+    start_traffic(8, 20);
+    periodic_l1a(traffic_first_base + 150, traffic_first_base + 8 * 50, 97);
+    finish_checks();
+    if (counter_value[C_DROPPED] != 4)
+      report($sformatf("bench: %0d crossings dropped, four expected", counter_value[C_DROPPED]));
+    foreach (taken[i]) begin
+      logic found;
+      found = 0;
+      foreach (crossings[x])
+        if (crossings[x].read_edge > traffic_first_base && crossings[x].tag == 6'(taken[i]))
+          found = 1;
+      if (!found)
+        report($sformatf("bench: crossing tag %0d was not read", taken[i]));
+    end
+  endtask
+
+  // TAG WORDS LOST OR REPEATED AT THE READ MARGIN
+  // Every tag link delivers word 0 exactly READ_MARGIN edges before its read.
+  // Even words carry a spike and odd words none, and SPIKE_FRACTION 0 vetoes
+  // a tower with any spike-tagged energy, so a word stored one entry off
+  // would change the veto of every tower that uses it. Each faulty crossing
+  // must read as bad on its link from the first read step on.
+  task automatic test_tag_word_loss();
+    settings_t value;
+    energy_skew = '{0, 1, 0, 1, 0, 1, 0, 1};
+    for (int lane = 0; lane < 8; lane++)
+      tag_delay[lane] = 34 - READ_MARGIN;
+    value = default_settings();
+    value.fraction = 0;
+    bring_up(value, 34, 2, 0);
+    strict_framing = 1;
+    spike_pattern = 1;
+    traffic_number = 30;
+    faults.push_back('{31, 10, F_DROP, 0, 0});
+    faults.push_back('{33, 13, F_SHIFT, 11, 0});
+    faults.push_back('{35, 8, F_TWICE, 7, 0});
+    faults.push_back('{37, 15, F_DROP, 0, 0});
+    faults.push_back('{39, 11, F_SHIFT, 1, 0});
+    faults.push_back('{41, 14, F_TWICE, 0, 0});
+    faults.push_back('{43, 12, F_TWICE, 20, 0});
+    faults.push_back('{44, 9, F_SHIFT, 20, 0});
+    start_traffic(16, 20);
+    periodic_l1a(traffic_first_base + 150, traffic_first_base + 16 * 26, 89);
+    finish_checks();
+    if (crossing_count != 16)
+      report($sformatf("%0d crossings read, 16 sent", crossing_count));
+  endtask
+
+  // TAG QUEUE AT THE WIDEST LAG SPREAD
+  // The tag links spread over 79 edges, the crossings 26, 26 and 27, and the
+  // latest one arrives READ_MARGIN edges before its read. Energy link 0's
+  // word 0 of every other crossing carries a wrong tag, so that crossing is
+  // confirmed eight edges late by links 2 to 7 and the next one is read three
+  // or four edges late. The earliest tag links then wait longest for their
+  // entries. No tag word may be dropped or counted, and a link must hold more
+  // than eight words waiting at once, which the former queue could not.
+  task automatic test_tag_capacity();
+    settings_t value;
+    int peak;
+    energy_skew = '{0, 0, 8, 8, 8, 8, 8, 8};
+    tag_delay = '{27, 53, 79, 106, 27, 40, 66, 92};
+    value = default_settings();
+    bring_up(value, 106 + READ_MARGIN, 2, 0);
+    traffic_number = 0;
+    for (int number = 0; number < 20; number += 2)
+      faults.push_back('{number, 0, F_TAG0, 0, 20});
+    foreach (tag_queue_peak[i])
+      tag_queue_peak[i] = 0;
+    start_traffic(22, 20);
+    finish_checks();
+    peak = 0;
+    foreach (tag_queue_peak[i])
+      if (tag_queue_peak[i] > peak)
+        peak = tag_queue_peak[i];
+    note($sformatf("most tag words waiting on one link: %0d of %0d", peak, TAG_QUEUE_DEPTH));
+    if (peak <= 8)
+      report("bench: no tag link held more than eight waiting words");
+    for (int lane = 8; lane < 16; lane++)
+      if (counter_value[C_LANE + lane] != 0)
+        report($sformatf("bench: %0d tag words of lane %0d dropped", counter_value[C_LANE + lane], lane));
+    if (crossing_count != 22)
+      report($sformatf("%0d crossings read, 22 sent", crossing_count));
+  endtask
+
   // RESETS IN EACH CYCLE OF A TRANSFER
   // Every reset below is held for its minimum length of 16 cycles of its own clock.
   task automatic reset_all_minimum();
@@ -3733,6 +3924,8 @@ module tcc_tb;
 
   task automatic run_test(input string name);
     strict_framing = 0;
+    traffic_spacing = 0;
+    spike_pattern = 0;
     faults.delete();
     case (name)
       "workload": test_workload();
@@ -3757,6 +3950,10 @@ module tcc_tb;
       "double_confirm": test_double_confirm();
       "margins": test_margins();
       "false_overlap": test_false_overlap();
+      "early_fault": test_early_fault();
+      "triple_confirm": test_triple_confirm();
+      "tag_word_loss": test_tag_word_loss();
+      "tag_capacity": test_tag_capacity();
       default: report($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3823,6 +4020,8 @@ module tcc_tb;
     lanes_stopping = 0;
     lanes_stopping_until = 0;
     late_reads = 0;
+    traffic_spacing = 0;
+    spike_pattern = 0;
     sequencer_clear();
     last_scheduled_l1a = -1000;
     daq_word_index = -1;
