@@ -81,7 +81,7 @@
       "+test=settings +next=run_toggle,run_restart",
       "+test=silence_wrap +next=late_tag_count",
       "+test=incomplete_crossings +next=lone_start,double_confirm",
-      "+test=registers +next=false_overlap"
+      "+test=registers +next=false_overlap,late_first_word"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,13 +1,7 @@
 #!/bin/bash
 # Builds the testbench with Verilator and runs every run of design.json; prints one line a run.
-# 'scripts/bench.sh misses' runs the listed misses of tb/miss_runs.txt instead, and fails while any of them fails.
 # NB=5 or NB=6 builds a copy of tcc_top with that builder count and runs the bursty-map runs.
 set -uo pipefail
-mode=${1:-bench}
-case "$mode" in
-  bench|misses) ;;
-  *) echo "usage: scripts/bench.sh [misses]"; exit 2 ;;
-esac
 root=$(cd "$(dirname "$0")/.." && pwd)
 builders=${NB:-4}
 out=${BENCH_OUT:-$root/build/bench}
@@ -20,10 +14,6 @@ mapfile -t rtl < <(read_json 'd["files"]')
 mapfile -t bench < <(read_json 'd["bench"]["files"]')
 mapfile -t runs < <(read_json 'd["bench"]["plusargs"]')
 period=$(read_json '[str(d["clocks"][0]["period_ns"])]')
-if [ "$mode" = misses ]; then
-  [ -f tb/miss_runs.txt ] || { echo "bench: tb/miss_runs.txt is missing"; exit 1; }
-  mapfile -t runs < <(grep -v '^[[:space:]]*$' tb/miss_runs.txt)
-fi
 
 # The sign-off bench may not override a parameter, so NB is changed in a copy of the top.
 if [ "$builders" != 4 ]; then

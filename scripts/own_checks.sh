@@ -63,10 +63,6 @@ record reset_x_netlist $?
 scripts/check_scan.sh "$results/6_final.odb" > "$out/scan_shift.log" 2>&1
 record scan_shift $?
 
-# LISTED BENCH MISSES
-THREADS=$threads BENCH_OUT=$out/bench scripts/bench.sh misses > "$out/bench_misses.log" 2>&1
-record bench_misses $? "$out/bench_misses.log"
-
 # SUMMARY
 printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"
 exit $failed

@@ -32,22 +32,6 @@ failing_items() {
           }
         }' "$log"
       ;;
-    bench_misses)
-      awk '
-        /^bench: / { print "- " $0; next }
-        /^[^[:space:]]+: BENCH FAIL \([0-9]+ errors\)/ {
-          run = $1
-          sub(/:$/, "", run)
-          errors = $4
-          sub(/^\(/, "", errors)
-          print run, errors, "<="
-          runs++
-          next
-        }
-        /^[^[:space:]]+: BENCH PASS / { runs++; next }
-        /^[^[:space:]]+: / { print "- " $0; runs++ }
-        END { if (!runs) print "- no run line" }' "$log"
-      ;;
     floorplan)
       # Only the utilization carries a figure; its row holds it on the side of the target that it misses.
       awk '
@@ -69,8 +53,8 @@ failing_items() {
 
 # PENDING ROWS
 # A row holds the check's name, the failing items that it covers as
-# ITEM=FIGURE (clock report items as MODE/CORNER/ITEM, bench misses as the
-# run's name with its error count, the floorplan's utilization in percent), a bar, and the reason. A failing check is
+# ITEM=FIGURE (clock report items as MODE/CORNER/ITEM, the floorplan's
+# utilization in percent), a bar, and the reason. A failing check is
 # open only while every item that fails stands in its row and is no worse
 # than the row's figure. A row that cannot be read covers nothing.
 record() {
