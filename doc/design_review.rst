@@ -368,8 +368,7 @@ names for the mended RTL.
        complete, and word 0 of every energy link must arrive 23 edges
        before its read.
      - bench ``test=incomplete_crossings`` (energy links)
-     - passes on its energy-link crossings; the run fails on its tag-link
-       ones (D4b)
+     - passes
    * - D4b
      - serious
      - The same faults on a tag link give wrong spike flags, vetoes and
@@ -380,7 +379,7 @@ names for the mended RTL.
        misses).
      - bench ``test=incomplete_crossings`` (tag links),
        ``test=late_first_word``
-     - open: listed miss
+     - passes since the mend of D9
    * - D5
      - moderate
      - ``RUN`` is set again during a drain, one edge before or at the edge
@@ -409,4 +408,41 @@ names for the mended RTL.
        crossings past the first crossing taken; every late word of a
        crossing that is read is counted from then on.
      - bench ``test=late_tag_count``
+     - passes
+   * - D7
+     - serious
+     - Two energy links deliver word 0 of crossing *T* at edge *e* and
+       the other six at *e* + 5 to *e* + 8, and the first link's word 0
+       carries a wrong tag or is missing. *T* is confirmed up to eight
+       edges late, and the 22-edge rule drops *T* + 1 on every link, in
+       34 of 48 such cases and right after a ``RUN`` start.
+     - A crossing whose read would begin up to four edges too early is
+       read 22 edges after the previous one. The energy buffer limit falls
+       to ``READ_LATENCY`` 135 to keep that margin.
+     - bench ``test=early_fault``, which fails before the mend with 794
+       errors
+     - passes
+   * - D8
+     - minor
+     - Three crossings are confirmed at one edge and two are dropped, but
+       only one of them is remembered. Two later links start the other
+       one again, and it is dropped and counted a second time.
+     - Every dropped tag is remembered for 32 edges from its own drop, and
+       a take no longer clears that memory.
+     - bench ``test=triple_confirm``, where ``SEQ_DROPPED`` read 6 for 4
+       before the mend
+     - passes
+   * - D9
+     - serious
+     - A tag link read 23 edges after its word 0 loses word 0 or a middle
+       word. Its crossing reads as present from its open, so the first
+       steps give towers built from the neighbouring word's spike flags
+       without the error bit.
+     - A tag lane reads a crossing only once it is complete, like an
+       energy lane. Its queue grows from 8 to 28 words, so that three
+       crossings of tag-lag spread still fit at the 23-edge margin with
+       reads four edges late.
+     - bench ``test=tag_word_loss`` (7 errors before the mend) and
+       ``test=tag_capacity`` (lags over 79 edges, up to 28 words waiting;
+       370 errors before the mend)
      - passes

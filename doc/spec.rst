@@ -598,11 +598,8 @@ Every run is named by its plusargs. The runs that pass are in the bench
 list of ``design.json``, which the sign-off runs. That list holds twelve
 runs, the most that the sign-off takes, so a further test is chained onto
 an existing run with ``next=NAME[,NAME]``. Each chained test follows all
-three resets at their minimum length. A run that fails on the
-RTL is a listed miss in ``tb/miss_runs.txt``, which ``scripts/bench.sh
-misses`` builds and runs like the others. It fails while any listed run
-fails, and the own checks report it as ``bench_misses``, open in
-``signoff/pending``.
+three resets at their minimum length. Every run passes on the present
+RTL, so no run is listed as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -621,16 +618,15 @@ fails, and the own checks report it as ``bench_misses``, open in
        dropped without being counted; then tag links outside the stated
        lags: four links with no lag, whose first words arrive before the
        first crossing is taken, a tag crossing that loses word 21 and one
-       with a 23rd word, each closing during its read four edges after its
-       words, and tag link 0 124 edges ahead of its reads, so that its FIFO
-       stays full, with its seventh crossing opened under a tag from before
+       with a 23rd word on links read 23 edges after word 0, and tag link 0
+       128 edges ahead of its reads, so that its FIFO stays full, with its seventh crossing opened under a tag from before
        the first one taken, whose late words meet the full FIFO and must not
        be counted
-   * - ``test=core_reset``
+   * - ``test=core_reset,next=early_fault``
      - core reset in mid-crossing with lagged tag links and an AXI write
        held open, an L1A at the release; then a core reset from each of 14
        edges after the first valid of an AXI write, an AXI read and a map
-       commit
+       commit; then early_fault (below)
    * - ``test=cfg_reset,next=map_reset``
      - configuration reset in mid-traffic with a write in flight, reads in
        the first cycle after it; then a configuration reset from each of 14
@@ -640,15 +636,16 @@ fails, and the own checks report it as ``bench_misses``, open in
        a configuration reset at each of seven edges around the commit, or by
        a core reset with a configuration reset inside it, each entry read
        back old or new
-   * - ``test=daq_reset``
+   * - ``test=daq_reset,next=triple_confirm,tag_capacity``
      - DAQ reset in mid-event with an L1A at the release; then a DAQ reset
        from each of 14 ``daq_clk`` cycles after an L1A, and from each of 16
-       ``daq_clk`` cycles into the handshake of a core reset
-   * - ``test=core_reset_daq``
+       ``daq_clk`` cycles into the handshake of a core reset; then
+       triple_confirm and tag_capacity (below)
+   * - ``test=core_reset_daq,next=tag_word_loss``
      - core reset in mid-event (abort word), empty events from a fresh ring;
        then a core reset from each of 40 edges after an L1A, and from each
        of 76 edges into the handshake of a DAQ reset, each followed by an
-       event that must arrive whole
+       event that must arrive whole; then tag_word_loss (below)
    * - ``test=all_resets,seed=3,verilator+rand+reset+2``
      - from a random power-up state: three rounds of all resets together,
        then each reset alone, every one at its minimum length at a random
@@ -670,17 +667,51 @@ fails, and the own checks report it as ``bench_misses``, open in
        link 30 edges behind its reads for 130 crossings, every late word
        counted
    * - ``test=incomplete_crossings,next=lone_start,double_confirm``
-     - an energy link read 23 edges after its word 0 that loses word 0,
-       loses a middle word with the later words early, or repeats a word,
-       each crossing marked from its first read step; then a corrupted or
+     - an energy link and two tag links read 23 edges after their word 0
+       that lose word 0, lose a middle word with the later words early, or
+       repeat a word, each crossing marked from its first read step; then a corrupted or
        missing word 0 on a lone earliest energy link, and on the first link
        after a ``RUN`` start and after a silence; then two crossings
        confirmed at one edge, one taken and the other counted as dropped
-   * - ``test=registers,next=false_overlap``
+   * - ``test=registers,next=false_overlap,late_first_word``
      - reset values, strobes, errors, simultaneous read and write, map load
        back, ``MAP_BUSY``, ``CLEAR``; then a corrupted word 0 on an energy
        link whose false crossing overwrites the previous crossing's entries,
-       each at the edge of its read, which still returns the old word
+       each at the edge of its read, which still returns the old word; then
+       three tag links that lose word 0, the latest of them read 23 edges
+       after it, every strip of those crossings flagged
+
+Four chained tests drive the late reads, the drop memory and the tag lanes
+that read a crossing only once it is complete. Each of them fails on the
+RTL before those mends (commit 5f3272b).
+
+* ``early_fault``: ``READ_LATENCY`` 60, tag links 23 edges before their
+  read. Two energy links deliver word 0 at edge *e*, or one of them at
+  *e* + 1, and the other six at *e* + 5 to *e* + 8. The first of the two
+  carries tag *T* + 20 in word 0 of crossing *T*, or sends nothing for *T*,
+  after spacings of 26 and 27, in twelve rounds and on the first crossing
+  after two ``RUN`` starts. *T* + 1 must be read and built, up to four
+  edges late, with only the faulty link's strips of *T* flagged and
+  ``SEQ_DROPPED`` at zero. The model reads 36 of the 138 crossings late.
+* ``triple_confirm``: crossings 50 edges apart. At crossing *T* links 0
+  and 1 carry *T* + 20, links 2 and 3 carry *T* + 40 and links 4 and 5
+  carry *T*, and links 6 and 7 deliver *T* two edges later. *T* + 20 is
+  read, and ``SEQ_DROPPED`` rises by two, since the late starts of *T* meet
+  its drop memory. The run has two such crossings.
+* ``tag_word_loss``: ``READ_LATENCY`` 34 and every tag link 23 edges
+  before its read. Even tag words carry a spike and odd ones none, with a
+  spike window of 3 to 12 and ``SPIKE_FRACTION`` 0. Tag links lose word 0,
+  lose a middle word with the later words one edge early, or send a word
+  twice. Every tower is built from its own strips or carries the strip
+  error bit. At this margin the 23rd word of a repeated word already marks
+  its crossing bad before the read, so the repeats pass on the older RTL
+  too and the lost words fail there.
+* ``tag_capacity``: tag lags spread over 79 edges (crossings of 26, 26 and
+  27), the latest link 23 edges before its read, and energy link 0's word 0
+  corrupted on every other crossing, so that the next crossing is read
+  three or four edges late. No tag word is dropped or counted. The model's
+  queue holds up to 28 words on the earliest links, which an 8-word queue
+  could not.
 
 The resets are covered as follows. The minimum length is 16 cycles of the
 reset's own clock, and every reset that the table names is held for exactly
