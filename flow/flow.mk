@@ -37,7 +37,7 @@ FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl 
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl clock_balance.tcl slew_split.tcl route_repair.tcl stage_report.tcl)
 FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco_shift.tcl eco_clock.tcl eco_edit.tcl eco.tcl clock_balance.tcl slew_split.tcl route_layers.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
-FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl eco_edit.tcl eco_clock.tcl clock_balance.tcl slew_split.tcl) \
+FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl route_nets.tcl eco_edit.tcl eco_clock.tcl clock_balance.tcl slew_split.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl) $(FLOW_ROOT)/flow/power/feeds.toml $(FLOW_ROOT)/signoff/tcc.limits.toml
 FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/scripts/clock_report.tcl

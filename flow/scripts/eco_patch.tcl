@@ -53,6 +53,7 @@ source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
 source $::env(TCC_FLOW_DIR)/scripts/eco_edit.tcl
 source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
+source $::env(TCC_FLOW_DIR)/scripts/route_nets.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set shift_list $::env(RESULTS_DIR)/5_6_patch_${pass}_shift.txt
@@ -313,24 +314,7 @@ proc resize_for_slew {driver aim input_aim} {
   list $original $best $best_slew
 }
 
-# ROUTING VIOLATIONS
-# The nets that the router's report names, and the number of violations
-# in it. R25's ECO route ended with two M3 spacing violations of one net
-# against a macro's obstruction, which 60 iterations had not cleared; the
-# pass takes up the wires of such nets so that they are routed anew.
-proc drc_nets {report} {
-  set nets {}
-  set count 0
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} { incr count }
-    foreach token [regexp -all -inline {net:\S+} $line] {
-      dict set nets [string range $token 4 end] 1
-    }
-  }
-  close $file
-  list $count [dict keys $nets]
-}
+# ROUTING VIOLATIONS BEFORE THE PASS
 set previous_drc $::env(REPORTS_DIR)/[expr {$pass == 1 ? "5_4_eco_drc.rpt" : "5_6_patch_[expr {$pass - 1}]_drc.rpt"}]
 if {![file exists $previous_drc]} {
   utl::error FLW 986 "PATCH: no routing report $previous_drc from the route before"
@@ -662,13 +646,6 @@ legalize_around $old_cells
 
 # ROUTING
 # The nets of every cell that is new, resized or moved lose their wires
-proc take_up {net} {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { return 0 }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  odb::dbWire_destroy $wire
-  return 1
-}
 set touched {}
 set moved 0
 foreach inst [$block getInsts] {
