@@ -218,6 +218,7 @@ export TCC_PATCH_SLEW        = 290
 export TCC_PATCH_CLOCK_SLEW  = 55
 export TCC_PATCH_HOLD_AIM    = 8
 export TCC_PATCH_SHIFT_HOLD_AIM = 12
+# Detailed routes of a pass in all, over its route sessions
 export TCC_PATCH_ROUTE_TRIES = 6
 export TCC_PATCH_SPLIT_BUFFER = BUFx4_ASAP7_75t_L
 export TCC_PATCH_SPLIT_NEAR   = 10

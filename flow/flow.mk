@@ -37,7 +37,7 @@ FLOW_CTS_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,clock_trunk.tcl 
 FLOW_ROUTE_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,route_layers.tcl clock_balance.tcl slew_split.tcl route_repair.tcl stage_report.tcl)
 FLOW_ECO_INPUTS       := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_extract.tcl eco_shift.tcl eco_clock.tcl eco_edit.tcl eco.tcl clock_balance.tcl slew_split.tcl route_layers.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
-FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl route_nets.tcl eco_edit.tcl eco_clock.tcl clock_balance.tcl slew_split.tcl) \
+FLOW_PATCH_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,eco_patch.tcl eco_patch_route.tcl route_nets.tcl eco_edit.tcl eco_clock.tcl clock_balance.tcl slew_split.tcl) \
                          $(FLOW_ROOT)/flow/constraints/tcc_func.sdc $(FLOW_ROOT)/flow/constraints/tcc_shift.sdc
 FLOW_FINAL_INPUTS     := $(addprefix $(FLOW_ROOT)/flow/scripts/,final_layers.tcl stage_report.tcl) $(FLOW_ROOT)/flow/power/feeds.toml $(FLOW_ROOT)/signoff/tcc.limits.toml
 FLOW_VIEWS_INPUTS     := $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_ROOT)/scripts/clock_report.tcl
@@ -151,16 +151,26 @@ $(FLOW_ECO_STAMP): | $(FLOW_ROUTE_STAMP)
 # PATCH
 # What stands after the ECO is mended with few edits (drive strengths,
 # buffers, clock copies, delay cells, and delay cells on AXI inputs chosen
-# with the shift constraints at the slow corner alone) and a route of the touched nets
-# only (eco_patch.tcl), in up to TCC_PATCH_PASSES passes, each on a new
+# with the shift constraints at the slow corner alone) and a route of the
+# touched nets only, in up to TCC_PATCH_PASSES passes, each on a new
 # extraction of the database before it. Pass 1 reads the ECO's database
 # (5_5_eco.odb, which the stage never writes; a build folder from before
 # this stage has only the ECO's 5_route.odb, copied once). The passes stop
-# when one finds nothing to patch. Should a pass fail, the database before
-# it goes on, and the own checks report the failed patch.
+# when one finds nothing to patch. In each pass eco_patch.tcl makes the
+# edits and their global route and writes them to a database of their own
+# (5_6_patch_N_edit.odb), and eco_patch_route.tcl routes that database in
+# detail in sessions of its own. A session whose detailed route stops on a
+# pin without an access point (DRT-1231) ends with the line "route again in
+# a new session", and the next session starts from the edited database
+# again, because a route after the stop in the same session began from the
+# stopped route's shapes (R40). A pass makes TCC_PATCH_ROUTE_TRIES detailed
+# routes at most. Should a pass fail, the database before it goes on, and
+# the own checks report the failed patch.
 FLOW_PATCH_FAILED := $(FLOW_WORK)/patch_failed
 FLOW_PATCH_PASSES := $(shell awk '$$1 == "export" && $$2 == "TCC_PATCH_PASSES" { print $$4 }' $(FLOW_ROOT)/flow/config.mk)
+FLOW_PATCH_TRIES  := $(shell awk '$$1 == "export" && $$2 == "TCC_PATCH_ROUTE_TRIES" { print $$4 }' $(FLOW_ROOT)/flow/config.mk)
 FLOW_PATCH_RUN     = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_patch.tcl
+FLOW_PATCH_ROUTE   = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_patch_route.tcl
 FLOW_PATCH_LOGS   := $(FLOW_WORK)/logs/asap7/tcc/base
 
 patch: $(FLOW_PATCH_STAMP)
@@ -174,6 +184,15 @@ $(FLOW_PATCH_STAMP): | $(FLOW_ECO_STAMP)
 	    && $(FLOW_PATCH_RUN) TCC_PATCH_PASS=$$pass TCC_PATCH_STEP=shift RUN_LOG_NAME_STEM=5_6_patch_$${pass}_shift CORNERS=slow \
 	         TCC_SHIFT_SDC_FILE=$(FLOW_ROOT)/flow/constraints/tcc_shift.sdc \
 	    && $(FLOW_PATCH_RUN) TCC_PATCH_PASS=$$pass TCC_PATCH_STEP=patch RUN_LOG_NAME_STEM=5_6_patch_$$pass \
+	    && { grep -q "^PATCH: pass $$pass, nothing to patch" $(FLOW_PATCH_LOGS)/5_6_patch_$$pass.log || { \
+	         routed=0; \
+	         for session in $(shell seq 1 $(FLOW_PATCH_TRIES)); do \
+	           $(FLOW_PATCH_ROUTE) TCC_PATCH_PASS=$$pass RUN_LOG_NAME_STEM=5_6_patch_$${pass}_route_$$session \
+	             && { routed=1; break; }; \
+	           grep -q "^PATCH: pass $$pass, route again in a new session$$" \
+	             $(FLOW_PATCH_LOGS)/5_6_patch_$${pass}_route_$$session.log || break; \
+	         done; \
+	         test $$routed = 1; }; } \
 	    && cp $(FLOW_RESULTS)/5_6_patch_$$pass.odb $(FLOW_RESULTS)/5_route.odb; } \
 	  || { touch $(FLOW_PATCH_FAILED); echo "patch: pass $$pass failed, the database before it goes on"; break; }; \
 	  grep -q "^PATCH: pass $$pass, nothing to patch" $(FLOW_PATCH_LOGS)/5_6_patch_$$pass.log && break; \

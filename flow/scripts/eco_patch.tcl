@@ -26,16 +26,21 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 #     corner gets a delay cell behind its input buffer (see the shift step).
 # A new buffer's nets have no extraction within the pass, so the next pass
 # reads what it gave. Only the nets whose pins were added, moved or resized
-# lose their wires and are routed again; every other wire stays. Should the
-# detailed router stop on a pin without an access point (DRT-1231) on a net
-# that was not touched, that net's wire is taken up too and the route is
-# run again.
+# lose their wires and are routed again, globally in this session and in
+# detail in sessions of their own (eco_patch_route.tcl); every other wire
+# stays.
 #
 # Each pass runs the script three times: TCC_PATCH_STEP=extract writes the
 # extraction of the pass's input in a session of its own (see
 # eco_extract.tcl for why); TCC_PATCH_STEP=shift, with the slow corner
 # alone, chooses the shift-mode delay cells and writes them to a list;
-# TCC_PATCH_STEP=patch reads all three and writes the pass's database.
+# TCC_PATCH_STEP=patch reads all three, makes the edits and the global
+# route, and writes the edited database (5_6_patch_N_edit.odb) with the
+# list of nets taken up (5_6_patch_N_nets.txt). The route sessions then
+# write the pass's database. Should the detailed router stop on a pin
+# without an access point (DRT-1231), the pin's net joins the list and a
+# new session routes the edited database again, since a route after the
+# stop in the same session began from the stopped route's shapes (R40).
 # Pass 1 reads the ECO's database (5_5_eco.odb).
 set step $::env(TCC_PATCH_STEP)
 set pass $::env(TCC_PATCH_PASS)
@@ -375,6 +380,10 @@ foreach obstruction [$block getObstructions] {
     [join [lmap value [list $x_min $y_min $x_max $y_max] { expr {double($value) / $dbu} }] " "]]
 }
 remove_fillers
+# The incremental global route follows the edits through the router's
+# callbacks on the database, so it must start before them, in this session.
+# Started in a new session on the edited database of a trial on ORFS's gcd,
+# it left a new net without guides and an edited net with its old ones.
 global_route -start_incremental
 
 # Clock balance: a delay buffer ahead of each early branch, at its buffer.
@@ -695,56 +704,6 @@ puts "PATCH: [llength $grown_obstructions] grown obstructions removed before the
 if {$unguided} {
   utl::error FLW 981 "PATCH: $unguided nets without guides"
 }
-set drc_report $::env(REPORTS_DIR)/5_6_patch_${pass}_drc.rpt
-set route_args [route_arguments $drc_report $::env(RESULTS_DIR)/maze_patch_${pass}.log]
-# A pin without an access point on a net that kept its wire: that net is
-# taken up too (the router's message is read from the log's copy that
-# utl::teeString keeps; the Tcl error carries only the message's number).
-# Nets left with violations are taken up and routed again. Up to
-# TCC_PATCH_ROUTE_TRIES routes in all.
-for {set try 1} {1} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    lassign [drc_nets $drc_report] left_count left
-    if {!$left_count} break
-    if {$try >= $::env(TCC_PATCH_ROUTE_TRIES) || ![llength $left]} {
-      puts "PATCH: pass $pass left $left_count routing violations, on nets [join $left {, }]"
-      break
-    }
-    puts "PATCH: route $try left $left_count violations on [join $left {, }], taken up"
-    foreach name $left { take_up [$block findNet $name] }
-    continue
-  }
-  if {$try >= $::env(TCC_PATCH_ROUTE_TRIES) || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-    utl::error FLW 982 "PATCH: detailed route failed: $message"
-  }
-  # the router names the pin as the database does, escapes and all; the
-  # last slash, unescaped, stands before the pin's own name
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 983 "PATCH: detailed route failed on $pin_name, which has no net: $message"
-  }
-  puts "PATCH: route $try stopped on $pin_name without an access point, its net [[$iterm getNet] getName] taken up"
-  take_up [$iterm getNet]
-}
-# Antennas as in the flow's detailed route: one repair and a new route
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-  lassign [drc_nets $drc_report] left_count left
-  if {$left_count} {
-    puts "PATCH: pass $pass left $left_count routing violations, on nets [join $left {, }]"
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_6_patch_${pass}_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 984 "PATCH: the design has unrouted nets after the patch"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
 
 # CHECKS
 # A cell may change its drive strength within its function and flavour and
@@ -757,7 +716,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match FILLER* $master] || [string match DECAP* $master]} continue
   if {![dict exists $sizes $name]} {
-    if {[regexp {^patch_(hold|split|clock|shift)_} $name] || [regexp {^ANTENNA} $master]} { incr added; continue }
+    if {[regexp {^patch_(hold|split|clock|shift)_} $name]} { incr added; continue }
     puts "PATCH: new instance $name ($master)"
     incr changed
     continue
@@ -782,6 +741,16 @@ if {$present != [dict size $sizes] - $fillers_before} {
 if {$changed} {
   utl::error FLW 985 "PATCH: $changed instances changed more than the patch allows"
 }
-check_placement -verbose
-puts "PATCH: pass $pass done, [llength $resized] drivers resized, $added cells added"
-write_db $::env(RESULTS_DIR)/$output_db
+
+# ROUTE SESSION INPUTS
+write_db $::env(RESULTS_DIR)/5_6_patch_${pass}_edit.odb
+set nets_file [open $::env(RESULTS_DIR)/5_6_patch_${pass}_nets.txt w]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { puts $nets_file $name }
+}
+close $nets_file
+set settings [open $::env(RESULTS_DIR)/5_6_patch_${pass}_route.tcl w]
+puts $settings "set route_try 1"
+close $settings
+puts "PATCH: pass $pass edited, [llength $resized] drivers resized, $added cells added"

@@ -1,6 +1,6 @@
-# Procs of the patch stage's routes (eco_patch.tcl). They stand apart
-# from eco_edit.tcl, whose content is hashed into the ECO stage too, so
-# that a change here never runs the ECO again.
+# Procs of the patch stage's routes (eco_patch.tcl, eco_patch_route.tcl).
+# They stand apart from eco_edit.tcl, whose content is hashed into the ECO
+# stage too, so that a change here never runs the ECO again.
 
 # A net's wire is taken up, unless it is a supply net
 proc take_up {net} {
