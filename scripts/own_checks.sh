@@ -24,16 +24,28 @@ done
 record eco $?
 
 # PATCH AFTER THE ECO
-# Every pass that ran ends with its own line, none failed,
-patch_logs=("$work"/logs/asap7/tcc/base/5_6_patch_[0-9].log)
+# Every pass that ran ends with its own line and none failed. A pass with
+# edits is routed in sessions of their own (5_6_patch_N_route_S.log): each
+# session but the last asks for a new one, and the last ends the pass.
+logs=$work/logs/asap7/tcc/base
 patch_ok=1
-[ ! -e "$work/patch_failed" ] && [ -f "${patch_logs[0]}" ] || patch_ok=0
-for log in "${patch_logs[@]}"; do
-  grep -Eq "^PATCH: pass [0-9]+( done|, nothing to patch)" "$log" 2>/dev/null || patch_ok=0
+[ ! -e "$work/patch_failed" ] && [ -f "$logs/5_6_patch_1.log" ] || patch_ok=0
+last_route=""
+for log in "$logs"/5_6_patch_[0-9].log; do
+  pass=$(basename "$log" .log)
+  pass=${pass#5_6_patch_}
+  grep -q "^PATCH: pass $pass, nothing to patch" "$log" 2>/dev/null && continue
+  grep -q "^PATCH: pass $pass edited" "$log" 2>/dev/null || patch_ok=0
+  session=1
+  while [ -f "$logs/5_6_patch_${pass}_route_$((session + 1)).log" ]; do
+    grep -q "^PATCH: pass $pass, route again in a new session$" "$logs/5_6_patch_${pass}_route_$session.log" || patch_ok=0
+    session=$((session + 1))
+  done
+  last_route=$logs/5_6_patch_${pass}_route_$session.log
+  grep -q "^PATCH: pass $pass done" "$last_route" 2>/dev/null || patch_ok=0
 done
-# and the last pass left no routing violations
-last_log=${patch_logs[${#patch_logs[@]}-1]}
-grep -q "^PATCH: pass [0-9]* left [0-9]* routing violations" "$last_log" 2>/dev/null && patch_ok=0
+# and the last route left no routing violations
+[ -n "$last_route" ] && grep -q "^PATCH: pass [0-9]* left [0-9]* routing violations" "$last_route" 2>/dev/null && patch_ok=0
 [ "$patch_ok" -eq 1 ]
 record patch $?
 
