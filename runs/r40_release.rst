@@ -140,7 +140,96 @@ stage (``runs/r25_r27_release.rst``) stopped the same way twice on
 scan-enable pins and then stalled at 1,776 violations, which fits the same
 cause. The mend is to route again in a new session after such a stop:
 the pass writes its database with the named nets taken up and the route
-runs afresh from it. It has not been written or run yet.
+runs afresh from it. The next section describes it.
+
+Route sessions of the patch stage
+---------------------------------
+
+Since this run, every detailed route of the patch stage runs in an
+OpenROAD session of its own. The patch step (``eco_patch.tcl``) still makes
+the edits, takes up the touched nets' wires and runs the incremental global
+route, and then writes ``5_6_patch_N_edit.odb``, the list of nets taken up
+(``5_6_patch_N_nets.txt``) and the number of the next route
+(``5_6_patch_N_route.tcl``). ``eco_patch_route.tcl`` reads them, takes up the
+listed nets' wires, and runs the detailed route with the stage's
+arguments, its second route of nets left with violations and its antenna
+repair. It writes ``5_6_patch_N.odb``. When the router stops on a pin
+without an access point (DRT-1231), the session adds the pin's net to the
+list, writes ``PATCH: pass N, route again in a new session`` and exits with
+an error, and ``flow.mk`` starts a new session on the edited database. A
+pass makes ``TCC_PATCH_ROUTE_TRIES`` (6) detailed routes at most, over all
+its sessions. A stop on a net that is on the list already ends the pass at
+once, since a new session would repeat the same route. When the tries run
+out, the pass fails as before and the database before it goes on. The own
+checks read the sessions' logs (``5_6_patch_N_route_S.log``).
+
+The global route stays in the patch step. We first moved it into the route
+session, marking each listed net by disconnecting and connecting one of
+its pins, but on ORFS's gcd the incremental global route then left the new
+buffer's net without guides and the edited net with its old ones. The
+router follows the edits only through its callbacks in the session that
+makes them. Disconnecting and connecting a pin did not give a net a new
+global route in either session, which is also how the stage marks the nets
+of the report before; whether those nets were ever routed again globally on
+this design was not checked.
+
+The mechanics were tested on ORFS's asap7 gcd, routed through detailed
+route to 0 violations (758 um), and not on this design. The repository's
+patch recipe ran with ``make patch`` and the flow's ``ORFS`` command pointed
+at gcd. A scratch script took the place of the patch step: it put one
+``BUFx4_ASAP7_75t_R`` in front of 6 of the 13 loads of ``_152_``, legalized
+(2 cells moved) and ran the incremental global route, as the patch step
+does, and listed 7 nets. Its second pass reported nothing to patch. The
+stops were forced by a scratch script that replaced ``detailed_route`` with
+one that raised DRT-1231 on a given pin before the router ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - sessions
+     - outcome
+   * - no stop
+     - 1
+     - 0 violations after the fourth iteration (766 um), pass database written
+   * - stops on ``_370_/A`` and ``place89/A``
+     - 3
+     - nets ``_046_`` and ``_172_`` listed, route 3 at 0 violations
+   * - the same stops, 2 tries
+     - 2
+     - FLW-0992, pass failed, ``5_route.odb`` equal to ``5_5_eco.odb``
+   * - a second stop on a listed net
+     - 2
+     - FLW-0991, pass failed
+   * - one stop, ``flow.mk`` allowing one session
+     - 1
+     - pass failed
+
+The log lines of the second case::
+
+   PATCH: route 1 stopped on _370_/A without an access point, its net _046_ added to the list
+   PATCH: pass 1, route again in a new session
+   PATCH: pass 1, route 2 in a new session, 8 nets to route again
+   PATCH: route 2 stopped on place89/A without an access point, its net _172_ added to the list
+   PATCH: pass 1, route again in a new session
+   PATCH: pass 1, route 3 in a new session, 9 nets to route again
+   PATCH: wires of 2 of 9 listed nets taken up
+   PATCH: pass 1 done at route 3
+
+The own checks' patch item, run alone on those build folders, passed the
+first two and failed the other three. It also failed on copies of the
+first two's logs with a violation line added to the last route, with the
+marker line taken out of a middle session, and with the route log removed.
+
+Not tested: the patch step itself (``eco_patch.tcl``), which needs this
+design's database, the second route of nets left with violations (every
+gcd route ended at 0), and the antenna route (the kit has no diode cell).
+The forced stops did not run the router first, so the carried-over
+shapes of R40 were not reproduced. Note that R40's fifth route, after a
+route that had ended without a stop, also began from its predecessor's
+count; that second route of a session is kept as it was. The ECO stage's
+inputs are unchanged, so R40's ECO database and stamp can start the patch
+stage.
 
 What was not done
 -----------------
