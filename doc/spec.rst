@@ -745,6 +745,9 @@ Known misses and gaps:
   buffering, gives the range and the words). Those words arrive before
   the crossing becomes the next one to be read, so they are judged against
   the read pointer of the crossing before, and against it they are late.
+  After a silence that moves the crossing number on by 62 to 64, an entry
+  that still holds a word of one of the last three crossings before the
+  silence carries the same tag, and the read takes it as present, unmarked.
 * ``test=core_reset_daq`` with its sweep of the DAQ reset's handshake was a
   listed miss (``+sweep=daq_handshake``) until the testbench's L1A rule was
   corrected. Its last step, a core reset 75 edges into the handshake of a

@@ -1,0 +1,74 @@
+R41: the mended RTL at 52% from a clean checkout
+================================================
+
+R41 is ``make signoff`` on a fresh clone under ``/var/cache`` with an
+empty build folder and an empty home. Its RTL carries the mends of the
+design review's section Defects found after the RTL freeze, D1 to D9:
+among the last three, reads up to four edges late, a drop memory per tag,
+and tag lanes that read a crossing only once it is complete, behind a
+28-word queue. The floorplan sizes the outline from the synthesized cells
+at 52%, with no fixed core.
+
+The clone was made at commit 678d050 and started at 04:14 with
+``FLOW_CORES=8 THREADS=8``. Synthesis, floorplan and placement ran there.
+At 04:42, eight minutes into the tree step, the run was stopped, the clone
+was brought to commit 135e616 (the patch stage's route sessions), and
+``make signoff FLOW_CORES=10 THREADS=10`` was started again in the same
+clone and build folder. The stages up to placement have the same inputs at
+both commits, so their stamps stood; the tree step and every later stage
+run at 135e616 at 10 threads.
+
+Synthesis and outline
+---------------------
+
+::
+
+   92503 2.55E+04 cells
+   Outline: cells 14480.6 um2, macros 11293.8 um2, keep-out 750.0 um2
+   Outline: core 265.356 x 189.540 um, utilization 52.02% of the core less the keep-out, aspect 1.400
+
+That is 92,482 standard cells and the 21 macros, against 68,712 and
+9,788.7 um2 for the RTL of R38 to R40. Most of the 4,691.9 um2 of growth
+is the tag lanes' queue, 28 words of 62 bits against eight. The die is
+269.676 x 193.860 um (52,279 um2), over the outline goal of 43,500 um2 in
+the locked limits, which was derived from 52% of the R40 RTL. That miss
+stands in ``signoff/pending`` (row ``tcc:goals:die_area_um2``).
+
+Placement
+---------
+
+Setup at SS with ideal clocks on ``3_place.odb`` (our own script through
+``make sta-script``, ``estimate_parasitics -placement``)::
+
+   worst slack max -2.4
+   tns max -8.2
+   u_sequencer/drop_left[28][1]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_R)  884.6  887.1   -2.4 (VIOLATED)
+   u_readout/l1a_accepted[14]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)  873.9  876.1   -2.2 (VIOLATED)
+   g_energy[2].u_align/slot_bad[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  873.0  874.5   -1.4 (VIOLATED)
+
+R38b placed the R40 RTL in the frozen core at -37.6 ps. The worst path
+now ends in the sequencer's drop memory (confirmation, dropped lanes, the
+tag decode and the counter's load). The tag lanes' macro write port,
+which the queue head's register feeds, is not among the worst paths.
+
+Tree step
+---------
+
+The tree step (04:42 to 05:08 at 10 threads) built the trunk and the
+regional gates' taps and balanced them::
+
+   Clock balance: core_clk target  356.9, registers  327.3 to  397.7
+   Clock balance: cfg_clk  target  356.9, registers  333.1 to  364.8
+   Clock repair: setup repair skipped at -140.9 ps
+   Clock repair: setup WNS -141.5 ps, TNS -20239.8 ps, hold WNS -138.8 ps
+   Mode report: tcc_func, setup WNS -132.8 ps, TNS -16032.2 ps, hold WNS -118.8 ps, TNS -8209.4 ps
+
+Its setup repair is skipped beyond its reach of 100 ps, as in R39 and R40
+(-104.1 ps), and left to the route stage. Our own reading of ``4_cts.odb``
+with propagated clocks and placement parasitics puts the worst
+``core_clk`` path in energy lane 7's framing, from ``crossing_tag[1]``
+through a hold delay cell of the tree step's hold repair (168 ps) to
+``next_address[5]`` (-135.0 ps), with its capture clock 60.2 ps ahead of
+its launch. Next come the test-enable pins of about 20 small clock gates
+(-76 to -89 ps), and ``u_clocking/gate_align_enable_q`` reads -50.8 ps
+from the configuration reset's synchronizer.

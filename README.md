@@ -10,16 +10,18 @@ keeps 2-bit readout flags in a 512-crossing ring for the Level-1 accept.
 The RTL at this commit carries the mends entered in the design review,
 section Defects found after the RTL freeze: a map commit cut by a
 configuration reset, a crossing lost to one link's word 0 or to a silence
-of a multiple of 64 crossings, energy-link words lost or repeated while
-their crossing is read, a `RUN` restart during a drain, and two counters.
-R40 (`runs/r40_release.rst`), `make signoff` from a clean checkout of
-commit 805e32d, took the mended RTL through the route (0 violations,
-847,612 um of wire) and the ECO stage, and was stopped by hand in the
-patch stage, whose detailed route did not converge (5,441 violations).
-So this commit has no signed-off layout of the mended RTL. The targets table below is R35's, a layout of
+of a multiple of 64 crossings, energy-link and tag-link words lost or
+repeated while their crossing is read, a `RUN` restart during a drain, two
+counters, and from this commit on reads up to four edges late, a drop
+memory per tag and tag lanes that read a crossing only once it is
+complete, behind a 28-word queue. The floorplan sizes the outline from the
+synthesized cells at 52%. No layout of this RTL has signed off yet: R41
+(`runs/r41_release.rst`), `make signoff` from a clean checkout, has run
+through placement and the tree step is running at this commit (section
+Status). The targets table's layout rows are therefore R35's, a layout of
 the RTL before the mends (frozen at commit 2180877, the RTL of every
-commit up to ded49d2); its bench, coverage, mutant and floorplan rows are
-this commit's own.
+commit up to ded49d2); its bench, coverage, mutant, utilization and die
+rows are this RTL's own.
 
 Release 1.0 is run R17, one `make signoff` from a clean checkout of commit
 86c972a, with the verdict SIGNOFF FAIL (`runs/r17_release.rst`). The
@@ -63,7 +65,7 @@ Every figure is from R35 (commit 5915e80 from the ECO on, the
 clean-checkout databases of commit f4afe12 before it), a layout of the RTL
 before the mends, unless the row says otherwise. The bench, coverage and
 mutant rows are this commit's `make test`, and the utilization and die
-rows R38b's placement of the mended RTL.
+rows R41's floorplan of this RTL.
 
 | target (specification) | limit | measured | source |
 | --- | --- | --- | --- |
@@ -79,50 +81,61 @@ rows R38b's placement of the mended RTL.
 | slew and capacitance | Liberty's | met at every corner, worst slew 314.4 ps at SS against 320 ps (R34: 323.7 ps at a hold buffer's output); capacitance met | sign-off |
 | static IR drop | 2% a rail | 1.59% at 148.4 mW (TT workload), an estimate on typical-only SRAM views | sign-off |
 | SRAM macros | 21 | 21 | floorplan |
-| starting utilization, aspect | 52%, 1.4:1 | 52.69% of the core less the keep-out, missed (the outline stays the one fixed at the freeze; R35: 51.94%), core 1.400:1 | `scripts/check_floorplan.tcl` |
-| die (outline goal) | 42,553.1 um2 | 243.216 x 174.960 um = 42,553 um2 (R35 and R38b) | sign-off `goals` (R35) |
+| starting utilization, aspect | 52%, 1.4:1 | 52.02% of the core less the keep-out (R41; R35: 51.94%), core 1.400:1 | floorplan log (R41) |
+| die (outline goal) | 43,500 um2 | 269.676 x 193.860 um = 52,279 um2 (R41), missed: the goal was derived from 52% of the RTL before the tag lanes' queue grew (R35: 42,553 um2) | floorplan log (R41) |
 | SLVT share | at most 28% | 9.6% of cells | `scripts/check_cells.tcl` |
 | coverage, lines and branches | 90% | 99.74%, 98.91% (this commit's `make test`) | sign-off |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) in this commit's draw; survivors 12, 13, 16, 31 and control 110 only keep a clock gate open or move a reset release inside the stated uncertainty | sign-off |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis of the RTL
-before the mends gives 66,537 standard cells and of the mended RTL 68,712
-(R38s; R38b places 70,155 before the clock tree), and R35 places 89,321 with the clock tree, hold and repair
-buffers (R32c: 87,958; R28: 87,893; R17: 77,513; R22: 87,991 and R24 with 7,425 and 7,949 hold
-buffers at the tree step, where R23b's hold repair took 761 larger ones to
-the same area limit; the slew margin at global route adds about 1,200
-buffers), besides the 21 macros. A hierarchical count of the frozen RTL puts
-53% of the logic in two places: the eight tag lanes, whose eight-word
-overflow FIFOs are built from flops, and the crossbar, whose selects ASAP7
-builds from AND-OR cells because it has no 2:1 multiplexer. Nothing was
-padded or cut: the RTL holds exactly the specified units with `NB` = 4, the
-smallest builder count that keeps a crossing to 22 cycles, since three
+before the mends gives 66,537 standard cells, of the RTL of R38 to R40
+68,712, and of this commit's RTL 92,482 (R41), besides the 21 macros. R35
+places 89,321 with the clock tree, hold and repair buffers (R32c: 87,958;
+R17: 77,513). A hierarchical count of the frozen RTL puts 53% of the logic
+in two places: the eight tag lanes, whose overflow FIFOs are built from
+flops, and the crossbar, whose selects ASAP7 builds from AND-OR cells
+because it has no 2:1 multiplexer. The mends grew each tag lane's FIFO
+from 8 to 28 words of 62 bits, since a tag lane now waits for a crossing's
+completion (23 edges) with three crossings of lag spread and reads up to
+four edges late, 92 words in all with the 64-entry macro. Nothing was
+padded or cut: the RTL holds exactly the specified units with `NB` = 4,
+the smallest builder count that keeps a crossing to 22 cycles, since three
 builders need 23 steps for 68 towers (specification, section Sizing).
 
 The die size follows from the 52% starting utilization
-(`flow/scripts/floorplan_size.tcl`). At RTL freeze the synthesized
-standard cells take 9,492 um2 and the 21 macros 11,294 um2. Their sum is
-divided by 0.52 and the 750 um2 PLL keep-out is added, which asks for a core
-of 40,722 um2. At 1.4:1 that is 170.55 um high, rounded to 632 rows of 0.27
-um (170.640 um), and 238.896 um wide on the 0.054 um site grid; cells and
-macros then fill 51.94% of the core less the keep-out. A 2.16 um margin on
-every side gives a die of **243.216 x 174.960 um, or 42,553 um2**, the
-outline's goal (`die_area_um2`) from the freeze on. The flow keeps that core
-(`TCC_CORE_SIZE` in `flow/config.mk`) for the mended RTL, whose 9,788.7
-um2 of cells fill 52.69% of it (R38b), a miss of the 52% target that
-stands in `signoff/pending`; at 52% its die would be 43,082 um2, over the
-goal.
+(`flow/scripts/floorplan_size.tcl`). This commit's synthesized standard
+cells take 14,480.6 um2 and the 21 macros 11,293.8 um2 (R41). Their sum is
+divided by 0.52 and the 750 um2 PLL keep-out is added, which asks for a
+core of 50,316 um2. At 1.4:1 that is 189.58 um high, rounded to 702 rows
+of 0.27 um (189.540 um), and 265.356 um wide on the 0.054 um site grid;
+cells and macros then fill 52.02% of the core less the keep-out. A 2.16 um
+margin on every side gives a die of **269.676 x 193.860 um, or 52,279
+um2**. The locked outline goal (`die_area_um2`, at most 43,500 um2) was
+derived from 52% of the RTL of R38 to R40 (9,788.7 um2 of cells), so the
+die misses it; the row stands in `signoff/pending`. At the RTL freeze the
+die was 243.216 x 174.960 um (42,553 um2), the outline of R35.
 
 ## Status
 
 RTL freeze: the RTL was frozen at the RTL of commit 2180877 (`NB` = 4).
 Up to commit ded49d2 later commits changed the flow, constraints,
-testbench and checks only. This commit changes the RTL by the mends of the
-design review's section Defects found after the RTL freeze, each with a
-bench run that fails on the RTL before it (section Closed). The mended RTL
-needs a new layout from synthesis and a sign-off; that run is the next
-work (section Open).
+testbench and checks only. Since then the RTL has changed by the mends of
+the design review's section Defects found after the RTL freeze, each with
+a bench run that fails on the RTL before it (section Closed). The mended
+RTL needs a new layout from synthesis and a sign-off (section Open).
+
+R41 (`runs/r41_release.rst`) is `make signoff` on a fresh clone with an
+empty build folder and an empty home. It synthesized and placed at commit
+678d050 with 8 threads, and from the tree step on runs at commit 135e616
+with 10 threads (the stages before have the same inputs at both commits,
+and every later commit up to this one changes no flow input). Synthesis
+gives 92,482 standard cells (14,480.6 um2), the outline at 52.02% gives a
+die of 269.676 x 193.860 um, placement reads -2.4 ps of setup with ideal
+clocks (R38b, the R40 RTL in the frozen core: -37.6 ps), and the tree
+step read -140.9 ps before its repair, which it skips beyond 100 ps, as
+R40 did at -104.1 ps. At this commit R41 is in its route stage; nothing
+after the tree step has been read.
 
 R38 (`runs/r38_mended_rtl.rst`) took the mended RTL through placement at 8
 threads. Synthesis gives 9,788.7 um2 of standard cells, 296.7 um2 more
@@ -481,31 +494,29 @@ Closed:
 Open (the own checks' misses stand in `signoff/pending` with their latest
 figures, R35's, and R32c's best):
 
-- A signed-off layout of the mended RTL. R38 placed it (setup -37.6 ps
-  at placement with ideal clocks, as R38o's -30.2 ps for the RTL before
-  the mends). R39, `make signoff` from a clean checkout of f0571ab, read
-  -104.1 ps at the tree step and -19.4 ps after the route stage's global
-  route (R33a: -118.4 and -50.8 ps) and was stopped by hand in the
-  detailed route. R40, the same from a clean checkout of 805e32d, routed
-  it clean and ran the ECO, and was stopped by hand in the patch stage
-  (`runs/r40_release.rst`): after a detailed route stops on a pin without
-  an access point (DRT-1231), the patch stage takes that net up and routes
-  again in the same session, and the router then starts from the stopped
-  route's partial work (the violation count carried from one route to the
-  next: 1,438, 2,887, 5,441), which taking wires up in the database does
-  not remove. R26 stalled the same way. The mend, a new session for the
-  route after such a stop, is not written yet; the ECO's database and
-  stamp stand in R40's build folder for it. Why the three pins lost their
-  access points was not traced.
-- Starting utilization 52.69% against 52% (`signoff/pending`, row
-  `floorplan`): the mends added 296.7 um2 of cells, and the outline stays
-  the one fixed at the freeze, the outline goal.
+- A signed-off layout of the mended RTL. R41, `make signoff` from a clean
+  checkout of this RTL at 52%, is in its route stage at this commit
+  (section Status). R40, the same for the RTL before the last three mends
+  and in the frozen core, routed clean and ran the ECO, and was stopped by
+  hand in the patch stage (`runs/r40_release.rst`): after a detailed route
+  stopped on a pin without an access point (DRT-1231), the stage took that
+  net up and routed again in the same session, and each route started
+  from the stopped route's violations (1,438, 2,887, 5,441). From commit
+  f02817d on, every detailed route of the patch stage runs in an
+  OpenROAD session of its own, and a stop on DRT-1231 starts a new
+  session with that net taken up. That was tested on ORFS's gcd design
+  with forced stops only, not on this design's database. Why the three
+  pins lost their access points was not traced.
+- The die: 52,279 um2 at 52% (R41) against the locked outline goal of
+  43,500 um2 (`signoff/pending`, row `tcc:goals:die_area_um2`). The goal
+  was derived from 52% of the RTL of R38 to R40; the tag lanes' queues,
+  grown from 8 to 28 words so that a tag lane can wait for a crossing's
+  completion, add 4,691.9 um2 of cells.
 - The weaknesses that the specification lists under Known misses and
-  gaps after the mends: a fault on one of the two earliest energy links
-  still moves the read; a third crossing confirmed at one edge can be
-  counted twice; `core_rst_n` reaches the map write asynchronously; a tag
-  link at lag zero loses the first words after a long silence; and the
-  tag lane's unmarked words below.
+  gaps: `core_rst_n` reaches the map write asynchronously, and a tag link
+  at lag zero loses the first words after a long silence, or after a
+  silence of 62 to 64 crossings reads old words of the same tag unmarked
+  (interface note, section Tag-link buffering).
 - `core_clk` insertion delay: 401.1 ps at SS in R32c against 350 ps (R35
   437.2, R34 438.0, R33c 445.8, R29 434.4, R17 428.4, R22 458.7, R23b
   453.8). In R35 the skew at SS (82.5 ps; 79.9 ps at FF) and `cfg_clk`'s
