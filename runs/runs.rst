@@ -559,6 +559,16 @@ names the commit of its inputs.
      - none (ECO's global route)
      - 0 after the route stage; 1 M3 spacing after the ECO's route; 5,441 in the patch's route
      - cells 9,788.7 after synthesis; 847,712 um of wire after the ECO
+   * - R41
+     - clean checkout of 678d050 (8 threads) to placement, 135e616 (10 threads) from the tree step
+     - route stage (running at the commit that records it)
+     - 92,482 synthesized
+     - -2.4 (placement, ideal clocks); -140.9 (tree step)
+     - -0.01 (placement)
+     - -138.8 (tree step, before the route stage)
+     - not read
+     - not reached
+     - cells 14,480.6; 52.02%, die 269.676 x 193.860 um (52,279 um2)
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -573,5 +583,5 @@ R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
 (R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30),
 ``r31_release.rst`` (R31, R31a and R31b), ``r32_release.rst`` (R32a to
 R32c and the trial R32t), ``r33_release.rst`` (R33a to R33c and the trial
-R33w), ``r34_release.rst`` (R34 to R36), ``r40_release.rst`` (R40). R10 ran beside
+R33w), ``r34_release.rst`` (R34 to R36), ``r40_release.rst`` (R40), ``r41_release.rst`` (R41). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.
