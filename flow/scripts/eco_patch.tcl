@@ -26,16 +26,21 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 #     corner gets a delay cell behind its input buffer (see the shift step).
 # A new buffer's nets have no extraction within the pass, so the next pass
 # reads what it gave. Only the nets whose pins were added, moved or resized
-# lose their wires and are routed again; every other wire stays. Should the
-# detailed router stop on a pin without an access point (DRT-1231) on a net
-# that was not touched, that net's wire is taken up too and the route is
-# run again.
+# lose their wires and are routed again, globally in this session and in
+# detail in sessions of their own (eco_patch_route.tcl); every other wire
+# stays.
 #
 # Each pass runs the script three times: TCC_PATCH_STEP=extract writes the
 # extraction of the pass's input in a session of its own (see
 # eco_extract.tcl for why); TCC_PATCH_STEP=shift, with the slow corner
 # alone, chooses the shift-mode delay cells and writes them to a list;
-# TCC_PATCH_STEP=patch reads all three and writes the pass's database.
+# TCC_PATCH_STEP=patch reads all three, makes the edits and the global
+# route, and writes the edited database (5_6_patch_N_edit.odb) with the
+# list of nets taken up (5_6_patch_N_nets.txt). The route sessions then
+# write the pass's database. Should the detailed router stop on a pin
+# without an access point (DRT-1231), the pin's net joins the list and a
+# new session routes the edited database again, since a route after the
+# stop in the same session began from the stopped route's shapes (R40).
 # Pass 1 reads the ECO's database (5_5_eco.odb).
 set step $::env(TCC_PATCH_STEP)
 set pass $::env(TCC_PATCH_PASS)
@@ -53,6 +58,7 @@ source $::env(TCC_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(TCC_FLOW_DIR)/scripts/slew_split.tcl
 source $::env(TCC_FLOW_DIR)/scripts/eco_edit.tcl
 source $::env(TCC_FLOW_DIR)/scripts/eco_clock.tcl
+source $::env(TCC_FLOW_DIR)/scripts/route_nets.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set shift_list $::env(RESULTS_DIR)/5_6_patch_${pass}_shift.txt
@@ -313,24 +319,7 @@ proc resize_for_slew {driver aim input_aim} {
   list $original $best $best_slew
 }
 
-# ROUTING VIOLATIONS
-# The nets that the router's report names, and the number of violations
-# in it. R25's ECO route ended with two M3 spacing violations of one net
-# against a macro's obstruction, which 60 iterations had not cleared; the
-# pass takes up the wires of such nets so that they are routed anew.
-proc drc_nets {report} {
-  set nets {}
-  set count 0
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} { incr count }
-    foreach token [regexp -all -inline {net:\S+} $line] {
-      dict set nets [string range $token 4 end] 1
-    }
-  }
-  close $file
-  list $count [dict keys $nets]
-}
+# ROUTING VIOLATIONS BEFORE THE PASS
 set previous_drc $::env(REPORTS_DIR)/[expr {$pass == 1 ? "5_4_eco_drc.rpt" : "5_6_patch_[expr {$pass - 1}]_drc.rpt"}]
 if {![file exists $previous_drc]} {
   utl::error FLW 986 "PATCH: no routing report $previous_drc from the route before"
@@ -391,6 +380,10 @@ foreach obstruction [$block getObstructions] {
     [join [lmap value [list $x_min $y_min $x_max $y_max] { expr {double($value) / $dbu} }] " "]]
 }
 remove_fillers
+# The incremental global route follows the edits through the router's
+# callbacks on the database, so it must start before them, in this session.
+# Started in a new session on the edited database of a trial on ORFS's gcd,
+# it left a new net without guides and an edited net with its old ones.
 global_route -start_incremental
 
 # Clock balance: a delay buffer ahead of each early branch, at its buffer.
@@ -662,13 +655,6 @@ legalize_around $old_cells
 
 # ROUTING
 # The nets of every cell that is new, resized or moved lose their wires
-proc take_up {net} {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { return 0 }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  odb::dbWire_destroy $wire
-  return 1
-}
 set touched {}
 set moved 0
 foreach inst [$block getInsts] {
@@ -718,56 +704,6 @@ puts "PATCH: [llength $grown_obstructions] grown obstructions removed before the
 if {$unguided} {
   utl::error FLW 981 "PATCH: $unguided nets without guides"
 }
-set drc_report $::env(REPORTS_DIR)/5_6_patch_${pass}_drc.rpt
-set route_args [route_arguments $drc_report $::env(RESULTS_DIR)/maze_patch_${pass}.log]
-# A pin without an access point on a net that kept its wire: that net is
-# taken up too (the router's message is read from the log's copy that
-# utl::teeString keeps; the Tcl error carries only the message's number).
-# Nets left with violations are taken up and routed again. Up to
-# TCC_PATCH_ROUTE_TRIES routes in all.
-for {set try 1} {1} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    lassign [drc_nets $drc_report] left_count left
-    if {!$left_count} break
-    if {$try >= $::env(TCC_PATCH_ROUTE_TRIES) || ![llength $left]} {
-      puts "PATCH: pass $pass left $left_count routing violations, on nets [join $left {, }]"
-      break
-    }
-    puts "PATCH: route $try left $left_count violations on [join $left {, }], taken up"
-    foreach name $left { take_up [$block findNet $name] }
-    continue
-  }
-  if {$try >= $::env(TCC_PATCH_ROUTE_TRIES) || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-    utl::error FLW 982 "PATCH: detailed route failed: $message"
-  }
-  # the router names the pin as the database does, escapes and all; the
-  # last slash, unescaped, stands before the pin's own name
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 983 "PATCH: detailed route failed on $pin_name, which has no net: $message"
-  }
-  puts "PATCH: route $try stopped on $pin_name without an access point, its net [[$iterm getNet] getName] taken up"
-  take_up [$iterm getNet]
-}
-# Antennas as in the flow's detailed route: one repair and a new route
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-  lassign [drc_nets $drc_report] left_count left
-  if {$left_count} {
-    puts "PATCH: pass $pass left $left_count routing violations, on nets [join $left {, }]"
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_6_patch_${pass}_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 984 "PATCH: the design has unrouted nets after the patch"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
 
 # CHECKS
 # A cell may change its drive strength within its function and flavour and
@@ -780,7 +716,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match FILLER* $master] || [string match DECAP* $master]} continue
   if {![dict exists $sizes $name]} {
-    if {[regexp {^patch_(hold|split|clock|shift)_} $name] || [regexp {^ANTENNA} $master]} { incr added; continue }
+    if {[regexp {^patch_(hold|split|clock|shift)_} $name]} { incr added; continue }
     puts "PATCH: new instance $name ($master)"
     incr changed
     continue
@@ -805,6 +741,16 @@ if {$present != [dict size $sizes] - $fillers_before} {
 if {$changed} {
   utl::error FLW 985 "PATCH: $changed instances changed more than the patch allows"
 }
-check_placement -verbose
-puts "PATCH: pass $pass done, [llength $resized] drivers resized, $added cells added"
-write_db $::env(RESULTS_DIR)/$output_db
+
+# ROUTE SESSION INPUTS
+write_db $::env(RESULTS_DIR)/5_6_patch_${pass}_edit.odb
+set nets_file [open $::env(RESULTS_DIR)/5_6_patch_${pass}_nets.txt w]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { puts $nets_file $name }
+}
+close $nets_file
+set settings [open $::env(RESULTS_DIR)/5_6_patch_${pass}_route.tcl w]
+puts $settings "set route_try 1"
+close $settings
+puts "PATCH: pass $pass edited, [llength $resized] drivers resized, $added cells added"
