@@ -426,7 +426,9 @@ names for the mended RTL.
      - minor
      - Three crossings are confirmed at one edge and two are dropped, but
        only one of them is remembered. Two later links start the other
-       one again, and it is dropped and counted a second time.
+       one again, and it is dropped and counted a second time. The same
+       happens to a dropped tag started again after the next take, which
+       cleared the memory.
      - Every dropped tag is remembered for 32 edges from its own drop, and
        a take no longer clears that memory.
      - bench ``test=triple_confirm``, where ``SEQ_DROPPED`` read 6 for 4

@@ -697,7 +697,10 @@ RTL before those mends (commit 5f3272b).
   and 1 carry *T* + 20, links 2 and 3 carry *T* + 40 and links 4 and 5
   carry *T*, and links 6 and 7 deliver *T* two edges later. *T* + 20 is
   read, and ``SEQ_DROPPED`` rises by two, since the late starts of *T* meet
-  its drop memory. The run has two such crossings.
+  its drop memory. The run has two such crossings. Then links 0 and 1 start
+  a crossing that was dropped beside a take again, one edge after the next
+  crossing is taken, and those starts must be ignored too, since a take
+  leaves the drop memory as it is.
 * ``tag_word_loss``: ``READ_LATENCY`` 34 and every tag link 23 edges
   before its read. Even tag words carry a spike and odd ones none, with a
   spike window of 3 to 12 and ``SPIKE_FRACTION`` 0. Tag links lose word 0,

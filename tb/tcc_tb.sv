@@ -3601,16 +3601,20 @@ module tcc_tb;
   // word 0, links 2 and 3 carry T + 40, links 4 and 5 carry T, and links 6
   // and 7 deliver T two edges later. T + 20 is taken, and T + 40 and T are
   // both dropped and remembered, so the late pair's starts of T are ignored.
+  // Then, at the trigger's spacing, links 0 and 1 start crossing U + 20 where
+  // the others start U, and they start U again one edge after the next
+  // crossing is taken. That take leaves the memory of U as it is.
   task automatic test_triple_confirm();
     settings_t value;
-    int taken [2];
+    int taken [3];
+    int first_base;
     energy_skew = '{0, 0, 0, 0, 0, 0, 2, 2};
     tag_delay = '{27, 28, 29, 30, 31, 32, 33, 34};
     value = default_settings();
     bring_up(value, 60, 2, 0);
     traffic_spacing = 50;
     traffic_number = 20;
-    foreach (taken[i]) begin
+    for (int i = 0; i < 2; i++) begin
       int number;
       number = 22 + 3 * i;
       taken[i] = (number + 20) % 64;
@@ -3618,15 +3622,29 @@ module tcc_tb;
         faults.push_back('{number, lane, F_TAG0, 0, lane < 2 ? 20 : 40});
     end
     start_traffic(8, 20);
+    first_base = traffic_first_base;
     periodic_l1a(traffic_first_base + 150, traffic_first_base + 8 * 50, 97);
     finish_checks();
     if (counter_value[C_DROPPED] != 4)
       report($sformatf("bench: %0d crossings dropped, four expected", counter_value[C_DROPPED]));
+
+    // dropped tag started again after a take
+    traffic_spacing = 0;
+    traffic_number = 40;
+    taken[2] = 61;
+    faults.push_back('{41, 0, F_TAG0, 0, 20});
+    faults.push_back('{41, 1, F_TAG0, 0, 20});
+    faults.push_back('{42, 0, F_REPEAT, 5, 63});
+    faults.push_back('{42, 1, F_REPEAT, 5, 63});
+    start_traffic(5, 20);
+    finish_checks();
+    if (counter_value[C_DROPPED] != 5)
+      report($sformatf("bench: %0d crossings dropped, five expected", counter_value[C_DROPPED]));
     foreach (taken[i]) begin
       logic found;
       found = 0;
       foreach (crossings[x])
-        if (crossings[x].read_edge > traffic_first_base && crossings[x].tag == 6'(taken[i]))
+        if (crossings[x].read_edge > first_base && crossings[x].tag == 6'(taken[i]))
           found = 1;
       if (!found)
         report($sformatf("bench: crossing tag %0d was not read", taken[i]));
