@@ -72,3 +72,25 @@ through a hold delay cell of the tree step's hold repair (168 ps) to
 its launch. Next come the test-enable pins of about 20 small clock gates
 (-76 to -89 ps), and ``u_clocking/gate_align_enable_q`` reads -50.8 ps
 from the configuration reset's synchronizer.
+
+Route stage
+-----------
+
+The route stage's global route and repairs (05:08 to 06:04) ended without
+overflow, and its repair met setup in its own reading before the hold
+repair::
+
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+       final |     +0.4% |     110 |     852 |           435 |         0
+       final |       3 |      21 |        0 |      0 |     0 |    -0.0% |    0.262 |        0.0 |        0.0 |      0 | u_readout\/daq_data\[8\]$_SDFF_PP0_/SE
+   Stage summary:
+   worst slack max -17.9
+   tns max -36.8
+   worst slack min -137.9
+   tns min -6455.3
+   Design area 31858 um^2 63% utilization.
+
+R40 read -19.4 ps (TNS -165.1 ps) at the same point. The route balance
+put 27 delay buffers ahead of the taps, and the registers of the
+``core_clk`` taps read 347.3 to 401.3 ps on the global route's
+parasitics. The detailed route started at 06:05.
