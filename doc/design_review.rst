@@ -373,13 +373,11 @@ names for the mended RTL.
      - serious
      - The same faults on a tag link give wrong spike flags, vetoes and
        energies without the error mark.
-     - None. Three crossings of tag-lag spread fill 66 of a tag lane's 72
-       words, so the latest tag link is read a few edges after its word 0
-       and cannot wait for completion (specification, Test plan, known
-       misses).
+     - The mend of D9: a tag lane reads a crossing only once it is
+       complete.
      - bench ``test=incomplete_crossings`` (tag links),
        ``test=late_first_word``
-     - passes since the mend of D9
+     - passes
    * - D5
      - moderate
      - ``RUN`` is set again during a drain, one edge before or at the edge
@@ -396,7 +394,7 @@ names for the mended RTL.
        taken, and the other is neither taken nor counted in
        ``SEQ_DROPPED``.
      - Every other crossing confirmed at that edge is dropped and counted
-       once, and the lowest of them is remembered as dropped.
+       once, and remembered as dropped (D8).
      - bench ``test=double_confirm``
      - passes
    * - D6b

@@ -334,8 +334,29 @@ Closed:
     (`test=double_confirm`), and a tag link's late words were counted for
     half the crossings only (`test=late_tag_count`).
 
-  `scripts/bench.sh` passes its twelve runs (33.3 s in all), which now
-  chain several tests with `+next=`, and `NB=5` and `NB=6` pass.
+  Three more, mended at commit 2e90dd9, fail on the RTL of commit 5f3272b
+  with this commit's bench:
+  - a wrong or missing word 0 on one of the two earliest energy links
+    confirmed its crossing up to eight edges late, and the 22-edge rule
+    then dropped the next crossing on every link (`test=early_fault`, 794
+    errors before the mend). A crossing whose read would begin up to four
+    edges early is now read 22 edges after the previous one;
+  - of three crossings confirmed at one edge, only one dropped tag was
+    remembered, so later links confirmed and counted another one again,
+    as they did a dropped tag started after the next take
+    (`test=triple_confirm`, `SEQ_DROPPED` 6 for 4). Every dropped tag is
+    now remembered for 32 edges from its own drop;
+  - a tag lane read a crossing as present from its open, so a tag link
+    that lost word 0, lost a middle word or repeated one gave towers built
+    from the neighbouring word's spike flags without the error bit
+    (`test=tag_word_loss`, 7 errors; `test=late_first_word` and the
+    tag-link crossings of `test=incomplete_crossings`, the two listed
+    misses before). A tag lane now reads a crossing only once it is
+    complete, behind a queue of 28 words (`test=tag_capacity`, three
+    crossings of lag spread at the 23-edge margin, 370 errors before).
+
+  `scripts/bench.sh` passes its twelve runs, which chain several tests
+  with `+next=`; the listed misses and their `misses` mode are retired.
 - The interface note, the specification and the integration notes state
   the mended behaviour, and the points where they were false or silent:
   the packer queue's limit with five or six builders, the first read's
@@ -612,12 +633,6 @@ figures, R35's, and R32c's best):
 - R24's placement differs from R22's: R22 placed at 8 threads and R24 at
   14, and the count changes the placer's repair. `make signoff` uses 8
   threads unless `FLOW_CORES` says otherwise; the runs since R23 used 14.
-- Two bench runs fail and are listed misses (`tb/miss_runs.txt`, run by
-  `scripts/bench.sh misses` and the own checks). A tag lane reads a
-  crossing as present from its open, so a tag link that loses word 0, loses
-  a middle word or repeats one is marked only from the read after its count
-  goes wrong (`test=late_first_word` at a 4-edge read margin,
-  `test=incomplete_crossings,links=tag` at 23 edges).
 - Mutants: this commit's `make test` leaves four of the 30 drawn in
   `all` (12, 13, 16 and 31) and one of the 20 of `control` (110)
   uncaught. Mutants 13 and 16 only open the builders' clock gate more
@@ -667,7 +682,7 @@ OpenROAD, Verilator, Icarus Verilog and KLayout.
 | `make patch` | the flow through the patch stage after the ECO (`flow/scripts/eco_patch.tcl`, with its shift-mode step for the AXI inputs) |
 | `make feeds` | regenerates the bump feed points `flow/power/feeds.toml` from the floorplan |
 | `make model-map` | regenerates `tests/cases/map_interleaved.hex` from the reference model |
-| `scripts/bench.sh` | builds the testbench with Verilator and runs every run, one line each; `scripts/bench.sh misses` runs the listed misses of `tb/miss_runs.txt`, and `NB=5` or `NB=6` builds a copy of `tcc_top` with that builder count |
+| `scripts/bench.sh` | builds the testbench with Verilator and runs every run, one line each; `NB=5` or `NB=6` builds a copy of `tcc_top` with that builder count |
 
 `build/` may be a link to a scratch folder. Each flow stage is redone when
 the content of its inputs changes. `signoff run ... -D work=NAME` judges the
