@@ -98,6 +98,5 @@ parasitics. The detailed route started at 06:05.
 The detailed route (06:05 to 07:07, 62.0 min at 10 threads, peak 25.2 GB)
 ended with 0 violations and 1,041,726 um of wire after its twelfth
 iteration (57,281 violations after the first, 1,358 after the fourth;
-R40: 847,612 um on the
-smaller die). The antenna check found no net or pin violation. The ECO
+R40: 847,612 um on the smaller die). The antenna check found no net or pin violation. The ECO
 stage started at 07:07.

@@ -453,7 +453,7 @@ Closed:
   run fails at all three.
   - The edges at which a tag word is written, queued or dropped (interface
     note, section Tag-link buffering). An entry is free from the edge after
-    its read, one waiting word leaves the eight-word queue an edge, and a
+    its read, one waiting word leaves the queue an edge, and a
     newly taken crossing reaches the read pointer seven edges after its
     confirming word 0. This decides which words a tag link keeps once it
     runs more than three crossings ahead of its reads. The run puts tag
