@@ -84,8 +84,8 @@ rows R41's floorplan of this RTL.
 | starting utilization, aspect | 52%, 1.4:1 | 52.02% of the core less the keep-out (R41; R35: 51.94%), core 1.400:1 | floorplan log (R41) |
 | die (outline goal) | 43,500 um2 | 269.676 x 193.860 um = 52,279 um2 (R41), missed: the goal was derived from 52% of the RTL before the tag lanes' queue grew (R35: 42,553 um2) | floorplan log (R41) |
 | SLVT share | at most 28% | 9.6% of cells | `scripts/check_cells.tcl` |
-| coverage, lines and branches | 90% | 99.74%, 98.91% (this commit's `make test`) | sign-off |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 19 of 20 (95%) in this commit's draw; survivors 12, 13, 16, 31 and control 110 only keep a clock gate open or move a reset release inside the stated uncertainty | sign-off |
+| coverage, lines and branches | 90% | 99.74% (1,150 of 1,153), 98.90% (451 of 456) (this commit's `make test`) | sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 19 of 20 (95%) in this commit's draw; survivors 12, 13, 16 and control 108 only keep a clock gate open or move a reset release inside the stated uncertainty | sign-off |
 | DRC, LVS, routing | clean | 0 DRC and 0 router violations; LVS passes (metal traced to pins, macros as LEF) | sign-off |
 
 Size. We had estimated about 50,000 placed cells. Synthesis of the RTL
@@ -356,7 +356,9 @@ Closed:
     crossings of lag spread at the 23-edge margin, 370 errors before).
 
   `scripts/bench.sh` passes its twelve runs, which chain several tests
-  with `+next=`; the listed misses and their `misses` mode are retired.
+  with `+next=`, and `NB=5` and `NB=6` pass their three runs each (22
+  and 21 cycles a crossing); the listed misses and their `misses` mode
+  are retired.
 - The interface note, the specification and the integration notes state
   the mended behaviour, and the points where they were false or silent:
   the packer queue's limit with five or six builders, the first read's
@@ -633,28 +635,20 @@ figures, R35's, and R32c's best):
 - R24's placement differs from R22's: R22 placed at 8 threads and R24 at
   14, and the count changes the placer's repair. `make signoff` uses 8
   threads unless `FLOW_CORES` says otherwise; the runs since R23 used 14.
-- Mutants: this commit's `make test` leaves four of the 30 drawn in
-  `all` (12, 13, 16 and 31) and one of the 20 of `control` (110)
-  uncaught. Mutants 13 and 16 only open the builders' clock gate more
-  often than needed, and 110 holds the control region's gate enable at 1,
-  so its gate never closes; 12 moves the core reset's release by one
-  edge, inside the interface note's stated uncertainty. Mutant 31 holds
-  the classifier's `fill_open_q` high after a core reset. Every `last`
-  marker follows a `first` marker, so the ring writes are unchanged and
-  only the ring clock gate stays open; the one effect is that a core reset
-  reaches the ring region one edge sooner when the gate was closed, which
-  the interface note leaves open. No check at the ports can see any of
-  them. A bench check bound inside `tcc_clocking` caught 12, 13 and 16 on
-  hand-mutated copies but is refused by sign-off's `design` check,
-  because the bench may not reach inside the design. Mutant 20 is caught
-  by `test=tag_lanes`, mutant 107 of `control`, which survived R19b, by
-  the tag-FIFO rounds of `test=link_errors`, and mutant 17 (energy link
-  6's macro written on the inverted clock, so a read at the write edge
-  returns the new word) by `test=registers,next=false_overlap`, which puts
-  a corrupted word 0's false writes at the edges of the previous
-  crossing's reads (37 errors). Within the stated limits no ordinary read
-  comes that close: a word reaches an entry at least 148 edges after the
-  word it replaces, and the latest read allowed comes 147 edges after it.
+- Mutants: the `make test` of this RTL and bench (a clean clone with an
+  empty home, 4 threads) leaves three of the 30 drawn in `all` (12, 13
+  and 16) and one of the 20 of `control` (108) uncaught. Mutants 13 and
+  16 only open the builders' clock gate more often than needed, and 108
+  holds the control region's gate enable at 1, so its gate never closes;
+  12 moves the core reset's release by one edge, inside the interface
+  note's stated uncertainty. No check at the ports can see any of them. A
+  bench check bound inside `tcc_clocking` caught 12, 13 and 16 on
+  hand-mutated copies in an earlier draw but is refused by sign-off's
+  `design` check, because the bench may not reach inside the design. The
+  tool proved mutant 9 of `all` (one bit of the map's staging register
+  stuck at 1) and mutant 98 of `control` (a tag lane's gap close stuck at
+  0 in the logic of its gap error) equivalent, and set mutant 18 aside by
+  its rule (the map macro's enable stuck at 1).
 - The sequencer fence raised placed wirelength by 16%. The Liberty models
   leave out the 5% derates on their setup and hold arcs (inputs 14 to 29
   ps optimistic), keep one clock-to-output table per arc from the late
