@@ -100,3 +100,17 @@ ended with 0 violations and 1,041,726 um of wire after its twelfth
 iteration (57,281 violations after the first, 1,358 after the fourth;
 R40: 847,612 um on the smaller die). The antenna check found no net or pin violation. The ECO
 stage started at 07:07.
+
+ECO stage
+---------
+
+The ECO's first pass, in the flow's two-corner view on the routed
+extraction::
+
+   ECO: pass 1, routed, setup WNS -14.0 ps, TNS -306.1 ps, hold WNS -135.3 ps, TNS -6443.3 ps
+   ECO: pass 1, round 1, 61 paths under the margin, 167 cells swapped, 1 kept for hold, setup WNS 13.3 ps, TNS 0.0 ps, hold WNS 10.1 ps, TNS 0.0 ps
+   ECO: routed globally from the start, with no gcell over its capacity
+
+R40's first pass read -66.3 ps and -158.5 ps at the same point. The pass
+then took up the wires of 126,689 nets for its new detailed route.
+``runs/r41_route.png`` is the route stage's database before the ECO.

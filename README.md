@@ -16,8 +16,8 @@ counters, and from this commit on reads up to four edges late, a drop
 memory per tag and tag lanes that read a crossing only once it is
 complete, behind a 28-word queue. The floorplan sizes the outline from the
 synthesized cells at 52%. No layout of this RTL has signed off yet: R41
-(`runs/r41_release.rst`), `make signoff` from a clean checkout, has run
-through placement and the tree step is running at this commit (section
+(`runs/r41_release.rst`), `make signoff` from a clean checkout, routed it
+with 0 violations and is in its ECO stage at this commit (section
 Status). The targets table's layout rows are therefore R35's, a layout of
 the RTL before the mends (frozen at commit 2180877, the RTL of every
 commit up to ded49d2); its bench, coverage, mutant, utilization and die
@@ -53,7 +53,13 @@ classifier, pink ring, grey readout, olive sequencer, cyan map), other
 cells light grey, macros framed, PLL keep-out in red. A larger picture is
 `runs/r35_route.png`.
 
-![Routed layout of R40, the mended RTL](runs/r40_route_small.png)
+![Routed layout of R41, this RTL at 52%](runs/r41_route_small.png)
+
+R41's route stage database (`5_2_route.odb`, before the ECO), in the same
+colours: the tag lanes' 28-word queues (orange) fill most of the east
+half. A larger picture is `runs/r41_route.png`.
+
+![Routed layout of R40, the RTL before the last three mends](runs/r40_route_small.png)
 
 R40's route stage database (`5_2_route.odb`, commit 805e32d from a clean
 checkout, before the ECO), in the same colours; a larger picture is
@@ -134,8 +140,13 @@ gives 92,482 standard cells (14,480.6 um2), the outline at 52.02% gives a
 die of 269.676 x 193.860 um, placement reads -2.4 ps of setup with ideal
 clocks (R38b, the R40 RTL in the frozen core: -37.6 ps), and the tree
 step read -140.9 ps before its repair, which it skips beyond 100 ps, as
-R40 did at -104.1 ps. At this commit R41 is in its route stage; nothing
-after the tree step has been read.
+R40 did at -104.1 ps. The route stage's global route ended without
+overflow at -17.9 ps of setup (R40: -19.4 ps), and the detailed route with
+0 violations and 1,041,726 um of wire. The ECO stage's first pass read
+-14.0 ps of setup and -135.3 ps of hold on the routed extraction, and
++13.3 ps and +10.1 ps after its swaps and hold patch, before its new
+detailed route. At this commit R41 is in the ECO stage; its patch stage,
+sign-off and clock report have not run.
 
 R38 (`runs/r38_mended_rtl.rst`) took the mended RTL through placement at 8
 threads. Synthesis gives 9,788.7 um2 of standard cells, 296.7 um2 more
