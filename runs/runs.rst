@@ -561,13 +561,13 @@ names the commit of its inputs.
      - cells 9,788.7 after synthesis; 847,712 um of wire after the ECO
    * - R41
      - clean checkout of 678d050 (8 threads) to placement, 135e616 (10 threads) from the tree step
-     - route stage (running at the commit that records it)
+     - ECO stage (running at the commit that records it)
      - 92,482 synthesized
-     - -2.4 (placement, ideal clocks); -140.9 (tree step)
+     - -2.4 (placement, ideal clocks); -140.9 (tree step); -17.9 (route stage's global route); -14.0 on the routed extraction (ECO)
      - -0.01 (placement)
-     - -138.8 (tree step, before the route stage)
-     - not read
-     - not reached
+     - -137.9 (route stage); -135.3 before the ECO's hold patch
+     - none (route stage)
+     - 0 after the route stage (1,041,726 um of wire)
      - cells 14,480.6; 52.02%, die 269.676 x 193.860 um (52,279 um2)
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
