@@ -112,5 +112,13 @@ extraction::
    ECO: routed globally from the start, with no gcell over its capacity
 
 R40's first pass read -66.3 ps and -158.5 ps at the same point. The pass
-then took up the wires of 126,689 nets for its new detailed route.
+then took up the wires of 126,689 nets for its new detailed route, which
+ended with 0 violations and 1,044,839 um of wire (08:24)::
+
+   ECO: 174 cells to a faster threshold voltage, 16 cells added, fillers 123815 before and 123806 after
+   ECO: pass 1, after the ECO, setup WNS 0.2 ps, TNS 0.0 ps, hold WNS -139.3 ps, TNS -7682.8 ps
+
+As in R40 (-134.1 ps after its first pass), the new route moves hold far
+from what the pass patched for; the second pass and the patch stage's
+delay cells are there for it.
 ``runs/r41_route.png`` is the route stage's database before the ECO.
