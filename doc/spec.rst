@@ -767,6 +767,13 @@ and the testbench accepts either, but never a mix of old and new fields.
 
 Known misses and gaps:
 
+* The 28-word tag queue is sized for three crossings of tag-lag spread
+  with reads up to four edges late. When a wrong or missing word 0 on one
+  of the two earliest energy links also moves a crossing's read by up to
+  eight edges, the reference model loses one word on the earliest tag
+  link at a spread of 80 edges and keeps every word at 79
+  (``test=tag_capacity`` runs 79). The 80 and 81-edge cases have not been
+  run on the RTL.
 * ``core_rst_n`` is asserted asynchronously into the core, and only the
   configuration reset passes through a synchronizer on its fall. A core
   reset that falls close to an edge during a map write can leave the

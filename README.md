@@ -547,7 +547,10 @@ figures, R35's, and R32c's best):
   grown from 8 to 28 words so that a tag lane can wait for a crossing's
   completion, add 4,691.9 um2 of cells.
 - The weaknesses that the specification lists under Known misses and
-  gaps: `core_rst_n` reaches the map write asynchronously, and a tag link
+  gaps: with a wrong word 0 on one of the two earliest energy links and a
+  tag-lag spread of 80 or 81 edges, the reference model loses one word on
+  the earliest tag link (79 edges fit, and the RTL was run at 79 only);
+  `core_rst_n` reaches the map write asynchronously, and a tag link
   at lag zero loses the first words after a long silence, or after a
   silence of 62 to 64 crossings reads old words of the same tag unmarked
   (interface note, section Tag-link buffering).
