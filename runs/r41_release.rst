@@ -122,3 +122,34 @@ As in R40 (-134.1 ps after its first pass), the new route moves hold far
 from what the pass patched for; the second pass and the patch stage's
 delay cells are there for it.
 ``runs/r41_route.png`` is the route stage's database before the ECO.
+
+The ECO ended after its first pass (08:16), since setup was met. R40's ECO
+ran a second pass.
+
+Patch stage
+-----------
+
+The patch stage's first pass (from 08:16) read the ECO's database and
+patched it on a new extraction::
+
+   PATCH: pass 1, before the patch, setup WNS 10.3 ps, TNS 0.0 ps, hold WNS -10.3 ps, TNS -51.7 ps
+   PATCH: pass 1, latest core_clk sink 446.7 ps, 82 branches take a delay buffer
+   PATCH: pass 1, 0 routing violations before it, on 0 nets
+   PATCH: pass 1, after the hold patch (new nets unextracted), setup WNS 9.2 ps, TNS 0.0 ps, hold WNS 8.1 ps, TNS 0.0 ps
+   PATCH: pass 1, 25 drivers resized, 15 signal splits, 65 delay cells, 1 shift delay cells, 0 clock copies, 82 clock delay buffers
+
+Its detailed route now runs in OpenROAD sessions of its own. The first
+stopped on a pin without an access point, as R40's did, and the stage
+started a second session with that net taken up::
+
+   PATCH: pass 1, route 1 in a new session, 318 nets to route again
+   PATCH: route 1 stopped on g_tag\[3\].u_align\/g_fifo.fifo_slot\[13\]\[24\]$_DFFE_PP_/SE without an access point, its net net25347 added to the list
+   PATCH: pass 1, route again in a new session
+   PATCH: pass 1, route 2 in a new session, 319 nets to route again
+
+The second session's first iteration began at 0 violations, where each of
+R40's routes in one session began at the count of the one before, and
+read 819 at 30% and 1,429 at 60%. That route was still running when this
+record was written (08:57); whether it converges, the later passes, the
+finish, the views, the sign-off and the clock report are not known. The
+die, the floorplan and everything up to the ECO are final for this run.

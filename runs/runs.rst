@@ -561,11 +561,11 @@ names the commit of its inputs.
      - cells 9,788.7 after synthesis; 847,712 um of wire after the ECO
    * - R41
      - clean checkout of 678d050 (8 threads) to placement, 135e616 (10 threads) from the tree step
-     - ECO stage (running at the commit that records it)
+     - patch stage, first pass, second route session (running at the commit that records it)
      - 92,482 synthesized
-     - -2.4 (placement, ideal clocks); -140.9 (tree step); -17.9 (route stage's global route); -14.0 on the routed extraction (ECO)
+     - -2.4 (placement, ideal clocks); -140.9 (tree step); -17.9 (route stage's global route); -14.0 on the routed extraction, +0.2 after the ECO (flow's view)
      - -0.01 (placement)
-     - -137.9 (route stage); -135.3 before the ECO's hold patch
+     - -137.9 (route stage); -139.3 after the ECO; +8.1 after the patch stage's hold patch, before its route
      - none (route stage)
      - 0 after the route stage (1,041,726 um of wire)
      - cells 14,480.6; 52.02%, die 269.676 x 193.860 um (52,279 um2)

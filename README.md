@@ -17,8 +17,8 @@ memory per tag and tag lanes that read a crossing only once it is
 complete, behind a 28-word queue. The floorplan sizes the outline from the
 synthesized cells at 52%. No layout of this RTL has signed off yet: R41
 (`runs/r41_release.rst`), `make signoff` from a clean checkout, routed it
-with 0 violations and is in its ECO stage at this commit (section
-Status). The targets table's layout rows are therefore R35's, a layout of
+with 0 violations, ran the ECO and is in its patch stage at this commit
+(section Status). The targets table's layout rows are therefore R35's, a layout of
 the RTL before the mends (frozen at commit 2180877, the RTL of every
 commit up to ded49d2); its bench, coverage, mutant, utilization and die
 rows are this RTL's own.
@@ -144,9 +144,14 @@ R40 did at -104.1 ps. The route stage's global route ended without
 overflow at -17.9 ps of setup (R40: -19.4 ps), and the detailed route with
 0 violations and 1,041,726 um of wire. The ECO stage's first pass read
 -14.0 ps of setup and -135.3 ps of hold on the routed extraction, and
-+13.3 ps and +10.1 ps after its swaps and hold patch, before its new
-detailed route. At this commit R41 is in the ECO stage; its patch stage,
-sign-off and clock report have not run.
++13.3 ps and +10.1 ps after its swaps and hold patch; after its new
+detailed route (0 violations) it read +0.2 ps and -139.3 ps. The patch
+stage's first pass brought hold to +8.1 ps before its route (setup
++9.2 ps). Its first route session stopped on a pin without an access
+point, as R40's did, and the second session, with that net taken up,
+began from 0 violations and was still in its first iteration (1,429
+violations at 60%) when this commit was made. The finish, the sign-off
+and the clock report of R41 have not run.
 
 R38 (`runs/r38_mended_rtl.rst`) took the mended RTL through placement at 8
 threads. Synthesis gives 9,788.7 um2 of standard cells, 296.7 um2 more
