@@ -156,8 +156,8 @@ and the clock report of R41 have not run.
 R38 (`runs/r38_mended_rtl.rst`) took the mended RTL through placement at 8
 threads. Synthesis gives 9,788.7 um2 of standard cells, 296.7 um2 more
 than at the freeze, most of it in the sequencer's held starts and
-compares. Sized at 52% the die would grow past the outline goal (R38a), so
-the flow keeps the frozen core and the utilization reads 52.69% (R38b).
+compares. Sized at 52% the die would have grown past the outline goal of
+that time (R38a), so R38 to R40 kept the frozen core at 52.69% (R38b).
 R38b's setup at placement, with ideal clocks, is -37.6 ps on a builder's
 veto path, against -30.2 ps for the RTL before the mends placed the same
 way (R38o), whose layout closed to +10.9 ps (R35). R39, `make signoff`
