@@ -2,7 +2,7 @@
 module tcc_align #(
   parameter int WIDTH      = 40,                  // 40 energy link, 56 tag link
   parameter int DEPTH      = 128,                 // 128 energy buffer, 64 tag buffer
-  parameter int FIFO_DEPTH = 0                    // 28 on tag lanes, 0 on energy lanes
+  parameter int FIFO_DEPTH = 0                    // 32 on tag lanes, 0 on energy lanes
 ) (
   input  logic        clk,
   input  logic        reset,

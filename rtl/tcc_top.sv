@@ -321,7 +321,7 @@ module tcc_top #(
     tcc_align #(
       .WIDTH      (56),
       .DEPTH      (64),
-      .FIFO_DEPTH (28)
+      .FIFO_DEPTH (32)
     ) u_align (
       .clk            (align_clk),
       .reset          (core_reset),
