@@ -287,12 +287,14 @@ figure counts.
   dropped.
 * Link crossings are at least 26 cycles apart (the trigger rules give 26 or
   27). The read latency limits below assume that spacing.
-* A tag link holds at most 92 words that have arrived and not yet been
-  read (64 entries and 28 waiting). The tag links' lags may therefore
+* A tag link holds at most 96 words that have arrived and not yet been
+  read (64 entries and 32 waiting). The tag links' lags may therefore
   spread over at most three crossings (earliest to latest, at 26 or 27
   cycles a crossing), with the read latency set to the latest link's lag
-  plus 23 and reads up to four edges late. Which words a tag link keeps is
-  given in section Tag-link buffering.
+  plus 23 and a read up to eight edges late, as when a corrupted or
+  missing word 0 on one of the two earliest energy links moves
+  *e*\ :sub:`0`\ (*T*). Which words a tag link keeps is given in section
+  Tag-link buffering.
 * An energy buffer holds 128 words. The next word to use the entry of word
   *k* of a crossing comes 128 words later on the same link (word *k* + 18
   of the fifth crossing on, or a word of the sixth), at least
@@ -315,7 +317,7 @@ figure counts.
 Tag-link buffering
 ~~~~~~~~~~~~~~~~~~
 
-Each tag link writes its 64-entry buffer through a queue of 28 waiting
+Each tag link writes its 64-entry buffer through a queue of 32 waiting
 words, so that it can run up to three crossings ahead of its reads. We
 write *W* = 22\ *T* + *k* (mod 1408) for the linear address of word *k* of
 crossing *T*, and *R*\ (*x*) for the linear address that the block reads
@@ -338,7 +340,7 @@ or earlier. While *R* is undefined every entry is free. *W* is late when
    it is late. At most one waiting word leaves at an edge.
 #. The word that arrived at edge *x* - 2 is then written if no word was
    waiting before the edge and its entry is free. It is dropped if it is
-   late. Otherwise it joins the queue, unless 28 words are still
+   late. Otherwise it joins the queue, unless 32 words are still
    waiting, in which case it is dropped and counted.
 
 A word written at edge *x* is read from edge *x* + 1 on, and a strip whose
@@ -804,7 +806,7 @@ Where requests meet
      - from the next first read
    * - L1A, FIFO without room for a whole event
      - refused and counted
-   * - tag-link word, 28 words waiting and none leaving
+   * - tag-link word, 32 words waiting and none leaving
      - dropped and counted; the strip reads as missing
    * - tag-link word, waiting words of the same link
      - the oldest waiting word first, one an edge, and a new word is written

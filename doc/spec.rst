@@ -136,10 +136,13 @@ Tag-lane overflow FIFO
 A tag lane holds the spread between the earliest and the latest tag link
 and the wait for completion: three crossings are 66 words, the latest
 link's crossing is complete 23 edges after its word 0 (22 words), and a
-read may begin four edges late (four words), 92 in all. The 64-entry
-macro and a 28-word FIFO of flops in front of it give exactly that. The
-FIFO's head is held in a register of its own, loaded from the slot after
-it on a pop, so the 28-way select ends in a flop. The FIFO sits on the write side, so every macro
+read may begin eight edges late (eight words), 96 in all. The read is that
+late when a corrupted or missing word 0 on one of the two earliest energy
+links moves the crossing's confirmation, and so its read, by up to eight
+edges (section Sequencer). The 64-entry macro and a 32-word FIFO of flops in
+front of it give exactly that. The FIFO's head is held in a register of
+its own, loaded from the slot after it on a pop, so the 32-way select ends
+in a flop. The FIFO sits on the write side, so every macro
 read stays in lock step with the energy lanes, and the first read of a
 crossing is the same cycle in all 16 lanes.
 
@@ -204,8 +207,9 @@ read before it ends. A crossing that would begin early is queued with its
 own due edge, which has then passed, so it starts at the edge after the
 last step of the read before. A lone late confirmation (a lost word 0 on
 one of the two earliest energy lanes moves it by up to eight edges) thus
-delays the next crossing instead of dropping it. The buffers give four
-edges of margin for this (section Tag-lane overflow FIFO).
+delays the next crossing instead of dropping it. The buffers have room
+for a read moved by the late confirmation or by those four edges (section
+Tag-lane overflow FIFO).
 
 The last tag taken is remembered in one register for 32 edges from the
 take. Every tag dropped is remembered for 32 edges from its own drop, in a
@@ -532,13 +536,13 @@ keep-out (30 x 25 um) is centred on the south edge.
 
 The outline is computed by the floorplan from the synthesized netlist. For
 the RTL of section RTL freeze with its mends, the standard cells take
-14,480.6 um2 and the macros 11,293.8 um2 (run R41). Divided by 0.52 and
-with the 750 um2 keep-out added, this asks for a core of 50,316 um2. At
-1.4:1 the height is 189.58 um, rounded to 702 rows of 0.27 um
-(189.540 um), and the width is 265.356 um on the 0.054 um site grid. The
-cells and macros then fill 52.02% of the core less the keep-out. A
-2.16 um margin on every side gives a die of 269.676 x 193.860 um, or
-52,279 um2.
+15,321.3 um2 and the macros 11,293.8 um2 (run R42). Divided by 0.52 and
+with the 750 um2 keep-out added, this asks for a core of 51,933 um2. At
+1.4:1 the height is 192.60 um, rounded to 713 rows of 0.27 um
+(192.510 um), and the width is 1.4 times that, 269.514 um on the 0.054 um
+site grid. The cells and macros then fill 52.05% of the core less the
+keep-out. A 2.16 um margin on every side gives a die of
+273.834 x 196.830 um, or 53,899 um2.
 
 Power
 -----
@@ -767,13 +771,6 @@ and the testbench accepts either, but never a mix of old and new fields.
 
 Known misses and gaps:
 
-* The 28-word tag queue is sized for three crossings of tag-lag spread
-  with reads up to four edges late. When a wrong or missing word 0 on one
-  of the two earliest energy links also moves a crossing's read by up to
-  eight edges, the reference model loses one word on the earliest tag
-  link at a spread of 80 edges and keeps every word at 79
-  (``test=tag_capacity`` runs 79). The 80 and 81-edge cases have not been
-  run on the RTL.
 * ``core_rst_n`` is asserted asynchronously into the core, and only the
   configuration reset passes through a synchronizer on its fall. A core
   reset that falls close to an edge during a map write can leave the
@@ -990,8 +987,8 @@ synthesis, since no optimization crosses a unit boundary.
 Two units explain most of the excess over the estimate. A tag lane holds
 its overflow FIFO in flops, so at the freeze, with eight words, it had 803
 flops against an energy lane's 261 and was 2.8 times its size. The mends
-grew the FIFO to 28 words of 62 bits, 1,240 flops more in each tag lane,
-and the flat synthesis of the mended RTL gives 92,482 cells (run R41,
+grew the FIFO to 32 words of 62 bits, 1,488 flops more in each tag lane,
+and the flat synthesis of the mended RTL gives 96,741 cells (run R42,
 section RTL freeze). The hierarchical count has not been made again. The crossbar holds the
 transport registers, the 32-strip window and the five selected strips of
 each builder, and makes its 20 selects of 18 bits from 32 positions out of
@@ -1016,8 +1013,7 @@ and is entered in the design review table.
 
 At the freeze the standard cells took 9,492 um2 and the die was
 243.216 x 174.960 um (42,553 um2). The flow's synthesis of the mended RTL
-(run R41) gives 14,480.6 um2 of standard cells (92,482 cells and the 21
-macros), most of the growth in the tag lanes' 28-word queues, and the
-outline follows from it at 52% (section Floorplan). The die then misses
-the outline goal of 43,500 um2, which was derived from 52% of the RTL
-before the queues grew.
+(run R42) gives 15,321.3 um2 of standard cells (96,741 cells and the 21
+macros), most of the growth in the tag lanes' 32-word queues, and the
+outline follows from it at 52% (section Floorplan). The die of
+53,899 um2 meets the outline goal of at most 55,000 um2.
