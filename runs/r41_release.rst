@@ -149,7 +149,8 @@ started a second session with that net taken up::
 
 The second session's first iteration began at 0 violations, where each of
 R40's routes in one session began at the count of the one before, and
-read 819 at 30% and 1,429 at 60%. That route was still running when this
-record was written (08:57); whether it converges, the later passes, the
-finish, the views, the sign-off and the clock report are not known. The
-die, the floorplan and everything up to the ECO are final for this run.
+read 819 at 30% and 1,429 at 60%. The run ended there, with the machine
+that ran it, and its build folder was lost. Whether that route converges,
+the later passes, the finish, the views, the sign-off and the clock report
+are not known. R42 (``r42_release.rst``) lays out the same RTL with the
+tag lanes' queue grown to 32 words.

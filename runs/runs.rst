@@ -561,7 +561,7 @@ names the commit of its inputs.
      - cells 9,788.7 after synthesis; 847,712 um of wire after the ECO
    * - R41
      - clean checkout of 678d050 (8 threads) to placement, 135e616 (10 threads) from the tree step
-     - patch stage, first pass, second route session (running at the commit that records it)
+     - patch stage, first pass, second route session; ended with its machine, no result
      - 92,482 synthesized
      - -2.4 (placement, ideal clocks); -140.9 (tree step); -17.9 (route stage's global route); -14.0 on the routed extraction, +0.2 after the ECO (flow's view)
      - -0.01 (placement)
@@ -583,5 +583,5 @@ R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
 (R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30),
 ``r31_release.rst`` (R31, R31a and R31b), ``r32_release.rst`` (R32a to
 R32c and the trial R32t), ``r33_release.rst`` (R33a to R33c and the trial
-R33w), ``r34_release.rst`` (R34 to R36), ``r40_release.rst`` (R40), ``r41_release.rst`` (R41). R10 ran beside
+R33w), ``r34_release.rst`` (R34 to R36), ``r40_release.rst`` (R40), ``r41_release.rst`` (R41), ``r42_release.rst`` (R42). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

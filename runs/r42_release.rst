@@ -1,0 +1,60 @@
+R42: every mend at 52% from a clean checkout
+============================================
+
+R42 is ``make signoff FLOW_CORES=10 THREADS=10`` on a fresh clone of
+commit 9d45177 under ``/var/cache``, with an empty build folder and an
+empty home, started at 22:41. Its RTL carries every mend of the design
+review's section Defects found after the RTL freeze, D1 to D10, the tag
+lanes' 32-word queue (D10) included. Later commits change documents, the
+testbench, the reference model and pending rows only, none of them an
+input of a flow stage.
+
+Synthesis and outline
+---------------------
+
+::
+
+   96762 2.64E+04 cells
+   Outline: cells 15321.3 um2, macros 11293.8 um2, keep-out 750.0 um2
+   Outline: core 269.514 x 192.510 um, utilization 52.05% of the core less the keep-out, aspect 1.400
+
+That is 96,741 standard cells and the 21 macros, against 92,482 and
+14,480.6 um2 in R41, whose queue held 28 words. The die is
+273.834 x 196.830 um (53,899 um2), within the outline goal of at most
+55,000 um2.
+
+Placement
+---------
+
+Setup at SS with ideal clocks on ``3_place.odb`` (our own script through
+``make sta-script``, ``estimate_parasitics -placement``)::
+
+   worst slack max -0.6
+   tns max -1.0
+   u_sequencer/drop_left[50][2]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_R)  884.3  884.8   -0.6 (VIOLATED)
+   u_sequencer/drop_left[50][3]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_R)  884.3  884.8   -0.5 (VIOLATED)
+   u_sequencer/drop_left[39][3]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_R)  884.0  882.8    1.3 (MET)
+
+R41 read -2.4 ps (TNS -8.2 ps) at the same point, on the same endpoint
+group, the sequencer's drop memory. Placement ended at 22:57.
+
+Tree step
+---------
+
+The tree step (22:57 to 23:18) built the trunk and the regional gates'
+taps and balanced them::
+
+   Clock balance: core_clk target  371.7, registers  344.4 to  424.0
+   Clock balance: cfg_clk  target  371.7, registers  360.6 to  407.8
+   Clock balance: 76 delay buffers ahead of the taps
+   Clock balance: 201 delay buffers ahead of 2703 small gates, 38 gates moved up
+   Clock repair: setup repair skipped at -106.5 ps
+   Clock repair: setup WNS -107.8 ps, TNS -7183.3 ps, hold WNS -193.9 ps
+   Mode report: tcc_func, setup WNS -108.2 ps, TNS -11447.0 ps, hold WNS -154.2 ps, TNS -7880.7 ps
+
+R41 read a target of 356.9 ps and registers from 327.3 to 397.7 ps. The
+latest group is the gated one of the north-east alignment tap
+(``clock_gate_tap_align_3``, at 88% of the core's width and 70% of its
+height, 6,244 registers at 388.7 ps with no delay buffer), in the east
+half where the tag lanes lie. The setup repair is skipped beyond its reach of
+100 ps (R41: -140.9 ps) and left to the route stage.
