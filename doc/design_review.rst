@@ -439,10 +439,23 @@ names for the mended RTL.
        steps give towers built from the neighbouring word's spike flags
        without the error bit.
      - A tag lane reads a crossing only once it is complete, like an
-       energy lane. Its queue grows from 8 to 28 words, so that three
-       crossings of tag-lag spread still fit at the 23-edge margin with
-       reads four edges late.
+       energy lane. Its queue grows from 8 words, so that three
+       crossings of tag-lag spread still fit at the 23-edge margin (D10
+       gives its size).
      - bench ``test=tag_word_loss`` (7 errors before the mend) and
        ``test=tag_capacity`` (lags over 79 edges, up to 28 words waiting;
        370 errors before the mend)
+     - passes
+   * - D10
+     - serious
+     - Tag lags spread over 80 or 81 edges, and one of the two earliest
+       energy links gives crossing *T* a wrong or missing word 0. *T* is
+       read up to eight edges late, and words of later crossings find the
+       earliest tag link's 64 entries and 28 queue places full. They are
+       dropped and counted, and their towers carry the strip error bit.
+     - The tag lanes' queue grows to 32 words, so that a lane holds 96
+       words, the three crossings of spread, the 23-edge wait and a read
+       eight edges late.
+     - bench ``test=tag_capacity_fault`` (13 errors with a 28-word queue,
+       11 words dropped on the earliest tag links)
      - passes
