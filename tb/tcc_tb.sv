@@ -811,7 +811,7 @@ module tcc_tb;
   // MODEL: FRAMING
   localparam int LATE_IDLE_LIMIT = 32;
   localparam int READ_MARGIN = 23;      // word 0 of any link to its first read
-  localparam int TAG_QUEUE_DEPTH = 28;  // waiting words in front of a tag buffer
+  localparam int TAG_QUEUE_DEPTH = 32;  // waiting words in front of a tag buffer
   function automatic void count_lane_error(input int lane, input int at);
     if (debug_level > 1)
       $display("DEBUG lane %0d error at %0d%s", lane, at, lanes_stopping ? " (open)" : "");
@@ -3690,7 +3690,7 @@ module tcc_tb;
   // confirmed eight edges late by links 2 to 7 and the next one is read three
   // or four edges late. The earliest tag links then wait longest for their
   // entries. No tag word may be dropped or counted, and a link must hold more
-  // than eight words waiting at once, which the former queue could not.
+  // than eight words waiting at once, which an eight-word queue could not.
   task automatic test_tag_capacity();
     settings_t value;
     int peak;
