@@ -74,7 +74,7 @@
       "+test=link_errors +next=tag_lanes",
       "+test=core_reset +next=early_fault",
       "+test=cfg_reset +next=map_reset",
-      "+test=daq_reset +next=triple_confirm,tag_capacity",
+      "+test=daq_reset +next=triple_confirm,tag_capacity,tag_capacity_fault",
       "+test=core_reset_daq +next=tag_word_loss",
       "+test=all_resets +seed=3 +verilator+rand+reset+2",
       "+test=l1a_rate +next=margins",

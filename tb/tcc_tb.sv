@@ -266,6 +266,7 @@ module tcc_tb;
     int last_seen;
     int last_expected;
     logic [31:0] prim_hash;
+    logic [15:0] error_lanes;   // lanes with a strip read as an error
     logic done;
   } crossing_t;
   crossing_t crossings [int];
@@ -1262,6 +1263,10 @@ module tcc_tb;
       current[j].crystals = tag_part.crystals;
       current[j].tag_error = tag_part.tag_error;
       current[j].unknown = energy_part.unknown | tag_part.unknown;
+      if (energy_part.energy_error)
+        x.error_lanes[j % 8] = 1;
+      if (tag_part.tag_error)
+        x.error_lanes[8 + j % 8] = 1;
     end
     if (step == 0)
       for (int j = 0; j < 16; j++) begin
@@ -3719,6 +3724,122 @@ module tcc_tb;
       report($sformatf("%0d crossings read, 22 sent", crossing_count));
   endtask
 
+  // FAULTY WORD 0 AT THE WIDEST TAG SPREAD
+  // The tag links spread over 80 and then 81 edges from a lag of 26, and the
+  // latest one arrives READ_MARGIN edges before its read. In each segment
+  // energy links a and b lead the other six by 5 to 8 edges, and every sixth
+  // crossing T loses word 0 on one of them or carries T + 20 there. T is then
+  // confirmed by the later links and read up to eight edges late, and T + 1
+  // up to four. The earliest tag link must hold more than 28 words waiting,
+  // with no tag word dropped or counted and every crossing read.
+  task automatic spread_fault_segment(input int segment, input int lag, input int order, input int a, input int b,
+                                      input int faulty, input int kind);
+    int first;
+    early_links(lag, order, a, b);
+    first = traffic_number;
+    for (int i = 0; i < 3; i++)
+      faults.push_back('{first + 5 + segment + 6 * i, faulty, kind, 0, 20});
+    start_traffic(23 + segment, 20);
+    wait_traffic_done();
+  endtask
+
+  // Only the faulty energy link may read as missing, at T itself and, for a
+  // wrong tag, at the older crossings whose slot or entries the false
+  // crossing takes over before they are read.
+  function automatic void check_fault_flags(input int first_index, input int first_number);
+    for (int index = first_index; index < crossing_total; index++) begin
+      int number;
+      logic [15:0] allowed;
+      logic [15:0] needed;
+      number = first_number + index - first_index;
+      allowed = '0;
+      needed = '0;
+      foreach (faults[i]) begin
+        if (faults[i].crossing == number) begin
+          allowed[faults[i].lane] = 1;
+          needed[faults[i].lane] = 1;
+        end
+        if (faults[i].kind == F_TAG0 && faults[i].crossing - number >= 1 && faults[i].crossing - number <= 4)
+          allowed[faults[i].lane] = 1;
+      end
+      if (crossings[index].tag != 6'(number))
+        report($sformatf("crossing %0d read as tag %0d, tag %0d expected", index, crossings[index].tag, 6'(number)));
+      else if ((crossings[index].error_lanes & ~allowed) != 0 || (needed & ~crossings[index].error_lanes) != 0)
+        report($sformatf("bench: crossing tag %0d reads lanes %b as missing, faulty lanes %b", crossings[index].tag,
+                         crossings[index].error_lanes, allowed));
+    end
+  endfunction
+
+  task automatic test_tag_capacity_fault();
+    settings_t value;
+    int first_index;
+    int first_number;
+    int sent;
+    int peak;
+    value = default_settings();
+    late_reads = 0;
+    sent = 0;
+    peak = 0;
+    foreach (tag_queue_peak[i])
+      tag_queue_peak[i] = 0;
+
+    // spread of 80 edges, tag link 0 earliest, every case at a lag of 8
+    energy_skew = '{0, 0, 8, 8, 8, 8, 8, 8};
+    tag_delay = '{26, 40, 53, 66, 106, 79, 92, 33};
+    bring_up(value, latency_for_links(), 2, 0);
+    traffic_number = 0;
+    first_index = crossing_total;
+    first_number = traffic_number;
+    spread_fault_segment(0, 8, 0, 0, 1, 0, F_TAG0);
+    spread_fault_segment(1, 8, 1, 2, 3, 3, F_LOST);
+    spread_fault_segment(2, 8, 1, 4, 5, 4, F_LOST);
+    spread_fault_segment(3, 8, 0, 6, 7, 7, F_TAG0);
+    finish_checks();
+    check_fault_flags(first_index, first_number);
+    sent += traffic_number - first_number;
+    foreach (tag_queue_peak[i])
+      if (tag_queue_peak[i] > peak)
+        peak = tag_queue_peak[i];
+    note($sformatf("spread 80: most tag words waiting on one link: %0d of %0d", peak, TAG_QUEUE_DEPTH));
+
+    // spread of 81 edges, tag link 5 earliest, lags of 5 to 8
+    axi_write(A_CTRL, 32'd0);
+    core_wait(40);
+    faults.delete();
+    tag_delay = '{60, 107, 47, 87, 74, 26, 100, 34};
+    axi_write(A_READ_LATENCY, 32'(latency_for_links()));
+    axi_write(A_CTRL, 32'd1);
+    core_wait(30);
+    traffic_number = 40;
+    first_index = crossing_total;
+    first_number = traffic_number;
+    spread_fault_segment(0, 5, 0, 1, 6, 1, F_TAG0);
+    spread_fault_segment(1, 6, 1, 3, 4, 4, F_LOST);
+    spread_fault_segment(2, 7, 1, 5, 0, 5, F_LOST);
+    spread_fault_segment(3, 8, 0, 7, 2, 2, F_TAG0);
+    finish_checks();
+    check_fault_flags(first_index, first_number);
+    sent += traffic_number - first_number;
+    foreach (tag_queue_peak[i])
+      if (tag_queue_peak[i] > peak)
+        peak = tag_queue_peak[i];
+    note($sformatf("spread 81: most tag words waiting on one link: %0d of %0d", peak, TAG_QUEUE_DEPTH));
+
+    // results
+    note($sformatf("%0d of %0d crossings read late", late_reads, sent));
+    if (crossing_count != sent)
+      report($sformatf("%0d crossings read, %0d sent", crossing_count, sent));
+    if (counter_value[C_DROPPED] != 0)
+      report($sformatf("bench: %0d crossings dropped, none expected", counter_value[C_DROPPED]));
+    for (int lane = 8; lane < 16; lane++)
+      if (counter_value[C_LANE + lane] != 0)
+        report($sformatf("bench: %0d tag words of lane %0d dropped", counter_value[C_LANE + lane], lane));
+    if (peak <= 28)
+      report("bench: no tag link held more than 28 waiting words");
+    if (late_reads == 0)
+      report("bench: no crossing was read late");
+  endtask
+
   // RESETS IN EACH CYCLE OF A TRANSFER
   // Every reset below is held for its minimum length of 16 cycles of its own clock.
   task automatic reset_all_minimum();
@@ -3972,6 +4093,7 @@ module tcc_tb;
       "triple_confirm": test_triple_confirm();
       "tag_word_loss": test_tag_word_loss();
       "tag_capacity": test_tag_capacity();
+      "tag_capacity_fault": test_tag_capacity_fault();
       default: report($sformatf("unknown test %s", name));
     endcase
   endtask
