@@ -636,11 +636,11 @@ RTL, so no run is listed as a miss.
        a configuration reset at each of seven edges around the commit, or by
        a core reset with a configuration reset inside it, each entry read
        back old or new
-   * - ``test=daq_reset,next=triple_confirm,tag_capacity``
+   * - ``test=daq_reset,next=triple_confirm,tag_capacity,tag_capacity_fault``
      - DAQ reset in mid-event with an L1A at the release; then a DAQ reset
        from each of 14 ``daq_clk`` cycles after an L1A, and from each of 16
        ``daq_clk`` cycles into the handshake of a core reset; then
-       triple_confirm and tag_capacity (below)
+       triple_confirm, tag_capacity and tag_capacity_fault (below)
    * - ``test=core_reset_daq,next=tag_word_loss``
      - core reset in mid-event (abort word), empty events from a fresh ring;
        then a core reset from each of 40 edges after an L1A, and from each
@@ -683,7 +683,9 @@ RTL, so no run is listed as a miss.
 
 Four chained tests drive the late reads, the drop memory and the tag lanes
 that read a crossing only once it is complete. Each of them fails on the
-RTL before those mends (commit 5f3272b).
+RTL before those mends (commit 5f3272b). A fifth, tag_capacity_fault,
+fails on the RTL before the tag queue grew from 28 to 32 words (commit
+5bb577d).
 
 * ``early_fault``: ``READ_LATENCY`` 60, tag links 23 edges before their
   read. Two energy links deliver word 0 at edge *e*, or one of them at
@@ -712,9 +714,25 @@ RTL before those mends (commit 5f3272b).
 * ``tag_capacity``: tag lags spread over 79 edges (crossings of 26, 26 and
   27), the latest link 23 edges before its read, and energy link 0's word 0
   corrupted on every other crossing, so that the next crossing is read
-  three or four edges late. No tag word is dropped or counted. The model's
-  queue holds up to 28 words on the earliest links, which an 8-word queue
-  could not.
+  three or four edges late. No tag word is dropped or counted. The
+  earliest links hold up to 28 words waiting, which an 8-word queue could
+  not.
+* ``tag_capacity_fault``: tag lags spread over 80 edges and then 81, from a
+  lag of 26, with ``READ_LATENCY`` 129 and then 130, so that the latest link
+  arrives 23 edges before its read. Two energy links *a* and *b* deliver
+  word 0 at edge *e*, or *b* at *e* + 1, and the other six at *e* + 8 in the
+  80-edge spread and at *e* + 5 to *e* + 8 in the 81-edge one. After five
+  clean crossings, *a* or *b* carries tag *T* + 20 in word 0 of crossing
+  *T*, or sends nothing for *T*, and five clean crossings follow. Each
+  spread has four segments, one for each fault kind on each of the two
+  links, with three such crossings each. *T* is read up to eight edges late
+  and *T* + 1 up to four. No tag word is dropped or counted, ``SEQ_DROPPED``
+  stays at zero and all 196 crossings are read. Only the faulty link reads
+  as missing, at *T* and, for the wrong tag, at *T* - 4 and *T* - 3, whose
+  slot and entries the false crossing takes before they are read. The
+  earliest link holds up to 30 words waiting. With 28-word queues the run
+  loses five words on tag link 0 at 80 edges and six on tag link 5 at 81,
+  each counted in ``LANE_ERRORS`` and flagged as a strip error.
 
 The resets are covered as follows. The minimum length is 16 cycles of the
 reset's own clock, and every reset that the table names is held for exactly
