@@ -310,8 +310,9 @@ figure counts.
   read up to edge *x* was not yet known complete, unless a word after one
   or two idle cycles made it bad.
 * A link whose word 0 carries a corrupted tag opens a false crossing. It
-  loses the true crossing, and, when the false tag's slot holds a crossing
-  not yet read, that crossing too (see the specification, section
+  loses the true crossing, the crossing not yet read in the false tag's
+  slot, if any, and the crossings not yet read whose entries the false
+  crossing's words overwrite, up to two (see the specification, section
   Framing).
 
 Tag-link buffering

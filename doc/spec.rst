@@ -125,10 +125,14 @@ that a silence of any multiple of 64 crossings loses nothing.
 
 A crossing opens out of sequence only after a gap of three cycles; inside a
 crossing a tag other than the current one or the next is an error word.
-A corrupted tag on a word 0 still opens a false crossing, and its slot
-(tag mod 8) may hold an older crossing not yet read, which is then lost on
-that link too. We accept this, since one flipped bit then costs one link at
-most two crossings, both flagged.
+A corrupted tag on a word 0 still opens a false crossing. Its slot (tag
+mod 8) may hold an older crossing not yet read, and its words go to the
+false tag's entries, which may hold words of up to two older crossings not
+yet read. Those crossings are then lost on that link too and read as
+missing. We accept this, since one flipped bit then costs one link its
+own crossing and at most three older ones, all flagged. At a read latency
+of five crossings, ``test=tag_capacity_fault`` loses *T* - 4 (slot and
+entries) and *T* - 3 (entries) to a word 0 of *T* that carries *T* + 20.
 
 Tag-lane overflow FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
