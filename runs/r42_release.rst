@@ -58,3 +58,23 @@ latest group is the gated one of the north-east alignment tap
 height, 6,244 registers at 388.7 ps with no delay buffer), in the east
 half where the tag lanes lie. The setup repair is skipped beyond its reach of
 100 ps (R41: -140.9 ps) and left to the route stage.
+
+Route stage
+-----------
+
+The route stage's global route and repairs (23:18 to 00:48) ended without
+overflow (0 / 0 / 0 in the final congestion report)::
+
+   Slew split, at the end of the stage: 19 clock sinks over 50 ps (worst 151.1), 88 tree pins over 120 ps (worst 206.4), 157 signal loads over 208 ps (worst 578.6)
+   Stage summary:
+   worst slack max -5.9
+   tns max -35.1
+   worst slack min -170.6
+   tns min -6543.1
+   Design area 33228 um^2 64% utilization.
+
+R41 read -17.9 ps of setup and -137.9 ps of hold at the same point. The
+route balance read the taps' registers on the global route's parasitics
+from 375.3 to 416.9 ps on ``core_clk``; ``cfg_clk``'s gated group (12
+registers behind ``clock_gate_tap_cfg_0``) read 438.9 ps, the latest sink
+of either clock at this point. The detailed route started at 00:48.
