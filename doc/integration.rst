@@ -1,15 +1,18 @@
 Osakaite-TCC integration
 ========================
 
-``tcc_top`` is hardened as one flat block of 243.216 x 174.960 um that
+``tcc_top`` is hardened as one flat block of 273.834 x 196.830 um that
 contains 21 SRAM macros. Eight energy links enter on the west edge and
 eight tag links on the east edge, primitives and DAQ events leave on the
 north edge, and the clocks, resets, AXI4-Lite, Level-1 accept and scan
 ports sit on the south edge. Signals stay on M1 to M7, and the supply pins
 are the M9 straps.
 
-This note gives what the level that places the block needs. Layout, timing
-and power figures come from run R17, the run of release 1.0 (``make
+This note gives what the level that places the block needs. The outline,
+keep-out, pins and bump array are those of run R42 (``make signoff`` on a
+clean checkout of the mended RTL, run record ``runs/r42_release.rst``),
+whose outline follows from the synthesized cells at 52%. The other layout,
+timing and power figures come from run R17, the run of release 1.0 (``make
 signoff`` on a clean checkout of commit 86c972a, run record
 ``runs/r17_release.rst``). Release 1.0 is not signed off, and its sign-off
 verdict is SIGNOFF FAIL. A figure that R17 did not measure again names
@@ -50,27 +53,27 @@ Coordinates are in um from the lower left corner of the die.
      - size
    * - die
      - (0, 0)
-     - (243.216, 174.960)
-     - 42,553 um2
-   * - core (632 rows of 0.27 um, 0.054 um sites)
+     - (273.834, 196.830)
+     - 53,899 um2
+   * - core (713 rows of 0.27 um, 0.054 um sites)
      - (2.160, 2.160)
-     - (241.056, 172.800)
-     - 238.896 x 170.640 um
+     - (271.674, 194.670)
+     - 269.514 x 192.510 um
    * - PLL keep-out
-     - (106.596, 2.160)
-     - (136.596, 27.160)
+     - (121.932, 2.160)
+     - (151.932, 27.160)
      - 30 x 25 um
 
 The keep-out is centred on the south edge to within the site grid (its
-centre lies at x = 121.596 against the die's 121.608) and starts at the
+centre lies at x = 136.932 against the die's 136.917) and starts at the
 core edge, 2.16 um above the die edge.
 
 No cell of the block stands in the keep-out, and M1 to M4 are blocked
 over it, from the die edge to its north side, so that the PLL can take
 those layers. The
-block's routes and its grid cross it from M5 up, and two pads of the bump
-array (section Power), at x = 101.61 and 141.61 on the southern row, lie
-partly over it on M9. The LEF abstract leaves the keep-out open on every
+block's routes and its grid cross it from M5 up, and one pad of the bump
+array (section Power), at x = 136.92 on the southern row, lies over it on
+M9. The LEF abstract leaves the keep-out open on every
 layer up to M4 and on the cuts up to V4, and obstructs it from M5 up. The
 PLL must therefore keep to M4 and below, and its own supply and shielding
 are the level above's. In R15 the keep-out was a placement blockage only,
@@ -85,8 +88,9 @@ Pins
 Every signal pin sits on the die edge: 0.096 x 0.024 um on M4 on the west
 and east edges, 0.024 x 0.096 um on M5 on the north and south edges. The
 table gives each group's span along its edge, x for the north and south
-edges and y for the west and east edges, read from the R17 database (every
-pin is where it was in R15).
+edges and y for the west and east edges, read from R42's floorplan
+database. The north edge leaves four gaps of about 18 um in its rows of
+pins, inside ``prim_data``, ``prim_tower`` and ``daq_data``.
 
 .. list-table::
    :header-rows: 1
@@ -99,67 +103,67 @@ pin is where it was in R15).
    * - west
      - M4
      - ``energy_valid[7:0]``, ``energy_data[319:0]``
-     - 4.428 to 170.556
-     - 0.48 to 0.53
+     - 4.428 to 192.396
+     - 0.53 to 0.58
    * - east
      - M4
      - ``tag_valid[7:0]``, ``tag_data[447:0]``
-     - 4.332 to 170.604
-     - 0.34 to 0.38
+     - 4.380 to 192.444
+     - 0.38 to 0.43
    * - north
      - M5
      - ``prim_valid[3:0]``
-     - 4.716 to 7.980
-     - 1.06 to 1.10
+     - 4.812 to 8.652
+     - 1.25 to 1.30
    * - north
      - M5
      - ``prim_data[47:0]``
-     - 9.084 to 60.348
+     - 9.948 to 87.324
      -
    * - north
      - M5
      - ``prim_tower[27:0]``
-     - 61.452 to 124.332
+     - 88.620 to 140.124
      -
    * - north
      - M5
      - ``prim_crossing[5:0]``
-     - 125.436 to 147.612
+     - 141.420 to 147.900
      -
    * - north
      - M5
      - ``daq_clk``, ``daq_rst_n``, ``daq_valid``, ``daq_last``
-     - 148.716 to 151.980
+     - 149.148 to 153.036
      -
    * - north
      - M5
      - ``daq_data[63:0]``
-     - 153.036 to 238.524
+     - 154.332 to 269.052
      -
    * - south
      - M5
      - ``core_clk``
-     - 137.580
-     - 0.67 to 0.72
+     - 152.940
+     - 0.77 to 0.82
    * - south
      - M5
      - ``scan_clk``, ``scan_mode``, ``scan_en``
-     - 138.924 to 140.316
+     - 154.332 to 155.916
      -
    * - south
      - M5
      - ``core_rst_n``, ``cfg_rst_n``, ``cfg_clk_out``, ``l1a``
-     - 141.036 to 143.100
+     - 156.732 to 159.132
      -
    * - south
      - M5
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 143.772 to 165.276
+     - 159.900 to 184.668
      -
    * - south
      - M5
      - ``s_axi_*`` (AR, AW, B, R and W channels, west to east)
-     - 165.948 to 238.716
+     - 185.484 to 269.292
      -
    * - top
      - M9
@@ -167,7 +171,7 @@ pin is where it was in R15).
      - straps over the whole core (section Power)
      -
 
-``core_clk`` stands 0.98 um east of the keep-out. The south edge carries
+``core_clk`` stands 1.01 um east of the keep-out. The south edge carries
 no pins west of the keep-out.
 
 Each link has a band of its own on its edge, link 0 at the north end:
@@ -179,29 +183,29 @@ Each link has a band of its own on its edge, link 0 at the north end:
      - energy pins, west (y, um)
      - tag pins, east (y, um)
    * - 0
-     - 150.204 to 170.556
-     - 150.156 to 170.604
+     - 169.404 to 192.396
+     - 169.308 to 192.444
    * - 1
-     - 129.372 to 149.724
-     - 129.324 to 149.772
+     - 145.836 to 168.828
+     - 145.740 to 168.924
    * - 2
-     - 108.588 to 128.892
-     - 108.492 to 128.940
+     - 122.268 to 145.260
+     - 122.172 to 145.356
    * - 3
-     - 87.756 to 108.060
-     - 87.660 to 108.108
+     - 98.700 to 121.692
+     - 98.604 to 121.788
    * - 4
-     - 66.924 to 87.228
-     - 66.828 to 87.276
+     - 75.132 to 98.124
+     - 75.036 to 98.220
    * - 5
-     - 46.092 to 66.396
-     - 45.996 to 66.444
+     - 51.564 to 74.556
+     - 51.516 to 74.652
    * - 6
-     - 25.260 to 45.564
-     - 25.164 to 45.660
+     - 27.996 to 50.988
+     - 27.948 to 51.084
    * - 7
-     - 4.428 to 24.732
-     - 4.332 to 24.828
+     - 4.428 to 27.420
+     - 4.380 to 27.516
 
 Port timing
 -----------
@@ -501,11 +505,12 @@ Power
 The grid has followpin rails on M1 and M2, a mesh on M5 (0.12 um every
 2.7 um) and M6 (0.288 um every 5.4 um), M7 straps of 0.288 um every 5.4 um,
 and straps of 1.6 um every 5.4 um per net on M8 and M9, which carry no
-signals. The block pins are the M9 straps: 44 of ``VDD`` and 45 of
-``VSS``, alternating every 2.7 um and running the height of the core.
+signals. The block pins are the M9 straps: 50 of ``VDD`` and 50 of
+``VSS``, alternating every 2.7 um and running the height of the core
+(R42).
 
-The block is fed from a 6 by 4 array of micro-bumps at 40 um with 20 um
-pads, centred on the die, 12 bumps a rail. Each pad lands on the three or
+The block is fed from a 7 by 5 array of micro-bumps at 40 um with 20 um
+pads, centred on the die, 18 bumps of ``VDD`` and 17 of ``VSS``. Each pad lands on the three or
 four M9 straps of its net below it. The landing points are generated from
 the floorplan (``make feeds``) into ``flow/power/feeds.toml``, which the
 flow and sign-off read.
@@ -514,40 +519,53 @@ flow and sign-off read.
    :header-rows: 1
 
    * - y
-     - x = 21.61
-     - 61.61
-     - 101.61
-     - 141.61
-     - 181.61
-     - 221.61
-   * - 147.48
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 107.48
+     - x = 16.92
+     - 56.92
+     - 96.92
+     - 136.92
+     - 176.92
+     - 216.92
+     - 256.92
+   * - 178.42
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
-   * - 67.48
+     - VDD
+   * - 138.42
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
-   * - 27.48
+     - VSS
+   * - 98.42
      - VDD
      - VSS
      - VDD
      - VSS
      - VDD
      - VSS
+     - VDD
+   * - 58.42
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 18.42
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
 
 The specification allows 2% static drop a rail (14 mV at 0.7 V). From the
 feed points down, the block takes 11.1 mV (1.58%) on ``VDD`` and 9.1 mV

@@ -556,9 +556,10 @@ block pins. Signals stay on M1 to M7. The static IR-drop target is 2% a
 rail, with 1.2 mW for each 64-bit-wide macro and 3 mW for each wider one
 (34.2 mW of macros), fed at stated feed points.
 
-We feed the block from a 40 um micro-bump array with 20 um pads, 6 by 4
-over the block and centred on it, VDD and VSS alternating in both
-directions (12 bumps a rail, about 9.6 mA each). Each pad lands on the
+We feed the block from a 40 um micro-bump array with 20 um pads, as many
+as fit on the die and centred on it, VDD and VSS alternating in both
+directions. On the die of section Floorplan that is 7 by 5, 18 bumps of
+VDD and 17 of VSS, about 6.5 mA each at the estimate below. Each pad lands on the
 three or four M9 straps of its net under it. The landing points are
 generated from the floorplan (``make feeds``) into ``flow/power/feeds.toml``,
 which the flow's final report and the sign-off both read as their sources.
