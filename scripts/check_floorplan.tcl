@@ -192,6 +192,38 @@ set aspect [expr {$core_width / $core_height}]
 report [expr {abs($aspect - $target_aspect) <= 0.01}] aspect \
   [format "core %.3f x %.3f um, %.3f to 1, target %s +- 0.01" $core_width $core_height $aspect $target_aspect]
 
+# FEED POINTS
+# The bumps in flow/power/feeds.toml must be the array that make feeds
+# derives from this die: 40 um pitch, 20 um pads inside the die, centred,
+# VDD on the south-west bump and the nets alternating
+checked {
+  set feeds [open flow/power/feeds.toml]
+  set bumps {}
+  set net ""
+  foreach line [split [read $feeds] "\n"] {
+    regexp {^sources\.(\w+)} $line -> net
+    if {[regexp {^\s*# bump at \(([-0-9.]+), ([-0-9.]+)\)} $line -> x y]} {
+      lappend bumps "$net $x $y"
+    }
+  }
+  close $feeds
+}
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set columns [expr {int(($die_width - 20.0) / 40.0) + 1}]
+set rows [expr {int(($die_height - 20.0) / 40.0) + 1}]
+set expected {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {($die_width - ($columns - 1) * 40.0) / 2 + $column * 40.0}]
+    set y [expr {($die_height - ($rows - 1) * 40.0) / 2 + $row * 40.0}]
+    lappend expected [format "%s %.2f %.2f" [expr {($column + $row) % 2 ? "VSS" : "VDD"}] $x $y]
+  }
+}
+report [expr {[lsort $bumps] eq [lsort $expected]}] feeds \
+  [format "%d bumps in flow/power/feeds.toml, %d x %d expected on the %.3f x %.3f um die" \
+    [llength $bumps] $columns $rows $die_width $die_height]
+
 # MACROS
 # Energy columns face east, tag columns west, the map is flush south, and
 # the ring pairs face each other along the north edge with their clock pins
