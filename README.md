@@ -107,9 +107,9 @@ clone of f4afe12 with an empty build folder and an empty home, then
 `make signoff FLOW_CORES=14 THREADS=14` at 5915e80 in the same clone
 (the stages up to the route have the same inputs at both commits). A
 record run on its build folder read SIGNOFF PASS and wrote
-`runs/signoff.csv`; its own checks missed the clock report only
-(`core_clk` insertion 437.2 ps and skew 82.5 ps at SS, `cfg_clk`
-insertion 421.5 ps). Its RTL is the frozen RTL of commit 2180877, which
+`runs/signoff.csv`; its own checks missed the clock report (`core_clk`
+insertion 437.2 ps and skew 82.5 ps at SS, `cfg_clk` insertion 421.5 ps)
+and a bench run then listed as a miss. Its RTL is the frozen RTL of commit 2180877, which
 lacks every mend D1 to D10. R36 (commit d6d1912's patch stage on R33's
 build folder, not a clean checkout) met the `core_clk` skew (72.5 ps at
 SS, 79.2 ps at FF) with SIGNOFF PASS. R41, the mended RTL with a 28-word
