@@ -78,3 +78,15 @@ route balance read the taps' registers on the global route's parasitics
 from 375.3 to 416.9 ps on ``core_clk``; ``cfg_clk``'s gated group (12
 registers behind ``clock_gate_tap_cfg_0``) read 438.9 ps, the latest sink
 of either clock at this point. The detailed route started at 00:48.
+
+The detailed route (00:48 to 02:05, 66.0 min of routing at 10 threads,
+peak 25.7 GB) ended with 0 violations and 1,125,994 um of wire (64,181
+violations after the first iteration, 682 after the fifth; R41: 1,041,726
+um on the smaller die). The antenna check found no net violation. The
+ECO stage started at 02:05.
+
+While the detailed route ran, the clone was brought to commit 7436467.
+It adds the power feed points that ``make feeds`` generated from this
+run's floorplan (a 7 x 5 bump array) and the floorplan check's feed item.
+The feed points are an input of the finish only, and no input of a stage
+up to the patch stage differs from 9d45177.
