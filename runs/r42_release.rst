@@ -90,3 +90,12 @@ It adds the power feed points that ``make feeds`` generated from this
 run's floorplan (a 7 x 5 bump array) and the floorplan check's feed item.
 The feed points are an input of the finish only, and no input of a stage
 up to the patch stage differs from 9d45177.
+
+At 02:07, two minutes into the ECO's shift step, ``make signoff`` was
+stopped and started again in the same clone and build folder with
+``FLOW_CORES=14 THREADS=14``, to finish sooner once the machine's other
+jobs had ended. The stages up to the route stood by their stamps (the
+thread count is not part of a stage's hash), and the ECO started again
+from the router's database, which no step had yet written. From the ECO
+on the run uses 14 threads, so it repeats only at 10 threads to the route
+and 14 after it.
