@@ -99,3 +99,35 @@ thread count is not part of a stage's hash), and the ECO started again
 from the router's database, which no step had yet written. From the ECO
 on the run uses 14 threads, so it repeats only at 10 threads to the route
 and 14 after it.
+
+ECO stage
+---------
+
+The ECO's first pass, in the flow's two-corner view on the routed
+extraction (from 02:07 at 14 threads)::
+
+   ECO: pass 1, routed, setup WNS -55.8 ps, TNS -501.7 ps, hold WNS -160.9 ps, TNS -6014.6 ps
+   ECO: pass 1, round 1, 116 paths under the margin, 338 cells swapped, 4 kept for hold, setup WNS 10.9 ps, TNS 0.0 ps, hold WNS -13.8 ps, TNS -42.7 ps
+   ECO: 12 inner tree nets over 120 ps; the tree and leaf balance wait for the patch stage
+   ECO: routed globally from the start, with no gcell over its capacity
+   ECO: wires of 134342 nets taken up, routing again
+   ECO: 347 cells to a faster threshold voltage, 29 cells added, fillers 128882 before and 128874 after
+   ECO: pass 1, after the ECO, setup WNS -49.1 ps, TNS -94.1 ps, hold WNS -145.4 ps, TNS -9403.6 ps
+
+R41's first pass read -14.0 ps before and +0.2 ps after. The new detailed
+route (42.1 min at 14 threads, peak 33.8 GB) ended with 0 violations and
+1,129,077 um of wire. Its tree groups read 348.0 to 452.8 ps on the routed
+extraction, the latest sinks behind the control region's gate tap, and
+about 20 port registers of energy lane 2 came 48 to 50 ps after the mean
+of the 1,067 port registers (sign-off's limit is 47.2 ps). The ECO puts no
+repeater where no tree pin above them is over 120 ps, and leaves them to
+the patch stage. The second pass swapped cells on the new extraction::
+
+   ECO: pass 2, routed, setup WNS -102.5 ps, TNS -157.4 ps, hold WNS -168.2 ps, TNS -6757.9 ps
+   ECO: pass 2, round 1, 23 paths under the margin, 173 cells swapped, 10 kept for hold, setup WNS 10.3 ps, TNS 0.0 ps, hold WNS -36.6 ps, TNS -707.4 ps
+   ECO: 181 input pins over 300 ps of slew, 40 drivers swapped, 4 kept for hold, 105 pins over it after
+   ECO: pass 2, after the ECO, setup WNS 10.3 ps, TNS 0.0 ps, hold WNS -168.2 ps, TNS -6757.6 ps
+
+The ECO ended at 03:26. As in R40 and R41, the new route moves hold far
+from what the first pass patched for, and the patch stage's delay cells
+are there for it.
