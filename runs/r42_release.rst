@@ -131,3 +131,63 @@ the patch stage. The second pass swapped cells on the new extraction::
 The ECO ended at 03:26. As in R40 and R41, the new route moves hold far
 from what the first pass patched for, and the patch stage's delay cells
 are there for it.
+
+Patch stage
+-----------
+
+The patch stage's first pass (from 03:26) read the ECO's database on a
+new extraction::
+
+   PATCH: pass 1, before the patch, setup WNS 10.3 ps, TNS 0.0 ps, hold WNS -36.6 ps, TNS -707.4 ps
+   PATCH: pass 1, latest core_clk sink 467.8 ps, 143 branches take a delay buffer
+   PATCH: pass 1, after resizing, setup WNS -8.1 ps, TNS -28.8 ps, hold WNS -22.8 ps, TNS -269.9 ps
+   PATCH: pass 1, after the hold patch (new nets unextracted), setup WNS -8.1 ps, TNS -28.8 ps, hold WNS 8.1 ps, TNS 0.0 ps
+   PATCH: pass 1, 36 drivers resized, 12 signal splits, 104 delay cells, 0 shift delay cells, 0 clock copies, 143 clock delay buffers
+
+Its route stopped three times on a pin without an access point (DRT-1231),
+each time on a tag-lane queue flop that the pass log does not name, and
+the fourth session routed clean::
+
+   PATCH: route 1 stopped on g_tag\[7\].u_align\/g_fifo.fifo_slot\[16\]\[50\]$_DFFE_PP_/SE without an access point, its net net26725 added to the list
+   PATCH: route 2 stopped on g_tag\[3\].u_align\/g_fifo.fifo_slot\[2\]\[57\]$_DFFE_PP_/SE without an access point, its net net57178 added to the list
+   PATCH: route 3 stopped on g_tag\[7\].u_align\/g_fifo.fifo_slot\[15\]\[37\]$_DFFE_PP_/D without an access point, its net net22243 added to the list
+   PATCH: pass 1 done at route 4
+
+Each stopped session got further into the first iteration (70%, 70%, 90%)
+before the stop. The fourth finished its first iteration at 4,228
+violations and ended at 0 after its fourth (10.6 min, 04:19). The sessions
+starting from the edited database, not from the stopped route's shapes,
+is what let the pass finish, where R40's routes in one session had not.
+
+The second pass::
+
+   PATCH: pass 2, before the patch, setup WNS -16.4 ps, TNS -52.3 ps, hold WNS -16.5 ps, TNS -33.5 ps
+   PATCH: pass 2, latest core_clk sink 505.5 ps, 66 branches take a delay buffer
+   PATCH: pass 2, after resizing, setup WNS -12.6 ps, TNS -65.7 ps, hold WNS -7.9 ps, TNS -15.1 ps
+   PATCH: pass 2, after the hold patch (new nets unextracted), setup WNS -12.6 ps, TNS -65.7 ps, hold WNS 8.0 ps, TNS 0.0 ps
+   PATCH: pass 2, 10 drivers resized, 6 signal splits, 64 delay cells, 0 shift delay cells, 1 clock copies, 66 clock delay buffers
+   PATCH: pass 2 done at route 1
+
+Its route ran in one session and ended with 0 violations and 1,130,265 um
+of wire (04:45). The first pass's balance and route moved the tree: the
+latest ``core_clk`` sink read 467.8 ps before the first pass and 505.5 ps
+before the second, against R35's 437.2 ps at sign-off, and the later
+passes balance branches whose earliest sink comes more than 75 ps before
+that latest one, so each delay buffer they add raises the tree further.
+Setup, met at +10.3 ps before the first pass, read -16.4 ps before the
+second, and neither the flavour swaps nor the resizing of either pass
+brought it back. R42's layout after the second pass is pictured in
+``runs/r42_patch2.png`` (the colours of ``runs/r35_route.png``): the tag
+lanes' 32-word queues (orange) fill the east half.
+
+The third pass started at 04:46.
+
+Where the run stopped
+---------------------
+
+The session that ran R42 had to end before the patch stage could finish,
+so the finish, the views, the sign-off and the clock report did not run,
+and the build folder is lost with the session. R42 gives no sign-off. It
+took 6 h 5 min from the clean checkout to the third patch pass, at 10
+threads to the route and 14 after it, against a session of eight hours
+that must land by its sixth.

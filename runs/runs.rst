@@ -569,6 +569,16 @@ names the commit of its inputs.
      - none (route stage)
      - 0 after the route stage (1,041,726 um of wire)
      - cells 14,480.6; 52.02%, die 269.676 x 193.860 um (52,279 um2)
+   * - R42
+     - clean checkout of 9d45177 (10 threads to the route), 7436467 from the ECO (14 threads; feed points only differ)
+     - patch stage, third pass; ended with its session, no result
+     - 96,741 synthesized
+     - -0.6 (placement, ideal clocks); -106.5 (tree step); -5.9 (route stage's global route); +10.3 after the ECO (flow's view); -12.6 after the patch's second pass, before its route
+     - -0.001 (placement)
+     - -170.6 (route stage); -168.2 after the ECO; +8.0 after the patch's second hold patch, before its route
+     - none (route stage)
+     - 0 after the route stage (1,125,994 um), the ECO's route and both patch routes (1,130,265 um)
+     - cells 15,321.3; 52.05%, die 273.834 x 196.830 um (53,899 um2); latest core_clk sink 505.5 ps before the second patch pass
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,

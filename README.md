@@ -15,11 +15,12 @@ eight edges late after a faulty word 0 on an early energy link loses no
 tag word at 80 or 81 edges of tag-lag spread. The floorplan sizes the
 outline from the synthesized cells at 52%.
 
-No layout of this RTL has signed off yet. R42 (`runs/r42_release.rst`),
-`make signoff FLOW_CORES=10 THREADS=10` from a clean checkout of commit
-9d45177, is in its route stage at this commit (section Status). The last
-finished layout, R35, is of the RTL before the mends (frozen at commit
-2180877) and lacks every one of them. The targets table's layout rows are
+No layout of this RTL has signed off. R42 (`runs/r42_release.rst`),
+`make signoff` from a clean checkout of commit 9d45177, reached the third
+pass of the patch stage and ended there with its session, without a
+finish, views or sign-off (section Status). The last finished layout,
+R35, is of the RTL before the mends (frozen at commit 2180877) and lacks
+every one of them. The targets table's layout rows are
 therefore R35's; its bench, coverage, mutant, utilization and die rows are
 this RTL's own.
 
@@ -92,12 +93,27 @@ on a fresh clone of commit 9d45177 with an empty build folder and an empty
 home, started at 22:41. While its detailed route ran, the clone was
 brought to commit 7436467, which adds the power feed points generated
 from R42's floorplan and the floorplan check's feed item; no input of a
-stage up to the patch stage differs between the two commits. Synthesis
-gives 96,741 standard cells (15,321.3 um2), placement reads -0.6 ps of
-setup with ideal clocks (R41: -2.4 ps), the tree step -106.5 ps before
-its repair, which it skips beyond 100 ps, and the route stage's global
-route ended without overflow at -5.9 ps of setup (R41: -17.9 ps). The
-detailed route was running at this commit.
+stage up to the patch stage differs between the two commits. From the
+ECO on it ran at 14 threads (`FLOW_CORES=14 THREADS=14`, restarted two
+minutes into the ECO). Synthesis gives 96,741 standard cells
+(15,321.3 um2), placement reads -0.6 ps of setup with ideal clocks (R41:
+-2.4 ps), the tree step -106.5 ps before its repair, which it skips
+beyond 100 ps, and the route stage's global route ended without overflow
+at -5.9 ps of setup (R41: -17.9 ps). The detailed route ended with 0
+violations. The ECO met setup in the flow's view (+10.3 ps) and left hold
+at -168.2 ps for the patch stage. The patch stage's first pass needed
+four route sessions, three of them stopped on pins without an access
+point (DRT-1231), and its second pass one. Its balance raised the latest
+`core_clk` sink from 467.8 ps to 505.5 ps, and setup read -16.4 ps before
+the second pass and -12.6 ps after its swaps and resizing. The session
+ended in the third pass (6 h 5 min after the start), so R42 gives no
+sign-off and its build folder is lost.
+
+![R42 after the patch stage's second pass](runs/r42_patch2_small.png)
+
+R42's database after the patch stage's second pass, in the colours of
+R35's picture: the tag lanes' 32-word queues (orange) fill the east half.
+A larger picture is `runs/r42_patch2.png`.
 
 Earlier runs are in `runs/runs.rst`, one row each, with a record per run
 in `runs/`. Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL,
@@ -188,7 +204,14 @@ scripts `clock_paths.tcl` and `tree_route.tcl` of R33a's databases).
 
 ## Open
 
-- A signed-off layout of the mended RTL: R42 is running (section Status).
+- A signed-off layout of the mended RTL. R42 ended in the patch stage
+  with its session (section Status). A whole `make signoff` of this
+  design takes longer than a session can run before it must land: R42
+  took 6 h 5 min to the third patch pass. R42 also shows the patch
+  stage's balance raising the latest `core_clk` sink to 505.5 ps, which
+  would miss the clock report's R35 figure (437.2 ps) by far, and setup
+  going from +10.3 ps to -12.6 ps over two passes; the next layout needs a
+  patch stage that does not raise the tree, and the time to finish.
 - `core_clk` insertion delay against 350 ps: R35 437.2 ps at SS (best,
   R32c on R29's placement, 401.1 ps), with R35's skew at SS (82.5 ps) and
   `cfg_clk` insertion (421.5 ps against 420 ps); the clock report's row in
