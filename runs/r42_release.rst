@@ -180,14 +180,23 @@ brought it back. R42's layout after the second pass is pictured in
 ``runs/r42_patch2.png`` (the colours of ``runs/r35_route.png``): the tag
 lanes' 32-word queues (orange) fill the east half.
 
-The third pass started at 04:46.
+The third pass started at 04:46 and read on the second pass's route::
+
+   PATCH: pass 3, before the patch, setup WNS -24.2 ps, TNS -265.6 ps, hold WNS -20.0 ps, TNS -140.6 ps
+   PATCH: pass 3, latest core_clk sink 523.7 ps, 76 branches take a delay buffer
+
+So the passes drift apart rather than converge: each balance lifts the
+latest sink (467.8, 505.5, 523.7 ps) and setup falls with it (+10.3,
+-16.4, -24.2 ps before each pass). The run was stopped there at 04:56,
+since it could not finish within the session.
 
 Where the run stopped
 ---------------------
 
 The session that ran R42 had to end before the patch stage could finish,
-so the finish, the views, the sign-off and the clock report did not run,
-and the build folder is lost with the session. R42 gives no sign-off. It
+so the run was stopped in the third pass. The finish, the views, the
+sign-off and the clock report did not run, and the build folder is lost
+with the session. R42 gives no sign-off. It
 took 6 h 5 min from the clean checkout to the third patch pass, at 10
 threads to the route and 14 after it, against a session of eight hours
 that must land by its sixth.

@@ -571,7 +571,7 @@ names the commit of its inputs.
      - cells 14,480.6; 52.02%, die 269.676 x 193.860 um (52,279 um2)
    * - R42
      - clean checkout of 9d45177 (10 threads to the route), 7436467 from the ECO (14 threads; feed points only differ)
-     - patch stage, third pass; ended with its session, no result
+     - patch stage, third pass (setup -24.2, latest core_clk sink 523.7 ps before it); stopped at the session's end, no result
      - 96,741 synthesized
      - -0.6 (placement, ideal clocks); -106.5 (tree step); -5.9 (route stage's global route); +10.3 after the ECO (flow's view); -12.6 after the patch's second pass, before its route
      - -0.001 (placement)

@@ -105,9 +105,11 @@ at -168.2 ps for the patch stage. The patch stage's first pass needed
 four route sessions, three of them stopped on pins without an access
 point (DRT-1231), and its second pass one. Its balance raised the latest
 `core_clk` sink from 467.8 ps to 505.5 ps, and setup read -16.4 ps before
-the second pass and -12.6 ps after its swaps and resizing. The session
-ended in the third pass (6 h 5 min after the start), so R42 gives no
-sign-off and its build folder is lost.
+the second pass and -12.6 ps after its swaps and resizing. The third
+pass read -24.2 ps of setup and a latest sink of 523.7 ps before its
+edits, and the run was stopped there, 6 h 15 min after its start, since
+it could not finish within the session. R42 gives no sign-off, and its
+build folder is lost.
 
 ![R42 after the patch stage's second pass](runs/r42_patch2_small.png)
 
@@ -200,18 +202,20 @@ scripts `clock_paths.tcl` and `tree_route.tcl` of R33a's databases).
   (`runs/views_readback.rst`).
 - The patch stage's detailed routes run in OpenROAD sessions of their own;
   a route that stops on a pin without an access point (DRT-1231) starts a
-  new session with that pin's net taken up.
+  new session with that pin's net taken up. In R42 the first pass routed
+  clean in its fourth session after three such stops.
 
 ## Open
 
 - A signed-off layout of the mended RTL. R42 ended in the patch stage
   with its session (section Status). A whole `make signoff` of this
   design takes longer than a session can run before it must land: R42
-  took 6 h 5 min to the third patch pass. R42 also shows the patch
-  stage's balance raising the latest `core_clk` sink to 505.5 ps, which
-  would miss the clock report's R35 figure (437.2 ps) by far, and setup
-  going from +10.3 ps to -12.6 ps over two passes; the next layout needs a
-  patch stage that does not raise the tree, and the time to finish.
+  took 6 h 15 min to the third patch pass. R42 also shows the patch
+  stage's passes drifting apart: each balance raised the latest
+  `core_clk` sink (467.8, 505.5 and 523.7 ps before the three passes),
+  far past the clock report's R35 figure of 437.2 ps, and setup fell with
+  it (+10.3, -16.4 and -24.2 ps). The next layout needs a patch stage
+  that does not raise the tree, and the time to finish.
 - `core_clk` insertion delay against 350 ps: R35 437.2 ps at SS (best,
   R32c on R29's placement, 401.1 ps), with R35's skew at SS (82.5 ps) and
   `cfg_clk` insertion (421.5 ps against 420 ps); the clock report's row in
