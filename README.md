@@ -214,8 +214,12 @@ scripts `clock_paths.tcl` and `tree_route.tcl` of R33a's databases).
   stage's passes drifting apart: each balance raised the latest
   `core_clk` sink (467.8, 505.5 and 523.7 ps before the three passes),
   far past the clock report's R35 figure of 437.2 ps, and setup fell with
-  it (+10.3, -16.4 and -24.2 ps). The next layout needs a patch stage
-  that does not raise the tree, and the time to finish.
+  it (+10.3, -16.4 and -24.2 ps). The latest sink before the second pass
+  sat behind `clock_gate_tap_ctrl_0_net`, 12 loads over 118 x 69 um, whose
+  wire the first pass's route had taken from 344.6 to 442.8 um after a
+  delay buffer went onto one of its branches. The next layout needs a
+  patch stage whose balance leaves the wires of such inner tree nets in
+  place, and the time to finish.
 - `core_clk` insertion delay against 350 ps: R35 437.2 ps at SS (best,
   R32c on R29's placement, 401.1 ps), with R35's skew at SS (82.5 ps) and
   `cfg_clk` insertion (421.5 ps against 420 ps); the clock report's row in
