@@ -188,14 +188,17 @@ The third pass started at 04:46 and read on the second pass's route::
 The latest sink before the second pass is ``u_map/entry[126]`` behind
 ``clock_gate_303_7`` at (29, 62) um. Read with our own script through
 ``make sta-script`` on ``5_6_patch_1.odb`` with the second pass's
-extraction at SS, its clock path gains 165.0 ps at ``clock_split_360``,
-most of it on that buffer's input net, ``clock_gate_tap_ctrl_0_net``: 12
-loads spread over 118 x 69 um, which the first pass had listed for its
-route because it put a delay buffer on one of its branches. That net's
-routed wire grew from 344.6 um (ECO database) to 442.8 um (first pass),
-and its far loads came about 38 ps later. The balance puts its buffers
-below such a net but routes the whole net again, so the incremental
-route's detour, not the buffers' own delay, lifts the tree.
+extraction at SS, its clock path gains 165.0 ps at ``clock_split_360``
+(wire and cell), whose own load is one gate 0.8 um away and whose input
+net, ``clock_gate_tap_ctrl_0_net``, has 12 loads spread over 118 x 69 um.
+The first pass had listed that net for its route because it put a delay
+buffer on one of its branches, and its routed wire grew from 344.6 um
+(ECO database) to 442.8 um. The latest sink rose 37.7 ps across that
+route. The same path was not read on the ECO database, so how much of
+the rise this net gives was not measured; by this reading, the balance
+puts its buffers below such a net but routes the whole net again, and
+the incremental route's longer wire, not the buffers' own delay, lifts
+the tree.
 
 So the passes drift apart rather than converge: each balance lifts the
 latest sink (467.8, 505.5, 523.7 ps) and setup falls with it (+10.3,
