@@ -193,12 +193,13 @@ extraction at SS, its clock path gains 165.0 ps at ``clock_split_360``
 net, ``clock_gate_tap_ctrl_0_net``, has 12 loads spread over 118 x 69 um.
 The first pass had listed that net for its route because it put a delay
 buffer on one of its branches, and its routed wire grew from 344.6 um
-(ECO database) to 442.8 um. The latest sink rose 37.7 ps across that
-route. The same path was not read on the ECO database, so how much of
-the rise this net gives was not measured; by this reading, the balance
-puts its buffers below such a net but routes the whole net again, and
-the incremental route's longer wire, not the buffers' own delay, lifts
-the tree.
+(ECO database) to 442.8 um. The same reading on the ECO database with
+the first pass's extraction gives the same sink as the latest, at
+467.8 ps, with 124.5 ps at ``clock_split_360`` and the gate tap's output
+at 303.0 ps (299.3 ps after the first pass). The whole rise is therefore
+on that net: the balance puts its buffers below such a net but routes the
+whole net again, and the incremental route's longer wire, not the
+buffers' own delay, lifts the tree.
 
 So the passes drift apart rather than converge: each balance lifts the
 latest sink (467.8, 505.5, 523.7 ps) and setup falls with it (+10.3,

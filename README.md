@@ -217,8 +217,9 @@ scripts `clock_paths.tcl` and `tree_route.tcl` of R33a's databases).
   it (+10.3, -16.4 and -24.2 ps). The latest sink before the second pass
   sat behind `clock_gate_tap_ctrl_0_net`, 12 loads over 118 x 69 um, whose
   wire the first pass's route had taken from 344.6 to 442.8 um after a
-  delay buffer went onto one of its branches (the share of the rise that
-  this net gives was not measured). The next layout needs a
+  delay buffer went onto one of its branches; the stage behind that net
+  read 124.5 ps on the ECO database and 165.0 ps after the first pass,
+  the whole rise (our own STA reading at SS). The next layout needs a
   patch stage whose balance leaves the wires of such inner tree nets in
   place, and the time to finish.
 - `core_clk` insertion delay against 350 ps: R35 437.2 ps at SS (best,
