@@ -26,8 +26,9 @@ That is 96,741 standard cells and the 21 macros, against 92,482 and
 Placement
 ---------
 
-Setup at SS with ideal clocks on ``3_place.odb`` (our own script through
-``make sta-script``, ``estimate_parasitics -placement``)::
+Setup at SS with ideal clocks on ``3_place.odb``
+(``runs/r42_release/place_sta.tcl`` through ``make sta-script``,
+``estimate_parasitics -placement``)::
 
    worst slack max -0.6
    tns max -1.0
@@ -186,15 +187,15 @@ The third pass started at 04:46 and read on the second pass's route::
    PATCH: pass 3, latest core_clk sink 523.7 ps, 76 branches take a delay buffer
 
 The latest sink before the second pass is ``u_map/entry[126]`` behind
-``clock_gate_303_7`` at (29, 62) um. Read with our own script through
-``make sta-script`` on ``5_6_patch_1.odb`` with the second pass's
-extraction at SS, its clock path gains 165.0 ps at ``clock_split_360``
+``clock_gate_303_7`` at (29, 62) um. Read with
+``runs/r42_release/latest_sink.tcl`` through ``make sta-script
+CORNERS=slow`` on ``5_6_patch_1.odb`` with the second pass's extraction, its clock path gains 165.0 ps at ``clock_split_360``
 (wire and cell), whose own load is one gate 0.8 um away and whose input
 net, ``clock_gate_tap_ctrl_0_net``, has 12 loads spread over 118 x 69 um.
 The first pass had listed that net for its route because it put a delay
 buffer on one of its branches, and its routed wire grew from 344.6 um
 (ECO database) to 442.8 um. The same reading on the ECO database with
-the first pass's extraction gives the same sink as the latest, at
+the first pass's extraction (``runs/r42_release/eco_sink.tcl``) gives the same sink as the latest, at
 467.8 ps, with 124.5 ps at ``clock_split_360`` and the gate tap's output
 at 303.0 ps (299.3 ps after the first pass). The whole rise is therefore
 on that net: the balance puts its buffers below such a net but routes the
