@@ -140,7 +140,9 @@ applies to: `runs/r30_clock_trials/` (tree-step and global-route trials
 on commit 3f3caf8), `runs/r31_release/flow.patch` (commit 29754a8),
 `runs/r32_release/trunk_paths.patch` (commit fc4009a), and
 `runs/r33_release/` (`tree_wires.patch` against c40a139, with the reading
-scripts `clock_paths.tcl` and `tree_route.tcl` of R33a's databases).
+scripts `clock_paths.tcl` and `tree_route.tcl` of R33a's databases). The
+STA reading scripts of R42 are in `runs/r42_release/`, run through `make
+sta-script` in R42's clone.
 
 ## Closed
 
