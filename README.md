@@ -258,7 +258,13 @@ sta-script` in R42's clone.
   silence of 62 to 64 crossings reads old words of the same tag unmarked
   (interface note, section Tag-link buffering).
 - Why the patch stage's routes find pins without an access point on nets
-  that it did not touch (R26, R40, R41) was not traced.
+  that it did not touch (R26, R40, R41, R42) was not traced.
+- OpenROAD crashes now and then (signal 11). In a `.ci/run` of commit
+  5eb78d5's tree in a clean clone with an empty home, `make test` passed
+  and `make flow-check` at 8 threads failed when `flow/scripts/flow_check.tcl`
+  crashed in `sta::Sdc::makeClkPinMappings` while reading the shift
+  constraints; the same `make flow-check` in that clone passed when run
+  again. The cause was not traced, and CI can fail on it.
 - The incremental global route reroutes only nets whose pins moved after
   it started, and writes no congestion report, so the gcells that the
   patch stage leaves over are not counted (GRT-0115).
