@@ -260,7 +260,7 @@ sta-script` in R42's clone.
 - Why the patch stage's routes find pins without an access point on nets
   that it did not touch (R26, R40, R41, R42) was not traced.
 - OpenROAD crashes now and then (signal 11). In a `.ci/run` of commit
-  5eb78d5's tree in a clean clone with an empty home, `make test` passed
+  fac1591 in a clean clone with an empty home, `make test` passed
   and `make flow-check` at 8 threads failed when `flow/scripts/flow_check.tcl`
   crashed in `sta::Sdc::makeClkPinMappings` while reading the shift
   constraints; the same `make flow-check` in that clone passed when run
