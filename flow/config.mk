@@ -228,6 +228,15 @@ export TCC_PATCH_LEAF_SKEW_AIM = 65
 # From the second pass on, only branches whose earliest sink comes more
 # than this (ps, slow corner) before the latest take a delay buffer
 export TCC_PATCH_LATE_SKEW_AIM = 75
+# A branch whose input net drives siblings takes its delay buffer behind it,
+# on its own net, only where that net's pins span at most this (um, half
+# perimeter; the tree builder's clusters are 50 um across), since that net
+# is routed again (see eco_patch.tcl, CLOCK BALANCE)
+export TCC_PATCH_BALANCE_SPAN = 100
+# The room (ps) that a buffer behind a branch needs: a trial of the balance
+# on R43's tree-step database (placement parasitics) read 15.3 to 30.1 ps
+# for 317 such buffers, 23.4 ps at the median
+export TCC_PATCH_BEHIND_STEP = 30
 # Cells of nets left with violations move this far (um) from an
 # obstruction's edge above or below them
 export TCC_PATCH_OBSTRUCTION_GAP = 1.0

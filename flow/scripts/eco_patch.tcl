@@ -178,6 +178,51 @@ split_report "before patch pass $pass" $::env(TCC_PATCH_CLOCK_SLEW) $::env(TCC_R
 # as the paths that its sinks launch keep the ECO's setup margin beyond the
 # buffer's delay, since the patch repairs no setup. Only the new buffer's nets are
 # routed, so the next pass reads what it gave.
+#
+# The buffer goes ahead of the branch only where the branch is the one load
+# of its input net. Where that net drives siblings as well, the buffer goes
+# behind the branch and takes all of the branch's loads, so that the
+# parent net keeps its pins and its wires: a new load on it takes up its
+# whole route, and the route that the incremental router gives it among
+# the standing wires is longer. In R42 the first pass put a delay buffer
+# ahead of one branch of clock_gate_tap_ctrl_0_net (12 loads over 118 x 69
+# um); the net's wire went from 344.6 to 442.8 um, the stage behind it
+# from 124.5 to 165.0 ps, and with it the latest core_clk sink and every
+# sibling branch, pass after pass. Behind the branch, the branch's own net
+# is routed again instead, so a branch whose net spans more than
+# TCC_PATCH_BALANCE_SPAN (um, half perimeter of its pins' box) is not
+# buffered there; its children are tried instead. A buffer behind the
+# branch moves its sinks by about the branch's own delay into one pin, not
+# by a delay buffer's, so such a branch needs TCC_PATCH_BEHIND_STEP of room.
+proc net_span {net} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { return 0 }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+}
+
+# "input" for a buffer ahead of the branch, "output" for one behind it, or
+# "" where neither keeps an inner tree net's wires
+proc balance_side {pin} {
+  set net [$pin getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == 1 && ![llength [$net getBTerms]]} { return input }
+  set out [output_net [$pin getInst]]
+  if {$out eq "NULL" || [net_span $out] > $::env(TCC_PATCH_BALANCE_SPAN)} { return "" }
+  return output
+}
 proc clock_children {inst} {
   set children {}
   foreach out [$inst getITerms] {
@@ -213,11 +258,17 @@ proc early_branches {pin latest aim step {headroom 0}} {
   lassign $range first mean last
   if {$first > $latest - $aim} { return {} }
   set slack [launch_slack $sinks]
-  if {$last + $step + $headroom <= $latest && $slack >= $step + $::env(TCC_ECO_SETUP_MARGIN)} {
-    puts [format "PATCH: clock balance, %s sinks %.1f to %.1f ps, launch setup %.1f ps, a delay buffer ahead" \
-      [$inst getName] $first $last $slack]
+  set side [balance_side $pin]
+  set need [expr {$side eq "output" ? max($step, $::env(TCC_PATCH_BEHIND_STEP)) : $step}]
+  if {$last + $need + $headroom <= $latest && $slack >= $need + $::env(TCC_ECO_SETUP_MARGIN) && $side ne ""} {
+    puts [format "PATCH: clock balance, %s sinks %.1f to %.1f ps, launch setup %.1f ps, a delay buffer %s" \
+      [$inst getName] $first $last $slack [expr {$side eq "input" ? "ahead" : "behind"}]]
     set room [expr {min($latest - $last, $slack - $::env(TCC_ECO_SETUP_MARGIN))}]
-    return [list [list [$inst getName] [[$pin getMTerm] getName] [get_full_name [lindex $sinks 0]] $room]]
+    return [list [list [$inst getName] [[$pin getMTerm] getName] [get_full_name [lindex $sinks 0]] $room $side]]
+  }
+  if {$side eq "" && $last + $step + $headroom <= $latest && $slack >= $step + $::env(TCC_ECO_SETUP_MARGIN)} {
+    puts [format "PATCH: clock balance, %s sinks %.1f to %.1f ps, its input net has siblings and its own spans %.1f um, its children are tried" \
+      [$inst getName] $first $last [net_span [output_net $inst]]]
   }
   set found {}
   foreach child [clock_children $inst] {
@@ -394,13 +445,36 @@ global_route -start_incremental
 # pin loads, since its new nets have no extraction yet.
 set leaf_cells 0
 foreach entry $balance_pins {
-  lassign $entry name pin_name sink_name room
+  lassign $entry name pin_name sink_name room side
   set branch [$block findInst $name]
   set pin [$branch findITerm $pin_name]
   set sink [get_pins $sink_name]
   set before [get_property $sink arrival_max_rise]
   lassign [$branch getLocation] x y
   incr leaf_cells
+  if {$side eq "output"} {
+    # Behind the branch: a buffer of the branch's own cell (a tree buffer of
+    # the tree builder's smallest size behind a gate or a delay cell) takes
+    # the branch's loads, so the branch drives the buffer's input alone and
+    # the sinks move by about the branch's delay into that one pin. The new
+    # nets have no extraction, so the shift is read from the branch's input
+    # to the buffer's input; no size is chosen by it.
+    set master [[$branch getMaster] getName]
+    if {![string match BUF* $master]} { set master [lindex $::env(CTS_BUF_LIST) 0] }
+    set out [output_net $branch]
+    set loads [lmap iterm [$out getITerms] { expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]} }]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [sta::find_net [$out getName]] \
+      -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name patch_clock_delay_${pass}_$leaf_cells -net_name patch_clock_delay_net_${pass}_$leaf_cells]]
+    set at_buffer [pin_arrival [$buffer findITerm A]]
+    set at_branch [pin_arrival $pin]
+    if {$at_buffer eq "" || $at_branch eq ""} {
+      utl::error FLW 974 "PATCH: clock balance, no arrival at $name or at [$buffer getName]"
+    }
+    puts [format "PATCH: clock balance, %s behind %s (%d loads, %.1f um), its sinks about %.1f ps later (room %.1f ps)" \
+      $master $name [llength $loads] [net_span [output_net $buffer]] [expr {$at_buffer - $at_branch}] $room]
+    continue
+  }
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(TCC_CLOCK_DELAY_BUFFER) \
     -net [sta::find_net [[$pin getNet] getName]] -load_pins [list [sta_pin $pin]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
