@@ -221,7 +221,8 @@ feeds: $(FLOW_FLOORPLAN_STAMP)
 # Each corner's timing model is written in a session of its own, because
 # with several corners loaded the fast model takes the slow clock arrivals.
 # So is each mode's flat SDC, since the port budgets count from the
-# register nearest the mean clock arrival of the corner loaded.
+# register nearest the mean clock arrival of the corner loaded. The nine
+# sessions run side by side (about 3 GB each), each into its own log.
 # The kit has one set of extraction rules, so every corner's SPEF is the
 # final stage's extraction. The clock report goes into the same folder and
 # is an input of the views.
@@ -234,14 +235,17 @@ views: $(FLOW_VIEWS_STAMP)
 $(FLOW_VIEWS_STAMP): | $(FLOW_FINAL_STAMP)
 	rm -f $(call flow_later,9)
 	rm -rf $(FLOW_VIEWS) && mkdir -p $(FLOW_VIEWS)
+	pids=""; \
 	for corner in slow typ fast; do \
-	  $(FLOW_VIEWS_RUN) CORNERS=$$corner TCC_VIEWS_TASK=model RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	done
-	for mode in func shift; do \
-	  for corner in slow typ fast; do \
-	    $(FLOW_VIEWS_RUN) CORNERS=$$corner TCC_VIEWS_TASK=$$mode RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	  $(FLOW_VIEWS_RUN) CORNERS=$$corner TCC_VIEWS_TASK=model RUN_LOG_NAME_STEM=views_$$corner > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	  for mode in func shift; do \
+	    $(FLOW_VIEWS_RUN) CORNERS=$$corner TCC_VIEWS_TASK=$$mode RUN_LOG_NAME_STEM=views_$${mode}_$$corner > /dev/null 2>&1 & \
+	    pids="$$pids $$!"; \
 	  done; \
-	done
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed = 1 ]; then echo "views: a session failed, see $(FLOW_PATCH_LOGS)/views_*.log"; exit 1; fi
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/tcc_top.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/tcc_top_ss.spef
 	ln $(FLOW_VIEWS)/tcc_top_ss.spef $(FLOW_VIEWS)/tcc_top_tt.spef

@@ -26,7 +26,8 @@ set ::clock_tree_built 1
 # a clock gate whose SE is held at 1, so the mean would be drawn from the
 # ungated registers alone: the line that holds scan_en moves to the end of
 # a copy of the SDC, after every budget, and still stands in the file
-# written.
+# written. Each session writes its copy under a name of its own, since the
+# sessions run side by side.
 if {$task in {func shift}} {
   if {[llength $::env(CORNERS)] != 1} {
     error "views: the $task constraints need one corner loaded, not '$::env(CORNERS)'"
@@ -42,7 +43,7 @@ if {$task in {func shift}} {
   if {$task eq "shift" && [llength $held] != 1} {
     error "views: the shift constraints hold scan_en other than by one set_case_analysis line"
   }
-  set mode_sdc $::env(OBJECTS_DIR)/tcc_${task}_views.sdc
+  set mode_sdc $::env(OBJECTS_DIR)/tcc_${task}_views_$name.sdc
   set target [open $mode_sdc w]
   puts $target [join [concat [lsearch -all -inline -not -regexp $lines $hold] $held] "\n"]
   close $target
@@ -58,7 +59,8 @@ if {$task in {func shift}} {
 # The integrating level drives the pins with its own cells. The output load
 # goes too, because on a design timed before the call the output arcs keep
 # it in the port's arrival and add it again from the table (R29: 27 ps at
-# SS on every output).
+# SS on every output). The sessions of the three corners run side by side,
+# so each writes its constraints copy under a name of its own.
 set corner $::env(CORNERS)
 set name [dict get {slow ss typ tt fast ff} $corner]
 set source [open $::env(TCC_FLOW_DIR)/constraints/tcc_func.sdc]
@@ -67,7 +69,7 @@ close $source
 if {[regexp {set_(driving_cell|load)} [join $lines]]} {
   error "views: set_driving_cell or set_load left in the model constraints"
 }
-set model_sdc $::env(OBJECTS_DIR)/tcc_func_model.sdc
+set model_sdc $::env(OBJECTS_DIR)/tcc_func_model_$name.sdc
 set target [open $model_sdc w]
 puts $target [join $lines "\n"]
 close $target
