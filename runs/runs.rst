@@ -579,6 +579,16 @@ names the commit of its inputs.
      - none (route stage)
      - 0 after the route stage (1,125,994 um), the ECO's route and both patch routes (1,130,265 um)
      - cells 15,321.3; 52.05%, die 273.834 x 196.830 um (53,899 um2); latest core_clk sink 505.5 ps before the second patch pass
+   * - R43
+     - clean checkout of a8960b0, efd4011 from the tree step (patch balance and views only differ); 14 threads
+     - ECO; stopped at the session's end, no result
+     - 96,741 synthesized
+     - -0.6 (placement, ideal clocks); -106.5 (tree step); -5.9 (route stage's global route)
+     - -0.001 (placement)
+     - -170.6 (route stage)
+     - none (route stage)
+     - 0 after the route stage (1,125,994 um)
+     - cells 15,321.3; 52.05%, die 273.834 x 196.830 um (53,899 um2); route stage 5 h 3 min after the start on this machine
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_clock_gating.rst``, ``r04_pipelined_rtl.rst``,
@@ -593,5 +603,5 @@ R24b), ``r25_r27_release.rst`` (R25 to R27), ``r28_release.rst``
 (R28), ``r29_release.rst`` (R29), ``r30_clock_trials.rst`` (R30),
 ``r31_release.rst`` (R31, R31a and R31b), ``r32_release.rst`` (R32a to
 R32c and the trial R32t), ``r33_release.rst`` (R33a to R33c and the trial
-R33w), ``r34_release.rst`` (R34 to R36), ``r40_release.rst`` (R40), ``r41_release.rst`` (R41), ``r42_release.rst`` (R42). R10 ran beside
+R33w), ``r34_release.rst`` (R34 to R36), ``r40_release.rst`` (R40), ``r41_release.rst`` (R41), ``r42_release.rst`` (R42), ``r43_release.rst`` (R43). R10 ran beside
 R06 to R09 in a build folder of its own and is listed after them.

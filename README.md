@@ -15,12 +15,13 @@ eight edges late after a faulty word 0 on an early energy link loses no
 tag word at 80 or 81 edges of tag-lag spread. The floorplan sizes the
 outline from the synthesized cells at 52%.
 
-No layout of this RTL has signed off. R42 (`runs/r42_release.rst`),
-`make signoff` from a clean checkout of commit 9d45177, reached the third
-pass of the patch stage and ended there with its session, without a
-finish, views or sign-off (section Status). The last finished layout,
-R35, is of the RTL before the mends (frozen at commit 2180877) and lacks
-every one of them. The targets table's layout rows are
+No layout of this RTL has signed off. R43 (`runs/r43_release.rst`),
+`make signoff` from a clean checkout of commit a8960b0 with the patch
+stage's new balance (commit 813ac3b), reached the ECO and was stopped
+there to land, without a patch stage, finish, views or sign-off
+(section Status); R42 before it reached the third patch pass. The last
+finished layout, R35, is of the RTL before the mends (frozen at commit
+2180877) and lacks every one of them. The targets table's layout rows are
 therefore R35's; its bench, coverage, mutant, utilization and die rows are
 this RTL's own.
 
@@ -88,34 +89,39 @@ outline goal of at most 55,000 um2.
 
 ## Status
 
-R42 (`runs/r42_release.rst`) is `make signoff FLOW_CORES=10 THREADS=10`
-on a fresh clone of commit 9d45177 with an empty build folder and an empty
-home, started at 22:41. While its detailed route ran, the clone was
-brought to commit 7436467, which adds the power feed points generated
-from R42's floorplan and the floorplan check's feed item; no input of a
-stage up to the patch stage differs between the two commits. From the
-ECO on it ran at 14 threads (`FLOW_CORES=14 THREADS=14`, restarted two
-minutes into the ECO). Synthesis gives 96,741 standard cells
-(15,321.3 um2), placement reads -0.6 ps of setup with ideal clocks (R41:
--2.4 ps), the tree step -106.5 ps before its repair, which it skips
-beyond 100 ps, and the route stage's global route ended without overflow
-at -5.9 ps of setup (R41: -17.9 ps). The detailed route ended with 0
-violations. The ECO met setup in the flow's view (+10.3 ps) and left hold
-at -168.2 ps for the patch stage. The patch stage's first pass needed
-four route sessions, three of them stopped on pins without an access
-point (DRT-1231), and its second pass one. Its balance raised the latest
-`core_clk` sink from 467.8 ps to 505.5 ps, and setup read -16.4 ps before
-the second pass and -12.6 ps after its swaps and resizing. The third
-pass read -24.2 ps of setup and a latest sink of 523.7 ps before its
-edits, and the run was stopped there, 6 h 15 min after its start, since
-it could not finish within the session. R42 gives no sign-off, and its
-build folder is lost.
+R43 (`runs/r43_release.rst`) is `make signoff FLOW_CORES=14 THREADS=14`
+on a fresh clone of commit a8960b0 with an empty build folder and an empty
+home, started at 14:12; during the tree step the clone was brought to
+commit efd4011, which changes the patch stage and the views only. Its
+stages up to the route gave R42's figures: 96,741 standard cells,
+-0.6 ps of setup at placement, -106.5 ps at the tree step, -5.9 ps after
+the route stage's global route without overflow, and a detailed route
+with 0 violations and 1,125,994 um of wire. On this machine they took
+5 h 3 min (R42: 3 h 24 min at 10 threads to the same point), the route
+stage's global route and repairs 1 h 53 min and its detailed route
+1 h 52 min. The ECO started at 19:15; the run was stopped at 20:02 in
+the ECO's new detailed route, since the patch stage could not have run
+within the session. R43 gives no sign-off, and its build folder is lost.
 
-![R42 after the patch stage's second pass](runs/r42_patch2_small.png)
+The patch stage's balance now keeps the wires of inner tree nets: a branch
+that shares its input net with siblings takes its delay buffer behind it,
+on its own net, so that the parent net keeps its pins and route (commit
+813ac3b). R42 had shown the passes drifting apart (latest `core_clk` sink
+467.8, 505.5 and 523.7 ps before its three passes) because the first
+pass's buffer ahead of one branch of a 12-load inner net took up that
+net's route, whose new wire was 98 um longer. The new balance was tried
+on R43's tree-step database and, as the first pass's patch step, on its
+routed database, where it put 87 buffers behind branches and 8 ahead of
+taps and passed its checks (section The patch stage's balance in the
+record); no pass's route has run with it, so whether the passes now
+converge is not known.
 
-R42's database after the patch stage's second pass, in the colours of
-R35's picture: the tag lanes' 32-word queues (orange) fill the east half.
-A larger picture is `runs/r42_patch2.png`.
+![R43 after the route stage](runs/r43_route_small.png)
+
+R43's routed database after the route stage (`5_route.odb`, drawn by
+`scripts/layout_picture.sh`), in the colours of R35's picture: the tag
+lanes' 32-word queues (orange) fill the east half. A larger picture is
+`runs/r43_route.png`.
 
 Earlier runs are in `runs/runs.rst`, one row each, with a record per run
 in `runs/`. Release 1.0 is R17 at commit 86c972a (SIGNOFF FAIL,
@@ -142,7 +148,9 @@ on commit 3f3caf8), `runs/r31_release/flow.patch` (commit 29754a8),
 `runs/r33_release/` (`tree_wires.patch` against c40a139, with the reading
 scripts `clock_paths.tcl` and `tree_route.tcl` of R33a's databases). The
 STA reading scripts of R42 are in `runs/r42_release/`, run through `make
-sta-script` in R42's clone.
+sta-script` in R42's clone (commit 9d45177), and R43's trial of the patch
+stage's balance is `runs/r43_release/balance_trial.tcl`, run through
+`make sta-script` at commit efd4011.
 
 ## Closed
 
@@ -209,21 +217,23 @@ sta-script` in R42's clone.
 
 ## Open
 
-- A signed-off layout of the mended RTL. R42 ended in the patch stage
-  with its session (section Status). A whole `make signoff` of this
-  design takes longer than a session can run before it must land: R42
-  took 6 h 15 min to the third patch pass. R42 also shows the patch
-  stage's passes drifting apart: each balance raised the latest
-  `core_clk` sink (467.8, 505.5 and 523.7 ps before the three passes),
-  far past the clock report's R35 figure of 437.2 ps, and setup fell with
-  it (+10.3, -16.4 and -24.2 ps). The latest sink before the second pass
-  sat behind `clock_gate_tap_ctrl_0_net`, 12 loads over 118 x 69 um, whose
-  wire the first pass's route had taken from 344.6 to 442.8 um after a
-  delay buffer went onto one of its branches; the stage behind that net
-  read 124.5 ps on the ECO database and 165.0 ps after the first pass,
-  the whole rise (our own STA reading at SS). The next layout needs a
-  patch stage whose balance leaves the wires of such inner tree nets in
-  place, and the time to finish.
+- A signed-off layout of the mended RTL. R43 was stopped in the ECO
+  (section Status), R42 in the third patch pass. A whole `make
+  signoff` of this design does not fit in one session on this machine:
+  R43 took 5 h 3 min from the start to the end of the route stage, and
+  R42's ECO took 1 h 19 min and its patch stage more than 1 h 30 min, so
+  that the finish, views and sign-off would start about 8 h after the
+  start. The route stage's global route and repairs (1 h 53 min, of which
+  53 min in the first `repair_timing` after the global route) and its
+  detailed route (1 h 52 min) take most of it.
+- Whether the patch stage's passes converge with the new balance (commit
+  813ac3b) is not known: no patch pass of a layout has run with it. R42's
+  passes drifted apart (latest `core_clk` sink 467.8, 505.5 and 523.7 ps
+  before its three passes, setup +10.3, -16.4 and -24.2 ps), far past the
+  clock report's R35 figure of 437.2 ps.
+- The hand-off views' nine sessions now run side by side (commit
+  efd4011); the recipe was tried with stand-in commands only, not on a
+  final database.
 - `core_clk` insertion delay against 350 ps: R35 437.2 ps at SS (best,
   R32c on R29's placement, 401.1 ps), with R35's skew at SS (82.5 ps) and
   `cfg_clk` insertion (421.5 ps against 420 ps); the clock report's row in
@@ -268,9 +278,9 @@ sta-script` in R42's clone.
 - The incremental global route reroutes only nets whose pins moved after
   it started, and writes no congestion report, so the gcells that the
   patch stage leaves over are not counted (GRT-0115).
-- The patch stage balances the tree in its first pass only, and its set of
-  `core_clk` port registers is drawn as the ECO's (898 in R35 against
-  sign-off's 894).
+- The patch stage's later passes balance only branches whose earliest sink
+  comes more than 75 ps before the latest, and its set of `core_clk` port
+  registers is drawn as the ECO's (898 in R35 against sign-off's 894).
 - The ECO's full new route can leave a signal net along the PLL keep-out's
   top edge closer to the keep-out's obstruction than the spacing rule
   allows (R31); only the patch stage's global route keeps out of that row.
